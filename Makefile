@@ -1,0 +1,132 @@
+# Erne-PDE build: synthesis and layout of erne_head and erne_top
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/tools.mk
+
+BUILD := build
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LIB_SLOW := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TECH_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+HEAD_SRAMS := RM_IHPSG13_2P_512x32_c2_bm_bist
+TOP_SRAMS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+
+RTL_FILES := rtl/erne_pkg.sv $(filter-out rtl/erne_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_COMMON := flow/load.tcl flow/settings/kit.tcl tools/tools.mk
+
+HEAD := $(BUILD)/erne_head
+TOP := $(BUILD)/erne_top
+
+# Stage inputs are held as checksums: a stamp is rewritten, and its stage redone, only when they change
+define stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(sort $(1)); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Each stage logs to its level's logs/ folder with its run time
+define run_logged
+	@mkdir -p $(dir $(2))
+	@echo "$(notdir $(2:.log=)): running, log in $(2)"
+	@start=$$(date +%s); $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }; \
+	  echo "$(notdir $(2:.log=)): $$(( $$(date +%s) - start )) s" | tee -a $(2)
+endef
+
+.PHONY: all FORCE
+all: place-head place-top
+FORCE:
+
+# Synthesis
+synth_env = DESIGN=$(1) RTL_FILES="$(RTL_FILES)" SDC_FILE=constraints/$(1).sdc \
+  SYNTH_LIBS="$(2)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+  SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_BLACKBOXES="$(3)" SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+  SYNTH_STAGES=$(4) SYNTH_OUT=$(5)
+
+HEAD_SYNTH_LIBS := $(CELL_LIB_SLOW) $(foreach m,$(HEAD_SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+TOP_SYNTH_LIBS := $(CELL_LIB_SLOW) $(foreach m,$(TOP_SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+
+$(HEAD)/stamps/synth: FORCE
+	$(call stamp,$(RTL_FILES) constraints/erne_head.sdc $(TOOL_FILES),$(HEAD_SYNTH_LIBS) $(SYNTH_DONT_USE))
+$(HEAD)/1_synth.v: $(HEAD)/stamps/synth
+	$(call run_logged,$(call synth_env,erne_head,$(HEAD_SYNTH_LIBS),,$(HEAD)/synth_stages,$@) $(SYNTH_RUN),$(HEAD)/logs/1_synth.log)
+
+$(TOP)/stamps/synth: FORCE
+	$(call stamp,$(RTL_FILES) constraints/erne_top.sdc $(TOOL_FILES),$(TOP_SYNTH_LIBS) $(SYNTH_DONT_USE))
+$(TOP)/1_synth.v: $(TOP)/stamps/synth
+	$(call run_logged,$(call synth_env,erne_top,$(TOP_SYNTH_LIBS),erne_head,$(TOP)/synth_stages,$@) $(SYNTH_RUN),$(TOP)/logs/1_synth.log)
+
+# Unit sizes, from a synthesis that keeps every module
+$(HEAD)/units/synth.v: $(HEAD)/stamps/synth
+	$(call run_logged,SYNTH_KEEP_HIERARCHY=1 $(call synth_env,erne_head,$(HEAD_SYNTH_LIBS),,,$@) $(SYNTH_RUN),$(HEAD)/logs/units.log)
+$(TOP)/units/synth.v: $(TOP)/stamps/synth
+	$(call run_logged,SYNTH_KEEP_HIERARCHY=1 $(call synth_env,erne_top,$(TOP_SYNTH_LIBS),erne_head,,$@) $(SYNTH_RUN),$(TOP)/logs/units.log)
+runs/synth_cells.rst: scripts/synth_cells.py $(HEAD)/units/synth.v $(TOP)/units/synth.v $(HEAD)/1_synth.v $(TOP)/1_synth.v
+	python3 scripts/synth_cells.py --lib $(CELL_LIB_SLOW) \
+	  --level erne_head $(HEAD)/units/synth.v $(HEAD)/1_synth.v \
+	  --level erne_top $(TOP)/units/synth.v $(TOP)/1_synth.v > $@
+
+# Layout stages, one rule set a level
+layout_env = DESIGN=$(1) RESULTS=$(BUILD)/$(1) SDC_FILE=constraints/$(1).sdc BLOCK_VIEWS=$(HEAD)/abstract
+
+define layout_level
+$(BUILD)/$(1)/stamps/floorplan: FORCE $(BUILD)/$(1)/1_synth.v $(2)
+	$$(call stamp,$(BUILD)/$(1)/1_synth.v constraints/$(1).sdc flow/floorplan.tcl flow/floorplan_$(1).tcl flow/scan.tcl flow/settings/$(1).tcl $(FLOW_COMMON) $(2),)
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan
+	$$(call run_logged,$(call layout_env,$(1)) NETLIST=$(BUILD)/$(1)/1_synth.v $$(LAYOUT_RUN) flow/floorplan.tcl,$(BUILD)/$(1)/logs/2_floorplan.log)
+
+$(BUILD)/$(1)/stamps/pdn: FORCE $(BUILD)/$(1)/2_floorplan.odb
+	$$(call stamp,$(BUILD)/$(1)/2_floorplan.odb flow/pdn.tcl flow/settings/$(1).tcl $(FLOW_COMMON) $(2),)
+$(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/stamps/pdn
+	$$(call run_logged,$(call layout_env,$(1)) $$(LAYOUT_RUN) flow/pdn.tcl,$(BUILD)/$(1)/logs/3_pdn.log)
+
+$(BUILD)/$(1)/stamps/place: FORCE $(BUILD)/$(1)/3_pdn.odb
+	$$(call stamp,$(BUILD)/$(1)/3_pdn.odb constraints/$(1).sdc flow/place.tcl flow/scan.tcl flow/settings/$(1).tcl $(FLOW_COMMON) $(2),)
+$(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/stamps/place
+	$$(call run_logged,$(call layout_env,$(1)) $$(LAYOUT_RUN) flow/place.tcl,$(BUILD)/$(1)/logs/4_place.log)
+
+$(BUILD)/$(1)/stamps/check: FORCE $(BUILD)/$(1)/4_place.odb
+	$$(call stamp,$(BUILD)/$(1)/4_place.def scripts/check_floorplan.py flow/settings/$(1).tcl flow/settings/kit.tcl,)
+$(BUILD)/$(1)/reports/check_floorplan.txt: $(BUILD)/$(1)/stamps/check
+	python3 scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/4_place.def --settings flow/settings > $$@.new
+	mv $$@.new $$@
+endef
+
+HEAD_VIEWS := $(HEAD)/abstract/erne_head.lef $(HEAD)/abstract/erne_head_slow.lib $(HEAD)/abstract/erne_head_fast.lib
+$(eval $(call layout_level,erne_head,))
+$(eval $(call layout_level,erne_top,$(HEAD_VIEWS)))
+
+# Views of the placed partition for the top, one corner a session
+$(HEAD)/abstract/erne_head.sdc: constraints/erne_head.sdc
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+$(HEAD)/stamps/abstract: FORCE $(HEAD)/4_place.odb $(HEAD)/abstract/erne_head.sdc
+	$(call stamp,$(HEAD)/4_place.odb $(HEAD)/abstract/erne_head.sdc flow/abstract.tcl flow/settings/erne_head.tcl $(FLOW_COMMON),)
+$(HEAD_VIEWS) &: $(HEAD)/stamps/abstract
+	$(call run_logged,$(call layout_env,erne_head) SDC_FILE=$(HEAD)/abstract/erne_head.sdc CORNERS=slow $(LAYOUT_RUN) flow/abstract.tcl,$(HEAD)/logs/5_abstract_slow.log)
+	$(call run_logged,$(call layout_env,erne_head) SDC_FILE=$(HEAD)/abstract/erne_head.sdc CORNERS=fast $(LAYOUT_RUN) flow/abstract.tcl,$(HEAD)/logs/5_abstract_fast.log)
+
+# Short names
+.PHONY: synth-head floorplan-head pdn-head place-head abstract-head check-head
+.PHONY: synth-top floorplan-top pdn-top place-top check-top synth-cells
+synth-head: $(HEAD)/1_synth.v
+floorplan-head: $(HEAD)/2_floorplan.odb
+pdn-head: $(HEAD)/3_pdn.odb
+place-head: $(HEAD)/4_place.odb
+abstract-head: $(HEAD_VIEWS)
+check-head: $(HEAD)/reports/check_floorplan.txt
+synth-top: $(TOP)/1_synth.v
+floorplan-top: $(TOP)/2_floorplan.odb
+pdn-top: $(TOP)/3_pdn.odb
+place-top: $(TOP)/4_place.odb
+check-top: $(TOP)/reports/check_floorplan.txt
+synth-cells: runs/synth_cells.rst
+
+.PHONY: clean-head clean-top
+clean-head:
+	rm -rf $(HEAD)
+clean-top:
+	rm -rf $(TOP)

@@ -1,0 +1,67 @@
+# Outline, macros, pins and scan flops
+
+source flow/load.tcl
+source flow/scan.tcl
+
+read_verilog $::env(NETLIST)
+link_design $design
+read_timing
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc ports_matching {patterns} {
+  set names {}
+  foreach bterm [$::block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+
+proc insts_of {master_name} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# Standard-cell area once flops have their scan twins and repair has run
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  if {[info exists scan_twin([$master getName])]} {
+    set master [$db findMaster $scan_twin([$master getName])]
+  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+# A netlist with only its macros, used to try the floorplan, gives the logic's area from outside
+if {[info exists ::env(FLOORPLAN_CELL_AREA)]} {
+  set cell_area $::env(FLOORPLAN_CELL_AREA)
+}
+set cell_area [expr {$cell_area * (1.0 + $repair_growth)}]
+puts [format "floorplan: %.0f um2 of standard cells expected before the clock tree" $cell_area]
+
+proc make_kit_tracks {} {
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch $::track_pitch_x -y_offset 0 -y_pitch $::track_pitch_y
+  }
+  make_tracks TopMetal1
+  make_tracks TopMetal2
+}
+
+source flow/floorplan_$design.tcl
+
+scan_swap
+save_stage 2_floorplan

@@ -1,0 +1,36 @@
+# Power grid
+
+source flow/load.tcl
+read_stage 2_floorplan
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layers
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch $topmetal1_pitch \
+  -offset [expr {$topmetal1_pitch / 4}]
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+if {[info exists topmetal2_pitch]} {
+  add_pdn_stripe -grid core -layer TopMetal2 -width $topmetal2_width -pitch $topmetal2_pitch \
+    -offset [expr {$topmetal2_pitch / 4}]
+  add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+}
+
+# The SRAMs' supply pins run on Metal4, so Metal5 straps cross them under the TopMetal1 straps.
+# The band keeps its Metal5 for signals, since rails reach TopMetal1 through stacked vias.
+foreach sram $srams {
+  define_pdn_grid -macro -name grid_$sram -cells $sram -grid_over_boundary
+  add_pdn_stripe -grid grid_$sram -layer Metal5 -width $metal5_width -pitch $metal5_pitch \
+    -offset [expr {$metal5_pitch / 4}]
+  add_pdn_connect -grid grid_$sram -layers {Metal4 Metal5}
+  add_pdn_connect -grid grid_$sram -layers {Metal5 TopMetal1}
+}
+
+pdngen
+save_stage 3_pdn

@@ -1,0 +1,50 @@
+# Global placement, scan chains, timing repair and legal placement
+
+source flow/load.tcl
+source flow/scan.tcl
+read_stage 3_pdn
+
+file mkdir $results/reports
+set_routing_layers -signal $min_layer-$max_layer
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# A first placement gives the flops places to order the chains by
+global_placement -density $place_density -random_seed $place_seed
+scan_stitch
+save_stage 4_1_stitch
+
+global_placement -incremental -timing_driven -routability_driven -density $place_density
+save_stage 4_2_global
+
+# Port buffers give the block's pins one known driver or load each
+if {$buffer_ports} {
+  buffer_ports
+}
+estimate_parasitics -placement
+repair_design
+detailed_placement
+save_stage 4_3_repair_design
+
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+optimize_mirroring
+check_placement
+save_stage 4_place
+
+# Reports at each corner
+estimate_parasitics -placement
+foreach corner $corners {
+  set path_delay [expr {$corner eq "slow" ? "max" : "min"}]
+  report_checks -corner $corner -path_delay $path_delay -group_path_count 20 -fields {slew cap fanout} \
+    -digits 3 > $results/reports/4_place_paths_$corner.rpt
+  report_wns -corner $corner -digits 3 > $results/reports/4_place_wns_$corner.rpt
+  report_tns -corner $corner -digits 3 >> $results/reports/4_place_wns_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/4_place_electrical.rpt
+report_design_area > $results/reports/4_place_area.rpt
+
+# Congestion from a trial global route; its wires are not kept
+global_route -allow_congestion -congestion_report_file $results/reports/4_place_congestion.rpt \
+  > $results/reports/4_place_route.log

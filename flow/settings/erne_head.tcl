@@ -1,0 +1,36 @@
+# Head partition
+
+set srams {RM_IHPSG13_2P_512x32_c2_bm_bist}
+set blocks {}
+
+# Floorplan
+set target_utilization 0.62
+set repair_growth 0.08
+set bank_gap 10.0
+set bank_halo 10.0
+set core_margin_x 4.8
+set core_margin_y 3.78
+set west_pins {hd_* scan_*}
+set east_pins {pk_* ring_* clk_* rst_*}
+set east_pin_share 0.45
+
+# Power grid
+set rail_width 0.44
+set metal5_width 2.0
+set metal5_pitch 25.2
+set topmetal1_width 4.0
+set topmetal1_pitch 50.4
+set grid_pin_layers {TopMetal1}
+
+# Placement
+set min_layer Metal2
+set max_layer Metal5
+set place_density 0.70
+set place_seed 1
+set buffer_ports 1
+set setup_margin 0.0
+set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Scan: chains follow bands of this height, and none may end on a synchronizer's first flop
+set scan_band_height 15.0
+set scan_sync_first_stage {*.meta *.meta_* *.meta[*}

@@ -1,0 +1,35 @@
+# IHP SG13G2 views and rules shared by both levels
+
+set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set cell_lib(slow) $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(fast) $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set sram_corner(slow) slow_1p08V_125C
+set sram_corner(fast) fast_1p32V_m55C
+
+# The kit ships no wire values for layout, so the router platform's are read in place
+set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# Rows, tracks and layers
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set vertical_pin_layer Metal2
+set horizontal_pin_layer Metal3
+
+# Cells that layout steps must not add
+set layout_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2}
+
+# Scan twins for the swap after the floorplan
+array set scan_twin {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+}
+set scan_data_pin SCD
+set scan_enable_pin SCE
+set scan_max_chain 600
+set tie_cells {sg13g2_tiehi sg13g2_tielo}
