@@ -1,0 +1,91 @@
+include = "signoff/erne_head.limits.toml"
+design = "designs/erne_head.json"
+patience = 2
+
+[files]
+synth = "build/erne_head/synth/erne_head.v"
+odb = "build/erne_head/final/erne_head.odb"
+gds = "build/erne_head/final/erne_head.gds"
+
+# Modes: one SDC, which reads SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["constraints/erne_head.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/erne_head.sdc"]
+
+# Vote banks
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[timing]
+max_fanout = 8
+max_slew_ns = 1.0
+
+# Every port: the top's sg13g2_buf_4 drives each input, and each output sees the input of the top's
+# buffer beside the pin and up to 50 um of wire (10 fF).
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Head stream: the top's 3.5 ns outside the die, plus 0.4 ns for the top's port buffer and the channel
+# wire from the die's west edge to the partition's
+[[timing.port]]
+name = "hd_*"
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+
+# Peaks to the top: the core period split evenly, 3.5 ns on the top's side
+[[timing.port]]
+name = "pk_*"
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+# Ring: half the ring period outside, as at the top
+[[timing.port]]
+name = "ring_*"
+input_ns = [0.0, 25.0]
+output_ns = [0.0, 25.0]
+
+# Scan in func mode: the chains carry nothing, and the ports take the peak stream's budget
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+# Scan in shift mode: the tester's 20 ns at the top's pins plus 1 ns for the channel buffers to the
+# partition. The tester moves the reset pins in step with the shift clock.
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en", "rst_core_n", "rst_ring_n"]
+modes = ["shift"]
+input_ns = [0.0, 21.0]
+output_ns = [0.0, 21.0]
+
+# Resets: asserted at once, released through each domain's two-flop synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through its own domain's two-flop synchronizer"
+
+# In shift mode scan_mode routes the reset pins past the synchronizers, and the tester drives them in
+# step with the shift clock
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "the tester drives the reset pins in step with the 50 ns shift clock, and scan_mode routes them past the synchronizers"
+
+# Scan ports are in the RTL with their outputs tied low, and the layout swaps and stitches the flops
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains on the floorplanned database"
+
+[power]
+mode = "func"

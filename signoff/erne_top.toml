@@ -1,0 +1,110 @@
+include = "signoff/erne_top.limits.toml"
+design = "designs/erne_top.json"
+patience = 3
+
+[files]
+synth = "build/erne_top/synth/erne_top.v"
+odb = "build/erne_top/final/erne_top.odb"
+gds = "build/erne_top/final/erne_top.gds"
+
+# Modes: one SDC, which reads SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["constraints/erne_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/erne_top.sdc"]
+
+# Vote banks inside every partition, then the peak and plane lists
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# The hardened partition, placed four times
+[[macro]]
+name = "erne_head"
+lef = "build/erne_head/views/erne_head.lef"
+gds = "build/erne_head/final/erne_head.gds"
+lib = { slow = "build/erne_head/views/erne_head_slow.lib", typical = "build/erne_head/views/erne_head_typical.lib", fast = "build/erne_head/views/erne_head_fast.lib" }
+
+[timing]
+max_fanout = 8
+max_slew_ns = 1.0
+
+# Every port: an sg13g2_buf_4 drives each input, and each output sees the chip's receiving buffer and
+# about 100 um of its wire (20 fF).
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Shift mode keeps the functional budgets of the locked limits on the functional ports
+[[timing.port]]
+name = ["h0_*", "h1_*", "h2_*", "h3_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "pl_*"
+modes = ["shift"]
+input_ns = [0.0, 3.1]
+output_ns = [0.0, 3.1]
+
+[[timing.port]]
+name = "pt_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 25.0]
+output_ns = [0.0, 25.0]
+
+# Scan in func mode: the chains carry nothing, and the ports take the pass-through bus's budget, the
+# smallest of the level
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# Scan in shift mode: the tester's budget, 20 ns of the 50 ns shift period on each side. The tester
+# moves the reset pins in step with the shift clock.
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en", "rst_core_n", "rst_pt_n", "rst_ring_n"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+# Resets: asserted at once, released through each domain's two-flop synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_pt_n", "rst_ring_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through its own domain's two-flop synchronizer at this level and in each partition"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_pt_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "the tester drives the reset pins in step with the 50 ns shift clock, and scan_mode routes them past the synchronizers"
+
+# The top's own chains are tied low in the RTL and stitched on the floorplanned database; the
+# partitions' chains pass through to their own ports
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains on the floorplanned database"
+
+[power]
+mode = "func"
