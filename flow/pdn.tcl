@@ -23,13 +23,20 @@ if {[info exists topmetal2_pitch]} {
 }
 
 # The SRAMs' supply pins run on Metal4, so Metal5 straps cross them under the TopMetal1 straps.
-# The band keeps its Metal5 for signals, since rails reach TopMetal1 through stacked vias.
+# Their pitch lets every piece of a split supply pin meet one strap of its net. The logic keeps its
+# Metal5 for signals, since the rails reach TopMetal1 through stacked vias.
 foreach sram $srams {
   define_pdn_grid -macro -name grid_$sram -cells $sram -grid_over_boundary
-  add_pdn_stripe -grid grid_$sram -layer Metal5 -width $metal5_width -pitch $metal5_pitch \
-    -offset [expr {$metal5_pitch / 4}]
+  add_pdn_stripe -grid grid_$sram -layer Metal5 -width $sram_strap_width -pitch $sram_strap_pitch \
+    -offset [expr {$sram_strap_pitch / 4}]
   add_pdn_connect -grid grid_$sram -layers {Metal4 Metal5}
   add_pdn_connect -grid grid_$sram -layers {Metal5 TopMetal1}
+}
+
+# Hardened partitions bring their own grid up to TopMetal1 pins, which TopMetal2 meets through TopVia2
+foreach block_name $blocks {
+  define_pdn_grid -macro -name grid_$block_name -cells $block_name -grid_over_boundary
+  add_pdn_connect -grid grid_$block_name -layers {TopMetal1 TopMetal2}
 }
 
 pdngen

@@ -16,8 +16,8 @@ set east_pin_share 0.45
 
 # Power grid
 set rail_width 0.44
-set metal5_width 2.0
-set metal5_pitch 25.2
+set sram_strap_width 2.0
+set sram_strap_pitch 12.6
 set topmetal1_width 4.0
 set topmetal1_pitch 50.4
 set grid_pin_layers {TopMetal1}

@@ -1,0 +1,103 @@
+# Top level: partitions two by two around a spine, the lists in the band between the rows
+
+set heads [insts_of erne_head]
+if {[llength $heads] != 4} {
+  error "floorplan: expected 4 partitions, found [llength $heads]"
+}
+set head_master [[lindex $heads 0] getMaster]
+set head_width [expr {double([$head_master getWidth]) / $dbu}]
+set head_height [expr {double([$head_master getHeight]) / $dbu}]
+
+# Outline from the partitions, the spine, the band and the edge channels
+set core_width [expr {ceil((2 * $head_width + $spine_width + 2 * $edge_channel) / $site_width) * $site_width}]
+set core_height [expr {ceil((2 * $head_height + $band_height) / $row_height) * $row_height}]
+set core_x0 $core_margin_x
+set core_y0 $core_margin_y
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_width [expr {$core_x1 + $core_margin_x}]
+set die_height [expr {$core_y1 + $core_margin_y}]
+puts [format "floorplan: die %.2f x %.2f um (%.2f mm2)" $die_width $die_height \
+  [expr {$die_width * $die_height / 1e6}]]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+make_kit_tracks
+
+# Partitions by name: 0 and 1 west, 2 and 3 east, each with its east edge towards the spine
+set west_x [expr {$core_x0 + $edge_channel}]
+set east_x [expr {$core_x1 - $edge_channel - $head_width}]
+set north_y [expr {$core_y1 - $head_height}]
+set head_places [list \
+  [list $west_x $north_y R0] \
+  [list $west_x $core_y0 MX] \
+  [list $east_x $north_y MY] \
+  [list $east_x $core_y0 R180]]
+foreach head $heads place $head_places {
+  lassign $place x y orientation
+  place_macro -macro_name [$head getName] -location [list $x $y] -orientation $orientation -exact
+  $head setPlacementStatus FIRM
+}
+set spine_x0 [expr {$west_x + $head_width}]
+set spine_x1 $east_x
+set band_y0 [expr {$core_y0 + $head_height}]
+set band_y1 $north_y
+
+# Lists at the top of the band beside the spine, pins facing south to their logic
+set peak [lindex [insts_of $peak_list] 0]
+set plane [lindex [insts_of $plane_list] 0]
+foreach list [list $peak $plane] x [list [expr {$spine_x0 - [[$peak getMaster] getWidth] / double($dbu)}] $spine_x1] {
+  set height [expr {double([[$list getMaster] getHeight]) / $dbu}]
+  place_macro -macro_name [$list getName] -location [list $x [expr {$band_y1 - $list_gap - $height}]] \
+    -orientation R0 -exact
+  $list setPlacementStatus FIRM
+}
+cut_rows -halo_width_x $block_halo -halo_width_y $block_halo
+
+# Lists keep a wider halo than the partitions, whose own edges hold no cells
+set margin [expr {int($list_halo * $dbu)}]
+foreach list [list $peak $plane] {
+  set box [$list getBBox]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+}
+
+# Head streams and each partition's scan ports on the edge beside it
+foreach head $heads place $head_places index {0 1 2 3} {
+  lassign $place x y orientation
+  set edge [expr {$index < 2 ? "left" : "right"}]
+  set names [ports_matching "h${index}_*"]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || ![string match scan_* [$bterm getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $head} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  set partition_scan($index) $names
+  set_io_pin_constraint -pin_names $names -region $edge:$y-[expr {$y + $head_height}]
+}
+
+# Pass-through at the spine on both edges, the rest of the spine's ports on the south edge
+set_io_pin_constraint -pin_names [ports_matching $north_spine_pins] -region top:$spine_x0-$spine_x1
+set south_names {}
+foreach name [ports_matching $south_spine_pins] {
+  set taken 0
+  foreach index {0 1 2 3} {
+    if {$name in $partition_scan($index)} {
+      set taken 1
+    }
+  }
+  if {!$taken} {
+    lappend south_names $name
+  }
+}
+set_io_pin_constraint -pin_names $south_names -region bottom:$spine_x0-$spine_x1
+place_pins -hor_layers $horizontal_pin_layer -ver_layers $spine_pin_layers \
+  -min_distance 1 -min_distance_in_tracks

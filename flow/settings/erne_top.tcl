@@ -1,0 +1,44 @@
+# Top level
+
+set srams {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+set blocks {erne_head}
+
+# Floorplan
+set repair_growth 0.08
+set core_margin_x 4.8
+set core_margin_y 3.78
+set edge_channel 15.0
+set spine_width 140.0
+set band_height 160.0
+set block_halo 2.0
+set list_halo 5.0
+set list_gap 5.0
+set peak_list RM_IHPSG13_1P_256x64_c2_bm_bist
+set plane_list RM_IHPSG13_1P_64x64_c2_bm_bist
+set head_pins {h0_* h1_* h2_* h3_*}
+set north_spine_pins {pt_in*}
+set south_spine_pins {pt_out* pl_* ring_* clk_* rst_* scan_en scan_mode scan_in* scan_out*}
+set spine_pin_layers {Metal2 Metal4}
+
+# Power grid
+set rail_width 0.44
+set sram_strap_width 2.0
+set sram_strap_pitch 12.6
+set topmetal1_width 4.0
+set topmetal1_pitch 50.4
+set topmetal2_width 10.0
+set topmetal2_pitch 100.8
+set grid_pin_layers {TopMetal2}
+
+# Placement
+set min_layer Metal2
+set max_layer TopMetal1
+set place_density 0.60
+set place_seed 1
+set buffer_ports 1
+set setup_margin 0.0
+set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# Scan: chains follow bands of this height, and none may end on a synchronizer's first flop
+set scan_band_height 15.0
+set scan_sync_first_stage {*.meta *.meta_* *.meta\[*}
