@@ -1,0 +1,606 @@
+Erne-PDE specification
+======================
+
+Erne-PDE finds planes in the depth images of a four-head structured-light
+sensor. Every head delivers, for each pixel, the surface normal that faces the
+camera and the plane's distance from the camera along it. We vote each pixel
+into a small accumulator of normal directions and offsets, look for peaks in it
+when the frame ends, turn every peak into a plane in the robot's frame, merge the
+planes that two heads both see, and stream the planes out on AXI4-Stream.
+
+The block is built on IHP SG13G2 in two levels. The partition ``erne_head``
+serves one head and is hardened once. The top ``erne_top`` places four copies
+of it (``g_head[0].u_head`` to ``g_head[3].u_head``) and holds its own logic in
+a spine between them. What is seen at the ports and registers, the vote
+arithmetic, the peak rule and the record formats are specified in
+*Erne-PDE interface*. This page gives the implementation that meets it.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period (ns)
+     - Setup uncertainty (ns)
+     - Contents
+   * - ``clk_core``
+     - 128 MHz
+     - 7.8125
+     - 0.234
+     - every partition, the top's datapath and the plane stream
+   * - ``clk_pt``
+     - 150 MHz
+     - 6.6667
+     - 0.200
+     - the pass-through pipe (top only)
+   * - ``clk_ring``
+     - 20 MHz
+     - 50
+     - 1.5
+     - the configuration ring
+
+The setup uncertainty is 3% of the period, and the hold uncertainty is 0.05 ns
+on every clock. The three clocks are asynchronous to each other. The core clock
+is the heads' 256 MHz pixel clock divided by two outside the block, and the heads
+launch their pairs on it, so every head port is timed against ``clk_core`` at the
+boundary. Every clock has its own reset, which is asserted asynchronously and
+released through a two-flop synchronizer in each domain of each level.
+
+The partition
+-------------
+
+A pair of pixels enters at ``hd_data`` through a two-entry skid buffer, goes
+through ``LANES`` vote lanes in lockstep, and is turned by the pair arbiter into
+0, 1 or 2 bank slots. Each slot carries one (word, weight) for each of the four
+banks. The banks add the weights into their counts. When the frame's last pair
+has been written, the peak engine walks the banks, sends the peaks on ``pk_*``
+and clears the banks. The ring node takes settings from the configuration ring
+into the core domain.
+
+Vote lanes
+~~~~~~~~~~
+
+``LANES`` is a parameter of ``erne_head`` (2 planned, 1 to 2 accepted), and the
+top never overrides it. With two lanes each pixel of a pair has its own lane.
+With one lane the two pixels go through it on two cycles, which halves the
+throughput. A lane folds the normal, picks the face, projects the two minor
+components onto it with two pipelined dividers, and forms the clamped bilinear
+footprint and the offset bin, following the steps in *Erne-PDE interface* (Votes).
+
+The divider is a restoring divider that finds two quotient bits a stage, so a
+stage is one subtraction against the three multiples of the divisor. A position
+has 12 quotient bits (eight cells of 256), so a divider takes one setup stage
+and six quotient stages, 7 cycles. With the fold and face choice ahead of it and
+the footprint, weights and word addresses behind it, a lane takes
+7 + 12 / 2 = 13 cycles. The lanes' registers have no reset. Valid and frame
+marks travel beside them on reset flops, so a lane's contents after reset never
+reach a bank.
+
+Arbiter and skid buffer
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The slot count of a pair is decided in the count stage and registered one stage
+ahead of the slot stage. A split pair (two voting pixels whose words differ in
+any bank) raises ``freeze`` for one cycle. The lanes and the count stage then
+hold through their clock gate while pixel 1's slot goes out.
+
+``hd_ready`` comes from a register, so the head sees a stall one cycle late and
+can deliver exactly one more pair after the lanes have stopped. The skid buffer
+holds that pair, which needs two entries: the head entry that drives the lanes
+and the tail entry that catches the late pair. We rejected a credit FIFO behind
+free-running lanes, because it would need the lane latency plus two entries,
+15 pairs of 150 bits, about 2,000 flops. A line of 960 pairs with 140 splits
+takes 820 + 2 x 140 = 1,100 cycles with the skid buffer, which is exactly the
+line's budget, so the path from ``hd_valid`` to the banks must not lose a cycle
+anywhere, at line and frame ends included. The testbench measures it as the
+figure ``line_cycles``.
+
+Accumulator map
+~~~~~~~~~~~~~~~
+
+The accumulator has 3 faces of 8 x 8 cells in 10 offset bins, 1,920 cells in
+all. Cell (face f, column u, global row v, bin b) lies in bank
+``2 * (v % 2) + (u % 2)`` at word ``((b * 3 + f) * 4 + v / 2) * 4 + u / 2``.
+Each bank therefore holds 1,920 / 4 = 480 cells. The highest word is
+((9 x 3 + 2) x 4 + 3) x 4 + 3 = 479, so 480 of the macro's 512 words are used and
+words 480 to 511 are never written or read. A bilinear footprint covers two
+adjacent columns and two adjacent rows, so it always has one cell of each
+parity and writes exactly one word in each bank. Both half faces of faces 1 and 2
+start on an even row (0 and 4), so clamping the footprint inside its half face
+keeps this property.
+
+For example, a point at column 2.6 and row 5.3 of face 0 in bin 3 lies between
+the cell centres 2.5 and 3.5 and between 4.5 and 5.5, so its footprint is
+u0 = 2, v0 = 4. Its cells (2, 4), (3, 4), (2, 5) and (3, 5) lie in banks 0, 1, 2
+and 3, all at word ((3 x 3 + 0) x 4 + 2) x 4 + 1 = 153. Moving the point to row
+6.3 gives v0 = 5, and then banks 2 and 3 take word 153 while banks 0 and 1 take
+word 157 (row 6).
+
+Banks
+~~~~~
+
+Each bank is one ``RM_IHPSG13_2P_512x32_c2_bm_bist`` behind the wrapper
+``erne_sram_2p_512x32``, read on port A and written on port B, with A_DLY and
+B_DLY tied to 1 and the BIST pins held inactive. A bank accepts one update a
+cycle in a four-stage pipeline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Registers at its end
+   * - 0
+     - read issue (address and enable to port A)
+     - macro read latch, ``access_word``
+   * - 1
+     - macro access, forward decision
+     - ``rd_q`` (the only load on the read-data pins), forward selects
+   * - 2
+     - forward select, 32-bit add, saturation at 2^32 - 1, write mux
+     - ``wr_q``
+   * - 3
+     - write on port B
+     - ``forward1_q``, then ``forward2_q``
+
+The macro returns to a read only what was written before the read's cycle.
+When an update reaches its add stage, the three updates just ahead of it are in
+``wr_q``, in ``forward1_q`` and in ``forward2_q``, and the last of them was
+written in the same cycle as this update's read. So we forward three results,
+newest first. The datasheet leaves a read and a write of one word in one cycle
+undefined, and that read data is never used, because the third forward replaces
+it. The loop from ``wr_q``
+through forward select, add, saturation and write mux back to ``wr_q`` closes in
+one cycle. It runs along the macro's 685 um pin edge, so the adder and the
+saturation sit at the middle of the edge and only the registers spread along it.
+
+Peak engine and frame end
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The peak engine starts when the last slot of the frame has left the banks. It
+walks every line (bin, face, segment, column) and reads each new row of the
+3 x 3 x 3 window once: three columns by up to three bins, mapped across the face
+and fold seams. Two of the three columns always share a bank, so a row takes two
+phases of one cycle a bin, that is 6 cycles in bins 1 to 8 and 4 cycles in bins
+0 and 9, where one bin of the window is missing. A line has 10 rows on face 0
+(rows -1 to 8, the outer two from faces 1 and 2) and 5 rows in each half face
+(rows 0 to 4, row 4 from face 0), so a bin has 8 x 10 + 2 x 2 x 8 x 5 = 240 rows.
+Each of the first 64 peaks pauses the walk for a re-read of its 27 cells, one a
+cycle, for the centroid. The records go out in visiting order, then the
+trailer, and then port B writes zero into all 480 words of every bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame-end step
+     - Cycles
+   * - walk, 240 rows in each of 8 inner bins at 6 cycles
+     - 11,520
+   * - walk, 240 rows in each of 2 outer bins at 4 cycles
+     - 1,920
+   * - centroid re-reads, 64 peaks at 27 cycles
+     - 1,728
+   * - clear, 480 words
+     - 480
+   * - total before pipeline and handshake overheads
+     - 15,648
+   * - budget, last pair accepted to ``hd_ready`` high
+     - 20,000
+
+About 4,350 cycles (22%) remain for the pipeline latencies, the centroid
+divisions that do not overlap the walk, and the records' handshake with the top,
+which takes peaks at full rate. These are planning estimates from the
+sequencer as written. The figure ``frame_end_cycles`` from the testbench's
+``+test=frame_end`` run, in which every cell exceeds the threshold and every
+head sends 64 peaks, will replace them.
+
+The same clear runs after every release of the core reset, before ``hd_ready``
+first rises, because the macros power up and leave scan test with random
+contents.
+
+Ring node
+~~~~~~~~~
+
+Each level has one ring node in the ``clk_ring`` domain. Every ring byte passes
+through two registers, so a node adds two ring cycles. A write or read request
+addressed to the node goes into a holding register (address, data and the read
+flag, without reset) and raises ``request``. The core sees ``request`` through a
+two-flop synchronizer, samples the holding register in its strobe cycle and
+answers with ``acknowledge``, which returns through another two-flop synchronizer.
+The holding register is written at least one ring cycle before ``request``
+rises and not again until ``acknowledge`` has fallen, so its bits are stable
+whenever the core can sample them. The read data go the other way in
+``read_capture``, which the core loads before raising ``acknowledge`` and the ring
+side copies once it sees the synchronized ``acknowledge``. The node also sees the
+core's reset state and ``commit_pending`` through two-flop synchronizers.
+
+The settings follow *Erne-PDE interface* (Registers and Commit). Writes to shadowed
+registers are refused while a commit is pending, so a rotation can never be
+applied half changed.
+
+The top
+-------
+
+Records from the four partitions are written as they arrive into the peak list
+(``RM_IHPSG13_1P_256x64_c2_bm_bist``), one 64-entry region a head, through a
+two-entry buffer each. A trailer marks its region collected with the frame
+number, and the frame work starts once every enabled head is collected with one
+frame number, as *Erne-PDE interface* (The top) says. The normalizer then reads
+each peak, builds its face vector and scales it to a Q1.15 unit normal (a square
+root, one bit a cycle, then three divisions side by side), about 42 cycles a
+peak. One unit of three multipliers rotates the normal into the robot's frame
+and then compares it with one plane-list entry a cycle. The normalizer prepares
+the next peak while the current one is merged, so it adds only its first peak's
+42 cycles to the frame work.
+
+The worst frame has 256 peaks against a full list of 64 planes. The rotation
+and merge unit as written takes six slots a peak plus one for each list entry,
+and the plane stream sends a header and 64 beats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame-work step
+     - Cycles
+   * - first normalization
+     - 42
+   * - rotation and merge, 256 x (6 + 64)
+     - 17,920
+   * - header and 64 plane beats at full rate
+     - 65
+   * - total, last ``pk_last`` to last beat
+     - 18,027
+   * - budget
+     - 20,000
+
+The first estimate counted 4 cycles for the rotation (256 x 4 + 256 x 64 =
+17,408). The unit's two extra slots still leave 1,973 cycles (10%). The list fills from empty
+in every frame, so a real frame compares against fewer entries than this bound.
+
+The pass-through pipe is three flop stages from ``pt_in`` to ``pt_out``, exactly
+three ``clk_pt`` cycles, never retimed, merged or clock gated, and cleared by
+``rst_pt_n``. Its stages stand at the north end, the middle and the south end of
+the spine, so each hop covers about 1.1 mm in 6.67 ns.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Clock to read data, slow corner (ns)
+   * - vote banks
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 16
+     - 685.49 x 219.77
+     - 6.56
+   * - peak list
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 1
+     - 784.48 x 118.78
+     - 5.15
+   * - plane list
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 1
+     - 784.48 x 64.36
+     - 5.15
+
+Every pin of these macros lies on one long edge, and each macro blocks Metal1 to
+Metal4 over its whole area, so the logic that serves a macro sits along that
+edge.
+
+Floorplan
+---------
+
+Utilization is the placed standard-cell area after timing repair and before the
+clock tree (fill, decap and taps aside), divided by the level's placement area,
+which is its core less its macros and their halos. The figures below assume
+17 um2 a placed cell. They are planning estimates until the first synthesis
+and placement replace them.
+
+Partition
+~~~~~~~~~
+
+Two banks sit side by side against the north edge (R0, pins facing south) and
+two against the south edge (MX, pins facing north), 10 um apart. The logic band
+between them holds, from west to east, the lanes, the arbiter and the peak
+engine, with each bank's logic under its macro's pin edge and ``rd_q`` next to
+the read-data pins.
+
+The width follows from the banks: 2 x 685.49 + 10 = 1,381 um, plus the core
+margins, about 1,390 um. The band must hold 30,000 cells of 17 um2 at 62%, that
+is 30,000 x 17 / 0.62 = 822,600 um2, which over 1,381 um is a band of about
+596 um. With two banks of 219.77 um, a 10 um halo on the band's side of each and
+the core margins, the height is about 596 + 2 x 219.77 + 2 x 10 + 8 = 1,064 um,
+so the partition is about 1,390 x 1,060 um.
+
+The ``hd_*`` and scan pins are on the west edge and ``pk_*``, ring, clock and
+reset pins on the east edge at its south end, all within the band's span. A head
+port has 135 pins (128 data, valid, last, four frame bits and ready) and the
+scan ports 24 more. On the horizontal pin layer (Metal3, 0.42 um pitch) the
+band's 596 um offer about 1,400 tracks, so every pin can sit on every other
+track with room to spare.
+
+Top
+~~~
+
+Heads 0 and 1 are on the west side (head 0 north in R0, head 1 south in MX),
+heads 2 and 3 on the east side (head 2 north in MY, head 3 south in R180), so
+every partition's east-edge pins face the die's centre. A vertical spine of
+about 140 um separates the columns. A band of 160 um between the two rows holds
+the peak list west of the spine and the plane list east of it (R0, pins facing
+south, with their logic below them). The lists cannot be turned to fit the
+spine, because turning them would put their Metal2 pins and Metal4 supply pins
+against the layers' directions. Channels of 15 um along the west and east edges
+hold the buffers of the head ports and of the partitions' scan ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dimension
+     - Derivation
+     - um
+   * - die width
+     - 15 + 1,390 + 140 + 1,390 + 15
+     - 2,950
+   * - die height
+     - 1,060 + 160 + 1,060
+     - 2,280
+   * - die area
+     - 2,950 x 2,280
+     - 6.73 mm2
+
+The die stays 0.27 mm2 (4%) inside the 7 mm2 outline. The top's own 17,000
+cells (289,000 um2) sit in the spine, the band less the lists, and the
+channels, about 690,000 um2 in all, which gives the top about 42% utilization. Over the
+whole die, 137,000 cells (2.33 mm2) on the die less its 18 macros (4.17 mm2)
+come to about 56%. The 62% target is held at each partition, where nearly nine
+tenths of the cells are.
+
+Spine tracks and pins
+~~~~~~~~~~~~~~~~~~~~~
+
+The spine's width is set by its wiring. At its busiest section, beside the band,
+it carries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Count
+   * - pass-through, one stage to the next
+     - 192
+   * - plane stream (64 data, valid, last, ready)
+     - 67
+   * - ring hops, clocks, resets, scan enable and mode, the top's own chains
+     - about 20
+   * - total
+     - about 280
+
+On 140 um, Metal2 and Metal4 (0.48 um pitch) give 291 vertical tracks each and
+TopMetal1 (3.28 um pitch) about 40 between its supply straps. The 280 nets use
+less than half of the 582 Metal2 and Metal4 tracks, which leaves the rest to the
+spine's own logic. The south edge at the spine carries the same 192 + 67 + 18
+ring pins, three clocks, three resets, scan enable and mode and the top's 18 own
+scan pins, about 300 pins. Metal2 and Metal4 offer 582 pin tracks on the
+spine's 140 um, about twice the need. The partitions' 96 scan pins at the top
+sit beside the head ports in the west and east channels, not here.
+
+Power and layers
+~~~~~~~~~~~~~~~~
+
+Partitions route signals on Metal1 to Metal5 and carry their grid on Metal5
+(horizontal straps that also cross the banks' Metal4 supply pins) and TopMetal1
+(vertical straps, which are the partition's supply pins). The top routes
+signals up to TopMetal1 and adds horizontal TopMetal2 straps, the chip's power,
+which feed the partitions through TopVia2.
+
+The static drop of each rail must stay within 3% of the supply. The partition
+and the top drops add, so we give 2.0% to the partition, measured from its
+TopMetal1 pins, and 1.0% to the top, measured from its TopMetal2 pins to the
+partitions' pins. At the typical corner's 1.20 V these are 24 mV and 12 mV.
+
+Clock tree
+----------
+
+The binding path is a bank's read. The macro's clock to read data is 6.56 to
+6.62 ns at the slow corner, about 6.96 ns with the 5% derate. The scan flop's
+setup at ``rd_q``, the 0.234 ns uncertainty and the wire leave only about
+0.3 ns of the 7.8125 ns period. The clock tree therefore delivers the banks'
+clock pins about 0.4 ns before the bank flops. The paths into a macro give that
+up from their slack (the address has about 5 ns to spare), and hold into the
+macros gets easier by the same amount. The top's lists (5.15 ns) are clocked the
+same way.
+
+In the partition, ``clk_core`` drives one tree for the flops and clock gates and
+an early branch for the eight macro clock pins. The kit's fanout limit of 8
+holds for the tree too, so a leaf buffer drives at most eight sinks. Clock gates
+(``sg13g2_slgcp_1`` behind ``erne_clock_gate``) serve the lanes, each bank and
+the peak engine. ``clk_ring`` has a small tree of its own. At the top,
+``clk_core`` reaches the four partitions' clock pins, the top's flops and the
+lists. The top's tree allows for the insertion delay that the partition's
+timing view gives, so that the ``pk_*`` registers on both sides see the clock
+within the skew of a flop-to-flop path. ``clk_pt`` runs along the spine to the
+pass-through stages and is never gated.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the level's registers, so
+they hold before and after the clock tree. The head, plane-stream,
+pass-through and ring budgets at the top are the specification's limits. The
+partition's follow from the top's:
+
+* The head ports get the top's 3.5 ns plus the top's port buffer and the wire
+  from the die's west edge to the partition's, across the 15 um channel. A
+  ``sg13g2_buf_4`` with its short wire takes about 0.25 ns at the slow corner
+  with derate. We round this up to 0.4 ns, which also leaves room for a hold
+  buffer, so the partition sees 3.9 ns outside.
+* The ``pk_*`` ports join the partition to the top's two-entry buffers at the
+  spine, less than 200 um away. We split the core period evenly: 3.5 ns outside
+  on each side.
+* The ring keeps the top's 25 ns on every hop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Interface
+     - Clock
+     - Outside (ns)
+     - Inside (ns)
+   * - top
+     - head streams
+     - ``clk_core``
+     - 3.5
+     - 4.08
+   * - top
+     - plane stream
+     - ``clk_core``
+     - 3.1
+     - 4.48
+   * - top
+     - pass-through
+     - ``clk_pt``
+     - 3.0
+     - 3.47
+   * - top
+     - ring
+     - ``clk_ring``
+     - 25
+     - 23.5
+   * - partition
+     - head stream
+     - ``clk_core``
+     - 3.9
+     - 3.68
+   * - partition
+     - peaks to the top
+     - ``clk_core``
+     - 3.5
+     - 4.08
+   * - partition
+     - ring
+     - ``clk_ring``
+     - 25
+     - 23.5
+
+Inside is the period less the outside budget and the setup uncertainty. Every
+input is driven by a ``sg13g2_buf_4``. A partition output sees the top's buffer
+beside the pin and up to 50 um of wire, 10 fF. A top output sees the chip's
+receiving buffer and about 100 um of its wire, 20 fF. The slew limit is 1.0 ns
+and the fanout limit 8 at both levels.
+
+Crossings between ``clk_ring`` and ``clk_core`` are bounded to one core period
+without clock latency and carry no hold check. That keeps every bit of the
+holding register and of ``read_capture`` ahead of the synchronized request or
+acknowledge that qualifies it. The reset pins are bounded from the pin to their
+synchronizers: one core period for ``rst_core_n`` at the top, of which 4 ns are
+the partition's, 5 ns for ``rst_pt_n``, and 25 ns for ``rst_ring_n``, of which
+20 ns are the partition's. No clock group or full false path is used.
+
+Resets
+------
+
+What a reset of one domain alone does, and that no port accepts a transfer while
+the logic behind it is in reset, is specified in *Erne-PDE interface* (Clocks and
+resets). The minimum lengths given there are derived here.
+
+``rst_core_n``, 250 ns (five ring periods)
+   The core's flops clear at once, because the assertion is asynchronous, and
+   the banks are cleared after the release. The pulse must be long enough for
+   the ring side to notice it. The core's reset state reaches the ring node
+   through a two-flop synchronizer, which takes up to three ring periods from an
+   arbitrary phase (150 ns), and the node drops a pending ``request`` at the
+   next ring edge (200 ns). If the core left reset earlier, its request
+   synchronizer could still see the old ``request`` and apply a write after the
+   reset. The fifth period is margin.
+
+``rst_ring_n``, 250 ns
+   The ring's flops clear at once and ``request`` falls with them. The core must
+   see the fall (two core edges) and drop ``acknowledge`` (one more), about
+   24 ns, before the ring node can leave reset, which it does two ring edges
+   after the pin's release. We use the core reset's length, so that one tester
+   pulse serves both.
+
+``rst_pt_n``, 30 ns (four pass-through periods)
+   The three stages clear at once. The synchronized release comes two
+   ``clk_pt`` edges after the pin, and the pulse covers one more period for the
+   pin's own skew across the spine.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - ``scan_mode``
+     - ``scan_en``
+     - Timed
+   * - ``func``
+     - as in Clocks
+     - 0 (case analysis)
+     - 0 (case analysis)
+     - functional paths, crossings bounded
+   * - ``shift``
+     - all at 50 ns
+     - 1 (case analysis)
+     - free
+     - shift and capture paths at the tester's rate
+
+Each level has one SDC for both modes, which reads the mode from
+``SIGNOFF_MODE`` (``func`` when it is not set). In shift mode the tester drives
+every clock from one source, so the clocks are timed together, and the reset
+pins and ``scan_en`` are timed against them with 20 ns outside at the top and
+21 ns at the partition. In func mode the scan ports carry nothing and take the
+smallest functional budget of the level (3.0 ns at the top, 3.5 ns at the
+partition).
+
+Scan
+----
+
+Every flop is a mux-D scan flop (``sg13g2_sdfrbpq_1`` or a larger twin), swapped in after the
+floorplan and stitched by location by the project's own database scripts.
+Scan ports are declared in the RTL, with the outputs tied low until the chains
+are stitched. A chain holds at most 600 flops of one clock domain, so no lockup
+latch is needed, and the chains of a domain are balanced near 560. No chain
+ends on a synchronizer's first stage. In scan mode the reset synchronizers pass
+the pin's reset, and every clock gate is opened by ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Domains
+   * - partition
+     - 12 (``HEAD_SCAN_CHAINS``)
+     - ``clk_core`` and one ``clk_ring`` chain
+   * - top, own
+     - 9 (``TOP_SCAN_CHAINS``)
+     - ``clk_core``, one ``clk_pt`` chain (576 pipe flops and the synchronizer),
+       one ``clk_ring`` chain
+   * - top, ports
+     - 9 + 4 x 12 = 57
+     - the top's own chains in the low bits, then partitions 0 to 3
+
+Eleven core chains of at most 600 hold up to 6,600 flops in a partition. The
+chain counts are set from the first synthesis's flop count.
+
+Kit update
+----------
+
+After sign-off the kit bans ``sg13g2_buf_1``, ``sg13g2_inv_1``, the tri-state
+buffers ``sg13g2_ebufn_*`` and ``sg13g2_dlygate4sd1_1``, and raises wire
+capacitance by 12% on Metal1 to TopMetal1. The ECO replaces every banned cell in
+place by an allowed one and moves no macro, pin or partition, so the frozen design leaves room
+beside drive-1 cells and setup slack for the higher capacitance.
