@@ -8,6 +8,7 @@ import unittest
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
 
 import erne_model as em  # noqa: E402
+import scenes  # noqa: E402
 
 
 def pixel(x, y, z, d):
@@ -687,6 +688,61 @@ class EndToEndTest(unittest.TestCase):
         self.assertLess(abs(normal[0]) + abs(normal[1]), 3000)
         self.assertLess(normal[2], -32000)
         self.assertEqual(offset, fields["offset"])
+
+
+class SceneTest(unittest.TestCase):
+
+    def test_line_split_count(self):
+        line = scenes.line(3)
+        self.assertEqual(len(line), 960)
+        self.assertEqual(sum(len(em.pair_slots(pair)) == 2 for pair in line), 140)
+        self.assertEqual(em.line_cycles(line), 1100)
+        line = scenes.line(4, splits=10, empty=300)
+        self.assertEqual(sum(len(em.pair_slots(pair)) == 0 for pair in line), 300)
+        self.assertEqual(em.line_cycles(line), 970)
+
+    def test_repeatable(self):
+        self.assertEqual(scenes.line(7, splits=5), scenes.line(7, splits=5))
+        self.assertEqual(scenes.plane_pairs(2, (0, 0, -1), 900, 50), scenes.plane_pairs(2, (0, 0, -1), 900, 50))
+        self.assertNotEqual(scenes.plane_pairs(2, (0, 0, -1), 900, 50), scenes.plane_pairs(3, (0, 0, -1), 900, 50))
+        pixels = scenes.plane_pixels(2, (0, 0, -1), 900, 4)
+        self.assertEqual(scenes.plane_pairs(2, (0, 0, -1), 900, 2), [em.pack_pair(*pixels[:2]), em.pack_pair(*pixels[2:])])
+
+    def test_far_pixels(self):
+        pixels = scenes.far_pixels(5, 5000)
+        self.assertTrue(all(em.pixel_votes(word) is None for word in pixels))
+        self.assertGreaterEqual(min(word & 0xFFFF for word in pixels), 4000)
+
+    def test_floor_with_z_noise(self):
+        pairs = scenes.plane_pairs(1, (0, -1, 0), 1500, 4000, normal_noise=0.0, z_noise=0.05)
+        z_positive = sum(em.unpack_pixel(pair & (2**64 - 1))[2] > 0 for pair in pairs)
+        self.assertTrue(1000 < z_positive < 3000)
+        head = em.Head()
+        head.frame([], 0)
+        records, _, _ = head.frame(pairs, 1)
+        self.assertEqual([(em.unpack_record(record)["face"], em.unpack_record(record)["half"]) for record in records],
+                         [(2, 1)])
+
+    def test_mixture(self):
+        pairs = scenes.mixture(8, [((0, 0, -1), 1400, 3, None), ((1, 0, 0), 2600, 1, None)], 4000, far_share=0.2)
+        far = sum(em.pixel_votes(word) is None for pair in pairs for word in em.unpack_pair(pair))
+        self.assertTrue(1200 < far < 2000)
+        head = em.Head()
+        head.frame([], 0)
+        records, _, _ = head.frame(pairs, 2)
+        self.assertEqual(sorted(em.unpack_record(record)["face"] for record in records), [0, 1])
+
+    def test_expected_planes(self):
+        heads = {number: em.Head() for number in (0, 1)}
+        for head in heads.values():
+            head.frame([], 0)
+        scene = {number: (heads[number], scenes.plane_pairs(10 + number, (0, 0, -1), 1400, 3000)) for number in heads}
+        top = em.Top()
+        top.head_enable = 0x3
+        frames = scenes.expected_planes(scene, 6, top)
+        self.assertEqual(len(frames), 1)
+        header = em.unpack_header(frames[0][0][0])
+        self.assertEqual((header["frame"], header["count"], header["heads"]), (6, 1, 3))
 
 
 if __name__ == "__main__":
