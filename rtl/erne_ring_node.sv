@@ -54,6 +54,7 @@ module erne_ring_node (
   logic [2:0] next_index;
 
   logic        write_active;
+  logic        read_launch;
   logic        fetch_active;
   logic        request;
   logic        acknowledge_ring;
@@ -119,7 +120,7 @@ module erne_ring_node (
                      && stage2_data[7:5] == node
                      && stage2_data[2:1] == RING_STATUS_UNSEEN;
   assign operation = stage2_data[4:3];
-  assign busy = write_active || request || acknowledge_ring;
+  assign busy = write_active || read_launch || request || acknowledge_ring;
   assign read_in_progress = busy && hold_read;
 
   always_comb begin
@@ -168,9 +169,12 @@ module erne_ring_node (
   always_ff @(posedge clk_ring or negedge rst_ring_n) begin
     if (!rst_ring_n) begin
       write_active <= 1'b0;
+      read_launch <= 1'b0;
       fetch_active <= 1'b0;
       request <= 1'b0;
     end else begin
+      read_launch <= accept_read;
+
       if (accept_write) begin
         write_active <= 1'b1;
       end else if (!stage2_valid || stage2_index == 3'd5) begin
@@ -184,9 +188,10 @@ module erne_ring_node (
       end
 
       // A core reset abandons the request, so the write never lands after it.
+      // Requests rise a ring cycle after the holding register is written.
       if (!core_ready_ring || acknowledge_ring) begin
         request <= 1'b0;
-      end else if (accept_read) begin
+      end else if (read_launch) begin
         request <= 1'b1;
       end else if (write_active && stage2_valid && stage2_index == 3'd5) begin
         request <= 1'b1;
