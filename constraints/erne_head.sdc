@@ -85,6 +85,13 @@ set_input_delay {*}$outside -min 0.0 $ring_inputs
 set_output_delay {*}$outside -max 25.0 $ring_outputs
 set_output_delay {*}$outside -min 0.0 $ring_outputs
 
+# Partition index
+# The top ties head_index to each copy's number, so it never changes while the clocks run. The bound
+# only keeps the pins constrained.
+set_max_delay -ignore_clock_latency -from [get_ports {head_index[*]}] 20.0
+# A tied pin has no hold relation to any clock.
+set_false_path -hold -from [get_ports {head_index[*]}]
+
 # Scan ports
 # The stitching decides which domain each chain serves, so every scan port is timed against every clock.
 # In func mode the ports carry nothing, and the crossing bounds below take the pairs of clocks.

@@ -4,8 +4,8 @@ patience = 2
 
 [files]
 synth = "build/erne_head/synth/erne_head.v"
-odb = "build/erne_head/final/erne_head.odb"
-gds = "build/erne_head/final/erne_head.gds"
+odb = "build/erne_head/6_final.odb"
+gds = "build/erne_head/6_final.gds"
 
 # Modes: one SDC, which reads SIGNOFF_MODE
 [[mode]]
@@ -79,6 +79,31 @@ scheme = "other"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["shift"]
 reason = "the tester drives the reset pins in step with the 50 ns shift clock, and scan_mode routes them past the synchronizers"
+
+# Ring node handshake: request and acknowledge levels, and the commit-pending level, each into a
+# two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.acknowledge", "commit_pending"]
+reason = "four-phase request and acknowledge levels of the ring node, and the commit-pending level, each held until the other side has answered"
+
+# Holding register into the core: sampled only in the strobe cycle that the synchronized request opens
+[[crossing]]
+scheme = "qualified"
+from = ["reg_address", "reg_wdata", "u_ring_node.hold_read"]
+reason = "the ring node's holding register, written before request rises and not again until acknowledge falls; the core samples it only in the strobe cycle after the synchronized request"
+
+# Read data back to the ring: copied only once the synchronized acknowledge is seen
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.read_capture"]
+reason = "loaded by the core before acknowledge rises and only on a new request; the ring side copies it in the cycle that it sees the synchronized acknowledge"
+
+# Partition index: tied at the top
+[[crossing]]
+scheme = "static"
+from = ["head_index"]
+reason = "the top ties each partition's index to a constant"
 
 # Scan ports are in the RTL with their outputs tied low, and the layout swaps and stitches the flops
 [[inserted]]

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/erne_top/synth/erne_top.v"
-odb = "build/erne_top/final/erne_top.odb"
-gds = "build/erne_top/final/erne_top.gds"
+odb = "build/erne_top/6_final.odb"
+gds = "build/erne_top/6_final.gds"
 
 # Modes: one SDC, which reads SIGNOFF_MODE
 [[mode]]
@@ -29,9 +29,9 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 # The hardened partition, placed four times
 [[macro]]
 name = "erne_head"
-lef = "build/erne_head/views/erne_head.lef"
-gds = "build/erne_head/final/erne_head.gds"
-lib = { slow = "build/erne_head/views/erne_head_slow.lib", typical = "build/erne_head/views/erne_head_typical.lib", fast = "build/erne_head/views/erne_head_fast.lib" }
+lef = "build/erne_head/abstract/erne_head.lef"
+gds = "build/erne_head/6_final.gds"
+lib = { slow = "build/erne_head/abstract/erne_head_slow.lib", typical = "build/erne_head/abstract/erne_head_typical.lib", fast = "build/erne_head/abstract/erne_head_fast.lib" }
 
 [timing]
 max_fanout = 8
