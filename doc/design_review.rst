@@ -1,0 +1,219 @@
+Design review
+=============
+
+The plan was reviewed before any design work by working concrete cases through
+it against the requirements: area and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards. Every finding was fixed in the plan before the RTL was
+written. Bench runs are named by their plusargs (``+test=NAME``), model tests by
+their names in ``tests/model/test_model.py``, and unit benches by their folder
+under ``tests/units``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A non-voting pixel (offset of 4,000 mm or more) still took a bank slot,
+       so a line with 140 split pairs and one such pair took 1,101 cycles, and a
+       line of far background up to 1,920.
+     - serious
+     - A pair takes 0, 1 or 2 slots by its voting pixels and whether their
+       words differ.
+     - ``+test=workload`` (far pixels in lines of 140 splits, ``line_cycles``
+       at most 1,100); ``test_line_cycles``, ``test_one_and_no_voting_pixel``
+   * - DR-2
+     - A point at row 3.8 of face 1 put 0.3 of its vote into row 4, which
+       belongs to the other half face, at least 70 degrees away.
+     - serious
+     - The footprint is clamped inside its half face. Both halves start on an
+       even row, so each bank still gets one word.
+     - ``test_half_face_edges``; ``+test=scenes``
+   * - DR-3
+     - After power-up, a core reset in mid-frame or scan test, the banks held
+       random or partial counts and the next frame reported false peaks. An
+       empty FIFO also raised ``hd_ready`` during reset.
+     - serious
+     - Every ready is a register that resets to 0. A 480-cycle clear runs after
+       every core reset before ``hd_ready`` rises, and pairs are dropped up to
+       the next ``hd_last``.
+     - ``+test=resets`` (reset in mid-frame, access in the first cycle after);
+       ``test_frame_after_reset_is_dropped``, ``test_clear``; the four-state
+       simulation
+   * - DR-4
+     - Weights formed as products of two 8-bit fractions made a vote 65,536
+       counts, so a count saturated after 65,536 votes (34 lines of a floor)
+       and shifted the centroid by up to half a cell.
+     - serious
+     - Weights are rounded to 8 bits and sum to 256, so a 32-bit count holds
+       16.7 million votes.
+     - ``test_accumulate_and_saturate``; ``tests/units/bank`` (saturation at
+       2^32 - 1); ``+test=backpressure`` (strength saturation)
+   * - DR-5
+     - Folding by negating the whole normal kept the unsigned offset, so floor
+       pixels with z noise above 0 voted for a ceiling at the same distance.
+     - serious
+     - The fold reflects the normal in the image plane (z to -z) and keeps x, y
+       and the offset. Clamping z to 0 was not taken, because it piles such
+       normals onto one row.
+     - ``test_fold_of_z``; ``+test=scenes`` (floor and walls with z noise of
+       both signs)
+   * - DR-6
+     - A head that stopped mid-frame, a frame shorter than the top's merge, or
+       a stalled plane stream made the top wait for ever or overwrite unmerged
+       peaks, and then all four heads stopped.
+     - serious
+     - Peaks are written to the peak list on arrival. A collected flag holds
+       only that head's ``pk_ready`` until its region is read, and the
+       head-enable mask acts at once.
+     - ``+test=heads`` (silent head, disabled over the ring);
+       ``+test=frame_end`` (one-line frame); ``+test=backpressure`` (long
+       ``pl_tready`` stall)
+   * - DR-7
+     - A rotation takes twelve ring writes (at least 1,840 core cycles), and a
+       frame starting among them was rotated by a torn matrix. A ring reset
+       during the holding register's capture applied a mixed word.
+     - serious
+     - Shadow registers with a commit applied at the next frame boundary. The
+       holding register's data have no reset, only its request flop has one.
+     - ``+test=ring`` (frame start during a twelve-write update);
+       ``+test=reset_sweep`` (ring reset in each cycle of a transfer)
+   * - DR-8
+     - A core reset alone silently restored the default settings, and a ring
+       write during it was lost or overwrote the previous one.
+     - serious
+     - A core reset restores the defaults and sets a sticky status bit. The
+       node refuses and reports writes while its core is in reset or busy.
+     - ``+test=ring`` (core reset with settings loaded, status read back);
+       ``+test=resets`` (writes during the reset)
+   * - DR-9
+     - The cell table summed to 33,500 a partition (151,000 in all) against a
+       band sized for 30,000, and a credit FIFO behind free-running lanes needed
+       about 2,000 flops that no budget held.
+     - serious
+     - The budget was summed again to 30,000. Lanes stall through their clock
+       gates behind a two-entry skid buffer, and units are budgeted in um2 as
+       well as cells.
+     - first synthesis, cells and um2 per unit in ``runs/``
+   * - DR-10
+     - A 60 um spine gave 268 vertical pin tracks against 293 to 360 south-edge
+       pins and about 420 vertical nets, and had no room for the top's logic.
+     - serious
+     - The spine is about 140 um. The partitions' scan pins moved to their head
+       side, and the specification keeps a spine track and pin budget.
+     - floorplan run and ``scripts/check_floorplan.py``; global-route
+       overflow of the top in ``runs/``
+   * - DR-11
+     - Negating a Q1.15 component of -1.0 overflowed back to -1.0.
+     - minor
+     - No longer arises, because the fold negates only a positive z.
+     - ``test_minus_one_x``, ``test_plus_one_x``,
+       ``test_minus_one_on_two_axes``; ``+test=scenes``
+   * - DR-12
+     - A core reset in mid-stream cut a plane frame without ``pl_tlast``, and
+       the receiver joined it to the next frame.
+     - minor
+     - Each frame starts with a header beat carrying a fixed marker, the frame
+       number, the plane count and the drop count.
+     - ``+test=resets`` (plane stream cut by a core reset, next frame
+       recognized by its header)
+   * - DR-13
+     - Up to 256 peaks can leave more than 64 distinct planes, and no rule said
+       which the plane list keeps.
+     - minor
+     - The list keeps the 64 strongest planes and counts the dropped ones in
+       the header.
+     - ``+test=backpressure`` (more than 64 planes over four heads)
+   * - DR-14
+     - Ties "by lower address" did not decide between cells of different
+       banks, which share word addresses.
+     - minor
+     - Ties go to the lower linear cell index (bin, face, row, column).
+     - ``test_tie_rule``, ``test_tie_across_bins_and_seam``; ``+test=scenes``
+   * - DR-15
+     - The plan gave 3.9 ns inside the block to every port, but the
+       pass-through has only 3.47 ns.
+     - minor
+     - Each interface's inside budget is stated separately.
+     - placed timing of the ``pt_*`` ports at the top; ``+test=pass_through``
+       for the three-cycle latency
+   * - DR-16
+     - One shared multiplier took 12 cycles a peak against one peak every 3
+       cycles from four partitions, which stalled them inside their frame end.
+     - minor
+     - Rotation moved into the top's frame work on a three-multiplier unit,
+       worst case about 18,000 cycles.
+     - ``+test=frame_end`` (64 peaks from every head, ``frame_end_cycles`` and
+       ``frame_work_cycles``)
+
+The bank's read path was worked through again in the same review: 6.62 ns clock
+to data at a realistic slew and load, 6.96 ns with derate, leaves about 0.3 ns,
+to which the early macro clock adds about 0.4 ns. The three-deep forwarding, the
+six reads a step of the peak walk and the pin sides of the four partition
+orientations were checked and held.
+
+Second review
+-------------
+
+A second reading of the plan found five more cases. Each held for the plan, and
+each was settled in *Erne-PDE interface* before the units concerned were
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 36 24
+
+   * - Case
+     - Failing case
+     - Settled by
+     - Covered by
+   * - 1
+     - Rounding the three bilinear weights separately can make the fourth 256
+       minus 257, that is -1, which added to an empty cell gives 2^32 - 1 and a
+       full-scale false peak. It happens whenever the two fractions multiply to
+       128.
+     - Only the corner product is rounded (``p11``). The weights are ``p11``,
+       ``fu - p11``, ``fv - p11`` and ``256 - fu - fv + p11`` in nine bits, never
+       negative and always 256 in sum (Votes, step 7).
+     - ``test_weights_never_negative``, ``test_p11_rounding``;
+       ``tests/units/front`` (every slot against the vote arithmetic)
+   * - 2
+     - After a core reset, one head drops the rest of frame 8 while another
+       drops the end of frame 7, and the top then merges frames one apart for
+       ever, since nothing on the ports names the frame.
+     - Each head stream carries ``hd_frame``, read with the pair that has
+       ``hd_last``. The trailer carries it to the top, which merges only
+       regions of one frame number and discards older ones (The top, Frame
+       start).
+     - ``+test=resets`` (head 0 votes frame 7 first while heads 1 to 3 vote
+       frame 6, and only frame 7 is merged)
+   * - 3
+     - A head disabled after its peaks were collected kept its region, so when
+       enabled again hundreds of frames later its stale planes were merged into
+       the current frame.
+     - Clearing a head's enable bit clears its collected flag and region. While
+       disabled its records are taken and discarded, and after it is enabled
+       again the top discards up to the next trailer (The top, Head enable).
+     - ``+test=heads`` (head 2 disabled once collected, heads 2 and 3 enabled
+       again)
+   * - 4
+     - Shadow writes accepted between a commit and the frame boundary that
+       applies it mixed two rotation sets into one active matrix.
+     - While a commit is pending, writes to shadowed registers are refused with
+       status 3. ``STATUS``, ``COMMIT`` and ``HEAD_ENABLE`` are still taken, so a
+       silent head can be disabled (Registers, Commit).
+     - ``+test=ring`` (shadow writes refused while a commit is pending)
+   * - 5
+     - No unit turned a cube-face peak into the unit normal that rotation and
+       merging need. A peak at face position (0.9, 0.9) has length 1.62, which
+       overflows Q1.15 after rotation and lets a 5 degree merge limit accept
+       planes 67 degrees apart.
+     - A peak record carries face, half, refined position, offset and strength
+       (Peak records). The top normalizes each peak to a Q1.15 unit vector
+       before rotation, while the previous peak is merged (The top, Normal).
+     - ``tests/units/top``; ``+test=scenes``, ``+test=frame_end``
