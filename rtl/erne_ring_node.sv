@@ -51,6 +51,7 @@ module erne_ring_node (
   logic       stage2_valid;
   logic [7:0] stage2_data;
   logic [2:0] stage2_index;
+  logic [2:0] node_q;
   logic [2:0] next_index;
 
   logic        write_active;
@@ -112,12 +113,19 @@ module erne_ring_node (
 
   assign ring_address = stage1_data;
 
+  // Node number
+  // The number comes from pins tied at the level above, so we register it
+  // to keep the pins off the byte path.
+  always_ff @(posedge clk_ring) begin
+    node_q <= node;
+  end
+
   // Header decision, made while byte 0 sits in stage 2 and byte 1 in stage 1
   assign header_here = stage2_valid
                      && stage2_index == 3'd0
                      && stage1_valid
                      && stage1_index == 3'd1
-                     && stage2_data[7:5] == node
+                     && stage2_data[7:5] == node_q
                      && stage2_data[2:1] == RING_STATUS_UNSEEN;
   assign operation = stage2_data[4:3];
   assign busy = write_active || read_launch || request || acknowledge_ring;
