@@ -1,15 +1,15 @@
-// Pipelined restoring divider
+// Pipelined divider
 //
-// Computes floor(numerator * 2^FRACTION_BITS / divisor) with one quotient bit
-// per restoring step and STAGE_BITS steps between registers. The caller must
-// keep the quotient below 2^QUOTIENT_BITS, so the remainder starts as the
-// numerator's high part and never needs more than DIVISOR_BITS.
+// Computes floor(numerator * 2^FRACTION_BITS / divisor) exactly, one quotient
+// bit a step and STAGE_BITS steps between registers. The caller must keep the
+// quotient below 2^QUOTIENT_BITS, so the remainder starts as the numerator's
+// high part and stays within one divisor of zero.
 module erne_divider #(
   parameter int NUMERATOR_BITS = 17,
   parameter int DIVISOR_BITS = 16,
   parameter int FRACTION_BITS = 10,
   parameter int QUOTIENT_BITS = 12,
-  parameter int STAGE_BITS = 2
+  parameter int STAGE_BITS = 1
 ) (
   input  logic                      clk,
   input  logic [NUMERATOR_BITS-1:0] numerator,
@@ -22,41 +22,43 @@ module erne_divider #(
 
   logic [EXTENDED_BITS-1:0] extended;
 
-  logic [STAGES-1:0][DIVISOR_BITS-1:0] remainder;
+  // The remainder is signed and one bit wider than the divisor
+  logic [STAGES-1:0][DIVISOR_BITS:0] remainder;
   logic [STAGES-1:0][DIVISOR_BITS-1:0] divisor_pipe;
   logic [STAGES:0][QUOTIENT_BITS-1:0] bits;
 
   // Initial remainder and bits still to shift in
   assign extended = {numerator, FRACTION_BITS'(0)};
-  assign remainder[0] = DIVISOR_BITS'(extended[EXTENDED_BITS-1:QUOTIENT_BITS]);
+  assign remainder[0] = (DIVISOR_BITS + 1)'(extended[EXTENDED_BITS-1:QUOTIENT_BITS]);
   assign bits[0] = extended[QUOTIENT_BITS-1:0];
   assign divisor_pipe[0] = divisor;
 
-  // The bits register holds the numerator bits not yet used in its high end
-  // and the quotient bits found so far in its low end. The trial is below
-  // twice the divisor, so the sign of the difference decides the step.
+  // Each step adds or subtracts the divisor by the sign of the remainder
+  // left by the step before, so no select follows the adder. The quotient
+  // bit is set when the new remainder is not negative, which gives the same
+  // bits as a restoring step. The bits register holds the numerator bits not
+  // yet used in its high end and the quotient bits found so far in its low
+  // end.
   for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
     localparam int FIRST_STEP = stage * STAGE_BITS;
     localparam int STEPS = (QUOTIENT_BITS - FIRST_STEP < STAGE_BITS) ? QUOTIENT_BITS - FIRST_STEP : STAGE_BITS;
 
-    logic [DIVISOR_BITS-1:0] next_remainder;
+    logic [DIVISOR_BITS:0] next_remainder;
     logic [QUOTIENT_BITS-1:0] next_bits;
 
     always_comb begin
-      logic [DIVISOR_BITS:0] trial;
-      logic [DIVISOR_BITS:0] difference;
+      logic [DIVISOR_BITS+1:0] shifted;
+      logic [DIVISOR_BITS+1:0] sum;
       next_remainder = remainder[stage];
       next_bits = bits[stage];
       for (int step = 0; step < STEPS; step++) begin
-        trial = {next_remainder, next_bits[QUOTIENT_BITS-1]};
-        difference = trial - {1'b0, divisor_pipe[stage]};
-        if (!difference[DIVISOR_BITS]) begin
-          next_remainder = difference[DIVISOR_BITS-1:0];
-          next_bits = {next_bits[QUOTIENT_BITS-2:0], 1'b1};
-        end else begin
-          next_remainder = trial[DIVISOR_BITS-1:0];
-          next_bits = {next_bits[QUOTIENT_BITS-2:0], 1'b0};
-        end
+        shifted = {next_remainder, next_bits[QUOTIENT_BITS-1]};
+        if (next_remainder[DIVISOR_BITS])
+          sum = shifted + (DIVISOR_BITS + 2)'(divisor_pipe[stage]);
+        else
+          sum = shifted - (DIVISOR_BITS + 2)'(divisor_pipe[stage]);
+        next_remainder = sum[DIVISOR_BITS:0];
+        next_bits = {next_bits[QUOTIENT_BITS-2:0], !sum[DIVISOR_BITS]};
       end
     end
 
