@@ -28,8 +28,8 @@ module erne_head_front #(
 );
 
   // Must match the stage count of erne_vote_lane
-  localparam int DIVIDER_STAGE_BITS = 2;
-  localparam int LANE_LATENCY = 6 + (12 + DIVIDER_STAGE_BITS - 1) / DIVIDER_STAGE_BITS;
+  localparam int DIVIDER_STAGE_BITS = 1;
+  localparam int LANE_LATENCY = 7 + (12 + DIVIDER_STAGE_BITS - 1) / DIVIDER_STAGE_BITS;
 
   // Frame state
   logic accept;

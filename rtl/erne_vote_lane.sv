@@ -5,9 +5,9 @@
 // the point into a clamped bilinear footprint of four cells, one in each
 // bank. Every register runs on the lanes' gated clock and has no reset,
 // because the partition carries valid and frame marks beside the lanes.
-// The latency is 6 + ceil(12 / DIVIDER_STAGE_BITS) cycles.
+// The latency is 7 + ceil(12 / DIVIDER_STAGE_BITS) cycles.
 module erne_vote_lane #(
-  parameter int DIVIDER_STAGE_BITS = 2
+  parameter int DIVIDER_STAGE_BITS = 1
 ) (
   input  logic        clk,
   input  logic [63:0] pixel,
@@ -71,6 +71,10 @@ module erne_vote_lane #(
   logic        s2_far;
   logic [3:0]  s2_bin;
   logic [1:0]  s2_face;
+  logic        s2_front;
+  logic        s2_side_x;
+  logic        s2_side_y;
+  logic        s2_minor_negative;
 
   always_comb begin
     if (s1_az >= s1_ax && s1_az >= s1_ay)
@@ -90,37 +94,32 @@ module erne_vote_lane #(
     s2_far <= s1_far;
     s2_bin <= s1_bin;
     s2_face <= face;
+    s2_front <= face == 2'd0;
+    s2_side_x <= face == 2'd1;
+    s2_side_y <= face == 2'd2;
+    s2_minor_negative <= (face == 2'd1) ? s1_negative_y : s1_negative_x;
   end
 
-  // Stage 3: major component and divider numerators
+  // Stage 3: major component and divider numerators. The face is also kept
+  // one-hot, so the selects in front of the adders stay shallow.
   logic [15:0] major;
   logic [15:0] minor;
-  logic        minor_negative;
   logic [16:0] numerator_u;
   logic [16:0] numerator_v;
   logic        half;
   logic [4:0]  plane;
 
   always_comb begin
-    case (s2_face)
-      2'd0: major = s2_az;
-      2'd1: major = s2_ax;
-      default: major = s2_ay;
-    endcase
-    minor = (s2_face == 2'd1) ? s2_ay : s2_ax;
-    minor_negative = (s2_face == 2'd1) ? s2_negative_y : s2_negative_x;
-    numerator_u = minor_negative ? {1'b0, major} - {1'b0, minor} : {1'b0, major} + {1'b0, minor};
-    if (s2_face != 2'd0)
+    major = ({16{s2_front}} & s2_az) | ({16{s2_side_x}} & s2_ax) | ({16{s2_side_y}} & s2_ay);
+    minor = s2_side_x ? s2_ay : s2_ax;
+    numerator_u = s2_minor_negative ? {1'b0, major} - {1'b0, minor} : {1'b0, major} + {1'b0, minor};
+    if (!s2_front)
       numerator_v = {1'b0, s2_az};
     else if (s2_negative_y)
       numerator_v = {1'b0, s2_az} - {1'b0, s2_ay};
     else
       numerator_v = {1'b0, s2_az} + {1'b0, s2_ay};
-    case (s2_face)
-      2'd1: half = s2_negative_x;
-      2'd2: half = s2_negative_y;
-      default: half = 1'b0;
-    endcase
+    half = (s2_side_x && s2_negative_x) || (s2_side_y && s2_negative_y);
     plane = 5'(s2_bin * 3) + 5'(s2_face);
   end
 
@@ -133,7 +132,7 @@ module erne_vote_lane #(
     s3_numerator_u <= numerator_u;
     s3_numerator_v <= numerator_v;
     s3_major <= major;
-    s3_side <= {s2_face != 2'd0, half, plane, !s2_far && major >= 16'(erne_pkg::MIN_MAJOR)};
+    s3_side <= {!s2_front, half, plane, !s2_far && major >= 16'(erne_pkg::MIN_MAJOR)};
   end
 
   // Face positions in 1/256 cell
@@ -203,10 +202,37 @@ module erne_vote_lane #(
     sf_vote <= divided_vote;
   end
 
-  // Corner weight p11, rounded to 1/256
+  // Corner weight p11, rounded to 1/256. The product is formed from two
+  // partial products in consecutive stages to keep each stage short.
+  logic [13:0] product_low;
+  logic [12:0] product_high;
+
+  assign product_low = 14'(sf_fu) * 14'(sf_fv[4:0]);
+  assign product_high = 13'(sf_fu) * 13'(sf_fv[8:5]);
+
+  logic [2:0]  sp_u0;
+  logic [8:0]  sp_fu;
+  logic [2:0]  sp_v0;
+  logic [8:0]  sp_fv;
+  logic [13:0] sp_product_low;
+  logic [12:0] sp_product_high;
+  logic [4:0]  sp_plane;
+  logic        sp_vote;
+
+  always_ff @(posedge clk) begin
+    sp_u0 <= sf_u0;
+    sp_fu <= sf_fu;
+    sp_v0 <= sf_v0;
+    sp_fv <= sf_fv;
+    sp_product_low <= product_low;
+    sp_product_high <= product_high;
+    sp_plane <= sf_plane;
+    sp_vote <= sf_vote;
+  end
+
   logic [8:0] corner;
 
-  assign corner = 9'((18'(sf_fu) * 18'(sf_fv) + 18'd128) >> 8);
+  assign corner = 9'((18'(sp_product_low) + {sp_product_high, 5'd0} + 18'd128) >> 8);
 
   logic [2:0] sm_u0;
   logic [8:0] sm_fu;
@@ -217,13 +243,13 @@ module erne_vote_lane #(
   logic       sm_vote;
 
   always_ff @(posedge clk) begin
-    sm_u0 <= sf_u0;
-    sm_fu <= sf_fu;
-    sm_v0 <= sf_v0;
-    sm_fv <= sf_fv;
+    sm_u0 <= sp_u0;
+    sm_fu <= sp_fu;
+    sm_v0 <= sp_v0;
+    sm_fv <= sp_fv;
     sm_p11 <= corner;
-    sm_plane <= sf_plane;
-    sm_vote <= sf_vote;
+    sm_plane <= sp_plane;
+    sm_vote <= sp_vote;
   end
 
   // Four weights and their banks
