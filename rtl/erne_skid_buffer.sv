@@ -55,13 +55,15 @@ module erne_skid_buffer #(
     end
   end
 
-  // Entries
+  // Entries. The loads depend on registers and out_ready only, not on
+  // in_valid, because the input arrives late in the cycle. An empty entry
+  // takes whatever is on the input and the valid flags decide.
   always_ff @(posedge clk) begin
     if (pop && tail_valid)
       head_data <= tail_data;
-    else if (push && (pop || !head_valid))
+    else if (pop || !head_valid)
       head_data <= in_data;
-    if (push && head_valid && !pop)
+    if (!tail_valid)
       tail_data <= in_data;
   end
 
