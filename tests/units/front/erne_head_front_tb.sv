@@ -2,7 +2,7 @@
 module erne_head_front_tb;
 
   parameter int LANES = 2;
-  parameter int DIVIDER_STAGES = 6;
+  parameter int DIVIDER_STAGES = 12;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;

@@ -10,7 +10,7 @@ status=0
 for lanes in 2 1; do
   verilator --binary --timing -j 4 --prefix Vtb -Wno-fatal -Wno-lint -Wno-style \
     --top-module erne_head_front_tb -GLANES=$lanes -Mdir "$out/lanes$lanes" \
-    "$here/clock_gate_cell.sv" "$root/rtl/erne_clock_gate.sv" "$root/rtl/erne_pkg.sv" "$root/rtl/erne_divider.sv" "$root/rtl/erne_vote_lane.sv" \
+    "$here/sg13g2_slgcp_1.sv" "$root/rtl/erne_clock_gate.sv" "$root/rtl/erne_pkg.sv" "$root/rtl/erne_divider.sv" "$root/rtl/erne_vote_lane.sv" \
     "$root/rtl/erne_skid_buffer.sv" "$root/rtl/erne_pair_arbiter.sv" "$root/rtl/erne_head_front.sv" \
     "$here/erne_head_front_tb.sv" > "$out.lanes$lanes.build.log" 2>&1 || { cat "$out.lanes$lanes.build.log"; exit 1; }
   "$out/lanes$lanes/Vtb" "$@" | tee "$out.lanes$lanes.log"
