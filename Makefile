@@ -15,7 +15,10 @@ CELL_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 HEAD_SRAMS := RM_IHPSG13_2P_512x32_c2_bm_bist
 TOP_SRAMS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 
-RTL_FILES := rtl/erne_pkg.sv $(filter-out rtl/erne_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# Each level's sources, in order, as its design description lists them
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+HEAD_RTL := $(call design_files,erne_head)
+TOP_RTL := $(call design_files,erne_top)
 FLOW_COMMON := flow/load.tcl flow/settings/kit.tcl tools/tools.mk
 
 HEAD := $(BUILD)/erne_head
@@ -41,7 +44,7 @@ all: place-head place-top
 FORCE:
 
 # Synthesis
-synth_env = DESIGN=$(1) RTL_FILES="$(RTL_FILES)" SDC_FILE=constraints/$(1).sdc \
+synth_env = DESIGN=$(1) RTL_FILES="$(6)" SDC_FILE=constraints/$(1).sdc \
   SYNTH_LIBS="$(2)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
   SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_BLACKBOXES="$(3)" SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
   SYNTH_STAGES=$(4) SYNTH_OUT=$(5)
@@ -50,33 +53,35 @@ HEAD_SYNTH_LIBS := $(CELL_LIB_SLOW) $(foreach m,$(HEAD_SRAMS),$(KIT_REF)/sg13g2_
 TOP_SYNTH_LIBS := $(CELL_LIB_SLOW) $(foreach m,$(TOP_SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 
 $(HEAD)/stamps/synth: FORCE
-	$(call stamp,$(RTL_FILES) constraints/erne_head.sdc $(TOOL_FILES),$(HEAD_SYNTH_LIBS) $(SYNTH_DONT_USE))
-$(HEAD)/1_synth.v: $(HEAD)/stamps/synth
-	$(call run_logged,$(call synth_env,erne_head,$(HEAD_SYNTH_LIBS),,$(HEAD)/synth_stages,$@) $(SYNTH_RUN),$(HEAD)/logs/1_synth.log)
+	$(call stamp,designs/erne_head.json $(HEAD_RTL) constraints/erne_head.sdc $(TOOL_FILES),$(HEAD_SYNTH_LIBS) $(SYNTH_DONT_USE))
+$(HEAD)/synth/erne_head.v: $(HEAD)/stamps/synth
+	$(call run_logged,$(call synth_env,erne_head,$(HEAD_SYNTH_LIBS),,$(HEAD)/synth/stages,$@,$(HEAD_RTL)) $(SYNTH_RUN),$(HEAD)/logs/1_synth.log)
 
 $(TOP)/stamps/synth: FORCE
-	$(call stamp,$(RTL_FILES) constraints/erne_top.sdc $(TOOL_FILES),$(TOP_SYNTH_LIBS) $(SYNTH_DONT_USE))
-$(TOP)/1_synth.v: $(TOP)/stamps/synth
-	$(call run_logged,$(call synth_env,erne_top,$(TOP_SYNTH_LIBS),erne_head,$(TOP)/synth_stages,$@) $(SYNTH_RUN),$(TOP)/logs/1_synth.log)
+	$(call stamp,designs/erne_top.json $(TOP_RTL) constraints/erne_top.sdc $(TOOL_FILES),$(TOP_SYNTH_LIBS) $(SYNTH_DONT_USE))
+$(TOP)/synth/erne_top.v: $(TOP)/stamps/synth
+	$(call run_logged,$(call synth_env,erne_top,$(TOP_SYNTH_LIBS),erne_head,$(TOP)/synth/stages,$@,$(TOP_RTL)) $(SYNTH_RUN),$(TOP)/logs/1_synth.log)
 
 # Unit sizes, from a synthesis that keeps every module
-$(HEAD)/units/synth.v: $(HEAD)/stamps/synth
-	$(call run_logged,SYNTH_KEEP_HIERARCHY=1 $(call synth_env,erne_head,$(HEAD_SYNTH_LIBS),,,$@) $(SYNTH_RUN),$(HEAD)/logs/units.log)
-$(TOP)/units/synth.v: $(TOP)/stamps/synth
-	$(call run_logged,SYNTH_KEEP_HIERARCHY=1 $(call synth_env,erne_top,$(TOP_SYNTH_LIBS),erne_head,,$@) $(SYNTH_RUN),$(TOP)/logs/units.log)
-runs/synth_cells.rst: scripts/synth_cells.py $(HEAD)/units/synth.v $(TOP)/units/synth.v $(HEAD)/1_synth.v $(TOP)/1_synth.v
-	python3 scripts/synth_cells.py --lib $(CELL_LIB_SLOW) \
-	  --level erne_head $(HEAD)/units/synth.v $(HEAD)/1_synth.v \
-	  --level erne_top $(TOP)/units/synth.v $(TOP)/1_synth.v > $@
+$(HEAD)/units/erne_head.v: $(HEAD)/stamps/synth
+	$(call run_logged,SYNTH_KEEP_HIERARCHY=1 $(call synth_env,erne_head,$(HEAD_SYNTH_LIBS),,,$@,$(HEAD_RTL)) $(SYNTH_RUN),$(HEAD)/logs/units.log)
+$(TOP)/units/erne_top.v: $(TOP)/stamps/synth
+	$(call run_logged,SYNTH_KEEP_HIERARCHY=1 $(call synth_env,erne_top,$(TOP_SYNTH_LIBS),erne_head,,$@,$(TOP_RTL)) $(SYNTH_RUN),$(TOP)/logs/units.log)
+
+runs/synth_cells.rst: scripts/synth_cells.py $(HEAD)/units/erne_head.v $(HEAD)/synth/erne_head.v $(TOP)/units/erne_top.v $(TOP)/synth/erne_top.v
+	python3 scripts/synth_cells.py --lib $(CELL_LIB_SLOW) --source "commit $$(git rev-parse --short HEAD)" \
+	  --level erne_head $(HEAD)/units/erne_head.v $(HEAD)/synth/erne_head.v \
+	  --level erne_top $(TOP)/units/erne_top.v $(TOP)/synth/erne_top.v > $@.new
+	mv $@.new $@
 
 # Layout stages, one rule set a level
 layout_env = DESIGN=$(1) RESULTS=$(BUILD)/$(1) SDC_FILE=constraints/$(1).sdc BLOCK_VIEWS=$(HEAD)/abstract
 
 define layout_level
-$(BUILD)/$(1)/stamps/floorplan: FORCE $(BUILD)/$(1)/1_synth.v $(2)
-	$$(call stamp,$(BUILD)/$(1)/1_synth.v constraints/$(1).sdc flow/floorplan.tcl flow/floorplan_$(1).tcl flow/scan.tcl flow/settings/$(1).tcl $(FLOW_COMMON) $(2),)
+$(BUILD)/$(1)/stamps/floorplan: FORCE $(BUILD)/$(1)/synth/$(1).v $(2)
+	$$(call stamp,$(BUILD)/$(1)/synth/$(1).v constraints/$(1).sdc flow/floorplan.tcl flow/floorplan_$(1).tcl flow/scan.tcl flow/settings/$(1).tcl $(FLOW_COMMON) $(2),)
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan
-	$$(call run_logged,$(call layout_env,$(1)) NETLIST=$(BUILD)/$(1)/1_synth.v $$(LAYOUT_RUN) flow/floorplan.tcl,$(BUILD)/$(1)/logs/2_floorplan.log)
+	$$(call run_logged,$(call layout_env,$(1)) NETLIST=$(BUILD)/$(1)/synth/$(1).v $$(LAYOUT_RUN) flow/floorplan.tcl,$(BUILD)/$(1)/logs/2_floorplan.log)
 
 $(BUILD)/$(1)/stamps/pdn: FORCE $(BUILD)/$(1)/2_floorplan.odb
 	$$(call stamp,$(BUILD)/$(1)/2_floorplan.odb flow/pdn.tcl flow/settings/$(1).tcl $(FLOW_COMMON) $(2),)
@@ -91,7 +96,8 @@ $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/stamps/place
 $(BUILD)/$(1)/stamps/check: FORCE $(BUILD)/$(1)/4_place.odb
 	$$(call stamp,$(BUILD)/$(1)/4_place.def scripts/check_floorplan.py flow/settings/$(1).tcl flow/settings/kit.tcl,)
 $(BUILD)/$(1)/reports/check_floorplan.txt: $(BUILD)/$(1)/stamps/check
-	python3 scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/4_place.def --settings flow/settings > $$@.new
+	python3 scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/4_place.def --settings flow/settings \
+	  --views $(HEAD)/abstract > $$@.new
 	mv $$@.new $$@
 endef
 
@@ -112,13 +118,13 @@ $(HEAD_VIEWS) &: $(HEAD)/stamps/abstract
 # Short names
 .PHONY: synth-head floorplan-head pdn-head place-head abstract-head check-head
 .PHONY: synth-top floorplan-top pdn-top place-top check-top synth-cells
-synth-head: $(HEAD)/1_synth.v
+synth-head: $(HEAD)/synth/erne_head.v
 floorplan-head: $(HEAD)/2_floorplan.odb
 pdn-head: $(HEAD)/3_pdn.odb
 place-head: $(HEAD)/4_place.odb
 abstract-head: $(HEAD_VIEWS)
 check-head: $(HEAD)/reports/check_floorplan.txt
-synth-top: $(TOP)/1_synth.v
+synth-top: $(TOP)/synth/erne_top.v
 floorplan-top: $(TOP)/2_floorplan.odb
 pdn-top: $(TOP)/3_pdn.odb
 place-top: $(TOP)/4_place.odb

@@ -38,7 +38,7 @@ foreach bank $banks place $bank_places {
   place_macro -macro_name [$bank getName] -location [list $x $y] -orientation $orientation -exact
   $bank setPlacementStatus FIRM
 }
-cut_rows -halo_width_x $bank_halo -halo_width_y $bank_halo
+cut_rows -halo_width_x $bank_halo -halo_width_y $bank_halo -row_min_width $row_min_width
 
 # Pins inside the band's span: head and scan west, peaks, ring, clocks and resets east at the south end
 set band_y0 [expr {$core_y0 + $bank_rows * $row_height}]

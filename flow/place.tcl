@@ -10,6 +10,9 @@ foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Synthesis buffers go, since repair rebuilds the trees from real places
+remove_buffers
+
 # A first placement gives the flops places to order the chains by
 global_placement -density $place_density -random_seed $place_seed
 scan_stitch
@@ -37,14 +40,15 @@ save_stage 4_place
 estimate_parasitics -placement
 foreach corner $corners {
   set path_delay [expr {$corner eq "slow" ? "max" : "min"}]
-  report_checks -corner $corner -path_delay $path_delay -group_path_count 20 -fields {slew cap fanout} \
-    -digits 3 > $results/reports/4_place_paths_$corner.rpt
-  report_wns -corner $corner -digits 3 > $results/reports/4_place_wns_$corner.rpt
-  report_tns -corner $corner -digits 3 >> $results/reports/4_place_wns_$corner.rpt
+  report_checks -corner $corner -path_delay $path_delay -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 3 > $results/reports/4_place_paths_$corner.rpt
 }
+report_wns -digits 3 > $results/reports/4_place_slack.rpt
+report_tns -digits 3 >> $results/reports/4_place_slack.rpt
+report_worst_slack -max -digits 3 >> $results/reports/4_place_slack.rpt
+report_worst_slack -min -digits 3 >> $results/reports/4_place_slack.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/4_place_electrical.rpt
 report_design_area > $results/reports/4_place_area.rpt
 
 # Congestion from a trial global route; its wires are not kept
-global_route -allow_congestion -congestion_report_file $results/reports/4_place_congestion.rpt \
-  > $results/reports/4_place_route.log
+global_route -allow_congestion -verbose -congestion_report_file $results/reports/4_place_congestion.rpt

@@ -156,11 +156,8 @@ proc scan_stitch {} {
       set along [expr {$row % 2 ? -$x : $x}]
       lappend keyed [list $row $along $inst]
     }
-    set ordered {}
-    foreach entry [lsort -integer -index 1 $keyed] {
-      lappend ordered $entry
-    }
-    set ordered [lsort -integer -index 0 -stable $ordered]
+    # lsort keeps the order of equal keys, so the second sort leaves each band in its serpentine order
+    set ordered [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
     set count [llength $ordered]
     for {set chain 0} {$chain < $chains($root)} {incr chain} {
       set first [expr {$chain * $count / $chains($root)}]

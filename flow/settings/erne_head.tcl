@@ -5,13 +5,14 @@ set blocks {}
 
 # Floorplan
 set target_utilization 0.62
-set repair_growth 0.08
+set repair_growth 0.042
 set bank_gap 10.0
-set bank_halo 10.0
+set bank_halo 3.0
+set row_min_width 20.0
 set core_margin_x 4.8
 set core_margin_y 3.78
 set west_pins {hd_* scan_*}
-set east_pins {pk_* ring_* clk_* rst_*}
+set east_pins {pk_* ring_* clk_* rst_* head_index*}
 set east_pin_share 0.45
 
 # Power grid
@@ -33,4 +34,4 @@ set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # Scan: chains follow bands of this height, and none may end on a synchronizer's first flop
 set scan_band_height 15.0
-set scan_sync_first_stage {*.meta *.meta_* *.meta[*}
+set scan_sync_first_stage {*.meta$*}

@@ -41,4 +41,4 @@ set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0
 
 # Scan: chains follow bands of this height, and none may end on a synchronizer's first flop
 set scan_band_height 15.0
-set scan_sync_first_stage {*.meta *.meta_* *.meta\[*}
+set scan_sync_first_stage {*.meta$*}

@@ -1,0 +1,466 @@
+#!/usr/bin/env python3
+"""Holds a placed level and its flow settings to the floorplan and scan targets."""
+
+import argparse
+import fnmatch
+import os
+import re
+import sys
+from collections import defaultdict
+
+# Utilization of a partition's placement area, before the clock tree
+TARGET_UTILIZATION = 0.62
+# Placement moves the figure a little from the outline's estimate
+UTILIZATION_TOLERANCE = 0.02
+MAX_CHAIN = 600
+PARTITION_TOP_LAYER = "Metal5"
+TOP_TOP_LAYER = "TopMetal1"
+LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+# DEF orientations
+R0, MX, MY, R180 = "N", "FS", "FN", "S"
+NOT_COUNTED = ("sg13g2_fill_", "sg13g2_decap_", "sg13g2_antennanp")
+PASS_THROUGH = ("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate")
+
+
+class Failures:
+    def __init__(self):
+        self.items = []
+
+    def check(self, ok, text):
+        print(("PASS " if ok else "FAIL ") + text)
+        if not ok:
+            self.items.append(text)
+
+
+def read_settings(path):
+    """Plain 'set name value' lines of a settings file."""
+    values = {}
+    with open(path) as settings:
+        for line in settings:
+            match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
+            if match:
+                value = match.group(2)
+                if value.startswith("{") and value.endswith("}"):
+                    value = value[1:-1].split()
+                values[match.group(1)] = value
+    return values
+
+
+def read_lef_sizes(paths):
+    """Size and pin directions of every macro in the LEF files."""
+    sizes = {}
+    directions = defaultdict(dict)
+    for path in paths:
+        macro = pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif words[0] == "SIZE" and macro:
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and macro and pin:
+                    directions[macro][pin] = words[1]
+                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = pin = None
+    return sizes, directions
+
+
+def read_def(path):
+    design = {"rows": [], "components": {}, "pins": {}, "nets": {}, "special_layers": set()}
+    section = None
+    statement = ""
+    with open(path) as text:
+        for line in text:
+            stripped = line.strip()
+            if section is None:
+                if stripped.startswith("UNITS DISTANCE MICRONS"):
+                    design["dbu"] = int(stripped.split()[3])
+                elif stripped.startswith("DIEAREA"):
+                    numbers = [int(n) for n in re.findall(r"-?\d+", stripped)]
+                    design["die"] = numbers
+                elif stripped.startswith("ROW "):
+                    words = stripped.split()
+                    design["rows"].append((int(words[3]), int(words[4]), int(words[7]), int(words[9]),
+                                           int(words[11]), words[2]))
+                elif re.match(r"(COMPONENTS|PINS|NETS|SPECIALNETS) ", stripped):
+                    section = stripped.split()[0]
+                continue
+            if stripped.startswith("END " + section):
+                section = None
+                continue
+            statement += " " + stripped
+            if not stripped.endswith(";"):
+                continue
+            words = statement.split()
+            statement = ""
+            if section == "COMPONENTS":
+                name, master = words[1], words[2]
+                match = re.search(r"\+ (PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)", " ".join(words))
+                place = (int(match.group(2)), int(match.group(3)), match.group(4)) if match else None
+                design["components"][name] = (master, place)
+            elif section == "PINS":
+                text_line = " ".join(words)
+                layer = re.search(r"\+ LAYER (\w+)", text_line)
+                place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text_line)
+                special = "+ SPECIAL" in text_line
+                design["pins"][words[1]] = (layer.group(1) if layer else None,
+                                            (int(place.group(2)), int(place.group(3))) if place else None,
+                                            special)
+            elif section == "NETS":
+                name = words[1]
+                connections = re.findall(r"\( (\S+) (\S+) \)", " ".join(words))
+                design["nets"][name] = connections
+                for layer in re.findall(r"(?:ROUTED|NEW) (\w+)", " ".join(words)):
+                    design.setdefault("signal_layers", set()).add(layer)
+            elif section == "SPECIALNETS":
+                for layer in re.findall(r"(?:ROUTED|NEW|\+ LAYER) (\w+)", " ".join(words)):
+                    design["special_layers"].add(layer)
+    return design
+
+
+def oriented_size(size, orientation):
+    width, height = size
+    if orientation in ("E", "W", "FE", "FW"):
+        return height, width
+    return width, height
+
+
+def pin_edge(position, die):
+    x, y = position
+    _, _, x1, y1 = die
+    distances = {"west": x, "east": x1 - x, "south": y, "north": y1 - y}
+    return min(distances, key=distances.get)
+
+
+def matches(name, patterns):
+    return any(re.fullmatch(pattern.replace("[", r"\[").replace("]", r"\]").replace("*", ".*"), name)
+               for pattern in patterns)
+
+
+def check_partition(design, settings, sizes, failures):
+    dbu = design["dbu"]
+    die = design["die"]
+    banks = sorted((name, place) for name, (master, place) in design["components"].items()
+                   if master in settings["srams"])
+    failures.check(len(banks) == 4, f"4 banks placed, found {len(banks)}")
+    if len(banks) != 4:
+        return
+    top_y = max(place[1] for _, place in banks)
+    for name, (x, y, orientation) in banks:
+        north = y == top_y
+        expected = R0 if north else MX
+        failures.check(orientation == expected,
+                       f"bank {name} on the {'north' if north else 'south'} row is {orientation}, wants {expected}")
+    band_y0 = min(place[1] for _, place in banks) + int(sizes[settings["srams"][0]][1] * dbu)
+    band_y1 = top_y
+    share = float(settings["east_pin_share"])
+    east_y1 = band_y0 + share * (band_y1 - band_y0)
+    for name, (layer, position, special) in design["pins"].items():
+        if special:
+            continue
+        if position is None:
+            failures.check(False, f"pin {name} is not placed")
+            continue
+        edge = pin_edge(position, die)
+        if matches(name, settings["west_pins"]):
+            ok = edge == "west" and band_y0 <= position[1] <= band_y1
+            failures.check(ok, f"pin {name} on the west edge within the band, at {edge} y={position[1] / dbu:.1f}")
+        elif matches(name, settings["east_pins"]):
+            ok = edge == "east" and band_y0 <= position[1] <= east_y1
+            failures.check(ok, f"pin {name} on the east edge at the band's south end, at {edge} "
+                               f"y={position[1] / dbu:.1f}")
+        else:
+            failures.check(False, f"pin {name} has no side in the settings")
+
+
+def check_top(design, settings, sizes, failures):
+    dbu = design["dbu"]
+    die = design["die"]
+    heads = sorted((name, place) for name, (master, place) in design["components"].items()
+                   if master in settings["blocks"])
+    failures.check(len(heads) == 4, f"4 partitions placed, found {len(heads)}")
+    if len(heads) != 4:
+        return
+    expected = [R0, MX, MY, R180]
+    for (name, (x, y, orientation)), wanted in zip(heads, expected):
+        failures.check(orientation == wanted, f"partition {name} is {orientation}, wants {wanted}")
+    head_width = sizes[settings["blocks"][0]][0] * dbu
+    west_x1 = heads[0][1][0] + head_width
+    east_x0 = heads[2][1][0]
+    failures.check(heads[0][1][0] < heads[2][1][0] and heads[0][1][1] > heads[1][1][1],
+                   "partitions 0 and 1 west, 0 and 2 north")
+    spine = (east_x0 - west_x1) / dbu
+    failures.check(spine > 0, f"spine of {spine:.1f} um between the columns")
+    for master in settings["srams"]:
+        for name, (kind, place) in design["components"].items():
+            if kind == master:
+                failures.check(place[2] == R0, f"list {name} is {place[2]}, wants {R0}")
+    # Channels without logic: the edge channels hold port buffers, so only the gaps are judged
+    gap_west = heads[0][1][0] / dbu
+    failures.check(gap_west <= 40.0, f"west channel {gap_west:.1f} um, at most 40")
+    gap_east = (die[2] - (east_x0 + head_width)) / dbu
+    failures.check(gap_east <= 40.0, f"east channel {gap_east:.1f} um, at most 40")
+
+    head_nets = defaultdict(set)
+    for net, connections in design["nets"].items():
+        for component, _ in connections:
+            if component in dict(heads):
+                head_nets[net].add(component)
+    head_index = {name: index for index, (name, _) in enumerate(heads)}
+    port_net = {}
+    for net, connections in design["nets"].items():
+        for component, pin in connections:
+            if component == "PIN":
+                port_net[pin] = net
+    for name, (layer, position, special) in design["pins"].items():
+        if special:
+            continue
+        if position is None:
+            failures.check(False, f"pin {name} is not placed")
+            continue
+        edge = pin_edge(position, die)
+        at_spine = west_x1 <= position[0] <= east_x0
+        head = re.match(r"h(\d)_", name)
+        owner = None
+        net = port_net.get(name)
+        if net and head_nets.get(net):
+            owner = head_index[sorted(head_nets[net])[0]]
+        if head or (name.startswith("scan_") and owner is not None):
+            index = int(head.group(1)) if head else owner
+            wanted = "west" if index < 2 else "east"
+            failures.check(edge == wanted, f"pin {name} of partition {index} on the {wanted} edge, at {edge}")
+        elif name.startswith("pt_in"):
+            failures.check(edge == "north" and at_spine, f"pin {name} on the north edge at the spine, at {edge}")
+        else:
+            failures.check(edge == "south" and at_spine, f"pin {name} on the south edge at the spine, at {edge}")
+
+
+def utilization(design, sizes, blocks, failures, is_partition):
+    dbu = design["dbu"]
+    site = sizes.get(("site",), None)
+    row_area = 0.0
+    for x, y, count, _, step, site_name in design["rows"]:
+        width, height = sizes[("site", site_name)]
+        row_area += count * width * height
+    cell_area = 0.0
+    macro_area = 0.0
+    for name, (master, place) in design["components"].items():
+        if master.startswith(NOT_COUNTED):
+            continue
+        if master not in sizes:
+            failures.check(False, f"component {name} of unknown master {master}")
+            continue
+        width, height = sizes[master]
+        if master.startswith("sg13g2_"):
+            cell_area += width * height
+        else:
+            macro_area += width * height
+    die = design["die"]
+    die_area = (die[2] - die[0]) * (die[3] - die[1]) / dbu / dbu
+    util = cell_area / row_area if row_area else 0.0
+    print(f"INFO standard cells {cell_area:,.0f} um2, placement area (rows) {row_area:,.0f} um2, "
+          f"utilization {util:.1%}")
+    print(f"INFO die {die_area:,.0f} um2, macros {macro_area:,.0f} um2, cells over the die less its macros "
+          f"{cell_area / (die_area - macro_area):.1%}")
+    if is_partition:
+        failures.check(abs(util - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                       f"utilization {util:.1%} within {UTILIZATION_TOLERANCE:.0%} of {TARGET_UTILIZATION:.0%}")
+    return cell_area
+
+
+def check_keepouts(design, sizes, settings, failures, halo_name):
+    dbu = design["dbu"]
+    halo = float(settings[halo_name]) * dbu
+    macros = []
+    for name, (master, place) in design["components"].items():
+        if master in settings["srams"] or master in settings.get("blocks", []):
+            width, height = oriented_size(sizes[master], place[2])
+            macros.append((name, place[0] - halo, place[1] - halo,
+                           place[0] + width * dbu + halo, place[1] + height * dbu + halo))
+    intruders = []
+    for name, (master, place) in design["components"].items():
+        if not master.startswith("sg13g2_") or place is None:
+            continue
+        width, height = sizes[master]
+        x0, y0 = place[0], place[1]
+        x1, y1 = x0 + width * dbu, y0 + height * dbu
+        for macro in macros:
+            if x0 < macro[3] and x1 > macro[1] and y0 < macro[4] and y1 > macro[2]:
+                intruders.append((name, macro[0]))
+                break
+    failures.check(not intruders, f"no standard cell within {halo / dbu:.1f} um of a macro "
+                                  f"({len(intruders)} found{', first ' + str(intruders[0]) if intruders else ''})")
+
+
+def check_chains(design, directions, settings, failures):
+    pin_net = {}
+    for net, connections in design["nets"].items():
+        for component, pin in connections:
+            pin_net[(component, pin)] = net
+    components = design["components"]
+    scan_flops = [name for name, (master, _) in components.items() if master.startswith("sg13g2_sdf")]
+    if not scan_flops:
+        failures.check(False, "no scan flops in the layout")
+        return
+    readers = defaultdict(list)
+    drivers = {}
+    outputs = {}
+    for net, connections in design["nets"].items():
+        for component, pin in connections:
+            if component == "PIN":
+                continue
+            master = components[component][0]
+            if directions[master].get(pin) == "OUTPUT":
+                drivers[net] = (component, pin)
+                outputs[component] = net
+            else:
+                readers[net].append((component, pin))
+
+    def clock_root(flop):
+        net = pin_net.get((flop, "CLK"))
+        for _ in range(64):
+            if net is None:
+                return None
+            ports = [pin for component, pin in design["nets"][net] if component == "PIN"]
+            if ports:
+                return ports[0]
+            driver = drivers.get(net)
+            if driver is None:
+                return None
+            for pin in ("CLK", "A"):
+                if (driver[0], pin) in pin_net:
+                    net = pin_net[(driver[0], pin)]
+                    break
+            else:
+                return None
+        return None
+
+    def next_stops(net):
+        """Scan inputs and ports reached from a net, through buffers and inverters."""
+        stops = []
+        seen = set()
+        pending = [net]
+        while pending:
+            net = pending.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for component, pin in design["nets"].get(net, []):
+                if component == "PIN":
+                    stops.append(("PIN", pin))
+                    continue
+                master = components[component][0]
+                if pin == "SCD":
+                    stops.append((component, pin))
+                elif master.startswith(PASS_THROUGH) and directions[master].get(pin) == "INPUT":
+                    pending.append(outputs.get(component))
+        return stops
+
+    on_chain = set()
+    chains = 0
+    for name in sorted(design["pins"]):
+        match = re.fullmatch(r"scan_in\[(\d+)\]", name)
+        if not match:
+            continue
+        first = [c for c, p in next_stops(pin_net.get(("PIN", name))) if c != "PIN"]
+        if not first:
+            continue
+        chains += 1
+        length = 0
+        domains = set()
+        flop = first[0]
+        end = None
+        while True:
+            length += 1
+            on_chain.add(flop)
+            domains.add(clock_root(flop))
+            stops = next_stops(pin_net.get((flop, "Q")))
+            ports = [p for c, p in stops if c == "PIN" and p.startswith("scan_out")]
+            nexts = [c for c, p in stops if c != "PIN"]
+            if ports:
+                end = ports[0]
+                break
+            if len(nexts) != 1 or length > 10 * MAX_CHAIN:
+                break
+            flop = nexts[0]
+        failures.check(end == f"scan_out[{match.group(1)}]",
+                       f"chain from {name} ends at {end}")
+        failures.check(length <= MAX_CHAIN, f"chain from {name} has {length} flops, at most {MAX_CHAIN}")
+        last = flop.replace("\\", "")
+        first_stages = settings["scan_sync_first_stage"]
+        failures.check(not any(fnmatch.fnmatchcase(last, pattern) for pattern in first_stages),
+                       f"chain from {name} ends on {last}, no synchronizer's first stage")
+        failures.check(len(domains) == 1 and None not in domains,
+                       f"chain from {name} has one clock domain: {sorted(str(d) for d in domains)}")
+        print(f"INFO chain {name}: {length} flops, {sorted(str(d) for d in domains)}")
+    missing = len(scan_flops) - len(on_chain)
+    failures.check(chains > 0 and missing == 0, f"{chains} chains hold every scan flop ({missing} left out)")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True, choices=["erne_head", "erne_top"])
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", required=True, help="folder of the flow's settings")
+    parser.add_argument("--views", help="folder of the partition's abstract, for the top")
+    args = parser.parse_args()
+
+    settings = read_settings(os.path.join(args.settings, args.level + ".tcl"))
+    kit = read_settings(os.path.join(args.settings, "kit.tcl"))
+    kit_ref = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+    lefs = [os.path.join(kit_ref, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
+    lefs += [os.path.join(kit_ref, "sg13g2_sram", "lef", sram + ".lef") for sram in settings["srams"]]
+    blocks = settings.get("blocks", [])
+    if isinstance(blocks, str):
+        blocks = [blocks] if blocks else []
+    settings["blocks"] = blocks
+    if isinstance(settings["srams"], str):
+        settings["srams"] = [settings["srams"]]
+    for block in blocks:
+        lefs.append(os.path.join(args.views, block + ".lef"))
+    sizes, directions = read_lef_sizes(lefs)
+    with open(os.path.join(kit_ref, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")) as lef:
+        for match in re.finditer(r"^SITE\s+(\w+)(.*?)^END\s+\1", lef.read(), re.S | re.M):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+            sizes[("site", match.group(1))] = (float(size.group(1)), float(size.group(2)))
+
+    design = read_def(args.def_file)
+    failures = Failures()
+    is_partition = args.level == "erne_head"
+
+    utilization(design, sizes, blocks, failures, is_partition)
+    if is_partition:
+        check_partition(design, settings, sizes, failures)
+        check_keepouts(design, sizes, settings, failures, "bank_halo")
+    else:
+        check_top(design, settings, sizes, failures)
+        check_keepouts(design, sizes, settings, failures, "block_halo")
+    check_chains(design, directions, settings, failures)
+
+    # Routing layers: settings, signal wires and the grid
+    wanted_top = PARTITION_TOP_LAYER if is_partition else TOP_TOP_LAYER
+    failures.check(settings["max_layer"] == wanted_top,
+                   f"signal routing ends at {settings['max_layer']}, wants {wanted_top}")
+    limit = LAYER_ORDER.index(wanted_top)
+    wires = design.get("signal_layers", set())
+    above = sorted(layer for layer in wires if layer in LAYER_ORDER and LAYER_ORDER.index(layer) > limit)
+    failures.check(not above, f"no signal wire above {wanted_top} ({', '.join(above) or 'none'})")
+    supply_top = "TopMetal1" if is_partition else "TopMetal2"
+    grid_above = sorted(layer for layer in design["special_layers"]
+                        if layer in LAYER_ORDER and LAYER_ORDER.index(layer) > LAYER_ORDER.index(supply_top))
+    failures.check(not grid_above, f"no grid wire above {supply_top} ({', '.join(grid_above) or 'none'})")
+    supply_pins = [layer for name, (layer, _, special) in design["pins"].items() if special]
+    failures.check(bool(supply_pins) and all(layer == supply_top for layer in supply_pins),
+                   f"supply pins on {supply_top}: {sorted(set(supply_pins))}")
+
+    print(f"{'FAILED' if failures.items else 'PASSED'}: {len(failures.items)} failures")
+    sys.exit(1 if failures.items else 0)
+
+
+if __name__ == "__main__":
+    main()
