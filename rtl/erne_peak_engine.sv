@@ -1,0 +1,339 @@
+// Partition peak engine
+//
+// On start we walk every cell of the four banks, decide peaks by the 3 x 3 x 3
+// window rule, and pause the walk to re-read the window of each of the first
+// 64 peaks for its centroid. Records leave in visiting order, then the
+// trailer, then every bank word is cleared. init_clear runs the clear alone.
+module erne_peak_engine (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic start,
+  input  logic init_clear,
+  input  logic [3:0] frame_number,
+  input  logic [31:0] threshold,
+  output logic [3:0] rd_en,
+  output logic [35:0] rd_word,
+  input  logic [127:0] rd_data,
+  output logic clear_en,
+  output logic [8:0] clear_word,
+  output logic [63:0] pk_data,
+  output logic pk_valid,
+  output logic pk_last,
+  input  logic pk_ready,
+  output logic done,
+  output logic [7:0] peaks_dropped
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    SEARCH,
+    TRAILER,
+    CLEAR
+  } state_t;
+
+  state_t state;
+
+  // Clock gate
+  logic gate_enable;
+  logic gated_clk;
+
+  assign gate_enable = (state != IDLE) || start || init_clear || done;
+
+  erne_clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(gate_enable),
+    .scan_en(scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  // Read sequencer
+  logic walk_start;
+  logic walk_hold;
+  logic refine_start;
+  logic walk_busy;
+  logic refine_reading;
+  logic pending;
+  logic [10:0] pending_index;
+  logic [38:0] issue_tag;
+  logic [1:0] peak_face;
+  logic peak_half;
+  logic [2:0] peak_column;
+  logic [2:0] peak_row;
+  logic [3:0] peak_bin;
+
+  erne_peak_walk u_walk (
+    .clk(gated_clk),
+    .rst_n(rst_n),
+    .walk_start(walk_start),
+    .walk_hold(walk_hold),
+    .refine_start(refine_start),
+    .refine_index(pending_index),
+    .walk_busy(walk_busy),
+    .refine_reading(refine_reading),
+    .rd_en(rd_en),
+    .rd_word(rd_word),
+    .slot_valid(issue_tag[0]),
+    .slot_refine(issue_tag[1]),
+    .row_start(issue_tag[2]),
+    .line_start(issue_tag[3]),
+    .decide(issue_tag[4]),
+    .cell_exists(issue_tag[6:5]),
+    .cell_center(issue_tag[8:7]),
+    .cell_index(issue_tag[30:9]),
+    .step_column(issue_tag[32:31]),
+    .step_row(issue_tag[34:33]),
+    .step_bin(issue_tag[36:35]),
+    .refine_first(issue_tag[37]),
+    .refine_last(issue_tag[38]),
+    .peak_face(peak_face),
+    .peak_half(peak_half),
+    .peak_column(peak_column),
+    .peak_row(peak_row),
+    .peak_bin(peak_bin)
+  );
+
+  // Slot tags follow the two-cycle bank read
+  logic [38:0] access_tag;
+  logic [38:0] data_tag;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_tag <= '0;
+      data_tag <= '0;
+    end else begin
+      access_tag <= issue_tag;
+      data_tag <= access_tag;
+    end
+  end
+
+  // Cell capture
+  logic [21:0] data_index;
+  logic [1:0] data_exists;
+  logic cell_valid;
+  logic cell_refine;
+  logic cell_row_start;
+  logic cell_line_start;
+  logic cell_decide;
+  logic cell_exists;
+  logic [1:0] cell_center;
+  logic [63:0] cell_value;
+  logic [21:0] cell_index;
+  logic signed [1:0] cell_step_column;
+  logic signed [1:0] cell_step_row;
+  logic signed [1:0] cell_step_bin;
+  logic cell_first;
+  logic cell_last;
+
+  assign data_index = data_tag[30:9];
+  assign data_exists = data_tag[6:5];
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cell_valid <= 1'b0;
+      cell_refine <= 1'b0;
+      cell_row_start <= 1'b0;
+      cell_line_start <= 1'b0;
+      cell_decide <= 1'b0;
+      cell_exists <= 1'b0;
+      cell_center <= '0;
+      cell_value <= '0;
+      cell_index <= '0;
+      cell_step_column <= '0;
+      cell_step_row <= '0;
+      cell_step_bin <= '0;
+      cell_first <= 1'b0;
+      cell_last <= 1'b0;
+    end else begin
+      cell_valid <= data_tag[0];
+      if (data_tag[0]) begin
+        cell_refine <= data_tag[1];
+        cell_row_start <= data_tag[2];
+        cell_line_start <= data_tag[3];
+        cell_decide <= data_tag[4];
+        cell_exists <= data_exists[0];
+        cell_center <= data_tag[8:7];
+        cell_step_column <= data_tag[32:31];
+        cell_step_row <= data_tag[34:33];
+        cell_step_bin <= data_tag[36:35];
+        cell_first <= data_tag[37];
+        cell_last <= data_tag[38];
+        for (int port = 0; port < 2; port++) begin
+          if (data_exists[port]) begin
+            cell_value[32 * port +: 32] <= rd_data[32 * {data_index[11 * port + 3], data_index[11 * port]} +: 32];
+            cell_index[11 * port +: 11] <= data_index[11 * port +: 11];
+          end else begin
+            cell_value[32 * port +: 32] <= '0;
+            cell_index[11 * port +: 11] <= 11'h7FF;
+          end
+        end
+      end
+    end
+  end
+
+  // Peak decision
+  logic window_busy;
+  logic peak;
+  logic [10:0] peak_index;
+
+  erne_peak_window u_window (
+    .clk(gated_clk),
+    .rst_n(rst_n),
+    .threshold(threshold),
+    .slot_valid(cell_valid && !cell_refine),
+    .row_start(cell_row_start),
+    .line_start(cell_line_start),
+    .decide(cell_decide),
+    .cell_center(cell_center),
+    .cell_value(cell_value),
+    .cell_index(cell_index),
+    .busy(window_busy),
+    .peak(peak),
+    .peak_index(peak_index)
+  );
+
+  // Centroid
+  logic centroid_busy;
+  logic record_valid;
+  logic record_taken;
+  logic [63:0] record;
+
+  erne_peak_centroid u_centroid (
+    .clk(gated_clk),
+    .rst_n(rst_n),
+    .claim(refine_start),
+    .cell_valid(cell_valid && cell_refine),
+    .cell_exists(cell_exists),
+    .cell_value(cell_value[31:0]),
+    .step_column(cell_step_column),
+    .step_row(cell_step_row),
+    .step_bin(cell_step_bin),
+    .cell_first(cell_first),
+    .cell_last(cell_last),
+    .peak_face(peak_face),
+    .peak_half(peak_half),
+    .peak_column(peak_column),
+    .peak_row(peak_row),
+    .peak_bin(peak_bin),
+    .record_taken(record_taken),
+    .busy(centroid_busy),
+    .record_valid(record_valid),
+    .record(record)
+  );
+
+  // Peak counts and the refinement request
+  logic [10:0] peaks_found;
+  logic [6:0] peaks_selected;
+
+  assign refine_start = pending && !centroid_busy && !refine_reading;
+  assign walk_hold = pending || peak;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peaks_found <= '0;
+      peaks_selected <= '0;
+      pending <= 1'b0;
+      pending_index <= '0;
+    end else if (walk_start) begin
+      peaks_found <= '0;
+      peaks_selected <= '0;
+      pending <= 1'b0;
+    end else begin
+      if (refine_start) begin
+        pending <= 1'b0;
+      end
+      if (peak) begin
+        if (peaks_found != 11'h7FF) begin
+          peaks_found <= peaks_found + 11'd1;
+        end
+        if (peaks_selected != 7'(erne_pkg::MAX_PEAKS)) begin
+          peaks_selected <= peaks_selected + 7'd1;
+          pending <= 1'b1;
+          pending_index <= peak_index;
+        end
+      end
+    end
+  end
+
+  // Frame sequence
+  logic in_flight;
+  logic search_finished;
+  logic [3:0] frame;
+
+  assign in_flight = issue_tag[0] || access_tag[0] || data_tag[0] || cell_valid || window_busy;
+  assign search_finished = !walk_busy && !refine_reading && !in_flight && !pending && !centroid_busy;
+  assign walk_start = (state == IDLE) && start;
+  assign record_taken = (state == SEARCH) && record_valid && !pk_valid;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      frame <= '0;
+      pk_data <= '0;
+      pk_valid <= 1'b0;
+      pk_last <= 1'b0;
+      clear_en <= 1'b0;
+      clear_word <= '0;
+      done <= 1'b0;
+      peaks_dropped <= '0;
+    end else begin
+      done <= 1'b0;
+      if (pk_valid && pk_ready) begin
+        pk_valid <= 1'b0;
+      end
+
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= SEARCH;
+            frame <= frame_number;
+          end else if (init_clear) begin
+            state <= CLEAR;
+            clear_en <= 1'b1;
+            clear_word <= '0;
+          end
+        end
+        SEARCH: begin
+          if (record_taken) begin
+            pk_data <= record;
+            pk_valid <= 1'b1;
+            pk_last <= 1'b0;
+          end else if (search_finished) begin
+            state <= TRAILER;
+          end
+        end
+        TRAILER: begin
+          if (!pk_valid) begin
+            pk_data <= {45'd0, peaks_found, 4'd0, frame};
+            pk_valid <= 1'b1;
+            pk_last <= 1'b1;
+            if (peaks_found > 11'(erne_pkg::MAX_PEAKS + 255)) begin
+              peaks_dropped <= 8'd255;
+            end else if (peaks_found > 11'(erne_pkg::MAX_PEAKS)) begin
+              peaks_dropped <= 8'(peaks_found - 11'(erne_pkg::MAX_PEAKS));
+            end else begin
+              peaks_dropped <= '0;
+            end
+          end else if (pk_ready && pk_last) begin
+            state <= CLEAR;
+            clear_en <= 1'b1;
+            clear_word <= '0;
+          end
+        end
+        CLEAR: begin
+          if (clear_word == 9'(erne_pkg::BANK_WORDS - 1)) begin
+            clear_en <= 1'b0;
+            done <= 1'b1;
+            state <= IDLE;
+          end else begin
+            clear_word <= clear_word + 9'd1;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule
