@@ -112,5 +112,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains on the floorplanned database"
 
+# The refined offset stays below 4,200 mm, so the top three bits of the record's 16-bit offset field
+# are always 0
+[[allow]]
+what = "constant_output"
+names = ["pk_data[32]", "pk_data[33]", "pk_data[34]"]
+reason = "the refined offset is at most 400 x 9 + 200 + 400 = 4,200 mm, so bits 15:13 of the offset field (pk_data[34:32]) are always 0"
+
 [power]
 mode = "func"

@@ -85,6 +85,14 @@ modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
+# Reset pins into the partitions, which release them through their own synchronizers
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ring_n"]
+to = ["g_head[*].u_head.rst_core_n", "g_head[*].u_head.rst_ring_n"]
+modes = ["func"]
+reason = "each partition releases the reset through its own two-flop synchronizers, which the partition's own sign-off checks"
+
 # Resets: asserted at once, released through each domain's two-flop synchronizer
 [[crossing]]
 scheme = "reset"
@@ -97,6 +105,31 @@ scheme = "other"
 from = ["rst_core_n", "rst_pt_n", "rst_ring_n"]
 modes = ["shift"]
 reason = "the tester drives the reset pins in step with the 50 ns shift clock, and scan_mode routes them past the synchronizers"
+
+# Top ring node handshake: request and acknowledge levels, and the commit-pending level, each into a
+# two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.acknowledge", "commit_pending"]
+reason = "four-phase request and acknowledge levels of the ring node, and the commit-pending level, each held until the other side has answered"
+
+# Holding register into the core: sampled only in the strobe cycle that the synchronized request opens
+[[crossing]]
+scheme = "qualified"
+from = ["reg_address", "reg_wdata", "u_ring_node.hold_read"]
+reason = "the ring node's holding register, written before request rises and not again until acknowledge falls; the core samples it only in the strobe cycle after the synchronized request"
+
+# Read data back to the ring: copied only once the synchronized acknowledge is seen
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.read_capture"]
+reason = "loaded by the core before acknowledge rises and only on a new request; the ring side copies it in the cycle that it sees the synchronized acknowledge"
+
+# Constant record bits of the partitions
+[[crossing]]
+scheme = "static"
+from = ["g_head[*].u_head.pk_data[32]", "g_head[*].u_head.pk_data[33]", "g_head[*].u_head.pk_data[34]"]
+reason = "the partition ties bits 15:13 of the record's offset field to 0, since a refined offset never exceeds 4,200 mm"
 
 # The top's own chains are tied low in the RTL and stitched on the floorplanned database; the
 # partitions' chains pass through to their own ports
