@@ -1,0 +1,10 @@
+# Simulator commands, included by the project's simulation scripts
+
+SIM_THREADS ?= 4
+SIM_SEED ?= 1
+SIM_RUN = taskset -c 0-3 poppy sim --threads $(SIM_THREADS) --seed $(SIM_SEED)
+
+# Four-state run of a file list: SIM_FILES (a -f list), SIM_TOP, SIM_ARGS (plusargs)
+.PHONY: four-state
+four-state:
+	$(SIM_RUN) -f $(SIM_FILES) --top $(SIM_TOP) -DFUNCTIONAL --timescale 1ns/1ps -nospecify $(SIM_ARGS)
