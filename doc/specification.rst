@@ -70,14 +70,14 @@ throughput. A lane folds the normal, picks the face, projects the two minor
 components onto it with two pipelined dividers, and forms the clamped bilinear
 footprint and the offset bin, following the steps in *Erne-PDE interface* (Votes).
 
-The divider is a restoring divider that finds two quotient bits a stage, so a
-stage is one subtraction against the three multiples of the divisor. A position
-has 12 quotient bits (eight cells of 256), so a divider takes one setup stage
-and six quotient stages, 7 cycles. With the fold and face choice ahead of it and
-the footprint, weights and word addresses behind it, a lane takes
-7 + 12 / 2 = 13 cycles. The lanes' registers have no reset. Valid and frame
-marks travel beside them on reset flops, so a lane's contents after reset never
-reach a bank.
+Each divider finds one quotient bit a stage. A stage adds or subtracts the
+divisor by the sign of the remainder that the stage before left, so no select
+follows its adder, and the bits come out as a restoring divider's would. A
+position has 12 quotient bits (eight cells of 256), so a divider takes 12
+stages. With the fold and face choice ahead of it and the footprint, weights and
+word addresses behind it, a lane takes 7 + 12 = 19 cycles. The lanes' registers
+have no reset. Valid and frame marks travel beside them on reset flops, so a
+lane's contents after reset never reach a bank.
 
 Arbiter and skid buffer
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -92,7 +92,7 @@ can deliver exactly one more pair after the lanes have stopped. The skid buffer
 holds that pair, which needs two entries: the head entry that drives the lanes
 and the tail entry that catches the late pair. We rejected a credit FIFO behind
 free-running lanes, because it would need the lane latency plus two entries,
-15 pairs of 150 bits, about 2,000 flops. A line of 960 pairs with 140 splits
+21 pairs of 150 bits, about 3,000 flops. A line of 960 pairs with 140 splits
 takes 820 + 2 x 140 = 1,100 cycles with the skid buffer, which is exactly the
 line's budget, so the path from ``hd_valid`` to the banks must not lose a cycle
 anywhere, at line and frame ends included. The testbench measures it as the
