@@ -68,6 +68,7 @@ module erne_top_core
   erne_top_settings u_settings (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .scan_en               (scan_en),
     .reg_write             (reg_write),
     .reg_address           (reg_address),
     .reg_wdata             (reg_wdata),
@@ -86,6 +87,7 @@ module erne_top_core
   erne_top_peak_collect u_peak_collect (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .pk_data      (pk_data),
     .pk_valid     (pk_valid),
     .pk_last      (pk_last),
@@ -141,6 +143,7 @@ module erne_top_core
   erne_top_rotate_merge u_rotate_merge (
     .clk            (merge_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .frame_start    (frame_start),
     .merge_cos      (merge_cos),
     .merge_distance (merge_distance),
@@ -162,6 +165,7 @@ module erne_top_core
   erne_top_plane_stream u_plane_stream (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .frame_start   (frame_start),
     .frame_heads   (frame_heads),
     .frame_number  (frame_number),

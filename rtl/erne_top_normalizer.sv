@@ -186,8 +186,10 @@ module erne_top_normalizer
 
         // One square a cycle, summed a cycle later
         SQUARE: begin
+          // The magnitudes rotate so that the multiplier needs no selector
           if (step < 5'd3) begin
-            square <= magnitude[step[1:0]] * magnitude[step[1:0]];
+            square <= magnitude[0] * magnitude[0];
+            magnitude <= {magnitude[0], magnitude[2], magnitude[1]};
           end
           if (step != 5'd0) begin
             length <= length_next;

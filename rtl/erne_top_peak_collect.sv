@@ -1,5 +1,5 @@
 // Peak collection and frame start. Each partition's records go through a
-// two-entry buffer into its 64-entry region of the peak list, in arrival
+// one-entry buffer into its 64-entry region of the peak list, in arrival
 // order. A trailer marks the region collected, and the frame work starts once
 // every enabled head is collected with one frame number, older regions being
 // discarded first. The frame work's own reads of the list take priority over
@@ -9,6 +9,7 @@ module erne_top_peak_collect
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic [3:0][63:0]     pk_data,
   input  logic [3:0]           pk_valid,
@@ -30,8 +31,8 @@ module erne_top_peak_collect
   input  logic [3:0]           region_done
 );
 
-  logic [3:0][1:0][63:0] buffer_data;
-  logic [3:0][1:0]       buffer_count;
+  logic [63:0]           buffer_data [4];
+  logic [3:0]            buffer_full;
   logic [3:0]            discard;
   logic [3:0]            trailer_pending;
   logic [3:0][3:0]       trailer_frame;
@@ -59,7 +60,7 @@ module erne_top_peak_collect
   // Handshake
   assign accept = pk_valid & pk_ready;
   assign push = accept & ~pk_last & head_enable & ~discard;
-  assign request = {buffer_count[3] != 2'd0, buffer_count[2] != 2'd0, buffer_count[1] != 2'd0, buffer_count[0] != 2'd0};
+  assign request = buffer_full;
   assign pop = grant;
 
   // Round-robin write arbiter, idle while the frame work reads
@@ -141,7 +142,7 @@ module erne_top_peak_collect
   // Per-head state
   for (genvar head = 0; head < 4; head++) begin : g_head
     logic       discard_next;
-    logic [1:0] count_next;
+    logic       full_next;
     logic       trailer_pending_next;
     logic       collected_next;
     logic       in_use_next;
@@ -154,14 +155,14 @@ module erne_top_peak_collect
         discard_next = 1'b0;
       end
 
-      count_next = buffer_count[head] + 2'(push[head]) - 2'(pop[head]);
+      full_next = push[head] || (buffer_full[head] && !pop[head]);
       trailer_pending_next = trailer_pending[head];
       collected_next = collected[head];
       in_use_next = in_use[head];
 
       if (accept[head] && pk_last[head] && head_enable[head] && !discard[head]) begin
         trailer_pending_next = 1'b1;
-      end else if (trailer_pending[head] && buffer_count[head] == 2'd0) begin
+      end else if (trailer_pending[head] && !buffer_full[head]) begin
         trailer_pending_next = 1'b0;
         collected_next = 1'b1;
       end
@@ -174,7 +175,7 @@ module erne_top_peak_collect
         in_use_next = 1'b0;
       end
       if (!head_enable[head]) begin
-        count_next = 2'd0;
+        full_next = 1'b0;
         trailer_pending_next = 1'b0;
         collected_next = 1'b0;
       end
@@ -183,7 +184,7 @@ module erne_top_peak_collect
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         discard[head] <= 1'b0;
-        buffer_count[head] <= 2'd0;
+        buffer_full[head] <= 1'b0;
         trailer_pending[head] <= 1'b0;
         trailer_frame[head] <= 4'd0;
         collected[head] <= 1'b0;
@@ -193,7 +194,7 @@ module erne_top_peak_collect
         pk_ready[head] <= 1'b0;
       end else begin
         discard[head] <= discard_next;
-        buffer_count[head] <= count_next;
+        buffer_full[head] <= full_next;
         trailer_pending[head] <= trailer_pending_next;
         collected[head] <= collected_next;
         in_use[head] <= in_use_next;
@@ -215,24 +216,31 @@ module erne_top_peak_collect
         if (discard_next) begin
           pk_ready[head] <= 1'b1;
         end else begin
-          pk_ready[head] <= !collected_next && !trailer_pending_next && !in_use_next && count_next != 2'd2;
+          pk_ready[head] <= !collected_next && !trailer_pending_next && !in_use_next && !full_next;
         end
       end
     end
 
-    // Two-entry buffer, entry 0 is the oldest
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Record buffer
+    logic        buffer_clk;
+    logic [63:0] buffer_q;
+
+    erne_clock_gate u_buffer_gate (
+      .clk       (clk),
+      .enable    (push[head]),
+      .scan_en   (scan_en),
+      .gated_clk (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk or negedge rst_n) begin
       if (!rst_n) begin
-        buffer_data[head] <= '0;
+        buffer_q <= 64'd0;
       end else begin
-        if (pop[head]) begin
-          buffer_data[head][0] <= buffer_data[head][1];
-        end
-        if (push[head]) begin
-          buffer_data[head][1'(buffer_count[head] - 2'(pop[head]))] <= pk_data[head];
-        end
+        buffer_q <= pk_data[head];
       end
     end
+
+    assign buffer_data[head] = buffer_q;
   end
 
   // Peak list
@@ -241,7 +249,7 @@ module erne_top_peak_collect
     .enable     (read_enable || write_enable),
     .write      (!read_enable),
     .address    (read_enable ? read_address : {grant_head, write_count[grant_head][5:0]}),
-    .write_data (buffer_data[grant_head][0]),
+    .write_data (buffer_data[grant_head]),
     .read_data  (list_read_data)
   );
 

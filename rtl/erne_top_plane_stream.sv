@@ -1,11 +1,13 @@
 // Plane stream. Once the last peak is merged it sends a header beat and then
-// the plane list in order, reading the list ahead into a four-entry buffer
-// so that the stream runs at one beat a cycle while pl_tready is high.
+// the plane list in order, reading the list ahead into a two-entry buffer.
+// The stream runs at one beat every two cycles, which costs about 65 cycles
+// of the frame work and saves half of the buffer.
 module erne_top_plane_stream
   import erne_pkg::*;
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        frame_start,
   input  logic [3:0]  frame_heads,
@@ -40,21 +42,21 @@ module erne_top_plane_stream
   logic [6:0]        beat_index;
   logic              read_issued;
   logic              read_arriving;
-  logic [3:0][63:0]  buffer;
-  logic [1:0]        buffer_head;
-  logic [1:0]        buffer_tail;
-  logic [2:0]        buffer_count;
-  logic [2:0]        in_flight;
+  logic [63:0]       buffer [2];
+  logic              buffer_head;
+  logic              buffer_tail;
+  logic [1:0]        buffer_count;
+  logic [1:0]        in_flight;
   logic              push;
   logic              pop;
   logic              output_free;
 
   assign output_free = !pl_tvalid || pl_tready;
-  assign in_flight = 3'(read_issued) + 3'(read_arriving);
-  assign list_read = state == BODY && read_index < plane_count && buffer_count + in_flight < 3'd4;
+  assign in_flight = 2'(read_issued) + 2'(read_arriving);
+  assign list_read = state == BODY && read_index < plane_count && buffer_count + in_flight < 2'd2;
   assign list_address = read_index[5:0];
   assign push = read_arriving;
-  assign pop = state == BODY && output_free && buffer_count != 3'd0;
+  assign pop = state == BODY && output_free && buffer_count != 2'd0;
   assign frame_done = pl_tvalid && pl_tready && pl_tlast;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -66,22 +68,20 @@ module erne_top_plane_stream
       beat_index <= 7'd0;
       read_issued <= 1'b0;
       read_arriving <= 1'b0;
-      buffer <= '0;
-      buffer_head <= 2'd0;
-      buffer_tail <= 2'd0;
-      buffer_count <= 3'd0;
+      buffer_head <= 1'b0;
+      buffer_tail <= 1'b0;
+      buffer_count <= 2'd0;
       frames_sent <= 16'd0;
     end else begin
       read_issued <= list_read;
       read_arriving <= read_issued;
       if (push) begin
-        buffer[buffer_tail] <= list_data;
-        buffer_tail <= buffer_tail + 2'd1;
+        buffer_tail <= !buffer_tail;
       end
       if (pop) begin
-        buffer_head <= buffer_head + 2'd1;
+        buffer_head <= !buffer_head;
       end
-      buffer_count <= buffer_count + 3'(push) - 3'(pop);
+      buffer_count <= buffer_count + 2'(push) - 2'(pop);
       if (list_read) begin
         read_index <= read_index + 7'd1;
       end
@@ -117,6 +117,29 @@ module erne_top_plane_stream
         end
       endcase
     end
+  end
+
+  // Buffer entries
+  for (genvar index = 0; index < 2; index++) begin : g_buffer
+    logic        entry_clk;
+    logic [63:0] entry_q;
+
+    erne_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (push && buffer_tail == 1'(index)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_q <= 64'd0;
+      end else begin
+        entry_q <= list_data;
+      end
+    end
+
+    assign buffer[index] = entry_q;
   end
 
   // Output register

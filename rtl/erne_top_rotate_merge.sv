@@ -2,12 +2,13 @@
 // normal into the robot frame (three rows of the head's matrix, then the
 // dot product with the translation) and then compares the result with one
 // plane-list entry a cycle. The decision is written back five cycles after
-// the last slot, so a peak costs six slots plus one per list entry.
+// the last slot, so a peak costs seven slots plus one per list entry.
 module erne_top_rotate_merge
   import erne_pkg::*;
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
 
   input  logic                     frame_start,
   input  logic [15:0]              merge_cos,
@@ -113,14 +114,14 @@ module erne_top_rotate_merge
   logic                found;
   logic [5:0]          found_entry;
   logic [STRENGTH_BITS-1:0] found_strength;
+  logic [3:0]          found_heads;
   logic [STRENGTH_BITS:0] weakest_strength;
   logic [5:0]          weakest_entry;
   logic                write_back;
 
   // Plane list state
-  logic [63:0][STRENGTH_BITS-1:0] strength;
-  logic [63:0][3:0]    heads;
-  logic                read_pending;
+  logic [STRENGTH_BITS-1:0] strength [MAX_PLANES];
+  logic [3:0]          heads [MAX_PLANES];
   logic [63:0]         sram_read_data;
 
   // Issue control
@@ -142,7 +143,7 @@ module erne_top_rotate_merge
           slot_valid = 1'b1;
           slot_row = step[1:0];
         end
-        if (step == 3'd5) begin
+        if (step == 3'd6) begin
           slot_valid = 1'b1;
           slot_kind = SLOT_TRANSLATION;
           slot_last = plane_count == 7'd0;
@@ -174,7 +175,7 @@ module erne_top_rotate_merge
         end
         ISSUE_ROTATE: begin
           step <= step + 3'd1;
-          if (step == 3'd5) begin
+          if (step == 3'd6) begin
             entry <= 6'd0;
             issue_state <= slot_last ? ISSUE_IDLE : ISSUE_SCAN;
           end
@@ -217,7 +218,9 @@ module erne_top_rotate_merge
     end
   end
 
-  // Fetch: pose operands, list entry arrives from the SRAM
+  // Fetch. Rows take the pose and the normal; the translation and the list
+  // entries take the rotated normal, whose last component is written in the
+  // cycle before the translation slot is fetched.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_valid <= 1'b0;
@@ -249,29 +252,19 @@ module erne_top_rotate_merge
       multiply_row <= fetch_row;
       multiply_entry <= fetch_entry;
       multiply_last <= fetch_last;
-      if (fetch_valid && fetch_kind == SLOT_ROW) begin
-        for (int axis = 0; axis < 3; axis++) begin
-          operand_a[axis] <= pose[head_a][4'(fetch_row) * 4'd3 + 4'(axis)];
-          operand_b[axis] <= normal_a[axis];
-        end
-      end
-      if (fetch_valid && fetch_kind == SLOT_TRANSLATION) begin
-        for (int axis = 0; axis < 3; axis++) begin
-          operand_b[axis] <= pose[head_b][9 + axis];
-        end
+      for (int axis = 0; axis < 3; axis++) begin
+        operand_a[axis] <= fetch_kind == SLOT_ROW ? pose[head_a][4'(fetch_row) * 4'd3 + 4'(axis)] : rotated[axis];
+        operand_b[axis] <= fetch_kind == SLOT_ROW ? normal_a[axis] : pose[head_b][9 + axis];
       end
     end
   end
 
-  // Multiply. Rows take the pose operands; the translation and the list
-  // entries take the rotated normal, whose last component is written in the
-  // cycle before the translation slot multiplies.
-  logic [2:0][15:0] multiplier_a;
+  // Multiply. The list entries take their second operand straight from the
+  // SRAM's read register.
   logic [2:0][15:0] multiplier_b;
 
   always_comb begin
     for (int axis = 0; axis < 3; axis++) begin
-      multiplier_a[axis] = multiply_kind == SLOT_ROW ? operand_a[axis] : rotated[axis];
       multiplier_b[axis] = multiply_kind == SLOT_ENTRY ? read_q[63 - 16 * axis -: 16] : operand_b[axis];
     end
   end
@@ -291,12 +284,10 @@ module erne_top_rotate_merge
       sum_row <= multiply_row;
       sum_entry <= multiply_entry;
       sum_last <= multiply_last;
-      if (multiply_valid) begin
-        for (int axis = 0; axis < 3; axis++) begin
-          product[axis] <= signed'(multiplier_a[axis]) * signed'(multiplier_b[axis]);
-        end
-        sum_entry_offset <= read_q[15:0];
+      for (int axis = 0; axis < 3; axis++) begin
+        product[axis] <= signed'(operand_a[axis]) * signed'(multiplier_b[axis]);
       end
+      sum_entry_offset <= read_q[15:0];
     end
   end
 
@@ -316,10 +307,8 @@ module erne_top_rotate_merge
       final_row <= sum_row;
       final_entry <= sum_entry;
       final_last <= sum_last;
-      if (sum_valid) begin
-        sum <= 34'(signed'(product[0])) + 34'(signed'(product[1])) + 34'(signed'(product[2]));
-        final_entry_offset <= sum_entry_offset;
-      end
+      sum <= 34'(signed'(product[0])) + 34'(signed'(product[1])) + 34'(signed'(product[2]));
+      final_entry_offset <= sum_entry_offset;
     end
   end
 
@@ -351,6 +340,7 @@ module erne_top_rotate_merge
       found <= 1'b0;
       found_entry <= 6'd0;
       found_strength <= '0;
+      found_heads <= 4'd0;
       weakest_strength <= '0;
       weakest_entry <= 6'd0;
       write_back <= 1'b0;
@@ -372,6 +362,7 @@ module erne_top_rotate_merge
               found <= 1'b1;
               found_entry <= final_entry;
               found_strength <= entry_strength;
+              found_heads <= heads[final_entry];
             end
             if ({1'b0, entry_strength} < weakest_strength) begin
               weakest_strength <= {1'b0, entry_strength};
@@ -417,30 +408,49 @@ module erne_top_rotate_merge
     if (!rst_n) begin
       plane_count <= 7'd0;
       drop_count <= 16'd0;
-      strength <= '0;
-      heads <= '0;
     end else begin
       if (frame_start) begin
         plane_count <= 7'd0;
         drop_count <= 16'd0;
       end
-      if (write_back) begin
-        if (!found && plane_count != 7'(MAX_PLANES)) begin
-          plane_count <= plane_count + 7'd1;
-        end
-        if (!found && plane_count == 7'(MAX_PLANES) && drop_count != 16'hFFFF) begin
-          drop_count <= drop_count + 16'd1;
-        end
-        if (write_strength) begin
-          strength[write_index] <= new_strength;
-          if (found) begin
-            heads[write_index][head_b] <= 1'b1;
-          end else begin
-            heads[write_index] <= 4'b0001 << head_b;
-          end
-        end
+      if (write_back && !found && plane_count != 7'(MAX_PLANES)) begin
+        plane_count <= plane_count + 7'd1;
+      end
+      if (write_back && !found && plane_count == 7'(MAX_PLANES) && drop_count != 16'hFFFF) begin
+        drop_count <= drop_count + 16'd1;
       end
     end
+  end
+
+  // Strength and heads of each entry, behind a clock gate of its own
+  logic [3:0] new_heads;
+
+  assign new_heads = found ? found_heads | 4'b0001 << head_b : 4'b0001 << head_b;
+
+  for (genvar index = 0; index < MAX_PLANES; index++) begin : g_entry
+    logic                     entry_clk;
+    logic [STRENGTH_BITS-1:0] entry_strength_q;
+    logic [3:0]               entry_heads_q;
+
+    erne_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (write_back && write_strength && write_index == 6'(index)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_strength_q <= '0;
+        entry_heads_q <= 4'd0;
+      end else begin
+        entry_strength_q <= new_strength;
+        entry_heads_q <= new_heads;
+      end
+    end
+
+    assign strength[index] = entry_strength_q;
+    assign heads[index] = entry_heads_q;
   end
 
   // Plane list
@@ -475,13 +485,9 @@ module erne_top_rotate_merge
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pending <= 1'b0;
       read_q <= 64'd0;
     end else begin
-      read_pending <= list_enable && !list_write;
-      if (read_pending) begin
-        read_q <= sram_read_data;
-      end
+      read_q <= sram_read_data;
     end
   end
 

@@ -6,6 +6,7 @@ module erne_top_settings
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic                   reg_write,
   input  logic [7:0]             reg_address,
@@ -29,32 +30,47 @@ module erne_top_settings
 );
 
   localparam int POSE_WORDS = 12;
+  localparam int SHADOWED = 2 + 4 * POSE_WORDS;
   localparam logic [15:0] POSE_ONE = 16'sd32767;
 
-  logic                   core_reset_seen;
-  logic [15:0]            merge_cos_shadow;
-  logic [15:0]            merge_distance_shadow;
-  logic [3:0][11:0][15:0] pose_shadow;
+  // Shadowed registers by index: MERGE_COS, MERGE_DISTANCE, then the poses
+  function automatic logic [7:0] shadowed_address(input int index);
+    if (index == 0) begin
+      return REG_MERGE_COS;
+    end
+    if (index == 1) begin
+      return REG_MERGE_DISTANCE;
+    end
+    return REG_POSE_BASE + 8'(16 * ((index - 2) / POSE_WORDS) + (index - 2) % POSE_WORDS);
+  endfunction
 
-  logic                   write_status;
-  logic                   write_commit;
-  logic                   write_head_enable;
-  logic                   write_merge_cos;
-  logic                   write_merge_distance;
-  logic                   pose_address;
-  logic [1:0]             pose_head;
-  logic [3:0]             pose_word;
-  logic                   apply_commit;
+  function automatic logic [15:0] shadowed_default(input int index);
+    if (index == 0) begin
+      return MERGE_COS_DEFAULT;
+    end
+    if (index == 1) begin
+      return MERGE_DISTANCE_DEFAULT;
+    end
+    if ((index - 2) % POSE_WORDS inside {0, 4, 8}) begin
+      return POSE_ONE;
+    end
+    return 16'd0;
+  endfunction
+
+  logic        core_reset_seen;
+  logic [15:0] shadow [SHADOWED];
+  logic [15:0] active [SHADOWED];
+
+  logic        write_status;
+  logic        write_commit;
+  logic        write_head_enable;
+  logic        apply_commit;
+  logic        active_clk;
 
   // Address decode
   assign write_status = reg_write && reg_address == REG_STATUS;
   assign write_commit = reg_write && reg_address == REG_COMMIT;
   assign write_head_enable = reg_write && reg_address == REG_HEAD_ENABLE;
-  assign write_merge_cos = reg_write && reg_address == REG_MERGE_COS;
-  assign write_merge_distance = reg_write && reg_address == REG_MERGE_DISTANCE;
-  assign pose_address = reg_address[7:6] == REG_POSE_BASE[7:6] && reg_address[3:0] < 4'(POSE_WORDS);
-  assign pose_head = reg_address[5:4];
-  assign pose_word = reg_address[3:0];
 
   // The node refuses shadow writes while a commit is pending, so it needs
   // this decode of the address it holds in the ring domain.
@@ -91,59 +107,72 @@ module erne_top_settings
     end
   end
 
-  // Shadow registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Shadow registers, each behind its own clock gate so that they need no
+  // hold multiplexers
+  for (genvar index = 0; index < SHADOWED; index++) begin : g_shadow
+    logic        shadow_clk;
+    logic [15:0] value;
+
+    erne_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (reg_write && reg_address == shadowed_address(index)),
+      .scan_en   (scan_en),
+      .gated_clk (shadow_clk)
+    );
+
+    always_ff @(posedge shadow_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= shadowed_default(index);
+      end else begin
+        value <= reg_wdata[15:0];
+      end
+    end
+
+    assign shadow[index] = value;
+  end
+
+  // Active registers, loaded together by a commit
+  erne_clock_gate u_active_gate (
+    .clk       (clk),
+    .enable    (apply_commit),
+    .scan_en   (scan_en),
+    .gated_clk (active_clk)
+  );
+
+  always_ff @(posedge active_clk or negedge rst_n) begin
     if (!rst_n) begin
-      merge_cos_shadow <= MERGE_COS_DEFAULT;
-      merge_distance_shadow <= MERGE_DISTANCE_DEFAULT;
-      for (int head = 0; head < 4; head++) begin
-        for (int word = 0; word < POSE_WORDS; word++) begin
-          pose_shadow[head][word] <= (word == 0 || word == 4 || word == 8) ? POSE_ONE : 16'd0;
-        end
+      for (int index = 0; index < SHADOWED; index++) begin
+        active[index] <= shadowed_default(index);
       end
     end else begin
-      if (write_merge_cos) begin
-        merge_cos_shadow <= reg_wdata[15:0];
-      end
-      if (write_merge_distance) begin
-        merge_distance_shadow <= reg_wdata[15:0];
-      end
-      if (reg_write && pose_address) begin
-        pose_shadow[pose_head][pose_word] <= reg_wdata[15:0];
+      active <= shadow;
+    end
+  end
+
+  assign merge_cos = active[0];
+  assign merge_distance = active[1];
+
+  always_comb begin
+    for (int head = 0; head < 4; head++) begin
+      for (int word = 0; word < POSE_WORDS; word++) begin
+        pose[head][word] = active[2 + POSE_WORDS * head + word];
       end
     end
   end
 
-  // Active registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      merge_cos <= MERGE_COS_DEFAULT;
-      merge_distance <= MERGE_DISTANCE_DEFAULT;
-      for (int head = 0; head < 4; head++) begin
-        for (int word = 0; word < POSE_WORDS; word++) begin
-          pose[head][word] <= (word == 0 || word == 4 || word == 8) ? POSE_ONE : 16'd0;
-        end
-      end
-    end else if (apply_commit) begin
-      merge_cos <= merge_cos_shadow;
-      merge_distance <= merge_distance_shadow;
-      pose <= pose_shadow;
-    end
-  end
-
-  // Read data, shadow values for shadowed registers
+  // Read data, shadow values for shadowed registers. Pose words are signed.
   always_comb begin
     reg_rdata = 32'd0;
     case (reg_address)
       REG_ID: reg_rdata = TOP_ID;
       REG_STATUS: reg_rdata = {frames_sent, 14'd0, commit_pending, core_reset_seen};
       REG_HEAD_ENABLE: reg_rdata = {28'd0, head_enable};
-      REG_MERGE_COS: reg_rdata = {16'd0, merge_cos_shadow};
-      REG_MERGE_DISTANCE: reg_rdata = {16'd0, merge_distance_shadow};
       default: reg_rdata = 32'd0;
     endcase
-    if (pose_address) begin
-      reg_rdata = {{16{pose_shadow[pose_head][pose_word][15]}}, pose_shadow[pose_head][pose_word]};
+    for (int index = 0; index < SHADOWED; index++) begin
+      if (reg_address == shadowed_address(index)) begin
+        reg_rdata = {index < 2 ? 16'd0 : {16{shadow[index][15]}}, shadow[index]};
+      end
     end
   end
 
