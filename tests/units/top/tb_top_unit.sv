@@ -10,8 +10,15 @@ module tb_top_unit;
   // Clocks and resets
   logic clk = 1'b0;
   logic clk_pt = 1'b0;
-  logic rst_n = 1'b0;
-  logic rst_pt_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic rst_pt_n = 1'b1;
+
+  // Resets start high so that their fall reaches the gated registers too
+  initial begin
+    #1;
+    rst_n = 1'b0;
+    rst_pt_n = 1'b0;
+  end
 
   always #3.90625 clk = ~clk;
   always #3.33335 clk_pt = ~clk_pt;
