@@ -33,7 +33,7 @@ endef
 
 # Each stage logs to its level's logs/ folder with its run time
 define run_logged
-	@mkdir -p $(dir $(2))
+	@mkdir -p $(dir $(2)) $(@D)
 	@echo "$(notdir $(2:.log=)): running, log in $(2)"
 	@start=$$(date +%s); $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }; \
 	  echo "$(notdir $(2:.log=)): $$(( $$(date +%s) - start )) s" | tee -a $(2)

@@ -70,7 +70,7 @@ foreach head $heads place $head_places index {0 1 2 3} {
   set names [ports_matching "h${index}_*"]
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || ![string match scan_* [$bterm getName]]} {
+    if {$net eq "NULL" || ![string match {scan_[io]*\[*} [$bterm getName]]} {
       continue
     }
     foreach iterm [$net getITerms] {

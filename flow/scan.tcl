@@ -114,9 +114,14 @@ proc scan_stitch {} {
   }
 
   # Chains per domain: no more than the limit, spare ports to the fullest domains
+  # Ports free for chains: a scan input that already reads into a block belongs to that block's chain
   set inputs {}
   foreach bterm [$block getBTerms] {
-    if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
       lappend inputs $index
     }
   }

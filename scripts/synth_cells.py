@@ -6,7 +6,7 @@ import re
 import sys
 from collections import defaultdict
 
-MODULE = re.compile(r"^\s*module\s+(\S+)")
+MODULE = re.compile(r"^\s*module\s+([^\s(]+)")
 INSTANCE = re.compile(r"^\s*(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+\s|[A-Za-z_][\w$\[\]\.]*)\s*\(")
 KEYWORDS = {"input", "output", "inout", "wire", "assign", "module", "endmodule", "reg", "supply0", "supply1"}
 
