@@ -69,6 +69,7 @@ $(TOP)/units/erne_top.v: $(TOP)/stamps/synth
 	$(call run_logged,SYNTH_KEEP_HIERARCHY=1 $(call synth_env,erne_top,$(TOP_SYNTH_LIBS),erne_head,,$@,$(TOP_RTL)) $(SYNTH_RUN),$(TOP)/logs/units.log)
 
 runs/synth_cells.rst: scripts/synth_cells.py $(HEAD)/units/erne_head.v $(HEAD)/synth/erne_head.v $(TOP)/units/erne_top.v $(TOP)/synth/erne_top.v
+	@mkdir -p $(@D)
 	python3 scripts/synth_cells.py --lib $(CELL_LIB_SLOW) --source "commit $$(git rev-parse --short HEAD)" \
 	  --level erne_head $(HEAD)/units/erne_head.v $(HEAD)/synth/erne_head.v \
 	  --level erne_top $(TOP)/units/erne_top.v $(TOP)/synth/erne_top.v > $@.new
