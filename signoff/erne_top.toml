@@ -4,8 +4,13 @@ patience = 3
 
 [files]
 synth = "build/erne_top/synth/erne_top.v"
-odb = "build/erne_top/6_final.odb"
+def = "build/erne_top/6_final.def"
 gds = "build/erne_top/6_final.gds"
+
+# The layout is built on the installed kit's own LEF views, whose TopVia1 array rule the power grid
+# uses, so sign-off reads the same ones
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
 # Modes: one SDC, which reads SIGNOFF_MODE
 [[mode]]
