@@ -182,6 +182,17 @@ def enable_and_mismatch(case, rng, frame):
         case.send(head, some(), frame)
     case.command("flush")
 
+    # Seven apart is older, eight apart is not: heads 1 and 2 are dropped
+    frame = (frame + 1) % 16
+    case.send(0, some(), frame)
+    case.send(1, some(), (frame + 8) % 16)
+    case.send(2, some(), (frame + 9) % 16)
+    case.send(3, some(), frame)
+    case.command("flush")
+    case.send(1, some(), frame)
+    case.send(2, some(), frame)
+    case.command("flush")
+
     # A silent head disabled while the others wait for it
     frame = (frame + 1) % 16
     for head in (0, 2, 3):

@@ -5,7 +5,7 @@ module tb_top_unit;
   import erne_pkg::*;
 
   localparam int TIMEOUT_CYCLES = 4000000;
-  localparam int FRAME_WORK_LIMIT = 20000;
+  int frame_work_limit = 20000;
 
   // Clocks and resets
   logic clk = 1'b0;
@@ -147,8 +147,8 @@ module tb_top_unit;
         if (pl_tlast) begin
           if (measuring && head_queue[0].size() == 0 && head_queue[1].size() == 0 && head_queue[2].size() == 0 && head_queue[3].size() == 0 && pk_valid == 4'd0) begin
             $display("FIGURE frame_work_cycles %0d", cycle - last_trailer_cycle);
-            if (cycle - last_trailer_cycle > FRAME_WORK_LIMIT) begin
-              $display("ERROR frame work took %0d cycles, more than %0d", cycle - last_trailer_cycle, FRAME_WORK_LIMIT);
+            if (cycle - last_trailer_cycle > frame_work_limit) begin
+              $display("ERROR frame work took %0d cycles, more than %0d", cycle - last_trailer_cycle, frame_work_limit);
               errors++;
             end
             measuring = 1'b0;
@@ -284,6 +284,7 @@ module tb_top_unit;
       $display("ERROR give +stimulus=FILE and +expected=FILE");
       $finish;
     end
+    void'($value$plusargs("frame_work_limit=%d", frame_work_limit));
     stimulus = $fopen(stimulus_file, "r");
     expected = $fopen(expected_file, "r");
     if (stimulus == 0 || expected == 0) begin
