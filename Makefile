@@ -116,8 +116,12 @@ $(HEAD_VIEWS) &: $(HEAD)/stamps/abstract
 	$(call run_logged,$(call layout_env,erne_head) SDC_FILE=$(HEAD)/abstract/erne_head.sdc CORNERS=slow $(LAYOUT_RUN) flow/abstract.tcl,$(HEAD)/logs/5_abstract_slow.log)
 	$(call run_logged,$(call layout_env,erne_head) SDC_FILE=$(HEAD)/abstract/erne_head.sdc CORNERS=fast $(LAYOUT_RUN) flow/abstract.tcl,$(HEAD)/logs/5_abstract_fast.log)
 
+# Pictures of the placed levels, with the supply nets checked on the way
+$(BUILD)/%/4_place.png: $(BUILD)/%/4_place.odb flow/picture.tcl
+	$(call run_logged,DESIGN=$* BLOCK_VIEWS=$(HEAD)/abstract DEF=$(BUILD)/$*/4_place.def RESOLUTION=2.0 PICTURE=$@ $(PICTURE_RUN) flow/picture.tcl,$(BUILD)/$*/logs/4_picture.log)
+
 # Short names
-.PHONY: synth-head floorplan-head pdn-head place-head abstract-head check-head
+.PHONY: synth-head floorplan-head pdn-head place-head abstract-head check-head picture-head picture-top
 .PHONY: synth-top floorplan-top pdn-top place-top check-top synth-cells
 synth-head: $(HEAD)/synth/erne_head.v
 floorplan-head: $(HEAD)/2_floorplan.odb
@@ -125,11 +129,13 @@ pdn-head: $(HEAD)/3_pdn.odb
 place-head: $(HEAD)/4_place.odb
 abstract-head: $(HEAD_VIEWS)
 check-head: $(HEAD)/reports/check_floorplan.txt
+picture-head: $(HEAD)/4_place.png
 synth-top: $(TOP)/synth/erne_top.v
 floorplan-top: $(TOP)/2_floorplan.odb
 pdn-top: $(TOP)/3_pdn.odb
 place-top: $(TOP)/4_place.odb
 check-top: $(TOP)/reports/check_floorplan.txt
+picture-top: $(TOP)/4_place.png
 synth-cells: runs/synth_cells.rst
 
 .PHONY: clean-head clean-top

@@ -206,17 +206,8 @@ def check_top(design, settings, sizes, failures):
     gap_east = (die[2] - (east_x0 + head_width)) / dbu
     failures.check(gap_east <= 40.0, f"east channel {gap_east:.1f} um, at most 40")
 
-    head_nets = defaultdict(set)
-    for net, connections in design["nets"].items():
-        for component, _ in connections:
-            if component in dict(heads):
-                head_nets[net].add(component)
     head_index = {name: index for index, (name, _) in enumerate(heads)}
-    port_net = {}
-    for net, connections in design["nets"].items():
-        for component, pin in connections:
-            if component == "PIN":
-                port_net[pin] = net
+    owners = port_owners(design, set(head_index))
     for name, (layer, position, special) in design["pins"].items():
         if special:
             continue
@@ -226,11 +217,8 @@ def check_top(design, settings, sizes, failures):
         edge = pin_edge(position, die)
         at_spine = west_x1 <= position[0] <= east_x0
         head = re.match(r"h(\d)_", name)
-        owner = None
-        net = port_net.get(name)
-        if net and head_nets.get(net):
-            owner = head_index[sorted(head_nets[net])[0]]
-        if head or (name.startswith("scan_") and owner is not None):
+        owner = head_index[owners[name]] if name in owners else None
+        if head or (re.match(r"scan_(in|out)\[", name) and owner is not None):
             index = int(head.group(1)) if head else owner
             wanted = "west" if index < 2 else "east"
             failures.check(edge == wanted, f"pin {name} of partition {index} on the {wanted} edge, at {edge}")
@@ -238,6 +226,36 @@ def check_top(design, settings, sizes, failures):
             failures.check(edge == "north" and at_spine, f"pin {name} on the north edge at the spine, at {edge}")
         else:
             failures.check(edge == "south" and at_spine, f"pin {name} on the south edge at the spine, at {edge}")
+
+
+def port_owners(design, blocks):
+    """The block that each port reaches, through port buffers and inverters."""
+    components = design["components"]
+    net_of = {}
+    by_component = defaultdict(list)
+    for net, connections in design["nets"].items():
+        for component, pin in connections:
+            net_of[(component, pin)] = net
+            if component != "PIN":
+                by_component[component].append(net)
+    owners = {}
+    for (component, port), start in net_of.items():
+        if component != "PIN":
+            continue
+        pending = [start]
+        seen = set()
+        while pending and port not in owners:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for other, _ in design["nets"][net]:
+                if other in blocks:
+                    owners[port] = other
+                    break
+                if other != "PIN" and components[other][0].startswith(PASS_THROUGH):
+                    pending.extend(by_component[other])
+    return owners
 
 
 def utilization(design, sizes, blocks, failures, is_partition):
