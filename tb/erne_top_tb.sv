@@ -112,9 +112,14 @@ module erne_top_tb;
 
   longint cycle = 0;
   int checks = 0;
+  bit failed = 1'b0;
 
+  // $finish ends the run only after the current time step, so the first
+  // failure is kept and a later pass is never printed
   function automatic void fail(input string message);
-    $display("BENCH FAIL %s: %s (core cycle %0d, %0t)", test_name, message, cycle, $realtime);
+    if (!failed)
+      $display("BENCH FAIL %s: %s (core cycle %0d, %0t)", test_name, message, cycle, $realtime);
+    failed = 1'b1;
     $finish;
   endfunction
 
@@ -795,6 +800,8 @@ module erne_top_tb;
   task automatic finish_pass();
     if (pt_checked == 0)
       fail("the pass-through pipe was never checked");
+    if (failed)
+      return;
     $display("summary %s: %0d checks, %0d ring writes refused as busy, %0d ring fragments, %0d pt edges checked",
              test_name, checks, busy_seen, ring_fragments, pt_checked);
     $display("BENCH PASS");
@@ -1047,6 +1054,8 @@ module erne_top_tb;
   task automatic run_reset_sweep();
     int steps = 64;
     int kinds = 3;
+    int sweep_applied = 0;
+    int sweep_lost = 0;
     logic [31:0] old_value [5];
     logic [31:0] new_value;
     logic [31:0] value;
@@ -1087,6 +1096,10 @@ module erne_top_tb;
           if (value != old_value[node] && value != new_value)
             fail($sformatf("step %0d: ring reset during the write left node %0d at 0x%08h (old 0x%08h, new 0x%08h)",
                            step, node, value, old_value[node], new_value));
+          if (value == new_value)
+            sweep_applied++;
+          else
+            sweep_lost++;
           old_value[node] = value;
         end else begin
           if (value != (node == 0 ? 32'(MERGE_DISTANCE_DEFAULT) : THRESHOLD_DEFAULT))
@@ -1102,7 +1115,12 @@ module erne_top_tb;
         end
       end
     end
-    pass_check($sformatf("%0d ring writes met a ring, core or joint reset, one core cycle apart", steps * kinds));
+    // Writes both lost and applied show that the steps span the transfer
+    if (sweep_applied == 0 || sweep_lost == 0)
+      fail($sformatf("ring resets left %0d writes applied and %0d lost, so the steps miss the transfer",
+                     sweep_applied, sweep_lost));
+    pass_check($sformatf("%0d ring writes met a ring, core or joint reset, one core cycle apart; %0d applied and %0d lost under a ring reset",
+                         steps * kinds, sweep_applied, sweep_lost));
 
     // Frames after recovery
     release_sync_frames();
