@@ -54,7 +54,8 @@ Partition results
 utilization (546,294 um2 of cells on 877,270 um2 of rows), no cell within
 3 um of a bank, every pin on its side, banks R0 on the north edge and MX on
 the south edge, and routing up to Metal5 with supply pins on TopMetal1.
-There are twelve chains, eleven of ``clk_core`` with 485 or 486 flops and one
+The check was also run once on a copy of the placed DEF with bank 0 turned
+to MX, and failed on that bank alone. There are twelve chains, eleven of ``clk_core`` with 485 or 486 flops and one
 of ``clk_ring`` with 112, none ending on a synchronizer's first flop.
 
 Setup at the slow corner meets with ideal clocks (WNS 0, TNS 0). The worst
