@@ -24,8 +24,8 @@ package erne_pkg;
   localparam int STRENGTH_BITS = 19;
 
   // Scan chains (set from the first synthesis)
-  localparam int HEAD_SCAN_CHAINS = 12;
-  localparam int TOP_SCAN_CHAINS = 9;
+  localparam int HEAD_SCAN_CHAINS = 11;
+  localparam int TOP_SCAN_CHAINS = 11;
 
   // Ring packet
   localparam int RING_PACKET_BYTES = 6;
