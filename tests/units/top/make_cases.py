@@ -132,6 +132,67 @@ def merge_frames(case, rng, frames, frame):
     return frame
 
 
+def boundaries(case, frame):
+    identity = model.identity_pose()
+    half = [16384, 0, 0, 0, 16384, 0, 0, 0, 16384, 0, 0, 0]
+    x_axis = lambda offset, strength: model.record(1, 0, 1024, 0, offset, strength)
+    y_axis = lambda offset, strength: model.record(2, 0, 1024, 0, offset, strength)
+    z_axis = lambda offset, strength: model.record(0, 0, 1024, 1024, offset, strength)
+
+    # Unit normals, where the quotient just saturates, and a squared length
+    # whose root changes if one is added to it
+    case.write(model.REG_MERGE_COS, 32767)
+    case.write(model.REG_MERGE_DISTANCE, 0)
+    for head in range(4):
+        case.set_pose(head, identity)
+    case.write(model.REG_COMMIT, 1)
+    words = [model.record(face, side, 1024, 0 if face else 1024, 500 + 10 * face + side, 9)
+             for face in range(3) for side in range(2)]
+    words += [model.record(0, 0, 35, 539, 700, 9), model.record(0, 0, 2013, 539, 710, 9),
+              model.record(0, 0, 49, 384, 720, 9)]
+    case.send(0, words, frame)
+    for head in (1, 2, 3):
+        case.send(head, [], frame)
+    case.command("flush")
+    frame = (frame + 1) % 16
+
+    # Dot product exactly at MERGE_COS * 2^15, offsets exactly MERGE_DISTANCE
+    # apart, equal strengths: both pairs merge and keep head 0's plane
+    case.set_pose(0, half)
+    case.write(model.REG_MERGE_COS, 16383)
+    case.write(model.REG_MERGE_DISTANCE, 7)
+    case.write(model.REG_COMMIT, 1)
+    for round_number in range(2):
+        case.send(0, [x_axis(2000, 50), y_axis(3000, 60)], frame)
+        case.send(1, [x_axis(2000, 50), y_axis(3007, 60)], frame)
+        case.send(2, [], frame)
+        case.send(3, [], frame)
+        case.command("flush")
+        frame = (frame + 1) % 16
+        # A shadow write alone changes nothing until a commit
+        case.write(model.REG_MERGE_COS, 16384)
+    case.write(model.REG_COMMIT, 1)
+    case.send(0, [x_axis(2000, 50)], frame)
+    case.send(1, [x_axis(2000, 50)], frame)
+    case.send(2, [], frame)
+    case.send(3, [], frame)
+    case.command("flush")
+    frame = (frame + 1) % 16
+
+    # A full list of equal strengths: a stronger peak replaces the lowest
+    # entry, then one as weak as the weakest is dropped
+    case.set_pose(0, identity)
+    case.write(model.REG_MERGE_COS, 32767)
+    case.write(model.REG_MERGE_DISTANCE, 0)
+    case.write(model.REG_COMMIT, 1)
+    case.send(0, [x_axis(100 * index, 100) for index in range(64)], frame)
+    case.send(1, [z_axis(400, 101), z_axis(300, 100)], frame)
+    case.send(2, [], frame)
+    case.send(3, [], frame)
+    case.command("flush")
+    return (frame + 1) % 16
+
+
 def enable_and_mismatch(case, rng, frame):
     case.write(model.REG_MERGE_COS, 30000)
     case.write(model.REG_MERGE_DISTANCE, 200)
@@ -266,6 +327,7 @@ def main():
     case = Case(arguments.broken)
     registers(case)
     frame = rng.randrange(16)
+    frame = boundaries(case, frame)
     frame = rotation_frames(case, rng, 6, frame)
     frame = merge_frames(case, rng, 4, frame)
     frame = enable_and_mismatch(case, rng, frame)
