@@ -87,6 +87,10 @@ module erne_top_peak_collect
     end
   end
 
+  function automatic logic [3:0] frame_distance(input logic [3:0] later, input logic [3:0] earlier);
+    return later - earlier;
+  endfunction
+
   // Frame start: every enabled head collected, frame numbers compared
   always_comb begin
     all_collected = head_enable != 4'd0 && (collected & head_enable) == head_enable && !frame_active;
@@ -98,7 +102,7 @@ module erne_top_peak_collect
           if (collected_frame[head] != collected_frame[other]) begin
             frames_equal = 1'b0;
           end
-          if (4'(collected_frame[other] - collected_frame[head]) inside {[4'd1 : 4'd7]}) begin
+          if (frame_distance(collected_frame[other], collected_frame[head]) != 4'd0 && frame_distance(collected_frame[other], collected_frame[head]) < 4'd8) begin
             older[head] = 1'b1;
           end
         end

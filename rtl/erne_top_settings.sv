@@ -51,7 +51,7 @@ module erne_top_settings
     if (index == 1) begin
       return MERGE_DISTANCE_DEFAULT;
     end
-    if ((index - 2) % POSE_WORDS inside {0, 4, 8}) begin
+    if ((index - 2) % POSE_WORDS == 0 || (index - 2) % POSE_WORDS == 4 || (index - 2) % POSE_WORDS == 8) begin
       return POSE_ONE;
     end
     return 16'd0;
@@ -110,19 +110,22 @@ module erne_top_settings
   // Shadow registers, each behind its own clock gate so that they need no
   // hold multiplexers
   for (genvar index = 0; index < SHADOWED; index++) begin : g_shadow
+    localparam logic [7:0] ADDRESS = shadowed_address(index);
+    localparam logic [15:0] DEFAULT = shadowed_default(index);
+
     logic        shadow_clk;
     logic [15:0] value;
 
     erne_clock_gate u_gate (
       .clk       (clk),
-      .enable    (reg_write && reg_address == shadowed_address(index)),
+      .enable    (reg_write && reg_address == ADDRESS),
       .scan_en   (scan_en),
       .gated_clk (shadow_clk)
     );
 
     always_ff @(posedge shadow_clk or negedge rst_n) begin
       if (!rst_n) begin
-        value <= shadowed_default(index);
+        value <= DEFAULT;
       end else begin
         value <= reg_wdata[15:0];
       end
