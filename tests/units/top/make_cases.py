@@ -295,6 +295,28 @@ def stall(case, rng, frame):
     return frame
 
 
+def core_reset(case, rng, frame):
+    # Settings loaded, a head in mid-frame, then a reset while a plane frame
+    # is being streamed: that frame is cut off and the rest starts afresh
+    case.write(model.REG_MERGE_DISTANCE, 321)
+    case.set_pose(2, random_pose(rng))
+    case.write(model.REG_COMMIT, 1)
+    for head in range(4):
+        case.send(head, [random_record(rng) for _ in range(20)], frame)
+    case.send_records(1, [random_record(rng) for _ in range(5)])
+    case.command("cut")
+    case.top.reset()
+    for address in (model.REG_STATUS, model.REG_HEAD_ENABLE, model.REG_MERGE_COS,
+                    model.REG_MERGE_DISTANCE, model.pose_address(2, 0), model.pose_address(2, 1)):
+        case.read(address)
+    frame = (frame + 1) % 16
+    for head in range(4):
+        case.send(head, [random_record(rng) for _ in range(10)], frame)
+    case.command("flush")
+    case.read(model.REG_STATUS)
+    return (frame + 1) % 16
+
+
 def worst_case(case, rng, frame):
     # Every peak distinct: the list fills and the rest meet a full list
     case.write(model.REG_MERGE_COS, 32767)
@@ -332,6 +354,7 @@ def main():
     frame = merge_frames(case, rng, 4, frame)
     frame = enable_and_mismatch(case, rng, frame)
     frame = stall(case, rng, frame)
+    frame = core_reset(case, rng, frame)
     frame = worst_case(case, rng, frame)
     case.read(model.REG_STATUS)
     case.command("end")

@@ -249,6 +249,32 @@ module tb_top_unit;
     end
   endtask
 
+  // Core reset once the current plane frame has sent three beats. The rest
+  // of that frame is never sent, and the records still queued are dropped.
+  task automatic core_reset_in_stream();
+    while (beat_in_frame < 3) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    rst_n = 1'b0;
+    for (int head = 0; head < 4; head++) begin
+      head_queue[head].delete();
+    end
+    repeat (8) @(posedge clk);
+    if (pl_tvalid !== 1'b0 || pk_ready !== 4'd0) begin
+      $display("ERROR cycle %0d: pl_tvalid or pk_ready high in reset", cycle);
+      errors++;
+    end
+    for (int beat = beat_in_frame; beat < expected_lengths[0]; beat++) begin
+      void'(expected_beats.pop_front());
+    end
+    void'(expected_lengths.pop_front());
+    frames_received++;
+    beat_in_frame = 0;
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
   // Ring address decode seen by the node
   task automatic check_shadowed();
     for (int address = 0; address < 256; address++) begin
@@ -327,6 +353,9 @@ module tb_top_unit;
           void'($fscanf(stimulus, "%d\n", count));
           @(posedge clk);
           stall_cycles <= count;
+        end
+        "cut": begin
+          core_reset_in_stream();
         end
         "measure": begin
           measuring = 1'b1;

@@ -85,9 +85,11 @@ class Top:
 
     def __init__(self, broken=None):
         self.broken = broken
+        self.frames = []
         self.reset()
 
     def reset(self):
+        """A core reset: settings to defaults, regions and counters cleared."""
         self.shadow = {REG_MERGE_COS: 32643, REG_MERGE_DISTANCE: 100}
         for head in range(4):
             for word, value in enumerate(identity_pose()):
@@ -101,8 +103,7 @@ class Top:
         self.frame = [0] * 4
         self.region = [[] for _ in range(4)]
         self.frames_sent = 0
-        self.frames = []
-        self.events = dict.fromkeys(["merged", "moved", "saturated", "appended", "replaced", "dropped",
+        self.events = getattr(self, "events", None) or dict.fromkeys(["merged", "moved", "saturated", "appended", "replaced", "dropped",
                                      "regions dropped"], 0)
 
     # Registers
