@@ -1,23 +1,22 @@
 // Peak engine centroid refinement and record assembly
 //
-// The 27 re-read cells of a peak are summed into the kernel-weighted total and
-// the three signed moments. Each moment register then turns into the remainder
-// of its own restoring division by the total, so the three quotients come out
-// together after ten steps. A negative moment is divided as it stands, adding
-// the divisor and accepting results at or below zero, so no absolute value is
-// taken. We divide 512 |Su| and 800 |Sb| and round the quotient bit off at the
-// end, which gives r(S, m) with its half-divisor rounding.
+// The re-read cells of a peak are summed into the kernel-weighted total and
+// three signed moments. Each moment register then becomes the remainder of its
+// own restoring division by the total, so the three quotients come out together
+// after ten steps. We divide 512 |Su| and 800 |Sb| (the bin moment is scaled
+// by 5 twice first) and add the last quotient bit back at the end, which gives
+// r(S, m) with its half-divisor rounding.
 module erne_peak_centroid (
   input  logic clk,
   input  logic rst_n,
   input  logic claim,
   input  logic cell_valid,
   input  logic cell_exists,
-  input  logic [31:0] cell_value,
+  input  logic [1:0] cell_bank,
+  input  logic [127:0] rd_data,
   input  logic signed [1:0] step_column,
   input  logic signed [1:0] step_row,
   input  logic signed [1:0] step_bin,
-  input  logic cell_first,
   input  logic cell_last,
   input  logic [1:0] peak_face,
   input  logic peak_half,
@@ -41,65 +40,54 @@ module erne_peak_centroid (
 
   state_t state;
   logic [3:0] step_count;
+  logic collect;
 
   // Weighted cell
+  logic [31:0] value;
   logic [1:0] weight_shift;
-  logic [34:0] weighted;
-
-  assign weight_shift = 2'(step_column == 2'sd0) + 2'(step_row == 2'sd0) + 2'(step_bin == 2'sd0);
-  assign weighted = cell_exists ? (35'(cell_value) << weight_shift) : 35'd0;
-
-  // Sums
-  logic [37:0] total;
-  logic signed [39:0] moment_column;
-  logic signed [39:0] moment_row;
-  logic signed [43:0] moment_bin;
-  logic negative_column;
-  logic negative_row;
-  logic negative_bin;
-  logic [9:0] quotient_column;
-  logic [9:0] quotient_row;
-  logic [9:0] quotient_bin;
   logic [18:0] strength;
 
-  function automatic logic signed [43:0] moment_step(input logic signed [43:0] moment, input logic signed [1:0] step, input logic [34:0] value);
-    if (step == 2'sd1) begin
-      moment_step = moment + $signed({9'd0, value});
-    end else if (step == -2'sd1) begin
-      moment_step = moment - $signed({9'd0, value});
+  always_comb begin
+    case (cell_bank)
+      2'd0: value = rd_data[31:0];
+      2'd1: value = rd_data[63:32];
+      2'd2: value = rd_data[95:64];
+      default: value = rd_data[127:96];
+    endcase
+  end
+
+  assign weight_shift = 2'(step_column == 2'sd0) + 2'(step_row == 2'sd0) + 2'(step_bin == 2'sd0);
+
+  // The cell is registered first, since the read data arrive late in the cycle
+  logic [34:0] weighted;
+  logic signed [1:0] weighted_column;
+  logic signed [1:0] weighted_row;
+  logic signed [1:0] weighted_bin;
+  logic weighted_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      collect <= 1'b0;
+      weighted <= '0;
+      weighted_column <= '0;
+      weighted_row <= '0;
+      weighted_bin <= '0;
+      weighted_last <= 1'b0;
+      strength <= '0;
     end else begin
-      moment_step = moment;
+      collect <= (state == COLLECT) && cell_valid;
+      if (cell_valid) begin
+        weighted <= cell_exists ? (35'(value) << weight_shift) : 35'd0;
+        weighted_column <= step_column;
+        weighted_row <= step_row;
+        weighted_bin <= step_bin;
+        weighted_last <= cell_last;
+      end
+      if (cell_valid && step_column == 2'sd0 && step_row == 2'sd0 && step_bin == 2'sd0) begin
+        strength <= (value[31:27] != 5'd0) ? 19'h7FFFF : value[26:8];
+      end
     end
-  endfunction
-
-  // Division steps: twice the remainder against twice the total (columns and
-  // rows) or 32 times the total (bins)
-  logic signed [40:0] column_shifted;
-  logic signed [40:0] column_trial;
-  logic column_accept;
-  logic signed [40:0] row_shifted;
-  logic signed [40:0] row_trial;
-  logic row_accept;
-  logic signed [44:0] bin_shifted;
-  logic signed [44:0] bin_trial;
-  logic bin_accept;
-  logic signed [40:0] divisor_double;
-  logic signed [44:0] divisor_wide;
-
-  assign divisor_double = $signed({2'b00, total, 1'b0});
-  assign divisor_wide = $signed({2'b00, total, 5'd0});
-
-  assign column_shifted = $signed({moment_column, 1'b0});
-  assign column_trial = negative_column ? column_shifted + divisor_double : column_shifted - divisor_double;
-  assign column_accept = negative_column ? (column_trial[40] || column_trial == 41'sd0) : !column_trial[40];
-
-  assign row_shifted = $signed({moment_row, 1'b0});
-  assign row_trial = negative_row ? row_shifted + divisor_double : row_shifted - divisor_double;
-  assign row_accept = negative_row ? (row_trial[40] || row_trial == 41'sd0) : !row_trial[40];
-
-  assign bin_shifted = $signed({moment_bin, 1'b0});
-  assign bin_trial = negative_bin ? bin_shifted + divisor_wide : bin_shifted - divisor_wide;
-  assign bin_accept = negative_bin ? (bin_trial[44] || bin_trial == 45'sd0) : !bin_trial[44];
+  end
 
   // Sequence
   always_ff @(posedge clk or negedge rst_n) begin
@@ -114,7 +102,7 @@ module erne_peak_centroid (
           end
         end
         COLLECT: begin
-          if (cell_valid && cell_last) begin
+          if (collect && weighted_last) begin
             state <= SCALE_FIRST;
           end
         end
@@ -143,55 +131,91 @@ module erne_peak_centroid (
     end
   end
 
-  // Accumulate, scale the bin moment by 25, then divide
+  // Total
+  logic [37:0] total;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       total <= '0;
-      moment_column <= '0;
-      moment_row <= '0;
-      moment_bin <= '0;
-      negative_column <= 1'b0;
-      negative_row <= 1'b0;
-      negative_bin <= 1'b0;
-      quotient_column <= '0;
-      quotient_row <= '0;
-      quotient_bin <= '0;
-      strength <= '0;
-    end else begin
-      case (state)
-        COLLECT: begin
-          if (cell_valid) begin
-            total <= (cell_first ? 38'd0 : total) + 38'(weighted);
-            moment_column <= 40'(moment_step(cell_first ? 44'sd0 : 44'(moment_column), step_column, weighted));
-            moment_row <= 40'(moment_step(cell_first ? 44'sd0 : 44'(moment_row), step_row, weighted));
-            moment_bin <= moment_step(cell_first ? 44'sd0 : moment_bin, step_bin, weighted);
-            if (step_column == 2'sd0 && step_row == 2'sd0 && step_bin == 2'sd0) begin
-              strength <= (cell_value[31:27] != 5'd0) ? 19'h7FFFF : cell_value[26:8];
-            end
-          end
-        end
-        SCALE_FIRST: begin
-          moment_bin <= moment_bin + (moment_bin <<< 2);
-          negative_column <= moment_column[39];
-          negative_row <= moment_row[39];
-          negative_bin <= moment_bin[43];
-        end
-        SCALE_SECOND: begin
-          moment_bin <= moment_bin + (moment_bin <<< 2);
-        end
-        DIVIDE: begin
-          moment_column <= column_accept ? column_trial[39:0] : column_shifted[39:0];
-          moment_row <= row_accept ? row_trial[39:0] : row_shifted[39:0];
-          moment_bin <= bin_accept ? bin_trial[43:0] : bin_shifted[43:0];
-          quotient_column <= {quotient_column[8:0], column_accept};
-          quotient_row <= {quotient_row[8:0], row_accept};
-          quotient_bin <= {quotient_bin[8:0], bin_accept};
-        end
-        default: begin
-        end
-      endcase
+    end else if (claim) begin
+      total <= '0;
+    end else if (collect) begin
+      total <= total + 38'(weighted);
     end
   end
+
+  // Moments: columns and rows divide twice the remainder by twice the total,
+  // bins by 32 times the total
+  logic prepare;
+  logic scale;
+  logic divide;
+  logic negative_column;
+  logic negative_row;
+  logic negative_bin;
+  logic [9:0] quotient_column;
+  logic [9:0] quotient_row;
+  logic [9:0] quotient_bin;
+
+  assign prepare = (state == SCALE_FIRST);
+  assign scale = (state == SCALE_FIRST) || (state == SCALE_SECOND);
+  assign divide = (state == DIVIDE);
+
+  erne_peak_moment #(
+    .WIDTH(40),
+    .DIVISOR_SHIFT(1),
+    .SCALE(1'b0)
+  ) u_column (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clear(claim),
+    .collect(collect),
+    .step(weighted_column),
+    .weighted(weighted),
+    .prepare(prepare),
+    .scale(1'b0),
+    .divide(divide),
+    .total(total),
+    .negative(negative_column),
+    .quotient(quotient_column)
+  );
+
+  erne_peak_moment #(
+    .WIDTH(40),
+    .DIVISOR_SHIFT(1),
+    .SCALE(1'b0)
+  ) u_row (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clear(claim),
+    .collect(collect),
+    .step(weighted_row),
+    .weighted(weighted),
+    .prepare(prepare),
+    .scale(1'b0),
+    .divide(divide),
+    .total(total),
+    .negative(negative_row),
+    .quotient(quotient_row)
+  );
+
+  erne_peak_moment #(
+    .WIDTH(44),
+    .DIVISOR_SHIFT(5),
+    .SCALE(1'b1)
+  ) u_bin (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clear(claim),
+    .collect(collect),
+    .step(weighted_bin),
+    .weighted(weighted),
+    .prepare(prepare),
+    .scale(scale),
+    .divide(divide),
+    .total(total),
+    .negative(negative_bin),
+    .quotient(quotient_bin)
+  );
 
   // Record fields
   logic [9:0] rounded_column;

@@ -53,14 +53,18 @@ module erne_peak_engine (
   logic refine_start;
   logic walk_busy;
   logic refine_reading;
-  logic pending;
-  logic [10:0] pending_index;
-  logic [38:0] issue_tag;
+  logic [25:0] issue_tag;
   logic [1:0] peak_face;
   logic peak_half;
   logic [2:0] peak_column;
   logic [2:0] peak_row;
   logic [3:0] peak_bin;
+  logic pending;
+  logic [3:0] pending_bin;
+  logic [1:0] pending_face;
+  logic pending_half;
+  logic [2:0] pending_column;
+  logic [2:0] pending_row;
 
   erne_peak_walk u_walk (
     .clk(gated_clk),
@@ -68,7 +72,11 @@ module erne_peak_engine (
     .walk_start(walk_start),
     .walk_hold(walk_hold),
     .refine_start(refine_start),
-    .refine_index(pending_index),
+    .refine_bin(pending_bin),
+    .refine_face(pending_face),
+    .refine_half(pending_half),
+    .refine_column(pending_column),
+    .refine_row(pending_row),
     .walk_busy(walk_busy),
     .refine_reading(refine_reading),
     .rd_en(rd_en),
@@ -80,12 +88,12 @@ module erne_peak_engine (
     .decide(issue_tag[4]),
     .cell_exists(issue_tag[6:5]),
     .cell_center(issue_tag[8:7]),
-    .cell_index(issue_tag[30:9]),
-    .step_column(issue_tag[32:31]),
-    .step_row(issue_tag[34:33]),
-    .step_bin(issue_tag[36:35]),
-    .refine_first(issue_tag[37]),
-    .refine_last(issue_tag[38]),
+    .cell_bank(issue_tag[12:9]),
+    .cell_lower(issue_tag[18:13]),
+    .step_column(issue_tag[20:19]),
+    .step_row(issue_tag[22:21]),
+    .step_bin(issue_tag[24:23]),
+    .refine_last(issue_tag[25]),
     .peak_face(peak_face),
     .peak_half(peak_half),
     .peak_column(peak_column),
@@ -94,8 +102,8 @@ module erne_peak_engine (
   );
 
   // Slot tags follow the two-cycle bank read
-  logic [38:0] access_tag;
-  logic [38:0] data_tag;
+  logic [25:0] access_tag;
+  logic [25:0] data_tag;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -107,89 +115,36 @@ module erne_peak_engine (
     end
   end
 
-  // Cell capture
-  logic [21:0] data_index;
-  logic [1:0] data_exists;
-  logic cell_valid;
-  logic cell_refine;
-  logic cell_row_start;
-  logic cell_line_start;
-  logic cell_decide;
-  logic cell_exists;
-  logic [1:0] cell_center;
-  logic [63:0] cell_value;
-  logic [21:0] cell_index;
-  logic signed [1:0] cell_step_column;
-  logic signed [1:0] cell_step_row;
-  logic signed [1:0] cell_step_bin;
-  logic cell_first;
-  logic cell_last;
-
-  assign data_index = data_tag[30:9];
-  assign data_exists = data_tag[6:5];
-
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cell_valid <= 1'b0;
-      cell_refine <= 1'b0;
-      cell_row_start <= 1'b0;
-      cell_line_start <= 1'b0;
-      cell_decide <= 1'b0;
-      cell_exists <= 1'b0;
-      cell_center <= '0;
-      cell_value <= '0;
-      cell_index <= '0;
-      cell_step_column <= '0;
-      cell_step_row <= '0;
-      cell_step_bin <= '0;
-      cell_first <= 1'b0;
-      cell_last <= 1'b0;
-    end else begin
-      cell_valid <= data_tag[0];
-      if (data_tag[0]) begin
-        cell_refine <= data_tag[1];
-        cell_row_start <= data_tag[2];
-        cell_line_start <= data_tag[3];
-        cell_decide <= data_tag[4];
-        cell_exists <= data_exists[0];
-        cell_center <= data_tag[8:7];
-        cell_step_column <= data_tag[32:31];
-        cell_step_row <= data_tag[34:33];
-        cell_step_bin <= data_tag[36:35];
-        cell_first <= data_tag[37];
-        cell_last <= data_tag[38];
-        for (int port = 0; port < 2; port++) begin
-          if (data_exists[port]) begin
-            cell_value[32 * port +: 32] <= rd_data[32 * {data_index[11 * port + 3], data_index[11 * port]} +: 32];
-            cell_index[11 * port +: 11] <= data_index[11 * port +: 11];
-          end else begin
-            cell_value[32 * port +: 32] <= '0;
-            cell_index[11 * port +: 11] <= 11'h7FF;
-          end
-        end
-      end
-    end
-  end
-
   // Peak decision
   logic window_busy;
   logic peak;
-  logic [10:0] peak_index;
+  logic [3:0] found_bin;
+  logic [1:0] found_face;
+  logic found_half;
+  logic [2:0] found_column;
+  logic [2:0] found_row;
 
   erne_peak_window u_window (
     .clk(gated_clk),
     .rst_n(rst_n),
+    .restart(walk_start),
     .threshold(threshold),
-    .slot_valid(cell_valid && !cell_refine),
-    .row_start(cell_row_start),
-    .line_start(cell_line_start),
-    .decide(cell_decide),
-    .cell_center(cell_center),
-    .cell_value(cell_value),
-    .cell_index(cell_index),
+    .slot_valid(data_tag[0] && !data_tag[1]),
+    .row_start(data_tag[2]),
+    .line_start(data_tag[3]),
+    .decide(data_tag[4]),
+    .cell_exists(data_tag[6:5]),
+    .cell_center(data_tag[8:7]),
+    .cell_bank(data_tag[12:9]),
+    .cell_lower(data_tag[18:13]),
+    .rd_data(rd_data),
     .busy(window_busy),
     .peak(peak),
-    .peak_index(peak_index)
+    .peak_bin(found_bin),
+    .peak_face(found_face),
+    .peak_half(found_half),
+    .peak_column(found_column),
+    .peak_row(found_row)
   );
 
   // Centroid
@@ -202,14 +157,14 @@ module erne_peak_engine (
     .clk(gated_clk),
     .rst_n(rst_n),
     .claim(refine_start),
-    .cell_valid(cell_valid && cell_refine),
-    .cell_exists(cell_exists),
-    .cell_value(cell_value[31:0]),
-    .step_column(cell_step_column),
-    .step_row(cell_step_row),
-    .step_bin(cell_step_bin),
-    .cell_first(cell_first),
-    .cell_last(cell_last),
+    .cell_valid(data_tag[0] && data_tag[1]),
+    .cell_exists(data_tag[5]),
+    .cell_bank(data_tag[10:9]),
+    .rd_data(rd_data),
+    .step_column(data_tag[20:19]),
+    .step_row(data_tag[22:21]),
+    .step_bin(data_tag[24:23]),
+    .cell_last(data_tag[25]),
     .peak_face(peak_face),
     .peak_half(peak_half),
     .peak_column(peak_column),
@@ -233,7 +188,11 @@ module erne_peak_engine (
       peaks_found <= '0;
       peaks_selected <= '0;
       pending <= 1'b0;
-      pending_index <= '0;
+      pending_bin <= '0;
+      pending_face <= '0;
+      pending_half <= 1'b0;
+      pending_column <= '0;
+      pending_row <= '0;
     end else if (walk_start) begin
       peaks_found <= '0;
       peaks_selected <= '0;
@@ -249,7 +208,11 @@ module erne_peak_engine (
         if (peaks_selected != 7'(erne_pkg::MAX_PEAKS)) begin
           peaks_selected <= peaks_selected + 7'd1;
           pending <= 1'b1;
-          pending_index <= peak_index;
+          pending_bin <= found_bin;
+          pending_face <= found_face;
+          pending_half <= found_half;
+          pending_column <= found_column;
+          pending_row <= found_row;
         end
       end
     end
@@ -260,7 +223,7 @@ module erne_peak_engine (
   logic search_finished;
   logic [3:0] frame;
 
-  assign in_flight = issue_tag[0] || access_tag[0] || data_tag[0] || cell_valid || window_busy;
+  assign in_flight = issue_tag[0] || access_tag[0] || data_tag[0] || window_busy;
   assign search_finished = !walk_busy && !refine_reading && !in_flight && !pending && !centroid_busy;
   assign walk_start = (state == IDLE) && start;
   assign record_taken = (state == SEARCH) && record_valid && !pk_valid;

@@ -4,14 +4,21 @@
 // row of the 3 x 3 x 3 window once, as 3 columns x 3 bins mapped across seams.
 // Two of the three columns always share a bank, so a row takes two phases:
 // the lone column with the first of the pair, then the second of the pair,
-// one cycle per bin. A re-read issues the 27 cells around one peak, one a cycle.
+// one cycle per bin. Each cell carries three bits telling whether its linear
+// index is below that of the line's cell one row back, on this row and one
+// row ahead, which settles ties without carrying indices. A re-read issues the
+// 27 cells around one peak, one a cycle.
 module erne_peak_walk (
   input  logic clk,
   input  logic rst_n,
   input  logic walk_start,
   input  logic walk_hold,
   input  logic refine_start,
-  input  logic [10:0] refine_index,
+  input  logic [3:0] refine_bin,
+  input  logic [1:0] refine_face,
+  input  logic refine_half,
+  input  logic [2:0] refine_column,
+  input  logic [2:0] refine_row,
   output logic walk_busy,
   output logic refine_reading,
   output logic [3:0] rd_en,
@@ -23,11 +30,11 @@ module erne_peak_walk (
   output logic decide,
   output logic [1:0] cell_exists,
   output logic [1:0] cell_center,
-  output logic [21:0] cell_index,
+  output logic [3:0] cell_bank,
+  output logic [5:0] cell_lower,
   output logic signed [1:0] step_column,
   output logic signed [1:0] step_row,
   output logic signed [1:0] step_bin,
-  output logic refine_first,
   output logic refine_last,
   output logic [1:0] peak_face,
   output logic peak_half,
@@ -49,9 +56,9 @@ module erne_peak_walk (
 
   // Re-read position
   logic reading;
-  logic reading_first;
   logic [4:0] peak_bin3;
   logic signed [1:0] reread_row;
+  logic signed [4:0] reread_window_row;
   logic signed [1:0] reread_column;
   logic signed [1:0] reread_bin;
 
@@ -102,7 +109,7 @@ module erne_peak_walk (
       map_face = peak_face;
       map_half = peak_half;
       map_column = peak_column;
-      map_row = $signed({2'b00, peak_row}) + 5'(reread_row);
+      map_row = reread_window_row;
       map_bin3 = peak_bin3;
       map_bin_step = reread_bin;
     end else begin
@@ -121,8 +128,19 @@ module erne_peak_walk (
   logic [2:0] target_column [3];
   logic [2:0] target_row [3];
   logic [1:0] target_bank [3];
+  logic [4:0] target_bin_face [3];
+  logic [2:0] target_lower [3];
+  logic signed [4:0] bin_offset;
+  logic signed [4:0] window_row;
+
+  assign bin_offset = (map_bin_step == 2'sd0) ? 5'sd0 : ((map_bin_step == 2'sd1) ? 5'sd3 : -5'sd3);
+  assign window_row = map_row + ((map_face != 2'd0 && map_half) ? 5'sd4 : 5'sd0);
 
   for (genvar step = 0; step < 3; step++) begin : g_column
+    logic signed [2:0] face_delta;
+    logic signed [4:0] row_delta;
+    logic column_lower;
+
     erne_peak_seam u_seam (
       .face(map_face),
       .half(map_half),
@@ -135,6 +153,16 @@ module erne_peak_walk (
       .target_row(target_row[step])
     );
     assign target_bank[step] = {target_row[step][0], target_column[step][0]};
+    assign target_bin_face[step] = map_bin3 + bin_offset + {3'b000, target_face[step]};
+
+    // Index order within the bin against the line's cells on rows
+    // window_row - 1, + 0 and + 1
+    assign face_delta = $signed({1'b0, target_face[step]}) - $signed({1'b0, map_face});
+    assign row_delta = $signed({2'b00, target_row[step]}) - window_row;
+    assign column_lower = target_column[step] < map_column;
+    for (genvar offset = 0; offset < 3; offset++) begin : g_lower
+      assign target_lower[step][offset] = (face_delta < 0) || (face_delta == 0 && (row_delta < 5'(offset - 1) || (row_delta == 5'(offset - 1) && column_lower)));
+    end
   end
 
   // Lone column and the pair that shares a bank
@@ -160,35 +188,64 @@ module erne_peak_walk (
   // Cells for the two read ports
   logic [1:0] port_column [2];
   logic [1:0] port_reached;
+  logic [2:0] port_target_column [2];
+  logic [2:0] port_target_row [2];
   logic [4:0] port_bin_face [2];
   logic [1:0] port_bank [2];
   logic [8:0] port_word [2];
-  logic [10:0] port_index [2];
   logic [1:0] port_center;
-  logic signed [4:0] bin_offset;
-
-  assign bin_offset = (map_bin_step == 2'sd0) ? 5'sd0 : ((map_bin_step == 2'sd1) ? 5'sd3 : -5'sd3);
+  logic [2:0] port_lower [2];
+  logic [2:0] port_target_lower [2];
 
   always_comb begin
     if (reading) begin
       port_column[0] = 2'(reread_column + 2'sd1);
       port_column[1] = 2'd0;
-      port_reached[0] = reached[port_column[0]];
-      port_reached[1] = 1'b0;
     end else begin
       port_column[0] = lone;
       port_column[1] = phase ? pair_second : pair_first;
-      port_reached[0] = !phase && reached[port_column[0]];
-      port_reached[1] = reached[port_column[1]];
     end
   end
 
   for (genvar port = 0; port < 2; port++) begin : g_port
-    assign port_bin_face[port] = map_bin3 + bin_offset + {3'b000, target_face[port_column[port]]};
-    assign port_bank[port] = target_bank[port_column[port]];
-    assign port_word[port] = {port_bin_face[port], target_row[port_column[port]][2:1], target_column[port_column[port]][2:1]};
-    assign port_index[port] = {port_bin_face[port], target_row[port_column[port]], target_column[port_column[port]]};
+    logic port_selected;
+
+    always_comb begin
+      case (port_column[port])
+        2'd0: begin
+          port_selected = reached[0];
+          port_bin_face[port] = target_bin_face[0];
+          port_target_lower[port] = target_lower[0];
+          port_target_column[port] = target_column[0];
+          port_target_row[port] = target_row[0];
+        end
+        2'd1: begin
+          port_selected = reached[1];
+          port_bin_face[port] = target_bin_face[1];
+          port_target_lower[port] = target_lower[1];
+          port_target_column[port] = target_column[1];
+          port_target_row[port] = target_row[1];
+        end
+        default: begin
+          port_selected = reached[2];
+          port_bin_face[port] = target_bin_face[2];
+          port_target_lower[port] = target_lower[2];
+          port_target_column[port] = target_column[2];
+          port_target_row[port] = target_row[2];
+        end
+      endcase
+    end
+
+    if (port == 0) begin : g_lone
+      assign port_reached[port] = port_selected && (reading || !phase);
+    end else begin : g_pair
+      assign port_reached[port] = port_selected && !reading;
+    end
+
+    assign port_bank[port] = {port_target_row[port][0], port_target_column[port][0]};
+    assign port_word[port] = {port_bin_face[port], port_target_row[port][2:1], port_target_column[port][2:1]};
     assign port_center[port] = port_reached[port] && (port_column[port] == 2'd1) && (map_bin_step == 2'sd0) && (!reading || reread_row == 2'sd0);
+    assign port_lower[port] = (map_bin_step == -2'sd1) ? 3'b111 : ((map_bin_step == 2'sd0) ? port_target_lower[port] : 3'b000);
   end
 
   // Read issue and slot tag
@@ -207,11 +264,11 @@ module erne_peak_walk (
       decide <= 1'b0;
       cell_exists <= '0;
       cell_center <= '0;
-      cell_index <= '0;
+      cell_bank <= '0;
+      cell_lower <= '0;
       step_column <= '0;
       step_row <= '0;
       step_bin <= '0;
-      refine_first <= 1'b0;
       refine_last <= 1'b0;
     end else begin
       slot_valid <= issue;
@@ -232,11 +289,11 @@ module erne_peak_walk (
         decide <= !reading && slot_last && row > 5'sd0;
         cell_exists <= port_reached;
         cell_center <= port_center;
-        cell_index <= {port_index[1], port_index[0]};
+        cell_bank <= {port_bank[1], port_bank[0]};
+        cell_lower <= {port_lower[1], port_lower[0]};
         step_column <= reread_column;
         step_row <= reread_row;
         step_bin <= reread_bin;
-        refine_first <= reading && reading_first;
         refine_last <= reading && reread_last;
       end
     end
@@ -308,31 +365,14 @@ module erne_peak_walk (
 
   assign walk_busy = walk_active;
 
-  // Peak position from its linear index
-  logic [4:0] index_bin_face;
-  logic [3:0] index_bin;
-  logic [4:0] index_bin3;
-  logic [1:0] index_face;
+  logic [4:0] refine_bin3;
 
-  assign index_bin_face = refine_index[10:6];
-
-  always_comb begin
-    index_bin = 4'd9;
-    for (int candidate = 8; candidate >= 0; candidate--) begin
-      if (index_bin_face < 5'(3 * candidate + 3)) begin
-        index_bin = 4'(candidate);
-      end
-    end
-  end
-
-  assign index_bin3 = 5'(3 * index_bin);
-  assign index_face = 2'(index_bin_face - index_bin3);
+  assign refine_bin3 = 5'(3 * refine_bin);
 
   // Re-read advance
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reading <= 1'b0;
-      reading_first <= 1'b0;
       peak_face <= '0;
       peak_half <= 1'b0;
       peak_column <= '0;
@@ -340,22 +380,22 @@ module erne_peak_walk (
       peak_bin <= '0;
       peak_bin3 <= '0;
       reread_row <= '0;
+      reread_window_row <= '0;
       reread_column <= '0;
       reread_bin <= '0;
     end else if (refine_start && !reading) begin
       reading <= 1'b1;
-      reading_first <= 1'b1;
-      peak_face <= index_face;
-      peak_half <= (index_face != 2'd0) && refine_index[5];
-      peak_column <= refine_index[2:0];
-      peak_row <= (index_face == 2'd0) ? refine_index[5:3] : {1'b0, refine_index[4:3]};
-      peak_bin <= index_bin;
-      peak_bin3 <= index_bin3;
-      reread_row <= (index_face != 2'd0 && refine_index[4:3] == 2'd0) ? 2'sd0 : -2'sd1;
+      peak_face <= refine_face;
+      peak_half <= refine_half;
+      peak_column <= refine_column;
+      peak_row <= refine_row;
+      peak_bin <= refine_bin;
+      peak_bin3 <= refine_bin3;
+      reread_row <= (refine_face != 2'd0 && refine_row == 3'd0) ? 2'sd0 : -2'sd1;
+      reread_window_row <= $signed({2'b00, refine_row}) + ((refine_face != 2'd0 && refine_row == 3'd0) ? 5'sd0 : -5'sd1);
       reread_column <= -2'sd1;
-      reread_bin <= (index_bin == 4'd0) ? 2'sd0 : -2'sd1;
+      reread_bin <= (refine_bin == 4'd0) ? 2'sd0 : -2'sd1;
     end else if (reading) begin
-      reading_first <= 1'b0;
       if (reread_bin != reread_bin_high) begin
         reread_bin <= reread_bin + 2'sd1;
       end else begin
@@ -366,6 +406,7 @@ module erne_peak_walk (
           reread_column <= -2'sd1;
           if (reread_row != 2'sd1) begin
             reread_row <= reread_row + 2'sd1;
+            reread_window_row <= reread_window_row + 5'sd1;
           end else begin
             reading <= 1'b0;
           end

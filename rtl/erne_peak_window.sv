@@ -1,48 +1,85 @@
 // Peak engine non-maximum suppression along one line
 //
-// Each window row is reduced to the largest cell, with the lowest linear
-// index among equal values. Three running maxima shift at every row start:
-// the whole row, the row without its middle cell plus the row before, and the
-// full neighbourhood of the cell one row back, which is decided at row end.
+// Every window row is folded into two running maxima: the whole row, and the
+// row without its middle cell on top of the whole row before. At row end the
+// cell one row back is decided against the second one, kept from the row
+// before, and against the whole current row. A maximum keeps its value and a
+// bit set when a cell of that value has a lower linear index than the cell it
+// is compared with, so a tie goes to the lower index.
 module erne_peak_window (
   input  logic clk,
   input  logic rst_n,
+  input  logic restart,
   input  logic [31:0] threshold,
   input  logic slot_valid,
   input  logic row_start,
   input  logic line_start,
   input  logic decide,
+  input  logic [1:0] cell_exists,
   input  logic [1:0] cell_center,
-  input  logic [63:0] cell_value,
-  input  logic [21:0] cell_index,
+  input  logic [3:0] cell_bank,
+  input  logic [5:0] cell_lower,
+  input  logic [127:0] rd_data,
   output logic busy,
   output logic peak,
-  output logic [10:0] peak_index
+  output logic [3:0] peak_bin,
+  output logic [1:0] peak_face,
+  output logic peak_half,
+  output logic [2:0] peak_column,
+  output logic [2:0] peak_row
 );
 
-  // Absent cells carry value 0 and the highest index, so every peak beats them
-  localparam logic [42:0] EMPTY = {32'd0, 11'h7FF};
-
-  function automatic logic better(input logic [42:0] first, input logic [42:0] second);
-    better = (first[42:11] > second[42:11]) || (first[42:11] == second[42:11] && first[10:0] < second[10:0]);
+  // Keys are {value, lower}: a neighbour beats the cell it serves when its key
+  // is at least {the cell's value, 1}
+  function automatic logic [32:0] larger(input logic [32:0] first, input logic [32:0] second);
+    larger = (first > second) ? first : second;
   endfunction
 
-  logic [42:0] candidate [2];
+  // Cell values
+  logic [31:0] value [2];
 
-  assign candidate[0] = {cell_value[31:0], cell_index[10:0]};
-  assign candidate[1] = {cell_value[63:32], cell_index[21:11]};
+  for (genvar port = 0; port < 2; port++) begin : g_value
+    always_comb begin
+      value[port] = '0;
+      if (cell_exists[port]) begin
+        case (cell_bank[2 * port +: 2])
+          2'd0: value[port] = rd_data[31:0];
+          2'd1: value[port] = rd_data[63:32];
+          2'd2: value[port] = rd_data[95:64];
+          default: value[port] = rd_data[127:96];
+        endcase
+      end
+    end
+  end
 
-  // Pair stage
+  // Pair stage: one value compare serves all three maxima
+  logic first_larger;
+  logic pair_equal;
+  logic [31:0] pair_value;
+  logic [2:0] pair_lower;
+
+  assign first_larger = value[0] > value[1];
+  assign pair_equal = value[0] == value[1];
+  assign pair_value = first_larger ? value[0] : value[1];
+
+  always_comb begin
+    if (pair_equal) begin
+      pair_lower = cell_lower[2:0] | cell_lower[5:3];
+    end else if (first_larger) begin
+      pair_lower = cell_lower[2:0];
+    end else begin
+      pair_lower = cell_lower[5:3];
+    end
+  end
+
   logic pair_valid;
   logic pair_row_start;
   logic pair_line_start;
   logic pair_decide;
-  logic [42:0] pair_best;
-  logic [42:0] pair_side;
-  logic [42:0] center;
-  logic [42:0] best;
-
-  assign best = better(candidate[1], candidate[0]) ? candidate[1] : candidate[0];
+  logic [31:0] best_value;
+  logic [1:0] best_lower;
+  logic [32:0] side;
+  logic [31:0] center;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -50,86 +87,131 @@ module erne_peak_window (
       pair_row_start <= 1'b0;
       pair_line_start <= 1'b0;
       pair_decide <= 1'b0;
-      pair_best <= EMPTY;
-      pair_side <= EMPTY;
-      center <= EMPTY;
+      best_value <= '0;
+      best_lower <= '0;
+      side <= '0;
+      center <= '0;
     end else begin
       pair_valid <= slot_valid;
       if (slot_valid) begin
         pair_row_start <= row_start;
         pair_line_start <= line_start;
         pair_decide <= decide;
-        pair_best <= best;
+        best_value <= pair_value;
+        best_lower <= {pair_lower[2], pair_lower[0]};
         if (cell_center[0]) begin
-          pair_side <= candidate[1];
-          center <= candidate[0];
+          side <= {value[1], cell_lower[4]};
+          center <= value[0];
         end else if (cell_center[1]) begin
-          pair_side <= candidate[0];
-          center <= candidate[1];
+          side <= {value[0], cell_lower[1]};
+          center <= value[1];
         end else begin
-          pair_side <= best;
+          side <= {pair_value, pair_lower[1]};
         end
       end
     end
   end
 
-  // Running maxima
-  logic [42:0] row_max;
-  logic [42:0] partial_max;
-  logic [42:0] neighbour_max;
-  logic [42:0] previous_center;
-  logic [42:0] partial_base;
-  logic [42:0] neighbour_base;
+  // Running maxima: the row keeps bits for the cells one row ahead and one back
+  logic [31:0] row_value;
+  logic [1:0] row_lower;
+  logic [32:0] partial_max;
+  logic [32:0] previous_partial;
+  logic [31:0] previous_center;
   logic decide_pending;
-
-  always_comb begin
-    if (!pair_row_start) begin
-      partial_base = partial_max;
-      neighbour_base = neighbour_max;
-    end else if (pair_line_start) begin
-      partial_base = EMPTY;
-      neighbour_base = EMPTY;
-    end else begin
-      partial_base = row_max;
-      neighbour_base = partial_max;
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      row_max <= EMPTY;
-      partial_max <= EMPTY;
-      neighbour_max <= EMPTY;
-      previous_center <= EMPTY;
+      row_value <= '0;
+      row_lower <= '0;
+      partial_max <= '0;
+      previous_partial <= '0;
+      previous_center <= '0;
       decide_pending <= 1'b0;
     end else begin
       decide_pending <= pair_valid && pair_decide;
       if (pair_valid) begin
-        if (pair_row_start || better(pair_best, row_max)) begin
-          row_max <= pair_best;
+        if (pair_row_start || best_value > row_value) begin
+          row_value <= best_value;
+          row_lower <= best_lower;
+        end else if (best_value == row_value) begin
+          row_lower <= row_lower | best_lower;
         end
-        partial_max <= better(pair_side, partial_base) ? pair_side : partial_base;
-        neighbour_max <= better(pair_best, neighbour_base) ? pair_best : neighbour_base;
         if (pair_row_start) begin
+          previous_partial <= partial_max;
           previous_center <= center;
+          partial_max <= larger(pair_line_start ? 33'd0 : {row_value, row_lower[1]}, side);
+        end else begin
+          partial_max <= larger(partial_max, side);
         end
       end
     end
   end
 
-  // Decision on the cell one row back
-  logic above_threshold;
+  // Decision on the cell one row back, in visiting order
+  logic found;
 
-  assign above_threshold = (previous_center[42:11] >= threshold) && (previous_center[42:11] != 32'd0);
+  assign found = (previous_center >= threshold) && (previous_center != 32'd0) && ({previous_center, 1'b1} > previous_partial) && ({previous_center, 1'b1} > {row_value, row_lower[0]});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       peak <= 1'b0;
-      peak_index <= '0;
     end else begin
-      peak <= decide_pending && above_threshold && better(previous_center, neighbour_max);
-      if (decide_pending) begin
-        peak_index <= previous_center[10:0];
+      peak <= decide_pending && found;
+    end
+  end
+
+  // Position of the next cell to decide
+  logic [3:0] cell_bin;
+  logic [1:0] cell_face;
+  logic cell_half;
+  logic [2:0] cell_column;
+  logic [2:0] cell_row;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cell_bin <= '0;
+      cell_face <= '0;
+      cell_half <= 1'b0;
+      cell_column <= '0;
+      cell_row <= '0;
+      peak_bin <= '0;
+      peak_face <= '0;
+      peak_half <= 1'b0;
+      peak_column <= '0;
+      peak_row <= '0;
+    end else if (restart) begin
+      cell_bin <= '0;
+      cell_face <= '0;
+      cell_half <= 1'b0;
+      cell_column <= '0;
+      cell_row <= '0;
+    end else if (decide_pending) begin
+      peak_bin <= cell_bin;
+      peak_face <= cell_face;
+      peak_half <= cell_half;
+      peak_column <= cell_column;
+      peak_row <= cell_row;
+      if (!((cell_face == 2'd0) ? (cell_row == 3'd7) : (cell_row == 3'd3))) begin
+        cell_row <= cell_row + 3'd1;
+      end else begin
+        cell_row <= '0;
+        if (cell_column != 3'd7) begin
+          cell_column <= cell_column + 3'd1;
+        end else begin
+          cell_column <= '0;
+          if (cell_face != 2'd0 && !cell_half) begin
+            cell_half <= 1'b1;
+          end else begin
+            cell_half <= 1'b0;
+            if (cell_face != 2'd2) begin
+              cell_face <= cell_face + 2'd1;
+            end else begin
+              cell_face <= '0;
+              cell_bin <= cell_bin + 4'd1;
+            end
+          end
+        end
       end
     end
   end

@@ -13,7 +13,7 @@ python3 "$root/tests/units/peak/peak_golden.py" "$out/frames.txt" 1 > "$out/gold
 sources () {
   rtl=$1
   echo "$root/rtl/erne_pkg.sv" "$rtl/erne_peak_seam.sv" "$rtl/erne_peak_walk.sv" \
-    "$rtl/erne_peak_window.sv" "$rtl/erne_peak_centroid.sv" "$rtl/erne_peak_engine.sv" \
+    "$rtl/erne_peak_window.sv" "$rtl/erne_peak_moment.sv" "$rtl/erne_peak_centroid.sv" "$rtl/erne_peak_engine.sv" \
     "$root/rtl/erne_clock_gate.sv" "$kit/sg13g2_udp.v" "$kit/sg13g2_stdcell.v" \
     "$root/tests/units/peak/peak_engine_tb.sv"
 }
@@ -65,15 +65,16 @@ case "${1:-verilator}" in
     done
 
     # Broken copies of the RTL
-    for mutant in tie_rule front_seam fold_seam no_rounding negative_exact positive_exact peak_limit short_clear no_hold clear_in_search; do
+    for mutant in tie_rule tie_order front_seam fold_seam no_rounding negative_exact positive_exact peak_limit short_clear no_hold clear_in_search; do
       message=FAIL
       case $mutant in
-        tie_rule) file=erne_peak_window.sv; edit='s/first\[10:0\] < second\[10:0\]/first[10:0] > second[10:0]/' ;;
+        tie_rule) file=erne_peak_window.sv; edit='s/{previous_center, 1'"'"'b1}/{previous_center, 1'"'"'b0}/g' ;;
+        tie_order) file=erne_peak_walk.sv; edit='s/assign column_lower = target_column\[step\] < map_column;/assign column_lower = target_column[step] > map_column;/' ;;
         front_seam) file=erne_peak_seam.sv; edit='0,/target_row = 3'"'"'d7;/s//target_row = 3'"'"'d3;/' ;;
         fold_seam) file=erne_peak_seam.sv; edit='s/target_row = {1'"'"'b1, row\[1:0\]};/target_row = {1'"'"'b0, row[1:0]};/' ;;
         no_rounding) file=erne_peak_centroid.sv; edit='s/+ 10'"'"'(quotient_row\[0\])/+ 10'"'"'d0/' ;;
-        negative_exact) file=erne_peak_centroid.sv; edit='s/column_trial == 41'"'"'sd0/1'"'"'b0/' ;;
-        positive_exact) file=erne_peak_centroid.sv; edit='s/: !bin_trial\[44\];/: (!bin_trial[44] \&\& bin_trial != 45'"'"'sd0);/' ;;
+        negative_exact) file=erne_peak_moment.sv; edit='s/(sum\[WIDTH\] || sum == '"'"'0)/sum[WIDTH]/' ;;
+        positive_exact) file=erne_peak_moment.sv; edit='s/: !sum\[WIDTH\];/: (!sum[WIDTH] \&\& sum != '"'"'0);/' ;;
         peak_limit) file=erne_peak_engine.sv; edit='s/peaks_selected != 7'"'"'(erne_pkg::MAX_PEAKS)/peaks_selected != 7'"'"'d63/' ;;
         no_hold) file=erne_peak_engine.sv; edit='s/assign walk_hold = pending || peak;/assign walk_hold = 1'"'"'b0;/'; message='peaks decided while another waited' ;;
         clear_in_search) file=erne_peak_engine.sv; edit='s/frame <= frame_number;/frame <= frame_number; clear_en <= 1'"'"'b1;/'; message='reads during the clear' ;;
