@@ -493,22 +493,22 @@ def case_scenes():
     tie = [em.unpack_record(record) for record in results[3][0] if em.unpack_record(record)["offset"] // 400 == 5]
     if len(tie) != 1:
         raise ValueError("scenes: the two equal cells should give one peak")
-    weights = em.bilinear_weights(8, 16)
-    if min(weights) < 0 or sum(weights) != 256:
-        raise ValueError("scenes: p11 weights out of range")
+    if sorted(vote[2] for vote in em.pixel_votes(p11_pixel)) != [1, 7, 15, 233]:
+        raise ValueError("scenes: the p11 pixel does not give the weights 233, 7, 15 and 1")
 
-    # Frame 2: peaks far from the face centres
+    # Frame 2: peaks far from the face centres, apart by head in offset
     far_normals = [((0.9, 0.9, -1.0), 1100), ((-0.85, 0.8, -1.0), 1900), ((1.0, 0.9, -0.9), 2700),
-                   ((0.9, -1.0, -0.5), 3500)]
+                   ((0.9, -1.0, -0.5), 3300)]
     frames = []
     for head in range(4):
         pairs = []
-        for index, (normal, offset) in enumerate(far_normals):
-            turned = tuple(normal[(axis + head) % 3] if index == head else normal[axis] for axis in range(3))
-            pairs += cluster(rng, turned if turned[2] < 0 else normal, offset + 50 * head, 70,
-                             normal_noise=0.003, offset_noise=10.0)
+        for normal, offset in far_normals:
+            pairs += cluster(rng, normal, offset + 150 * head, 70, normal_noise=0.003, offset_noise=10.0)
         frames.append(shuffled(rng, pairs))
-    case.frame_all(frames, 2)
+    results = case.frame_all(frames, 2)
+    for records, _, _ in results:
+        if not any(abs(em.unpack_record(record)["pu"] - 1024) > 700 for record in records):
+            raise ValueError("scenes: no peak far from a face centre")
     return case
 
 
