@@ -15,7 +15,7 @@
     "rtl/erne_peak_seam.sv",
     "rtl/erne_peak_walk.sv",
     "rtl/erne_peak_window.sv",
-    "rtl/erne_peak_centroid.sv",
+    "rtl/erne_peak_moment.sv", "rtl/erne_peak_centroid.sv",
     "rtl/erne_peak_engine.sv",
     "rtl/erne_ring_node.sv",
     "rtl/erne_head_settings.sv",
