@@ -2,7 +2,7 @@
 // peak record, builds its face vector and scales it to a Q1.15 unit normal:
 // a square root of the squared length, one result bit a cycle, then three
 // divisions side by side. About 42 cycles a peak, while the merge of the
-// previous peak takes up to 70, and the result waits in an output register.
+// previous peak takes up to 71, and the result waits in an output register.
 module erne_top_normalizer
   import erne_pkg::*;
 (
