@@ -21,18 +21,17 @@ THRESHOLD_LOW = 256
 # Streams and files
 
 class Entry:
-    def __init__(self, pair, frame, last=False, dropped=False, line_end=False, repeat=1):
+    def __init__(self, pair, frame, last=False, dropped=False, line_end=False):
         self.pair = pair
         self.frame = frame & 0xF
         self.last = last
         self.dropped = dropped
         self.line_end = line_end
-        self.repeat = repeat
         self.two_slot = len(em.pair_slots(pair)) == 2
 
     def word(self):
         flags = (int(self.line_end) << 3) | (int(self.two_slot) << 2) | (int(self.dropped) << 1) | int(self.last)
-        return ((self.repeat - 1) << 136) | (flags << 132) | (self.frame << 128) | self.pair
+        return (flags << 132) | (self.frame << 128) | self.pair
 
 
 class Case:
@@ -111,7 +110,7 @@ class Case:
         for head, stream in enumerate(self.streams):
             if stream:
                 words = [len(stream)] + [entry.word() for entry in stream]
-                write_hex(folder / f"head{head}.hex", words, 40)
+                write_hex(folder / f"head{head}.hex", words, 34)
         if self.beats:
             words = [len(self.beats)] + [(int(last) << 64) | beat for beat, last in self.beats]
             write_hex(folder / "planes.hex", words, 17)
@@ -533,7 +532,7 @@ def main():
         case = CASES[name]()
         case.save(pathlib.Path(args.out) / name)
         frames = sum(1 for _, last in case.beats if last)
-        pairs = [sum(entry.repeat for entry in stream) for stream in case.streams]
+        pairs = [len(stream) for stream in case.streams]
         print(f"{name}: pairs {pairs}, {frames} plane frames, {len(case.beats)} beats, {len(case.actions)} ring actions")
     return 0
 

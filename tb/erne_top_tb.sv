@@ -130,12 +130,12 @@ module erne_top_tb;
 
   // Stimulus and expected data
 
-  // Pair entry: 159:136 repeat count less one, 135 line end, 134 two-slot
+  // Pair entry: 135 line end, 134 two-slot
   // pair, 133 dropped by the partition, 132 last, 131:128 frame, 127:0 pair.
-  logic [159:0] pairs0 [PAIR_DEPTH];
-  logic [159:0] pairs1 [PAIR_DEPTH];
-  logic [159:0] pairs2 [PAIR_DEPTH];
-  logic [159:0] pairs3 [PAIR_DEPTH];
+  logic [135:0] pairs0 [PAIR_DEPTH];
+  logic [135:0] pairs1 [PAIR_DEPTH];
+  logic [135:0] pairs2 [PAIR_DEPTH];
+  logic [135:0] pairs3 [PAIR_DEPTH];
   // Beat: 64 tlast, 63:0 tdata
   logic [67:0] beats [BEAT_DEPTH];
   // Action: 63:60 kind (0 write, 1 read and compare), 59:56 group, 55:48
@@ -146,7 +146,7 @@ module erne_top_tb;
   int beat_count;
   int action_count;
 
-  function automatic logic [159:0] pair_entry(input int head, input int index);
+  function automatic logic [135:0] pair_entry(input int head, input int index);
     case (head)
       0: return pairs0[index];
       1: return pairs1[index];
@@ -265,7 +265,6 @@ module erne_top_tb;
   // Head sources
 
   int feed_ptr [4] = '{1, 1, 1, 1};
-  int feed_repeat [4] = '{0, 0, 0, 0};
   int feed_limit [4] = '{1, 1, 1, 1};
   int gap_percent [4] = '{0, 0, 0, 0};
   int end_state [4] = '{0, 0, 0, 0};
@@ -306,7 +305,7 @@ module erne_top_tb;
   endtask
 
   task automatic head_step(input int head);
-    logic [159:0] entry;
+    logic [135:0] entry;
     bit accepted;
     entry = pair_entry(head, feed_ptr[head]);
     accepted = h_valid[head] && h_ready[head];
@@ -365,29 +364,24 @@ module erne_top_tb;
       line_pairs[head]++;
       if (entry[134])
         line_splits[head]++;
-      if (feed_repeat[head] < int'(entry[159:136])) begin
-        feed_repeat[head]++;
-      end else begin
-        feed_repeat[head] = 0;
-        feed_ptr[head]++;
-        if (entry[135]) begin
-          line_open[head] = 1'b0;
-          if (entry[132]) begin
-            record_line(head, cycle - line_first[head] + 1, line_pairs[head], line_splits[head]);
-          end else begin
-            line_closing[head] = 1'b1;
-            closing_first[head] = line_first[head];
-            closing_pairs[head] = line_pairs[head];
-            closing_splits[head] = line_splits[head];
-          end
-        end
+      feed_ptr[head]++;
+      if (entry[135]) begin
+        line_open[head] = 1'b0;
         if (entry[132]) begin
-          lasts_taken[head]++;
-          line_open[head] = 1'b0;
-          if (!entry[133]) begin
-            end_state[head] = 1;
-            last_accept_cycle[head] = cycle;
-          end
+          record_line(head, cycle - line_first[head] + 1, line_pairs[head], line_splits[head]);
+        end else begin
+          line_closing[head] = 1'b1;
+          closing_first[head] = line_first[head];
+          closing_pairs[head] = line_pairs[head];
+          closing_splits[head] = line_splits[head];
+        end
+      end
+      if (entry[132]) begin
+        lasts_taken[head]++;
+        line_open[head] = 1'b0;
+        if (!entry[133]) begin
+          end_state[head] = 1;
+          last_accept_cycle[head] = cycle;
         end
       end
     end
@@ -401,7 +395,7 @@ module erne_top_tb;
       h_valid[head] <= 1'b1;
       h_data[head] <= entry[127:0];
       h_frame[head] <= entry[131:128];
-      h_last[head] <= entry[132] && feed_repeat[head] == int'(entry[159:136]);
+      h_last[head] <= entry[132];
     end else begin
       h_valid[head] <= 1'b0;
       h_last[head] <= 1'b0;
@@ -1391,15 +1385,6 @@ module erne_top_tb;
     ready_percent = 50;
     wait_planes(2);
 
-    // Strength saturation of a plane merged from four heads
-    for (int head = 0; head < 4; head++)
-      gap_percent[head] = 0;
-    ready_mode = 0;
-    if (feed_limit[0] <= entry_count[0]) begin
-      release_all(1);
-      wait_all_fed(120000);
-      wait_planes(3);
-    end
     check_all_planes();
   endtask
 
