@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# Continuous integration: model and unit tests, sign-off groups, the layout flow
+# as far as it reaches, early constraint checks, equivalence and the four-state run
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+# One step: its log goes to build/ci, its tail to the console when it fails
+step () {
+  local name=$1
+  shift
+  local start=$(date +%s)
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($(( $(date +%s) - start )) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($(( $(date +%s) - start )) s), last lines of $log_dir/$name.log:"
+    tail -25 "$log_dir/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# Sign-off's own verdict line decides: PARTIAL and OPEN pass, FAIL and ERROR do not
+signoff_group () {
+  local out=$1
+  shift
+  signoff run "$@" --out "$out"
+  local status=$?
+  tail -1 "$out"/*.log 2>/dev/null | true
+  return $status
+}
+
+# Reference model and unit testbenches
+step model python3 -m pytest -q tests/model
+for unit in front bank ring peak top; do
+  step "unit_$unit" tests/units/$unit/run.sh
+done
+
+# Sign-off: lock, design description and the top-level testbench, at each level
+step signoff_head signoff_group "$log_dir/so_head" signoff/erne_head.toml --only lock,design,bench
+step signoff_top signoff_group "$log_dir/so_top" signoff/erne_top.toml --only lock,design,bench
+
+# Four-state run: no control output unknown after reset
+step four_state scripts/four_state.sh
+
+# Layout flow at full size, partition first, then the top around its views
+step flow_head make place-head abstract-head check-head
+step early_head signoff run signoff/erne_head.toml --early build/erne_head/4_place.def
+step flow_top make place-top check-top
+step early_top signoff run signoff/erne_top.toml --early build/erne_top/4_place.def
+step placed_slack python3 scripts/check_slack.py build/erne_head/reports/4_place_slack.rpt build/erne_top/reports/4_place_slack.rpt
+
+# Equivalence of the flow's last netlists with the RTL
+step equivalence make eqcheck-head eqcheck-top
+
+echo "ci: ${failures[*]:-no failures}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
