@@ -76,13 +76,11 @@ module erne_peak_centroid (
       strength <= '0;
     end else begin
       collect <= (state == COLLECT) && cell_valid;
-      if (cell_valid) begin
-        weighted <= cell_exists ? (35'(value) << weight_shift) : 35'd0;
-        weighted_column <= step_column;
-        weighted_row <= step_row;
-        weighted_bin <= step_bin;
-        weighted_last <= cell_last;
-      end
+      weighted <= cell_exists ? (35'(value) << weight_shift) : 35'd0;
+      weighted_column <= step_column;
+      weighted_row <= step_row;
+      weighted_bin <= step_bin;
+      weighted_last <= cell_last;
       if (cell_valid && step_column == 2'sd0 && step_row == 2'sd0 && step_bin == 2'sd0) begin
         strength <= (value[31:27] != 5'd0) ? 19'h7FFFF : value[26:8];
       end
@@ -217,25 +215,24 @@ module erne_peak_centroid (
     .quotient(quotient_bin)
   );
 
-  // Record fields
-  logic [9:0] rounded_column;
-  logic [9:0] rounded_row;
-  logic [9:0] rounded_bin;
-  logic signed [12:0] position_column;
-  logic signed [12:0] position_row;
+  // Record fields: base + sign * ((quotient + 1) >> 1) through one adder each,
+  // the rounding bit entering as the carry
+  logic [12:0] position_column;
+  logic [12:0] position_row;
   logic signed [13:0] offset_signed;
   logic [11:0] offset_base;
   logic [15:0] offset;
 
-  assign rounded_column = {1'b0, quotient_column[9:1]} + 10'(quotient_column[0]);
-  assign rounded_row = {1'b0, quotient_row[9:1]} + 10'(quotient_row[0]);
-  assign rounded_bin = {1'b0, quotient_bin[9:1]} + 10'(quotient_bin[0]);
+  function automatic logic signed [13:0] place(input logic [11:0] base, input logic [9:0] quotient, input logic negative);
+    logic [13:0] half;
+    half = {5'd0, quotient[9:1]};
+    place = $signed({2'b00, base} + (negative ? ~half : half) + 14'(negative ^ quotient[0]));
+  endfunction
 
   assign offset_base = 12'(peak_bin * 10'd400) + 12'd200;
-
-  assign position_column = negative_column ? $signed({2'b00, peak_column, 8'd128}) - $signed({3'b000, rounded_column}) : $signed({2'b00, peak_column, 8'd128}) + $signed({3'b000, rounded_column});
-  assign position_row = negative_row ? $signed({2'b00, peak_row, 8'd128}) - $signed({3'b000, rounded_row}) : $signed({2'b00, peak_row, 8'd128}) + $signed({3'b000, rounded_row});
-  assign offset_signed = negative_bin ? $signed({2'b00, offset_base}) - $signed({4'b0000, rounded_bin}) : $signed({2'b00, offset_base}) + $signed({4'b0000, rounded_bin});
+  assign position_column = 13'(place({1'b0, peak_column, 8'd128}, quotient_column, negative_column));
+  assign position_row = 13'(place({1'b0, peak_row, 8'd128}, quotient_row, negative_row));
+  assign offset_signed = place(offset_base, quotient_bin, negative_bin);
   assign offset = offset_signed[13] ? 16'd0 : {3'b000, offset_signed[12:0]};
 
   assign record = {peak_face, peak_half, position_column, position_row, offset, strength};

@@ -181,7 +181,11 @@ module erne_peak_engine (
   logic [6:0] peaks_selected;
 
   assign refine_start = pending && !centroid_busy && !refine_reading;
-  assign walk_hold = pending || peak;
+
+  // The walk stops on a peak that needs a re-read, and there is one pending
+  // request only. Slots issued before the stop can decide the next cell of the
+  // line at most, which neighbours the peak and so is never a peak itself.
+  assign walk_hold = pending || (peak && peaks_selected != 7'(erne_pkg::MAX_PEAKS));
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -282,20 +282,18 @@ module erne_peak_walk (
           rd_word[9 * bank_index +: 9] <= port_word[1];
         end
       end
-      if (issue) begin
-        slot_refine <= reading;
-        row_start <= !reading && !phase && bin_count == 2'd0;
-        line_start <= !reading && !phase && bin_count == 2'd0 && row == row_first;
-        decide <= !reading && slot_last && row > 5'sd0;
-        cell_exists <= port_reached;
-        cell_center <= port_center;
-        cell_bank <= {port_bank[1], port_bank[0]};
-        cell_lower <= {port_lower[1], port_lower[0]};
-        step_column <= reread_column;
-        step_row <= reread_row;
-        step_bin <= reread_bin;
-        refine_last <= reading && reread_last;
-      end
+      slot_refine <= reading;
+      row_start <= !reading && !phase && bin_count == 2'd0;
+      line_start <= !reading && !phase && bin_count == 2'd0 && row == row_first;
+      decide <= !reading && slot_last && row > 5'sd0;
+      cell_exists <= port_reached;
+      cell_center <= port_center;
+      cell_bank <= {port_bank[1], port_bank[0]};
+      cell_lower <= {port_lower[1], port_lower[0]};
+      step_column <= reread_column;
+      step_row <= reread_row;
+      step_bin <= reread_bin;
+      refine_last <= reading && reread_last;
     end
   end
 

@@ -1,9 +1,9 @@
 // Peak engine non-maximum suppression along one line
 //
 // Every window row is folded into two running maxima: the whole row, and the
-// row without its middle cell on top of the whole row before. At row end the
-// cell one row back is decided against the second one, kept from the row
-// before, and against the whole current row. A maximum keeps its value and a
+// row without its middle cell on top of the whole row before. The cell one row
+// back is compared with the second one when the next row starts, and with the
+// first one, over that next row, when the row ends. A maximum keeps its value and a
 // bit set when a cell of that value has a lower linear index than the cell it
 // is compared with, so a tie goes to the lower index.
 module erne_peak_window (
@@ -29,8 +29,8 @@ module erne_peak_window (
   output logic [2:0] peak_row
 );
 
-  // Keys are {value, lower}: a neighbour beats the cell it serves when its key
-  // is at least {the cell's value, 1}
+  // Keys are {value, lower}: a cell is a peak when {value, 1} exceeds the key
+  // of every neighbour
   function automatic logic [32:0] larger(input logic [32:0] first, input logic [32:0] second);
     larger = (first > second) ? first : second;
   endfunction
@@ -52,7 +52,7 @@ module erne_peak_window (
     end
   end
 
-  // Pair stage: one value compare serves all three maxima
+  // Pair stage: one value compare serves both maxima
   logic first_larger;
   logic pair_equal;
   logic [31:0] pair_value;
@@ -93,21 +93,22 @@ module erne_peak_window (
       center <= '0;
     end else begin
       pair_valid <= slot_valid;
-      if (slot_valid) begin
-        pair_row_start <= row_start;
-        pair_line_start <= line_start;
-        pair_decide <= decide;
-        best_value <= pair_value;
-        best_lower <= {pair_lower[2], pair_lower[0]};
-        if (cell_center[0]) begin
-          side <= {value[1], cell_lower[4]};
-          center <= value[0];
-        end else if (cell_center[1]) begin
-          side <= {value[0], cell_lower[1]};
-          center <= value[1];
-        end else begin
-          side <= {pair_value, pair_lower[1]};
-        end
+      pair_row_start <= row_start;
+      pair_line_start <= line_start;
+      pair_decide <= decide;
+      best_value <= pair_value;
+      best_lower <= {pair_lower[2], pair_lower[0]};
+      if (cell_center[0]) begin
+        side <= {value[1], cell_lower[4]};
+      end else if (cell_center[1]) begin
+        side <= {value[0], cell_lower[1]};
+      end else begin
+        side <= {pair_value, pair_lower[1]};
+      end
+      if (slot_valid && cell_center[0]) begin
+        center <= value[0];
+      end else if (slot_valid && cell_center[1]) begin
+        center <= value[1];
       end
     end
   end
@@ -116,7 +117,7 @@ module erne_peak_window (
   logic [31:0] row_value;
   logic [1:0] row_lower;
   logic [32:0] partial_max;
-  logic [32:0] previous_partial;
+  logic beats_partial;
   logic [31:0] previous_center;
   logic decide_pending;
 
@@ -125,7 +126,7 @@ module erne_peak_window (
       row_value <= '0;
       row_lower <= '0;
       partial_max <= '0;
-      previous_partial <= '0;
+      beats_partial <= 1'b0;
       previous_center <= '0;
       decide_pending <= 1'b0;
     end else begin
@@ -138,7 +139,7 @@ module erne_peak_window (
           row_lower <= row_lower | best_lower;
         end
         if (pair_row_start) begin
-          previous_partial <= partial_max;
+          beats_partial <= {center, 1'b1} > partial_max;
           previous_center <= center;
           partial_max <= larger(pair_line_start ? 33'd0 : {row_value, row_lower[1]}, side);
         end else begin
@@ -151,7 +152,7 @@ module erne_peak_window (
   // Decision on the cell one row back, in visiting order
   logic found;
 
-  assign found = (previous_center >= threshold) && (previous_center != 32'd0) && ({previous_center, 1'b1} > previous_partial) && ({previous_center, 1'b1} > {row_value, row_lower[0]});
+  assign found = (previous_center >= threshold) && (previous_center != 32'd0) && beats_partial && ({previous_center, 1'b1} > {row_value, row_lower[0]});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -161,54 +162,45 @@ module erne_peak_window (
     end
   end
 
-  // Position of the next cell to decide
-  logic [3:0] cell_bin;
-  logic [1:0] cell_face;
-  logic cell_half;
-  logic [2:0] cell_column;
-  logic [2:0] cell_row;
+  // Position of the cell being decided, advanced once its decision is out
+  logic advance;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cell_bin <= '0;
-      cell_face <= '0;
-      cell_half <= 1'b0;
-      cell_column <= '0;
-      cell_row <= '0;
+      advance <= 1'b0;
       peak_bin <= '0;
       peak_face <= '0;
       peak_half <= 1'b0;
       peak_column <= '0;
       peak_row <= '0;
     end else if (restart) begin
-      cell_bin <= '0;
-      cell_face <= '0;
-      cell_half <= 1'b0;
-      cell_column <= '0;
-      cell_row <= '0;
-    end else if (decide_pending) begin
-      peak_bin <= cell_bin;
-      peak_face <= cell_face;
-      peak_half <= cell_half;
-      peak_column <= cell_column;
-      peak_row <= cell_row;
-      if (!((cell_face == 2'd0) ? (cell_row == 3'd7) : (cell_row == 3'd3))) begin
-        cell_row <= cell_row + 3'd1;
-      end else begin
-        cell_row <= '0;
-        if (cell_column != 3'd7) begin
-          cell_column <= cell_column + 3'd1;
+      advance <= 1'b0;
+      peak_bin <= '0;
+      peak_face <= '0;
+      peak_half <= 1'b0;
+      peak_column <= '0;
+      peak_row <= '0;
+    end else begin
+      advance <= decide_pending;
+      if (advance) begin
+        if (!((peak_face == 2'd0) ? (peak_row == 3'd7) : (peak_row == 3'd3))) begin
+          peak_row <= peak_row + 3'd1;
         end else begin
-          cell_column <= '0;
-          if (cell_face != 2'd0 && !cell_half) begin
-            cell_half <= 1'b1;
+          peak_row <= '0;
+          if (peak_column != 3'd7) begin
+            peak_column <= peak_column + 3'd1;
           end else begin
-            cell_half <= 1'b0;
-            if (cell_face != 2'd2) begin
-              cell_face <= cell_face + 2'd1;
+            peak_column <= '0;
+            if (peak_face != 2'd0 && !peak_half) begin
+              peak_half <= 1'b1;
             end else begin
-              cell_face <= '0;
-              cell_bin <= cell_bin + 4'd1;
+              peak_half <= 1'b0;
+              if (peak_face != 2'd2) begin
+                peak_face <= peak_face + 2'd1;
+              end else begin
+                peak_face <= '0;
+                peak_bin <= peak_bin + 4'd1;
+              end
             end
           end
         end
@@ -216,6 +208,6 @@ module erne_peak_window (
     end
   end
 
-  assign busy = pair_valid || decide_pending || peak;
+  assign busy = pair_valid || decide_pending || peak || advance;
 
 endmodule

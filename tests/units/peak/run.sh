@@ -8,7 +8,9 @@ out=${BUILD_DIR:-$root/build}/units/peak
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p "$out"
 
-python3 "$root/tests/units/peak/peak_golden.py" "$out/frames.txt" 1 > "$out/golden.log"
+mode=${1:-verilator}
+frames=$out/frames.$mode.txt
+python3 "$root/tests/units/peak/peak_golden.py" "$frames" 1 > "$out/golden.$mode.log"
 
 sources () {
   rtl=$1
@@ -31,10 +33,10 @@ passes () {
   grep -q "^PASS" "$1"
 }
 
-case "${1:-verilator}" in
+case "$mode" in
   verilator)
     build_verilator "$root/rtl" "$out/obj"
-    "$out/obj/Vpeak_engine_tb" +frames="$out/frames.txt" > "$out/run.log" 2>&1 || true
+    "$out/obj/Vpeak_engine_tb" +frames="$frames" > "$out/run.log" 2>&1 || true
     grep -E "^(init_clear|worst|PASS|FAIL)" "$out/run.log" | head -40
     passes "$out/run.log"
     ;;
@@ -43,7 +45,7 @@ case "${1:-verilator}" in
     # shellcheck disable=SC2046
     iverilog -g2012 -DFUNCTIONAL -o "$out/sim.vvp" -s peak_engine_tb $(sources "$root/rtl") \
       > "$out/icarus.build.log" 2>&1 || { grep -v "sorry: constant selects" "$out/icarus.build.log"; exit 1; }
-    vvp -n "$out/sim.vvp" +frames="$out/frames.txt" > "$out/icarus.log" 2>&1 || true
+    vvp -n "$out/sim.vvp" +frames="$frames" > "$out/icarus.log" 2>&1 || true
     grep -E "^(init_clear|worst|PASS|FAIL)" "$out/icarus.log" | head -40
     passes "$out/icarus.log"
     ;;
@@ -55,7 +57,7 @@ case "${1:-verilator}" in
     # Broken inputs to the checks: an expected record, a bank word after the
     # clear, and a cycle budget below the empty frame's count
     for fault in break_record=24 break_clear=3 budget=13000; do
-      "$out/obj/Vpeak_engine_tb" +frames="$out/frames.txt" +$fault > "$out/fault.$fault.log" 2>&1 || true
+      "$out/obj/Vpeak_engine_tb" +frames="$frames" +$fault > "$out/fault.$fault.log" 2>&1 || true
       if passes "$out/fault.$fault.log"; then
         echo "SURVIVED input fault $fault"
         survivors=$((survivors + 1))
@@ -72,11 +74,11 @@ case "${1:-verilator}" in
         tie_order) file=erne_peak_walk.sv; edit='s/assign column_lower = target_column\[step\] < map_column;/assign column_lower = target_column[step] > map_column;/' ;;
         front_seam) file=erne_peak_seam.sv; edit='0,/target_row = 3'"'"'d7;/s//target_row = 3'"'"'d3;/' ;;
         fold_seam) file=erne_peak_seam.sv; edit='s/target_row = {1'"'"'b1, row\[1:0\]};/target_row = {1'"'"'b0, row[1:0]};/' ;;
-        no_rounding) file=erne_peak_centroid.sv; edit='s/+ 10'"'"'(quotient_row\[0\])/+ 10'"'"'d0/' ;;
+        no_rounding) file=erne_peak_centroid.sv; edit='s/14'"'"'(negative ^ quotient\[0\])/14'"'"'(negative)/' ;;
         negative_exact) file=erne_peak_moment.sv; edit='s/(sum\[WIDTH\] || sum == '"'"'0)/sum[WIDTH]/' ;;
         positive_exact) file=erne_peak_moment.sv; edit='s/: !sum\[WIDTH\];/: (!sum[WIDTH] \&\& sum != '"'"'0);/' ;;
         peak_limit) file=erne_peak_engine.sv; edit='s/peaks_selected != 7'"'"'(erne_pkg::MAX_PEAKS)/peaks_selected != 7'"'"'d63/' ;;
-        no_hold) file=erne_peak_engine.sv; edit='s/assign walk_hold = pending || peak;/assign walk_hold = 1'"'"'b0;/'; message='peaks decided while another waited' ;;
+        no_hold) file=erne_peak_engine.sv; edit='s/assign walk_hold = pending || (peak.*;/assign walk_hold = 1'"'"'b0;/'; message='peaks decided while another waited' ;;
         clear_in_search) file=erne_peak_engine.sv; edit='s/frame <= frame_number;/frame <= frame_number; clear_en <= 1'"'"'b1;/'; message='reads during the clear' ;;
         short_clear) file=erne_peak_engine.sv; edit='s/erne_pkg::BANK_WORDS - 1/erne_pkg::BANK_WORDS - 2/' ;;
       esac
@@ -90,7 +92,7 @@ case "${1:-verilator}" in
         continue
       fi
       build_verilator "$out/mutant" "$out/mutant_obj"
-      "$out/mutant_obj/Vpeak_engine_tb" +frames="$out/frames.txt" > "$out/mutant.$mutant.log" 2>&1 || true
+      "$out/mutant_obj/Vpeak_engine_tb" +frames="$frames" > "$out/mutant.$mutant.log" 2>&1 || true
       if passes "$out/mutant.$mutant.log" || ! grep -q "$message" "$out/mutant.$mutant.log"; then
         echo "SURVIVED mutant $mutant"
         survivors=$((survivors + 1))
