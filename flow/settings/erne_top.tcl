@@ -8,7 +8,7 @@ set repair_growth 0.08
 set core_margin_x 4.8
 set core_margin_y 3.78
 set edge_channel 15.0
-set spine_width 140.0
+set spine_width 224.0
 set band_height 160.0
 set block_halo 2.0
 set list_halo 5.0
