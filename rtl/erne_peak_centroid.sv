@@ -12,8 +12,7 @@ module erne_peak_centroid (
   input  logic claim,
   input  logic cell_valid,
   input  logic cell_exists,
-  input  logic [1:0] cell_bank,
-  input  logic [127:0] rd_data,
+  input  logic [31:0] cell_value,
   input  logic signed [1:0] step_column,
   input  logic signed [1:0] step_row,
   input  logic signed [1:0] step_bin,
@@ -43,18 +42,8 @@ module erne_peak_centroid (
   logic collect;
 
   // Weighted cell
-  logic [31:0] value;
   logic [1:0] weight_shift;
   logic [18:0] strength;
-
-  always_comb begin
-    case (cell_bank)
-      2'd0: value = rd_data[31:0];
-      2'd1: value = rd_data[63:32];
-      2'd2: value = rd_data[95:64];
-      default: value = rd_data[127:96];
-    endcase
-  end
 
   assign weight_shift = 2'(step_column == 2'sd0) + 2'(step_row == 2'sd0) + 2'(step_bin == 2'sd0);
 
@@ -76,13 +65,13 @@ module erne_peak_centroid (
       strength <= '0;
     end else begin
       collect <= (state == COLLECT) && cell_valid;
-      weighted <= cell_exists ? (35'(value) << weight_shift) : 35'd0;
+      weighted <= cell_exists ? (35'(cell_value) << weight_shift) : 35'd0;
       weighted_column <= step_column;
       weighted_row <= step_row;
       weighted_bin <= step_bin;
       weighted_last <= cell_last;
       if (cell_valid && step_column == 2'sd0 && step_row == 2'sd0 && step_bin == 2'sd0) begin
-        strength <= (value[31:27] != 5'd0) ? 19'h7FFFF : value[26:8];
+        strength <= (cell_value[31:27] != 5'd0) ? 19'h7FFFF : cell_value[26:8];
       end
     end
   end

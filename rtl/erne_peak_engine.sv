@@ -115,6 +115,20 @@ module erne_peak_engine (
     end
   end
 
+  // Read data of the two ports, selected by bank
+  logic [63:0] cell_value;
+
+  for (genvar port = 0; port < 2; port++) begin : g_port
+    always_comb begin
+      case (data_tag[9 + 2 * port +: 2])
+        2'd0: cell_value[32 * port +: 32] = rd_data[31:0];
+        2'd1: cell_value[32 * port +: 32] = rd_data[63:32];
+        2'd2: cell_value[32 * port +: 32] = rd_data[95:64];
+        default: cell_value[32 * port +: 32] = rd_data[127:96];
+      endcase
+    end
+  end
+
   // Peak decision
   logic window_busy;
   logic peak;
@@ -135,9 +149,8 @@ module erne_peak_engine (
     .decide(data_tag[4]),
     .cell_exists(data_tag[6:5]),
     .cell_center(data_tag[8:7]),
-    .cell_bank(data_tag[12:9]),
     .cell_lower(data_tag[18:13]),
-    .rd_data(rd_data),
+    .cell_value(cell_value),
     .busy(window_busy),
     .peak(peak),
     .peak_bin(found_bin),
@@ -159,8 +172,7 @@ module erne_peak_engine (
     .claim(refine_start),
     .cell_valid(data_tag[0] && data_tag[1]),
     .cell_exists(data_tag[5]),
-    .cell_bank(data_tag[10:9]),
-    .rd_data(rd_data),
+    .cell_value(cell_value[31:0]),
     .step_column(data_tag[20:19]),
     .step_row(data_tag[22:21]),
     .step_bin(data_tag[24:23]),

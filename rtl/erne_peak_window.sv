@@ -17,9 +17,8 @@ module erne_peak_window (
   input  logic decide,
   input  logic [1:0] cell_exists,
   input  logic [1:0] cell_center,
-  input  logic [3:0] cell_bank,
   input  logic [5:0] cell_lower,
-  input  logic [127:0] rd_data,
+  input  logic [63:0] cell_value,
   output logic busy,
   output logic peak,
   output logic [3:0] peak_bin,
@@ -35,22 +34,11 @@ module erne_peak_window (
     larger = (first > second) ? first : second;
   endfunction
 
-  // Cell values
+  // Absent cells read as zero
   logic [31:0] value [2];
 
-  for (genvar port = 0; port < 2; port++) begin : g_value
-    always_comb begin
-      value[port] = '0;
-      if (cell_exists[port]) begin
-        case (cell_bank[2 * port +: 2])
-          2'd0: value[port] = rd_data[31:0];
-          2'd1: value[port] = rd_data[63:32];
-          2'd2: value[port] = rd_data[95:64];
-          default: value[port] = rd_data[127:96];
-        endcase
-      end
-    end
-  end
+  assign value[0] = cell_exists[0] ? cell_value[31:0] : 32'd0;
+  assign value[1] = cell_exists[1] ? cell_value[63:32] : 32'd0;
 
   // Pair stage: one value compare serves both maxima
   logic first_larger;
