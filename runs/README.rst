@@ -1,0 +1,78 @@
+Runs
+====
+
+One row for each run that decided something. Slack is in ns at the slow
+corner for setup and the fast corner for hold; placement timing uses ideal
+clocks, so its hold figure is not judged (hold is repaired after the clock
+tree). Overflow is the trial global route's after placement, in tracks. Area
+is the placed standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - first placement
+     - erne_head
+     - f3a0e85
+     - placement
+     - 0 (+0.352)
+     - 0
+     - -0.588
+     - 0
+     - not run
+     - 546,294
+     - place_first.rst
+   * - trial, spine 140 um
+     - erne_top
+     - f3a0e85
+     - placement
+     - -28 (trial)
+     - not recorded
+     - not recorded
+     - about half the die
+     - not run
+     - 558,781 (85% of rows)
+     - place_first.rst
+   * - placement, LANES = 2
+     - erne_head
+     - 73574b5
+     - placement
+     - 0 (+0.351)
+     - 0
+     - -0.584
+     - 4
+     - not run
+     - 515,620 (62.1%)
+     - place_top.rst
+   * - spine 140 um
+     - erne_top
+     - 73574b5
+     - placement (stopped in global route)
+     - not reached
+     - not reached
+     - not reached
+     - 466,368
+     - not run
+     - 98.2% of rows after repair
+     - place_top.rst
+   * - spine 224 um
+     - erne_top
+     - e3ed4c9
+     - placement
+     - 0 (+0.920)
+     - 0
+     - -0.559
+     - 99,551
+     - not run
+     - 553,751 (66.0%)
+     - place_top.rst
