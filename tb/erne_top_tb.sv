@@ -124,6 +124,8 @@ module erne_top_tb;
   endfunction
 
   function automatic void pass_check(input string message);
+    if (failed)
+      return;
     checks++;
     $display("check %s: %s", test_name, message);
   endfunction
