@@ -25,6 +25,13 @@ sdc = ["constraints/erne_head.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# The top's lists, which the top-level testbench around the partition needs
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
 [timing]
 max_fanout = 8
 max_slew_ns = 1.0

@@ -7,6 +7,7 @@ root=$(cd "$here/../../.." && pwd)
 out=${1:-$root/build/front/sim}
 if [ $# -gt 0 ]; then shift; fi
 status=0
+mkdir -p "$out"
 for lanes in 2 1; do
   verilator --binary --timing -j 4 --prefix Vtb -Wno-fatal -Wno-lint -Wno-style \
     --top-module erne_head_front_tb -GLANES=$lanes -Mdir "$out/lanes$lanes" \
