@@ -1,0 +1,4 @@
+# Verilog netlist of one stage's database
+
+read_db $::env(STAGE_DB)
+write_verilog $::env(NETLIST)
