@@ -143,3 +143,5 @@ clean-head:
 	rm -rf $(HEAD)
 clean-top:
 	rm -rf $(TOP)
+
+include tools/eqcheck.mk
