@@ -334,7 +334,7 @@ Top
 Heads 0 and 1 are on the west side (head 0 north in R0, head 1 south in MX),
 heads 2 and 3 on the east side (head 2 north in MY, head 3 south in R180), so
 every partition's east-edge pins face the die's centre. A vertical spine of
-about 140 um separates the columns. A band of 160 um between the two rows holds
+224 um separates the columns (the plan had 140 um; see below). A band of 160 um between the two rows holds
 the peak list west of the spine and the plane list east of it (R0, pins facing
 south, with their logic below them). The lists cannot be turned to fit the
 spine, because turning them would put their Metal2 pins and Metal4 supply pins
@@ -364,6 +364,15 @@ whole die, 137,000 cells (2.33 mm2) on the die less its 18 macros (4.17 mm2)
 come to about 56%. The 62% target is held at each partition, where nearly nine
 tenths of the cells are.
 
+The first synthesis and placement replaced these estimates (runs/place_top.rst).
+The partition came out at 1,391.04 x 1,054.62 um with 62.1% utilization. The
+top's own logic has 18,400 cells but 394,000 um2, because registers are about
+60% of its area. With a 140 um spine its cells filled 98% of the rows after
+repair, so the spine was widened to 224 um, which is all that the 7 mm2 outline
+allows. The die is now 3,046.08 x 2,279.34 um (6.94 mm2) and the top's
+utilization 66.0%. The top's trial global route still overflows, so its
+register arrays are the next thing to shrink.
+
 Spine tracks and pins
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -384,10 +393,11 @@ it carries:
    * - total
      - about 280
 
-On 140 um, Metal2 and Metal4 (0.48 um pitch) give 291 vertical tracks each and
-TopMetal1 (3.28 um pitch) about 40 between its supply straps. The 280 nets use
-less than half of the 582 Metal2 and Metal4 tracks, which leaves the rest to the
-spine's own logic. The south edge at the spine carries the same 192 + 67 + 18
+On the planned 140 um, Metal2 and Metal4 (0.48 um pitch) give 291 vertical
+tracks each and TopMetal1 (3.28 um pitch) about 40 between its supply straps.
+The 280 nets use less than half of the 582 Metal2 and Metal4 tracks, which
+leaves the rest to the spine's own logic. The 224 um spine has 466 tracks a
+layer. The south edge at the spine carries the same 192 + 67 + 18
 ring pins, three clocks, three resets, scan enable and mode and the top's 18 own
 scan pins, about 300 pins. Metal2 and Metal4 offer 582 pin tracks on the
 spine's 140 um, about twice the need. The partitions' 96 scan pins at the top
