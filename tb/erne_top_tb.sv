@@ -28,19 +28,23 @@ module erne_top_tb;
   logic clk_core = 1'b0;
   logic clk_pt = 1'b0;
   logic clk_ring = 1'b0;
-  // Resets fall just after time 0, so that the asynchronous resets act on a
-  // random start state. A register whose reset is already low at time 0 is
-  // cleared only at its first clock edge, so outputs are judged from the
-  // second edge of each clock on.
+  // The resets fall only after every clock has run for two edges. In
+  // simulation a reset net that starts low from a random start state has no
+  // falling edge, and the registers behind it stay random while their clock
+  // is gated; the synchronizer outputs must rise first. Nothing is judged
+  // before the resets fall.
+  localparam real RESET_FALL_NS = 200.0;
   logic rst_core_n = 1'b1;
   logic rst_pt_n = 1'b1;
   logic rst_ring_n = 1'b1;
+  bit judging = 1'b0;
 
   initial begin
-    #0.1;
+    #(RESET_FALL_NS);
     rst_core_n = 1'b0;
     rst_pt_n = 1'b0;
     rst_ring_n = 1'b0;
+    judging = 1'b1;
   end
 
   // Head streams
@@ -314,7 +318,7 @@ module erne_top_tb;
 
     // Core reset
     if (!rst_core_n) begin
-      if (h_ready[head] && cycle > 0)
+      if (h_ready[head])
         fail($sformatf("h%0d_ready high during core reset", head));
       end_state[head] = 0;
       line_open[head] = 1'b0;
@@ -404,10 +408,10 @@ module erne_top_tb;
     end
   endtask
 
-  always @(posedge clk_core) begin
-    for (int head = 0; head < 4; head++)
-      head_step(head);
-  end
+  always @(posedge clk_core)
+    if (judging)
+      for (int head = 0; head < 4; head++)
+        head_step(head);
 
   // Index just past the next `frames` last pairs from `from`
   function automatic int frames_end(input int head, input int from, input int frames);
@@ -489,8 +493,10 @@ module erne_top_tb;
   endfunction
 
   always @(posedge clk_core) begin
-    if (!rst_core_n) begin
-      if (pl_tvalid && cycle > 0)
+    if (!judging) begin
+      // not judged before the resets fall
+    end else if (!rst_core_n) begin
+      if (pl_tvalid)
         fail("pl_tvalid high during core reset");
       if (beat_in_frame > 0) begin
         while (beat_ptr <= beat_count && !beats[beat_ptr][64])
@@ -566,7 +572,6 @@ module erne_top_tb;
   bit pt_loose [4];
   int pt_release_edges = 100;
   longint pt_checked = 0;
-  longint pt_edges = 0;
 
   function automatic logic [191:0] random_wide();
     return {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
@@ -578,9 +583,11 @@ module erne_top_tb;
       pt_loose[stage] = pt_loose[stage - 1];
     end
     pt_history[0] = pt_in;
-    if (!rst_pt_n) begin
+    if (!judging) begin
+      // not judged before the resets fall
+    end else if (!rst_pt_n) begin
       pt_release_edges = 0;
-      if (pt_out !== '0 && pt_edges > 0)
+      if (pt_out !== '0)
         fail("pt_out not zero during the pass-through reset");
       for (int stage = 0; stage < 4; stage++) begin
         pt_history[stage] = '0;
@@ -596,7 +603,6 @@ module erne_top_tb;
       pt_checked++;
     end
     pt_in <= random_wide();
-    pt_edges++;
   end
 
   // Ring host
@@ -606,11 +612,12 @@ module erne_top_tb;
   int ring_fragments = 0;
   bit ring_lock = 1'b0;
   int busy_seen = 0;
-  longint ring_edges = 0;
 
   always @(posedge clk_ring) begin
-    if (!rst_ring_n) begin
-      if (ring_out_valid && ring_edges > 0)
+    if (!judging) begin
+      // not judged before the resets fall
+    end else if (!rst_ring_n) begin
+      if (ring_out_valid)
         fail("ring_out_valid high during ring reset");
       if (ring_burst.size() > 0)
         ring_fragments++;
@@ -627,7 +634,6 @@ module erne_top_tb;
         ring_fragments++;
       ring_burst.delete();
     end
-    ring_edges++;
   end
 
   function automatic logic [47:0] ring_packet(input int node, input logic [1:0] operation,
@@ -778,7 +784,7 @@ module erne_top_tb;
 
   task automatic power_on();
     // Every reset is released at its minimum length
-    #(0.1 + PT_RESET_NS - $realtime);
+    #(RESET_FALL_NS + PT_RESET_NS - $realtime);
     rst_pt_n = 1'b1;
     #(CORE_RESET_NS - PT_RESET_NS);
     rst_core_n = 1'b1;
