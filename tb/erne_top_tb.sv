@@ -1063,9 +1063,7 @@ module erne_top_tb;
     logic [31:0] value;
     logic [7:0] address;
     int node;
-    int status;
-    logic [31:0] unused;
-    bit returned;
+    bit status_set [5] = '{0, 0, 0, 0, 0};
     watchdog_cycles = 400000;
     void'($value$plusargs("steps=%d", steps));
     power_on();
@@ -1080,6 +1078,10 @@ module erne_top_tb;
         node = (step * kinds + kind) % 5;
         address = node == 0 ? REG_MERGE_DISTANCE : REG_THRESHOLD;
         new_value = node == 0 ? {16'h0, old_value[0][15:0] ^ 16'h5AA5} : old_value[node] ^ 32'hA55A_5AA5;
+        if (kind != 0 && status_set[node]) begin
+          reg_write(node, REG_STATUS, 32'h1);
+          status_set[node] = 1'b0;
+        end
         ring_lock_take();
         ring_received.delete();
         fork
@@ -1091,7 +1093,7 @@ module erne_top_tb;
             pulse_resets(kind != 0, kind != 1, 1'b0);
           end
         join
-        repeat (24) @(posedge clk_ring);
+        repeat (16) @(posedge clk_ring);
         ring_lock = 1'b0;
         reg_read(node, address, value);
         if (kind == 0) begin
@@ -1108,11 +1110,9 @@ module erne_top_tb;
             fail($sformatf("step %0d kind %0d: node %0d holds 0x%08h after a core reset, not its default", step,
                            kind, node, value));
           reg_expect(node, REG_STATUS, 32'h1, 32'h1, $sformatf("step %0d kind %0d core reset seen", step, kind));
-          reg_write(node, REG_STATUS, 32'h1);
           for (int index = 0; index < 5; index++) begin
             old_value[index] = index == 0 ? 32'(MERGE_DISTANCE_DEFAULT) : THRESHOLD_DEFAULT;
-            if (index != node)
-              reg_write(index, REG_STATUS, 32'h1);
+            status_set[index] = 1'b1;
           end
         end
       end
