@@ -17,3 +17,6 @@ LAYOUT_RUN = $(PIN) laypnr -threads $(THREADS) -exit
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(PIN) openroad -threads $(THREADS) -exit -no_init
 
 TOOL_FILES = tools/tools.mk tools/synth.tcl
+
+# GDS merge, from KLayout
+GDS_RUN = $(PIN) klayout -zz
