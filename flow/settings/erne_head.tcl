@@ -35,3 +35,20 @@ set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # Scan: chains follow bands of this height, and none may end on a synchronizer's first flop
 set scan_band_height 15.0
 set scan_sync_first_stage {*.meta$*}
+
+# Clock tree
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_max_skew 0.1
+set macro_clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set macro_clock_advance 0.4
+set macro_clock_reach 600.0
+
+# Timing repair after the tree
+set hold_margin 0.05
+set macro_hold_margin 0.1
+
+# Routing
+set antenna_margin 10
+set route_setup_floor -0.1

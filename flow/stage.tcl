@@ -1,0 +1,71 @@
+# Timing with the built trees, and the reports of a stage
+
+# SRAM clock pins get extra hold uncertainty, so repair keeps that much more slack at their inputs
+proc read_built_timing {} {
+  set ::clock_tree_built 1
+  read_sdc $::sdc_file
+  source $::rc_script
+  set_dont_use $::layout_dont_use
+  set macro_clock_pins {}
+  foreach sram $::srams {
+    lappend macro_clock_pins {*}[get_pins -of_objects [get_cells -filter "ref_name == $sram" *] -filter is_register_clock]
+  }
+  if {[llength $macro_clock_pins] > 0} {
+    set_clock_uncertainty -hold [expr {0.05 + $::macro_hold_margin}] $macro_clock_pins
+  }
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Clock pins of the registers that a macro's outputs reach
+proc read_data_clock_pins {inst} {
+  set outputs [get_pins -of_objects [sta::db_to_sta_inst $inst] -filter "direction == output"]
+  set pins {}
+  foreach pin [get_fanout -from $outputs -endpoints_only] {
+    lappend pins {*}[get_pins -of_objects [get_cells -of_objects $pin] -filter is_register_clock]
+  }
+  return $pins
+}
+
+# Late clock arrival at each SRAM against the mean at its read-data registers
+proc report_macro_clocks {name} {
+  set report [open $::results/reports/${name}_macro_clocks.rpt w]
+  puts $report [format "%-40s %9s %9s %9s" macro clock flops advance]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::srams} {
+      continue
+    }
+    set clock [mean_arrival [get_pins -of_objects [sta::db_to_sta_inst $inst] -filter is_register_clock]]
+    set flops [mean_arrival [read_data_clock_pins $inst]]
+    puts $report [format "%-40s %9.3f %9.3f %9.3f" [get_full_name [sta::db_to_sta_inst $inst]] $clock $flops \
+      [expr {$flops - $clock}]]
+  }
+  close $report
+}
+
+proc report_stage {name} {
+  set reports $::results/reports
+  file mkdir $reports
+  foreach corner $::corners {
+    foreach path_delay {max min} {
+      report_checks -corner $corner -path_delay $path_delay -group_path_count 10 -endpoint_path_count 1 \
+        -fields {slew cap fanout} -digits 3 > $reports/${name}_${path_delay}_$corner.rpt
+    }
+  }
+  set summary $reports/${name}_slack.rpt
+  report_worst_slack -max -digits 3 > $summary
+  report_tns -max -digits 3 >> $summary
+  report_worst_slack -min -digits 3 >> $summary
+  report_tns -min -digits 3 >> $summary
+  report_clock_skew -digits 3 > $reports/${name}_clocks.rpt
+  report_clock_latency -digits 3 >> $reports/${name}_clocks.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${name}_electrical.rpt
+  report_design_area > $reports/${name}_area.rpt
+  report_macro_clocks $name
+}
