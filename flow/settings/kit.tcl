@@ -5,8 +5,10 @@ set tech_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set cell_lib(slow) $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set cell_lib(fast) $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set cell_lib(typical) $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 set sram_corner(slow) slow_1p08V_125C
 set sram_corner(fast) fast_1p32V_m55C
+set sram_corner(typical) typ_1p20V_25C
 
 # The kit ships no wire values for layout, so the router platform's are read in place
 set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
@@ -33,3 +35,8 @@ set scan_data_pin SCD
 set scan_enable_pin SCE
 set scan_max_chain 600
 set tie_cells {sg13g2_tiehi sg13g2_tielo}
+
+# Routing and extraction
+set antenna_diode sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules

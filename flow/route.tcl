@@ -1,0 +1,58 @@
+# Global route, antenna repair, fill and detailed route
+
+source flow/load.tcl
+source flow/stage.tcl
+read_db $results/4_cts.odb
+read_built_timing
+
+set_routing_layers -signal $min_layer-$max_layer
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Global route, which stops on overflow
+global_route -congestion_report_file $results/reports/5_1_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 5_1_grt_first
+
+# Repair on the routed estimates, with the touched nets routed again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage 5_1_grt
+save_stage 5_1_grt
+
+# Detailed routing takes long, so a layout that misses setup by more than the floor goes no further
+set worst [sta::worst_slack_cmd max]
+if {$worst < $route_setup_floor} {
+  error "route: setup slack [format %.3f $worst] ns at global route, under $route_setup_floor ns"
+}
+
+# Diodes, detailed route
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+detailed_placement
+check_placement
+detailed_route -output_drc $results/reports/5_2_route_drc.rpt \
+  -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+
+# Hold again on extracted wires, whose short paths into the SRAMs come out faster than estimated,
+# with the new cells routed in place
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+report_stage 5_2_route
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $results/reports/5_route_drc.rpt \
+  -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+
+# Fill cells only, because decap cells break the Metal1 spacing rule M1.b
+filler_placement $fill_cells
+global_connect
+check_placement
+check_antennas -report_file $results/reports/5_route_antennas.rpt
+save_stage 5_route
