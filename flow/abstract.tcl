@@ -1,7 +1,7 @@
-# LEF abstract and one corner's timing view of the placed partition
+# LEF abstract and one corner's timing view of the routed partition
 
 source flow/load.tcl
-read_stage 4_place
+source flow/stage.tcl
 
 if {[llength $corners] != 1} {
   error "abstract: load exactly one corner, not $corners"
@@ -10,7 +10,9 @@ set corner [lindex $corners 0]
 set views $::env(BLOCK_VIEWS)
 file mkdir $views
 
-estimate_parasitics -placement
+read_db $results/6_final.odb
+read_built_timing
+read_spef $results/6_final_func.spef
 write_timing_model -corner $corner -library_name ${design}_$corner $views/${design}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
