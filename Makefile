@@ -94,6 +94,31 @@ $(BUILD)/$(1)/stamps/place: FORCE $(BUILD)/$(1)/3_pdn.odb
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/stamps/place
 	$$(call run_logged,$(call layout_env,$(1)) $$(LAYOUT_RUN) flow/place.tcl,$(BUILD)/$(1)/logs/4_place.log)
 
+$(BUILD)/$(1)/stamps/cts: FORCE $(BUILD)/$(1)/4_place.odb
+	$$(call stamp,$(BUILD)/$(1)/4_place.odb constraints/$(1).sdc flow/cts.tcl flow/cts_shift.tcl $(FLOW_STAGE) flow/settings/$(1).tcl $(FLOW_COMMON) $(2),)
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/stamps/cts
+	$$(call run_logged,$(call layout_env,$(1)) $$(LAYOUT_RUN) flow/cts.tcl,$(BUILD)/$(1)/logs/4_cts.log)
+	$$(call run_logged,$(call layout_env,$(1)) SIGNOFF_MODE=shift $$(LAYOUT_RUN) flow/cts_shift.tcl,$(BUILD)/$(1)/logs/4_cts_shift.log)
+
+$(BUILD)/$(1)/stamps/route: FORCE $(BUILD)/$(1)/4_cts.odb
+	$$(call stamp,$(BUILD)/$(1)/4_cts.odb constraints/$(1).sdc flow/route.tcl $(FLOW_STAGE) flow/settings/$(1).tcl $(FLOW_COMMON) $(2),)
+$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/stamps/route
+	$$(call run_logged,$(call layout_env,$(1)) $$(LAYOUT_RUN) flow/route.tcl,$(BUILD)/$(1)/logs/5_route.log)
+
+# The final netlist, DEF and parasitics, then the same layout timed in shift mode
+$(BUILD)/$(1)/stamps/final: FORCE $(BUILD)/$(1)/5_route.odb
+	$$(call stamp,$(BUILD)/$(1)/5_route.odb constraints/$(1).sdc flow/final.tcl $(FLOW_STAGE) flow/settings/$(1).tcl $(FLOW_COMMON) $(2),)
+$(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v &: $(BUILD)/$(1)/stamps/final
+	$$(call run_logged,$(call layout_env,$(1)) $$(LAYOUT_RUN) flow/final.tcl,$(BUILD)/$(1)/logs/6_final.log)
+	$$(call run_logged,$(call layout_env,$(1)) SIGNOFF_MODE=shift $$(LAYOUT_RUN) flow/final.tcl,$(BUILD)/$(1)/logs/6_final_shift.log)
+
+$(BUILD)/$(1)/stamps/gds: FORCE $(BUILD)/$(1)/6_final.def $(3)
+	$$(call stamp,$(BUILD)/$(1)/6_final.def scripts/def2gds.py tools/tools.mk $(3),$$(GDS_LEFS) $$(GDS_LAYOUTS))
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/stamps/gds
+	$$(call run_logged,$$(GDS_RUN) -rd def=$(BUILD)/$(1)/6_final.def -rd out=$$@ \
+	  -rd lefs="$$(GDS_LEFS) $$(filter %.lef,$(3))" -rd layouts="$$(GDS_LAYOUTS) $$(filter %.gds,$(3))" \
+	  -r scripts/def2gds.py,$(BUILD)/$(1)/logs/6_gds.log)
+
 $(BUILD)/$(1)/stamps/check: FORCE $(BUILD)/$(1)/4_place.odb
 	$$(call stamp,$(BUILD)/$(1)/4_place.def scripts/check_floorplan.py flow/settings/$(1).tcl flow/settings/kit.tcl,)
 $(BUILD)/$(1)/reports/check_floorplan.txt: $(BUILD)/$(1)/stamps/check
@@ -102,40 +127,64 @@ $(BUILD)/$(1)/reports/check_floorplan.txt: $(BUILD)/$(1)/stamps/check
 	mv $$@.new $$@
 endef
 
-HEAD_VIEWS := $(HEAD)/abstract/erne_head.lef $(HEAD)/abstract/erne_head_slow.lib $(HEAD)/abstract/erne_head_fast.lib
-$(eval $(call layout_level,erne_head,))
-$(eval $(call layout_level,erne_top,$(HEAD_VIEWS)))
+HEAD_VIEWS := $(HEAD)/abstract/erne_head.lef $(HEAD)/abstract/erne_head_slow.lib \
+  $(HEAD)/abstract/erne_head_typical.lib $(HEAD)/abstract/erne_head_fast.lib
+FLOW_STAGE := flow/stage.tcl
+GDS_LEFS := $(TECH_LEF) $(CELL_LEF) $(foreach m,$(HEAD_SRAMS) $(TOP_SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(m).lef)
+GDS_LAYOUTS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach m,$(HEAD_SRAMS) $(TOP_SRAMS),$(KIT_REF)/sg13g2_sram/gds/$(m).gds)
+$(eval $(call layout_level,erne_head,,))
+$(eval $(call layout_level,erne_top,$(HEAD_VIEWS),$(HEAD)/abstract/erne_head.lef $(HEAD)/6_final.gds))
 
-# Views of the placed partition for the top, one corner a session
+# Views of the routed partition for the top, one corner a session
 $(HEAD)/abstract/erne_head.sdc: constraints/erne_head.sdc
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
-$(HEAD)/stamps/abstract: FORCE $(HEAD)/4_place.odb $(HEAD)/abstract/erne_head.sdc
-	$(call stamp,$(HEAD)/4_place.odb $(HEAD)/abstract/erne_head.sdc flow/abstract.tcl flow/settings/erne_head.tcl $(FLOW_COMMON),)
+$(HEAD)/stamps/abstract: FORCE $(HEAD)/6_final.def $(HEAD)/abstract/erne_head.sdc
+	$(call stamp,$(HEAD)/6_final.def $(HEAD)/abstract/erne_head.sdc flow/abstract.tcl $(FLOW_STAGE) flow/settings/erne_head.tcl $(FLOW_COMMON),)
 $(HEAD_VIEWS) &: $(HEAD)/stamps/abstract
-	$(call run_logged,$(call layout_env,erne_head) SDC_FILE=$(HEAD)/abstract/erne_head.sdc CORNERS=slow $(LAYOUT_RUN) flow/abstract.tcl,$(HEAD)/logs/5_abstract_slow.log)
-	$(call run_logged,$(call layout_env,erne_head) SDC_FILE=$(HEAD)/abstract/erne_head.sdc CORNERS=fast $(LAYOUT_RUN) flow/abstract.tcl,$(HEAD)/logs/5_abstract_fast.log)
+	$(call run_logged,$(call layout_env,erne_head) SDC_FILE=$(HEAD)/abstract/erne_head.sdc CORNERS=slow $(LAYOUT_RUN) flow/abstract.tcl,$(HEAD)/logs/7_abstract_slow.log)
+	$(call run_logged,$(call layout_env,erne_head) SDC_FILE=$(HEAD)/abstract/erne_head.sdc CORNERS=typical $(LAYOUT_RUN) flow/abstract.tcl,$(HEAD)/logs/7_abstract_typical.log)
+	$(call run_logged,$(call layout_env,erne_head) SDC_FILE=$(HEAD)/abstract/erne_head.sdc CORNERS=fast $(LAYOUT_RUN) flow/abstract.tcl,$(HEAD)/logs/7_abstract_fast.log)
 
-# Pictures of the placed levels, with the supply nets checked on the way
+# Pictures of the placed and routed levels, with the supply nets checked on the way. The README's
+# pictures are copies of the routed ones at about 460 to 500 pixels across.
 $(BUILD)/%/4_place.png: $(BUILD)/%/4_place.odb flow/picture.tcl
 	$(call run_logged,DESIGN=$* BLOCK_VIEWS=$(HEAD)/abstract DEF=$(BUILD)/$*/4_place.def RESOLUTION=2.0 PICTURE=$@ $(PICTURE_RUN) flow/picture.tcl,$(BUILD)/$*/logs/4_picture.log)
+$(BUILD)/erne_head/6_final.png: RESOLUTION := 3.0
+$(BUILD)/erne_top/6_final.png: RESOLUTION := 6.0
+$(BUILD)/%/6_final.png: $(BUILD)/%/6_final.def flow/picture.tcl
+	$(call run_logged,DESIGN=$* BLOCK_VIEWS=$(HEAD)/abstract DEF=$(BUILD)/$*/6_final.def RESOLUTION=$(RESOLUTION) PICTURE=$@ $(PICTURE_RUN) flow/picture.tcl,$(BUILD)/$*/logs/6_picture.log)
+doc/layout_%.png: $(BUILD)/%/6_final.png
+	cp $< $@
 
 # Short names
-.PHONY: synth-head floorplan-head pdn-head place-head abstract-head check-head picture-head picture-top
-.PHONY: synth-top floorplan-top pdn-top place-top check-top synth-cells
+.PHONY: synth-head floorplan-head pdn-head place-head cts-head route-head final-head gds-head views-head
+.PHONY: abstract-head check-head picture-head picture-top layout-pictures
+.PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top final-top gds-top check-top synth-cells
 synth-head: $(HEAD)/synth/erne_head.v
 floorplan-head: $(HEAD)/2_floorplan.odb
 pdn-head: $(HEAD)/3_pdn.odb
 place-head: $(HEAD)/4_place.odb
-abstract-head: $(HEAD_VIEWS)
+cts-head: $(HEAD)/4_cts.odb
+route-head: $(HEAD)/5_route.odb
+final-head: $(HEAD)/6_final.def
+gds-head: $(HEAD)/6_final.gds
+views-head: $(HEAD_VIEWS)
+abstract-head: views-head
 check-head: $(HEAD)/reports/check_floorplan.txt
 picture-head: $(HEAD)/4_place.png
 synth-top: $(TOP)/synth/erne_top.v
 floorplan-top: $(TOP)/2_floorplan.odb
 pdn-top: $(TOP)/3_pdn.odb
 place-top: $(TOP)/4_place.odb
+cts-top: $(TOP)/4_cts.odb
+route-top: $(TOP)/5_route.odb
+final-top: $(TOP)/6_final.def
+gds-top: $(TOP)/6_final.gds
 check-top: $(TOP)/reports/check_floorplan.txt
 picture-top: $(TOP)/4_place.png
+layout-pictures: doc/layout_erne_head.png doc/layout_erne_top.png
 synth-cells: runs/synth_cells.rst
 
 .PHONY: clean-head clean-top
