@@ -17,7 +17,7 @@ report_stage 5_1_grt_first
 
 # Repair on the routed estimates, with the touched nets routed again
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -52,9 +52,12 @@ set macro_clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set macro_clock_advance 0.4
 set macro_clock_reach 600.0
 
-# Timing repair after the tree
+# Timing repair after the tree. Slew and load keep a fifth in hand, because sign-off's slow corner
+# takes wire RC about 11% above the nominal rules that the flow extracts with.
 set hold_margin 0.05
 set macro_hold_margin 0.1
+set slew_margin 20
+set cap_margin 20
 
 # Routing
 set antenna_margin 10
