@@ -8,6 +8,74 @@ file mkdir $results/reports
 set block [ord::get_db_block]
 set_routing_layers -signal $min_layer-$max_layer
 
+# Constant nets: placement repair buffered some tie cells' outputs into long chains of buffers and
+# inverters. The timer leaves constant nets out of its slew checks, so these chains are taken out and
+# every load gets its own tie cell of the right value.
+set db [ord::get_db]
+set tie_master(0) [$db findMaster sg13g2_tielo]
+set tie_master(1) [$db findMaster sg13g2_tiehi]
+set queue {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  foreach value {0 1} {
+    if {$master eq $tie_master($value)} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend queue [list [$iterm getNet] $value $inst]
+        }
+      }
+    }
+  }
+}
+set chain_cells {}
+set constant_loads {}
+while {[llength $queue] > 0} {
+  set queue [lassign $queue entry]
+  lassign $entry net value tie
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master_name]} {
+      lappend chain_cells $inst
+      lappend queue [list [[$inst findITerm X] getNet] $value $tie]
+    } elseif {[string match sg13g2_inv_* $master_name]} {
+      lappend chain_cells $inst
+      lappend queue [list [[$inst findITerm Y] getNet] [expr {1 - $value}] $tie]
+    } elseif {[$net getFirstOutput] ne "NULL" && [[[$net getFirstOutput] getInst] getMaster] ni [list $tie_master(0) $tie_master(1)]} {
+      lappend constant_loads [list $iterm $value $tie]
+    }
+  }
+}
+foreach load $constant_loads {
+  lassign $load iterm value tie
+  set new_tie [odb::dbInst_create $block $tie_master($value) [$tie getName]_[llength $chain_cells]_[incr tie_count]]
+  set new_net [odb::dbNet_create $block [$new_tie getName]]
+  foreach tie_iterm [$new_tie getITerms] {
+    if {[$tie_iterm isOutputSignal]} {
+      $tie_iterm connect $new_net
+    }
+  }
+  lassign [[$iterm getInst] getLocation] x y
+  $new_tie setLocation $x $y
+  $new_tie setPlacementStatus PLACED
+  $iterm disconnect
+  $iterm connect $new_net
+}
+foreach inst $chain_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal]} {
+      odb::dbNet_destroy $net
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+puts "constant nets: [llength $chain_cells] buffers and inverters removed, [llength $constant_loads] loads tied anew"
+global_connect
+
 # SRAM clock pins are kept off the tree and hung on it afterwards
 set macro_clocks {}
 foreach sram $srams {
@@ -52,7 +120,6 @@ proc iterm_center {iterm} {
 # closest to the mean arrival at its read-data flops less the advance. The read path into those flops
 # binds the period, and the paths into the macro have slack to give. Only nets behind the same gating
 # as the macro's own clock net are taken.
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 dict for {inst pins} $macro_clocks {
   set name [$inst getName]

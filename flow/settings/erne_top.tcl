@@ -59,6 +59,9 @@ set macro_hold_margin 0.1
 set slew_margin 20
 set cap_margin 20
 
+# Shift-mode hold is not repaired again on the routed layout, so the scan paths keep more in hand
+set shift_hold_margin 0.15
+
 # Routing
 set antenna_margin 10
 set route_setup_floor -0.1
