@@ -4,8 +4,9 @@ Runs
 One row for each run that decided something. Slack is in ns at the slow
 corner for setup and the fast corner for hold; placement timing uses ideal
 clocks, so its hold figure is not judged (hold is repaired after the clock
-tree). Overflow is the trial global route's after placement, in tracks. Area
-is the placed standard-cell area.
+tree). Overflow is the trial global route's after placement, in tracks, and
+for routed runs the route's own. Area is the placed standard-cell area, and for
+routed runs the routed one.
 
 .. list-table::
    :header-rows: 1
@@ -76,3 +77,25 @@ is the placed standard-cell area.
      - not run
      - 553,751 (66.0%)
      - place_top.rst
+   * - clock tree and route, first
+     - erne_head
+     - 5b3e1bb (earlier flow)
+     - detailed route, sign-off timing
+     - 0 (+0.526)
+     - 0
+     - +0.021
+     - 0
+     - 0
+     - 542,241
+     - route_head.rst
+   * - clock tree and route, constant nets tied anew
+     - erne_head
+     - e131537
+     - GDS and views, sign-off timing
+     - 0 (+0.457)
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 538,905 (65.7%)
+     - route_head.rst
