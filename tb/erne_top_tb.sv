@@ -231,9 +231,10 @@ module erne_top_tb;
 
   // Resets
 
-  logic core_in_reset = 1'b1;
   longint core_release_cycle = 0;
-  int core_resets = 0;
+
+  always @(posedge rst_core_n)
+    core_release_cycle = cycle;
 
   // A reset edge is moved off the core clock edge, so that the first cycle
   // after release is well defined in the bench.
@@ -250,8 +251,6 @@ module erne_top_tb;
     fork
       if (core) begin
         rst_core_n = 1'b0;
-        core_in_reset = 1'b1;
-        core_resets++;
         #(core_ns);
         rst_core_n = 1'b1;
       end
@@ -276,7 +275,6 @@ module erne_top_tb;
   int end_state [4] = '{0, 0, 0, 0};
   longint last_accept_cycle [4];
   longint ready_rise_cycle [4];
-  int frames_done [4] = '{0, 0, 0, 0};
   int lasts_taken [4] = '{0, 0, 0, 0};
   longint frame_end_cycles [4];
   longint frame_end_max = 0;
@@ -344,7 +342,6 @@ module erne_top_tb;
           end_state[head] = 0;
           ready_rise_cycle[head] = cycle;
           frame_end_cycles[head] = cycle - last_accept_cycle[head];
-          frames_done[head]++;
           if (measure_frame_end && frame_end_cycles[head] > frame_end_max)
             frame_end_max = frame_end_cycles[head];
           if (limit_frame_end && frame_end_cycles[head] > FRAME_END_LIMIT)
@@ -480,7 +477,6 @@ module erne_top_tb;
   int ready_percent = 100;
   bit stall_hold = 1'b0;
   logic [64:0] stall_beat;
-  longint first_beat_cycle;
   longint last_beat_cycle;
 
   function automatic string describe_beat(input logic [64:0] beat, input bit header);
@@ -523,8 +519,6 @@ module erne_top_tb;
           fail($sformatf("plane frame %0d beat %0d: expected %s, got %s", frames_received, beat_in_frame,
                          describe_beat(beats[beat_ptr][64:0], beat_in_frame == 0),
                          describe_beat({pl_tlast, pl_tdata}, beat_in_frame == 0)));
-        if (beat_in_frame == 0)
-          first_beat_cycle = cycle;
         beat_ptr++;
         beat_in_frame++;
         if (pl_tlast) begin
@@ -793,11 +787,6 @@ module erne_top_tb;
     @(posedge clk_ring);
     @(posedge clk_ring);
   endtask
-
-  always @(posedge rst_core_n) begin
-    core_in_reset = 1'b0;
-    core_release_cycle = cycle;
-  end
 
   task automatic finish_pass();
     if (pt_checked == 0)
