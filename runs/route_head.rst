@@ -79,6 +79,10 @@ The paths into the SRAMs give the time up, and keep over 4 ns. The core
 clock's latency is 1.46 ns at the slow corner (sign-off's mean), with 0.14 ns
 of skew between registers.
 
+``scan_en`` reaches the 5,265 scan flops and the six clock gates through
+964 buffers, inverters and hold delay cells, at most 8 loads on any net. Each
+clock gate's enable has one load.
+
 Hold into the SRAMs is repaired with 0.1 ns more uncertainty on their clock
 pins than the SDC's 50 ps. Placement estimates put those short paths about
 0.2 ns slower than extraction does, so hold is repaired once more on the
@@ -205,5 +209,7 @@ Not run or not checked
 - ``write_verilog`` renames one internal net ``scan_out[0]`` to
   ``net_scan_out_0_``, so the netlist differs from the DEF and SPEF in that
   name.
-- The top was not taken past placement, since its global route still
-  overflows (``runs/place_top.rst``).
+- The top was not taken past placement. Placed again around the routed
+  partition's views (``make place-top``, 42 s), its trial global route still
+  overflows by 100,814 tracks, with 12% of the die over what detailed routing
+  can fill (``runs/place_top.rst``).
