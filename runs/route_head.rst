@@ -198,11 +198,21 @@ The sign-off summary line of the last run::
     figures: period_ns=7.8125 setup_slack_ns=0.45659 hold_slack_ns=0.10129
     SIGNOFF PARTIAL erne_head (not signed off): 3 passed; not run: ...
 
+The same layout also passes sign-off's layout checks (``--only
+placement,macros,grid,routing,antenna``, 158 s)::
+
+    PASS  placement    3 of 3 items passed, 8 s
+    PASS  grid         7 of 7 items passed, 17 s
+    PASS  macros       7 of 7 items passed, 18 s
+    PASS  antenna      1 of 1 items passed, 25 s
+    PASS  routing      6 of 6 items passed, 156 s
+    figures: die_area_um2=1.4565e+06 core_area_um2=8.1983e+05 cell_area_um2=5.389e+05 wire_length_um=1.058e+06
+
 Not run or not checked
 ----------------------
 
-- Sign-off beyond slack, electrical and clocks: DRC and LVS on the GDS, the
-  routing, antenna, grid and IR checks, and the rest.
+- Sign-off beyond the eight groups above: DRC and LVS on the GDS, power and
+  IR drop, and the rest.
 - The flow's extraction is nominal. Sign-off's slow corner takes wire RC about
   11% higher, which the 0.46 ns of setup slack covers here.
 - The GDS is streamed and every cell has a layout, but no deck has read it.
