@@ -14,14 +14,16 @@ set_routing_layers -signal $min_layer-$max_layer
 set db [ord::get_db]
 set tie_master(0) [$db findMaster sg13g2_tielo]
 set tie_master(1) [$db findMaster sg13g2_tiehi]
+set ties {}
 set queue {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   foreach value {0 1} {
     if {$master eq $tie_master($value)} {
+      lappend ties $inst
       foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-          lappend queue [list [$iterm getNet] $value $inst]
+          lappend queue [list [$iterm getNet] $value]
         }
       }
     }
@@ -31,7 +33,7 @@ set chain_cells {}
 set constant_loads {}
 while {[llength $queue] > 0} {
   set queue [lassign $queue entry]
-  lassign $entry net value tie
+  lassign $entry net value
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -40,18 +42,18 @@ while {[llength $queue] > 0} {
     set master_name [[$inst getMaster] getName]
     if {[string match sg13g2_buf_* $master_name]} {
       lappend chain_cells $inst
-      lappend queue [list [[$inst findITerm X] getNet] $value $tie]
+      lappend queue [list [[$inst findITerm X] getNet] $value]
     } elseif {[string match sg13g2_inv_* $master_name]} {
       lappend chain_cells $inst
-      lappend queue [list [[$inst findITerm Y] getNet] [expr {1 - $value}] $tie]
+      lappend queue [list [[$inst findITerm Y] getNet] [expr {1 - $value}]]
     } elseif {[$net getFirstOutput] ne "NULL" && [[[$net getFirstOutput] getInst] getMaster] ni [list $tie_master(0) $tie_master(1)]} {
-      lappend constant_loads [list $iterm $value $tie]
+      lappend constant_loads [list $iterm $value]
     }
   }
 }
 foreach load $constant_loads {
-  lassign $load iterm value tie
-  set new_tie [odb::dbInst_create $block $tie_master($value) [$tie getName]_[llength $chain_cells]_[incr tie_count]]
+  lassign $load iterm value
+  set new_tie [odb::dbInst_create $block $tie_master($value) constant_tie_[incr tie_count]]
   set new_net [odb::dbNet_create $block [$new_tie getName]]
   foreach tie_iterm [$new_tie getITerms] {
     if {[$tie_iterm isOutputSignal]} {
@@ -73,7 +75,20 @@ foreach inst $chain_cells {
   }
   odb::dbInst_destroy $inst
 }
-puts "constant nets: [llength $chain_cells] buffers and inverters removed, [llength $constant_loads] loads tied anew"
+set unused_ties 0
+foreach inst $ties {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getITermCount] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+      odb::dbInst_destroy $inst
+      incr unused_ties
+      break
+    }
+  }
+}
+puts "constant nets: [llength $chain_cells] buffers and inverters removed, [llength $constant_loads] loads tied anew,\
+  $unused_ties tie cells left without loads removed"
 global_connect
 
 # SRAM clock pins are kept off the tree and hung on it afterwards
