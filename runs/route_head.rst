@@ -213,6 +213,10 @@ Not run or not checked
 
 - Sign-off beyond the eight groups above: DRC and LVS on the GDS, power and
   IR drop, and the rest.
+- The next commit also removes the tie cells that this rework leaves without
+  loads (2 on the partition). Its layout was only timed by the flow (final
+  setup +0.528 ns, hold +0.120 ns in func, +0.362 and +0.120 in shift), not by
+  sign-off.
 - The flow's extraction is nominal. Sign-off's slow corner takes wire RC about
   11% higher, which the 0.46 ns of setup slack covers here.
 - The GDS is streamed and every cell has a layout, but no deck has read it.
