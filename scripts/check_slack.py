@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
-"""Placed setup slack of each level against zero, unless tb/pending lists the level's miss."""
+"""Setup (and with --hold, hold) slack of a stage's report against zero, unless tb/pending lists the miss."""
 import argparse
 import re
 import sys
 from pathlib import Path
 
 parser = argparse.ArgumentParser()
-parser.add_argument("reports", nargs="+", help="build/LEVEL/reports/4_place_slack.rpt")
+parser.add_argument("reports", nargs="+", help="build/LEVEL/reports/STAGE_slack.rpt")
+parser.add_argument("--hold", action="store_true", help="judge hold too (after the clock tree)")
 parser.add_argument("--pending", default="tb/pending")
 args = parser.parse_args()
 
@@ -25,20 +26,23 @@ for report in args.reports:
         print(f"FAIL {level}: no report {report}")
         failed = True
         continue
-    match = re.search(r"^worst slack max (-?[0-9.]+)$", path.read_text(), re.M)
-    if not match:
-        print(f"FAIL {level}: no 'worst slack max' line in {report}")
-        failed = True
-        continue
-    slack = float(match.group(1))
-    key = f"{level}:placed_setup"
-    if slack >= 0:
-        print(f"PASS {level}: placed setup slack {slack:+.3f} ns")
-    elif key in pending:
-        print(f"OPEN {level}: placed setup slack {slack:+.3f} ns, listed as {key}")
-    else:
-        print(f"FAIL {level}: placed setup slack {slack:+.3f} ns, not listed in {args.pending}")
-        failed = True
+    stage = path.name[: -len("_slack.rpt")]
+    kinds = [("setup", "max")] + ([("hold", "min")] if args.hold else [])
+    for kind, delay in kinds:
+        match = re.search(rf"^worst slack {delay} (-?[0-9.]+)$", path.read_text(), re.M)
+        if not match:
+            print(f"FAIL {level}: no 'worst slack {delay}' line in {report}")
+            failed = True
+            continue
+        slack = float(match.group(1))
+        key = f"{level}:{stage}_{kind}"
+        if slack >= 0:
+            print(f"PASS {level} {stage}: {kind} slack {slack:+.3f} ns")
+        elif key in pending:
+            print(f"OPEN {level} {stage}: {kind} slack {slack:+.3f} ns, listed as {key}")
+        else:
+            print(f"FAIL {level} {stage}: {kind} slack {slack:+.3f} ns, not listed in {args.pending}")
+            failed = True
 
-# Hold is repaired after the clock tree, so placement does not judge it
+# Placement does not judge hold: it is repaired after the clock tree
 sys.exit(1 if failed else 0)

@@ -42,22 +42,26 @@ for unit in front bank ring peak top; do
   step "unit_$unit" tests/units/$unit/run.sh
 done
 
-# Sign-off: lock, design description and the top-level testbench, at each level
-step signoff_head signoff_group "$log_dir/so_head" signoff/erne_head.toml --only lock,design,bench
-step signoff_top signoff_group "$log_dir/so_top" signoff/erne_top.toml --only lock,design,bench
+# Sign-off: lock, design description, the top-level testbench and its mutants, at each level
+step signoff_head signoff_group "$log_dir/so_head" signoff/erne_head.toml --only lock,design,bench,mutants
+step signoff_top signoff_group "$log_dir/so_top" signoff/erne_top.toml --only lock,design,bench,mutants
 
 # Four-state run: no control output unknown after reset
 step four_state scripts/four_state.sh
 
-# Layout flow at full size, partition first, then the top around its views
-step flow_head make place-head abstract-head check-head
+# Layout flow at full size: the partition through routing and its views, the top
+# through placement around them (its global route still overflows)
+step flow_head make gds-head views-head check-head
 step early_head signoff run signoff/erne_head.toml --early build/erne_head/4_place.def
+step routed_head python3 scripts/check_slack.py --hold build/erne_head/reports/6_final_slack.rpt build/erne_head/reports/6_final_shift_slack.rpt
+step router_drc_head scripts/check_empty.sh build/erne_head/reports/5_route_drc.rpt build/erne_head/reports/5_route_antennas.rpt
 step flow_top make place-top check-top
 step early_top signoff run signoff/erne_top.toml --early build/erne_top/4_place.def
-step placed_slack python3 scripts/check_slack.py build/erne_head/reports/4_place_slack.rpt build/erne_top/reports/4_place_slack.rpt
+step placed_top python3 scripts/check_slack.py build/erne_top/reports/4_place_slack.rpt
 
-# Equivalence of the flow's last netlists with the RTL
-step equivalence make eqcheck-head eqcheck-top
+# Equivalence of each level's last netlist with its RTL
+step equivalence_head make eqcheck-head EQ_STAGE=6_final
+step equivalence_top make eqcheck-top
 
 echo "ci: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"
