@@ -401,10 +401,15 @@ def case_ring():
     # Group 9 is committed by the bench itself
     case.actions = [action for action in case.actions if action[1] != 9]
 
-    # Core reset with the settings loaded: frame 3 dropped, frame 4 on defaults
+    # Core reset with the settings loaded: frame 3 dropped, frame 4 on defaults.
+    # Head 1's threshold is written without a commit, so it must not apply.
     case.core_reset()
+    case.write(3, 2, em.REG_THRESHOLD, 0x7FFF_FFFF)
+    case.expect_read(3, 2, em.REG_THRESHOLD)
     case.frame_all([scene_frame(1000 + head) for head in range(4)], 3, dropped=True)
-    case.frame_all([scene_frame(1100 + head) for head in range(4)], 4)
+    results = case.frame_all([scene_frame(1100 + head) for head in range(4)], 4)
+    if not results[1][0]:
+        raise ValueError("ring: head 1 needs peaks in frame 4")
     return case
 
 
@@ -442,6 +447,26 @@ def case_heads():
         case.collect(head, results3[head])
     for head in range(4):
         case.collect(head, results4[head])
+
+    # In each round one head is ahead of the other three, by 1 to 7 and twice
+    # across the wrap from 15 to 0. The three send a stale frame that must be
+    # dropped, then all four send the shared one.
+    rounds = ((3, 12, 3), (2, 15, 0), (1, 8, 13), (0, 6, 9))
+    for index, (odd, stale, shared) in enumerate(rounds):
+        stale_heads = [head for head in range(4) if head != odd]
+        stale_results = {head: case.frame(head, scene_frame(1300 + 10 * index + head, pairs=80, plane_count=2),
+                                          stale) for head in stale_heads}
+        shared_results = [case.frame(head, scene_frame(1400 + 10 * index + head, pairs=80, plane_count=2), shared)
+                          for head in range(4)]
+        beats_before = len(case.beats)
+        for head in stale_heads:
+            case.collect(head, stale_results[head])
+        for head in range(4):
+            case.collect(head, shared_results[head])
+        new_beats = case.beats[beats_before:]
+        header = em.unpack_header(new_beats[0][0]) if new_beats else None
+        if sum(last for _, last in new_beats) != 1 or header["frame"] != shared or header["heads"] != 0xF:
+            raise ValueError(f"heads: frame-number round {index} should give one plane frame of frame {shared}")
     return case
 
 
@@ -508,7 +533,116 @@ def case_scenes():
     for records, _, _ in results:
         if not any(abs(em.unpack_record(record)["pu"] - 1024) > 700 for record in records):
             raise ValueError("scenes: no peak far from a face centre")
+
+    # Frame 3: peaks that show the dividers' last quotient bit
+    beats_before = len(case.beats)
+    case.frame_all(divider_frames(rng), 3)
+    header = em.unpack_header(case.beats[beats_before][0])
+    if header["count"] != 61 or header["drops"] != 0:
+        raise ValueError(f"scenes: the divider frame gives {header['count']} planes and {header['drops']} drops")
     return case
+
+
+def lane_votes(pixel, extra_u=0, extra_v=0):
+    """pixel_votes with extra added to the dividends 1024 * N of the two dividers."""
+    x, y, z, d = em.unpack_pixel(pixel)
+    face, half, pu, pv, bin_index = em.pixel_cell(pixel)
+    major = (-abs(z), abs(x), abs(y))[face] * (-1 if face == 0 else 1)
+    numerator_u = (x if face != 1 else y) + major
+    numerator_v = y + major if face == 0 else abs(z)
+    pu = (1024 * numerator_u + extra_u) // major
+    pv = (1024 * numerator_v + extra_v) // major
+    u0, fu = em.footprint(pu, em.COLUMNS)
+    v0, fv = em.footprint(pv, em.ROWS if face == 0 else em.ROWS // 2)
+    v0 += 4 * half
+    votes = [None] * em.BANKS
+    for (du, dv), weight in zip(((0, 0), (1, 0), (0, 1), (1, 1)), em.bilinear_weights(fu, fv)):
+        bank = em.cell_bank(u0 + du, v0 + dv)
+        votes[bank] = (bank, em.cell_word(face, u0 + du, v0 + dv, bin_index), weight)
+    return votes
+
+
+def lane_records(pairs, lane, extra_u, extra_v):
+    """Records of one partition whose lane adds extra to its dividends."""
+    head = em.Head()
+    head.resync = False
+    for pair in pairs:
+        pixels = em.unpack_pair(pair)
+        slots = [[(word, weight) for _, word, weight in
+                  (lane_votes(pixel, extra_u, extra_v) if index == lane else em.pixel_votes(pixel))]
+                 for index, pixel in enumerate(pixels)]
+        if all(slots[0][bank][0] == slots[1][bank][0] for bank in range(em.BANKS)):
+            slots = [[(slots[0][bank][0], slots[0][bank][1] + slots[1][bank][1]) for bank in range(em.BANKS)]]
+        for slot in slots:
+            for bank, (word, weight) in enumerate(slot):
+                head.counts[bank][word] += weight
+    return head.find_peaks(head.threshold, 0)[0]
+
+
+def edge_pixel(rng, cell, axis):
+    """A pixel near a cell's centre whose dividend on one axis leaves a remainder of a - 1 to a - 4."""
+    face, column, row, bin_index = cell
+    half = row // 4 if face else 0
+    local_row = row - 4 * half
+    while True:
+        major = rng.randrange(17000, 32000)
+        target_u = 256 * column + 128 + rng.randint(-40, 40)
+        target_v = 256 * local_row + 128 + rng.randint(-40, 40)
+        numerators = [round(major * target_u / 1024), round(major * target_v / 1024)]
+        numerator = numerators[axis]
+        inverse = pow(1024, -1, major) if math.gcd(1024, major) == 1 else None
+        if inverse is None:
+            continue
+        # 1024 * N = -k (mod major), the N nearest the target
+        base = (-rng.randint(1, 4) * inverse) % major
+        numerators[axis] = base + major * round((numerator - base) / major)
+        if not 0 <= numerators[axis] <= (2 * major if axis == 0 or face == 0 else major):
+            continue
+        if abs(1024 * numerators[axis] // major - (target_u, target_v)[axis]) > 60:
+            continue
+        p = numerators[0] - major
+        q = numerators[1] - major if face == 0 else numerators[1]
+        sign = -1 if face == 0 or half else 1
+        if face == 0:
+            pixel = em.pack_pixel(p, q, -major, 400 * bin_index + 200)
+        elif face == 1:
+            pixel = em.pack_pixel(sign * major, p, -q, 400 * bin_index + 200)
+        else:
+            pixel = em.pack_pixel(p, sign * major, -q, 400 * bin_index + 200)
+        located = em.pixel_cell(pixel)
+        if located is None or located[:2] != (face, half):
+            continue
+        return pixel
+
+
+def divider_frames(rng):
+    """Isolated single-pixel peaks whose centroids move with the last quotient bit of either lane.
+
+    Each head has its own bin, so that no plane merges across heads and the
+    64 peaks fill the plane list. The last cell in visiting order is a peak on
+    every head, so that the search ends on a decision.
+    """
+    last_cell = list(em.visit_order())[-1]
+    frames = []
+    for head in range(4):
+        cells = isolated_cells(15, (2 * head + 1,))
+        pairs = []
+        for index, cell in enumerate(cells):
+            axis = index % 2
+            for _ in range(200):
+                pixel = edge_pixel(rng, cell, axis)
+                peak_pairs = [em.pack_pair(pixel, pixel)] * 40
+                plain = lane_records(peak_pairs, 0, 0, 0)
+                extra = (4, 0) if axis == 0 else (0, 4)
+                if len(plain) == 1 and all(lane_records(peak_pairs, lane, *extra) != plain for lane in (0, 1)):
+                    break
+            else:
+                raise ValueError(f"no divider pixel for head {head} cell {cell}")
+            pairs += peak_pairs
+        last = cell_pixel(last_cell)
+        pairs += [em.pack_pair(last, last)] * 30
+        frames.append(shuffled(rng, pairs))
+    return frames
 
 
 CASES = {

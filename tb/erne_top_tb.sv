@@ -717,12 +717,13 @@ module erne_top_tb;
     ring_transfer(node, RING_OP_WRITE, address, data, status, unused, returned);
   endtask
 
-  task automatic reg_read(input int node, input logic [7:0] address, output logic [31:0] value);
+  task automatic reg_read(input int node, input logic [7:0] address, output logic [31:0] value,
+                          input logic [31:0] request_data = 32'h0);
     int status;
     bit returned;
     int tries = 0;
     do begin
-      ring_transfer(node, RING_OP_READ, address, 32'h0, status, value, returned);
+      ring_transfer(node, RING_OP_READ, address, request_data, status, value, returned);
       tries++;
     end while (status == int'(RING_STATUS_BUSY) && tries < 20);
     if (status != int'(RING_STATUS_DONE))
@@ -737,9 +738,10 @@ module erne_top_tb;
   endtask
 
   task automatic reg_expect(input int node, input logic [7:0] address, input logic [31:0] mask,
-                            input logic [31:0] expected, input string what);
+                            input logic [31:0] expected, input string what,
+                            input logic [31:0] request_data = 32'h0);
     logic [31:0] value;
-    reg_read(node, address, value);
+    reg_read(node, address, value, request_data);
     if ((value & mask) != (expected & mask))
       fail($sformatf("%s: node %0d register 0x%02h reads 0x%08h, expected 0x%08h (mask 0x%08h)", what, node,
                      address, value, expected, mask));
@@ -1121,6 +1123,49 @@ module erne_top_tb;
     check_all_planes();
   endtask
 
+  // Top shadowed registers: MERGE_COS, MERGE_DISTANCE, then 48 pose words
+
+  function automatic logic [7:0] shadow_address(input int index);
+    if (index < 2)
+      return REG_MERGE_COS + 8'(index);
+    return REG_POSE_BASE + 8'(16 * ((index - 2) / 12) + (index - 2) % 12);
+  endfunction
+
+  function automatic logic [15:0] shadow_default(input int index);
+    if (index == 0)
+      return MERGE_COS_DEFAULT;
+    if (index == 1)
+      return MERGE_DISTANCE_DEFAULT;
+    return ((index - 2) % 12) inside {0, 4, 8} ? 16'd32767 : 16'd0;
+  endfunction
+
+  function automatic logic [31:0] shadow_read_value(input int index, input logic [15:0] value);
+    return index < 2 ? {16'h0, value} : {{16{value[15]}}, value};
+  endfunction
+
+  // A value of its own for every register, both signs
+  function automatic logic [15:0] shadow_pattern(input int index);
+    return 16'(index * 16'h0A53 + 16'h1C3E) ^ (index % 2 ? 16'h8000 : 16'h0);
+  endfunction
+
+  task automatic check_shadow_registers();
+    for (int index = 0; index < 50; index++)
+      reg_expect(0, shadow_address(index), 32'hFFFF_FFFF, shadow_read_value(index, shadow_default(index)),
+                 "shadow default");
+    for (int index = 0; index < 50; index++)
+      reg_write(0, shadow_address(index), {16'hC0DE, shadow_pattern(index)});
+
+    // Read requests carry data bytes, which must not reach the register
+    for (int index = 0; index < 50; index++)
+      reg_expect(0, shadow_address(index), 32'hFFFF_FFFF, shadow_read_value(index, shadow_pattern(index)),
+                 "shadow written", ~{16'h0, shadow_pattern(index)});
+    for (int index = 0; index < 50; index++)
+      reg_expect(0, shadow_address(index), 32'hFFFF_FFFF, shadow_read_value(index, shadow_pattern(index)),
+                 "shadow kept through a read request with data");
+    for (int index = 0; index < 50; index++)
+      reg_write(0, shadow_address(index), {16'h0, shadow_default(index)});
+  endtask
+
   // Ring registers, commit and refusals
 
   task automatic run_ring();
@@ -1131,7 +1176,7 @@ module erne_top_tb;
     logic [47:0] first;
     logic [47:0] second;
     int waited;
-    watchdog_cycles = 150000;
+    watchdog_cycles = 220000;
     power_on();
     release_sync_frames();
 
@@ -1151,6 +1196,7 @@ module erne_top_tb;
     reg_expect(0, REG_POSE_BASE + 8'h24, 32'hFFFF_FFFF, 32'd32767, "pose 2 diagonal");
     reg_expect(0, REG_POSE_BASE + 8'h38, 32'hFFFF_FFFF, 32'd32767, "pose 3 diagonal");
     reg_expect(0, REG_POSE_BASE + 8'h1B, 32'hFFFF_FFFF, 32'd0, "pose 1 translation");
+    check_shadow_registers();
 
     // Unknown addresses
     reg_expect(0, 8'h06, 32'hFFFF_FFFF, 32'h0, "unknown address");
@@ -1313,7 +1359,9 @@ module erne_top_tb;
     reg_write(3, REG_STATUS, 32'h1);
     reg_expect(3, REG_STATUS, 32'h1, 32'h0, "core reset bit cleared");
 
-    // Frame 3 is dropped, frame 4 uses the defaults again
+    // Frame 3 is dropped, frame 4 uses the defaults again, as head 1's new
+    // threshold is not committed
+    apply_group(3);
     release_all(2);
     wait_all_fed();
     wait_planes(3);
@@ -1323,7 +1371,7 @@ module erne_top_tb;
   // Silent, disabled and enabled heads
 
   task automatic run_heads();
-    watchdog_cycles = 120000;
+    watchdog_cycles = 260000;
     power_on();
     release_sync_frames();
 
@@ -1356,6 +1404,13 @@ module erne_top_tb;
     release_all(2);
     wait_all_fed();
     wait_planes(3);
+
+    // Rounds of unequal frame numbers: the stale regions are dropped and each
+    // round gives one plane frame
+    for (int head = 0; head < 4; head++)
+      feed_limit[head] = entry_count[head] + 1;
+    wait_all_fed(160000);
+    wait_planes(7);
     check_all_planes();
   endtask
 
@@ -1388,12 +1443,15 @@ module erne_top_tb;
   // Scenes of the review cases
 
   task automatic run_scenes();
-    watchdog_cycles = 80000;
+    int frames = 0;
+    watchdog_cycles = 120000;
+    for (int index = 1; index <= beat_count; index++)
+      frames += int'(beats[index][64]);
     power_on();
-    release_sync_frames();
-    release_all(2);
+    for (int head = 0; head < 4; head++)
+      feed_limit[head] = entry_count[head] + 1;
     wait_all_fed();
-    wait_planes(2);
+    wait_planes(frames);
     check_all_planes();
   endtask
 
