@@ -208,18 +208,23 @@ placement,macros,grid,routing,antenna``, 158 s)::
     PASS  routing      6 of 6 items passed, 156 s
     figures: die_area_um2=1.4565e+06 core_area_um2=8.1983e+05 cell_area_um2=5.389e+05 wire_length_um=1.058e+06
 
+Its GDS passes sign-off's DRC with the kit's main and extra rules
+(``--only drc``, 1,343 s). The SRAMs are the kit's black boxes, and density
+was not checked::
+
+    PASS  drc          3 of 3 items passed, 1343 s
+
 Not run or not checked
 ----------------------
 
-- Sign-off beyond the eight groups above: DRC and LVS on the GDS, power and
-  IR drop, and the rest.
+- Sign-off beyond the nine groups above: LVS, power and IR drop, and the
+  rest.
 - The next commit also removes the tie cells that this rework leaves without
   loads (2 on the partition). Its layout was only timed by the flow (final
   setup +0.528 ns, hold +0.120 ns in func, +0.362 and +0.120 in shift), not by
   sign-off.
 - The flow's extraction is nominal. Sign-off's slow corner takes wire RC about
   11% higher, which the 0.46 ns of setup slack covers here.
-- The GDS is streamed and every cell has a layout, but no deck has read it.
 - ``write_verilog`` renames one internal net ``scan_out[0]`` to
   ``net_scan_out_0_``, so the netlist differs from the DEF and SPEF in that
   name.
