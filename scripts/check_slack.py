@@ -35,7 +35,7 @@ for report in args.reports:
             failed = True
             continue
         slack = float(match.group(1))
-        key = f"{level}:{stage}_{kind}"
+        key = f"{level}_{stage}_{kind}"
         if slack >= 0:
             print(f"PASS {level} {stage}: {kind} slack {slack:+.3f} ns")
         elif key in pending:
