@@ -54,7 +54,8 @@ while {[llength $queue] > 0} {
 foreach load $constant_loads {
   lassign $load iterm value
   set new_tie [odb::dbInst_create $block $tie_master($value) constant_tie_[incr tie_count]]
-  set new_net [odb::dbNet_create $block [$new_tie getName]]
+  # The net needs a name apart from its cell, since Verilog readers keep one namespace for both
+  set new_net [odb::dbNet_create $block constant_net_$tie_count]
   foreach tie_iterm [$new_tie getITerms] {
     if {[$tie_iterm isOutputSignal]} {
       $tie_iterm connect $new_net
