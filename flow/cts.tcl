@@ -142,7 +142,7 @@ dict for {inst pins} $macro_clocks {
   set target [expr {[mean_arrival [read_data_clock_pins $inst]] - $macro_clock_advance}]
 
   set buffer [odb::dbInst_create $block [$db findMaster [lindex $macro_clock_buffers 0]] ${name}_clock]
-  set clock_net [odb::dbNet_create $block ${name}_clock]
+  set clock_net [odb::dbNet_create $block ${name}_clock_net]
   $clock_net setSigType CLOCK
   [$buffer findITerm X] connect $clock_net
   lassign [iterm_center [lindex $pins 0 0]] x y
