@@ -187,6 +187,14 @@ picture-top: $(TOP)/4_place.png
 layout-pictures: doc/layout_erne_head.png doc/layout_erne_top.png
 synth-cells: runs/synth_cells.rst
 
+# Whole sign-off of every level from this checkout, each into its own folder.
+# The top goes as far as its layout reaches (GDS once its routing is clean).
+.PHONY: signoff
+signoff: gds-head views-head check-head place-top check-top
+	signoff run signoff/erne_head.toml --out $(BUILD)/signoff/erne_head
+	python3 scripts/check_slack.py --hold $(HEAD)/reports/6_final_slack.rpt $(HEAD)/reports/6_final_shift_slack.rpt
+	signoff run signoff/erne_top.toml --out $(BUILD)/signoff/erne_top
+
 .PHONY: clean-head clean-top
 clean-head:
 	rm -rf $(HEAD)
