@@ -214,11 +214,15 @@ was not checked::
 
     PASS  drc          3 of 3 items passed, 1343 s
 
+LVS passes too (``--only lvs``, 275 s), with the SRAMs as black boxes::
+
+    PASS  lvs          10 of 10 items passed, 275 s
+
 Not run or not checked
 ----------------------
 
-- Sign-off beyond the nine groups above: LVS, power and IR drop, and the
-  rest.
+- Sign-off beyond the ten groups above: power, IR drop, the bench, coverage,
+  equivalence, crossings, the SDC checks and the rest.
 - The next commit also removes the tie cells that this rework leaves without
   loads (2 on the partition). Its layout was only timed by the flow (final
   setup +0.528 ns, hold +0.120 ns in func, +0.362 and +0.120 in shift), not by
