@@ -606,6 +606,51 @@ the pin's reset, and every clock gate is opened by ``scan_en``.
 Eleven core chains of at most 600 hold up to 6,600 flops in a partition. The
 chain counts are set from the first synthesis's flop count.
 
+Size
+----
+
+The plan budgeted 30,000 cells a partition (two lanes of 11,500 and 7,000 for
+the rest) and 17,000 at the top, 137,000 in all. The first synthesis
+(``runs/synth_cells.rst``) counts far fewer in the lanes and more in the peak
+engine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Plan (cells)
+     - Synthesis (cells)
+   * - vote lane (each of 2)
+     - 11,500
+     - about 4,700
+   * - skid buffer and arbiter
+     - 800
+     - about 1,900
+   * - four banks
+     - 2,400
+     - about 2,350
+   * - peak engine
+     - 2,600
+     - about 6,400
+   * - partition
+     - 30,000
+     - about 21,200
+   * - top's own logic
+     - 17,000
+     - about 18,400
+   * - whole block
+     - 137,000
+     - about 103,000 (before layout)
+
+``LANES`` stays at 2, the top of its accepted range, because that comes
+nearest to 137,000 cells. One lane would take the block to about 84,000 cells
+and halve the throughput. The design is neither padded nor cut to reach the
+planned figure, so the planned size is corrected to these counts. The lanes
+are small because each divider stage finds one quotient bit with one adder,
+and the peak engine is large because of its centroid divisions and the
+suppression registers of its window. The top's own logic is close to its cell
+budget but a third over its area, because registers are about 60% of it.
+
 Kit update
 ----------
 
