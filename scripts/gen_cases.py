@@ -402,14 +402,16 @@ def case_ring():
     case.actions = [action for action in case.actions if action[1] != 9]
 
     # Core reset with the settings loaded: frame 3 dropped, frame 4 on defaults.
-    # Head 1's threshold is written without a commit, so it must not apply.
+    # Every partition's threshold is written without a commit, so it must not
+    # apply.
     case.core_reset()
-    case.write(3, 2, em.REG_THRESHOLD, 0x7FFF_FFFF)
-    case.expect_read(3, 2, em.REG_THRESHOLD)
+    for node in range(1, 5):
+        case.write(3, node, em.REG_THRESHOLD, 0x7FFF_FFFF)
+        case.expect_read(3, node, em.REG_THRESHOLD)
     case.frame_all([scene_frame(1000 + head) for head in range(4)], 3, dropped=True)
     results = case.frame_all([scene_frame(1100 + head) for head in range(4)], 4)
-    if not results[1][0]:
-        raise ValueError("ring: head 1 needs peaks in frame 4")
+    if not all(records for records, _, _ in results):
+        raise ValueError("ring: every head needs peaks in frame 4")
     return case
 
 
@@ -448,12 +450,14 @@ def case_heads():
     for head in range(4):
         case.collect(head, results4[head])
 
-    # In each round one head is ahead of the other three, by 1 to 7 and twice
-    # across the wrap from 15 to 0. The three send a stale frame that must be
-    # dropped, then all four send the shared one.
-    rounds = ((3, 12, 3), (2, 15, 0), (1, 8, 13), (0, 6, 9))
-    for index, (odd, stale, shared) in enumerate(rounds):
-        stale_heads = [head for head in range(4) if head != odd]
+    # In each round one head is ahead of the other three or behind them, by 1
+    # to 7 and across the wrap from 15 to 0. The heads behind send a stale
+    # frame that must be dropped, then all four send the shared one. A head
+    # behind the others must never take one of the three equal heads with it.
+    rounds = ((3, 12, 3, True), (2, 15, 0, True), (1, 8, 13, True), (0, 6, 9, True), (3, 5, 11, False),
+              (0, 14, 2, False), (1, 4, 7, False))
+    for index, (odd, stale, shared, odd_ahead) in enumerate(rounds):
+        stale_heads = [head for head in range(4) if (head != odd) == odd_ahead]
         stale_results = {head: case.frame(head, scene_frame(1300 + 10 * index + head, pairs=80, plane_count=2),
                                           stale) for head in stale_heads}
         shared_results = [case.frame(head, scene_frame(1400 + 10 * index + head, pairs=80, plane_count=2), shared)

@@ -433,6 +433,18 @@ module erne_top_tb;
     feed_limit[head] = frames_end(head, feed_limit[head], 1) - 1;
   endtask
 
+  task automatic release_rest();
+    for (int head = 0; head < 4; head++)
+      feed_limit[head] = entry_count[head] + 1;
+  endtask
+
+  function automatic int case_frames();
+    int frames = 0;
+    for (int index = 1; index <= beat_count; index++)
+      frames += int'(beats[index][64]);
+    return frames;
+  endfunction
+
   task automatic release_all(input int frames);
     for (int head = 0; head < 4; head++)
       release_frames(head, frames);
@@ -603,6 +615,8 @@ module erne_top_tb;
 
   logic [47:0] ring_received [$];
   byte unsigned ring_burst [$];
+  byte unsigned long_burst [$];
+  bit long_burst_expected = 1'b0;
   int ring_fragments = 0;
   bit ring_lock = 1'b0;
   int busy_seen = 0;
@@ -618,12 +632,14 @@ module erne_top_tb;
       ring_burst.delete();
     end else if (ring_out_valid) begin
       ring_burst.push_back(ring_out_data);
-      if (ring_burst.size() > RING_PACKET_BYTES)
+      if (ring_burst.size() > RING_PACKET_BYTES && !long_burst_expected)
         fail("ring packet longer than six bytes");
     end else if (ring_burst.size() > 0) begin
       if (ring_burst.size() == RING_PACKET_BYTES)
         ring_received.push_back({ring_burst[0], ring_burst[1], ring_burst[2], ring_burst[3], ring_burst[4],
                                  ring_burst[5]});
+      else if (long_burst_expected)
+        long_burst = ring_burst;
       else
         ring_fragments++;
       ring_burst.delete();
@@ -1256,6 +1272,44 @@ module erne_top_tb;
       fail($sformatf("passing packets came back changed: %h %h %h %h", ring_received[0], ring_received[1],
                      ring_received[2], ring_received[3]));
     pass_check("packets with a status set, to absent nodes or without operation pass unchanged");
+
+    // A burst longer than a packet: bytes 9 to 14 look like a write to
+    // partition 1, but only a byte after an idle cycle starts a packet
+    begin
+      logic [47:0] inner;
+      byte unsigned sent [$];
+      byte unsigned lead_bytes [8] = '{8'hC0, REG_THRESHOLD, 8'h00, 8'h00, 8'h24, 8'h68, 8'h00, 8'h00};
+      inner = ring_packet(2, RING_OP_WRITE, REG_THRESHOLD, 32'h0000_1357);
+      // Lead packet to absent node 6, then two filler bytes
+      foreach (lead_bytes[index])
+        sent.push_back(lead_bytes[index]);
+      for (int index = 0; index < RING_PACKET_BYTES; index++)
+        sent.push_back(inner[47 - 8 * index -: 8]);
+      ring_lock_take();
+      long_burst.delete();
+      long_burst_expected = 1'b1;
+      foreach (sent[index]) begin
+        @(posedge clk_ring);
+        #1;
+        ring_in_valid = 1'b1;
+        ring_in_data = sent[index];
+      end
+      @(posedge clk_ring);
+      #1;
+      ring_in_valid = 1'b0;
+      ring_in_data = '0;
+      waited = 0;
+      while (long_burst.size() == 0 && waited < 64) begin
+        @(posedge clk_ring);
+        waited++;
+      end
+      long_burst_expected = 1'b0;
+      ring_lock = 1'b0;
+      if (long_burst != sent)
+        fail($sformatf("a %0d-byte burst came back as %0d bytes or changed", sent.size(), long_burst.size()));
+      pass_check("a 14-byte burst passed every node unchanged");
+      reg_expect(2, REG_THRESHOLD, 32'hFFFF_FFFF, THRESHOLD_DEFAULT, "packet inside a long burst not taken");
+    end
     reg_expect(1, REG_THRESHOLD, 32'hFFFF_FFFF, THRESHOLD_DEFAULT, "packet with a status set not taken");
     reg_expect(2, REG_THRESHOLD, 32'hFFFF_FFFF, THRESHOLD_DEFAULT, "packet without operation not taken");
 
@@ -1359,8 +1413,8 @@ module erne_top_tb;
     reg_write(3, REG_STATUS, 32'h1);
     reg_expect(3, REG_STATUS, 32'h1, 32'h0, "core reset bit cleared");
 
-    // Frame 3 is dropped, frame 4 uses the defaults again, as head 1's new
-    // threshold is not committed
+    // Frame 3 is dropped, frame 4 uses the defaults again, as the new
+    // thresholds are not committed
     apply_group(3);
     release_all(2);
     wait_all_fed();
@@ -1371,7 +1425,7 @@ module erne_top_tb;
   // Silent, disabled and enabled heads
 
   task automatic run_heads();
-    watchdog_cycles = 260000;
+    watchdog_cycles = 360000;
     power_on();
     release_sync_frames();
 
@@ -1407,10 +1461,9 @@ module erne_top_tb;
 
     // Rounds of unequal frame numbers: the stale regions are dropped and each
     // round gives one plane frame
-    for (int head = 0; head < 4; head++)
-      feed_limit[head] = entry_count[head] + 1;
-    wait_all_fed(160000);
-    wait_planes(7);
+    release_rest();
+    wait_all_fed(240000);
+    wait_planes(case_frames());
     check_all_planes();
   endtask
 
@@ -1443,15 +1496,11 @@ module erne_top_tb;
   // Scenes of the review cases
 
   task automatic run_scenes();
-    int frames = 0;
     watchdog_cycles = 120000;
-    for (int index = 1; index <= beat_count; index++)
-      frames += int'(beats[index][64]);
     power_on();
-    for (int head = 0; head < 4; head++)
-      feed_limit[head] = entry_count[head] + 1;
+    release_rest();
     wait_all_fed();
-    wait_planes(frames);
+    wait_planes(case_frames());
     check_all_planes();
   endtask
 
