@@ -96,13 +96,13 @@ reason = "the tester drives the reset pins in step with the 50 ns shift clock, a
 # two-flop synchronizer
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.request", "u_ring_node.acknowledge", "commit_pending"]
+from = ["u_ring_node.request", "u_ring_node.acknowledge", "u_settings.commit_pending"]
 reason = "four-phase request and acknowledge levels of the ring node, and the commit-pending level, each held until the other side has answered"
 
 # Holding register into the core: sampled only in the strobe cycle that the synchronized request opens
 [[crossing]]
 scheme = "qualified"
-from = ["reg_address", "reg_wdata", "u_ring_node.hold_read"]
+from = ["u_ring_node.hold_address", "u_ring_node.hold_data", "u_ring_node.hold_read"]
 reason = "the ring node's holding register, written before request rises and not again until acknowledge falls; the core samples it only in the strobe cycle after the synchronized request"
 
 # Read data back to the ring: copied only once the synchronized acknowledge is seen
@@ -126,10 +126,5 @@ reason = "scan flops are swapped in and stitched into chains on the floorplanned
 
 # The refined offset stays below 4,200 mm, so the top three bits of the record's 16-bit offset field
 # are always 0
-[[allow]]
-what = "constant_output"
-names = ["pk_data[32]", "pk_data[33]", "pk_data[34]"]
-reason = "the refined offset is at most 400 x 9 + 200 + 400 = 4,200 mm, so bits 15:13 of the offset field (pk_data[34:32]) are always 0"
-
 [power]
 mode = "func"
