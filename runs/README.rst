@@ -99,3 +99,25 @@ routed runs the routed one.
      - 0
      - 538,905 (65.7%)
      - route_head.rst
+   * - whole sign-off
+     - erne_head
+     - 54f39c7
+     - GDS, whole sign-off
+     - 0 (+0.502)
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - 538,080
+     - signoff_head.rst
+   * - placement around routed views
+     - erne_top
+     - 3c98da9
+     - placement
+     - -0.071
+     - -0.284
+     - -0.716 (ideal clocks)
+     - 100,814
+     - not run
+     - about 554,000 (66%)
+     - place_top.rst

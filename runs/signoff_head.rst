@@ -1,0 +1,48 @@
+Whole sign-off of the routed partition
+======================================
+
+``signoff run signoff/erne_head.toml`` ran once on the partition built with
+``make gds-head views-head`` at commit 54f39c7 (seven threads, about 31
+minutes, most of it in DRC). An earlier attempt on the layout of commit
+0ab509a stopped in six checks, because the final netlist declared
+``constant_tie_1`` both as a net and as a cell; the flow now names the new tie
+nets ``constant_net_N`` and the banks' clock buffer nets ``*_clock_net``.
+
+26 checks passed, among them::
+
+    PASS  slack        42 of 42 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  power        4 of 4 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        2 of 2 items passed
+    figures: bench_line_cycles=1100 bench_frame_end_cycles=14066 synth_cells=20861
+    die_area_um2=1.4565e+06 cell_area_um2=5.3808e+05 power_mw=42.543
+    setup_slack_ns=0.50235 hold_slack_ns=0.10689
+
+Three failed::
+
+    FAIL  structure    fail listed: 3 [[allow]] names that match no finding:
+                       constant_output pk_data[32], pk_data[33], pk_data[34]
+    FAIL  crossings    fail unlisted/func: 562 crossings with no [[crossing]] entry:
+                       u_ring_node.hold_address[7] (clk_ring) to u_settings.threshold_shadow[9] ...
+    ERROR record       runs/signoff.csv has no row for erne_head
+
+The crossing entries named the holding register by its RTL port names
+(``reg_address``, ``reg_wdata``), and the netlist keeps the registers'
+own names (``u_ring_node.hold_address``, ``hold_data``), so the entries now
+use those, with the settings' ``u_settings.commit_pending`` for the
+synchronizer. The allowance for constant offset bits went: the bits are 0 by
+arithmetic, but synthesis keeps their logic. A run of ``--only
+crossings,structure`` on the same layout then passed both (10 of 10 and 6 of
+6). The record row comes from a run with ``--record``.
+
+Not checked in this run: ``lock`` (the run was made in a separate work tree
+without the locked files beside it; CI runs it), the SRAMs' insides in DRC
+(black boxes), and metal density. The static IR drop is with ideal supplies on
+the partition's TopMetal1 pins, which is its share of the budget only.

@@ -9,38 +9,41 @@ SRAM banks, and at frame end reports the accumulator's peaks. The top
 in the robot's frame, merges the planes that two heads both see, and streams
 them out on a 64-bit AXI4-Stream. The design is built on IHP SG13G2 at 128 MHz.
 
-![Placed partition erne_head: four vote banks on the north and south edges, the logic band between them](doc/layout_erne_head.png)
+![Routed partition erne_head: four vote banks on the north and south edges, the logic band between them](doc/layout_erne_head.png)
 
 The placed top, with the four partitions as abstracts around the spine, is in
 [doc/layout_erne_top.png](doc/layout_erne_top.png).
 
-**Status: not signed off.** Both levels are synthesized and placed at full size
-on the designed floorplan. Clock trees, routing, GDS and the whole sign-off run
-are still open, and so are the testbench runs listed in `tb/pending`.
+**Status: not signed off.** The partition is routed, streamed to GDS and has
+had the whole sign-off run; the top is placed around the routed partition's
+views, but its global route overflows, so it has no routing, GDS or whole
+sign-off yet. Known misses stand in `tb/pending`.
 
 ## Targets and results
 
-Figures come from the placement runs recorded in `runs/` (commit 73574b5 for
-the partition and e3ed4c9 for the top) and from the sign-off testbench run of
-`signoff run signoff/erne_top.toml --only lock,design,bench` at commit e3ed4c9.
-Placed timing is with ideal clocks at the slow corner (1.08 V, 125 C) with 5%
-derates and the 3% setup uncertainty.
+Partition figures come from the whole sign-off run of the routed partition
+(`signoff run signoff/erne_head.toml`, layout of commit 54f39c7) and the runs in
+`runs/route_head.rst`. Top figures come from its placement at commit 3c98da9
+(`runs/place_top.rst`), with ideal clocks. The testbench figures are sign-off's
+bench figures at the same commit.
 
 | Target | Requirement | Measured | Status |
 |---|---|---|---|
-| Core clock | 128 MHz (7.8125 ns) | partition placed WNS 0, worst slack +0.35 ns; top +0.92 ns | met at placement |
-| Pass-through clock | 150 MHz | within the top's +0.92 ns | met at placement |
-| Placed slack before RTL freeze | within 5% of the period | met at both levels | met |
-| Line throughput | 1,920 pixels with 140 split pairs in 1,100 cycles | 1,100 cycles (front-end unit test) | see `tb/pending` for the top-level run |
-| Frame end | at most 20,000 cycles | 15,591 (bench run `frame_end`), 15,802 worst in the peak engine's unit test | met |
-| Partition utilization | 62% | 62.1% (515,620 um2 on 830,273 um2 of rows) | met |
-| Top utilization | near 45% (plan) | 66.0% (553,751 um2 on 838,692 um2) | over the plan, see runs |
-| Outline | within 7 mm2 | 3,046 x 2,279 um = 6.94 mm2 | met |
+| Core clock, partition | 128 MHz at slow 1.08 V 125 C with 5% OCV | routed, sign-off: setup +0.46 ns, hold +0.10 ns, both modes, all corners | met |
+| Core and pass-through clocks, top | 128 and 150 MHz | placed: -0.071 ns on the partitions' scan outputs in `func`, listed in `tb/pending` | open |
+| Placed slack before RTL freeze | within 5% of the period | partition +0.35 ns, top -0.071 ns (0.9%) | met |
+| Line throughput | 1,920 pixels with 140 split pairs in 1,100 cycles | 1,100 (`bench_max_line_cycles`) | met |
+| Frame end | at most 20,000 cycles | 15,592 (`bench_max_frame_end_cycles`) | met |
+| Top frame work | within 20,000 cycles (plan) | 16,903 at least (bench `frame_end`), 18,356 by a unit test with a full list | met |
+| Partition utilization | 62% | 62.1% placed (515,620 um2 on 830,273 um2), 65.7% routed | met |
+| Top utilization | near 45% (plan) | 66.0% (553,751 um2 on 838,692 um2) | over the plan, routing overflows |
+| Outline | within 7 mm2 | 3,046.08 x 2,279.34 um = 6.94 mm2 | met |
 | Partition outline | about 1,390 x 1,060 um | 1,391.04 x 1,054.62 um | met |
-| Cells | about 137,000 placed | about 21,200 a partition and 18,400 at the top after synthesis (about 103,000) | below the plan, `LANES` = 2 |
-| Scan chains | at most 600 flops | partition 10 x 519 to 520 (core) and 1 x 112 (ring) | met |
-| Static IR drop | 3% a rail (2.0% + 1.0%) | not run | open |
-| Hold, DRC, LVS, antennas | no violation | not run | open |
+| Cells | about 137,000 placed | about 103,000 after synthesis, `LANES` = 2 (specification, Size) | planned size corrected |
+| Scan chains | at most 600 flops, one domain each | partition 10 x 519 to 520 (core) and 1 x 112 (ring) | met |
+| Static IR drop | 2.0% in the partition, 1.0% in the top | partition passes sign-off's `ir`; top not run | partly met |
+| DRC, LVS, antennas | none | partition: LVS and antennas pass, router DRC 0; kit DRC in the whole run below | partition met |
+| Mutants, coverage, gate-level simulation | sign-off's bars | partition passes all three; top mutants 24 of 30 (bar 26) | open at the top |
 
 ## Layout of the repository
 
@@ -70,9 +73,14 @@ scripts/ci.sh                             # the test command: tests, sign-off gr
 ```
 
 `scripts/ci.sh` runs the model tests, the unit testbenches, `signoff run
---only lock,design,bench` at both levels, the four-state check, the flow of both
-levels through placement with `signoff run --early` on each placed DEF, the
-placed-slack check and the equivalence check of each level's last netlist
-against its RTL. It ends with a line `N passed, N failed`.
+--only lock,design,bench,mutants` at both levels, the four-state check, the
+partition through routing (with its routed slack in both modes, router DRC and
+antennas) and the top through placement, `signoff run --early` on each placed
+DEF, and the equivalence check of each level's last netlist against its RTL.
+It ends with a line `N passed, N failed`. `make signoff` rebuilds both levels
+and runs the whole sign-off at each; it runs outside CI.
+
+The tools that run each step, and their versions, are listed in
+`tools/README.rst`.
 
 Build results go under `build/`, which should be a link to a cache folder.
