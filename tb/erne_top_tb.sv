@@ -1273,13 +1273,17 @@ module erne_top_tb;
                      ring_received[2], ring_received[3]));
     pass_check("packets with a status set, to absent nodes or without operation pass unchanged");
 
-    // A burst longer than a packet: bytes 9 to 14 look like a write to
-    // partition 1, but only a byte after an idle cycle starts a packet
-    begin
+    // Bursts longer than a packet: bytes 9 to 14 look like a write to one
+    // node, but only a byte after an idle cycle starts a packet
+    for (int node = 0; node < 5; node++) begin
       logic [47:0] inner;
+      logic [7:0] address;
+      logic [31:0] default_value;
       byte unsigned sent [$];
       byte unsigned lead_bytes [8] = '{8'hC0, REG_THRESHOLD, 8'h00, 8'h00, 8'h24, 8'h68, 8'h00, 8'h00};
-      inner = ring_packet(2, RING_OP_WRITE, REG_THRESHOLD, 32'h0000_1357);
+      address = node == 0 ? REG_MERGE_DISTANCE : REG_THRESHOLD;
+      default_value = node == 0 ? 32'(MERGE_DISTANCE_DEFAULT) : THRESHOLD_DEFAULT;
+      inner = ring_packet(node, RING_OP_WRITE, address, 32'h0000_1357);
       // Lead packet to absent node 6, then two filler bytes
       foreach (lead_bytes[index])
         sent.push_back(lead_bytes[index]);
@@ -1307,8 +1311,8 @@ module erne_top_tb;
       ring_lock = 1'b0;
       if (long_burst != sent)
         fail($sformatf("a %0d-byte burst came back as %0d bytes or changed", sent.size(), long_burst.size()));
-      pass_check("a 14-byte burst passed every node unchanged");
-      reg_expect(2, REG_THRESHOLD, 32'hFFFF_FFFF, THRESHOLD_DEFAULT, "packet inside a long burst not taken");
+      pass_check($sformatf("a 14-byte burst with a packet to node %0d inside passed every node unchanged", node));
+      reg_expect(node, address, 32'hFFFF_FFFF, default_value, "packet inside a long burst not taken");
     end
     reg_expect(1, REG_THRESHOLD, 32'hFFFF_FFFF, THRESHOLD_DEFAULT, "packet with a status set not taken");
     reg_expect(2, REG_THRESHOLD, 32'hFFFF_FFFF, THRESHOLD_DEFAULT, "packet without operation not taken");
