@@ -399,7 +399,9 @@ normally.
 enabled, the frame numbers are compared. If all are equal, the frame work
 starts. Otherwise every region whose number is older than another collected
 region's number is discarded (``A`` is older than ``B`` when ``(B - A) mod 16``
-is 1 to 7), its head's ``pk_ready`` rises, and the top waits again. The heads
+is 1 to 7), its head's ``pk_ready`` rises, and the top waits again. When the
+numbers differ but none is older than another (two numbers 8 apart), every
+collected region is discarded. The heads
 taking part and their regions are fixed at the start. A head disabled during
 the frame work still takes part in it.
 

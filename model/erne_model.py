@@ -649,9 +649,10 @@ class Top:
             # Older regions are dropped, and their heads send again
             older = [head for head in enabled
                      if any(is_older(self.frame_numbers[head], self.frame_numbers[other]) for other in enabled)]
+            # Numbers exactly eight apart leave no region older than another,
+            # so every region is dropped rather than waited on for ever.
             if not older:
-                self.stalled = True
-                return
+                older = enabled
             for head in older:
                 self._release(head)
 

@@ -552,11 +552,11 @@ class TopTest(unittest.TestCase):
         top.head_enable = 0x3
         top.collect(0, [], 2)
         top.collect(1, [], 10)
-        self.assertTrue(top.stalled)
         self.assertIsNone(top.frame_work())
-        top.head_enable = 0x1
-        self.assertFalse(top.stalled)
-        self.assertEqual(em.unpack_header(top.frame_work()[0][0])["heads"], 1)
+        self.assertEqual(top.collected, [False, False, False, False])
+        top.collect(0, [], 11)
+        top.collect(1, [], 11)
+        self.assertEqual(em.unpack_header(top.frame_work()[0][0])["heads"], 3)
 
     def test_three_way_cycle_discards_all(self):
         top = em.Top()
