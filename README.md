@@ -15,7 +15,9 @@ The placed top, with the four partitions as abstracts around the spine, is in
 [doc/layout_erne_top.png](doc/layout_erne_top.png).
 
 **Status: not signed off.** The partition is routed, streamed to GDS and has
-had the whole sign-off run; the top is placed around the routed partition's
+had the whole sign-off run (26 checks pass; the two that failed on
+configuration names are mended and pass in a rerun of those checks, see
+`runs/signoff_head.rst`); the top is placed around the routed partition's
 views, but its global route overflows, so it has no routing, GDS or whole
 sign-off yet. Known misses stand in `tb/pending`.
 
@@ -29,7 +31,7 @@ bench figures at the same commit.
 
 | Target | Requirement | Measured | Status |
 |---|---|---|---|
-| Core clock, partition | 128 MHz at slow 1.08 V 125 C with 5% OCV | routed, sign-off: setup +0.46 ns, hold +0.10 ns, both modes, all corners | met |
+| Core clock, partition | 128 MHz at slow 1.08 V 125 C with 5% OCV | routed, sign-off: setup +0.50 ns, hold +0.11 ns, both modes, all corners | met |
 | Core and pass-through clocks, top | 128 and 150 MHz | placed: -0.071 ns on the partitions' scan outputs in `func`, listed in `tb/pending` | open |
 | Placed slack before RTL freeze | within 5% of the period | partition +0.35 ns, top -0.071 ns (0.9%) | met |
 | Line throughput | 1,920 pixels with 140 split pairs in 1,100 cycles | 1,100 (`bench_max_line_cycles`) | met |
@@ -42,8 +44,8 @@ bench figures at the same commit.
 | Cells | about 137,000 placed | about 103,000 after synthesis, `LANES` = 2 (specification, Size) | planned size corrected |
 | Scan chains | at most 600 flops, one domain each | partition 10 x 519 to 520 (core) and 1 x 112 (ring) | met |
 | Static IR drop | 2.0% in the partition, 1.0% in the top | partition passes sign-off's `ir`; top not run | partly met |
-| DRC, LVS, antennas | none | partition: LVS and antennas pass, router DRC 0; kit DRC in the whole run below | partition met |
-| Mutants, coverage, gate-level simulation | sign-off's bars | partition passes all three; top mutants 24 of 30 (bar 26) | open at the top |
+| DRC, LVS, antennas | none | partition: kit DRC (with its extra rules), LVS and antennas pass, router DRC 0; top not routed | partition met |
+| Mutants, coverage, gate-level simulation | sign-off's bars | partition passes all three; top mutants 28 of 30 (bar 26), coverage and gate-level simulation not run at the top | mutants met |
 
 ## Layout of the repository
 
