@@ -28,7 +28,7 @@ endef
 # eqcheck refuses a path through a link and inputs in its own folder, so it runs in the resolved level
 # folder and reads everything from the folders below it.
 define eq_level
-$(BUILD)/$(1)/eqcheck/reference.v: designs/$(1).json $(3) tools/eqcheck.mk
+$(BUILD)/$(1)/eqcheck/reference.v: designs/$(1).json $(3) tools/equivalence.mk
 	@mkdir -p $$(@D) $(BUILD)/$(1)/logs
 	$$(EQ_REF_RUN) --top $(1) $$(foreach lib,$(2),--lib $$(lib)) $$(foreach box,$(4),--blackbox $$(box)) \
 	  $$(foreach port,$$(EQ_DROPPED_OUTPUTS),--remove-port $$(port)) --findings $$(@D)/findings.txt -o $$@ $(3) \
@@ -44,8 +44,8 @@ $(BUILD)/$(1)/eqcheck/$$(EQ_STAGE)_compared.v: $(BUILD)/$(1)/eqcheck/$$(EQ_STAGE
 $(BUILD)/$(1)/eqcheck/$$(EQ_STAGE).yaml: FORCE
 	$$(call eq_job,$(1),eqcheck/$$(EQ_STAGE)_compared.v,$(2),eqcheck)
 
-.PHONY: eqcheck-$(5)
-eqcheck-$(5): $(BUILD)/$(1)/eqcheck/reference.v $(BUILD)/$(1)/eqcheck/$$(EQ_STAGE)_compared.v $(BUILD)/$(1)/eqcheck/$$(EQ_STAGE).yaml \
+.PHONY: equivalence-$(5)
+equivalence-$(5): $(BUILD)/$(1)/eqcheck/reference.v $(BUILD)/$(1)/eqcheck/$$(EQ_STAGE)_compared.v $(BUILD)/$(1)/eqcheck/$$(EQ_STAGE).yaml \
   $(BUILD)/$(1)/synth/$(1).v
 	$$(call run_logged,(cd -P $(BUILD)/$(1) && $$(EQ_RUN) --config eqcheck/$$(EQ_STAGE).yaml),$(BUILD)/$(1)/logs/eqcheck.log)
 	@grep -o 'Verdict: .*' $(BUILD)/$(1)/logs/eqcheck.log | cut -c1-160
@@ -59,14 +59,14 @@ $(BUILD)/$(1)/eqcheck/mutant/$$(EQ_STAGE)_compared.v: $(BUILD)/$(1)/eqcheck/$$(E
 $(BUILD)/$(1)/eqcheck/mutant/$$(EQ_STAGE).yaml: FORCE
 	$$(call eq_job,$(1),eqcheck/mutant/$$(EQ_STAGE)_compared.v,$(2),eqcheck/mutant)
 
-.PHONY: eqcheck-$(5)-mutant
-eqcheck-$(5)-mutant: $(BUILD)/$(1)/eqcheck/reference.v $(BUILD)/$(1)/eqcheck/mutant/$$(EQ_STAGE)_compared.v \
+.PHONY: equivalence-$(5)-mutant
+equivalence-$(5)-mutant: $(BUILD)/$(1)/eqcheck/reference.v $(BUILD)/$(1)/eqcheck/mutant/$$(EQ_STAGE)_compared.v \
   $(BUILD)/$(1)/eqcheck/mutant/$$(EQ_STAGE).yaml $(BUILD)/$(1)/synth/$(1).v
 	@status=0; start=$$$$(date +%s); (cd -P $(BUILD)/$(1) && $$(EQ_RUN) --config eqcheck/mutant/$$(EQ_STAGE).yaml) \
 	  > $(BUILD)/$(1)/logs/eqcheck_mutant.log 2>&1 || status=$$$$?; \
 	  grep -o 'Verdict: .*' $(BUILD)/$(1)/logs/eqcheck_mutant.log | cut -c1-160; \
 	  echo "eqcheck mutant: $$$$(( $$$$(date +%s) - start )) s" | tee -a $(BUILD)/$(1)/logs/eqcheck_mutant.log; \
-	  if [ $$$$status -ne 1 ]; then echo "eqcheck-$(5)-mutant: exit $$$$status, a difference (exit 1) was expected"; exit 1; fi
+	  if [ $$$$status -ne 1 ]; then echo "equivalence-$(5)-mutant: exit $$$$status, a difference (exit 1) was expected"; exit 1; fi
 endef
 
 $(eval $(call eq_level,erne_head,$(HEAD_SYNTH_LIBS),$(HEAD_RTL),,head))
