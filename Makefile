@@ -201,4 +201,4 @@ clean-head:
 clean-top:
 	rm -rf $(TOP)
 
-include tools/eqcheck.mk
+include tools/equivalence.mk

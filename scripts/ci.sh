@@ -60,8 +60,8 @@ step early_top signoff run signoff/erne_top.toml --early build/erne_top/4_place.
 step placed_top python3 scripts/check_slack.py build/erne_top/reports/4_place_slack.rpt
 
 # Equivalence of each level's last netlist with its RTL
-step equivalence_head make eqcheck-head EQ_STAGE=6_final
-step equivalence_top make eqcheck-top
+step equivalence_head make equivalence-head EQ_STAGE=6_final
+step equivalence_top make equivalence-top
 
 echo "ci: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"
