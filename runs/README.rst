@@ -102,7 +102,7 @@ routed runs the routed one.
    * - whole sign-off
      - erne_head
      - 54f39c7
-     - GDS, whole sign-off
+     - GDS, whole sign-off (SIGNOFF PASS with the mended configuration)
      - 0 (+0.502)
      - 0
      - +0.107

@@ -40,7 +40,14 @@ use those, with the settings' ``u_settings.commit_pending`` for the
 synchronizer. The allowance for constant offset bits went: the bits are 0 by
 arithmetic, but synthesis keeps their logic. A run of ``--only
 crossings,structure`` on the same layout then passed both (10 of 10 and 6 of
-6). The record row comes from a run with ``--record``.
+6). A second whole run, with ``--record``, on the same layout and the mended
+configuration (commit e1f384c) ended::
+
+    SIGNOFF PASS erne_head: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+It wrote ``runs/signoff.csv``. In its work tree ``lock`` had nothing to compare;
+``signoff run signoff/erne_head.toml --only lock`` in the project passes
+(2 of 2 items), and CI runs it at every landing.
 
 Not checked in this run: ``lock`` (the run was made in a separate work tree
 without the locked files beside it; CI runs it), the SRAMs' insides in DRC

@@ -14,17 +14,16 @@ them out on a 64-bit AXI4-Stream. The design is built on IHP SG13G2 at 128 MHz.
 The placed top, with the four partitions as abstracts around the spine, is in
 [doc/layout_erne_top.png](doc/layout_erne_top.png).
 
-**Status: not signed off.** The partition is routed, streamed to GDS and has
-had the whole sign-off run (26 checks pass; the two that failed on
-configuration names are mended and pass in a rerun of those checks, see
-`runs/signoff_head.rst`); the top is placed around the routed partition's
+**Status: not signed off.** The partition `erne_head` gives SIGNOFF PASS in a
+whole sign-off run (`runs/signoff_head.rst`). The top is placed around the routed partition's
 views, but its global route overflows, so it has no routing, GDS or whole
 sign-off yet. Known misses stand in `tb/pending`.
 
 ## Targets and results
 
 Partition figures come from the whole sign-off run of the routed partition
-(`signoff run signoff/erne_head.toml`, layout of commit 54f39c7) and the runs in
+(`signoff run signoff/erne_head.toml --record`, layout of commit 54f39c7,
+configuration of commit e1f384c, SIGNOFF PASS) and the runs in
 `runs/route_head.rst`. Top figures come from its placement at commit 3c98da9
 (`runs/place_top.rst`), with ideal clocks. The testbench figures are sign-off's
 bench figures at the same commit.
