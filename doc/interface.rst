@@ -387,7 +387,12 @@ The top
 **Collection.** Records from partition N are written in arrival order into
 region N (entries ``64 * N`` to ``64 * N + 63``) of the peak list. On the
 trailer the region is marked collected with the trailer's frame number, and
-``pk_ready`` of N stays low until the frame work has read the region.
+``pk_ready`` of N stays low until the frame work has read the region. With
+``pl_tready`` held high, ``hN_ready`` therefore rises again at most 40,000 core
+cycles after a frame's last pair: the partition's own frame end (at most
+20,000) and, when the peaks wait behind a region still being read, the top's
+frame work (at most 20,000). While ``pl_tready`` is held low the wait grows by
+that stall.
 
 **Head enable.** ``HEAD_ENABLE`` takes effect at once. Clearing a head's bit
 clears its collected flag and its region, and while it is clear the top
