@@ -187,6 +187,17 @@ picture-top: $(TOP)/4_place.png
 layout-pictures: doc/layout_erne_head.png doc/layout_erne_top.png
 synth-cells: runs/synth_cells.rst
 
+# Scan-shift simulation of each level's routed netlist. The broken runs tie one flop's scan input, then
+# its scan enable, low in a copy of the partition's netlist, and pass only when chain 3 is named as failing.
+.PHONY: scan-shift-head scan-shift-top scan-shift-broken
+scan-shift-head: $(HEAD)/6_final.v
+	SIM_CPUS=$(CPUS) python3 scripts/scan_shift.py erne_head
+scan-shift-top: $(TOP)/6_final.v $(HEAD)/6_final.v
+	SIM_CPUS=$(CPUS) python3 scripts/scan_shift.py erne_top
+scan-shift-broken: $(HEAD)/6_final.v
+	SIM_CPUS=$(CPUS) python3 scripts/scan_shift.py erne_head --break scd --chain 3
+	SIM_CPUS=$(CPUS) python3 scripts/scan_shift.py erne_head --break sce --chain 3
+
 # Whole sign-off of every level from this checkout, each into its own folder.
 # The top goes as far as its layout reaches (GDS once its routing is clean).
 .PHONY: signoff
