@@ -12,6 +12,10 @@ from collections import defaultdict
 TARGET_UTILIZATION = 0.62
 # Placement moves the figure a little from the outline's estimate
 UTILIZATION_TOLERANCE = 0.02
+# Channels without standard cells, between macros or from a macro to the core edge
+PLAIN_CHANNEL_LIMIT = 40.0
+# Die outline, um2
+DIE_AREA_LIMIT = 7.0e6
 MAX_CHAIN = 600
 PARTITION_TOP_LAYER = "Metal5"
 TOP_TOP_LAYER = "TopMetal1"
@@ -71,7 +75,7 @@ def read_lef_sizes(paths):
 
 
 def read_def(path):
-    design = {"rows": [], "components": {}, "pins": {}, "nets": {}, "special_layers": set()}
+    design = {"rows": [], "components": {}, "pins": {}, "nets": {}, "special_layers": set(), "blockages": []}
     section = None
     statement = ""
     with open(path) as text:
@@ -87,7 +91,7 @@ def read_def(path):
                     words = stripped.split()
                     design["rows"].append((int(words[3]), int(words[4]), int(words[7]), int(words[9]),
                                            int(words[11]), words[2]))
-                elif re.match(r"(COMPONENTS|PINS|NETS|SPECIALNETS) ", stripped):
+                elif re.match(r"(COMPONENTS|PINS|NETS|SPECIALNETS|BLOCKAGES) ", stripped):
                     section = stripped.split()[0]
                 continue
             if stripped.startswith("END " + section):
@@ -120,6 +124,11 @@ def read_def(path):
             elif section == "SPECIALNETS":
                 for layer in re.findall(r"(?:ROUTED|NEW|\+ LAYER) (\w+)", " ".join(words)):
                     design["special_layers"].add(layer)
+            elif section == "BLOCKAGES" and words[1] == "PLACEMENT":
+                text_line = " ".join(words)
+                partial = "PARTIAL" in words
+                for box in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text_line):
+                    design["blockages"].append((tuple(int(n) for n in box), partial))
     return design
 
 
@@ -200,12 +209,6 @@ def check_top(design, settings, sizes, failures):
         for name, (kind, place) in design["components"].items():
             if kind == master:
                 failures.check(place[2] == R0, f"list {name} is {place[2]}, wants {R0}")
-    # Channels without logic: the edge channels hold port buffers, so only the gaps are judged
-    gap_west = heads[0][1][0] / dbu
-    failures.check(gap_west <= 40.0, f"west channel {gap_west:.1f} um, at most 40")
-    gap_east = (die[2] - (east_x0 + head_width)) / dbu
-    failures.check(gap_east <= 40.0, f"east channel {gap_east:.1f} um, at most 40")
-
     head_index = {name: index for index, (name, _) in enumerate(heads)}
     owners = port_owners(design, set(head_index))
     for name, (layer, position, special) in design["pins"].items():
@@ -258,37 +261,197 @@ def port_owners(design, blocks):
     return owners
 
 
-def utilization(design, sizes, blocks, failures, is_partition):
-    dbu = design["dbu"]
-    site = sizes.get(("site",), None)
-    row_area = 0.0
-    for x, y, count, _, step, site_name in design["rows"]:
-        width, height = sizes[("site", site_name)]
-        row_area += count * width * height
-    cell_area = 0.0
-    macro_area = 0.0
+def standard_cell_area(design, sizes, failures):
+    area = 0.0
     for name, (master, place) in design["components"].items():
-        if master.startswith(NOT_COUNTED):
+        if master.startswith(NOT_COUNTED) or not master.startswith("sg13g2_"):
             continue
         if master not in sizes:
             failures.check(False, f"component {name} of unknown master {master}")
             continue
         width, height = sizes[master]
-        if master.startswith("sg13g2_"):
-            cell_area += width * height
-        else:
-            macro_area += width * height
-    die = design["die"]
-    die_area = (die[2] - die[0]) * (die[3] - die[1]) / dbu / dbu
-    util = cell_area / row_area if row_area else 0.0
-    print(f"INFO standard cells {cell_area:,.0f} um2, placement area (rows) {row_area:,.0f} um2, "
+        area += width * height
+    return area
+
+
+def merged_length(spans):
+    total = 0.0
+    reach = None
+    for x0, x1 in sorted(spans):
+        if reach is None or x0 > reach:
+            total += x1 - x0
+            reach = x1
+        elif x1 > reach:
+            total += x1 - reach
+            reach = x1
+    return total
+
+
+def placement_area(design, sizes, failures):
+    """Row area less the rows' length under hard placement blockages, in um2."""
+    dbu = design["dbu"]
+    row_area = 0.0
+    blocked_area = 0.0
+    for x, y, count, _, step, site_name in design["rows"]:
+        width, height = sizes[("site", site_name)]
+        row_area += count * width * height
+        x1 = x + count * step
+        y1 = y + height * dbu
+        # A blockage that touches part of a row's height still leaves no room for a cell there
+        spans = [(max(box[0], x), min(box[2], x1)) for box, partial in design["blockages"]
+                 if not partial and box[1] < y1 and box[3] > y and box[0] < x1 and box[2] > x]
+        blocked_area += merged_length(spans) / dbu * height
+    partial = sum(1 for _, partial in design["blockages"] if partial)
+    failures.check(partial == 0, f"no partial placement blockage, which the placement area cannot weigh "
+                                 f"({partial} found)")
+    return row_area, blocked_area
+
+
+def utilization(design, sizes, failures, level):
+    cell_area = standard_cell_area(design, sizes, failures)
+    row_area, blocked_area = placement_area(design, sizes, failures)
+    area = row_area - blocked_area
+    util = cell_area / area if area > 0 else 0.0
+    failures.check(area > 0, f"placement area above zero, {area:,.0f} um2")
+    print(f"INFO {level} standard cells {cell_area:,.0f} um2, placement area {area:,.0f} um2 "
+          f"(rows {row_area:,.0f} um2 less {blocked_area:,.0f} um2 under placement blockages), "
           f"utilization {util:.1%}")
-    print(f"INFO die {die_area:,.0f} um2, macros {macro_area:,.0f} um2, cells over the die less its macros "
-          f"{cell_area / (die_area - macro_area):.1%}")
-    if is_partition:
+    if level == "erne_head":
         failures.check(abs(util - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
                        f"utilization {util:.1%} within {UTILIZATION_TOLERANCE:.0%} of {TARGET_UTILIZATION:.0%}")
+    else:
+        print("INFO the top has no utilization target, only the partitions and the die outline")
     return cell_area
+
+
+def die_utilization(design, sizes, settings, top_cells, partition_def, partition_settings, failures):
+    """All standard cells of both levels over the die less every macro of both levels."""
+    dbu = design["dbu"]
+    die = design["die"]
+    die_area = (die[2] - die[0]) * (die[3] - die[1]) / dbu / dbu
+    print(f"INFO die {(die[2] - die[0]) / dbu:,.2f} x {(die[3] - die[1]) / dbu:,.2f} um, {die_area / 1e6:.3f} mm2")
+    failures.check(die_area <= DIE_AREA_LIMIT,
+                   f"die area {die_area / 1e6:.3f} mm2, at most {DIE_AREA_LIMIT / 1e6:.0f} mm2")
+
+    heads = [name for name, (master, _) in design["components"].items() if master in settings["blocks"]]
+    lists = [master for master, _ in design["components"].values() if master in settings["srams"]]
+    list_area = sum(sizes[master][0] * sizes[master][1] for master in lists)
+    if not os.path.isfile(partition_def):
+        failures.check(False, f"die utilization: no placed partition at {partition_def}")
+        return
+    partition = read_def(partition_def)
+    block = settings["blocks"][0]
+    partition_size = ((partition["die"][2] - partition["die"][0]) / partition["dbu"],
+                      (partition["die"][3] - partition["die"][1]) / partition["dbu"])
+    failures.check(all(abs(a - b) < 0.001 for a, b in zip(partition_size, sizes[block])),
+                   f"placed partition {partition_size[0]:.2f} x {partition_size[1]:.2f} um, "
+                   f"its abstract {sizes[block][0]:.2f} x {sizes[block][1]:.2f} um")
+    partition_cells = standard_cell_area(partition, sizes, failures)
+    banks = [master for master, _ in partition["components"].values() if master in partition_settings["srams"]]
+    bank_area = sum(sizes[master][0] * sizes[master][1] for master in banks)
+    failures.check(partition_cells > 0 and bool(banks),
+                   f"partition {partition_def} holds {partition_cells:,.0f} um2 of standard cells "
+                   f"and {len(banks)} banks")
+
+    count = len(heads)
+    cells = top_cells + count * partition_cells
+    macros = list_area + count * bank_area
+    free = die_area - macros
+    print(f"INFO die cells: top {top_cells:,.0f} um2 + {count} x {partition_cells:,.0f} um2 "
+          f"(partition from {partition_def}) = {cells:,.0f} um2")
+    print(f"INFO die macros: {len(lists)} lists {list_area:,.0f} um2 + {count} x {len(banks)} banks "
+          f"{bank_area:,.0f} um2 = {macros:,.0f} um2")
+    print(f"INFO die utilization {cells / free:.1%} ({cells:,.0f} um2 of cells on {free:,.0f} um2 "
+          f"of die less {len(lists) + count * len(banks)} macros)")
+
+
+def subtract_span(spans, cut):
+    kept = []
+    for low, high in spans:
+        if cut[1] <= low or cut[0] >= high:
+            kept.append((low, high))
+            continue
+        if cut[0] > low:
+            kept.append((low, cut[0]))
+        if cut[1] < high:
+            kept.append((cut[1], high))
+    return kept
+
+
+def channel_pieces(box, across, macros, ends):
+    """Parts of a channel's box that no third macro cuts. across is 0 for an east-west channel,
+    whose pieces are spans of y, and 1 for a north-south one."""
+    spans = [(box[1 - across], box[3 - across])]
+    for name, other in macros.items():
+        if name in ends:
+            continue
+        if other[0] < box[2] and other[2] > box[0] and other[1] < box[3] and other[3] > box[1]:
+            spans = subtract_span(spans, (other[1 - across], other[3 - across]))
+    pieces = []
+    for low, high in spans:
+        if across == 0:
+            pieces.append((box[0], low, box[2], high))
+        else:
+            pieces.append((low, box[1], high, box[3]))
+    return pieces
+
+
+def check_channels(design, sizes, settings, failures):
+    dbu = design["dbu"]
+    die = design["die"]
+    core = (die[0] + float(settings["core_margin_x"]) * dbu, die[1] + float(settings["core_margin_y"]) * dbu,
+            die[2] - float(settings["core_margin_x"]) * dbu, die[3] - float(settings["core_margin_y"]) * dbu)
+    outside = [row for row in design["rows"]
+               if row[0] < core[0] or row[1] < core[1] or row[0] + row[2] * row[4] > core[2]
+               or row[1] + sizes[("site", row[5])][1] * dbu > core[3]]
+    failures.check(not outside, f"rows within the core of the settings' margins ({len(outside)} outside)")
+
+    macros = {}
+    for name, (master, place) in design["components"].items():
+        if master in settings["srams"] or master in settings["blocks"]:
+            width, height = oriented_size(sizes[master], place[2])
+            macros[name.replace("\\", "")] = (place[0], place[1], place[0] + width * dbu, place[1] + height * dbu)
+
+    # Channels between two macros and from each macro to the core edge
+    channels = []
+    names = sorted(macros)
+    for first in names:
+        a = macros[first]
+        for second in names:
+            b = macros[second]
+            if b[0] >= a[2] and min(a[3], b[3]) > max(a[1], b[1]):
+                box = (a[2], max(a[1], b[1]), b[0], min(a[3], b[3]))
+                channels.append((first, second, box, 0))
+            if b[1] >= a[3] and min(a[2], b[2]) > max(a[0], b[0]):
+                box = (max(a[0], b[0]), a[3], min(a[2], b[2]), b[1])
+                channels.append((first, second, box, 1))
+        for edge, box, across in (("west core edge", (core[0], a[1], a[0], a[3]), 0),
+                                  ("east core edge", (a[2], a[1], core[2], a[3]), 0),
+                                  ("south core edge", (a[0], core[1], a[2], a[1]), 1),
+                                  ("north core edge", (a[0], a[3], a[2], core[3]), 1)):
+            channels.append((first, edge, box, across))
+
+    cells = []
+    for master, place in design["components"].values():
+        if master.startswith("sg13g2_") and not master.startswith(NOT_COUNTED) and place and master in sizes:
+            width, height = sizes[master]
+            cells.append((place[0], place[1], place[0] + width * dbu, place[1] + height * dbu))
+
+    for first, second, box, across in channels:
+        width = (box[2] - box[0] if across == 0 else box[3] - box[1]) / dbu
+        if width <= 0:
+            continue
+        pieces = channel_pieces(box, across, macros, (first, second))
+        if not pieces:
+            continue
+        length = sum((p[3] - p[1] if across == 0 else p[2] - p[0]) for p in pieces) / dbu
+        inside = sum(1 for cell in cells
+                     if any(cell[0] < p[2] and cell[2] > p[0] and cell[1] < p[3] and cell[3] > p[1]
+                            for p in pieces))
+        kind = f"{inside} standard cells" if inside else "plain"
+        failures.check(inside > 0 or width <= PLAIN_CHANNEL_LIMIT,
+                       f"channel {first} to {second}: {width:.2f} um wide over {length:.2f} um, {kind}"
+                       f" (a plain channel at most {PLAIN_CHANNEL_LIMIT:.0f} um)")
 
 
 def check_keepouts(design, sizes, settings, failures, halo_name):
@@ -426,6 +589,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True, help="folder of the flow's settings")
     parser.add_argument("--views", help="folder of the partition's abstract, for the top")
+    parser.add_argument("--partition-def", help="the placed partition, for the die's utilization at the top "
+                                                "(default: 4_place.def beside the views folder)")
     args = parser.parse_args()
 
     settings = read_settings(os.path.join(args.settings, args.level + ".tcl"))
@@ -433,6 +598,13 @@ def main():
     kit_ref = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
     lefs = [os.path.join(kit_ref, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
     lefs += [os.path.join(kit_ref, "sg13g2_sram", "lef", sram + ".lef") for sram in settings["srams"]]
+    partition_settings = None
+    if args.level == "erne_top":
+        partition_settings = read_settings(os.path.join(args.settings, "erne_head.tcl"))
+        if isinstance(partition_settings["srams"], str):
+            partition_settings["srams"] = [partition_settings["srams"]]
+        lefs += [os.path.join(kit_ref, "sg13g2_sram", "lef", sram + ".lef")
+                 for sram in partition_settings["srams"]]
     blocks = settings.get("blocks", [])
     if isinstance(blocks, str):
         blocks = [blocks] if blocks else []
@@ -451,13 +623,17 @@ def main():
     failures = Failures()
     is_partition = args.level == "erne_head"
 
-    utilization(design, sizes, blocks, failures, is_partition)
+    cell_area = utilization(design, sizes, failures, args.level)
     if is_partition:
         check_partition(design, settings, sizes, failures)
         check_keepouts(design, sizes, settings, failures, "bank_halo")
     else:
+        partition_def = args.partition_def or os.path.join(os.path.dirname(os.path.abspath(args.views)),
+                                                           "4_place.def")
+        die_utilization(design, sizes, settings, cell_area, partition_def, partition_settings, failures)
         check_top(design, settings, sizes, failures)
         check_keepouts(design, sizes, settings, failures, "block_halo")
+    check_channels(design, sizes, settings, failures)
     check_chains(design, directions, settings, failures)
 
     # Routing layers: settings, signal wires and the grid
