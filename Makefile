@@ -206,6 +206,13 @@ signoff: gds-head views-head check-head place-top check-top
 	python3 scripts/check_slack.py --hold $(HEAD)/reports/6_final_slack.rpt $(HEAD)/reports/6_final_shift_slack.rpt
 	signoff run signoff/erne_top.toml --out $(BUILD)/signoff/erne_top
 
+# Static drop of the partition and of the top added for each rail, from the folders that signoff writes
+IR_SUM_HEAD := $(BUILD)/signoff/erne_head
+IR_SUM_TOP := $(BUILD)/signoff/erne_top
+.PHONY: ir-sum
+ir-sum:
+	python3 scripts/ir_sum.py --partition $(IR_SUM_HEAD) --top $(IR_SUM_TOP)
+
 .PHONY: clean-head clean-top
 clean-head:
 	rm -rf $(HEAD)
