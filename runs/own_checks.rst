@@ -1,0 +1,240 @@
+Floorplan and IR drop checks
+============================
+
+The floorplan check (``scripts/check_floorplan.py``, run by ``make check-head``
+and ``make check-top``) now gives the utilization of each level and of the die,
+and measures every channel of the level it reads. ``scripts/ir_sum.py`` (``make
+ir-sum``) adds the partition's and the top's static drop for each rail and
+holds the sum to 3% of the supply. The limits are those of the specification
+(Floorplan, and Power and layers).
+
+The figures below come from commit c5e35ae. The placed DEFs were copied to
+``build/irsum/place`` before the checks ran, because the top is being placed
+again from a working tree whose floorplan edits are not yet committed (spine
+248 um, band 177 um, the lists at the two ends of the band).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - File
+     - sha256
+   * - partition, placed
+     - ``build/erne_head/4_place.def``
+     - 7707c3e9dcd8
+   * - top, placed
+     - ``build/erne_top/4_place.def``
+     - 659d8b966786
+   * - top, placed again during this work
+     - ``build/erne_top/4_place.def``
+     - 26baec688f7c
+   * - partition, routed (IR drop)
+     - ``build/erne_head/6_final.def``
+     - 12c85199aa91
+
+Utilization
+-----------
+
+A level's utilization is its standard-cell area (fill, decap and antenna
+diodes aside) over its placement area. The placement area is the rows, which
+the floorplan cuts around every macro and its halo, less the row length under
+hard placement blockages. The second part is new. The lists keep a 5 um halo
+as a placement blockage on top of the 2 um row cut, and the rows under it
+(7,143 um2) used to count as free. A partial blockage cannot be weighed this
+way, so the check fails on one.
+
+The die figure is read at the top. It takes the top's cells plus each
+partition's placed cells, read from the partition's ``4_place.def`` (by default
+the one beside the views folder), and divides by the die less the lists and
+every partition's banks. The check fails when that DEF is missing or its
+outline differs from the partition's abstract, because the figure would then
+mix two layouts. The die area itself is held to 7 mm2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+     - Target
+   * - partition utilization
+     - 62.2%
+     - 62.2% (510,253 um2 on 819,829 um2)
+     - 62% +/- 2%
+   * - top utilization
+     - 56.6% (rows only)
+     - 57.0% (529,023 um2 on 928,262 um2)
+     - none
+   * - die utilization
+     - 51.5% (the top's cells only, partitions counted as macros)
+     - 57.8% (2,570,034 um2 on 4,443,684 um2)
+     - none
+   * - die area
+     - printed only
+     - 3,070.08 x 2,279.34 um, 6.998 mm2
+     - at most 7 mm2
+
+The top placed again during this work (26baec688f7c) gives 57.1% at the top
+and 57.9% over the die, and passes every check.
+
+Channels
+--------
+
+A channel is the space between two macros that face each other (partitions,
+lists or banks) or between a macro and the core edge. The core is the die less
+the margins in ``flow/settings``. Where a third macro stands in the space, its
+span is taken out and the rest is still the channel. The width is measured
+between macro outlines, so halos lie inside it. A channel holds logic when at
+least one standard cell overlaps it. We call a channel without logic plain,
+and a plain channel must be at most 40 um wide. The earlier check measured only the west and east gaps, from
+the die edge.
+
+On the top (659d8b966786) there are 16 channels and all pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Width (um)
+     - Cells
+   * - partitions 0 and 2, 1 and 3 (spine)
+     - 248.40
+     - 6,220 and 7,075
+   * - partitions 1 and 0, 3 and 2 (band, east or west of the list)
+     - 177.66
+     - 3,107 and 4,247
+   * - partition 1 and the peak list
+     - 53.88
+     - 437
+   * - partition 3 and the plane list
+     - 108.30
+     - 2,863
+   * - peak list and partition 0, plane list and partition 2
+     - 5.00
+     - none
+   * - every partition and its edge of the core
+     - 15.00
+     - 158 to 160
+   * - peak list and the west core edge, plane list and the east core edge
+     - 15.00
+     - none
+   * - peak list and plane list, peak list and the east core edge (band)
+     - 1,461.52 and 2,261.00
+     - 3,167 and 4,435
+
+In the partition the only channels are between the banks: 10.46 um without
+logic between the banks of each row, and the 599.96 um logic band between the
+rows.
+
+IR drop
+-------
+
+The partition's drop comes from ``signoff run signoff/erne_head.toml --only ir
+--out build/irsum/erne_head``, which took 299 s (it runs the power workload
+first) and reported::
+
+    PASS  ir           2 of 2 items passed, 298 s
+            note: static, with ideal supplies: VDD over its 27 pin shapes on TopMetal1; VSS over its 28 pin shapes on TopMetal1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Partition drop
+     - Share of 1.20 V
+     - Where
+   * - VDD
+     - 0.548 mV
+     - 0.0457%
+     - ``_25907_`` (22.078, 506.1)
+   * - VSS
+     - 0.430 mV
+     - 0.0358%
+     - ``clkbuf_5_3_0_clk_core`` (1010.84, 706.557)
+
+``ir_sum.py`` reads each level's ``report.json`` (the ``drop/VDD`` and
+``drop/VSS`` items of the ``ir`` check) and cross-checks every figure against
+the same run's ``ir/RAIL.log``. The supply comes from the VDD log. For the top
+it uses the drop at the partitions' pins when ``ir/RAIL.voltage.csv`` lists
+them, and otherwise the top's worst drop, which can only be larger. The run
+folders and the layout digest that each report names are printed. A missing
+file, item, rail or log line, a line it cannot parse, a drop of exactly zero, a
+run of the wrong level and two supplies that differ all fail.
+
+The top has no sign-off run yet, so we tried the top's side on a hand-made
+copy of the partition's run, renamed ``erne_top``, in ``build/irsum/fake``.
+With the partition's figures standing in for the top, the sum is 1.096 mV
+(0.0913%) on VDD and 0.860 mV (0.0717%) on VSS, and the check passes. These
+are no figures of the chip. Another copy with partition pins added to its
+voltage files passed with the drop at those pins (30.0 mV on VDD, 7.0 mV on
+VSS).
+
+Failing runs on bad inputs
+--------------------------
+
+Each bad input is a copy under ``build/irsum`` with its output beside it.
+Every run ended with exit status 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - partition utilization
+     - the partition's DEF with every sixth row removed
+     - ``FAIL utilization 74.6% within 2% of 62%``
+   * - die area
+     - the top's DEF with the die 3 um taller
+     - ``FAIL die area 7.007 mm2, at most 7 mm2``
+   * - die utilization
+     - no placed partition at the path given
+     - ``FAIL die utilization: no placed partition at build/irsum/bad/no_such_partition.def``
+   * - channels
+     - the top's DEF with the plane list 50 um west
+     - see below
+   * - IR sum
+     - the top's VDD drop raised to 35.6 mV in report and log
+     - see below
+   * - IR sum
+     - the ``drop/VSS`` item removed
+     - ``FAIL build/irsum/fake/top_vss_removed/report.json has no drop/VSS item``
+   * - IR sum
+     - the colon taken out of the VSS log's worst-drop line
+     - ``FAIL build/irsum/fake/top_vss_log_mangled/ir/VSS.log:10: unparsed line in the IR report: 'Worstcase IR drop 4.30e-04 V'``
+   * - IR sum
+     - no top run folder
+     - ``FAIL build/irsum/fake/no_such_run/report.json is missing``
+
+The moved plane list leaves a 65 um channel without logic to the east core
+edge, and it now lies over band cells::
+
+    FAIL no standard cell within 2.0 um of a macro (170 found, first ('_16682_', 'u_core.u_rotate_merge.u_plane_list.u_macro'))
+    FAIL channel u_core.u_rotate_merge.u_plane_list.u_macro to east core edge: 65.00 um wide over 64.36 um, plain (a plain channel at most 40 um)
+    FAILED: 2 failures
+
+The raised drop takes the VDD sum just over 3%::
+
+    INFO VDD partition 0.548 mV (0.0457%) at _25907_ (22.078, 506.1)
+    INFO VDD top worst 35.600 mV (2.9667%) at _25907_ (22.078, 506.1)
+    FAIL VDD partition 0.548 mV + top 35.600 mV = 36.148 mV, 3.0123% of the supply, at most 3.0%
+    PASS VSS partition 0.430 mV + top 0.430 mV = 0.860 mV, 0.0717% of the supply, at most 3.0%
+    FAILED: 1 failures
+
+Not checked
+-----------
+
+- The sum of the two levels' drops is still open. There is no sign-off run of
+  the top, and ``make ir-sum`` fails until ``build/signoff/erne_top`` exists.
+- The partition's voltage files list only Metal1 pins of standard cells, not
+  the banks. If the top's files likewise leave out the partitions' pins, the
+  sum uses the top's worst drop. The drop at the partitions' pins was tried
+  only on hand-made rows.
+- The top's and the die's utilization have no target in the specification.
+  They are printed and not judged.
+- The stamp of the top's floorplan check does not list the partition's
+  ``4_place.def``. A partition placed again without new views and a new top
+  placement leaves the top's die figure stale.
+- ``make check-head`` and ``make check-top`` were not run, because they write
+  into the levels' own folders. The script ran on the copies with the same
+  arguments.
