@@ -61,7 +61,25 @@ proc make_kit_tracks {} {
   make_tracks TopMetal2
 }
 
+set region_members [dict create]
 source flow/floorplan_$design.tcl
 
 scan_swap
+
+# Regions take their members by name, and by count where one is given
+dict for {name members} $region_members {
+  lassign $members pattern count
+  set group [odb::dbGroup_create [$block findRegion $name] $name]
+  set found 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr found
+    }
+  }
+  if {$found == 0 || ($count > 0 && $found != $count)} {
+    error "floorplan: region $name takes $found instances, not $count"
+  }
+  puts "floorplan: region $name takes $found instances"
+}
 save_stage 2_floorplan

@@ -44,10 +44,12 @@ set spine_x1 $east_x
 set band_y0 [expr {$core_y0 + $head_height}]
 set band_y1 $north_y
 
-# Lists at the top of the band beside the spine, pins facing south to their logic
+# Lists at the top of the band at its two ends, pins facing south. The band beside the spine is
+# left to the logic that both lists and all four partitions' peak ports share.
 set peak [lindex [insts_of $peak_list] 0]
 set plane [lindex [insts_of $plane_list] 0]
-foreach list [list $peak $plane] x [list [expr {$spine_x0 - [[$peak getMaster] getWidth] / double($dbu)}] $spine_x1] {
+set plane_width [expr {[[$plane getMaster] getWidth] / double($dbu)}]
+foreach list [list $peak $plane] x [list $west_x [expr {$core_x1 - $edge_channel - $plane_width}]] {
   set height [expr {double([[$list getMaster] getHeight]) / $dbu}]
   place_macro -macro_name [$list getName] -location [list $x [expr {$band_y1 - $list_gap - $height}]] \
     -orientation R0 -exact
@@ -101,3 +103,20 @@ foreach name [ports_matching $south_spine_pins] {
 set_io_pin_constraint -pin_names $south_names -region bottom:$spine_x0-$spine_x1
 place_pins -hor_layers $horizontal_pin_layer -ver_layers $spine_pin_layers \
   -min_distance 1 -min_distance_in_tracks
+
+# Pass-through stages at the north end, the middle and the south end of the spine, each in a
+# region of its own so that the 192-bit hops between them are about a third of the die each.
+# Their flops join the regions after the scan swap, which makes the instances anew.
+set stage_height [expr {ceil($pass_stage_height / $row_height) * $row_height}]
+set middle_y [expr {($core_y0 + $core_y1) / 2.0}]
+set stage_boxes [dict create \
+  north_stage [list [expr {$core_y1 - $stage_height}] $core_y1] \
+  middle_stage [list [expr {$middle_y - $stage_height / 2}] [expr {$middle_y + $stage_height / 2}]] \
+  south_stage [list $core_y0 [expr {$core_y0 + $stage_height}]]]
+dict for {stage span} $stage_boxes {
+  lassign $span y0 y1
+  set region [odb::dbRegion_create $block pass_$stage]
+  odb::dbBox_create $region [expr {int($spine_x0 * $dbu)}] [expr {int($y0 * $dbu)}] \
+    [expr {int($spine_x1 * $dbu)}] [expr {int($y1 * $dbu)}]
+  dict set region_members pass_$stage [list "u_pass_through.${stage}*" 192]
+}

@@ -8,11 +8,12 @@ set repair_growth 0.08
 set core_margin_x 4.8
 set core_margin_y 3.78
 set edge_channel 15.0
-set spine_width 224.0
-set band_height 160.0
+set spine_width 248.0
+set band_height 177.0
 set block_halo 2.0
 set list_halo 5.0
 set list_gap 5.0
+set pass_stage_height 70.0
 set peak_list RM_IHPSG13_1P_256x64_c2_bm_bist
 set plane_list RM_IHPSG13_1P_64x64_c2_bm_bist
 set head_pins {h0_* h1_* h2_* h3_*}
@@ -33,11 +34,15 @@ set grid_pin_layers {TopMetal2}
 # Placement
 set min_layer Metal2
 set max_layer TopMetal1
-set place_density 0.60
+# Cells gather around the band where the lists, the partitions' peak ports and the spine meet. At 0.60
+# the placer spread the merge unit's and the settings' register arrays to the far ends of the band.
+set place_density 0.75
 set place_seed 1
 set buffer_ports 1
 set setup_margin 0.0
-set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# The partitions close Metal1 to TopMetal1 over 80% of the die, so the spine's vertical tracks are the
+# top's shortest resource. Global routing counts them in full and the detailed router closes the rest.
+set layer_adjustment {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
 
 # Scan: chains follow bands of this height, and none may end on a synchronizer's first flop
 set scan_band_height 15.0
