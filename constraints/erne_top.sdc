@@ -99,21 +99,34 @@ set_output_delay {*}$outside -max 25.0 $ring_outputs
 set_output_delay {*}$outside -min 0.0 $ring_outputs
 
 # Scan ports
-# The stitching decides which domain each chain serves, so every scan port is timed against every clock.
-# In func mode the ports carry nothing, and the crossing bounds below take the pairs of clocks.
-set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
+# The stitching gives each chain one clock domain and joins scan_in[i] to scan_out[i], so both ports of a
+# chain are timed against the clock of the register, or partition pin, that drives scan_out[i]. Before
+# the chains are stitched nothing drives the outputs, and every clock is taken.
 if {$mode eq "func"} {
     set scan_budget 3.0
 } else {
     set scan_budget 20.0
 }
-foreach clock {clk_core clk_pt clk_ring} {
-    set outside [at_mean_arrival $clock]
-    set_input_delay {*}$outside -max $scan_budget -add_delay $scan_inputs
-    set_input_delay {*}$outside -min 0.0 -add_delay $scan_inputs
-    set_output_delay {*}$outside -max $scan_budget -add_delay $scan_outputs
-    set_output_delay {*}$outside -min 0.0 -add_delay $scan_outputs
+foreach scan_output [get_ports {scan_out[*]}] {
+    set scan_input [get_ports [string map {scan_out scan_in} [get_name $scan_output]]]
+    set chain_clocks {}
+    catch {
+        foreach startpoint [get_fanin -to $scan_output -startpoints_only -flat] {
+            foreach clock [get_property $startpoint clocks] {
+                lappend chain_clocks [get_name $clock]
+            }
+        }
+    }
+    if {[llength $chain_clocks] == 0} {
+        set chain_clocks {clk_core clk_pt clk_ring}
+    }
+    foreach clock [lsort -unique $chain_clocks] {
+        set outside [at_mean_arrival $clock]
+        set_input_delay {*}$outside -max $scan_budget -add_delay $scan_input
+        set_input_delay {*}$outside -min 0.0 -add_delay $scan_input
+        set_output_delay {*}$outside -max $scan_budget -add_delay $scan_output
+        set_output_delay {*}$outside -min 0.0 -add_delay $scan_output
+    }
 }
 
 # Scan enable and resets in shift mode
