@@ -334,12 +334,14 @@ Top
 Heads 0 and 1 are on the west side (head 0 north in R0, head 1 south in MX),
 heads 2 and 3 on the east side (head 2 north in MY, head 3 south in R180), so
 every partition's east-edge pins face the die's centre. A vertical spine of
-224 um separates the columns (the plan had 140 um; see below). A band of 160 um between the two rows holds
-the peak list west of the spine and the plane list east of it (R0, pins facing
-south, with their logic below them). The lists cannot be turned to fit the
-spine, because turning them would put their Metal2 pins and Metal4 supply pins
-against the layers' directions. Channels of 15 um along the west and east edges
-hold the buffers of the head ports and of the partitions' scan ports.
+248 um separates the columns (the plan had 140 um; see below). A band of
+177.66 um between the two rows holds the peak list at its west end and the
+plane list at its east end (R0, pins facing south, with their logic below
+them). The lists cannot be turned to fit the spine, because turning them would
+put their Metal2 pins and Metal4 supply pins against the layers' directions.
+Channels of 15 um along the west and east edges hold the buffers of the head
+ports and of the partitions' scan ports. The pass-through's three stages stand
+in regions of 70 um at the north end, the middle and the south end of the spine.
 
 .. list-table::
    :header-rows: 1
@@ -364,14 +366,20 @@ whole die, 137,000 cells (2.33 mm2) on the die less its 18 macros (4.17 mm2)
 come to about 56%. The 62% target is held at each partition, where nearly nine
 tenths of the cells are.
 
-The first synthesis and placement replaced these estimates (runs/place_top.rst).
-The partition came out at 1,391.04 x 1,054.62 um with 62.1% utilization. The
-top's own logic has 18,400 cells but 394,000 um2, because registers are about
-60% of its area. With a 140 um spine its cells filled 98% of the rows after
-repair, so the spine was widened to 224 um, which is all that the 7 mm2 outline
-allows. The die is now 3,046.08 x 2,279.34 um (6.94 mm2) and the top's
-utilization 66.0%. The top's trial global route still overflows, so its
-register arrays are the next thing to shrink.
+The first synthesis and placement replaced these estimates (runs/place_top.rst
+and runs/route_top.rst). The partition came out at 1,391.04 x 1,047.06 um with
+62.2% utilization. The top's own logic has 18,400 cells but 394,000 um2,
+because registers are about 60% of its area. With a 140 um spine its cells
+filled 98% of the rows after repair. With the lists beside the spine, as
+planned, the band's free ends drew the merge unit's and the settings' register
+arrays away from their logic, and the trial global route overflowed by about
+100,000 tracks. The lists therefore moved to the band's ends, so that the band
+beside the spine holds the logic that both lists and all four partitions' peak
+ports share. The spine's vertical tracks are then the top's shortest resource,
+so the spine was widened to 248 um, which is all that the 7 mm2 outline allows.
+The die is 3,070.08 x 2,279.34 um (6.998 mm2), and the partitions' height
+leaves the band 177.66 um. The routed top has no global-route overflow and no
+router violation.
 
 Spine tracks and pins
 ~~~~~~~~~~~~~~~~~~~~~
@@ -396,7 +404,7 @@ it carries:
 On the planned 140 um, Metal2 and Metal4 (0.48 um pitch) give 291 vertical
 tracks each and TopMetal1 (3.28 um pitch) about 40 between its supply straps.
 The 280 nets use less than half of the 582 Metal2 and Metal4 tracks, which
-leaves the rest to the spine's own logic. The 224 um spine has 466 tracks a
+leaves the rest to the spine's own logic. The 248 um spine has 516 tracks a
 layer. The south edge at the spine carries the same 192 + 67 + 18
 ring pins, three clocks, three resets, scan enable and mode and the top's 18 own
 scan pins, about 300 pins. Metal2 and Metal4 offer 582 pin tracks on the
@@ -439,6 +447,14 @@ lists. The top's tree allows for the insertion delay that the partition's
 timing view gives, so that the ``pk_*`` registers on both sides see the clock
 within the skew of a flop-to-flop path. ``clk_pt`` runs along the spine to the
 pass-through stages and is never gated.
+
+The project's clock check holds each routed level to these figures at both
+corners: the registers of one clock see it within 0.25 ns of each other and
+within 2.5 ns of the clock port, the banks' clock pins lead the mean arrival at
+their read-data flops by 0.3 to 0.5 ns, and the lists' pins lead theirs by 0 to
+0.5 ns, since a list's read has 1.4 ns more room than a bank's. Over both
+levels together (flat), the registers of one clock lie within 0.35 ns, and the
+flat timing's hold figures judge what that spread costs.
 
 Port budgets
 ------------
