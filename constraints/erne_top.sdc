@@ -177,13 +177,6 @@ if {$mode eq "func"} {
     # Asynchronous clocks have no hold relation.
     set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
-    # The pass-through domain shares no functional path with the others. Only the scan ports, which carry
-    # nothing in func mode, meet it, so one pass-through period bounds them.
-    set_max_delay -ignore_clock_latency -from [get_clocks clk_pt] -to [get_clocks {clk_core clk_ring}] $pt_period
-    # Asynchronous clocks have no hold relation.
-    set_false_path -hold -from [get_clocks clk_pt] -to [get_clocks {clk_core clk_ring}]
-    # The scan ports' paths into the pass-through chain, bounded as above.
-    set_max_delay -ignore_clock_latency -from [get_clocks {clk_core clk_ring}] -to [get_clocks clk_pt] $pt_period
-    # Asynchronous clocks have no hold relation.
-    set_false_path -hold -from [get_clocks {clk_core clk_ring}] -to [get_clocks clk_pt]
+    # The pass-through domain shares no path with the others, now that each scan port takes its own
+    # chain's clock, so it needs no bound.
 }

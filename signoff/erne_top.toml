@@ -130,12 +130,6 @@ scheme = "qualified"
 from = ["u_ring_node.read_capture"]
 reason = "loaded by the core before acknowledge rises and only on a new request; the ring side copies it in the cycle that it sees the synchronized acknowledge"
 
-# Constant record bits of the partitions
-[[crossing]]
-scheme = "static"
-from = ["g_head[*].u_head.pk_data[32]", "g_head[*].u_head.pk_data[33]", "g_head[*].u_head.pk_data[34]"]
-reason = "the partition ties bits 15:13 of the record's offset field to 0, since a refined offset never exceeds 4,200 mm"
-
 # The top's own chains are tied low in the RTL and stitched on the floorplanned database; the
 # partitions' chains pass through to their own ports
 [[inserted]]
