@@ -101,9 +101,10 @@ $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/stamps/cts
 	$$(call run_logged,$(call layout_env,$(1)) SIGNOFF_MODE=shift $$(LAYOUT_RUN) flow/cts_shift.tcl,$(BUILD)/$(1)/logs/4_cts_shift.log)
 
 $(BUILD)/$(1)/stamps/route: FORCE $(BUILD)/$(1)/4_cts.odb
-	$$(call stamp,$(BUILD)/$(1)/4_cts.odb constraints/$(1).sdc flow/route.tcl $(FLOW_STAGE) flow/settings/$(1).tcl $(FLOW_COMMON) $(2),)
+	$$(call stamp,$(BUILD)/$(1)/4_cts.odb constraints/$(1).sdc flow/route.tcl flow/route_shift.tcl $(FLOW_STAGE) flow/settings/$(1).tcl $(FLOW_COMMON) $(2),)
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/stamps/route
 	$$(call run_logged,$(call layout_env,$(1)) $$(LAYOUT_RUN) flow/route.tcl,$(BUILD)/$(1)/logs/5_route.log)
+	$$(call run_logged,$(call layout_env,$(1)) SIGNOFF_MODE=shift $$(LAYOUT_RUN) flow/route_shift.tcl,$(BUILD)/$(1)/logs/5_route_shift.log)
 
 # The final netlist, DEF and parasitics, then the same layout timed in shift mode
 $(BUILD)/$(1)/stamps/final: FORCE $(BUILD)/$(1)/5_route.odb
@@ -146,6 +147,32 @@ $(HEAD_VIEWS) &: $(HEAD)/stamps/abstract
 	$(call run_logged,$(call layout_env,erne_head) SDC_FILE=$(HEAD)/abstract/erne_head.sdc CORNERS=slow $(LAYOUT_RUN) flow/abstract.tcl,$(HEAD)/logs/7_abstract_slow.log)
 	$(call run_logged,$(call layout_env,erne_head) SDC_FILE=$(HEAD)/abstract/erne_head.sdc CORNERS=typical $(LAYOUT_RUN) flow/abstract.tcl,$(HEAD)/logs/7_abstract_typical.log)
 	$(call run_logged,$(call layout_env,erne_head) SDC_FILE=$(HEAD)/abstract/erne_head.sdc CORNERS=fast $(LAYOUT_RUN) flow/abstract.tcl,$(HEAD)/logs/7_abstract_fast.log)
+
+# Clock insertion delay and skew of each routed level and of the flat chip, one corner a session.
+# The bounds are the specification's (Clock tree).
+LEVEL_CLOCK_BOUNDS := --max-skew 0.25 --max-insertion 2.5 \
+  --advance 'g_bank*' 0.3 0.5 --advance 'u_core.*_list.u_macro' 0.0 0.5
+FLAT_CLOCK_BOUNDS := --max-skew 0.35 --max-insertion 2.5
+$(HEAD)/reports/6_final_clocks_%.rpt: $(HEAD)/6_final.def flow/clock_report.tcl flow/clock_arrivals.tcl
+	$(call run_logged,$(call layout_env,erne_head) CORNERS=$* $(LAYOUT_RUN) flow/clock_report.tcl,$(HEAD)/logs/7_clocks_$*.log)
+$(TOP)/reports/6_final_clocks_%.rpt: $(TOP)/6_final.def flow/clock_report.tcl flow/clock_arrivals.tcl
+	$(call run_logged,$(call layout_env,erne_top) CORNERS=$* $(LAYOUT_RUN) flow/clock_report.tcl,$(TOP)/logs/7_clocks_$*.log)
+
+# Flat timing of the top with the four partitions' netlists and parasitics, each corner and mode in a
+# session of its own, judged as the levels' own reports are
+FLAT := $(BUILD)/flat
+FLAT_RUNS := func_slow func_fast shift_slow shift_fast
+$(FLAT)/reports/flat_%_slack.rpt: $(HEAD)/6_final.v $(TOP)/6_final.v flow/flat_timing.tcl flow/clock_arrivals.tcl constraints/erne_top.sdc
+	$(call run_logged,SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) HEAD_RESULTS=$(HEAD) \
+	  TOP_RESULTS=$(TOP) REPORTS=$(FLAT)/reports SRAMS="$(HEAD_SRAMS) $(TOP_SRAMS)" $(LAYOUT_RUN) flow/flat_timing.tcl,$(FLAT)/logs/flat_$*.log)
+
+.PHONY: flat-timing clock-reports
+flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT)/reports/flat_$(run)_slack.rpt)
+	python3 scripts/check_slack.py --hold $^
+	python3 scripts/check_clocks.py $(FLAT_CLOCK_BOUNDS) $(FLAT)/reports/flat_func_slow_clocks.rpt $(FLAT)/reports/flat_func_fast_clocks.rpt
+clock-reports: $(foreach level,$(HEAD) $(TOP),$(foreach corner,slow fast,$(level)/reports/6_final_clocks_$(corner).rpt))
+	python3 scripts/check_clocks.py $(LEVEL_CLOCK_BOUNDS) $^ \
+	  --macro-report $(HEAD)/reports/6_final_macro_clocks.rpt --macro-report $(TOP)/reports/6_final_macro_clocks.rpt
 
 # Pictures of the placed and routed levels, with the supply nets checked on the way. The README's
 # pictures are copies of the routed ones at about 460 to 500 pixels across.
@@ -198,20 +225,17 @@ scan-shift-broken: $(HEAD)/6_final.v
 	SIM_CPUS=$(CPUS) python3 scripts/scan_shift.py erne_head --break scd --chain 3
 	SIM_CPUS=$(CPUS) python3 scripts/scan_shift.py erne_head --break sce --chain 3
 
-# Whole sign-off of every level from this checkout, each into its own folder.
-# The top goes as far as its layout reaches (GDS once its routing is clean).
+# Whole sign-off of every level from this checkout, each into its own folder, then the project's own
+# checks on the same layouts. Every step runs, and any failure fails the target.
 .PHONY: signoff
-signoff: gds-head views-head check-head place-top check-top
-	signoff run signoff/erne_head.toml --out $(BUILD)/signoff/erne_head
-	python3 scripts/check_slack.py --hold $(HEAD)/reports/6_final_slack.rpt $(HEAD)/reports/6_final_shift_slack.rpt
-	signoff run signoff/erne_top.toml --out $(BUILD)/signoff/erne_top
-
-# Static drop of the partition and of the top added for each rail, from the folders that signoff writes
-IR_SUM_HEAD := $(BUILD)/signoff/erne_head
-IR_SUM_TOP := $(BUILD)/signoff/erne_top
-.PHONY: ir-sum
-ir-sum:
-	python3 scripts/ir_sum.py --partition $(IR_SUM_HEAD) --top $(IR_SUM_TOP)
+signoff: gds-head views-head check-head gds-top check-top
+	status=0; \
+	signoff run signoff/erne_head.toml --out $(BUILD)/signoff/erne_head || status=1; \
+	signoff run signoff/erne_top.toml --out $(BUILD)/signoff/erne_top || status=1; \
+	python3 scripts/check_slack.py --hold $(HEAD)/reports/6_final_slack.rpt $(HEAD)/reports/6_final_shift_slack.rpt \
+	  $(TOP)/reports/6_final_slack.rpt $(TOP)/reports/6_final_shift_slack.rpt || status=1; \
+	$(MAKE) -k flat-timing clock-reports scan-shift-head scan-shift-top ir-sum || status=1; \
+	exit $$status
 
 .PHONY: clean-head clean-top
 clean-head:

@@ -15,11 +15,15 @@ global_route -congestion_report_file $results/reports/5_1_grt_congestion.rpt -ve
 estimate_parasitics -global_routing
 report_stage 5_1_grt_first
 
-# Repair on the routed estimates, with the touched nets routed again
+# Repair on the routed estimates, with the touched nets routed again. Func mode holds scan_en at 0,
+# which leaves its net out of the slew repair, so its case analysis is lifted for one more pass.
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -27,7 +31,7 @@ report_stage 5_1_grt
 save_stage 5_1_grt
 
 # Detailed routing takes long, so a layout that misses setup by more than the floor goes no further
-set worst [sta::worst_slack_cmd max]
+set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 if {$worst < $route_setup_floor} {
   error "route: setup slack [format %.3f $worst] ns at global route, under $route_setup_floor ns"
 }
