@@ -136,9 +136,12 @@ if {$mode eq "shift"} {
         set_input_delay {*}$outside -max 20.0 -add_delay [get_ports scan_en]
         set_input_delay {*}$outside -min 0.0 -add_delay [get_ports scan_en]
     }
+    # The tester moves the reset pins 15 ns after its shift clock, 5 ns ahead of the scan data. With
+    # scan_mode the core reset reaches each partition's ring status bits without a register, and at
+    # 20 ns that path met the ring's 25 ns output budget with 0.26 ns missing.
     foreach {clock reset} {clk_core rst_core_n clk_pt rst_pt_n clk_ring rst_ring_n} {
         set outside [at_mean_arrival $clock]
-        set_input_delay {*}$outside -max 20.0 [get_ports $reset]
+        set_input_delay {*}$outside -max 15.0 [get_ports $reset]
         set_input_delay {*}$outside -min 0.0 [get_ports $reset]
     }
 }

@@ -82,13 +82,19 @@ modes = ["func"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
-# Scan in shift mode: the tester's budget, 20 ns of the 50 ns shift period on each side. The tester
-# moves the reset pins in step with the shift clock.
+# Scan in shift mode: the tester's budget, 20 ns of the 50 ns shift period on each side
 [[timing.port]]
-name = ["scan_in*", "scan_out*", "scan_en", "rst_core_n", "rst_pt_n", "rst_ring_n"]
+name = ["scan_in*", "scan_out*", "scan_en"]
 modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
+
+# The tester moves the reset pins 15 ns after its shift clock, so that with scan_mode the core reset
+# reaches each partition's ring status bits and the ring's output budget in one shift period
+[[timing.port]]
+name = ["rst_core_n", "rst_pt_n", "rst_ring_n"]
+modes = ["shift"]
+input_ns = [0.0, 15.0]
 
 # Reset pins into the partitions, which release them through their own synchronizers
 [[crossing]]
