@@ -26,7 +26,7 @@ if {$buffer_ports} {
   buffer_ports
 }
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 detailed_placement
 save_stage 4_3_repair_design
 

@@ -18,11 +18,11 @@ report_stage 5_1_grt_first
 # Repair on the routed estimates, with the touched nets routed again. Func mode holds scan_en at 0,
 # which leaves its net out of the slew repair, so its case analysis is lifted for one more pass.
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental

@@ -30,6 +30,8 @@ set place_density 0.70
 set place_seed 1
 set buffer_ports 1
 set setup_margin 0.0
+# Wires of any length are left to the slew repair
+set max_wire_length 0
 set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # Scan: chains follow bands of this height, and none may end on a synchronizer's first flop

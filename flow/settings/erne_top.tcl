@@ -39,7 +39,11 @@ set max_layer TopMetal1
 set place_density 0.75
 set place_seed 1
 set buffer_ports 1
+# Sign-off read 1.72 ns of slew and 0.3 ns less setup slack than the flow on nets of 1.6 to 2.5 mm
+# between the spine and the band's ends, so the top buffers every wire longer than 600 um and keeps
+# setup slack in hand
 set setup_margin 0.0
+set max_wire_length 600
 # The partitions close Metal1 to TopMetal1 over 80% of the die, so the spine's vertical tracks are the
 # top's shortest resource. Global routing counts them in full and the detailed router closes the rest.
 set layer_adjustment {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
