@@ -234,7 +234,8 @@ signoff: gds-head views-head check-head gds-top check-top
 	signoff run signoff/erne_top.toml --out $(BUILD)/signoff/erne_top || status=1; \
 	python3 scripts/check_slack.py --hold $(HEAD)/reports/6_final_slack.rpt $(HEAD)/reports/6_final_shift_slack.rpt \
 	  $(TOP)/reports/6_final_slack.rpt $(TOP)/reports/6_final_shift_slack.rpt || status=1; \
-	$(MAKE) -k flat-timing clock-reports scan-shift-head scan-shift-top ir-sum || status=1; \
+	$(MAKE) -k flat-timing clock-reports scan-shift-head scan-shift-top ir-sum \
+	  equivalence-head equivalence-top EQ_STAGE=6_final || status=1; \
 	exit $$status
 
 .PHONY: clean-head clean-top

@@ -121,3 +121,58 @@ routed runs the routed one.
      - not run
      - about 554,000 (66%)
      - place_top.rst
+   * - route, lists at the band's ends, spine 248 um
+     - erne_top
+     - 493d00c
+     - detailed route and GDS
+     - -0.120 (scan ports)
+     - -0.459
+     - +0.094
+     - 0
+     - 0
+     - about 537,000
+     - route_top.rst
+   * - scan ports on their chain's clock
+     - erne_top
+     - 9204954
+     - GDS, sign-off stopped in DRC
+     - 0 (+0.625)
+     - 0
+     - +0.129
+     - 0
+     - 0
+     - about 537,000
+     - route_top.rst
+   * - scan_en slew, shift hold stage
+     - erne_head
+     - f9c35a2
+     - GDS and views, whole sign-off
+     - 0 (+0.361)
+     - 0
+     - +0.121
+     - 0
+     - 0
+     - 510,253 (62.2%)
+     - signoff_head.rst
+   * - scan_en slew, shift hold stage, reset budget
+     - erne_top
+     - 89d14f2
+     - GDS, sign-off's slack and electrical groups
+     - -0.245 (sign-off; flow +0.063)
+     - -0.653 (sign-off)
+     - +0.119
+     - 2
+     - 0
+     - about 540,000
+     - route_top.rst
+   * - wires cut at 600 um
+     - erne_top
+     - eecb3c9
+     - GDS, whole sign-off
+     - -0.117 (sign-off; flow -0.163)
+     - -0.554 (sign-off)
+     - +0.144 (sign-off)
+     - 0
+     - 0
+     - 536,681 placed (57.8%)
+     - route_top.rst, signoff_top.rst

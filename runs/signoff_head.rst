@@ -53,3 +53,24 @@ Not checked in this run: ``lock`` (the run was made in a separate work tree
 without the locked files beside it; CI runs it), the SRAMs' insides in DRC
 (black boxes), and metal density. The static IR drop is with ideal supplies on
 the partition's TopMetal1 pins, which is its share of the budget only.
+
+Whole run on the layout of commit f9c35a2
+-----------------------------------------
+
+The route stage gained a slew pass for ``scan_en`` and a shift-mode hold stage
+(runs/route_top.rst), which moved the partition's routing a little (setup
++0.361 ns and hold +0.121 ns in the flow's own timing, against +0.528 ns and
++0.120 ns before). ``signoff run signoff/erne_head.toml`` ran whole on that
+layout (``make gds-head views-head`` at commit f9c35a2, about 27 minutes, DRC
+alone 18) and ended::
+
+    PASS  slack        42 of 42 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS erne_head: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Sign-off's own figures: setup +0.505 ns (shift mode, slow corner) and hold
++0.107 ns (fast corner), 538,311 um2 of cells, 42.5 mW. Its ``record`` check
+found every main figure within 2% of runs/signoff.csv.
