@@ -168,8 +168,11 @@ $(FLAT)/reports/flat_%_slack.rpt: $(HEAD)/6_final.v $(TOP)/6_final.v flow/flat_t
 
 .PHONY: flat-timing clock-reports
 flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT)/reports/flat_$(run)_slack.rpt)
-	python3 scripts/check_slack.py --hold $^
-	python3 scripts/check_clocks.py $(FLAT_CLOCK_BOUNDS) $(FLAT)/reports/flat_func_slow_clocks.rpt $(FLAT)/reports/flat_func_fast_clocks.rpt
+	status=0; \
+	python3 scripts/check_slack.py --hold $^ || status=1; \
+	python3 scripts/check_clocks.py $(FLAT_CLOCK_BOUNDS) $(FLAT)/reports/flat_func_slow_clocks.rpt \
+	  $(FLAT)/reports/flat_func_fast_clocks.rpt || status=1; \
+	exit $$status
 clock-reports: $(foreach level,$(HEAD) $(TOP),$(foreach corner,slow fast,$(level)/reports/6_final_clocks_$(corner).rpt))
 	python3 scripts/check_clocks.py $(LEVEL_CLOCK_BOUNDS) $^ \
 	  --macro-report $(HEAD)/reports/6_final_macro_clocks.rpt --macro-report $(TOP)/reports/6_final_macro_clocks.rpt
