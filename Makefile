@@ -241,6 +241,13 @@ signoff: gds-head views-head check-head gds-top check-top
 	  equivalence-head equivalence-top EQ_STAGE=6_final || status=1; \
 	exit $$status
 
+# Static drop of the partition and of the top added for each rail, from the folders that signoff writes
+IR_SUM_HEAD := $(BUILD)/signoff/erne_head
+IR_SUM_TOP := $(BUILD)/signoff/erne_top
+.PHONY: ir-sum
+ir-sum:
+	python3 scripts/ir_sum.py --partition $(IR_SUM_HEAD) --top $(IR_SUM_TOP)
+
 .PHONY: clean-head clean-top
 clean-head:
 	rm -rf $(HEAD)
