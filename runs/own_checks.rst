@@ -169,6 +169,18 @@ are no figures of the chip. Another copy with partition pins added to its
 voltage files passed with the drop at those pins (30.0 mV on VDD, 7.0 mV on
 VSS).
 
+The sum on the chip's layouts (``make ir-sum`` after the whole runs of both
+levels; partition layout of commit f9c35a2, top of eecb3c9) reads the top's
+drop at the partitions' pins::
+
+    PASS VDD partition 0.548 mV + top 0.284 mV = 0.832 mV, 0.0693% of the supply, at most 3.0%
+    PASS VSS partition 0.430 mV + top 0.206 mV = 0.636 mV, 0.0530% of the supply, at most 3.0%
+
+The top's worst drop is 1.730 mV on VDD and 1.510 mV on VSS, in the spine. Both
+levels feed their top-metal pins as ideal supplies (the partition's TopMetal1,
+the top's TopMetal2), so the figures leave out the package and any bump
+pattern.
+
 Failing runs on bad inputs
 --------------------------
 
@@ -238,3 +250,86 @@ Not checked
 - ``make check-head`` and ``make check-top`` were not run, because they write
   into the levels' own folders. The script ran on the copies with the same
   arguments.
+
+Flat timing and clock trees
+---------------------------
+
+``make flat-timing`` times the top's routed netlist with the four partitions'
+own netlists and parasitics (``flow/flat_timing.tcl``; the partition's SPEF is
+read once for each copy with ``read_spef -path``), one corner and one mode a
+session, and judges the slack reports with ``check_slack.py``. It then holds
+each clock's arrival at all 26,585 registers of both levels to the
+specification's flat bound. ``make clock-reports`` does the same for each level
+alone, with the SRAMs' lead over their read-data flops
+(``scripts/check_clocks.py``). The figures below are from the layouts of
+commit eecb3c9 (the partition's is that of f9c35a2); each flat session took
+two to seven minutes on three or four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat run
+     - Setup (ns)
+     - Hold (ns)
+   * - func, slow
+     - -0.163 (listed)
+     - +0.368
+   * - func, fast
+     - +2.403
+     - +0.125
+   * - shift, slow
+     - +4.875
+     - +0.368
+   * - shift, fast
+     - +7.002
+     - +0.125
+
+The func miss is the top's own plane-list read into the merge multipliers,
+which the top's own timing shows as well. The first flat run, on the layouts of
+commit f9c35a2, found a miss that neither level's timing could show: with
+``scan_mode`` the core reset reaches the partitions' ring outputs past the
+synchronizers, and in shift mode that path missed by 0.260 ns. The shift-mode
+reset budget went from 20 to 15 ns (commit 89d14f2), and the path now has
+4.875 ns in hand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, slow corner
+     - erne_head registers
+     - erne_top registers
+     - Flat registers
+   * - clk_core skew (insertion)
+     - 0.120 ns (1.442 to 1.562)
+     - 0.238 ns (2.1 to 2.4)
+     - 0.301 ns (2.157 to 2.458)
+   * - clk_pt
+     -
+     - 0.050 ns
+     - 0.050 ns (1.151 to 1.201)
+   * - clk_ring
+     - 0.015 ns (0.629 to 0.644)
+     - 0.019 ns
+     - 0.046 ns (1.269 to 1.315)
+
+The banks' clock pins lead their read-data flops by 0.329 to 0.471 ns, the
+peak list's by 0.471 ns and the plane list's by 0.185 ns. Every figure is
+within its bound (registers 0.25 ns at a level and 0.35 ns flat, insertion
+2.5 ns). The fast corner's skews are about half these.
+
+Both checks were seen to fail. The first flat run failed on the reset path
+above (``FAIL flat flat_shift_slow: setup slack -0.260 ns, not listed``), and
+its first version, which printed the timer's slack in seconds, was caught
+passing with ``+0.000`` everywhere before it was committed. The clock check
+failed on a copy of the partition's report with one clock's latest arrival
+raised to 3.1 ns::
+
+    FAIL build/bad/clocks_slow.rpt: clk_core at slow, 5153 registers, skew 1.700 ns, at most 0.250
+    FAIL build/bad/clocks_slow.rpt: clk_core at slow, 5153 registers, insertion 1.444 to 3.100 ns, at most 2.500
+
+and on a copy with a cut line (``FAIL ...: unparsed line``, then ``FAIL ...: no
+clock reaches a register``).
+
+Not checked by these: the SRAMs' and the partitions' internal clock pins are
+reported apart and only the SRAMs' lead is judged; the flat run uses the flow's
+nominal extraction, not sign-off's corner scaling.

@@ -68,6 +68,17 @@ run on its clock-tree netlist. Both netlists were built from a work tree on
 commit c5e35ae whose layout scripts held changes not yet committed, so they are
 named here by checksum.
 
+Routed levels
+-------------
+
+``make scan-shift-head scan-shift-top`` ran again on the routed netlists of the
+layouts of commit eecb3c9 (the partition's is that of f9c35a2)::
+
+    SCAN-SHIFT PASS: 11 chains, 1096 cycles      (erne_head, 5 s)
+    SCAN-SHIFT PASS: 55 chains, 1220 cycles      (erne_top with four erne_head, 11 s)
+
+The chain lengths are those below.
+
 Chain lengths
 -------------
 
@@ -198,8 +209,6 @@ shows the inverted comparison at work.
 Not checked
 -----------
 
-- The routed top. ``make scan-shift-top`` must be run once
-  ``build/erne_top/6_final.v`` exists.
 - Timing of the shift. The cells have zero delay here, so hold on the scan
   paths and clock skew are left to the shift-mode timing of the layout
   (``6_final_shift``). A flop whose clock arrives many buffer stages later

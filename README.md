@@ -11,40 +11,55 @@ them out on a 64-bit AXI4-Stream. The design is built on IHP SG13G2 at 128 MHz.
 
 ![Routed partition erne_head: four vote banks on the north and south edges, the logic band between them](doc/layout_erne_head.png)
 
-The placed top, with the four partitions as abstracts around the spine, is in
-[doc/layout_erne_top.png](doc/layout_erne_top.png).
+The routed top, with the four partitions as abstracts around the spine and the
+lists at the band's ends, is in [doc/layout_erne_top.png](doc/layout_erne_top.png).
 
-**Status: not signed off.** The partition `erne_head` gives SIGNOFF PASS in a
-whole sign-off run (`runs/signoff_head.rst`). The top is placed around the routed partition's
-views, but its global route overflows, so it has no routing, GDS or whole
-sign-off yet. Known misses stand in `tb/pending`.
+**Status: not signed off.** The partition `erne_head` gives SIGNOFF
+PASS in a whole sign-off run on the layout of commit f9c35a2
+(`runs/signoff_head.rst`). The top `erne_top` is routed to GDS with no
+global-route overflow and no router violation, and its first whole sign-off
+run (layout of commit eecb3c9, `runs/signoff_top.rst`) passes DRC, LVS, IR,
+power, routing, coverage, mutants and gate-level simulation, but misses setup
+by 0.117 ns on the plane list's read into the merge multipliers and the slew
+limit at 24 pins. Both misses stand in `tb/pending` with their figures. Known
+misses of the testbench stand there too.
+
+**RTL not frozen yet.** The last RTL change is commit 6dbdda6. The first full
+pass through every stage to GDS found its other faults in the floorplan, the
+constraints and the flow, but the top's sign-off asks for one RTL change: a
+register stage between the plane list's read register and the merge unit's
+multipliers, whose paths miss setup (`runs/route_top.rst`). The RTL is frozen
+once that change has passed the same runs.
 
 ## Targets and results
 
-Partition figures come from the whole sign-off run of the routed partition
-(`signoff run signoff/erne_head.toml --record`, layout of commit 54f39c7,
-configuration of commit e1f384c, SIGNOFF PASS) and the runs in
-`runs/route_head.rst`. Top figures come from its placement at commit 3c98da9
-(`runs/place_top.rst`), with ideal clocks. The testbench figures are sign-off's
-bench figures at the same commit.
+Figures come from the layouts of commit f9c35a2 (`make gds-head views-head
+gds-top`) and the whole sign-off runs on them (`runs/signoff_head.rst`,
+`runs/signoff_top.rst`). Flat timing, clock, scan and IR figures come from the
+project's own checks on the same layouts (`runs/own_checks.rst`,
+`runs/scan_shift.rst`, `runs/route_top.rst`). The testbench figures are
+sign-off's bench figures.
 
 | Target | Requirement | Measured | Status |
 |---|---|---|---|
-| Core clock, partition | 128 MHz at slow 1.08 V 125 C with 5% OCV | routed, sign-off: setup +0.50 ns, hold +0.11 ns, both modes, all corners | met |
-| Core and pass-through clocks, top | 128 and 150 MHz | placed: -0.071 ns on the partitions' scan outputs in `func`, listed in `tb/pending` | open |
-| Placed slack before RTL freeze | within 5% of the period | partition +0.35 ns, top -0.071 ns (0.9%) | met |
+| Core clock, partition | 128 MHz at slow 1.08 V 125 C with 5% OCV | sign-off: setup +0.505 ns, hold +0.107 ns, both modes, all corners | met |
+| Core and pass-through clocks, top | 128 and 150 MHz | sign-off: setup -0.117 ns at 12 endpoints (plane list read into the merge multipliers), hold +0.144 ns; flow -0.163 ns; listed in `tb/pending` | open |
+| Flat timing across both levels | no negative slack | func: setup -0.163 ns (the same top paths), hold +0.125 ns; shift: setup +4.875 ns, hold +0.125 ns | open (listed) |
 | Line throughput | 1,920 pixels with 140 split pairs in 1,100 cycles | 1,100 (`bench_max_line_cycles`) | met |
 | Frame end | at most 20,000 cycles | 15,592 (`bench_max_frame_end_cycles`) | met |
 | Top frame work | within 20,000 cycles (plan) | 16,903 at least (bench `frame_end`), 18,356 by a unit test with a full list | met |
-| Partition utilization | 62% | 62.1% placed (515,620 um2 on 830,273 um2), 65.7% routed | met |
-| Top utilization | near 45% (plan) | 66.0% (553,751 um2 on 838,692 um2) | over the plan, routing overflows |
-| Outline | within 7 mm2 | 3,046.08 x 2,279.34 um = 6.94 mm2 | met |
-| Partition outline | about 1,390 x 1,060 um | 1,391.04 x 1,054.62 um | met |
+| Partition utilization | 62% | 62.2% placed (510,253 um2 on 819,829 um2) | met |
+| Top utilization | near 45% (plan) | 57.8% placed (536,681 um2 on 928,262 um2) | over the plan, routes clean |
+| Die utilization | near 57% (plan) | 58.0% (both levels' cells over the die less its 18 macros) | met |
+| Outline | within 7 mm2 | 3,070.08 x 2,279.34 um = 6.998 mm2 | met |
+| Partition outline | about 1,390 x 1,060 um | 1,391.04 x 1,047.06 um | met |
+| Plain channels | at most 40 um | 5 um and 15 um (`check_floorplan.py`) | met |
 | Cells | about 137,000 placed | about 103,000 after synthesis, `LANES` = 2 (specification, Size) | planned size corrected |
-| Scan chains | at most 600 flops, one domain each | partition 10 x 519 to 520 (core) and 1 x 112 (ring) | met |
-| Static IR drop | 2.0% in the partition, 1.0% in the top | partition passes sign-off's `ir`; top not run | partly met |
-| DRC, LVS, antennas | none | partition: kit DRC (with its extra rules), LVS and antennas pass, router DRC 0; top not routed | partition met |
-| Mutants, coverage, gate-level simulation | sign-off's bars | partition passes all three; top mutants 28 of 30 (bar 26), coverage and gate-level simulation not run at the top | mutants met |
+| Scan chains | at most 600 flops, one domain each | partition 10 x 515 to 516 (core), 1 x 112 (ring); top 9 x 539 (core), 1 x 578 (pass-through), 1 x 96 (ring); all shifted in simulation | met |
+| Clock trees | registers within 0.25 ns, banks 0.3 to 0.5 ns early | partition 0.120 ns, top 0.238 ns, flat 0.301 ns (limit 0.35); banks 0.329 to 0.471 ns early, lists 0.471 and 0.185 ns | met |
+| Static IR drop | 3% per rail, 2.0% partition and 1.0% top | sum at the partitions' pins: VDD 0.069%, VSS 0.053% (partition 0.046% and 0.036%, top 0.024% and 0.017%; top worst 0.144%), ideal supplies on the top-metal pins | met |
+| DRC, LVS, antennas | none | both levels: the kit's DRC deck and LVS pass in sign-off, router DRC 0, antennas 0; metal density not checked | met |
+| Mutants, coverage, gate-level simulation | sign-off's bars | both levels pass `mutants`, `coverage` and `gatesim` in their whole runs; two top mutants cannot be seen at any port (`tb/pending`) | met |
 
 ## Layout of the repository
 
@@ -69,17 +84,25 @@ command `signoff` is the project's sign-off and must be installed on the
 machine; only its SIGNOFF PASS counts as signed off.
 
 ```
-make place-head abstract-head place-top   # synthesis and placement of both levels
-scripts/ci.sh                             # the test command: tests, sign-off groups, flow, checks
+make gds-head views-head gds-top   # both levels from synthesis to GDS
+scripts/ci.sh                      # the test command: tests, sign-off groups, flow, checks
+make signoff                       # whole sign-off of both levels and the project's own checks
 ```
 
 `scripts/ci.sh` runs the model tests, the unit testbenches, `signoff run
---only lock,design,bench,mutants` at both levels, the four-state check, the
-partition through routing (with its routed slack in both modes, router DRC and
-antennas) and the top through placement, `signoff run --early` on each placed
-DEF, and the equivalence check of each level's last netlist against its RTL.
-It ends with a line `N passed, N failed`. `make signoff` rebuilds both levels
-and runs the whole sign-off at each; it runs outside CI.
+--only lock,design,bench,coverage,mutants` at both levels, the four-state
+check, both levels through detailed routing and GDS (with their routed slack in
+both modes against `tb/pending`, router DRC and antennas), `signoff run
+--early` on each placed DEF, sign-off's layout and constraint groups
+(placement, macros, grid, routing, antenna, constrained, exceptions) on both
+routed levels, and the equivalence check of each level's routed netlist
+against its RTL. It ends with a line `N passed, N failed`. `make signoff`
+rebuilds both levels, runs the whole sign-off at each, and then the project's
+own checks: routed slack, flat timing across both levels at both corners in
+both modes (`flow/flat_timing.tcl`), clock insertion and skew
+(`scripts/check_clocks.py`), the scan-shift simulation of every chain
+(`scripts/scan_shift.py`), the two levels' IR drop added per rail
+(`scripts/ir_sum.py`) and equivalence. It runs outside CI.
 
 The tools that run each step, and their versions, are listed in
 `tools/README.rst`.
