@@ -15,3 +15,19 @@ erne_head,setup_slack_ns,0.502354
 erne_head,synth_cells,20861
 erne_head,timed_endpoints,28798
 erne_head,wire_length_um,1.06198e+06
+erne_top,bench_frame_end_cycles,14066
+erne_top,bench_frame_work_cycles,16903
+erne_top,bench_line_cycles,1100
+erne_top,cell_area_um2,599510
+erne_top,core_area_um2,6.95274e+06
+erne_top,die_area_um2,6.99776e+06
+erne_top,excepted_endpoints,1886
+erne_top,exceptions,13
+erne_top,hold_slack_ns,0.143939
+erne_top,max_delays_ns,37.8125
+erne_top,period_ns,7.8125
+erne_top,power_mw,188.718
+erne_top,setup_slack_ns,-0.11731
+erne_top,synth_cells,18535
+erne_top,timed_endpoints,41054
+erne_top,wire_length_um,2.81117e+06

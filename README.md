@@ -17,11 +17,12 @@ lists at the band's ends, is in [doc/layout_erne_top.png](doc/layout_erne_top.pn
 **Status: not signed off.** The partition `erne_head` gives SIGNOFF
 PASS in a whole sign-off run on the layout of commit f9c35a2
 (`runs/signoff_head.rst`). The top `erne_top` is routed to GDS with no
-global-route overflow and no router violation, and its first whole sign-off
-run (layout of commit eecb3c9, `runs/signoff_top.rst`) passes DRC, LVS, IR,
-power, routing, coverage, mutants and gate-level simulation, but misses setup
-by 0.117 ns on the plane list's read into the merge multipliers and the slew
-limit at 24 pins. Both misses stand in `tb/pending` with their figures. Known
+global-route overflow and no router violation, and its whole sign-off run
+(layout of commit eecb3c9, `runs/signoff_top.rst`) ends SIGNOFF OPEN: DRC,
+LVS, IR, power, routing, coverage, mutants, gate-level simulation and 20 more
+checks pass, and setup misses by 0.117 ns on the plane list's read into the
+merge multipliers and the slew limit at 24 pins. Both misses stand in
+`tb/pending` with their figures. Known
 misses of the testbench stand there too.
 
 **RTL not frozen yet.** The last RTL change is commit 6dbdda6. The first full
