@@ -232,7 +232,11 @@ frame number, as *Erne-PDE interface* (The top) says. The normalizer then reads
 each peak, builds its face vector and scales it to a Q1.15 unit normal (a square
 root, one bit a cycle, then three divisions side by side), about 42 cycles a
 peak. One unit of three multipliers rotates the normal into the robot's frame
-and then compares it with one plane-list entry a cycle. The normalizer prepares
+and then compares it with one plane-list entry a cycle. Each entry is read from
+the list one slot ahead of its own and passes from the list's read register to
+a second register before the multipliers, so the wire from the list at the
+band's end and the multiplication take a cycle each, and the slot count stays
+as below. The normalizer prepares
 the next peak while the current one is merged, so it adds only its first peak's
 42 cycles to the frame work.
 

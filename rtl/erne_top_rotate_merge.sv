@@ -3,6 +3,12 @@
 // dot product with the translation) and then compares the result with one
 // plane-list entry a cycle. The decision is written back five cycles after
 // the last slot, so a peak costs seven slots plus one per list entry.
+//
+// Each entry is read from the list one slot ahead of its own, and the list's
+// read register passes it on to a second register, the entry register, before
+// it meets the multipliers. The list stands at the band's far end and the
+// multipliers nearer the spine, so the wire and the multiplication take a
+// cycle each.
 module erne_top_rotate_merge
   import erne_pkg::*;
 (
@@ -89,6 +95,7 @@ module erne_top_rotate_merge
   logic [2:0][15:0] operand_a;
   logic [2:0][15:0] operand_b;
   logic [63:0]         read_q;
+  logic [63:0]         entry_q;
 
   logic                sum_valid;
   slot_t               sum_kind;
@@ -259,13 +266,13 @@ module erne_top_rotate_merge
     end
   end
 
-  // Multiply. The list entries take their second operand straight from the
-  // SRAM's read register.
+  // Multiply. The list entries take their second operand from the entry
+  // register, which holds the read register's word of the cycle before.
   logic [2:0][15:0] multiplier_b;
 
   always_comb begin
     for (int axis = 0; axis < 3; axis++) begin
-      multiplier_b[axis] = multiply_kind == SLOT_ENTRY ? read_q[63 - 16 * axis -: 16] : operand_b[axis];
+      multiplier_b[axis] = multiply_kind == SLOT_ENTRY ? entry_q[63 - 16 * axis -: 16] : operand_b[axis];
     end
   end
 
@@ -287,7 +294,7 @@ module erne_top_rotate_merge
       for (int axis = 0; axis < 3; axis++) begin
         product[axis] <= signed'(operand_a[axis]) * signed'(multiplier_b[axis]);
       end
-      sum_entry_offset <= read_q[15:0];
+      sum_entry_offset <= entry_q[15:0];
     end
   end
 
@@ -466,9 +473,14 @@ module erne_top_rotate_merge
       list_enable = write_entry;
       list_write = 1'b1;
       list_index = write_index;
-    end else if (slot_valid && slot_kind == SLOT_ENTRY) begin
+    end else if (slot_valid && slot_kind == SLOT_TRANSLATION && !slot_last) begin
+      // The first entry, read ahead during the translation slot
       list_enable = 1'b1;
-      list_index = entry;
+      list_index = 6'd0;
+    end else if (slot_valid && slot_kind == SLOT_ENTRY && !slot_last) begin
+      // The next entry, read ahead during this one's slot
+      list_enable = 1'b1;
+      list_index = entry + 6'd1;
     end else if (list_read) begin
       list_enable = 1'b1;
     end
@@ -486,8 +498,10 @@ module erne_top_rotate_merge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_q <= 64'd0;
+      entry_q <= 64'd0;
     end else begin
       read_q <= sram_read_data;
+      entry_q <= read_q;
     end
   end
 
