@@ -62,6 +62,7 @@ proc make_kit_tracks {} {
 }
 
 set region_members [dict create]
+set pinned_registers {}
 source flow/floorplan_$design.tcl
 
 scan_swap
@@ -81,5 +82,76 @@ dict for {name members} $region_members {
     error "floorplan: region $name takes $found instances, not $count"
   }
   puts "floorplan: region $name takes $found instances"
+}
+
+# Registers fixed under a macro's pins: bit i of the register PREFIX[i] goes below pin PIN[i], in
+# ROWS rows under the macro's halo, the bits taken in turn by the rows and packed left to right.
+proc row_at {x y} {
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x && $x < [$box xMax]} {
+      return $row
+    }
+  }
+  error "floorplan: no row at ([expr {double($x) / $::dbu}], [expr {double($y) / $::dbu}])"
+}
+
+foreach entry $pinned_registers {
+  lassign $entry macro pin_base prefix rows halo
+  set bits [dict create]
+  set length [string length "$prefix\["]
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string equal -length $length $name "$prefix\["] && [scan [string range $name $length end] %d index] == 1} {
+      dict lappend bits $index $inst
+    }
+  }
+  set wanted {}
+  foreach iterm [$macro getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string equal -length [string length "$pin_base\["] $pin "$pin_base\["]} {
+      continue
+    }
+    scan [string range $pin [string length "$pin_base\["] end] %d index
+    if {![dict exists $bits $index] || [llength [dict get $bits $index]] != 1} {
+      error "floorplan: no single register $prefix\[$index\] for [$macro getName]/$pin"
+    }
+    set box [$iterm getBBox]
+    lappend wanted [list [expr {([$box xMin] + [$box xMax]) / 2}] [dict get $bits $index]]
+  }
+  if {[llength $wanted] != [dict size $bits]} {
+    error "floorplan: $prefix has [dict size $bits] bits for [llength $wanted] pins $pin_base"
+  }
+  set site_dbu [expr {int(round($site_width * $dbu))}]
+  set row_dbu [expr {int(round($row_height * $dbu))}]
+  set core_y0_dbu [[$block getCoreArea] yMin]
+  set top [expr {$core_y0_dbu + (([[$macro getBBox] yMin] - int(round($halo * $dbu)) - $core_y0_dbu) / $row_dbu) * $row_dbu}]
+  set rank 0
+  foreach item [lsort -integer -index 0 $wanted] {
+    lassign $item pin_x inst
+    dict lappend row_items [expr {$rank % $rows}] [list $pin_x $inst]
+    incr rank
+  }
+  for {set r 0} {$r < $rows} {incr r} {
+    set macro_box [$macro getBBox]
+    set row [row_at [expr {([$macro_box xMin] + [$macro_box xMax]) / 2}] [expr {$top - ($r + 1) * $row_dbu}]]
+    lassign [$row getOrigin] row_x row_y
+    set edge 0
+    foreach item [dict get $row_items $r] {
+      lassign $item pin_x inst
+      set width [[$inst getMaster] getWidth]
+      set x [expr {max($pin_x - $width / 2, $edge)}]
+      set x [expr {$row_x + int(ceil(double($x - $row_x) / $site_dbu)) * $site_dbu}]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $row_y
+      $inst setPlacementStatus FIRM
+      set edge [expr {$x + $width}]
+      if {$edge > [[$row getBBox] xMax]} {
+        error "floorplan: $prefix runs past the end of its row"
+      }
+    }
+  }
+  unset row_items
+  puts "floorplan: $prefix fixed under [$macro getName] in $rows rows"
 }
 save_stage 2_floorplan

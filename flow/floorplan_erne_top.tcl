@@ -120,3 +120,11 @@ dict for {stage span} $stage_boxes {
     [expr {int($spine_x1 * $dbu)}] [expr {int($y1 * $dbu)}]
   dict set region_members pass_$stage [list "u_pass_through.${stage}*" 192]
 }
+
+# Each list's read register stands in the rows right under the list, each flop below its own data
+# pin. The registers' loads lie along the band and the spine, and the placer took some of them up
+# to 2.5 mm from their list, where sign-off found the list's read path 0.06 ns short of the period
+# (runs/signoff_top.rst). They are placed after the scan swap, which makes the flops anew.
+foreach list [list $peak $plane] prefix $list_read_registers {
+  lappend pinned_registers [list $list A_DOUT $prefix $list_read_rows $list_halo]
+}

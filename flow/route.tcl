@@ -15,15 +15,24 @@ global_route -congestion_report_file $results/reports/5_1_grt_congestion.rpt -ve
 estimate_parasitics -global_routing
 report_stage 5_1_grt_first
 
-# Repair on the routed estimates, with the touched nets routed again. Func mode holds scan_en at 0,
-# which leaves its net out of the slew repair, so its case analysis is lifted for one more pass.
+# Func mode holds scan_en and scan_mode at 0, and the timer gives a constant net no slew, so their
+# nets are left out of a slew repair. Sign-off judges slew and load on every net, so a repair of
+# slew and load is followed by one with the two pins' case analysis lifted. That one cuts no wire
+# for length: after setup repair it put single-strength buffers on long wires of critical paths and
+# lost 1.5 ns of setup at the top.
+proc repair_design_test_pins {} {
+  set test_pins [get_ports {scan_en scan_mode}]
+  unset_case_analysis $test_pins
+  repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+  set_case_analysis 0 $test_pins
+}
+
+# Repair on the routed estimates, with the touched nets routed again
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
-set_case_analysis 0 [get_ports scan_en]
+repair_design_test_pins
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -44,10 +53,14 @@ detailed_route -output_drc $results/reports/5_2_route_drc.rpt \
   -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
 
 # Hold again on extracted wires, whose short paths into the SRAMs come out faster than estimated,
-# with the new cells routed in place
+# with the new cells routed in place. Where the level asks for it, slew and load are repaired there
+# too: the routed wires of the top's longest nets came out slower than their global-route estimates.
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 report_stage 5_2_route
 global_route -start_incremental
+if {$route_repair_design} {
+  repair_design_test_pins
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -60,3 +60,6 @@ set shift_hold_margin 0.15
 # Routing
 set antenna_margin 10
 set route_setup_floor -0.1
+# The partition's routed wires keep to their slew limits, so slew and load are not repaired again
+# after detailed routing
+set route_repair_design 0

@@ -14,6 +14,10 @@ set block_halo 2.0
 set list_halo 5.0
 set list_gap 5.0
 set pass_stage_height 70.0
+# Read registers of the peak list and the plane list, each bit under its data pin in the rows under
+# the list
+set list_read_registers {u_core.u_peak_collect.read_data u_core.u_rotate_merge.read_q}
+set list_read_rows 2
 set peak_list RM_IHPSG13_1P_256x64_c2_bm_bist
 set plane_list RM_IHPSG13_1P_64x64_c2_bm_bist
 set head_pins {h0_* h1_* h2_* h3_*}
@@ -39,9 +43,8 @@ set max_layer TopMetal1
 set place_density 0.75
 set place_seed 1
 set buffer_ports 1
-# Sign-off read 1.72 ns of slew and 0.3 ns less setup slack than the flow on nets of 1.6 to 2.5 mm
-# between the spine and the band's ends, so the top buffers every wire longer than 600 um and keeps
-# setup slack in hand
+# Sign-off read 0.3 ns less setup slack than the flow on nets of 1.6 to 2.5 mm between the spine and
+# the band's ends, so the top buffers every wire longer than 600 um
 set setup_margin 0.0
 set max_wire_length 600
 # The partitions close Metal1 to TopMetal1 over 80% of the die, so the spine's vertical tracks are the
@@ -74,3 +77,8 @@ set shift_hold_margin 0.15
 # Routing
 set antenna_margin 10
 set route_setup_floor -0.1
+# Sign-off read slews over the limit on the routed top's scan_mode nets, which func mode holds
+# constant, and on long nets that the routed wires made slower than their estimates
+# (runs/signoff_top.rst), so slew and load are repaired again on the extracted wires after detailed
+# routing, with the test pins' case analysis lifted
+set route_repair_design 1
