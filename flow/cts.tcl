@@ -182,6 +182,105 @@ dict for {inst pins} $macro_clocks {
   estimate_parasitics -placement
   set_dont_touch [sta::db_to_sta_inst $buffer]
 }
+
+# Shift mode drives every clock from one source (doc/specification.rst, Modes), so paths between two
+# clocks are timed there with both trees' insertion delays. Each pair {clock reference} in
+# clock_balance brings this level's registers of the clock to the mean arrival of the reference's
+# registers, by a chain of buffers ahead of the largest part of the clock's tree that holds all of
+# its registers and no partition pin. Without it the top's ring registers were clocked 1.0 ns before
+# its core registers, and the shift-mode hold cells on the ring-to-core crossing broke that
+# crossing's func-mode bound.
+proc tree_sinks {net} {
+  set registers {}
+  set blocks 0
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      incr blocks
+    } elseif {[$master getName] in $::cts_buffers || [string match *_clock_balance_* [$inst getName]]
+              || [string match clkbuf_* [$inst getName]]} {
+      lassign [tree_sinks [[$inst findITerm X] getNet]] sub_registers sub_blocks
+      lappend children [list $inst $sub_registers $sub_blocks]
+      lappend registers {*}$sub_registers
+      incr blocks $sub_blocks
+    } elseif {[$master getName] eq $::clock_gate_cell} {
+      # A clock gate's registers count, though the chain never goes between the gate and them
+      lassign [tree_sinks [[$inst findITerm GCLK] getNet]] sub_registers sub_blocks
+      lappend registers {*}$sub_registers
+      incr blocks $sub_blocks
+    } else {
+      lappend registers $iterm
+    }
+  }
+  return [list $registers $blocks $children]
+}
+
+proc sta_pins {iterms} {
+  set pins {}
+  foreach iterm $iterms {
+    lappend pins [sta::db_to_sta_pin $iterm]
+  }
+  return $pins
+}
+
+foreach pair $clock_balance {
+  lassign $pair clock reference
+  set root_net [[$block findBTerm $clock] getNet]
+  lassign [tree_sinks $root_net] registers blocks children
+  set reference_registers [lindex [tree_sinks [[$block findBTerm $reference] getNet]] 0]
+  # Down the tree while partition pins share the branch, always to the child that holds every register
+  set node ""
+  while {$blocks > 0} {
+    set next ""
+    foreach child $children {
+      lassign $child inst sub_registers sub_blocks
+      if {[llength $sub_registers] == [llength $registers]} {
+        set next $child
+      }
+    }
+    if {$next eq ""} {
+      error "cts: the registers of $clock share no branch of its tree without partition pins"
+    }
+    lassign $next node registers blocks
+    lassign [tree_sinks [[$node findITerm X] getNet]] registers blocks children
+  }
+  if {$node eq ""} {
+    error "cts: $clock has no partition pin on its tree, so its root is to be delayed, which clock_balance does not do"
+  }
+  set pins [sta_pins $registers]
+  set target [mean_arrival [sta_pins $reference_registers]]
+  set buffer_master [$db findMaster [lindex $cts_buffers 0]]
+  lassign [$node getLocation] x y
+  set count 0
+  estimate_parasitics -placement
+  while {[mean_arrival $pins] < $target - 0.05} {
+    if {$count == 30} {
+      error "cts: 30 buffers did not bring $clock to $reference's [format %.3f $target] ns"
+    }
+    set input [$node findITerm A]
+    set feed [$input getNet]
+    set chain [odb::dbInst_create $block $buffer_master ${clock}_clock_balance_$count]
+    set chain_net [odb::dbNet_create $block ${clock}_clock_balance_net_$count]
+    $chain_net setSigType CLOCK
+    [$chain findITerm A] connect $feed
+    [$chain findITerm X] connect $chain_net
+    $input disconnect
+    $input connect $chain_net
+    $chain setLocation $x $y
+    $chain setPlacementStatus PLACED
+    set_dont_touch [sta::db_to_sta_inst $chain]
+    incr count
+    estimate_parasitics -placement
+  }
+  puts [format "cts: %s registers at %.3f ns after %d buffers ahead of %s, %s registers at %.3f ns" \
+    $clock [mean_arrival $pins] $count [$node getName] $reference $target]
+}
+
 detailed_placement
 save_stage 4_4_tree
 report_macro_clocks 4_4_tree

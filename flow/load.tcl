@@ -32,10 +32,45 @@ foreach corner $corners {
   }
 }
 
+# Wire values: the router platform's per layer, with each cut layer's resistance from the kit's
+# technology LEF. The platform gives vias a tenth of the LEF's 20 ohms, so its estimates and the
+# extraction read a quarter of sign-off's resistance on long nets with many vias.
+proc kit_cut_resistance {} {
+  set found {}
+  set layer ""
+  set cut 0
+  set file [open $::tech_lef]
+  foreach line [split [read $file] "\n"] {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      LAYER { set layer [lindex $words 1]; set cut 0 }
+      TYPE { set cut [expr {[lindex $words 1] eq "CUT"}] }
+      RESISTANCE {
+        if {$cut && $layer ne "" && [string is double -strict [lindex $words 1]]} {
+          dict set found $layer [lindex $words 1]
+        }
+      }
+      END { if {[lindex $words 1] eq $layer} { set layer "" } }
+    }
+  }
+  close $file
+  if {[dict size $found] == 0} {
+    error "load: no cut resistance in $::tech_lef"
+  }
+  return $found
+}
+
+proc read_wire_rc {} {
+  source $::rc_script
+  dict for {layer ohms} [kit_cut_resistance] {
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+  }
+}
+
 proc read_timing {} {
   set ::clock_tree_built 0
   read_sdc $::sdc_file
-  source $::rc_script
+  read_wire_rc
   set_dont_use $::layout_dont_use
 }
 

@@ -4,7 +4,7 @@
 proc read_built_timing {} {
   set ::clock_tree_built 1
   read_sdc $::sdc_file
-  source $::rc_script
+  read_wire_rc
   set_dont_use $::layout_dont_use
   set macro_clock_pins {}
   foreach sram $::srams {

@@ -46,6 +46,8 @@ set cts_max_skew 0.1
 set macro_clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set macro_clock_advance 0.4
 set macro_clock_reach 600.0
+# Clocks brought to another clock's register arrival: none, the partition's own trees are balanced
+set clock_balance {}
 
 # Timing repair after the tree. Slew and load keep a fifth in hand, because sign-off's slow corner
 # takes wire RC about 11% above the nominal rules that the flow extracts with.

@@ -63,6 +63,8 @@ set cts_max_skew 0.1
 set macro_clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set macro_clock_advance 0.4
 set macro_clock_reach 600.0
+# The top's ring registers take its core registers' arrival, for shift mode's one clock source
+set clock_balance {{clk_ring clk_core}}
 
 # Timing repair after the tree. Slew and load keep a fifth in hand, because sign-off's slow corner
 # takes wire RC about 11% above the nominal rules that the flow extracts with.

@@ -34,6 +34,7 @@ array set scan_twin {
 set scan_data_pin SCD
 set scan_enable_pin SCE
 set scan_max_chain 600
+set clock_gate_cell sg13g2_slgcp_1
 set tie_cells {sg13g2_tiehi sg13g2_tielo}
 
 # Routing and extraction
