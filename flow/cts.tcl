@@ -184,12 +184,14 @@ dict for {inst pins} $macro_clocks {
 }
 
 # Shift mode drives every clock from one source (doc/specification.rst, Modes), so paths between two
-# clocks are timed there with both trees' insertion delays. Each pair {clock reference} in
-# clock_balance brings this level's registers of the clock to the mean arrival of the reference's
-# registers, by a chain of buffers ahead of the largest part of the clock's tree that holds all of
-# its registers and no partition pin. Without it the top's ring registers were clocked 1.0 ns before
-# its core registers, and the shift-mode hold cells on the ring-to-core crossing broke that
-# crossing's func-mode bound.
+# clocks are timed there with both trees' insertion delays. Each entry {clock reference most} in
+# clock_balance moves this level's registers of the clock towards the mean arrival of the
+# reference's registers, by at most MOST ns, with a chain of buffers ahead of the largest part of
+# the clock's tree that holds all of its registers and no partition pin. The top's ring registers
+# were clocked 1.1 ns before its core registers, and the shift-mode hold cells on the ring-to-core
+# crossing broke that crossing's func-mode bound by 0.131 ns. Brought all the way, they stood 0.95
+# ns after the partitions' ring registers, against the 0.35 ns that the plan allows a clock over
+# both levels, so the move is bounded.
 proc tree_sinks {net} {
   set registers {}
   set blocks 0
@@ -228,14 +230,14 @@ proc sta_pins {iterms} {
   return $pins
 }
 
-foreach pair $clock_balance {
-  lassign $pair clock reference
+foreach entry $clock_balance {
+  lassign $entry clock reference most
   set root_net [[$block findBTerm $clock] getNet]
-  lassign [tree_sinks $root_net] registers blocks children
+  lassign [tree_sinks $root_net] registers block_pins children
   set reference_registers [lindex [tree_sinks [[$block findBTerm $reference] getNet]] 0]
   # Down the tree while partition pins share the branch, always to the child that holds every register
   set node ""
-  while {$blocks > 0} {
+  while {$block_pins > 0} {
     set next ""
     foreach child $children {
       lassign $child inst sub_registers sub_blocks
@@ -246,8 +248,8 @@ foreach pair $clock_balance {
     if {$next eq ""} {
       error "cts: the registers of $clock share no branch of its tree without partition pins"
     }
-    lassign $next node registers blocks
-    lassign [tree_sinks [[$node findITerm X] getNet]] registers blocks children
+    lassign $next node registers block_pins
+    lassign [tree_sinks [[$node findITerm X] getNet]] registers block_pins children
   }
   if {$node eq ""} {
     error "cts: $clock has no partition pin on its tree, so its root is to be delayed, which clock_balance does not do"
@@ -258,6 +260,7 @@ foreach pair $clock_balance {
   lassign [$node getLocation] x y
   set count 0
   estimate_parasitics -placement
+  set start [mean_arrival $pins]
   while {[mean_arrival $pins] < $target - 0.05} {
     if {$count == 30} {
       error "cts: 30 buffers did not bring $clock to $reference's [format %.3f $target] ns"
@@ -273,12 +276,64 @@ foreach pair $clock_balance {
     $input connect $chain_net
     $chain setLocation $x $y
     $chain setPlacementStatus PLACED
-    set_dont_touch [sta::db_to_sta_inst $chain]
     incr count
     estimate_parasitics -placement
+    if {[mean_arrival $pins] - $start > $most} {
+      # One buffer too many: taken out again
+      $input disconnect
+      $input connect $feed
+      odb::dbInst_destroy $chain
+      odb::dbNet_destroy $chain_net
+      incr count -1
+      estimate_parasitics -placement
+      break
+    }
+    set_dont_touch [sta::db_to_sta_inst $chain]
   }
-  puts [format "cts: %s registers at %.3f ns after %d buffers ahead of %s, %s registers at %.3f ns" \
-    $clock [mean_arrival $pins] $count [$node getName] $reference $target]
+  puts [format "cts: %s registers from %.3f to %.3f ns by %d buffers ahead of %s, %s registers at %.3f ns" \
+    $clock $start [mean_arrival $pins] $count [$node getName] $reference $target]
+}
+
+# Partitions' clock pins driven later, where block_clock_delay asks for it: {clock ns} pairs. The
+# tree builder balances a partition's pin with its timing view's latest register, so the partitions'
+# registers come out ahead of the top's (flat timing: 1.99 to 2.24 ns against 2.22 to 2.46 ns for
+# clk_core), and a chain of buffers ahead of each partition's pin moves them by the given delay.
+foreach {clock delay} $block_clock_delay {
+  set buffer_master [$db findMaster [lindex $cts_buffers 0]]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $blocks} {
+      continue
+    }
+    set iterm [$inst findITerm $clock]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "cts: partition [$inst getName] has no connected pin $clock"
+    }
+    set pin [sta::db_to_sta_pin $iterm]
+    estimate_parasitics -placement
+    set start [get_property $pin arrival_max_rise]
+    lassign [iterm_center $iterm] x y
+    set count 0
+    while {[get_property $pin arrival_max_rise] - $start < $delay - 0.05} {
+      if {$count == 10} {
+        error "cts: 10 buffers did not delay [$inst getName]/$clock by $delay ns"
+      }
+      set feed [$iterm getNet]
+      set chain [odb::dbInst_create $block $buffer_master [$inst getName]_${clock}_delay_$count]
+      set chain_net [odb::dbNet_create $block [$inst getName]_${clock}_delay_net_$count]
+      $chain_net setSigType CLOCK
+      [$chain findITerm A] connect $feed
+      [$chain findITerm X] connect $chain_net
+      $iterm disconnect
+      $iterm connect $chain_net
+      $chain setLocation $x $y
+      $chain setPlacementStatus PLACED
+      set_dont_touch [sta::db_to_sta_inst $chain]
+      incr count
+      estimate_parasitics -placement
+    }
+    puts [format "cts: %s/%s from %.3f to %.3f ns by %d buffers" [$inst getName] $clock $start \
+      [get_property $pin arrival_max_rise] $count]
+  }
 }
 
 detailed_placement

@@ -13,6 +13,23 @@ proc read_built_timing {} {
   if {[llength $macro_clock_pins] > 0} {
     set_clock_uncertainty -hold [expr {0.05 + $::macro_hold_margin}] $macro_clock_pins
   }
+  # Registers that capture from the ports of a clock that clock_balance moves at this level. Flat
+  # timing counts those ports' budgets from the clock's mean arrival over both levels, which the move
+  # leaves behind this level's, so these registers keep the move in hand for hold.
+  foreach entry $::clock_balance {
+    lassign $entry clock reference most
+    set port_registers {}
+    foreach endpoint [get_fanout -from [get_ports $::clock_balance_ports] -endpoints_only -flat] {
+      foreach clock_pin [get_pins -of_objects [get_cells -of_objects $endpoint] -filter is_register_clock] {
+        if {$clock in [lmap c [get_property $clock_pin clocks] {get_name $c}]} {
+          lappend port_registers $clock_pin
+        }
+      }
+    }
+    if {[llength $port_registers] > 0} {
+      set_clock_uncertainty -hold [expr {0.05 + $most}] [lsort -unique $port_registers]
+    }
+  }
 }
 
 proc mean_arrival {pins} {

@@ -48,6 +48,9 @@ set macro_clock_advance 0.4
 set macro_clock_reach 600.0
 # Clocks brought to another clock's register arrival: none, the partition's own trees are balanced
 set clock_balance {}
+set clock_balance_ports {}
+# Partitions' clock pins driven later, by clock: none here
+set block_clock_delay {}
 
 # Timing repair after the tree. Slew and load keep a fifth in hand, because sign-off's slow corner
 # takes wire RC about 11% above the nominal rules that the flow extracts with.

@@ -63,8 +63,13 @@ set cts_max_skew 0.1
 set macro_clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set macro_clock_advance 0.4
 set macro_clock_reach 600.0
-# The top's ring registers take its core registers' arrival, for shift mode's one clock source
-set clock_balance {{clk_ring clk_core}}
+# The top's ring registers move 0.3 ns towards its core registers' arrival, for shift mode's one
+# clock source, and the registers behind the ring's input ports keep that much hold in hand
+set clock_balance {{clk_ring clk_core 0.3}}
+set clock_balance_ports {ring_in_* scan_in*}
+# The partitions' clk_core pins are driven 0.2 ns later, so that their registers meet the top's
+# (flat timing put them 0.23 ns ahead)
+set block_clock_delay {clk_core 0.2}
 
 # Timing repair after the tree. Slew and load keep a fifth in hand, because sign-off's slow corner
 # takes wire RC about 11% above the nominal rules that the flow extracts with.
