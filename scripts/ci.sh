@@ -1,30 +1,47 @@
 #!/usr/bin/env bash
 # Continuous integration: model and unit tests, sign-off groups, the layout flow of
 # both levels through detailed routing, early constraint checks, the layout and
-# timing groups of sign-off on the routed levels, equivalence and the four-state run
+# timing groups of sign-off on the routed levels, equivalence and the four-state run.
+# Two lanes run side by side: the layout flow on cores 0-7, the tests and the checks
+# of finished layouts on cores 8-14.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 log_dir=build/ci
+rm -rf "$log_dir"
 mkdir -p "$log_dir"
-passed=0
-failed=0
-failures=()
+results=$log_dir/results
+: > "$results"
 
-# One step: its log goes to build/ci, its tail to the console when it fails
+# One step: its log goes to build/ci, its tail to the console when it fails, its verdict to the
+# results file, and a marker for the steps of the other lane that wait on it
 step () {
   local name=$1
   shift
   local start=$(date +%s)
   if "$@" > "$log_dir/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($(( $(date +%s) - start )) s)"
+    echo "PASS $name ($(( $(date +%s) - start )) s)" | tee -a "$results"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($(( $(date +%s) - start )) s), last lines of $log_dir/$name.log:"
-    tail -25 "$log_dir/$name.log" | sed 's/^/    /'
+    {
+      echo "FAIL $name ($(( $(date +%s) - start )) s), last lines of $log_dir/$name.log:"
+      tail -25 "$log_dir/$name.log" | sed 's/^/    /'
+    } | tee -a "$results"
   fi
+  touch "$log_dir/$name.done"
+}
+
+# Waits for a step of the other lane, whatever its verdict, for 150 minutes at most; the steps
+# after it then run on what is there and fail on what is missing
+after () {
+  local waited=0
+  while [ ! -e "$log_dir/$1.done" ]; do
+    if [ $waited -ge 9000 ]; then
+      echo "FAIL wait_$1 (9000 s): step $1 of the layout lane did not end" | tee -a "$results"
+      return 1
+    fi
+    sleep 10
+    waited=$((waited + 10))
+  done
 }
 
 # Sign-off's own verdict line decides: PARTIAL and OPEN pass, FAIL and ERROR do not
@@ -37,41 +54,59 @@ signoff_group () {
   return $status
 }
 
-# Reference model and unit testbenches
-step model python3 -m pytest -q tests/model
-for unit in front bank ring peak top; do
-  step "unit_$unit" tests/units/$unit/run.sh
-done
+tests_cpus=8-14
+on_tests () {
+  taskset -c $tests_cpus "$@"
+}
 
-# Sign-off: lock, design description, the top-level testbench, its coverage and its mutants, at each level
-step signoff_head signoff_group "$log_dir/so_head" signoff/erne_head.toml --only lock,design,bench,coverage,mutants
-step signoff_top signoff_group "$log_dir/so_top" signoff/erne_top.toml --only lock,design,bench,coverage,mutants
+# Layout lane: each level through detailed routing and GDS, the partition's views between them.
+# The routed levels must show no router violation and no negative slack that tb/pending does not
+# list. Then sign-off's layout and constraint groups on the top: legal placement and macros,
+# supplies on their nets, every net routed, no unconstrained endpoint and no exception that
+# matches nothing; the groups run in two halves side by side.
+layout_groups_a=placement,macros,grid
+layout_groups_b=routing,antenna,constrained,exceptions
+layout_lane () {
+  step flow_head make gds-head views-head check-head CPUS=0-7 THREADS=8
+  step flow_top make gds-top check-top CPUS=0-7 THREADS=8
+  step early_top taskset -c 0-7 signoff run signoff/erne_top.toml --early build/erne_top/4_place.def
+  step routed_top python3 scripts/check_slack.py --hold build/erne_top/reports/6_final_slack.rpt build/erne_top/reports/6_final_shift_slack.rpt
+  step router_drc_top scripts/check_empty.sh build/erne_top/reports/5_route_drc.rpt build/erne_top/reports/5_route_antennas.rpt
+  step layout_top_a taskset -c 0-3 bash -c "$(declare -f signoff_group); signoff_group $log_dir/lay_top_a signoff/erne_top.toml --only $layout_groups_a" &
+  step layout_top_b taskset -c 4-7 bash -c "$(declare -f signoff_group); signoff_group $log_dir/lay_top_b signoff/erne_top.toml --only $layout_groups_b"
+  wait
+}
 
-# Four-state run: no control output unknown after reset
-step four_state scripts/four_state.sh
+# Test lane: reference model, unit testbenches, sign-off's lock, design, bench, coverage and
+# mutant groups at each level, the four-state run; then the partition's routed checks once its
+# layout is done, and both levels' equivalence of their last netlist with the RTL once the top's is
+test_lane () {
+  step model on_tests python3 -m pytest -q tests/model
+  for unit in front bank ring peak top; do
+    step "unit_$unit" on_tests tests/units/$unit/run.sh
+  done
+  step signoff_head on_tests bash -c "$(declare -f signoff_group); signoff_group $log_dir/so_head signoff/erne_head.toml --only lock,design,bench,coverage,mutants"
+  step signoff_top on_tests bash -c "$(declare -f signoff_group); signoff_group $log_dir/so_top signoff/erne_top.toml --only lock,design,bench,coverage,mutants"
+  step four_state on_tests scripts/four_state.sh
+  after flow_head
+  step early_head on_tests signoff run signoff/erne_head.toml --early build/erne_head/4_place.def
+  step routed_head python3 scripts/check_slack.py --hold build/erne_head/reports/6_final_slack.rpt build/erne_head/reports/6_final_shift_slack.rpt
+  step router_drc_head scripts/check_empty.sh build/erne_head/reports/5_route_drc.rpt build/erne_head/reports/5_route_antennas.rpt
+  step layout_head on_tests bash -c "$(declare -f signoff_group); signoff_group $log_dir/lay_head signoff/erne_head.toml --only placement,macros,grid,routing,antenna,constrained,exceptions"
+  # Equivalence runs make, which must not run beside the layout lane's make on the same stage files
+  after flow_top
+  step equivalence_head make equivalence-head EQ_STAGE=6_final CPUS=$tests_cpus THREADS=7
+  step equivalence_top make equivalence-top EQ_STAGE=6_final CPUS=$tests_cpus THREADS=7
+}
 
-# Layout flow at full size: each level through detailed routing and GDS, the partition's views
-# between them. The routed levels must show no router violation and no negative slack that
-# tb/pending does not list.
-step flow_head make gds-head views-head check-head
-step early_head signoff run signoff/erne_head.toml --early build/erne_head/4_place.def
-step routed_head python3 scripts/check_slack.py --hold build/erne_head/reports/6_final_slack.rpt build/erne_head/reports/6_final_shift_slack.rpt
-step router_drc_head scripts/check_empty.sh build/erne_head/reports/5_route_drc.rpt build/erne_head/reports/5_route_antennas.rpt
-step flow_top make gds-top check-top
-step early_top signoff run signoff/erne_top.toml --early build/erne_top/4_place.def
-step routed_top python3 scripts/check_slack.py --hold build/erne_top/reports/6_final_slack.rpt build/erne_top/reports/6_final_shift_slack.rpt
-step router_drc_top scripts/check_empty.sh build/erne_top/reports/5_route_drc.rpt build/erne_top/reports/5_route_antennas.rpt
+layout_lane &
+layout_pid=$!
+test_lane
+wait $layout_pid
 
-# Sign-off's layout and constraint groups on the routed levels: legal placement and macros, supplies
-# on their nets, every net routed, no unconstrained endpoint and no exception that matches nothing
-layout_groups=placement,macros,grid,routing,antenna,constrained,exceptions
-step layout_head signoff_group "$log_dir/lay_head" signoff/erne_head.toml --only $layout_groups
-step layout_top signoff_group "$log_dir/lay_top" signoff/erne_top.toml --only $layout_groups
-
-# Equivalence of each level's last netlist with its RTL
-step equivalence_head make equivalence-head EQ_STAGE=6_final
-step equivalence_top make equivalence-top EQ_STAGE=6_final
-
+passed=$(grep -c '^PASS ' "$results")
+failed=$(grep -c '^FAIL ' "$results")
+failures=($(sed -n 's/^FAIL \([^ ]*\) .*/\1/p' "$results"))
 echo "ci: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
