@@ -33,6 +33,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_design_test_pins
+protect_block_inputs
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -62,6 +63,7 @@ if {$route_repair_design} {
   repair_design_test_pins
 }
 repair_timing -hold -hold_margin $hold_margin
+protect_block_inputs
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $results/reports/5_route_drc.rpt \

@@ -18,6 +18,7 @@ report_stage 5_3_shift_before
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
+protect_block_inputs
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $results/reports/5_route_drc.rpt \

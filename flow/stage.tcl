@@ -86,3 +86,47 @@ proc report_stage {name} {
   report_design_area > $reports/${name}_area.rpt
   report_macro_clocks $name
 }
+
+# A diode beside every input pin of a partition whose net has none yet. The partition's abstract
+# gives its pins' gate area, but the router's antenna check passed a net into a partition's scan_en
+# that sign-off read at a ratio of 455 against 200 on Metal4, so the top does not rely on it. Run
+# inside an incremental global route, ahead of detailed placement, and again after any repair that
+# can split such a net.
+set ::block_diode_count 0
+proc protect_block_inputs {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::antenna_diode]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::blocks} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set guarded 0
+      foreach other [$net getITerms] {
+        if {[[$other getInst] getMaster] eq $master} {
+          set guarded 1
+          break
+        }
+      }
+      if {$guarded} {
+        continue
+      }
+      set box [$iterm getBBox]
+      while {[$block findInst block_input_diode_$::block_diode_count] ne "NULL"} {
+        incr ::block_diode_count
+      }
+      set diode [odb::dbInst_create $block $master block_input_diode_$::block_diode_count]
+      [$diode findITerm A] connect $net
+      $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      $diode setPlacementStatus PLACED
+      incr added
+    }
+  }
+  global_connect
+  puts "protect_block_inputs: $added diodes added"
+}
