@@ -346,6 +346,9 @@ put their Metal2 pins and Metal4 supply pins against the layers' directions.
 Channels of 15 um along the west and east edges hold the buffers of the head
 ports and of the partitions' scan ports. The pass-through's three stages stand
 in regions of 70 um at the north end, the middle and the south end of the spine.
+Each list's read register stands in the two rows under the list, each bit below
+its own data pin, so that the list's read path stays short however far its loads
+lie.
 
 .. list-table::
    :header-rows: 1
@@ -449,8 +452,21 @@ the peak engine. ``clk_ring`` has a small tree of its own. At the top,
 ``clk_core`` reaches the four partitions' clock pins, the top's flops and the
 lists. The top's tree allows for the insertion delay that the partition's
 timing view gives, so that the ``pk_*`` registers on both sides see the clock
-within the skew of a flop-to-flop path. ``clk_pt`` runs along the spine to the
+within the skew of a flop-to-flop path. The tree builder balances each
+partition's pin against the view's latest register, which left the partitions'
+registers about 0.23 ns ahead of the top's, so a buffer ahead of each
+partition's ``clk_core`` pin moves them 0.2 ns later. ``clk_pt`` runs along the spine to the
 pass-through stages and is never gated.
+
+In shift mode one source drives every clock, so the paths between two clocks
+are timed there with both trees' insertion delays. The top's ring registers sit
+about 1.1 ns ahead of its core registers, and the hold cells that the
+ring-to-core crossing then needs in shift mode come out of its func-mode bound
+of one core period. A chain of buffers ahead of the top's ring registers moves
+them 0.3 ns towards the core registers, as far as the 0.35 ns that one clock
+may spread over both levels allows, and the registers behind the ring's input
+ports keep those 0.3 ns in hand for hold, since the ports' budgets count from
+the ring's mean arrival over both levels.
 
 The project's clock check holds each routed level to these figures at both
 corners: the registers of one clock see it within 0.25 ns of each other and

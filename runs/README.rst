@@ -176,3 +176,47 @@ routed runs the routed one.
      - 0
      - 536,681 placed (57.8%)
      - route_top.rst, signoff_top.rst
+   * - merge unit's entry register, read registers under their lists, test pins' slew
+     - erne_top
+     - 599e34d
+     - GDS, sign-off's slack, electrical and clocks groups
+     - 0 (+0.356)
+     - 0
+     - +0.125
+     - 0
+     - 0
+     - about 539,000
+     - route_top.rst (run 18)
+   * - kit's via resistance, scan_mode slew
+     - erne_head
+     - 794af3f
+     - GDS and views, whole sign-off (SIGNOFF PASS)
+     - 0 (+0.545; sign-off +0.340 in shift mode)
+     - 0
+     - +0.118 (sign-off +0.145)
+     - 0
+     - 0
+     - 510,605 (62.3%)
+     - signoff_head.rst
+   * - ring registers at the core registers' arrival
+     - erne_top
+     - 794af3f
+     - GDS, whole sign-off (SIGNOFF PASS), flat timing
+     - 0 (+0.267; sign-off +0.269)
+     - 0
+     - +0.109 (sign-off +0.129)
+     - 0
+     - 0
+     - about 539,000
+     - route_top.rst (run 20), signoff_top.rst
+   * - ring registers moved 0.3 ns, partitions' core pins 0.2 ns later
+     - erne_top
+     - ca37bf8
+     - GDS, flat timing, whole sign-off (antenna failed)
+     - 0 (+0.034)
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 538,735 placed (58.0%)
+     - route_top.rst (run 22), signoff_top.rst

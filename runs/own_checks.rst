@@ -333,3 +333,43 @@ clock reaches a register``).
 Not checked by these: the SRAMs' and the partitions' internal clock pins are
 reported apart and only the SRAMs' lead is judged; the flat run uses the flow's
 nominal extraction, not sign-off's corner scaling.
+
+Figures on the final layouts (commit 1497394)
+---------------------------------------------
+
+Every own check ran on the layouts of commit 1497394 (top DEF sha256
+67c49010..., partition 60d6541a...): ``make flat-timing clock-reports
+scan-shift-head scan-shift-top equivalence-head equivalence-top
+EQ_STAGE=6_final`` on seven threads in a copy of the working tree of that
+commit, and ``make ir-sum`` on the folders of the two whole sign-off runs.
+Outputs, in short::
+
+    PASS flat flat_func_slow: setup slack +0.342 ns
+    PASS flat flat_func_fast: hold slack +0.102 ns
+    PASS flat flat_shift_slow: setup slack +4.696 ns
+    PASS flat flat_shift_fast: hold slack +0.102 ns
+    PASS ...flat_func_slow_clocks.rpt: clk_core at slow, 25527 registers, skew 0.296 ns, at most 0.350
+    PASS ...flat_func_slow_clocks.rpt: clk_ring at slow, 544 registers, skew 0.287 ns, at most 0.350
+    PASS ...flat_func_slow_clocks.rpt: clk_pt at slow, 578 registers, skew 0.083 ns, at most 0.350
+    FAIL build/erne_head/reports/6_final_clocks_slow.rpt: clk_core at slow, 5153 registers, skew 0.251 ns, at most 0.250
+    PASS build/erne_top/reports/6_final_clocks_slow.rpt: clk_core at slow, 4915 registers, skew 0.216 ns, at most 0.250
+    PASS ...6_final_macro_clocks.rpt: g_bank[0..3] clocked 0.356 to 0.458 ns ahead of their read-data flops
+    PASS ...6_final_macro_clocks.rpt: peak list 0.484 ns, plane list 0.340 ns ahead
+    SCAN-SHIFT PASS: 11 chains, 1096 cycles        (partition)
+    SCAN-SHIFT PASS: 55 chains, 1220 cycles        (top with four partitions)
+    Verdict: EQUIVALENT (exit 0)                   (partition and top, routed netlists)
+    PASS VDD partition 0.348 mV + top 0.282 mV = 0.630 mV, 0.0525% of the supply, at most 3.0%
+    PASS VSS partition 0.300 mV + top 0.205 mV = 0.505 mV, 0.0421% of the supply, at most 3.0%
+
+One check fails: the partition's clk_core spreads over 0.251 ns at the slow
+corner, 1 ps over the plan's 0.25 ns. The spread grew from 0.120 ns when the
+flow began to read the kit's via resistance (runs/route_top.rst, run 19), which
+changed the partition's tree. Sign-off's clocks check passes on that layout,
+and flat hold is met (+0.102 ns), so the spread costs no hold; the miss stands
+in tb/pending as erne_head_clocks_slow_skew, and ``make clock-reports`` and
+``make signoff`` fail on it until the partition's tree is rebuilt.
+
+The utilization figures of this layout (``make check-head check-top``):
+partition 510,605 um2 of cells on 819,829 um2 of rows (62.3%), top 538,735 um2
+on 928,262 um2 (58.0%), die 2,581,155 um2 of cells on 4,443,684 um2 of die less
+its 18 macros (58.1%).

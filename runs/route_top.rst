@@ -124,11 +124,89 @@ TopMetal1) read 0.55 ns of slew in the flow's timing and 1.72 ns in sign-off's.
 We did not find the cause of that gap in this pass. Cutting every wire at 600
 um narrowed it but did not close it.
 
+After the merge unit's entry register
+-------------------------------------
+
+The layout of commit eecb3c9 missed setup by 0.117 ns at sign-off on the plane
+list's read register into the merge multipliers, and slew at 24 pins. Commit
+dfbf3fb reads each list entry a slot ahead and passes it through a second
+register (``entry_q``) before the multipliers, with the ports' cycle timing
+unchanged. These runs took the top from there to a layout that sign-off
+passes. Each was ``make gds-top`` on eight threads from the stage that
+changed; the whole route stage took two to four minutes, except run 19.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Overflow (tracks)
+     - Notes
+   * - 16
+     - entry register (commit dfbf3fb); each list's read register fenced in three rows under its list
+     - 883 (global route stopped)
+     - the fence pushed about 300 cells into the west edge channel (837 cells there against 507); 130 nets then had to cross 72 tracks beside partition 1
+   * - 17
+     - read registers fixed under their data pins (no fence); slew pass with ``scan_mode``'s case analysis lifted too
+     - 0
+     - -1.521 ns at global route, under the floor: after setup repair the lifted slew pass cut 57 long wires with single-strength buffers, among them the normalizer's read enable into the peak list
+   * - 18
+     - lifted slew pass without length cuts (commit 599e34d)
+     - 0
+     - flow setup +0.356 ns, hold +0.125 ns; sign-off's slack group passed, one slew pin over (1.062 ns on a 1.2 mm net, flow 0.49 ns)
+   * - 19
+     - each cut layer's resistance from the kit's LEF (20 ohms a via, the platform had 2); slew and load repaired again after detailed routing
+     - 0
+     - that net's resistance read 3,821 ohms in the flow against 3,849 at sign-off (941 before); the second detailed route took 23 minutes and left 8 shorts for the shift stage's route to close; setup -0.131 ns on the ring-to-core crossing, behind 1.3 ns of shift-mode hold cells
+   * - 20
+     - top's ring registers brought to its core registers' arrival, seven buffers (commit 794af3f)
+     - 0
+     - flow setup +0.267 ns, hold +0.109 ns; whole sign-off SIGNOFF PASS (runs/signoff_top.rst); flat timing failed hold at the ring's input ports (-0.397 ns) and the flat spread of clk_ring (0.958 ns)
+   * - 21
+     - ring registers moved by at most 0.3 ns (two buffers); registers behind the ring's input ports keep 0.3 ns of hold in hand
+     - 0
+     - flow setup +0.528 ns, hold +0.111 ns; flat hold +0.111 ns, clk_ring flat spread 0.291 ns; clk_core flat spread 0.413 ns (partitions' registers 1.99 to 2.24 ns, the top's 2.22 to 2.46 ns)
+   * - 22
+     - partitions' clk_core pins driven 0.2 ns later, one buffer each
+     - 0
+     - flow setup +0.034 ns (the normalizer's read enable into the peak list), hold +0.108 ns; flat spreads clk_core 0.291 ns, clk_ring 0.297 ns; sign-off failed antenna (partition 1's scan_en net, ratio 455 against 200) and setup (-0.059 ns on the same normalizer path)
+   * - 23
+     - a diode beside every partition input whose net has none, after each repair (commit 1497394)
+     - 0
+     - 641 diodes; flow setup +0.342 ns, hold +0.109 ns; flat setup +0.342 ns, hold +0.102 ns; whole sign-off SIGNOFF PASS, setup +0.457 ns, hold +0.128 ns
+
+Why the flow's slews were low
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two causes, both now closed. Func mode holds ``scan_en`` and ``scan_mode``
+at 0, and the timer gives a constant net no slew, so no repair saw the 1.65 ns
+slews on ``scan_mode``'s long nets that sign-off reported; the slew pass after
+setup repair now lifts both pins' case analysis. And the router platform's wire
+values give each via 2 ohms, where the kit's technology LEF gives 20: on the
+routed top's long nets, which change layers every few tracks, the flow read a
+quarter of sign-off's resistance. The flow now takes each cut layer's
+resistance from the LEF (flow/load.tcl).
+
+Clocking the ring at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In shift mode one source drives every clock, so the ring-to-core crossing is
+timed for hold there with both trees' insertion delays. The top's ring
+registers stood 1.1 ns before its core registers, and the hold cells that the
+shift stage put on the crossing's capture register broke its func-mode bound
+of one core period. Moving the ring registers all the way to the core
+registers closed that but left them 0.95 ns after the partitions' ring
+registers; flat timing then counted the ring ports' budgets from a mean that
+lay well ahead of the top's ring registers. The move is therefore bounded at
+0.3 ns, within the 0.35 ns that the plan allows one clock over both levels,
+and the registers behind the ring's input ports keep that 0.3 ns in hand for
+hold in the flow.
+
 Result
 ------
 
-The layout of commit eecb3c9 (``make gds-head views-head gds-top``, seven
-threads; the partition's layout is that of f9c35a2):
+The layout of commit 1497394 (``make gds-head views-head gds-top``, eight
+threads; a CI run on a clean worktree rebuilt both DEFs bit for bit):
 
 .. list-table::
    :header-rows: 1
@@ -136,27 +214,31 @@ threads; the partition's layout is that of f9c35a2):
    * - Figure
      - erne_top
      - erne_head
+   * - DEF sha256
+     - 67c49010...
+     - 60d6541a...
    * - global route overflow
-     - 0 tracks, wire 3.49 m
+     - 0 tracks
      - 0
    * - detailed route
      - 0 violations, 0 antenna violations
      - 0 violations, 0 antenna violations
    * - func setup / hold (flow's extraction)
-     - -0.163 ns / +0.108 ns
-     - +0.361 ns / +0.121 ns
-   * - shift hold before and after the shift stage
-     - -0.346 ns / +0.108 ns (24 hold cells)
-     - +0.121 ns (3 hold cells)
-   * - sign-off's slack and electrical groups
-     - setup -0.117 ns (12 endpoints), hold +0.144 ns, 24 slew misses (worst 1.647 ns)
-     - see runs/signoff_head.rst
+     - +0.342 ns / +0.109 ns
+     - +0.545 ns / +0.118 ns
+   * - shift setup / hold (flow's extraction)
+     - +19.5 ns / +0.109 ns
+     - +0.234 ns / +0.118 ns
+   * - sign-off, whole run
+     - SIGNOFF PASS, setup +0.457 ns, hold +0.128 ns (runs/signoff_top.rst)
+     - SIGNOFF PASS, setup +0.340 ns, hold +0.145 ns (runs/signoff_head.rst)
+   * - standard cells placed, utilization
+     - 538,735 um2 on 928,262 um2, 58.0%
+     - 510,605 um2 on 819,829 um2, 62.3%
    * - die
-     - 3,070.08 x 2,279.34 um (6.998 mm2)
-     -
+     - 3,070.08 x 2,279.34 um (6.998 mm2), 58.1% over both levels
+     - 1,391.04 x 1,047.06 um
 
-The top's setup misses are the plane list's read register into the merge
-unit's multipliers, which take the register's output in the same cycle. A
-register stage there is an RTL change that these runs call for; it is listed
-in tb/pending with the slew misses. The whole sign-off of this layout is in
-runs/signoff_top.rst.
+The first layout's result, for comparison (commit eecb3c9): flow setup
+-0.163 ns and hold +0.108 ns at the top, sign-off setup -0.117 ns at 12
+endpoints and 24 slew misses (runs/signoff_top.rst).

@@ -74,3 +74,30 @@ alone 18) and ended::
 Sign-off's own figures: setup +0.505 ns (shift mode, slow corner) and hold
 +0.107 ns (fast corner), 538,311 um2 of cells, 42.5 mW. Its ``record`` check
 found every main figure within 2% of runs/signoff.csv.
+
+Whole run on the layout with the kit's via resistance
+-----------------------------------------------------
+
+The flow now reads each cut layer's resistance from the kit's technology LEF
+(20 ohms a via on Via1 to Via4) in place of the router platform's tenth of it,
+and its slew pass after setup repair also lifts ``scan_mode``'s case analysis
+(runs/route_top.rst). The partition's layout moved with both: flow setup
++0.545 ns, hold +0.118 ns, shift setup +0.234 ns, no router or antenna
+violation (DEF sha256 60d6541a..., built at commit 794af3f and unchanged
+through commit 1497394, whose CI rebuilt it bit for bit). ``signoff run
+signoff/erne_head.toml --record`` ran whole on it (seven cores, about 28 minutes) and ended::
+
+    PASS  slack        42 of 42 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: synth_cells=20861 die_area_um2=1.4565e+06 cell_area_um2=5.3925e+05
+    power_mw=42.296 setup_slack_ns=0.33998 hold_slack_ns=0.14458
+    SIGNOFF PASS erne_head: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Sign-off's setup figure (+0.340 ns) is the shift mode's at the slow corner;
+func mode has more. With ``--record`` the run rewrote the partition's row of
+runs/signoff.csv and so compared nothing; the next run compares against it.

@@ -1,6 +1,71 @@
 Whole sign-off of the routed top
 ================================
 
+Final run: layout of commit 1497394
+-----------------------------------
+
+``signoff run signoff/erne_top.toml --record`` ran whole (eight cores, about
+40 minutes, DRC the last 15) on the top built with ``make gds-head views-head
+gds-top`` at commit 1497394 (top DEF sha256 67c49010..., partition DEF
+60d6541a...), after the partition's whole run on the same partition GDS had
+passed (runs/signoff_head.rst). A CI run on a clean worktree of the same
+commit rebuilt both DEFs bit for bit. The run ended::
+
+    PASS  antenna      1 of 1 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        48 of 48 items passed
+    PASS  clocks       22 of 22 items passed
+    PASS  crossings    10 of 10 items passed
+    PASS  lvs          12 of 12 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  levels       1 of 1 items passed
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: synth_cells=18592 die_area_um2=6.9978e+06 cell_area_um2=6.0614e+05
+    power_mw=188.12 period_ns=7.8125 setup_slack_ns=0.45743 hold_slack_ns=0.12819
+    SIGNOFF PASS erne_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The other passing checks are lock, design, size, structure, placement, grid,
+equiv, parasitics, corners, coverage, bench, power, macros, routing, IR,
+gatesim, exceptions, constrained, sdc, rtl and goals. With ``--record`` the
+run rewrote the top's row of runs/signoff.csv, so ``record`` compared nothing.
+
+Not checked: the SRAMs' and the partitions' insides in DRC and LVS (the
+partition's in its own run), and metal density. The IR check feeds the top's
+TopMetal2 pins as ideal supplies.
+
+How the top got there
+---------------------
+
+The first whole runs, on the layout of commit eecb3c9 (below), failed setup by
+0.117 ns and slew at 24 pins. The RTL change of commit dfbf3fb and the flow
+changes recorded in runs/route_top.rst (runs 16 to 23) followed. Three more
+whole runs decided something:
+
+- Layout of commit 794af3f (run 20, the ring registers brought all the way to
+  the core registers' arrival): SIGNOFF PASS, 30 checks, setup +0.269 ns, hold
+  +0.129 ns. The project's flat timing then failed hold at the ring's input
+  ports by 0.397 ns and the plan's flat clock spread for clk_ring (0.958 ns),
+  so that layout was not kept.
+- Layout of commit ca37bf8 (run 22, the ring's move bounded at 0.3 ns, the
+  partitions' core pins 0.2 ns later): stopped after ``slack``, with two
+  failures::
+
+      FAIL  antenna      fail nets: 1 nets break an antenna rule: net11585 on Metal4
+                         at g_head[1].u_head/scan_en (ratio 454.55, at most 200.00)
+      FAIL  slack        fail setup/func/slow_1p08V_125C: -0.058686 ns (at least 0),
+                         u_core.u_normalizer.counts[7]$_DFFE_PP0P_/Q to
+                         u_core.u_peak_collect.u_peak_list.u_macro/A_DIN[0]
+
+  The router's own antenna check had passed that net, which the slew pass had
+  made new. Commit 1497394 puts a diode beside every partition input whose net
+  has none. The normalizer's path into the peak list read +0.034 ns in the
+  flow; in the final layout it is no longer among the flow's worst paths.
+- Layout of commit 1497394: the final run above.
+
+First runs: layout of commit eecb3c9
+------------------------------------
+
 ``signoff run signoff/erne_top.toml`` ran whole on the top built with ``make
 gds-head views-head gds-top`` at commit eecb3c9, after the partition's own
 whole run on the same partition GDS had passed (runs/signoff_head.rst). The
@@ -28,7 +93,7 @@ tb/pending, ended::
     power_mw=188.72 setup_slack_ns=-0.11731 hold_slack_ns=0.14394
 
 Misses
-------
+~~~~~~
 
 ``slack``: setup -0.117 ns at the slow corner in func mode, at 12 of 11,946
 endpoints, by 0.554 ns in all::
@@ -50,7 +115,7 @@ same nets, so its repair does not act on them (runs/route_top.rst).
 Both stand in tb/pending with their figures.
 
 What passed
------------
+~~~~~~~~~~~
 
 Every other check passed: lock, design, size, placement, structure, grid,
 antenna, equiv, bench, macros, coverage, crossings, gatesim, parasitics,
@@ -63,7 +128,7 @@ flat timing of both levels' netlists is the project's own check
 (runs/own_checks.rst).
 
 Not checked
------------
+~~~~~~~~~~~
 
 The SRAMs' and the partitions' insides in DRC and LVS (checked in the
 partition's own run for the partition), and metal density. The second run

@@ -14,51 +14,47 @@ them out on a 64-bit AXI4-Stream. The design is built on IHP SG13G2 at 128 MHz.
 The routed top, with the four partitions as abstracts around the spine and the
 lists at the band's ends, is in [doc/layout_erne_top.png](doc/layout_erne_top.png).
 
-**Status: not signed off.** The partition `erne_head` gives SIGNOFF
-PASS in a whole sign-off run on the layout of commit f9c35a2
-(`runs/signoff_head.rst`). The top `erne_top` is routed to GDS with no
-global-route overflow and no router violation, and its whole sign-off run
-(layout of commit eecb3c9, `runs/signoff_top.rst`) ends SIGNOFF OPEN: DRC,
-LVS, IR, power, routing, coverage, mutants, gate-level simulation and 20 more
-checks pass, and setup misses by 0.117 ns on the plane list's read into the
-merge multipliers and the slew limit at 24 pins. Both misses stand in
-`tb/pending` with their figures. Known
-misses of the testbench stand there too.
+**Status: both levels signed off.** On the layouts of commit 1497394
+(`make gds-head views-head gds-top`), the whole sign-off runs end SIGNOFF PASS
+at the partition `erne_head` (29 checks, `runs/signoff_head.rst`) and at the
+top `erne_top` (30 checks, `runs/signoff_top.rst`). The project's own checks
+pass on the same layouts except one: the partition's `clk_core` spreads over
+0.251 ns at the slow corner against the plan's 0.25 ns (listed in
+`tb/pending`; sign-off's clocks check and flat hold pass). Known misses of the
+testbench stand in `tb/pending` too.
 
-**RTL not frozen yet.** The last RTL change is commit 6dbdda6. The first full
-pass through every stage to GDS found its other faults in the floorplan, the
-constraints and the flow, but the top's sign-off asks for one RTL change: a
-register stage between the plane list's read register and the merge unit's
-multipliers, whose paths miss setup (`runs/route_top.rst`). The RTL is frozen
-once that change has passed the same runs.
+**RTL frozen at commit dfbf3fb.** That commit made the last RTL change, which
+the top's first whole sign-off asked for: the merge unit reads each plane-list
+entry a slot ahead and passes it through a second register before its
+multipliers (`runs/signoff_top.rst`). No later run asked for another. A later
+RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from the layouts of commit f9c35a2 (`make gds-head views-head
-gds-top`) and the whole sign-off runs on them (`runs/signoff_head.rst`,
-`runs/signoff_top.rst`). Flat timing, clock, scan and IR figures come from the
-project's own checks on the same layouts (`runs/own_checks.rst`,
-`runs/scan_shift.rst`, `runs/route_top.rst`). The testbench figures are
-sign-off's bench figures.
+Figures come from the layouts of commit 1497394 and the whole sign-off runs on
+them (partition: layout DEF sha256 60d6541a, unchanged since commit 794af3f;
+top: DEF sha256 67c49010). Flat timing, clock, scan and IR figures come from
+the project's own checks on the same layouts (`runs/own_checks.rst`). The
+testbench figures are sign-off's bench figures.
 
 | Target | Requirement | Measured | Status |
 |---|---|---|---|
-| Core clock, partition | 128 MHz at slow 1.08 V 125 C with 5% OCV | sign-off: setup +0.505 ns, hold +0.107 ns, both modes, all corners | met |
-| Core and pass-through clocks, top | 128 and 150 MHz | sign-off: setup -0.117 ns at 12 endpoints (plane list read into the merge multipliers), hold +0.144 ns; flow -0.163 ns; listed in `tb/pending` | open |
-| Flat timing across both levels | no negative slack | func: setup -0.163 ns (the same top paths), hold +0.125 ns; shift: setup +4.875 ns, hold +0.125 ns | open (listed) |
+| Core clock, partition | 128 MHz at slow 1.08 V 125 C with 5% OCV | sign-off: setup +0.340 ns (shift mode; func more), hold +0.145 ns, all corners | met |
+| Core and pass-through clocks, top | 128 and 150 MHz | sign-off: setup +0.457 ns, hold +0.128 ns, both modes, all corners | met |
+| Flat timing across both levels | no negative slack | func: setup +0.342 ns, hold +0.102 ns; shift: setup +4.696 ns, hold +0.102 ns | met |
 | Line throughput | 1,920 pixels with 140 split pairs in 1,100 cycles | 1,100 (`bench_max_line_cycles`) | met |
 | Frame end | at most 20,000 cycles | 15,592 (`bench_max_frame_end_cycles`) | met |
 | Top frame work | within 20,000 cycles (plan) | 16,903 at least (bench `frame_end`), 18,356 by a unit test with a full list | met |
-| Partition utilization | 62% | 62.2% placed (510,253 um2 on 819,829 um2) | met |
-| Top utilization | near 45% (plan) | 57.8% placed (536,681 um2 on 928,262 um2) | over the plan, routes clean |
-| Die utilization | near 57% (plan) | 58.0% (both levels' cells over the die less its 18 macros) | met |
+| Partition utilization | 62% | 62.3% placed (510,605 um2 on 819,829 um2) | met |
+| Top utilization | near 45% (plan) | 58.0% placed (538,735 um2 on 928,262 um2) | over the plan, routes clean |
+| Die utilization | near 57% (plan) | 58.1% (both levels' cells over the die less its 18 macros) | met |
 | Outline | within 7 mm2 | 3,070.08 x 2,279.34 um = 6.998 mm2 | met |
 | Partition outline | about 1,390 x 1,060 um | 1,391.04 x 1,047.06 um | met |
 | Plain channels | at most 40 um | 5 um and 15 um (`check_floorplan.py`) | met |
 | Cells | about 137,000 placed | about 103,000 after synthesis, `LANES` = 2 (specification, Size) | planned size corrected |
-| Scan chains | at most 600 flops, one domain each | partition 10 x 515 to 516 (core), 1 x 112 (ring); top 9 x 539 (core), 1 x 578 (pass-through), 1 x 96 (ring); all shifted in simulation | met |
-| Clock trees | registers within 0.25 ns, banks 0.3 to 0.5 ns early | partition 0.120 ns, top 0.238 ns, flat 0.301 ns (limit 0.35); banks 0.329 to 0.471 ns early, lists 0.471 and 0.185 ns | met |
-| Static IR drop | 3% per rail, 2.0% partition and 1.0% top | sum at the partitions' pins: VDD 0.069%, VSS 0.053% (partition 0.046% and 0.036%, top 0.024% and 0.017%; top worst 0.144%), ideal supplies on the top-metal pins | met |
+| Scan chains | at most 600 flops, one domain each | partition 10 x 515 to 516 (core), 1 x 112 (ring); top 9 x 539 (core), 1 x 578 (pass-through), 1 x 96 (ring); all 55 chains shifted in simulation | met |
+| Clock trees | registers within 0.25 ns at a level and 0.35 ns flat, banks 0.3 to 0.5 ns early | top 0.216 ns, flat 0.296 ns (clk_core), 0.287 ns (clk_ring); banks 0.356 to 0.458 ns early, lists 0.484 and 0.340 ns; partition 0.251 ns | partition 1 ps over (listed) |
+| Static IR drop | 3% per rail, 2.0% partition and 1.0% top | sum at the partitions' pins: VDD 0.053%, VSS 0.042% (partition 0.029% and 0.025%, top 0.024% and 0.017%; top worst 0.120%), ideal supplies on the top-metal pins | met |
 | DRC, LVS, antennas | none | both levels: the kit's DRC deck and LVS pass in sign-off, router DRC 0, antennas 0; metal density not checked | met |
 | Mutants, coverage, gate-level simulation | sign-off's bars | both levels pass `mutants`, `coverage` and `gatesim` in their whole runs; two top mutants cannot be seen at any port (`tb/pending`) | met |
 
@@ -97,7 +93,11 @@ both modes against `tb/pending`, router DRC and antennas), `signoff run
 --early` on each placed DEF, sign-off's layout and constraint groups
 (placement, macros, grid, routing, antenna, constrained, exceptions) on both
 routed levels, and the equivalence check of each level's routed netlist
-against its RTL. It ends with a line `N passed, N failed`. `make signoff`
+against its RTL. It runs in two lanes side by side, the layout flow on cores
+0 to 7 and the tests on cores 8 to 14, and ends with a line `N passed, N
+failed`. A run on a clean worktree of commit 1497394 with an empty HOME
+ended `22 passed, 0 failed` in 38 minutes, while a whole sign-off run shared
+the machine for part of it. `make signoff`
 rebuilds both levels, runs the whole sign-off at each, and then the project's
 own checks: routed slack, flat timing across both levels at both corners in
 both modes (`flow/flat_timing.tcl`), clock insertion and skew
