@@ -63,9 +63,10 @@ on_tests () {
 # The routed levels must show no router violation and no negative slack that tb/pending does not
 # list. Then sign-off's layout and constraint groups on the top: legal placement and macros,
 # supplies on their nets, every net routed, no unconstrained endpoint and no exception that
-# matches nothing; the groups run in two halves side by side.
-layout_groups_a=placement,macros,grid
-layout_groups_b=routing,antenna,constrained,exceptions
+# matches nothing; the groups run in two halves side by side, the routing check (about 9 minutes
+# on four cores) in one and the timing groups (about as long) in the other.
+layout_groups_a=placement,macros,grid,routing
+layout_groups_b=antenna,constrained,exceptions
 layout_lane () {
   step flow_head make gds-head views-head check-head CPUS=0-7 THREADS=8
   step flow_top make gds-top check-top CPUS=0-7 THREADS=8
