@@ -134,3 +134,22 @@ The SRAMs' and the partitions' insides in DRC and LVS (checked in the
 partition's own run for the partition), and metal density. The second run
 wrote the top's figures into runs/signoff.csv, so its own ``record`` check
 compared nothing; the next run compares against them.
+
+make signoff on a clean checkout
+--------------------------------
+
+``make signoff`` ran end to end on a clean worktree of commit c0a8d78, whose
+build folder held the CI build of commit 1497394 (the same flow and RTL, both
+DEFs as above), in 80 minutes on cores 0 to 10. Both whole runs passed, the
+top's now comparing its figures with runs/signoff.csv::
+
+    SIGNOFF PASS erne_head: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS erne_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+``lock`` was not applicable in that worktree; in the project it passes (2 of 2
+items) and CI runs it. Routed slack, flat timing, scan shift, IR sum and
+equivalence passed; the target failed on the one listed miss::
+
+    FAIL build/erne_head/reports/6_final_clocks_slow.rpt: clk_core at slow, 5153 registers, skew 0.251 ns, at most 0.250
+    make: *** [Makefile:235: signoff] Error 1
