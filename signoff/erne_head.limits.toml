@@ -30,6 +30,11 @@ modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 1.5]
 
+# Outline at the RTL freeze: 1,391.04 x 1,047.06 um, where the placed cells fill 62.3% of the rows
+[[goal]]
+figure = "die_area_um2"
+max = 1457000
+
 # A 1,920-pixel line with up to 140 split pairs in 1,100 cycles (FIGURE line_cycles)
 [[goal]]
 figure = "bench_max_line_cycles"
