@@ -336,6 +336,118 @@ foreach {clock delay} $block_clock_delay {
   }
 }
 
+# Register spread, where clock_spread_limit asks for it: {clock ns} pairs. The tree builder left the
+# partition's west branch, which reaches the head stream's skid buffer over long wires from buf_4
+# cells, 0.15 ns behind the rest (0.251 ns of spread routed at the slow corner). One size step at a
+# time on the latest register's path (up) or the earliest one's (down), whichever lowers the spread
+# most, until it is within the limit.
+proc clock_register_pins {clock} {
+  set pins {}
+  foreach pin [get_pins -hierarchical -filter is_register_clock *] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match RM_IHPSG13_* $master] || $master in $::blocks} {
+      continue
+    }
+    foreach pin_clock [get_property $pin clocks] {
+      if {[get_name $pin_clock] eq $clock} {
+        lappend pins $pin
+        break
+      }
+    }
+  }
+  return $pins
+}
+
+proc arrival_extremes {pins} {
+  set early ""
+  set late ""
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$early eq "" || $arrival < [lindex $early 0]} {
+      set early [list $arrival $pin]
+    }
+    if {$late eq "" || $arrival > [lindex $late 0]} {
+      set late [list $arrival $pin]
+    }
+  }
+  return [list $early $late]
+}
+
+proc tree_path {pin} {
+  set path {}
+  set iterm [sta::sta_to_db_pin $pin]
+  while {1} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] ni $::cts_buffers || [$inst isDoNotTouch]} {
+      if {[[$inst getMaster] getName] ne $::clock_gate_cell} {
+        break
+      }
+      set iterm [$inst findITerm CLK]
+      continue
+    }
+    lappend path $inst
+    set iterm [$inst findITerm A]
+  }
+  return $path
+}
+
+proc limit_clock_spread {clock limit} {
+  set db [ord::get_db]
+  set pins [clock_register_pins $clock]
+  set steps 0
+  while {1} {
+    estimate_parasitics -placement
+    lassign [arrival_extremes $pins] early late
+    set spread [expr {[lindex $late 0] - [lindex $early 0]}]
+    puts [format "cts: %s spread %.3f ns, %s to %s" $clock $spread [get_full_name [lindex $early 1]] [get_full_name [lindex $late 1]]]
+    if {$spread <= $limit || $steps == 40} {
+      break
+    }
+    set trials {}
+    foreach inst [tree_path [lindex $late 1]] {
+      set index [lsearch $::cts_buffers [[$inst getMaster] getName]]
+      if {$index < [llength $::cts_buffers] - 1} {
+        lappend trials [list $inst [lindex $::cts_buffers [expr {$index + 1}]]]
+      }
+    }
+    foreach inst [tree_path [lindex $early 1]] {
+      set index [lsearch $::cts_buffers [[$inst getMaster] getName]]
+      if {$index > 0} {
+        lappend trials [list $inst [lindex $::cts_buffers [expr {$index - 1}]]]
+      }
+    }
+    set best ""
+    foreach trial $trials {
+      lassign $trial inst size
+      set old [[$inst getMaster] getName]
+      $inst swapMaster [$db findMaster $size]
+      estimate_parasitics -placement
+      lassign [arrival_extremes $pins] trial_early trial_late
+      set trial_spread [expr {[lindex $trial_late 0] - [lindex $trial_early 0]}]
+      $inst swapMaster [$db findMaster $old]
+      if {$trial_spread < $spread - 0.002 && ($best eq "" || $trial_spread < [lindex $best 2])} {
+        set best [list $inst $size $trial_spread]
+      }
+    }
+    if {$best eq ""} {
+      puts "cts: no resize on the earliest or latest path lowers it"
+      break
+    }
+    lassign $best inst size
+    puts "cts: [$inst getName] [[$inst getMaster] getName] to $size"
+    $inst swapMaster [$db findMaster $size]
+    incr steps
+  }
+}
+
+foreach {clock limit} $clock_spread_limit {
+  limit_clock_spread $clock $limit
+}
+
 detailed_placement
 save_stage 4_4_tree
 report_macro_clocks 4_4_tree

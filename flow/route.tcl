@@ -15,18 +15,6 @@ global_route -congestion_report_file $results/reports/5_1_grt_congestion.rpt -ve
 estimate_parasitics -global_routing
 report_stage 5_1_grt_first
 
-# Func mode holds scan_en and scan_mode at 0, and the timer gives a constant net no slew, so their
-# nets are left out of a slew repair. Sign-off judges slew and load on every net, so a repair of
-# slew and load is followed by one with the two pins' case analysis lifted. That one cuts no wire
-# for length: after setup repair it put single-strength buffers on long wires of critical paths and
-# lost 1.5 ns of setup at the top.
-proc repair_design_test_pins {} {
-  set test_pins [get_ports {scan_en scan_mode}]
-  unset_case_analysis $test_pins
-  repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
-  set_case_analysis 0 $test_pins
-}
-
 # Repair on the routed estimates, with the touched nets routed again
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length

@@ -130,3 +130,15 @@ proc protect_block_inputs {} {
   global_connect
   puts "protect_block_inputs: $added diodes added"
 }
+
+# Func mode holds scan_en and scan_mode at 0, and the timer gives a constant net no slew, so their
+# nets are left out of a slew repair. Sign-off judges slew and load on every net, so a repair of
+# slew and load is followed by one with the two pins' case analysis lifted. That one cuts no wire
+# for length: after setup repair it put single-strength buffers on long wires of critical paths and
+# lost 1.5 ns of setup at the top.
+proc repair_design_test_pins {} {
+  set test_pins [get_ports {scan_en scan_mode}]
+  unset_case_analysis $test_pins
+  repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+  set_case_analysis 0 $test_pins
+}

@@ -51,6 +51,9 @@ set clock_balance {}
 set clock_balance_ports {}
 # Partitions' clock pins driven later, by clock: none here
 set block_clock_delay {}
+# Register spread of clk_core within 0.15 ns at placement estimates, which routed at about 0.06 ns
+# less than that on the first tree
+set clock_spread_limit {clk_core 0.15}
 
 # Timing repair after the tree. Slew and load keep a fifth in hand, because sign-off's slow corner
 # takes wire RC about 11% above the nominal rules that the flow extracts with.

@@ -70,6 +70,8 @@ set clock_balance_ports {ring_in_* scan_in*}
 # The partitions' clk_core pins are driven 0.2 ns later, so that their registers meet the top's
 # (flat timing put them 0.23 ns ahead)
 set block_clock_delay {clk_core 0.2}
+# Register spread: the tree builder's own, 0.216 ns routed against the plan's 0.25 ns
+set clock_spread_limit {}
 
 # Timing repair after the tree. Slew and load keep a fifth in hand, because sign-off's slow corner
 # takes wire RC about 11% above the nominal rules that the flow extracts with.

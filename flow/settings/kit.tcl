@@ -41,3 +41,14 @@ set tie_cells {sg13g2_tiehi sg13g2_tielo}
 set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# The kit update: views derived from these by scripts/derive_kit.py, read in their place
+if {[info exists ::env(KIT_VIEWS)]} {
+  set tech_lef $::env(KIT_VIEWS)/sg13g2_tech.lef
+  set cell_lef $::env(KIT_VIEWS)/sg13g2_stdcell.lef
+  set cell_lib(slow) $::env(KIT_VIEWS)/sg13g2_stdcell_slow_1p08V_125C.lib
+  set cell_lib(fast) $::env(KIT_VIEWS)/sg13g2_stdcell_fast_1p32V_m40C.lib
+  set cell_lib(typical) $::env(KIT_VIEWS)/sg13g2_stdcell_typ_1p20V_25C.lib
+  set rc_script $::env(KIT_VIEWS)/setRC.tcl
+  set rcx_rules $::env(KIT_VIEWS)/rcx_patterns.rules
+}
