@@ -645,10 +645,20 @@ chain counts are set from the first synthesis's flop count.
 Size
 ----
 
-The plan budgeted 30,000 cells a partition (two lanes of 11,500 and 7,000 for
-the rest) and 17,000 at the top, 137,000 in all. The first synthesis
-(``runs/synth_cells.rst``) counts far fewer in the lanes and more in the peak
-engine:
+The block is sized at about 137,000 cells and 18 SRAMs as placed. The plan
+split the cells into 30,000 a partition (two lanes of 11,500
+and 7,000 for the rest) and 17,000 at the top. Two generated tables count the
+design as built:
+
+* ``runs/synth_cells.rst`` (``make synth-cells``) counts the standard cells of
+  the synthesized netlists, buffers and tie cells included. The SRAM macros are
+  not counted, and the top's count leaves out its partitions. The run
+  synthesized commit f51cbf1, whose ``rtl/`` equals that of the frozen commit
+  dfbf3fb. Its flat netlists are the ones that the layouts of commit 1497394
+  start from (SHA-256 ``508ff4b8`` and ``b1544982``).
+* ``runs/placed_cells.rst`` (``make placed-cells``) counts the standard cells
+  in each level's final DEF of commit 1497394 (partition ``60d6541a``, top
+  ``67c49010``). Fill and decap are left out, and the kit has no tap cells.
 
 .. list-table::
    :header-rows: 1
@@ -656,36 +666,63 @@ engine:
    * - Unit
      - Plan (cells)
      - Synthesis (cells)
+     - Placed (cells)
    * - vote lane (each of 2)
      - 11,500
-     - about 4,700
+     - about 4,800
+     -
    * - skid buffer and arbiter
      - 800
      - about 1,900
+     -
    * - four banks
      - 2,400
-     - about 2,350
+     - about 2,300
+     -
    * - peak engine
      - 2,600
-     - about 6,400
+     - about 6,600
+     -
    * - partition
      - 30,000
-     - about 21,200
+     - 20,861
+     - 26,197
    * - top's own logic
      - 17,000
-     - about 18,400
-   * - whole block
+     - 18,592
+     - 31,987
+   * - die, 4 x partition + top
      - 137,000
-     - about 103,000 (before layout)
+     - 102,036
+     - 136,775
+   * - SRAM macros
+     - 18
+     - 18
+     - 18
 
-``LANES`` stays at 2, the top of its accepted range, because that comes
-nearest to 137,000 cells. One lane would take the block to about 84,000 cells
-and halve the throughput. The design is neither padded nor cut to reach the
-planned figure, so the planned size is corrected to these counts. The lanes
-are small because each divider stage finds one quotient bit with one adder,
-and the peak engine is large because of its centroid divisions and the
-suppression registers of its window. The top's own logic is close to its cell
-budget but a third over its area, because registers are about 60% of it.
+The units are counted in the synthesis that keeps every module, and the levels
+in the flat netlists. Sign-off records the same flat counts as ``synth_cells``
+(``runs/signoff_head.rst``, ``runs/signoff_top.rst``).
+
+As placed, the die holds 136,775 standard cells and 18 SRAMs, which meets the
+size. Layout adds about 34,700 cells to the
+102,036 of synthesis, and they are all buffers, inverters, delay cells, tie
+cells and antenna diodes. The port buffers, the repairs and the clock trees
+add about 18,200 buffers and 5,600 inverters, hold repair adds 3,506 delay
+cells, and the 10 tie cells of synthesis become 6,967, because the layout
+gives every tied pin a tie cell of its own. The top also gets 644 antenna
+diodes. Registers and the other logic cells stay within 0.3% of their
+synthesized counts.
+
+The plan's unit figures did not hold. The lanes are small, because each
+divider stage finds one quotient bit with one adder, and the peak engine is
+large, because of its centroid divisions and the suppression registers of its
+window. ``LANES`` stays at 2, the top of its accepted range. One lane would
+remove about 4,800 cells from each partition after synthesis and halve the
+throughput. The design is neither padded nor cut to reach a planned figure.
+After synthesis the top's own logic is 9% over its cell budget but 38% over
+its area budget (398,123 um2 against 17,000 x 17 = 289,000 um2), because
+registers take about 70% of its area.
 
 Kit update
 ----------

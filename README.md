@@ -51,7 +51,7 @@ testbench figures are sign-off's bench figures.
 | Outline | within 7 mm2 | 3,070.08 x 2,279.34 um = 6.998 mm2 | met |
 | Partition outline | about 1,390 x 1,060 um | 1,391.04 x 1,047.06 um | met |
 | Plain channels | at most 40 um | 5 um and 15 um (`check_floorplan.py`) | met |
-| Cells | about 137,000 placed | about 103,000 after synthesis, `LANES` = 2 (specification, Size) | planned size corrected |
+| Cells | about 137,000 and 18 SRAMs as placed | 136,775 placed with 18 SRAMs (4 x 26,197 + 31,987, final DEFs of commit 1497394, `runs/placed_cells.rst`); 102,036 after synthesis of the frozen RTL (`runs/synth_cells.rst`); `LANES` = 2 | met |
 | Scan chains | at most 600 flops, one domain each | partition 10 x 515 to 516 (core), 1 x 112 (ring); top 9 x 539 (core), 1 x 578 (pass-through), 1 x 96 (ring); all 55 chains shifted in simulation | met |
 | Clock trees | registers within 0.25 ns at a level and 0.35 ns flat, banks 0.3 to 0.5 ns early | top 0.216 ns, flat 0.296 ns (clk_core), 0.287 ns (clk_ring); banks 0.356 to 0.458 ns early, lists 0.484 and 0.340 ns; partition 0.251 ns | partition 1 ps over (listed) |
 | Static IR drop | 3% per rail, 2.0% partition and 1.0% top | sum at the partitions' pins: VDD 0.053%, VSS 0.042% (partition 0.029% and 0.025%, top 0.024% and 0.017%; top worst 0.120%), ideal supplies on the top-metal pins | met |
