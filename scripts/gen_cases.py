@@ -474,6 +474,45 @@ def case_heads():
     return case
 
 
+def case_head_reenable():
+    """Head 2 enabled again between its own trailer and head 3's, heads in phase.
+
+    Head 2 gets a small frame with one plane, so that its last pair and its
+    trailer come well ahead of the other heads' in every frame, as the bench
+    releases the four frames together.
+    """
+    case = Case("head_reenable")
+    case.sync_frames()
+    case.write(0, 0, em.REG_HEAD_ENABLE, 0xB)
+
+    def frames_of(frame):
+        return [scene_frame(1500 + 10 * frame + head, pairs=200 if head == 2 else 300,
+                            plane_count=1 if head == 2 else 4) for head in range(4)]
+
+    def check_order(frame, pairs, results):
+        ends = [em.line_cycles(pairs[head]) + 27 * len(results[head][0]) for head in range(4)]
+        if min(ends[head] for head in (0, 1, 3)) < ends[2] + 200:
+            raise ValueError(f"head_reenable: head 2 does not end frame {frame} well ahead of the others")
+
+    # Frame 9: head 2's trailer is discarded, then head 2 is enabled before head 3's trailer
+    ninth = frames_of(9)
+    results = [case.frame(head, ninth[head], 9) for head in range(4)]
+    check_order(9, ninth, results)
+    for head in (2, 0, 1):
+        case.collect(head, results[head])
+    case.write(1, 0, em.REG_HEAD_ENABLE, 0xF)
+    case.collect(3, results[3])
+
+    # Frames 10 and 11, trailers in the order 2, 0, 1, 3
+    for frame in (10, 11):
+        pairs = frames_of(frame)
+        results = [case.frame(head, pairs[head], frame) for head in range(4)]
+        check_order(frame, pairs, results)
+        for head in (2, 0, 1, 3):
+            case.collect(head, results[head])
+    return case
+
+
 def case_backpressure():
     case = Case("backpressure")
     case.sync_frames()
@@ -656,6 +695,7 @@ CASES = {
     "reset_sweep": case_reset_sweep,
     "ring": case_ring,
     "heads": case_heads,
+    "head_reenable": case_head_reenable,
     "backpressure": case_backpressure,
     "scenes": case_scenes,
 }

@@ -11,6 +11,7 @@ module erne_top_tb;
   localparam int ACTION_DEPTH = 512;
   localparam int CLEAR_CYCLES = 480;
   localparam longint FRAME_END_LIMIT = 20000;
+  localparam longint READY_LIMIT = 40000;
   localparam real CORE_RESET_NS = 250.0;
   localparam real RING_RESET_NS = 250.0;
   localparam real PT_RESET_NS = 30.0;
@@ -410,6 +411,45 @@ module erne_top_tb;
       for (int head = 0; head < 4; head++)
         head_step(head);
 
+  // Ready bound: with pl_tready high, an enabled head's ready returns within
+  // READY_LIMIT cycles of its frame's last pair. A miss is printed when it
+  // happens and judged at the end of the run, so that the run still reports
+  // how long each head waited and checks the plane frames.
+  bit limit_ready = 1'b0;
+  logic [3:0] enabled_heads = 4'hF;
+  bit ready_missed [4];
+  longint ready_wait_max [4];
+  int ready_misses = 0;
+
+  always @(posedge clk_core)
+    if (judging && rst_core_n && limit_ready)
+      for (int head = 0; head < 4; head++)
+        if (enabled_heads[head] && end_state[head] != 0) begin
+          if (cycle - last_accept_cycle[head] > ready_wait_max[head])
+            ready_wait_max[head] = cycle - last_accept_cycle[head];
+          ready_bound: assert (cycle - last_accept_cycle[head] <= READY_LIMIT)
+          else if (!ready_missed[head]) begin
+            ready_missed[head] = 1'b1;
+            ready_misses++;
+            $display("note %s: h%0d_ready still low %0d cycles after the last pair of frame %0d (core cycle %0d)",
+                     test_name, head, READY_LIMIT, int'(pair_entry(head, feed_ptr[head] - 1)[131:128]), cycle);
+          end
+        end
+
+  task automatic report_ready_waits();
+    for (int head = 0; head < 4; head++)
+      $display("note %s: h%0d_ready longest wait after a last pair %0d cycles", test_name, head,
+               ready_wait_max[head]);
+  endtask
+
+  task automatic check_ready_bound();
+    if (ready_misses > 0)
+      fail($sformatf("%0d enabled heads kept their ready low more than %0d cycles after a last pair (longest %0d, %0d, %0d and %0d cycles)",
+                     ready_misses, READY_LIMIT, ready_wait_max[0], ready_wait_max[1], ready_wait_max[2],
+                     ready_wait_max[3]));
+    pass_check($sformatf("every enabled head's ready rose within %0d cycles of a last pair", READY_LIMIT));
+  endtask
+
   // Index just past the next `frames` last pairs from `from`
   function automatic int frames_end(input int head, input int from, input int frames);
     int index = from;
@@ -723,6 +763,8 @@ module erne_top_tb;
     if (status != int'(RING_STATUS_DONE))
       fail($sformatf("write of node %0d register 0x%02h = 0x%08h returned status %0d", node, address, data,
                      status));
+    if (node == 0 && address == REG_HEAD_ENABLE)
+      enabled_heads = data[3:0];
   endtask
 
   // A write sent once; its status is checked by the caller
@@ -1471,6 +1513,49 @@ module erne_top_tb;
     check_all_planes();
   endtask
 
+  // A head enabled again while the heads run in phase
+
+  task automatic wait_until_cycle(input longint target);
+    while (cycle < target)
+      @(posedge clk_core);
+  endtask
+
+  task automatic run_head_reenable();
+    // One frame period, a little over the ready bound, so that a head that
+    // meets the bound is always ready before its next frame
+    longint frame_period = 41000;
+    longint first_frame;
+    watchdog_cycles = 200000;
+    limit_ready = 1'b1;
+    power_on();
+    release_sync_frames();
+    apply_group(0);
+
+    // Frame 9 with head 2 disabled: head 2 is enabled again after its
+    // trailer has been discarded and before head 3 ends the frame
+    first_frame = cycle;
+    for (int head = 0; head < 3; head++)
+      release_frames(head, 1);
+    release_to_last(3);
+    for (int head = 0; head < 3; head++)
+      wait_fed(head);
+    apply_group(1);
+    release_frames(3, 1);
+    wait_cycles(1000);
+    expect_no_planes(0, "with head 2 enabled and not yet collected");
+
+    // Frames 10 and 11 start together on every head, one period apart
+    for (int frame = 1; frame <= 2; frame++) begin
+      wait_until_cycle(first_frame + frame * frame_period);
+      release_all(1);
+    end
+    wait_all_fed(3 * frame_period);
+    wait_planes(case_frames());
+    report_ready_waits();
+    check_all_planes();
+    check_ready_bound();
+  endtask
+
   // Stalled plane stream and gaps in the head streams
 
   task automatic run_backpressure();
@@ -1548,6 +1633,7 @@ module erne_top_tb;
       "reset_sweep": run_reset_sweep();
       "ring": run_ring();
       "heads": run_heads();
+      "head_reenable": run_head_reenable();
       "backpressure": run_backpressure();
       "scenes": run_scenes();
       "pass_through": run_pass_through();
