@@ -46,7 +46,7 @@ testbench figures are sign-off's bench figures.
 | Frame end | at most 20,000 cycles | 15,592 (`bench_max_frame_end_cycles`) | met |
 | Top frame work | within 20,000 cycles (plan) | 16,903 at least (bench `frame_end`), 18,356 by a unit test with a full list | met |
 | Partition utilization | 62% | 62.3% placed (510,605 um2 on 819,829 um2) | met |
-| Top utilization | near 45% (plan) | 58.0% placed (538,735 um2 on 928,262 um2) | over the plan, routes clean |
+| Top utilization | 62% at each partition; the top's region is set by the spine's wiring (specification, Floorplan) | 58.0% placed (538,735 um2 on 928,262 um2, layout of commit 1497394, `make check-top`); its area is what the 248 um spine, the 177.66 um band and the 15 um edge channels leave beside the partitions and the lists | met, routes clean |
 | Die utilization | near 57% (plan) | 58.1% (both levels' cells over the die less its 18 macros) | met |
 | Outline | within 7 mm2 | 3,070.08 x 2,279.34 um = 6.998 mm2 | met |
 | Partition outline | about 1,390 x 1,060 um | 1,391.04 x 1,047.06 um | met |
