@@ -237,12 +237,17 @@ the list one slot ahead of its own and passes from the list's read register to
 a second register before the multipliers, so the wire from the list at the
 band's end and the multiplication take a cycle each, and the slot count stays
 as below. The normalizer prepares
-the next peak while the current one is merged, so it adds only its first peak's
-42 cycles to the frame work.
+the next peak while the current one is merged. With 35 or more entries in the
+list a merge takes at least 42 cycles, and the normalizer adds only its first
+peak's 42 cycles to the frame work. With fewer entries its 42 cycles a peak set
+the pace.
 
 The worst frame has 256 peaks against a full list of 64 planes. The rotation
-and merge unit as written takes six slots a peak plus one for each list entry,
-and the plane stream sends a header and 64 beats:
+and merge unit takes seven slots a peak (three matrix rows, three cycles in
+which the last row's result comes back, and the translation) plus one for
+each list entry. The plane stream sends a header and then one beat every two
+cycles, because its buffer holds two list words, half of what full rate would
+need:
 
 .. list-table::
    :header-rows: 1
@@ -251,18 +256,28 @@ and the plane stream sends a header and 64 beats:
      - Cycles
    * - first normalization
      - 42
-   * - rotation and merge, 256 x (6 + 64)
-     - 17,920
-   * - header and 64 plane beats at full rate
-     - 65
+   * - rotation and merge, 256 x (7 + 64)
+     - 18,176
+   * - last write-back, header and 64 plane beats
+     - about 135
    * - total, last ``pk_last`` to last beat
-     - 18,027
+     - about 18,355
    * - budget
      - 20,000
 
-The first estimate counted 4 cycles for the rotation (256 x 4 + 256 x 64 =
-17,408). The unit's two extra slots still leave 1,973 cycles (10%). The list fills from empty
-in every frame, so a real frame compares against fewer entries than this bound.
+The top's unit testbench (``tests/units/top/run.sh``, seed 1, commit f51cbf1)
+measures 18,356 cycles on a copy of the RTL whose list count starts each frame
+at 64, so the worst case stays 1,644 cycles (8%) inside the budget. The
+collection and the frame start add the few cycles over the table's sum.
+
+The list fills from empty in every frame, so a real frame compares against
+fewer entries than this bound. With 256 distinct peaks the first 35 merges find
+fewer than 35 entries and the normalizer paces them at 42 cycles. The next 29
+take 42 to 70 cycles and the last 192 take 71, which gives
+42 + 35 x 42 + 1,624 + 192 x 71 + 135 = 16,903 cycles. The same unit testbench
+measures 16,906 on the RTL as it stands. The top-level testbench's
+``frame_end`` run in the whole sign-off of commit 1497394's layouts measures
+16,903 (``bench_frame_work_cycles``).
 
 The pass-through pipe is three flop stages from ``pt_in`` to ``pt_out``, exactly
 three ``clk_pt`` cycles, never retimed, merged or clock gated, and cleared by
