@@ -255,3 +255,4 @@ clean-top:
 	rm -rf $(TOP)
 
 include tools/equivalence.mk
+include eco/eco.mk

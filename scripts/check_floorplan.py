@@ -583,6 +583,23 @@ def check_chains(design, directions, settings, failures):
     failures.check(chains > 0 and missing == 0, f"{chains} chains hold every scan flop ({missing} left out)")
 
 
+def check_frozen(design, start, macro_masters, failures):
+    """An ECO's layout against its start: macros, partitions, pins and outline in place."""
+    failures.check(design["die"] == start["die"], f"die {design['die']} as at the start {start['die']}")
+    placed = 0
+    for name, (master, place) in sorted(start["components"].items()):
+        if master not in macro_masters:
+            continue
+        now = design["components"].get(name)
+        failures.check(now == (master, place), f"{master} {name} at {place}: now {now}")
+        placed += 1
+    failures.check(placed > 0, f"{placed} macros and partitions compared with the start")
+    for name, pin in sorted(start["pins"].items()):
+        failures.check(design["pins"].get(name) == pin, f"pin {name} {pin}: now {design['pins'].get(name)}")
+    extra = sorted(set(design["pins"]) - set(start["pins"]))
+    failures.check(not extra, f"no pin beyond the start's ({', '.join(extra) or 'none'})")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=["erne_head", "erne_top"])
@@ -591,6 +608,8 @@ def main():
     parser.add_argument("--views", help="folder of the partition's abstract, for the top")
     parser.add_argument("--partition-def", help="the placed partition, for the die's utilization at the top "
                                                 "(default: 4_place.def beside the views folder)")
+    parser.add_argument("--start", help="an ECO's start DEF: only macros, partitions, pins and the outline "
+                                        "are compared with it, and the routing layers checked")
     args = parser.parse_args()
 
     settings = read_settings(os.path.join(args.settings, args.level + ".tcl"))
@@ -623,6 +642,18 @@ def main():
     failures = Failures()
     is_partition = args.level == "erne_head"
 
+    if args.start:
+        check_frozen(design, read_def(args.start), set(settings["srams"]) | set(blocks), failures)
+    else:
+        check_placed(args, design, settings, partition_settings, sizes, directions, failures)
+    check_layers(design, settings, is_partition, failures)
+
+    print(f"{'FAILED' if failures.items else 'PASSED'}: {len(failures.items)} failures")
+    sys.exit(1 if failures.items else 0)
+
+
+def check_placed(args, design, settings, partition_settings, sizes, directions, failures):
+    is_partition = args.level == "erne_head"
     cell_area = utilization(design, sizes, failures, args.level)
     if is_partition:
         check_partition(design, settings, sizes, failures)
@@ -636,6 +667,8 @@ def main():
     check_channels(design, sizes, settings, failures)
     check_chains(design, directions, settings, failures)
 
+
+def check_layers(design, settings, is_partition, failures):
     # Routing layers: settings, signal wires and the grid
     wanted_top = PARTITION_TOP_LAYER if is_partition else TOP_TOP_LAYER
     failures.check(settings["max_layer"] == wanted_top,
@@ -651,9 +684,6 @@ def main():
     supply_pins = [layer for name, (layer, _, special) in design["pins"].items() if special]
     failures.check(bool(supply_pins) and all(layer == supply_top for layer in supply_pins),
                    f"supply pins on {supply_top}: {sorted(set(supply_pins))}")
-
-    print(f"{'FAILED' if failures.items else 'PASSED'}: {len(failures.items)} failures")
-    sys.exit(1 if failures.items else 0)
 
 
 if __name__ == "__main__":

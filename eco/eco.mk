@@ -1,0 +1,73 @@
+# Kit-update ECO of both levels, on their signed-off databases and the derived kit
+
+KIT_ECO := $(BUILD)/kit_eco
+KIT_ECO_FILES := $(addprefix $(KIT_ECO)/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_stdcell_slow_1p08V_125C.lib \
+  sg13g2_stdcell_typ_1p20V_25C.lib sg13g2_stdcell_fast_1p32V_m40C.lib setRC.tcl rcx_patterns.rules)
+HEAD_ECO := $(BUILD)/erne_head_eco
+TOP_ECO := $(BUILD)/erne_top_eco
+ECO_STAGE := eco/eco.tcl flow/route_shift.tcl flow/final.tcl $(FLOW_STAGE)
+HEAD_ECO_VIEWS := $(HEAD_ECO)/abstract/erne_head.lef $(HEAD_ECO)/abstract/erne_head_slow.lib \
+  $(HEAD_ECO)/abstract/erne_head_typical.lib $(HEAD_ECO)/abstract/erne_head_fast.lib
+
+eco_env = DESIGN=$(1) RESULTS=$(BUILD)/$(1)_eco SDC_FILE=constraints/$(1).sdc BLOCK_VIEWS=$(HEAD_ECO)/abstract \
+  KIT_VIEWS=$(KIT_ECO)
+
+# One level: the ECO stage on the signed-off database, shift-mode hold, the final files and the GDS.
+# Arguments: level, the partition views it reads, the partition layout it merges.
+define eco_level
+$(BUILD)/$(1)_eco/stamps/eco: FORCE $(BUILD)/$(1)/6_final.def $(KIT_ECO_FILES) $(2)
+	$$(call stamp,$(BUILD)/$(1)/6_final.def $(KIT_ECO_FILES) $(ECO_STAGE) constraints/$(1).sdc flow/settings/$(1).tcl $(FLOW_COMMON) $(2),)
+$(BUILD)/$(1)_eco/5_route.odb: $(BUILD)/$(1)_eco/stamps/eco
+	$$(call run_logged,$(call eco_env,$(1)) ECO_START=$(BUILD)/$(1)/6_final.odb $$(LAYOUT_RUN) eco/eco.tcl,$(BUILD)/$(1)_eco/logs/5_eco.log)
+	$$(call run_logged,$(call eco_env,$(1)) SIGNOFF_MODE=shift $$(LAYOUT_RUN) flow/route_shift.tcl,$(BUILD)/$(1)_eco/logs/5_route_shift.log)
+$(BUILD)/$(1)_eco/6_final.def $(BUILD)/$(1)_eco/6_final.v &: $(BUILD)/$(1)_eco/5_route.odb
+	$$(call run_logged,$(call eco_env,$(1)) $$(LAYOUT_RUN) flow/final.tcl,$(BUILD)/$(1)_eco/logs/6_final.log)
+	$$(call run_logged,$(call eco_env,$(1)) SIGNOFF_MODE=shift $$(LAYOUT_RUN) flow/final.tcl,$(BUILD)/$(1)_eco/logs/6_final_shift.log)
+$(BUILD)/$(1)_eco/6_final.gds: $(BUILD)/$(1)_eco/6_final.def scripts/def2gds.py $(3)
+	$$(call run_logged,$$(GDS_RUN) -rd def=$$< -rd out=$$@ \
+	  -rd lefs="$(KIT_ECO)/sg13g2_tech.lef $(KIT_ECO)/sg13g2_stdcell.lef $$(filter-out $$(TECH_LEF) $$(CELL_LEF),$$(GDS_LEFS)) $$(filter %.lef,$(2))" \
+	  -rd layouts="$$(GDS_LAYOUTS) $(3)" -r scripts/def2gds.py,$(BUILD)/$(1)_eco/logs/6_gds.log)
+
+$(BUILD)/$(1)_eco/reports/6_final_clocks_%.rpt: $(BUILD)/$(1)_eco/6_final.def flow/clock_report.tcl flow/clock_arrivals.tcl
+	$$(call run_logged,$(call eco_env,$(1)) CORNERS=$$* $$(LAYOUT_RUN) flow/clock_report.tcl,$(BUILD)/$(1)_eco/logs/7_clocks_$$*.log)
+
+# Macros, partitions, pins and outline as at the start
+$(BUILD)/$(1)_eco/reports/check_frozen.txt: $(BUILD)/$(1)_eco/6_final.def $(BUILD)/$(1)/6_final.def scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py --level $(1) --def $$< --start $(BUILD)/$(1)/6_final.def --settings flow/settings \
+	  --views $(HEAD)/abstract > $$@.new
+	mv $$@.new $$@
+endef
+
+$(eval $(call eco_level,erne_head,,))
+$(eval $(call eco_level,erne_top,$(HEAD_ECO)/abstract/erne_head.lef $(HEAD_ECO_VIEWS),$(HEAD_ECO)/6_final.gds))
+
+# The partition's views on the derived kit, one corner a session, for the top's ECO
+$(HEAD_ECO_VIEWS) &: $(HEAD_ECO)/6_final.def $(HEAD)/abstract/erne_head.sdc flow/abstract.tcl
+	$(call run_logged,$(call eco_env,erne_head) SDC_FILE=$(HEAD)/abstract/erne_head.sdc CORNERS=slow $(LAYOUT_RUN) flow/abstract.tcl,$(HEAD_ECO)/logs/7_abstract_slow.log)
+	$(call run_logged,$(call eco_env,erne_head) SDC_FILE=$(HEAD)/abstract/erne_head.sdc CORNERS=typical $(LAYOUT_RUN) flow/abstract.tcl,$(HEAD_ECO)/logs/7_abstract_typical.log)
+	$(call run_logged,$(call eco_env,erne_head) SDC_FILE=$(HEAD)/abstract/erne_head.sdc CORNERS=fast $(LAYOUT_RUN) flow/abstract.tcl,$(HEAD_ECO)/logs/7_abstract_fast.log)
+	cmp $(HEAD)/abstract/erne_head.lef $(HEAD_ECO)/abstract/erne_head.lef
+
+# Banned instances left in each ECO layout, which must be none
+.PHONY: eco-banned
+eco-banned: $(HEAD_ECO)/6_final.def $(TOP_ECO)/6_final.def
+	python3 scripts/count_banned.py $^
+
+# Fail-once check: one SRAM of the partition moved by a row in a copy of its ECO DEF
+$(HEAD_ECO)/test/moved_macro.def: $(HEAD_ECO)/6_final.def
+	@mkdir -p $(@D)
+	awk '!done && / RM_IHPSG13_/ && /PLACED|FIXED/ { match($$0, /\( [0-9-]+ [0-9-]+ \)/); \
+	  split(substr($$0, RSTART + 2, RLENGTH - 4), xy, " "); \
+	  $$0 = substr($$0, 1, RSTART - 1) "( " xy[1] " " xy[2] + 3780 " )" substr($$0, RSTART + RLENGTH); done = 1 } { print }' $< > $@
+	! cmp -s $< $@
+.PHONY: check-frozen-broken
+check-frozen-broken: $(HEAD_ECO)/test/moved_macro.def $(HEAD)/6_final.def
+	! python3 scripts/check_floorplan.py --level erne_head --def $< --start $(HEAD)/6_final.def --settings flow/settings \
+	  > $(HEAD_ECO)/test/moved_macro.txt
+	grep '^FAIL RM_IHPSG13_' $(HEAD_ECO)/test/moved_macro.txt
+
+# Short names
+.PHONY: eco-head eco-top eco-views-head eco-checks
+eco-head: $(HEAD_ECO)/6_final.gds $(HEAD_ECO)/reports/check_frozen.txt
+eco-views-head: $(HEAD_ECO_VIEWS)
+eco-top: $(TOP_ECO)/6_final.gds $(TOP_ECO)/reports/check_frozen.txt

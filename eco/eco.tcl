@@ -1,0 +1,176 @@
+# Kit-update ECO on a signed-off routed level
+
+source flow/load.tcl
+source flow/stage.tcl
+
+# Banned cells and the allowed cell of the same function that takes each one's place. The delay
+# cell goes to the next longer one, so hold paths keep their margin, and setup repair follows.
+set replacement {
+  sg13g2_buf_1 sg13g2_buf_2
+  sg13g2_inv_1 sg13g2_inv_2
+  sg13g2_ebufn_2 {}
+  sg13g2_ebufn_4 {}
+  sg13g2_ebufn_8 {}
+  sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
+}
+lappend layout_dont_use {*}[dict keys $replacement]
+
+read_db $::env(ECO_START)
+read_built_timing
+set block [ord::get_db_block]
+set db [ord::get_db]
+file mkdir $results/reports
+
+proc count_banned {file} {
+  set counts [dict create]
+  foreach cell [dict keys $::replacement] {
+    dict set counts $cell 0
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $counts $master]} {
+      dict incr counts $master
+    }
+  }
+  set out [open $file w]
+  set total 0
+  dict for {cell count} $counts {
+    puts $out [format "%-24s %6d" $cell $count]
+    incr total $count
+  }
+  puts $out [format "%-24s %6d" total $total]
+  close $out
+  return $total
+}
+
+set banned [count_banned $results/reports/eco_banned_before.txt]
+puts "eco: $banned banned instances at the start"
+
+# Place, master and status of every instance, against which the next legalization and routing
+# find what changed
+proc take_snapshot {} {
+  set ::snapshot [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set ::snapshot [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  }
+}
+take_snapshot
+
+set_routing_layers -signal $min_layer-$max_layer
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+report_stage eco_start
+
+remove_fillers
+global_route -start_incremental
+
+# Banned cells replaced in place
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $replacement $master]} {
+    continue
+  }
+  set allowed [dict get $replacement $master]
+  if {$allowed eq ""} {
+    error "eco: [$inst getName] is a $master, which has no allowed cell of the same function"
+  }
+  $inst swapMaster [$db findMaster $allowed]
+  incr swapped
+}
+puts "eco: $swapped instances replaced"
+
+# Repair on the derived wire values: setup at the slow corner, hold at the fast one
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+repair_design_test_pins
+protect_block_inputs
+
+# Only new and resized cells move in legalization. Unchanged cells are locked around it and get
+# their own status back after it.
+proc legalize_changed {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::snapshot $name]} {
+      continue
+    }
+    lassign [dict get $::snapshot $name] location master status
+    if {[[$inst getMaster] getName] eq $master && $status eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+
+# Wires of every net on a cell that is new, resized or moved are taken out for routing again
+proc unroute_changed {} {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::snapshot $name]} {
+      lassign [dict get $::snapshot $name] location master status
+      if {[$inst getLocation] eq $location && [[$inst getMaster] getName] eq $master} {
+        continue
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set unrouted 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unrouted
+    }
+  }
+  puts "eco: [dict size $nets] nets on changed cells, $unrouted wires taken out"
+}
+
+legalize_changed
+unroute_changed
+global_route -end_incremental
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+legalize_changed
+detailed_route -output_drc $results/reports/eco_route_drc.rpt \
+  -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+take_snapshot
+
+# Hold again on extracted wires, with the new cells routed in place
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+report_stage eco_route
+global_route -start_incremental
+if {$route_repair_design} {
+  repair_design_test_pins
+}
+repair_timing -hold -hold_margin $hold_margin
+protect_block_inputs
+legalize_changed
+unroute_changed
+global_route -end_incremental
+detailed_route -output_drc $results/reports/5_route_drc.rpt \
+  -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+
+filler_placement $fill_cells
+global_connect
+check_placement
+check_antennas -report_file $results/reports/5_route_antennas.rpt
+
+set left [count_banned $results/reports/eco_banned_after.txt]
+if {$left > 0} {
+  error "eco: $left banned instances left"
+}
+save_stage 5_route
