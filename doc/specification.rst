@@ -320,9 +320,9 @@ Floorplan
 
 Utilization is the placed standard-cell area after timing repair and before the
 clock tree (fill, decap and taps aside), divided by the level's placement area,
-which is its core less its macros and their halos. The figures below assume
-17 um2 a placed cell. They are planning estimates until the first synthesis
-and placement replace them.
+which is its core less its macros and their halos. Each partition is held to
+62%. The partition's derivation below is the plan's, with 17 um2 a placed
+cell. The top's figures are those of the layout as built.
 
 Partition
 ~~~~~~~~~
@@ -365,6 +365,13 @@ Each list's read register stands in the two rows under the list, each bit below
 its own data pin, so that the list's read path stays short however far its loads
 lie.
 
+The outline follows from the partitions, the spine, the band and the
+channels. ``flow/settings/erne_top.tcl`` asks for a spine of 248 um, a band of
+177 um and channels of 15 um, with core margins of 4.8 um at the sides and
+3.78 um at the ends. ``flow/floorplan_erne_top.tcl`` rounds the core up to
+whole sites (0.48 um) and rows (3.78 um), which makes the spine 248.40 um and
+the band 177.66 um. The final DEF's DIEAREA matches:
+
 .. list-table::
    :header-rows: 1
 
@@ -372,36 +379,38 @@ lie.
      - Derivation
      - um
    * - die width
-     - 15 + 1,390 + 140 + 1,390 + 15
-     - 2,950
+     - 4.8 + 15 + 1,391.04 + 248.40 + 1,391.04 + 15 + 4.8
+     - 3,070.08
    * - die height
-     - 1,060 + 160 + 1,060
-     - 2,280
+     - 3.78 + 1,047.06 + 177.66 + 1,047.06 + 3.78
+     - 2,279.34
    * - die area
-     - 2,950 x 2,280
-     - 6.73 mm2
+     - 3,070.08 x 2,279.34
+     - 6.998 mm2
 
-The die stays 0.27 mm2 (4%) inside the 7 mm2 outline. The top's own 17,000
-cells (289,000 um2) sit in the spine, the band less the lists, and the
-channels, about 690,000 um2 in all, which gives the top about 42% utilization. Over the
-whole die, 137,000 cells (2.33 mm2) on the die less its 18 macros (4.17 mm2)
-come to about 56%. The 62% target is held at each partition, where nearly nine
-tenths of the cells are.
+The die stays 0.002 mm2 (0.03%) inside the 7 mm2 outline, so the spine could
+grow by about 1 um at most. The top has no utilization target of its own,
+because its area is what the partitions, the spine and the band leave. Its
+cells sit in the spine, in the band less the lists and in the channels. On the
+layout of commit 1497394 (``make check-top``) that is 928,262 um2 of placement
+area (935,405 um2 of rows less 7,143 um2 under the lists' halos), and the
+placed cells take 538,735 um2, that is 58.0%. The partitions reach 62.3%
+(510,605 um2 on 819,829 um2), and the whole die 58.1% (2,581,155 um2 of cells
+on the 4,443,684 um2 of die less its 18 macros). The 62% target is held at
+each partition, where about three quarters of the placed cells are.
 
-The first synthesis and placement replaced these estimates (runs/place_top.rst
-and runs/route_top.rst). The partition came out at 1,391.04 x 1,047.06 um with
-62.2% utilization. The top's own logic has 18,400 cells but 394,000 um2,
-because registers are about 60% of its area. With a 140 um spine its cells
-filled 98% of the rows after repair. With the lists beside the spine, as
-planned, the band's free ends drew the merge unit's and the settings' register
-arrays away from their logic, and the trial global route overflowed by about
-100,000 tracks. The lists therefore moved to the band's ends, so that the band
-beside the spine holds the logic that both lists and all four partitions' peak
-ports share. The spine's vertical tracks are then the top's shortest resource,
-so the spine was widened to 248 um, which is all that the 7 mm2 outline allows.
-The die is 3,070.08 x 2,279.34 um (6.998 mm2), and the partitions' height
-leaves the band 177.66 um. The routed top has no global-route overflow and no
-router violation.
+The plan had a 140 um spine and a die of 2,950 x 2,280 um. The first synthesis
+and placement changed it (``runs/place_top.rst`` and ``runs/route_top.rst``).
+The top's own logic came out at 18,400 cells but 394,000 um2, because
+registers take most of its area, and with a 140 um spine its cells filled 98%
+of the rows after repair. With the lists beside the spine, as planned, the
+band's free ends drew the merge unit's and the settings' register arrays away
+from their logic, and the trial global route overflowed by about 100,000
+tracks. The lists therefore moved to the band's ends, so that the band beside
+the spine holds the logic that both lists and all four partitions' peak ports
+share. The spine's vertical tracks are then the top's shortest resource, so
+the spine was widened to 248 um. The routed top has no global-route overflow
+and no router violation.
 
 Spine tracks and pins
 ~~~~~~~~~~~~~~~~~~~~~
@@ -425,13 +434,37 @@ it carries:
 
 On the planned 140 um, Metal2 and Metal4 (0.48 um pitch) give 291 vertical
 tracks each and TopMetal1 (3.28 um pitch) about 40 between its supply straps.
-The 280 nets use less than half of the 582 Metal2 and Metal4 tracks, which
-leaves the rest to the spine's own logic. The 248 um spine has 516 tracks a
-layer. The south edge at the spine carries the same 192 + 67 + 18
-ring pins, three clocks, three resets, scan enable and mode and the top's 18 own
-scan pins, about 300 pins. Metal2 and Metal4 offer 582 pin tracks on the
-spine's 140 um, about twice the need. The partitions' 96 scan pins at the top
-sit beside the head ports in the west and east channels, not here.
+The 280 nets would use less than half of the 582 Metal2 and Metal4 tracks,
+which leaves the rest to the spine's own logic. As built, the spine's
+248.40 um hold 517 tracks on each of Metal2 and Metal4, 1,034 in all.
+
+The spine's ports stand on Metal2 and Metal4 at its two ends. The north edge
+carries the 192 pass-through inputs. The south edge carries 307 pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins on the south edge
+     - Count
+   * - pass-through outputs
+     - 192
+   * - plane stream (64 data, valid, last, ready)
+     - 67
+   * - ring (valid and 8 data bits in each direction)
+     - 18
+   * - clocks and resets
+     - 6
+   * - scan enable and scan mode
+     - 2
+   * - the top's own scan chains, 11 in and 11 out
+     - 22
+   * - total
+     - 307
+
+In the final DEF of commit 1497394, 246 of them are on Metal2 and 61 on
+Metal4, so they take about 30% of the 1,034 tracks. The partitions' 88 scan
+pins at the top sit on Metal3 beside the head ports in the west and east
+channels, not here.
 
 Power and layers
 ~~~~~~~~~~~~~~~~
@@ -633,8 +666,8 @@ Every flop is a mux-D scan flop (``sg13g2_sdfrbpq_1`` or a larger twin), swapped
 floorplan and stitched by location by the project's own database scripts.
 Scan ports are declared in the RTL, with the outputs tied low until the chains
 are stitched. A chain holds at most 600 flops of one clock domain, so no lockup
-latch is needed, and the chains of a domain are balanced near 560. No chain
-ends on a synchronizer's first stage. In scan mode the reset synchronizers pass
+latch is needed, and the flops of a domain are shared evenly among its chains.
+No chain ends on a synchronizer's first stage. In scan mode the reset synchronizers pass
 the pin's reset, and every clock gate is opened by ``scan_en``.
 
 .. list-table::
@@ -644,18 +677,26 @@ the pin's reset, and every clock gate is opened by ``scan_en``.
      - Chains
      - Domains
    * - partition
-     - 12 (``HEAD_SCAN_CHAINS``)
-     - ``clk_core`` and one ``clk_ring`` chain
+     - 11 (``HEAD_SCAN_CHAINS``)
+     - ten ``clk_core`` chains of 515 or 516 flops, one ``clk_ring`` chain of
+       112
    * - top, own
-     - 9 (``TOP_SCAN_CHAINS``)
-     - ``clk_core``, one ``clk_pt`` chain (576 pipe flops and the synchronizer),
-       one ``clk_ring`` chain
+     - 11 (``TOP_SCAN_CHAINS``)
+     - nine ``clk_core`` chains of 546 or 547 flops, one ``clk_pt`` chain of
+       578 (576 pipe flops and the synchronizer), one ``clk_ring`` chain of 96
    * - top, ports
-     - 9 + 4 x 12 = 57
+     - 11 + 4 x 11 = 55
      - the top's own chains in the low bits, then partitions 0 to 3
 
-Eleven core chains of at most 600 hold up to 6,600 flops in a partition. The
-chain counts are set from the first synthesis's flop count.
+``erne_pkg`` sets both chain counts from the first synthesis's flop count. The
+stitching (``flow/scan.tcl``) gives each domain as many chains as the 600-flop
+limit needs and the spare ports to the domain with the longest chains. The
+partition's 5,153 core flops need nine chains and its ring flops one, so the
+spare port makes a tenth core chain. The top's 4,915 core flops need nine, and
+with the pass-through and ring chains they take all eleven ports. Ten core
+chains leave room for 6,000 flops in a partition and nine for 5,400 at the top.
+The lengths above are those of the final DEFs of commit 1497394, in which every
+scan flop lies on exactly one chain.
 
 Size
 ----
