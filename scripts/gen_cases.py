@@ -583,7 +583,41 @@ def case_scenes():
     header = em.unpack_header(case.beats[beats_before][0])
     if header["count"] != 61 or header["drops"] != 0:
         raise ValueError(f"scenes: the divider frame gives {header['count']} planes and {header['drops']} drops")
+
+    # Frame 4: equal counts one bin apart on neighbouring rows, which only the tie rule separates
+    results = case.frame_all([shuffled(rng, tie_flag_pairs(head)) for head in range(4)], 4)
+    for head, (records, _, _) in enumerate(results):
+        if len(records) != len(tie_flag_cells(head)):
+            raise ValueError(f"scenes: head {head} gives {len(records)} peaks in the tie frame")
     return case
+
+
+def tie_flag_cells(head):
+    """Pairs of cells (peak, equal neighbour) whose equal counts only the tie rule separates.
+
+    The neighbour lies one bin up on the row after or before the peak's, so it
+    has the higher index, and the rest of that row holds lower-index cells with
+    smaller counts: bin b - 1 on the row after, bin b on the row before, face 0
+    across the seam of face 2. A tie flag that those smaller counts set would
+    drop the peak.
+    """
+    seam_column, seam_row = (1, 3) if head % 2 == 0 else (6, 7)
+    candidates = [(0, 1, 2, 1 + head), (0, 5, 6, 5 + head), (2, seam_column, seam_row, 2 + 2 * head)]
+    steps = ((0, 1, 1), (0, -1, 1), (0, 1, 1))
+    pairs = []
+    for candidate, step in zip(candidates, steps):
+        equal = [other for du, dv, db, other in em.window(*candidate) if (du, dv, db) == step][0]
+        pairs.append((candidate, equal))
+    return pairs
+
+
+def tie_flag_pairs(head, votes=20):
+    pairs = []
+    for cells in tie_flag_cells(head):
+        for cell in cells:
+            pixel = cell_pixel(cell)
+            pairs += [em.pack_pair(pixel, pixel)] * votes
+    return pairs
 
 
 def lane_votes(pixel, extra_u=0, extra_v=0):
