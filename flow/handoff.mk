@@ -1,0 +1,86 @@
+# Hand-off views of the frozen design and of the kit-update ECO, included by the Makefile
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_DATABASES := erne_head erne_top erne_head_eco erne_top_eco
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+
+# The ECO's databases, which eco-head and eco-top build on the derived kit. The SRAM views stay the
+# installed kit's.
+HANDOFF_KIT_ECO := $(BUILD)/kit_eco
+HANDOFF_HEAD_ECO := $(BUILD)/erne_head_eco
+HANDOFF_TOP_ECO := $(BUILD)/erne_top_eco
+HANDOFF_KIT_ECO_FILES := $(addprefix $(HANDOFF_KIT_ECO)/,sg13g2_tech.lef sg13g2_stdcell.lef \
+  sg13g2_stdcell_slow_1p08V_125C.lib sg13g2_stdcell_typ_1p20V_25C.lib sg13g2_stdcell_fast_1p32V_m40C.lib \
+  setRC.tcl rcx_patterns.rules)
+HANDOFF_HEAD_ECO_VIEWS := $(HANDOFF_HEAD_ECO)/abstract/erne_head.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_HEAD_ECO)/abstract/erne_head_$(corner).lib)
+
+# Files of each database, named after its design
+handoff_files = $(foreach database,$(1),$(addprefix $(HANDOFF)/$(database)/$(patsubst %_eco,%,$(database)),\
+  .gds .v .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)))
+
+# Arguments: database, design, results, block views, kit views (empty for the installed kit), inputs of
+# its sessions, the target that builds it
+define handoff_database
+$(1)_views := $(HANDOFF)/$(1)
+$(1)_inputs := $(6) flow/handoff.tcl $(FLOW_STAGE) flow/settings/$(2).tcl $(FLOW_COMMON)
+$(1)_env := $(strip DESIGN=$(2) RESULTS=$(3) BLOCK_VIEWS=$(4) $(if $(5),KIT_VIEWS=$(5)) HANDOFF_VIEWS=$(HANDOFF)/$(1))
+
+$$($(1)_views)/$(2).gds: $(3)/6_final.gds | $(7)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$$($(1)_views)/$(2).v: $(3)/6_final.v | $(7)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# Timing models are written from the SDC without its input drivers, as the partition's views for the top are
+$(HANDOFF)/logs/$(1)_model.sdc: constraints/$(2).sdc
+	@mkdir -p $$(@D)
+	grep -v '^ *set_driving_cell' $$< > $$@
+
+$$($(1)_views)/$(2)_slow.lib $$($(1)_views)/$(2)_slow.spef $$($(1)_views)/$(2).lef &: \
+  $$($(1)_inputs) $(HANDOFF)/logs/$(1)_model.sdc | $(7)
+	$$(call run_logged,$$($(1)_env) HANDOFF_STEP=timing CORNERS=slow SDC_FILE=$(HANDOFF)/logs/$(1)_model.sdc \
+	  $$(LAYOUT_RUN) flow/handoff.tcl,$(HANDOFF)/logs/$(1)_slow.log)
+$$($(1)_views)/$(2)_typical.lib $$($(1)_views)/$(2)_typical.spef &: \
+  $$($(1)_inputs) $(HANDOFF)/logs/$(1)_model.sdc | $(7)
+	$$(call run_logged,$$($(1)_env) HANDOFF_STEP=timing CORNERS=typical SDC_FILE=$(HANDOFF)/logs/$(1)_model.sdc \
+	  $$(LAYOUT_RUN) flow/handoff.tcl,$(HANDOFF)/logs/$(1)_typical.log)
+$$($(1)_views)/$(2)_fast.lib $$($(1)_views)/$(2)_fast.spef &: \
+  $$($(1)_inputs) $(HANDOFF)/logs/$(1)_model.sdc | $(7)
+	$$(call run_logged,$$($(1)_env) HANDOFF_STEP=timing CORNERS=fast SDC_FILE=$(HANDOFF)/logs/$(1)_model.sdc \
+	  $$(LAYOUT_RUN) flow/handoff.tcl,$(HANDOFF)/logs/$(1)_fast.log)
+
+# Each mode's constraints, with the slow and fast parasitics read for the budgets' reference pins
+$$($(1)_views)/$(2)_%.sdc: $$($(1)_inputs) constraints/$(2).sdc $$($(1)_views)/$(2)_slow.spef \
+  $$($(1)_views)/$(2)_fast.spef | $(7)
+	$$(call run_logged,$$($(1)_env) HANDOFF_STEP=constraints SIGNOFF_MODE=$$* CORNERS="slow fast" \
+	  SDC_FILE=constraints/$(2).sdc $$(LAYOUT_RUN) flow/handoff.tcl,$(HANDOFF)/logs/$(1)_$$*.log)
+
+.PHONY: handoff-$(1)
+handoff-$(1): $(call handoff_files,$(1))
+endef
+
+# The frozen levels are read as they stand. Their files are named by absolute path, which no layout
+# rule matches, because a change of the flow since the freeze would otherwise rebuild a signed-off level.
+HANDOFF_HEAD := $(abspath $(HEAD))
+HANDOFF_TOP := $(abspath $(TOP))
+$(eval $(call handoff_database,erne_head,erne_head,$(HANDOFF_HEAD),$(HANDOFF_HEAD)/abstract,,$(HANDOFF_HEAD)/6_final.odb,))
+$(eval $(call handoff_database,erne_top,erne_top,$(HANDOFF_TOP),$(HANDOFF_HEAD)/abstract,,\
+  $(HANDOFF_TOP)/6_final.odb $(addprefix $(HANDOFF_HEAD)/abstract/,$(notdir $(HEAD_VIEWS))),))
+
+$(eval $(call handoff_database,erne_head_eco,erne_head,$(HANDOFF_HEAD_ECO),$(HANDOFF_HEAD_ECO)/abstract,$(HANDOFF_KIT_ECO),\
+  $(HANDOFF_HEAD_ECO)/6_final.def $(HANDOFF_KIT_ECO_FILES),eco-head))
+$(eval $(call handoff_database,erne_top_eco,erne_top,$(HANDOFF_TOP_ECO),$(HANDOFF_HEAD_ECO)/abstract,$(HANDOFF_KIT_ECO),\
+  $(HANDOFF_TOP_ECO)/6_final.def $(HANDOFF_HEAD_ECO_VIEWS) $(HANDOFF_KIT_ECO_FILES),eco-top))
+
+# The manifest is written again on every run, so that it names the checkout it was written from
+.PHONY: handoff
+handoff: $(HANDOFF)/manifest.txt
+$(HANDOFF)/manifest.txt: $(call handoff_files,$(HANDOFF_DATABASES)) FORCE
+	{ echo "# Hand-off files under $(HANDOFF) with their sha256, written by make handoff (flow/handoff.mk)"; \
+	  echo "commit $$(git rev-parse HEAD)"; \
+	  git status --porcelain --untracked-files=no | sed 's/^/uncommitted change: /'; \
+	  cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(call handoff_files,$(HANDOFF_DATABASES))); } > $@.new
+	mv $@.new $@
