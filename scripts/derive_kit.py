@@ -54,7 +54,7 @@ def scale(token, path):
     """The token times the factor, exact, written in the token's own style."""
     match = NUMBER.fullmatch(token)
     if not match:
-        fail(path, f"not a number: '{token}'")
+        fail(path, f"not a number: {token}")
     value = Decimal(token) * FACTOR
     if value == 0:
         return token
@@ -70,7 +70,7 @@ def number(token, path):
     try:
         return Decimal(token)
     except InvalidOperation:
-        fail(path, f"not a number: '{token}'")
+        fail(path, f"not a number: {token}")
 
 
 def is_scaled(before, after, path):
@@ -151,24 +151,23 @@ def derive_tech_lef(path):
 
 
 def verify_tech_lef(source, output):
-    before, _, before_terms = read_tech_lef(read(source), source)
-    after, routing, after_terms = read_tech_lef(read(output), output)
-    check_tech_layers(routing, after_terms, output)
-    if len(before) != len(after) or before_terms.keys() != after_terms.keys():
-        fail(output, "lines or capacitance terms differ from the installed file")
-    scaled_lines = set()
-    for key, (index, match) in before_terms.items():
-        if key[0] not in SCALED:
-            continue
-        other = after_terms[key][1]
-        if after_terms[key][0] != index or other.group(1) != match.group(1) or other.group(3) != match.group(3):
-            fail(output, f"{key[0]} {key[1]} line moved or reworded")
-        if not is_scaled(match.group(2), other.group(2), output):
-            fail(output, f"{key[0]} {key[1]} is {other.group(2)}, not scaled by {FACTOR} from {match.group(2)}")
-        scaled_lines.add(index)
+    before, _, terms = read_tech_lef(read(source), source)
+    after = read(output).splitlines(keepends=True)
+    if len(before) != len(after):
+        fail(output, "line count differs from the installed file")
+    scaled_lines = {index: (layer, term, match) for (layer, term), (index, match) in terms.items() if layer in SCALED}
+    patterns = dict(CAP_TERMS)
     for index, (old, new) in enumerate(zip(before, after)):
-        if index not in scaled_lines and old != new:
-            fail(output, f"line {index + 1} differs from the installed file")
+        if index not in scaled_lines:
+            if old != new:
+                fail(output, f"line {index + 1} differs from the installed file")
+            continue
+        layer, term, match = scaled_lines[index]
+        other = patterns[term].fullmatch(new)
+        if not other or other.group(1) != match.group(1) or other.group(3) != match.group(3):
+            fail(output, f"{layer} {term} line reworded")
+        if not is_scaled(match.group(2), other.group(2), output):
+            fail(output, f"{layer} {term} is {other.group(2)}, not scaled by {FACTOR} from {match.group(2)}")
 
 
 # Cell LEF
@@ -257,7 +256,7 @@ def liberty_cells(text, path):
         elif kind == "}":
             depth -= 1
             if depth < 0:
-                fail(path, f"unbalanced '}}' at line {text.count(chr(10), 0, token.start()) + 1}")
+                fail(path, f"unbalanced closing brace at line {text.count(chr(10), 0, token.start()) + 1}")
             if depth == 1 and cell:
                 cells.append((cell[0], cell[1], token.end()))
                 cell = None
@@ -366,22 +365,23 @@ def derive_setrc(path):
 
 
 def verify_setrc(source, output):
-    before, old = setrc_commands(read(source), source)
-    after, new = setrc_commands(read(output), output)
-    if len(before) != len(after) or old.keys() != new.keys():
-        fail(output, "lines or commands differ from the installed file")
-    for key, (index, match) in old.items():
-        other_index, other = new[key]
-        old_line, new_line = before[index], after[other_index]
-        if other_index != index or old_line[:match.start(1)] != new_line[:other.start(1)] \
-                or old_line[match.end(1):] != new_line[other.end(1):]:
+    before, commands = setrc_commands(read(source), source)
+    after = read(output).splitlines(keepends=True)
+    if len(before) != len(after):
+        fail(output, "line count differs from the installed file")
+    scaled_lines = {index: (key, match) for key, (index, match) in commands.items()}
+    for index, (old, new) in enumerate(zip(before, after)):
+        if index not in scaled_lines:
+            if old != new:
+                fail(output, f"line {index + 1} differs from the installed file")
+            continue
+        key, match = scaled_lines[index]
+        head, tail = old[:match.start(1)], old[match.end(1):]
+        value = new[len(head):len(new) - len(tail)]
+        if not new.startswith(head) or not new.endswith(tail) or not value or value.split() != [value]:
             fail(output, f"{key}: line changed outside its -capacitance value")
-        if not is_scaled(match.group(1), other.group(1), output):
-            fail(output, f"{key} -capacitance is {other.group(1)}, not scaled by {FACTOR} from {match.group(1)}")
-    scaled_lines = {index for index, _ in old.values()}
-    for index, (old_line, new_line) in enumerate(zip(before, after)):
-        if index not in scaled_lines and old_line != new_line:
-            fail(output, f"line {index + 1} differs from the installed file")
+        if not is_scaled(match.group(1), value, output):
+            fail(output, f"{key} -capacitance is {value}, not scaled by {FACTOR} from {match.group(1)}")
 
 
 # Extraction rules
@@ -489,20 +489,21 @@ def derive_rules(path, routing, tech_path):
     return "".join(lines), counts
 
 
-def verify_rules(source, output, routing, tech_path):
-    before, layer_count, old = read_rules(read(source), source)
-    after, _, new = read_rules(read(output), output)
-    check_rules_layers(layer_count, new, routing, output, tech_path)
-    if len(before) != len(after) or [table[:3] for table in old] != [table[:3] for table in new]:
+def verify_rules(source, output, routing):
+    before, _, tables = read_rules(read(source), source)
+    after, _, new_tables = read_rules(read(output), output)
+
+    def layout(tables):
+        return [(metal, name, width, [index for index, _ in rows]) for metal, name, width, rows in tables]
+
+    if len(before) != len(after) or layout(tables) != layout(new_tables):
         fail(output, "lines or tables differ from the installed file")
     metals = scaled_metals(routing)
     row_lines = set()
-    for (metal, name, _, old_rows), (_, _, _, new_rows) in zip(old, new):
+    for (metal, name, _, rows), (_, _, _, new_rows) in zip(tables, new_tables):
         scaled = metal in metals and capacitance_table((metal, name))
-        for (index, fields), (other_index, other) in zip(old_rows, new_rows):
+        for (index, fields), (_, other) in zip(rows, new_rows):
             row_lines.add(index)
-            if other_index != index:
-                fail(output, f"Metal {metal} {name}: rows moved")
             if not scaled:
                 if before[index] != after[index]:
                     fail(output, f"Metal {metal} {name} line {index + 1} changed, but this table is kept as installed")
@@ -541,7 +542,7 @@ def verify(args, folder):
     for path in args.lib:
         verify_liberty(path, os.path.join(folder, os.path.basename(path)))
     verify_setrc(args.setrc, os.path.join(folder, SETRC))
-    verify_rules(args.rules, os.path.join(folder, RULES), routing, args.tech_lef)
+    verify_rules(args.rules, os.path.join(folder, RULES), routing)
 
 
 def derive(args):
