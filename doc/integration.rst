@@ -1,0 +1,402 @@
+Erne-PDE integration notes
+==========================
+
+The chip places ``erne_top`` as one hard block of 3,070.08 x 2,279.34 um
+(6.998 mm2) on IHP SG13G2. It holds the four ``erne_head`` partitions, two on
+each side of a 248.40 um spine, and needs nothing from the chip but its pins,
+its supplies on TopMetal2 and the clocks and resets below. What the ports carry
+is specified in *Erne-PDE interface*, and how the block is built in
+*Erne-PDE specification*. The figures on this page come from the frozen
+layouts of commit 1497394 (top DEF sha256 67c49010, partition 60d6541a) unless
+a row names another run.
+
+Pins
+----
+
+Signal pins sit on the die's edges, Metal3 on the west and east edges and
+Metal2 or Metal4 on the north and south edges, where the spine meets them
+(x = 1,411 to 1,659 um). Each head's stream enters beside its own partition.
+The table gives the positions in the routed DEF, in um from the die's lower
+left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Span (um)
+   * - west
+     - ``h0_*`` (head 0, partition 0 in the north)
+     - 135
+     - Metal3
+     - y = 1,633 to 1,991
+   * - west
+     - ``h1_*`` (head 1, partition 1 in the south)
+     - 135
+     - Metal3
+     - y = 289 to 646
+   * - west
+     - ``scan_in``, ``scan_out`` 11 to 32 (partitions 0 and 1)
+     - 44
+     - Metal3
+     - y = 231 to 2,049
+   * - east
+     - ``h2_*`` (partition 2, north) and ``h3_*`` (partition 3, south)
+     - 270
+     - Metal3
+     - as ``h0_*`` and ``h1_*``
+   * - east
+     - ``scan_in``, ``scan_out`` 33 to 54 (partitions 2 and 3)
+     - 44
+     - Metal3
+     - y = 231 to 2,049
+   * - north
+     - ``pt_in``
+     - 192
+     - Metal2 (94), Metal4 (98)
+     - x = 1,411 to 1,569
+   * - south
+     - ``pt_out``
+     - 192
+     - Metal2 (164), Metal4 (28)
+     - x = 1,427 to 1,597
+   * - south
+     - ``pl_tdata``, ``pl_tvalid``, ``pl_tlast``, ``pl_tready``
+     - 67
+     - Metal2 and Metal4
+     - x = 1,582 to 1,659
+   * - south
+     - ``ring_in_*``, ``ring_out_*``
+     - 18
+     - Metal2 and Metal4
+     - x = 1,449 to 1,471 (in), 1,652 to 1,654 (out)
+   * - south
+     - clocks, resets, ``scan_en``, ``scan_mode``
+     - 8
+     - Metal2, ``clk_ring`` on Metal4
+     - x = 1,411 to 1,550
+   * - south
+     - ``scan_in``, ``scan_out`` 0 to 10 (the top's own chains)
+     - 22
+     - Metal2 and Metal4
+     - x = 1,411 to 1,555
+
+The abstract blocks every layer from Metal1 to TopMetal2 over the whole
+outline, so the chip routes nothing across the block and reaches each pin from
+outside its edge.
+
+Supplies
+--------
+
+The block has one supply, ``VDD`` and ``VSS``, at 1.08 to 1.32 V over the
+three corners of its timing models. Its supply pins are the top's horizontal
+TopMetal2 straps, 10 um wide at a pitch of 100.8 um for each net, with ``VDD``
+and ``VSS`` 50.4 um apart. There are 22 ``VDD`` and 23 ``VSS`` straps, and each
+runs the core's full width (x = 4.8 to 3,065.28 um). The chip's grid must join
+every strap. The straps end 4.8 um inside the west and east edges, and the
+abstract blocks TopMetal2 in that margin as well (see Known limits). Below
+TopMetal2 the top's own grid has vertical TopMetal1 straps, 4 um wide at
+50.4 um, down to the Metal1 rails.
+Each partition brings its grid up to TopMetal1 straps of its own, which are
+its supply pins, and the top's TopMetal2 straps feed them through TopVia2
+(``flow/pdn.tcl``).
+
+The static drop of each rail must stay within 3% of the supply, of which the
+partition takes 2.0% from its TopMetal1 pins and the top 1.0% from its
+TopMetal2 pins to the partitions' pins. Both levels were analysed with ideal
+supplies on their top-metal pins, so the chip's own grid, package and bumps
+are outside this budget and must be budgeted by the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Partition (budget 24 mV)
+     - Top to the partitions' pins (budget 12 mV)
+     - Sum (budget 36 mV, 3%)
+   * - ``VDD``
+     - 0.348 mV (0.029%)
+     - 0.282 mV (0.024%)
+     - 0.630 mV (0.053%)
+   * - ``VSS``
+     - 0.300 mV (0.025%)
+     - 0.205 mV (0.017%)
+     - 0.505 mV (0.042%)
+
+These are the whole sign-off runs of both levels on the layouts of commit
+1497394, added by ``make ir-sum`` (``runs/own_checks.rst``), at the typical
+corner's 1.20 V. The top's worst drop anywhere is 0.120%.
+
+Clocks and resets
+-----------------
+
+Every clock and reset enters on the south edge at the spine. The three clocks
+are asynchronous to each other, and each reset is asserted asynchronously and
+released through a two-flop synchronizer in each domain of each level, so in
+functional mode the chip needs only to meet the minimum pulse widths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Frequency
+     - Source
+     - Minimum reset pulse
+   * - ``clk_core``, ``rst_core_n``
+     - 128 MHz (7.8125 ns)
+     - the heads' 256 MHz pixel clock divided by two outside the block
+     - 250 ns
+   * - ``clk_pt``, ``rst_pt_n``
+     - 150 MHz (6.6667 ns)
+     - outside the block
+     - 30 ns
+   * - ``clk_ring``, ``rst_ring_n``
+     - 20 MHz (50 ns)
+     - outside the block
+     - 250 ns
+
+The heads launch their pixel pairs on ``clk_core``, so the divider that makes
+it must feed both the heads and the block. The head-stream budgets below count
+from ``clk_core`` at the block's registers, and any skew between the heads'
+launch and that arrival comes out of the 3.5 ns outside the block. Each
+clock's insertion delay in the block is in the timing models.
+
+In functional mode the reset pins are bounded to their synchronizers without
+clock latency: one core period for ``rst_core_n``, 5 ns for ``rst_pt_n`` and
+25 ns for ``rst_ring_n``. They have no hold check.
+
+Port budgets
+------------
+
+A budget is the time taken outside the block, counted from the mean arrival of
+the port's clock at the block's registers. It applies to inputs and outputs
+alike, and the minimum delay is 0 ns on every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Mode
+     - Outside (ns)
+   * - ``hN_*`` (head streams)
+     - ``clk_core``
+     - both
+     - 3.5
+   * - ``pl_*`` (plane stream)
+     - ``clk_core``
+     - both
+     - 3.1
+   * - ``pt_in``, ``pt_out``
+     - ``clk_pt``
+     - both
+     - 3.0
+   * - ``ring_*``
+     - ``clk_ring``
+     - both
+     - 25
+   * - ``scan_in``, ``scan_out``
+     - the chain's clock
+     - func
+     - 3.0
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - the chain's clock, every clock for ``scan_en``
+     - shift
+     - 20
+   * - ``rst_core_n``, ``rst_pt_n``, ``rst_ring_n`` (inputs)
+     - their own clocks
+     - shift
+     - 15
+
+Each input is driven by a ``sg13g2_buf_4``, and each output sees 20 fF (the
+chip's receiving buffer and about 100 um of wire). The slew limit is 1.0 ns and
+the fanout limit 8. The SDC is ``constraints/erne_top.sdc`` and the limits
+``signoff/erne_top.limits.toml``.
+
+Scan
+----
+
+The block has 55 scan chains, each of one clock domain and at most 600 flops,
+with no lock-up latch. The chains' lengths are given in *Erne-PDE
+specification* (Scan), and the domains below were traced in the routed
+netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in``, ``scan_out`` bits
+     - Chains
+     - Clock
+   * - 0 to 8
+     - the top's own
+     - ``clk_core``
+   * - 9
+     - the top's pass-through pipe
+     - ``clk_pt``
+   * - 10
+     - the top's ring node
+     - ``clk_ring``
+   * - 11 + 11h + j
+     - partition h (0 to 3), its chain j (0 to 9 on ``clk_core``, 10 on
+       ``clk_ring``)
+     - as in the partition
+
+In functional mode the chip must hold ``scan_mode`` and ``scan_en`` at 0. In
+shift mode the tester holds ``scan_mode`` at 1, which opens every clock gate
+to ``scan_en`` and passes the reset pins past the synchronizers, and drives
+all three clocks from one 20 MHz source. The tester has 20 ns on each side of
+the block for the scan data and ``scan_en``, and it moves the reset pins 15 ns
+after its clock edge. Every chain of both routed netlists was shifted in
+simulation, 55 chains over 1,220 cycles (``runs/own_checks.rst``, layouts of
+commit 1497394).
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of each database below into
+``build/handoff/DATABASE/`` and lists every file with its sha256 and the
+commit in ``build/handoff/manifest.txt`` (``flow/handoff.mk``,
+``flow/handoff.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Layout
+     - Kit
+   * - ``erne_head``
+     - frozen partition, ``build/erne_head``
+     - installed
+   * - ``erne_top``
+     - frozen top, ``build/erne_top``, with the partition's views from
+       ``build/erne_head/abstract``
+     - installed
+   * - ``erne_head_eco``
+     - partition after the kit update, ``build/erne_head_eco``
+     - derived, ``build/kit_eco``, SRAMs as installed
+   * - ``erne_top_eco``
+     - top after the kit update, ``build/erne_top_eco``, with the partition's
+       views from ``build/erne_head_eco/abstract``
+     - derived, ``build/kit_eco``, SRAMs as installed
+
+Only ``erne_top`` and ``erne_top_eco`` go to the chip. The partition's views
+serve flat timing and simulation, since the top's netlist instantiates
+``erne_head`` four times. The frozen databases are read as they stand and are
+never rebuilt by ``make handoff``. The ECO's come from the targets
+``eco-head`` and ``eco-top``, which had not been run when these notes were
+written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``DESIGN.gds``
+     - copy of the level's ``6_final.gds``, the top's with the partitions'
+       layout merged
+   * - ``DESIGN.v``
+     - copy of the level's final netlist ``6_final.v``
+   * - ``DESIGN.lef``
+     - abstract with pins, supply straps and every routing layer blocked over
+       the outline
+   * - ``DESIGN_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing model of the functional mode at 1.08 V 125 C, 1.20 V 25 C and
+       1.32 V -40 C, written from the SDC without its input drivers
+   * - ``DESIGN_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - parasitics extracted with the database's rules, one corner a session
+   * - ``DESIGN_func.sdc``, ``DESIGN_shift.sdc``
+     - the level's SDC as read with ``SIGNOFF_MODE`` set, on the built clock
+       trees, written out flat
+
+The hand-off of the two frozen databases took 6 min 56 s on one thread, of
+which the top's five sessions took 5 min 12 s. The run used the scripts of
+commit 52274f0. An earlier trial with the same script wrote the same views
+byte for byte. We checked the files as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - GDS and netlists against the levels' own files
+     - identical
+   * - partition's LEF and timing models against ``build/erne_head/abstract``,
+       which the top was built with
+     - LEF identical, clock to output within 0.14 ps
+   * - each Liberty file's name and operating point
+     - as its corner at both levels
+   * - clock to output at the smallest slew and load, fast below typical
+       below slow
+     - on all 87 partition and 326 top outputs. At the top the worst is on
+       ``clk_core``, 4.367, 2.788 and 1.879 ns.
+   * - each SDC read back on the routed database against the source SDC
+     - same clocks and worst setup and hold slack in both modes at both
+       levels
+   * - the ECO path (kit and block views from their folders) on stand-in
+       files
+     - the same views as the frozen partition's
+
+The Liberty check failed, as it should, on a copy whose fast file held the
+slow view, and the SDC read-back failed on a copy with ``clk_core`` at 7 ns.
+These checks ran by hand and are not part of ``make handoff``.
+
+Known limits
+------------
+
+The hand-off views have these limits:
+
+* The kit's extraction rules hold one model, so the three SPEF files carry
+  the same nominal parasitics. The corner loaded in each session moves 47 to
+  67 values by at most 0.053%. Sign-off takes wire RC about 11% above and
+  below nominal at its slow and fast corners, which these files do not give.
+* The manifest names the checkout's commit when it is written, and says which
+  tracked files differ from it. It cannot tell whether the checkout changed
+  while the views were being written.
+* The timing models are of the functional mode only, and the layout tool
+  leaves out path exceptions with ``-through`` or ``-to`` when it writes them.
+  In both levels' SDCs those are the bounds and hold exceptions between
+  ``clk_ring`` and ``clk_core``, so the models would time a port path that
+  crosses between these clocks as an ordinary one. We did not check whether
+  such a path exists.
+* The written SDCs name the slow cell library in ``set_driving_cell``, so a
+  session must load it, and their port budgets refer to register clock pins
+  inside the block, so they serve timing of the block's own netlist.
+* The abstract's TopMetal2 blockage covers the 4.8 um between each supply
+  strap's end and the die edge, so a chip grid that joins the straps in line
+  at the west and east edges overlaps it. The abstract would have to leave
+  TopMetal2 open there, or the straps reach the edge. We found this by reading
+  the LEF and have not tried it in a chip flow.
+* The ECO views have not been made yet, and no view has been read by a chip
+  flow.
+
+These items of ``tb/pending`` are open on the frozen design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - State
+   * - ``test=head_reenable:ready_bound``
+     - Re-enabling head 2 after the others have collected a frame holds
+       ``h0_ready``, ``h1_ready`` and ``h3_ready`` low 62,606 to 62,766
+       cycles against the interface's 40,000 (bench on the RTL of commit
+       f51cbf1).
+   * - ``test=heads:tie_flag_after_smaller``
+     - A stuck tie flag in the peak window is not caught by any bench case.
+   * - ``test=heads:frames_eight_apart``
+     - Collected frame numbers exactly 8 apart are not run.
+   * - ``test=ring:holding_register_busy``
+     - Status 3 (busy) is never returned at the specified clocks, so the
+       bench accepts status 1 or 3 there.
+   * - ``test=backpressure:count_saturation``
+     - Saturation of a vote count is not run, for its simulation time.
+   * - ``mutant=top:bank_write_clock_edge``, ``mutant=top:merge_clock_gate_open``
+     - Two mutants change no port and cannot be caught.
+   * - ``erne_head_clocks_slow_skew``
+     - The partition's ``clk_core`` spreads over 0.251 ns at the slow corner
+       against the plan's 0.25 ns. Sign-off's clock check and flat hold pass.
+
+Metal density was not checked at either level (``README.md``), so the chip's
+density check is the first to see the block's layers.
