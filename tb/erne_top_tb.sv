@@ -853,8 +853,8 @@ module erne_top_tb;
       fail("the pass-through pipe was never checked");
     if (failed)
       return;
-    $display("summary %s: %0d checks, %0d ring writes refused as busy, %0d ring fragments, %0d pt edges checked",
-             test_name, checks, busy_seen, ring_fragments, pt_checked);
+    $display("summary %s: %0d checks, %0d ring writes refused as busy, %0d ring fragments, %0d pt edges checked, %0d core cycles",
+             test_name, checks, busy_seen, ring_fragments, pt_checked, cycle);
     $display("BENCH PASS");
     $finish;
   endtask
@@ -1381,7 +1381,7 @@ module erne_top_tb;
                      second[31:0]));
     pass_check($sformatf("fetch right after a read request returned status %0d", second[42:41]));
 
-    // Two writes back to back: the second is taken or refused as busy
+    // Two writes back to back: the second meets the first one's open handshake and is refused as busy
     ring_lock_take();
     ring_received.delete();
     ring_send(ring_packet(2, RING_OP_WRITE, REG_THRESHOLD, 32'h0000_1111));
@@ -1396,10 +1396,10 @@ module erne_top_tb;
       fail("back-to-back writes did not both come back");
     first = ring_received[0];
     second = ring_received[1];
-    if (first[42:41] != RING_STATUS_DONE || !(second[42:41] inside {RING_STATUS_DONE, RING_STATUS_BUSY}))
-      fail($sformatf("back-to-back writes returned status %0d and %0d", first[42:41], second[42:41]));
-    reg_expect(2, REG_THRESHOLD, 32'hFFFF_FFFF, second[42:41] == RING_STATUS_DONE ? 32'h2222 : 32'h1111,
-               $sformatf("back-to-back writes, second status %0d", second[42:41]));
+    if (first[42:41] != RING_STATUS_DONE || second[42:41] != RING_STATUS_BUSY)
+      fail($sformatf("back-to-back writes returned status %0d and %0d, expected 1 and 3", first[42:41],
+                     second[42:41]));
+    reg_expect(2, REG_THRESHOLD, 32'hFFFF_FFFF, 32'h1111, "back-to-back writes, second refused as busy");
     reg_write(2, REG_THRESHOLD, THRESHOLD_DEFAULT);
 
     // Frame 1 starts its frame work during a twelve-write pose update

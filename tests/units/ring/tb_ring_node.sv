@@ -6,6 +6,12 @@ module tb_ring_node;
 
   localparam logic [2:0] NODE = 3'd2;
   localparam int TIMEOUT_RING_CYCLES = 40;
+  localparam real RING_PERIOD_NS = 50.0;
+
+  // +core_period_ns=N runs the short busy sequence with a slower core clock
+  real core_period_ns = 7.8125;
+  bit slow_core = 1'b0;
+  int handshake_limit = TIMEOUT_RING_CYCLES;
 
   // Clocks and resets
   logic clk_ring = 1'b0;
@@ -17,13 +23,20 @@ module tb_ring_node;
   logic rst_core_n;
   logic core_ready_ring;
 
-  always #25 clk_ring = ~clk_ring;
+  always #(RING_PERIOD_NS / 2.0) clk_ring = ~clk_ring;
 
   // The core clock can be held low to keep a handshake open.
-  always begin
-    #3.90625;
-    if (core_clock_run || clk_core) begin
-      clk_core = ~clk_core;
+  initial begin
+    if ($value$plusargs("core_period_ns=%f", core_period_ns)) begin
+      slow_core = 1'b1;
+      // Four core cycles each way, as the handshake needs, plus the ring's own cycles
+      handshake_limit = TIMEOUT_RING_CYCLES + int'(8.0 * core_period_ns / RING_PERIOD_NS);
+    end
+    forever begin
+      #(core_period_ns / 2.0);
+      if (core_clock_run || clk_core) begin
+        clk_core = ~clk_core;
+      end
     end
   end
 
@@ -191,6 +204,44 @@ module tb_ring_node;
     ring_in_valid = 1'b0;
   endtask
 
+  // Two packets with gap idle ring cycles between them; the status bytes of both come back
+  logic [1:0] first_status;
+  logic [1:0] second_status;
+
+  task automatic send_two(input logic [7:0] header0, input logic [7:0] address0, input logic [31:0] data0,
+                          input logic [7:0] header1, input logic [7:0] address1, input logic [31:0] data1,
+                          input int gap);
+    logic [47:0] first;
+    logic [47:0] second;
+    int second_header;
+    int length;
+    first = {header0, address0, data0};
+    second = {header1, address1, data1};
+    second_header = 6 + gap;
+    length = second_header + 6 + 3;
+    for (int i = 0; i < length; i++) begin
+      @(negedge clk_ring);
+      // A byte leaves two ring cycles after it was driven
+      if (i == 2) begin
+        first_status = ring_out_data[2:1];
+      end
+      if (i == second_header + 2) begin
+        second_status = ring_out_data[2:1];
+      end
+      if (i < 6) begin
+        ring_in_valid = 1'b1;
+        ring_in_data = first[47 - 8 * i -: 8];
+      end else if (i >= second_header && i < second_header + 6) begin
+        ring_in_valid = 1'b1;
+        ring_in_data = second[47 - 8 * (i - second_header) -: 8];
+      end else begin
+        ring_in_valid = 1'b0;
+        ring_in_data = 8'd0;
+      end
+    end
+    ring_in_valid = 1'b0;
+  endtask
+
   function automatic logic [7:0] header_byte(input logic [2:0] node, input logic [1:0] operation);
     return {node, operation, 3'b000};
   endfunction
@@ -208,11 +259,11 @@ module tb_ring_node;
 
   task automatic wait_handshake_idle;
     int cycles = 0;
-    while ((u_dut.busy || u_dut.request_core || u_dut.acknowledge) && cycles < TIMEOUT_RING_CYCLES) begin
+    while ((u_dut.busy || u_dut.request_core || u_dut.acknowledge) && cycles < handshake_limit) begin
       @(negedge clk_ring);
       cycles++;
     end
-    if (cycles >= TIMEOUT_RING_CYCLES) begin
+    if (cycles >= handshake_limit) begin
       $display("ERROR %0t: handshake did not finish", $time);
       errors++;
     end
@@ -318,14 +369,59 @@ module tb_ring_node;
     end
   endtask
 
+  // Slow core clock: the handshake stays open long after a packet has passed,
+  // so packets sent back to back meet a holding register that is still busy
+  task automatic run_slow_core();
+    send_two(header_byte(NODE, RING_OP_WRITE), 8'h20, 32'h0BAD_F00D,
+             header_byte(NODE, RING_OP_WRITE), 8'h21, 32'hDEAD_DEAD, 1);
+    if (first_status !== RING_STATUS_DONE || second_status !== RING_STATUS_BUSY) begin
+      $display("ERROR %0t: back-to-back writes returned %0d and %0d, expected 1 and 3", $time, first_status,
+               second_status);
+      errors++;
+    end
+    send_two(header_byte(NODE, RING_OP_READ), 8'h21, 32'h0, header_byte(NODE, RING_OP_FETCH), 8'h00, 32'h0, 1);
+    if (first_status !== RING_STATUS_BUSY || second_status !== RING_STATUS_DONE) begin
+      $display("ERROR %0t: read request and fetch behind a write returned %0d and %0d, expected 3 and 1", $time,
+               first_status, second_status);
+      errors++;
+    end
+    wait_handshake_idle();
+    ring_cycles(4);
+    if (write_events != 1 || read_events != 0 || registers[8'h20] !== 32'h0BAD_F00D
+        || registers[8'h21] !== default_value(8'h21)) begin
+      $display("ERROR %0t: refused packets changed the core: %0d writes, %0d reads, 0x20 = %h, 0x21 = %h", $time,
+               write_events, read_events, registers[8'h20], registers[8'h21]);
+      errors++;
+    end
+    ring_write(8'h21, 32'hDEAD_DEAD, RING_STATUS_DONE);
+    ring_read(8'h21, 32'hDEAD_DEAD);
+    $display("slow core clock of %0.1f ns: second write and read request refused as busy", core_period_ns);
+  endtask
+
   initial begin
     int events_before;
     int busy_refusals;
+    int busy_gap_last;
 
     #120;
     rst_ring_pin_n = 1'b1;
+    // The core's reset synchronizer needs core edges while its pin is low
+    if (slow_core) begin
+      #(3.0 * core_period_ns);
+    end
     rst_core_pin_n = 1'b1;
     wait (rst_ring_n === 1'b1 && core_ready_ring === 1'b1);
+
+    if (slow_core) begin
+      wait (rst_core_n === 1'b1);
+      run_slow_core();
+      if (errors == 0) begin
+        $display("PASS tb_ring_node: %0d core writes, %0d core reads", write_events, read_events);
+      end else begin
+        $display("FAIL tb_ring_node: %0d errors", errors);
+      end
+      $finish;
+    end
 
     // Access in the first cycle after both resets end
     ring_write(8'h10, 32'h1234_5678, RING_STATUS_DONE);
@@ -389,27 +485,48 @@ module tb_ring_node;
     end
     $display("busy refusals done");
 
-    // Back to back packets without waiting: the second one is refused or taken, never lost silently
+    // A second write 1 to 15 idle ring cycles after the first: refused with
+    // status 3 while the first one's handshake is open, and then untouched
     busy_refusals = 0;
-    for (int i = 0; i < 8; i++) begin
+    busy_gap_last = 0;
+    for (int gap = 1; gap < 16; gap++) begin
       events_before = write_events;
-      send_packet(header_byte(NODE, RING_OP_WRITE), 8'h40 + i, 32'h4000 + i);
-      send_packet(header_byte(NODE, RING_OP_WRITE), 8'h50 + i, 32'h5000 + i);
-      if (received[0][2:1] == RING_STATUS_BUSY) begin
-        busy_refusals++;
-      end
+      send_two(header_byte(NODE, RING_OP_WRITE), 8'h90 + gap, 32'h9000 + gap,
+               header_byte(NODE, RING_OP_WRITE), 8'hA0 + gap, 32'hA000 + gap, gap);
       wait_handshake_idle();
       ring_cycles(4);
-      if (received[0][2:1] == RING_STATUS_DONE && registers[8'h50 + i] !== 32'h5000 + i) begin
-        $display("ERROR %0t: second back-to-back write answered done but not applied", $time);
+      if (first_status !== RING_STATUS_DONE || registers[8'h90 + gap] !== 32'h9000 + gap) begin
+        $display("ERROR %0t: first write of a pair %0d cycles apart returned %0d or did not land", $time, gap,
+                 first_status);
         errors++;
       end
-      if (received[0][2:1] == RING_STATUS_BUSY && registers[8'h50 + i] !== default_value(8'h50 + i)) begin
-        $display("ERROR %0t: second back-to-back write refused but applied", $time);
+      if (second_status == RING_STATUS_BUSY) begin
+        busy_refusals++;
+        if (gap != busy_gap_last + 1) begin
+          $display("ERROR %0t: second write refused after %0d idle cycles but taken after fewer", $time, gap);
+          errors++;
+        end
+        busy_gap_last = gap;
+        if (registers[8'hA0 + gap] !== default_value(8'hA0 + gap) || write_events != events_before + 1) begin
+          $display("ERROR %0t: second write refused after %0d idle cycles but applied", $time, gap);
+          errors++;
+        end
+      end else if (second_status == RING_STATUS_DONE) begin
+        if (registers[8'hA0 + gap] !== 32'hA000 + gap || write_events != events_before + 2) begin
+          $display("ERROR %0t: second write after %0d idle cycles answered done but not applied", $time, gap);
+          errors++;
+        end
+      end else begin
+        $display("ERROR %0t: second write after %0d idle cycles returned status %0d", $time, gap, second_status);
         errors++;
       end
     end
-    $display("back-to-back writes: %0d of 8 refused as busy", busy_refusals);
+    if (busy_gap_last == 0) begin
+      $display("ERROR %0t: a write one idle cycle behind another was taken, not refused as busy", $time);
+      errors++;
+    end
+    $display("writes behind a write: refused as busy up to %0d idle ring cycles, %0d of 15", busy_gap_last,
+             busy_refusals);
 
     // Commit pending refuses shadowed addresses only
     set_commit_pending(1'b1);
