@@ -255,4 +255,6 @@ clean-top:
 	rm -rf $(TOP)
 
 include tools/equivalence.mk
+include eco/kit.mk
 include eco/eco.mk
+include flow/handoff.mk

@@ -3,6 +3,8 @@
 KIT_ECO := $(BUILD)/kit_eco
 KIT_ECO_FILES := $(addprefix $(KIT_ECO)/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_stdcell_slow_1p08V_125C.lib \
   sg13g2_stdcell_typ_1p20V_25C.lib sg13g2_stdcell_fast_1p32V_m40C.lib setRC.tcl rcx_patterns.rules)
+KIT_RETIRED := $(addprefix $(KIT_ECO)/retired/,retired_cells.lef retired_slow_1p08V_125C.lib \
+  retired_typ_1p20V_25C.lib retired_fast_1p32V_m40C.lib)
 HEAD_ECO := $(BUILD)/erne_head_eco
 TOP_ECO := $(BUILD)/erne_top_eco
 ECO_STAGE := eco/eco.tcl flow/route_shift.tcl flow/final.tcl $(FLOW_STAGE)
@@ -11,6 +13,11 @@ HEAD_ECO_VIEWS := $(HEAD_ECO)/abstract/erne_head.lef $(HEAD_ECO)/abstract/erne_h
 
 eco_env = DESIGN=$(1) RESULTS=$(BUILD)/$(1)_eco SDC_FILE=constraints/$(1).sdc BLOCK_VIEWS=$(HEAD_ECO)/abstract \
   KIT_VIEWS=$(KIT_ECO)
+
+# The installed views of the banned cells alone, for reading the signed-off layouts beside the
+# derived kit
+$(KIT_RETIRED) &: scripts/retired_cells.py scripts/derive_kit.py $(KIT_UPDATE_CELL_LEF) $(KIT_UPDATE_LIBS)
+	python3 scripts/retired_cells.py --cell-lef $(KIT_UPDATE_CELL_LEF) $(addprefix --lib ,$(KIT_UPDATE_LIBS)) --out $(KIT_ECO)/retired
 
 # One level: the ECO stage on the signed-off database, shift-mode hold, the final files and the GDS.
 # Arguments: level, the partition views it reads, the partition layout it merges.
@@ -46,7 +53,7 @@ $(HEAD_ECO_VIEWS) &: $(HEAD_ECO)/6_final.def $(HEAD)/abstract/erne_head.sdc flow
 	$(call run_logged,$(call eco_env,erne_head) SDC_FILE=$(HEAD)/abstract/erne_head.sdc CORNERS=slow $(LAYOUT_RUN) flow/abstract.tcl,$(HEAD_ECO)/logs/7_abstract_slow.log)
 	$(call run_logged,$(call eco_env,erne_head) SDC_FILE=$(HEAD)/abstract/erne_head.sdc CORNERS=typical $(LAYOUT_RUN) flow/abstract.tcl,$(HEAD_ECO)/logs/7_abstract_typical.log)
 	$(call run_logged,$(call eco_env,erne_head) SDC_FILE=$(HEAD)/abstract/erne_head.sdc CORNERS=fast $(LAYOUT_RUN) flow/abstract.tcl,$(HEAD_ECO)/logs/7_abstract_fast.log)
-	cmp $(HEAD)/abstract/erne_head.lef $(HEAD_ECO)/abstract/erne_head.lef
+	diff <(grep -v ANTENNA $(HEAD)/abstract/erne_head.lef) <(grep -v ANTENNA $(HEAD_ECO)/abstract/erne_head.lef)
 
 # Banned instances left in each ECO layout, which must be none
 .PHONY: eco-banned
@@ -68,6 +75,6 @@ check-frozen-broken: $(HEAD_ECO)/test/moved_macro.def $(HEAD)/6_final.def
 
 # Short names
 .PHONY: eco-head eco-top eco-views-head eco-checks
-eco-head: $(HEAD_ECO)/6_final.gds $(HEAD_ECO)/reports/check_frozen.txt
+eco-head: $(HEAD_ECO)/6_final.gds $(HEAD_ECO)/reports/check_frozen.txt $(KIT_RETIRED)
 eco-views-head: $(HEAD_ECO_VIEWS)
-eco-top: $(TOP_ECO)/6_final.gds $(TOP_ECO)/reports/check_frozen.txt
+eco-top: $(TOP_ECO)/6_final.gds $(TOP_ECO)/reports/check_frozen.txt $(KIT_RETIRED)

@@ -62,13 +62,9 @@ $$($(1)_views)/$(2)_%.sdc: $$($(1)_inputs) constraints/$(2).sdc $$($(1)_views)/$
 handoff-$(1): $(call handoff_files,$(1))
 endef
 
-# The frozen levels are read as they stand. Their files are named by absolute path, which no layout
-# rule matches, because a change of the flow since the freeze would otherwise rebuild a signed-off level.
-HANDOFF_HEAD := $(abspath $(HEAD))
-HANDOFF_TOP := $(abspath $(TOP))
-$(eval $(call handoff_database,erne_head,erne_head,$(HANDOFF_HEAD),$(HANDOFF_HEAD)/abstract,,$(HANDOFF_HEAD)/6_final.odb,))
-$(eval $(call handoff_database,erne_top,erne_top,$(HANDOFF_TOP),$(HANDOFF_HEAD)/abstract,,\
-  $(HANDOFF_TOP)/6_final.odb $(addprefix $(HANDOFF_HEAD)/abstract/,$(notdir $(HEAD_VIEWS))),))
+# The frozen levels, which make rebuilds from the frozen RTL and scripts
+$(eval $(call handoff_database,erne_head,erne_head,$(HEAD),$(HEAD)/abstract,,$(HEAD)/6_final.def,gds-head views-head))
+$(eval $(call handoff_database,erne_top,erne_top,$(TOP),$(HEAD)/abstract,,$(TOP)/6_final.def $(HEAD_VIEWS),gds-top))
 
 $(eval $(call handoff_database,erne_head_eco,erne_head,$(HANDOFF_HEAD_ECO),$(HANDOFF_HEAD_ECO)/abstract,$(HANDOFF_KIT_ECO),\
   $(HANDOFF_HEAD_ECO)/6_final.def $(HANDOFF_KIT_ECO_FILES),eco-head))
