@@ -471,6 +471,33 @@ def case_heads():
         header = em.unpack_header(new_beats[0][0]) if new_beats else None
         if sum(last for _, last in new_beats) != 1 or header["frame"] != shared or header["heads"] != 0xF:
             raise ValueError(f"heads: frame-number round {index} should give one plane frame of frame {shared}")
+
+    # Head 1 at frame 3 and the others at frame 11, exactly 8 apart: no region
+    # is older, so all four are discarded. Every head then sends a frame 11, so
+    # a region kept from the first round would show in the plane frame.
+    def eight_apart_frame(seed, head):
+        return scene_frame(seed + head, pairs=80, plane_count=2)
+
+    first = [case.frame(head, eight_apart_frame(1700, head), 3 if head == 1 else 11) for head in range(4)]
+    second = [case.frame(head, eight_apart_frame(1710, head), 11) for head in range(4)]
+    beats_before = len(case.beats)
+    for head in range(4):
+        case.collect(head, first[head])
+    if len(case.beats) != beats_before or any(case.top.collected):
+        raise ValueError("heads: frame numbers 8 apart should discard every region")
+    for head in range(4):
+        case.collect(head, second[head])
+    new_beats = case.beats[beats_before:]
+    header = em.unpack_header(new_beats[0][0]) if new_beats else None
+    if sum(last for _, last in new_beats) != 1 or header["frame"] != 11 or header["heads"] != 0xF:
+        raise ValueError("heads: the frame after numbers 8 apart should give one plane frame of frame 11")
+
+    # The first round's regions would give other planes
+    kept = em.Top()
+    for head in range(4):
+        kept.collect(head, *(second if head == 1 else first)[head][:2])
+    if [beat for beat, _ in kept.frame_work()][1:] == [beat for beat, _ in new_beats][1:]:
+        raise ValueError("heads: the regions discarded for numbers 8 apart give the same planes as the new ones")
     return case
 
 
