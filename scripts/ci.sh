@@ -64,7 +64,9 @@ on_tests () {
 # list. Then sign-off's layout and constraint groups on the top: legal placement and macros,
 # supplies on their nets, every net routed, no unconstrained endpoint and no exception that
 # matches nothing; the groups run in two halves side by side, the routing check (about 9 minutes
-# on four cores) in one and the timing groups (about as long) in the other.
+# on four cores) in one and the timing groups (about as long) in the other. Then the kit update:
+# the derived kit and its bad inputs, the ECO of both levels, no banned cell left, and the floorplan
+# check failing on a moved macro.
 layout_groups_a=placement,macros,grid,routing
 layout_groups_b=antenna,constrained,exceptions
 layout_lane () {
@@ -76,6 +78,10 @@ layout_lane () {
   step layout_top_a taskset -c 0-3 bash -c "$(declare -f signoff_group); signoff_group $log_dir/lay_top_a signoff/erne_top.toml --only $layout_groups_a" &
   step layout_top_b taskset -c 4-7 bash -c "$(declare -f signoff_group); signoff_group $log_dir/lay_top_b signoff/erne_top.toml --only $layout_groups_b"
   wait
+  step kit_eco make kit-eco kit-eco-broken
+  step eco make eco-head eco-views-head eco-top CPUS=0-7 THREADS=8
+  step eco_banned make eco-banned
+  step eco_frozen_broken make check-frozen-broken
 }
 
 # Test lane: reference model, unit testbenches, sign-off's lock, design, bench, coverage and
