@@ -21,13 +21,14 @@ THRESHOLD_LOW = 256
 # Streams and files
 
 class Entry:
-    def __init__(self, pair, frame, last=False, dropped=False, line_end=False):
+    def __init__(self, pair, frame, last=False, dropped=False, line_end=False, repeat=1):
         self.pair = pair
         self.frame = frame & 0xF
         self.last = last
         self.dropped = dropped
         self.line_end = line_end
         self.two_slot = len(em.pair_slots(pair)) == 2
+        self.repeat = repeat
 
     def word(self):
         flags = (int(self.line_end) << 3) | (int(self.two_slot) << 2) | (int(self.dropped) << 1) | int(self.last)
@@ -51,6 +52,35 @@ class Case:
             last = index == len(pairs) - 1
             line_end = line_pairs is not None and (index + 1) % line_pairs == 0
             stream.append(Entry(pair, frame, last=last, dropped=dropped and last, line_end=line_end))
+
+    def add_repeated_frame(self, head, runs, frame):
+        """A frame of (pair, times) runs; the bench sends each pair the given number of times."""
+        stream = self.streams[head]
+        for index, (pair, times) in enumerate(runs):
+            last = index == len(runs) - 1
+            if last and times != 1:
+                raise ValueError(f"{self.name}: the last pair of a frame is sent once")
+            stream.append(Entry(pair, frame, last=last, repeat=times))
+
+    def repeated_frame(self, head, runs, frame):
+        """Feed a frame of (pair, times) runs to the stream and to the model's partition.
+
+        Saturating adds of weights that are never negative give the same count
+        in any order, so each run is added in one step.
+        """
+        self.add_repeated_frame(head, runs, frame)
+        model = self.heads[head]
+        model.frame_boundary()
+        if model.resync:
+            raise ValueError(f"{self.name}: head {head} repeated frame {frame} falls on the dropped frame")
+        for pair, times in runs:
+            for slot in em.pair_slots(pair):
+                for bank, (word, weight) in enumerate(slot):
+                    model.counts[bank][word] = min(em.COUNT_MAX, model.counts[bank][word] + times * weight)
+        records, trailer, dropped = model.find_peaks(model.threshold, frame)
+        model.last_dropped = dropped
+        model.clear()
+        return records, trailer, dropped
 
     def write(self, group, node, address, data):
         self.actions.append((0, group, node, address, data & 0xFFFFFFFF))
@@ -111,6 +141,12 @@ class Case:
             if stream:
                 words = [len(stream)] + [entry.word() for entry in stream]
                 write_hex(folder / f"head{head}.hex", words, 34)
+            repeats = [(index + 1, entry.repeat) for index, entry in enumerate(stream) if entry.repeat != 1]
+            if repeats:
+                with open(folder / f"repeat{head}.hex", "w") as handle:
+                    handle.write(HEADER)
+                    for index, times in repeats:
+                        handle.write(f"@{index:x} {times:08x}\n")
         if self.beats:
             words = [len(self.beats)] + [(int(last) << 64) | beat for beat, last in self.beats]
             write_hex(folder / "planes.hex", words, 17)
@@ -540,6 +576,94 @@ def case_head_reenable():
     return case
 
 
+def front_pixel(pu, pv, bin_index):
+    """A face 0 pixel at face positions pu and pv, exact with a major component of 32768."""
+    pixel = em.pack_pixel(32 * pu - 32768, 32 * pv - 32768, -32768, 400 * bin_index + 200)
+    if em.pixel_cell(pixel)[:4] != (0, 0, pu, pv):
+        raise ValueError(f"no face 0 pixel at {pu}, {pv}")
+    return pixel
+
+
+def vote_runs(cell_pixel_, split_pixel, count, far):
+    """Runs that give a neighbour of the peak exactly count votes' weight.
+
+    Merged pairs on its centre give 512 each, a lone centre pixel 256, and a
+    lone pixel between the peak and the neighbour the rest.
+    """
+    merged, rest = divmod(count, 512)
+    runs = [(em.pack_pair(cell_pixel_, cell_pixel_), merged)]
+    if rest >= 256:
+        runs.append((em.pack_pair(cell_pixel_, far), 1))
+        rest -= 256
+    if rest:
+        runs.append((em.pack_pair(split_pixel(rest), far), 1))
+    return runs
+
+
+def saturation_runs(peak, rng):
+    """Runs that saturate the count of peak, with neighbours that show its exact value.
+
+    With S0 = 8 cA + 4 cB + 4 cC for the peak's count cA, the count cB one
+    column up and cC one row up, the column step of the centroid is
+    floor((1024 cB + S0 / 2) / S0). The neighbours' counts put
+    1.5 S0 - 1024 cB at 6 with cA = 2^32 - 1, so that one count less on the
+    peak already raises that quotient from 1 to 2, and every count short of
+    2^32 - 1 gives another record.
+    """
+    face, column, row, bin_index = peak
+    pu = 256 * column + 128
+    pv = 256 * row + 128
+    centre = front_pixel(pu, pv, bin_index)
+    far = scenes.far_pixels(rng, 1)[0]
+
+    row_count = 20_000_000 + rng.randrange(1_000_000)
+    while (12 * em.COUNT_MAX + 6 * row_count) % 1018 != 6:
+        row_count += 1
+    column_count = (12 * em.COUNT_MAX + 6 * row_count - 6) // 1018
+
+    saturating = 2**32 // 512 + 16
+    runs = vote_runs(front_pixel(pu + 256, pv, bin_index), lambda weight: front_pixel(pu + weight, pv, bin_index),
+                     column_count, far)
+    runs += vote_runs(front_pixel(pu, pv + 256, bin_index), lambda weight: front_pixel(pu, pv + weight, bin_index),
+                      row_count, far)
+    runs += [(em.pack_pair(centre, centre), saturating), (em.pack_pair(centre, far), 1)]
+
+    # Check on the model: the planned counts, one peak, and another record for each short count
+    probe = em.Head()
+    for pair, times in runs:
+        for slot in em.pair_slots(pair):
+            for bank, (word, weight) in enumerate(slot):
+                probe.counts[bank][word] = min(em.COUNT_MAX, probe.counts[bank][word] + times * weight)
+    if (probe.count(*peak), probe.count(face, column + 1, row, bin_index), probe.count(face, column, row + 1, bin_index)) \
+            != (em.COUNT_MAX, column_count, row_count):
+        raise ValueError(f"count_saturation: the runs around {peak} do not give the planned counts")
+    records = probe.find_peaks(em.THRESHOLD_DEFAULT, 0)[0]
+    if len(records) != 1:
+        raise ValueError(f"count_saturation: {len(records)} peaks around {peak}")
+    for value in (em.COUNT_MAX - 1, em.COUNT_MAX - 2, em.COUNT_MAX - 256, em.COUNT_MAX - 512, 2**31 - 1,
+                  (saturating + 1) * 512 % 2**32):
+        probe.set_count(*peak, value)
+        if probe.find_peaks(em.THRESHOLD_DEFAULT, 0)[0] == records:
+            raise ValueError(f"count_saturation: a count of {value:#x} at {peak} gives the same record")
+    return runs
+
+
+def case_count_saturation():
+    """One frame in which a cell of every head takes 2^32 / 512 + 17 merged pairs."""
+    case = Case("count_saturation")
+    case.sync_frames()
+    rng = random.Random(1800)
+    peaks = [(0, 1, 1, 2), (0, 4, 2, 4), (0, 2, 5, 6), (0, 5, 4, 8)]
+    results = []
+    for head, peak in enumerate(peaks):
+        results.append(case.repeated_frame(head, saturation_runs(peak, rng), 1))
+    for head in range(4):
+        case.collect(head, results[head])
+    if not case.beats:
+        raise ValueError("count_saturation: no plane frame")
+    return case
+
+
 def case_backpressure():
     case = Case("backpressure")
     case.sync_frames()
@@ -757,6 +881,7 @@ CASES = {
     "ring": case_ring,
     "heads": case_heads,
     "head_reenable": case_head_reenable,
+    "count_saturation": case_count_saturation,
     "backpressure": case_backpressure,
     "scenes": case_scenes,
 }

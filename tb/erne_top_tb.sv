@@ -149,9 +149,26 @@ module erne_top_tb;
   // node, 47:40 address, 31:0 data
   logic [63:0] actions [ACTION_DEPTH];
 
+  // Times an entry is sent, from the sparse files repeatN.hex; 0 reads as once
+  int repeats0 [PAIR_DEPTH];
+  int repeats1 [PAIR_DEPTH];
+  int repeats2 [PAIR_DEPTH];
+  int repeats3 [PAIR_DEPTH];
+
   int entry_count [4];
   int beat_count;
   int action_count;
+
+  function automatic int pair_repeat(input int head, input int index);
+    int times;
+    case (head)
+      0: times = repeats0[index];
+      1: times = repeats1[index];
+      2: times = repeats2[index];
+      default: times = repeats3[index];
+    endcase
+    return times > 1 ? times : 1;
+  endfunction
 
   function automatic logic [135:0] pair_entry(input int head, input int index);
     case (head)
@@ -186,6 +203,21 @@ module erne_top_tb;
       endcase
       if (entry_count[head] >= PAIR_DEPTH)
         fail($sformatf("%s holds more entries than the bench keeps", path));
+      for (int index = 0; index < PAIR_DEPTH; index++)
+        case (head)
+          0: repeats0[index] = 0;
+          1: repeats1[index] = 0;
+          2: repeats2[index] = 0;
+          default: repeats3[index] = 0;
+        endcase
+      path = $sformatf("%s/repeat%0d.hex", case_dir, head);
+      if (file_exists(path))
+        case (head)
+          0: $readmemh(path, repeats0);
+          1: $readmemh(path, repeats1);
+          2: $readmemh(path, repeats2);
+          default: $readmemh(path, repeats3);
+        endcase
     end
     beat_count = 0;
     path = {case_dir, "/planes.hex"};
@@ -271,6 +303,7 @@ module erne_top_tb;
   // Head sources
 
   int feed_ptr [4] = '{1, 1, 1, 1};
+  int feed_sent [4] = '{0, 0, 0, 0};
   int feed_limit [4] = '{1, 1, 1, 1};
   int gap_percent [4] = '{0, 0, 0, 0};
   int end_state [4] = '{0, 0, 0, 0};
@@ -368,7 +401,11 @@ module erne_top_tb;
       line_pairs[head]++;
       if (entry[134])
         line_splits[head]++;
-      feed_ptr[head]++;
+      feed_sent[head]++;
+      if (feed_sent[head] >= pair_repeat(head, feed_ptr[head])) begin
+        feed_sent[head] = 0;
+        feed_ptr[head]++;
+      end
       if (entry[135]) begin
         line_open[head] = 1'b0;
         if (entry[132]) begin
@@ -1593,6 +1630,21 @@ module erne_top_tb;
     check_all_planes();
   endtask
 
+  // A count that reaches 2^32 - 1 on every head. The case sends about
+  // 8.5 million pairs a head, about 220 s of simulation, so this run is not
+  // among the sign-off bench runs.
+
+  task automatic run_count_saturation();
+    watchdog_cycles = 9000000;
+    power_on();
+    release_sync_frames();
+    release_all(1);
+    wait_all_fed(8800000);
+    wait_planes(case_frames());
+    $display("note %s: the last pair of the frame taken at core cycle %0d", test_name, last_accept_cycle[0]);
+    check_all_planes();
+  endtask
+
   // Pass-through pipe alone
 
   task automatic run_pass_through();
@@ -1634,6 +1686,7 @@ module erne_top_tb;
       "ring": run_ring();
       "heads": run_heads();
       "head_reenable": run_head_reenable();
+      "count_saturation": run_count_saturation();
       "backpressure": run_backpressure();
       "scenes": run_scenes();
       "pass_through": run_pass_through();
