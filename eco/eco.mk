@@ -7,7 +7,7 @@ KIT_RETIRED := $(addprefix $(KIT_ECO)/retired/,retired_cells.lef retired_slow_1p
   retired_typ_1p20V_25C.lib retired_fast_1p32V_m40C.lib)
 HEAD_ECO := $(BUILD)/erne_head_eco
 TOP_ECO := $(BUILD)/erne_top_eco
-ECO_STAGE := eco/eco.tcl flow/route_shift.tcl flow/final.tcl $(FLOW_STAGE)
+ECO_STAGE := eco/eco.tcl eco/eco_shift.tcl flow/final.tcl $(FLOW_STAGE)
 HEAD_ECO_VIEWS := $(HEAD_ECO)/abstract/erne_head.lef $(HEAD_ECO)/abstract/erne_head_slow.lib \
   $(HEAD_ECO)/abstract/erne_head_typical.lib $(HEAD_ECO)/abstract/erne_head_fast.lib
 
@@ -26,7 +26,7 @@ $(BUILD)/$(1)_eco/stamps/eco: FORCE $(BUILD)/$(1)/6_final.def $(KIT_ECO_FILES) $
 	$$(call stamp,$(BUILD)/$(1)/6_final.def $(KIT_ECO_FILES) $(ECO_STAGE) constraints/$(1).sdc flow/settings/$(1).tcl $(FLOW_COMMON) $(2),)
 $(BUILD)/$(1)_eco/5_route.odb: $(BUILD)/$(1)_eco/stamps/eco
 	$$(call run_logged,$(call eco_env,$(1)) ECO_START=$(BUILD)/$(1)/6_final.odb $$(LAYOUT_RUN) eco/eco.tcl,$(BUILD)/$(1)_eco/logs/5_eco.log)
-	$$(call run_logged,$(call eco_env,$(1)) SIGNOFF_MODE=shift $$(LAYOUT_RUN) flow/route_shift.tcl,$(BUILD)/$(1)_eco/logs/5_route_shift.log)
+	$$(call run_logged,$(call eco_env,$(1)) SIGNOFF_MODE=shift $$(LAYOUT_RUN) eco/eco_shift.tcl,$(BUILD)/$(1)_eco/logs/5_eco_shift.log)
 $(BUILD)/$(1)_eco/6_final.def $(BUILD)/$(1)_eco/6_final.v &: $(BUILD)/$(1)_eco/5_route.odb
 	$$(call run_logged,$(call eco_env,$(1)) $$(LAYOUT_RUN) flow/final.tcl,$(BUILD)/$(1)_eco/logs/6_final.log)
 	$$(call run_logged,$(call eco_env,$(1)) SIGNOFF_MODE=shift $$(LAYOUT_RUN) flow/final.tcl,$(BUILD)/$(1)_eco/logs/6_final_shift.log)
