@@ -392,23 +392,37 @@ trailer the region is marked collected with the trailer's frame number, and
 cycles after a frame's last pair: the partition's own frame end (at most
 20,000) and, when the peaks wait behind a region still being read, the top's
 frame work (at most 20,000). While ``pl_tready`` is held low the wait grows by
-that stall.
+that stall. A head whose region was collected by the trailer that ended its
+discard, after the other heads' frame work had started, waits instead for the
+other heads' trailers of the next frame. With the heads in phase this stays
+within the same 40,000 cycles.
 
 **Head enable.** ``HEAD_ENABLE`` takes effect at once. Clearing a head's bit
 clears its collected flag and its region, and while it is clear the top
 accepts and discards that head's records. After a bit is set, the top
-discards records up to and including the next trailer, then collects
-normally.
+discards the head's records up to and including its next trailer. If another
+enabled head is not discarding when that trailer is taken, the trailer marks
+the head's region collected, empty, with the trailer's frame number.
+Otherwise the trailer only ends the discard, so that no frame work starts on
+discarded regions alone. A head whose discard ends in the same cycle still
+counts as discarding. The head then collects normally.
 
-**Frame start.** When every enabled head is collected and at least one head is
-enabled, the frame numbers are compared. If all are equal, the frame work
-starts. Otherwise every region whose number is older than another collected
-region's number is discarded (``A`` is older than ``B`` when ``(B - A) mod 16``
-is 1 to 7), its head's ``pk_ready`` rises, and the top waits again. When the
-numbers differ but none is older than another (two numbers 8 apart), every
-collected region is discarded. The heads
-taking part and their regions are fixed at the start. A head disabled during
-the frame work still takes part in it.
+**Frame start.** When every enabled head is either collected or discarding, and
+at least one enabled head is collected, the frame numbers of the collected
+heads are compared. If all are equal, the frame work starts. Otherwise every
+collected region whose number is older than another collected region's number
+is discarded (``A`` is older than ``B`` when ``(B - A) mod 16`` is 1 to 7),
+its head's ``pk_ready`` rises, and the top waits again. When the numbers
+differ but none is older than another (two numbers 8 apart), every collected
+region is discarded. The heads taking part are the collected ones, and they
+and their regions are fixed at the start. A head disabled during the frame
+work still takes part in it. A head that is discarding does not hold back the
+start and does not take part. Its trailer, when it comes after the start,
+collects a region that is dropped as older once the other heads are collected
+with the next frame. Whether a head whose discard ends close to the other
+heads' last trailer takes part therefore depends on which trailer is taken
+first. A trailer taken in the cycle in which the frame work starts counts as
+taken after the start.
 
 **Normal.** For each peak of heads 0 to 3 in turn, in region order, the face
 vector is, with ``s = pu - 1024`` and ``t = pv - 1024``:

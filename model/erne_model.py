@@ -624,6 +624,12 @@ class Top:
                 if self.resync[head]:
                     if last:
                         self.resync[head] = False
+                        # The trailer that ends a discard collects an empty
+                        # region, unless no other enabled head is collecting
+                        if any(self._head_enable >> other & 1 and not self.resync[other]
+                               for other in range(4) if other != head):
+                            self.collected[head] = True
+                            self.frame_numbers[head] = word & 0xF
                     continue
                 if last:
                     self.collected[head] = True
@@ -637,22 +643,26 @@ class Top:
         self.stalled = False
         while True:
             self._drain()
+            # A head still discarding after its enable does not hold the start back
             enabled = [head for head in range(4) if self._head_enable >> head & 1]
-            if not enabled or not all(self.collected[head] for head in enabled):
+            if any(not self.collected[head] and not self.resync[head] for head in enabled):
+                return
+            heads = [head for head in enabled if self.collected[head]]
+            if not heads:
                 return
 
-            numbers = {self.frame_numbers[head] for head in enabled}
+            numbers = {self.frame_numbers[head] for head in heads}
             if len(numbers) == 1:
-                self.frames.append(self._frame_work(enabled))
+                self.frames.append(self._frame_work(heads))
                 continue
 
             # Older regions are dropped, and their heads send again
-            older = [head for head in enabled
-                     if any(is_older(self.frame_numbers[head], self.frame_numbers[other]) for other in enabled)]
+            older = [head for head in heads
+                     if any(is_older(self.frame_numbers[head], self.frame_numbers[other]) for other in heads)]
             # Numbers exactly eight apart leave no region older than another,
             # so every region is dropped rather than waited on for ever.
             if not older:
-                older = enabled
+                older = heads
             for head in older:
                 self._release(head)
 

@@ -598,16 +598,87 @@ class TopTest(unittest.TestCase):
 
         top.head_enable = 0x3
         top.collect(0, [FLOOR], 8)
-        top.collect(1, [WALL], 8)
+        self.assertEqual((top.collected[0], top.regions[0], top.frame_numbers[0]), (True, [], 8))
         self.assertIsNone(top.frame_work())
-        top.collect(0, [FLOOR, FLOOR], 8)
+        top.collect(1, [WALL], 8)
         header = em.unpack_header(top.frame_work()[0][0])
-        self.assertEqual((header["heads"], header["count"]), (3, 3))
+        self.assertEqual((header["heads"], header["count"], header["frame"]), (3, 1, 8))
 
         top.head_enable = 0
         top.collect(0, [], 9)
         top.collect(1, [], 9)
         self.assertIsNone(top.frame_work())
+
+    def test_discarding_head_does_not_hold_start(self):
+        top = em.Top()
+        top.head_enable = 0xB
+        top.collect(0, [FLOOR], 9)
+        top.collect(1, [], 9)
+        top.collect(2, [WALL], 9)
+        top.head_enable = 0xF
+        self.assertIsNone(top.frame_work())
+        top.collect(3, [], 9)
+        header = em.unpack_header(top.frame_work()[0][0])
+        self.assertEqual((header["frame"], header["heads"], header["count"]), (9, 0xB, 1))
+
+        top.collect(0, [FLOOR], 10)
+        top.collect(1, [], 10)
+        top.collect(2, [WALL], 10)
+        self.assertIsNone(top.frame_work())
+        top.collect(3, [], 10)
+        header = em.unpack_header(top.frame_work()[0][0])
+        self.assertEqual((header["frame"], header["heads"], header["count"]), (10, 0xF, 1))
+
+        for head in range(4):
+            top.collect(head, [WALL] if head == 2 else [], 11)
+        header = em.unpack_header(top.frame_work()[0][0])
+        self.assertEqual((header["frame"], header["heads"], header["count"]), (11, 0xF, 1))
+        self.assertEqual(top.last_planes.entries[0].heads, 4)
+
+    def test_late_discard_end_is_dropped_as_older(self):
+        top = em.Top()
+        top.head_enable = 0xB
+        top.head_enable = 0xF
+        for head in (0, 1, 3):
+            top.collect(head, [], 9)
+        self.assertEqual(em.unpack_header(top.frame_work()[0][0])["heads"], 0xB)
+        top.collect(2, [WALL], 9)
+        self.assertEqual(top.collected, [False, False, True, False])
+        top.collect(2, [WALL], 10)
+        self.assertEqual(top.regions[2], [])
+        for head in (0, 1, 3):
+            top.collect(head, [FLOOR] if head == 0 else [], 10)
+        header = em.unpack_header(top.frame_work()[0][0])
+        self.assertEqual((header["frame"], header["heads"], header["count"]), (10, 0xF, 2))
+
+    def test_enable_from_none_starts_no_frame(self):
+        top = em.Top()
+        top.head_enable = 0
+        top.head_enable = 0xF
+        top.collect(0, [FLOOR], 4)
+        self.assertEqual(top.collected, [False, False, False, False])
+        for head in (1, 2, 3):
+            top.collect(head, [WALL], 4)
+        self.assertEqual(top.collected, [False, True, True, True])
+        self.assertIsNone(top.frame_work())
+        top.collect(0, [FLOOR], 5)
+        for head in (1, 2, 3):
+            top.collect(head, [], 5)
+        header = em.unpack_header(top.frame_work()[0][0])
+        self.assertEqual((header["frame"], header["heads"], header["count"]), (5, 0xF, 1))
+        self.assertIsNone(top.frame_work())
+
+    def test_frame_number_of_heads_taking_part(self):
+        top = em.Top()
+        for head in range(4):
+            top.collect(head, [], 5)
+        top.frame_work()
+        top.head_enable = 0xE
+        top.head_enable = 0xF
+        for head in (1, 2, 3):
+            top.collect(head, [], 6)
+        header = em.unpack_header(top.frame_work()[0][0])
+        self.assertEqual((header["frame"], header["heads"]), (6, 0xE))
 
     def test_enable_write_is_immediate(self):
         top = em.Top()

@@ -210,15 +210,16 @@ def enable_and_mismatch(case, rng, frame):
     case.command("flush")
     frame = (frame + 1) % 16
 
-    # Re-enabled in mid-frame: discarded up to the next trailer
+    # Re-enabled in mid-frame: discarded up to the next trailer, which
+    # collects an empty region. Head 2 ends first, so that the frame can
+    # only start with it.
     case.send_records(2, some())
     case.command("flush")
     case.write(model.REG_HEAD_ENABLE, 0xF)
     case.send(2, some(), frame)
+    case.command("flush")
     for head in (0, 1, 3):
         case.send(head, some(), frame)
-    case.command("flush")
-    case.send(2, some(), frame)
     case.command("flush")
     frame = (frame + 1) % 16
 
@@ -262,7 +263,8 @@ def enable_and_mismatch(case, rng, frame):
     case.write(model.REG_HEAD_ENABLE, 0xD)
     case.command("flush")
 
-    # Only one head, then an empty frame, then too many records
+    # Only one head, then heads 0 to 2 join with empty regions, then an
+    # empty frame, then too many records
     frame = (frame + 1) % 16
     case.write(model.REG_HEAD_ENABLE, 0x8)
     case.send(3, some(), frame)
@@ -271,8 +273,10 @@ def enable_and_mismatch(case, rng, frame):
     case.send_trailer(0, frame)
     case.send_trailer(1, frame)
     case.send_trailer(2, frame)
+    case.command("flush")
     case.send_trailer(3, frame)
     case.command("flush")
+    frame = (frame + 1) % 16
     for head in range(4):
         case.send(head, [], frame)
     case.command("flush")
@@ -281,6 +285,56 @@ def enable_and_mismatch(case, rng, frame):
         case.send(head, [random_record(rng) for _ in range(70 if head == 1 else 3)], frame)
     case.command("flush")
     return (frame + 1) % 16
+
+
+FRAME_PERIOD = 45000
+
+
+def timed_frames(case, rng, mask, frame, frames, trailers, enable_at, enable=0xF):
+    """Frames one period apart from a common origin. Every head sends its
+    records 1,000 cycles into the period and its trailer at its own time.
+    HEAD_ENABLE starts at mask and is written to enable at enable_at."""
+    case.write(model.REG_HEAD_ENABLE, mask)
+    case.command("flush")
+    case.command("origin")
+    for index in range(frames):
+        base = index * FRAME_PERIOD
+        case.command(f"at {base + 1000}")
+        for head in range(4):
+            case.send_records(head, [random_record(rng) for _ in range(rng.randrange(1, 12))])
+        events = sorted((base + time, head) for head, time in trailers.items())
+        if index == 0:
+            events = sorted(events + [(enable_at, None)])
+        for time, head in events:
+            case.command(f"at {time}")
+            if head is None:
+                case.write(model.REG_HEAD_ENABLE, enable)
+            else:
+                case.send_trailer(head, frame)
+        frame = (frame + 1) % 16
+    case.command("flush")
+    return frame
+
+
+def head_reenable(case, rng):
+    in_phase = {0: 13000, 1: 13000, 2: 13500, 3: 15600}
+
+    # Head 2 enabled after its own trailer and before head 3's
+    frame = timed_frames(case, rng, 0xB, 9, 3, in_phase, 14000)
+
+    # Enabled before its trailer, which then ends the discard
+    frame = timed_frames(case, rng, 0xB, frame, 2, in_phase, 12000)
+
+    # Its trailer comes after the others' frame has started
+    frame = timed_frames(case, rng, 0xB, frame, 2, {0: 13000, 1: 13000, 2: 16000, 3: 15600}, 12000)
+
+    # Head 1 joins head 0 alone, then every head is enabled from none
+    frame = timed_frames(case, rng, 0x1, frame, 2, {0: 15600, 1: 13500}, 12000, enable=0x3)
+    frame = timed_frames(case, rng, 0x0, frame, 2, {0: 13000, 1: 13200, 2: 13500, 3: 15600}, 12000)
+
+    # Head 0, the lowest, still discarding when the others start
+    frame = timed_frames(case, rng, 0xE, frame, 2, in_phase, 14000)
+    return frame
 
 
 def stall(case, rng, frame):
@@ -353,6 +407,7 @@ def main():
     frame = rotation_frames(case, rng, 6, frame)
     frame = merge_frames(case, rng, 4, frame)
     frame = enable_and_mismatch(case, rng, frame)
+    frame = head_reenable(case, rng)
     frame = stall(case, rng, frame)
     frame = core_reset(case, rng, frame)
     frame = worst_case(case, rng, frame)

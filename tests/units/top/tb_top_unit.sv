@@ -6,6 +6,7 @@ module tb_top_unit;
 
   localparam int TIMEOUT_CYCLES = 4000000;
   int frame_work_limit = 20000;
+  int record_wait_limit = 20000;
 
   // Clocks and resets
   logic clk = 1'b0;
@@ -102,6 +103,37 @@ module tb_top_unit;
           end else begin
             pk_valid[head] <= 1'b0;
           end
+        end
+      end
+    end
+  end
+
+  // Record waits on a low pk_ready, not counting plane-stream stalls
+  int record_wait [4] = '{0, 0, 0, 0};
+  int longest_wait = 0;
+  int longest_wait_head = 0;
+  int longest_wait_cycle = 0;
+  bit [3:0] wait_reported = 4'd0;
+
+  always @(posedge clk) begin
+    for (int head = 0; head < 4; head++) begin
+      if (!rst_n || !pk_valid[head] || pk_ready[head]) begin
+        if (wait_reported[head]) begin
+          $display("note cycle %0d: that record of head %0d waited %0d cycles", cycle, head, record_wait[head]);
+        end
+        record_wait[head] = 0;
+        wait_reported[head] = 1'b0;
+      end else if (!(pl_tvalid && !pl_tready)) begin
+        record_wait[head]++;
+        if (record_wait[head] > longest_wait) begin
+          longest_wait = record_wait[head];
+          longest_wait_head = head;
+          longest_wait_cycle = cycle;
+        end
+        if (record_wait[head] > record_wait_limit && !wait_reported[head]) begin
+          $display("ERROR cycle %0d: a record of head %0d has waited on pk_ready for more than %0d cycles", cycle, head, record_wait_limit);
+          errors++;
+          wait_reported[head] = 1'b1;
         end
       end
     end
@@ -296,6 +328,7 @@ module tb_top_unit;
     int stimulus;
     int expected;
     int count;
+    int origin;
     int head;
     int last;
     logic [63:0] word;
@@ -311,6 +344,7 @@ module tb_top_unit;
       $finish;
     end
     void'($value$plusargs("frame_work_limit=%d", frame_work_limit));
+    void'($value$plusargs("record_wait_limit=%d", record_wait_limit));
     stimulus = $fopen(stimulus_file, "r");
     expected = $fopen(expected_file, "r");
     if (stimulus == 0 || expected == 0) begin
@@ -357,6 +391,19 @@ module tb_top_unit;
         "cut": begin
           core_reset_in_stream();
         end
+        "origin": begin
+          origin = cycle;
+        end
+        "at": begin
+          void'($fscanf(stimulus, "%d\n", count));
+          if (cycle > origin + count) begin
+            $display("ERROR cycle %0d: stimulus for cycle %0d after the origin comes %0d cycles late", cycle, count, cycle - origin - count);
+            errors++;
+          end
+          while (cycle < origin + count) begin
+            @(posedge clk);
+          end
+        end
         "measure": begin
           measuring = 1'b1;
           ready_random = 1'b0;
@@ -389,6 +436,7 @@ module tb_top_unit;
       $display("ERROR only %0d pass-through checks", pt_checks);
       errors++;
     end
+    $display("FIGURE longest_record_wait %0d (head %0d, cycle %0d)", longest_wait, longest_wait_head, longest_wait_cycle);
     $display("%0d plane frames, %0d pass-through checks, %0d cycles", frames_received, pt_checks, cycle);
     if (errors == 0) begin
       $display("PASS");
@@ -402,6 +450,7 @@ module tb_top_unit;
   initial begin
     #(TIMEOUT_CYCLES * 8.0 + 1000000.0);
     $display("ERROR time-out");
+    $display("FIGURE longest_record_wait %0d (head %0d, cycle %0d)", longest_wait, longest_wait_head, longest_wait_cycle);
     $display("FAIL");
     $finish;
   end

@@ -102,6 +102,7 @@ class Top:
         self.collected = [False] * 4
         self.frame = [0] * 4
         self.region = [[] for _ in range(4)]
+        self.waiting = [[] for _ in range(4)]
         self.frames_sent = 0
         self.events = getattr(self, "events", None) or dict.fromkeys(["merged", "moved", "saturated", "appended", "replaced", "dropped",
                                      "regions dropped"], 0)
@@ -124,6 +125,7 @@ class Top:
                 elif not old & bit:
                     self.discard[head] = True
             self.try_start()
+            self.drain()
         elif address in self.shadow:
             self.shadow[address] = data & 0xFFFF
 
@@ -140,11 +142,33 @@ class Top:
             return self.shadow[address] | (0xFFFF0000 if self.shadow[address] & 0x8000 else 0)
         return 0
 
-    # Peak records of one head, in arrival order
+    # Peak records of one head, in arrival order. A collected head's records
+    # wait until its region is released, as the partition does behind pk_ready.
     def peak(self, head, last, data):
-        if not self.head_enable & (1 << head) or self.discard[head]:
-            if last and self.head_enable & (1 << head):
+        self.waiting[head].append((last, data))
+        self.drain()
+
+    def drain(self):
+        moved = True
+        while moved:
+            moved = False
+            for head in range(4):
+                while self.waiting[head] and not self.collected[head]:
+                    last, data = self.waiting[head].pop(0)
+                    self.take(head, last, data)
+                    moved = True
+
+    def take(self, head, last, data):
+        enabled = self.head_enable & (1 << head)
+        if not enabled or self.discard[head]:
+            if last and enabled:
                 self.discard[head] = False
+                # The trailer that ends a discard collects an empty region
+                # while another enabled head is collecting
+                if any(self.head_enable & (1 << o) and not self.discard[o] for o in range(4) if o != head):
+                    self.collected[head] = True
+                    self.frame[head] = data & 0xF
+                    self.try_start()
             return
         if last:
             self.collected[head] = True
@@ -155,15 +179,18 @@ class Top:
 
     def try_start(self):
         enabled = [h for h in range(4) if self.head_enable & (1 << h)]
-        if not enabled or not all(self.collected[h] for h in enabled):
+        if any(not self.collected[h] and not self.discard[h] for h in enabled):
             return
-        numbers = {self.frame[h] for h in enabled}
+        heads = [h for h in enabled if self.collected[h]]
+        if not heads:
+            return
+        numbers = {self.frame[h] for h in heads}
         if len(numbers) == 1:
-            self.frame_work(enabled)
+            self.frame_work(heads)
             return
-        older = [h for h in enabled
-                 if any(1 <= (self.frame[o] - self.frame[h]) % 16 <= 7 for o in enabled)]
-        for h in (older or enabled):
+        older = [h for h in heads
+                 if any(1 <= (self.frame[o] - self.frame[h]) % 16 <= 7 for o in heads)]
+        for h in (older or heads):
             self.events["regions dropped"] += 1
             self.collected[h] = False
             self.region[h] = []
