@@ -2,8 +2,9 @@
 // one-entry buffer into its 64-entry region of the peak list, in arrival
 // order. A trailer marks the region collected, and the frame work starts once
 // every enabled head is collected with one frame number, older regions being
-// discarded first. The frame work's own reads of the list take priority over
-// the heads' writes.
+// discarded first. A head still discarding after its enable does not hold the
+// start back. The frame work's own reads of the list take priority over the
+// heads' writes.
 module erne_top_peak_collect
   import erne_pkg::*;
 (
@@ -52,6 +53,8 @@ module erne_top_peak_collect
   logic                  read_pending;
   logic [63:0]           list_read_data;
 
+  logic [3:0]            taking_part;
+  logic                  collecting;
   logic                  all_collected;
   logic                  frames_equal;
   logic [3:0]            older;
@@ -91,14 +94,17 @@ module erne_top_peak_collect
     return later - earlier;
   endfunction
 
-  // Frame start: every enabled head collected, frame numbers compared
+  // Frame start: every enabled head collected or discarding, frame numbers compared
+  assign taking_part = collected & head_enable;
+  assign collecting = (head_enable & ~discard) != 4'd0;
+
   always_comb begin
-    all_collected = head_enable != 4'd0 && (collected & head_enable) == head_enable && !frame_active;
+    all_collected = taking_part != 4'd0 && ((collected | discard) & head_enable) == head_enable && !frame_active;
     frames_equal = 1'b1;
     older = 4'd0;
     for (int head = 0; head < 4; head++) begin
       for (int other = 0; other < 4; other++) begin
-        if (head_enable[head] && head_enable[other]) begin
+        if (taking_part[head] && taking_part[other]) begin
           if (collected_frame[head] != collected_frame[other]) begin
             frames_equal = 1'b0;
           end
@@ -122,10 +128,10 @@ module erne_top_peak_collect
 
   // Heads taking part and their frame number, valid with frame_start
   always_comb begin
-    frame_heads = head_enable;
+    frame_heads = taking_part;
     frame_number = collected_frame[0];
     for (int head = 3; head >= 0; head--) begin
-      if (head_enable[head]) begin
+      if (taking_part[head]) begin
         frame_number = collected_frame[head];
       end
     end
@@ -164,7 +170,11 @@ module erne_top_peak_collect
       collected_next = collected[head];
       in_use_next = in_use[head];
 
-      if (accept[head] && pk_last[head] && head_enable[head] && !discard[head]) begin
+      // The trailer that ends a discard collects an empty region, unless no
+      // other enabled head is collecting. Then it only ends the discard, so
+      // that a frame work never starts on discarded regions alone. A
+      // discarding head's own bit is clear in collecting.
+      if (accept[head] && pk_last[head] && head_enable[head] && (!discard[head] || collecting)) begin
         trailer_pending_next = 1'b1;
       end else if (trailer_pending[head] && !buffer_full[head]) begin
         trailer_pending_next = 1'b0;
