@@ -475,13 +475,13 @@ def case_heads():
     case.top.head_enable = 0x3
     case.collect(0, results[0])
 
-    # Heads 2 and 3 enabled again before frame 3
+    # Heads 2 and 3 enabled again before frame 3, which they end first
     case.top.head_enable = 0xF
     third = frames_of(3)
     fourth = frames_of(4)
     results3 = [case.frame(head, third[head], 3) for head in range(4)]
     results4 = [case.frame(head, fourth[head], 4) for head in range(4)]
-    for head in range(4):
+    for head in (2, 3, 0, 1):
         case.collect(head, results3[head])
     for head in range(4):
         case.collect(head, results4[head])

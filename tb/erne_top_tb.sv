@@ -1536,9 +1536,16 @@ module erne_top_tb;
     wait_fed(0);
     wait_planes(2);
 
-    // Heads 2 and 3 come back: their next frame is discarded, then frames line up by number
+    // Heads 2 and 3 come back: their next frame is discarded, then frames
+    // line up by number. They end frame 3 before heads 0 and 1, so that the
+    // case fixes which trailer the top sees first.
     reg_write(0, REG_HEAD_ENABLE, 32'hF);
-    release_all(2);
+    for (int head = 2; head < 4; head++)
+      release_frames(head, 1);
+    for (int head = 2; head < 4; head++)
+      wait_fed(head);
+    for (int head = 0; head < 4; head++)
+      release_frames(head, head < 2 ? 2 : 1);
     wait_all_fed();
     wait_planes(3);
 
