@@ -217,3 +217,55 @@ written.
        (Peak records). The top normalizes each peak to a Q1.15 unit vector
        before rotation, while the previous peak is merged (The top, Normal).
      - ``tests/units/top``; ``+test=scenes``, ``+test=frame_end``
+
+Review of the design as built
+-----------------------------
+
+The architecture was worked through once more on the design as built, at the
+RTL freeze. Three cases came out. The serious one changed the top's peak
+collector, which reopened the freeze for the top alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With ``HEAD_ENABLE`` going from 0xB to 0xF while the heads run in phase,
+       head 2 is enabled between the others' frame-9 trailers and discards
+       until its own next trailer. The frame start waited for every enabled
+       head, head 2 included, so heads 0, 1 and 3 found ``pk_ready`` low at
+       the next frame and held their ``hN_ready`` low for about T + 29,000
+       cycles against the 40,000-cycle bound, and frames 9 and 10 gave no
+       plane frame.
+     - serious
+     - A head that is still discarding no longer holds the frame start back,
+       and the trailer that ends its discard marks its region collected and
+       empty with that trailer's frame number (The top, Head enable).
+     - ``+test=head_reenable`` (failed on the frozen RTL with ready low about
+       62,700 cycles); ``tests/units/top``
+   * - 2
+     - The frame-work budget counted six merge slots a peak and a plane
+       stream at one beat a cycle, for 18,027 cycles and a 10% margin. The
+       merge takes seven slots, the stream sends a beat every two cycles, and
+       below 35 list entries the normalizer's 42 cycles a peak set the pace.
+     - minor
+     - The specification now counts about 18,355 cycles for a full list (8%
+       inside 20,000) and 16,903 for 256 distinct peaks (The top). No design
+       change was needed.
+     - ``tests/units/top`` (16,906 cycles, and 18,356 with the list forced
+       full); ``+test=frame_end`` (16,903)
+   * - 3
+     - The floorplan and scan figures were those of the plan: a die of 2,950
+       x 2,280 um from a 140 um spine, 42% utilization at the top, spine pins
+       counted on 140 um of tracks, and 12 + 9 scan chains with 57 ports.
+     - minor
+     - The specification now derives the outline as built (3,070.08 x 2,279.34
+       um, 6.998 mm2) from the 248.40 um spine, gives the top's 58.0%, counts
+       307 south-edge pins against 1,034 Metal2 and Metal4 tracks, and 11 + 11
+       chains with 55 ports (Floorplan, Scan). No design change was needed.
+     - ``make check-top``; ``make scan-shift-top`` (55 chains)

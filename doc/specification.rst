@@ -509,6 +509,16 @@ registers about 0.23 ns ahead of the top's, so a buffer ahead of each
 partition's ``clk_core`` pin moves them 0.2 ns later. ``clk_pt`` runs along the spine to the
 pass-through stages and is never gated.
 
+The tree builder's own partition tree reached the head stream's skid buffer, at
+the west edge, over long wires from ``sg13g2_buf_4`` cells, and those registers
+saw ``clk_core`` about 0.15 ns after the rest (0.251 ns of spread, routed, at the
+slow corner). After the tree is built we therefore resize one tree buffer at a
+time on the path to the latest or the earliest register, whichever lowers the
+spread most, until the spread at placement estimates is within 0.15 ns. On the
+first layout one step (``sg13g2_buf_4`` to ``sg13g2_buf_8`` at the third level of
+the west branch) took the routed spread to 0.116 ns, and the banks stayed 0.45
+to 0.48 ns early.
+
 In shift mode one source drives every clock, so the paths between two clocks
 are timed there with both trees' insertion delays. The top's ring registers sit
 about 1.1 ns ahead of its core registers, and the hold cells that the
