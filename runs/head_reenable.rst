@@ -107,6 +107,13 @@ caught (90%) and 20 of 20 in control logic (100%), in 964 s. Survivor 28 is
 new. It holds ``discard[0]`` at 1 in ``collecting``, which the top-level bench
 does not reach, and the unit run catches it.
 
+Once the ``heads`` and ``head_reenable`` cases had been made again from the
+model of 4bdc55e (commit 7b2dd59), a clean export of 3edaaee passed design (14
+of 14), bench (17 of 17, 12 runs taking 43 s together) and coverage with the
+same 99.341% of lines and 98.08% of branches. Its mutant group passed with 27
+of 30 caught and 20 of 20 in control logic, in 852 s, and survivor 28 still
+survives there.
+
 At synthesis of the whole top with every module kept, at the slow corner, the
 worst path through ``frame_start`` has 3.54 ns of slack (3.86 ns before). The
 top grows from 18,748 to 18,874 cells and keeps its 5,589 registers. The
