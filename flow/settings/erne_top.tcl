@@ -41,7 +41,11 @@ set max_layer TopMetal1
 # Cells gather around the band where the lists, the partitions' peak ports and the spine meet. At 0.60
 # the placer spread the merge unit's and the settings' register arrays to the far ends of the band.
 set place_density 0.75
-set place_seed 1
+# With seed 1 the netlist of the collector change was placed with the normalizer at the spine's north
+# end, away from the peak list it reads and writes (2.60 M um of wire against 2.31 M um before), and
+# global routing overflowed at the band's west end; density 0.80 did the same (2.52 M um). Seed 2 puts
+# the frame-work units back around the band (2.33 M um), and the layout routes.
+set place_seed 2
 set buffer_ports 1
 # Sign-off read 0.3 ns less setup slack than the flow on nets of 1.6 to 2.5 mm between the spine and
 # the band's ends, so the top buffers every wire longer than 600 um
