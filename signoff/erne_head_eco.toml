@@ -158,3 +158,21 @@ reason = "scan flops are swapped in and stitched into chains on the floorplanned
 # are always 0
 [power]
 mode = "func"
+
+# The ECO's own bounds (doc/specification.rst, Kit update), from the 5,044 banned instances and the
+# 26,197 standard cells placed in the partition
+[[goal]]
+figure = "cells_resized"
+max = 5548
+
+[[goal]]
+figure = "cells_moved"
+max = 5044
+
+[[goal]]
+figure = "cells_added"
+max = 262
+
+[[goal]]
+figure = "nets_rerouted"
+max = 11097
