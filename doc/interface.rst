@@ -538,8 +538,12 @@ returned, the data are taken into the holding register, and the write
 reaches the core through a request and acknowledge handshake. A read request
 moves the register's value into the node's read-data register by the same
 handshake. A fetch returns that register's value in bytes 2 to 5, with status
-3 while a read request is still in progress. Two packets sent back to back to
-one node can therefore see the second refused as busy: the host repeats it.
+3 while a read request is still in progress. A write or read request is
+refused with status 3 when it reaches its node before the handshake of the
+node's previous request has finished. At the specified clocks that is the case
+for a packet sent to the same node with at most four idle ring cycles after the
+previous one, and a slower core clock widens the window. The host repeats a
+refused request.
 
 A write whose handshake has not finished when the core enters reset is either
 applied before the reset or lost; in both cases ``STATUS.core_reset`` is then

@@ -226,7 +226,7 @@ The top
 
 Records from the four partitions are written as they arrive into the peak list
 (``RM_IHPSG13_1P_256x64_c2_bm_bist``), one 64-entry region a head, through a
-two-entry buffer each. A trailer marks its region collected with the frame
+one-entry buffer each, which takes a record every second cycle. A trailer marks its region collected with the frame
 number, and the frame work starts once every enabled head is collected with one
 frame number, as *Erne-PDE interface* (The top) says. A head that is still
 discarding its records after being enabled again does not hold the start back.
@@ -550,7 +550,7 @@ partition's follow from the top's:
   ``sg13g2_buf_4`` with its short wire takes about 0.25 ns at the slow corner
   with derate. We round this up to 0.4 ns, which also leaves room for a hold
   buffer, so the partition sees 3.9 ns outside.
-* The ``pk_*`` ports join the partition to the top's two-entry buffers at the
+* The ``pk_*`` ports join the partition to the top's one-entry buffers at the
   spine, less than 200 um away. We split the core period evenly: 3.5 ns outside
   on each side.
 * The ring keeps the top's 25 ns on every hop.
