@@ -228,17 +228,26 @@ scan-shift-broken: $(HEAD)/6_final.v
 	SIM_CPUS=$(CPUS) python3 scripts/scan_shift.py erne_head --break scd --chain 3
 	SIM_CPUS=$(CPUS) python3 scripts/scan_shift.py erne_head --break sce --chain 3
 
-# Whole sign-off of every level from this checkout, each into its own folder, then the project's own
-# checks on the same layouts. Every step runs, and any failure fails the target.
+# Whole sign-off of every level from this checkout, the frozen design and the kit-update ECO, each into
+# its own folder, then the project's own checks on the same layouts. The partition's two runs go side
+# by side, then the top's two, which read them. Every step runs, and any failure fails the target.
+signoff_level = { signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1) > $(BUILD)/signoff/$(1).log 2>&1; \
+  echo "$$?" > $(BUILD)/signoff/$(1).status; tail -1 $(BUILD)/signoff/$(1).log; }
 .PHONY: signoff
-signoff: gds-head views-head check-head gds-top check-top
+signoff: gds-head views-head check-head gds-top check-top eco-head eco-views-head eco-top
+	@mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run signoff/erne_head.toml --out $(BUILD)/signoff/erne_head || status=1; \
-	signoff run signoff/erne_top.toml --out $(BUILD)/signoff/erne_top || status=1; \
+	$(call signoff_level,erne_head) & $(call signoff_level,erne_head_eco) & wait; \
+	$(call signoff_level,erne_top) & $(call signoff_level,erne_top_eco) & wait; \
+	for level in erne_head erne_head_eco erne_top erne_top_eco; do \
+	  [ "$$(cat $(BUILD)/signoff/$$level.status)" = 0 ] && grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$$level.log || status=1; \
+	done; \
 	python3 scripts/check_slack.py --hold $(HEAD)/reports/6_final_slack.rpt $(HEAD)/reports/6_final_shift_slack.rpt \
 	  $(TOP)/reports/6_final_slack.rpt $(TOP)/reports/6_final_shift_slack.rpt || status=1; \
 	$(MAKE) -k flat-timing clock-reports scan-shift-head scan-shift-top ir-sum \
 	  equivalence-head equivalence-top EQ_STAGE=6_final || status=1; \
+	$(MAKE) -k eco-own-checks || status=1; \
+	BENCH_BUILD=$(BUILD)/bench/count_saturation scripts/run_bench.sh +test=count_saturation || status=1; \
 	exit $$status
 
 # Static drop of the partition and of the top added for each rail, from the folders that signoff writes

@@ -801,3 +801,45 @@ buffers ``sg13g2_ebufn_*`` and ``sg13g2_dlygate4sd1_1``, and raises wire
 capacitance by 12% on Metal1 to TopMetal1. The ECO replaces every banned cell in
 place by an allowed one and moves no macro, pin or partition, so the frozen design leaves room
 beside drive-1 cells and setup slack for the higher capacitance.
+
+The ECO runs on each level's signed-off database, the partition first. Each
+banned cell takes the next drive (``sg13g2_buf_2``, ``sg13g2_inv_2``) or, for the
+delay cell, the next longer delay (``sg13g2_dlygate4sd2_1``), so hold paths keep
+their margin. The design holds no tri-state buffer. Only the replaced cells and
+the few that repair adds or resizes are legalized, with every other cell held
+in place, and only their nets are routed again.
+
+We bound each level's ECO by its count of banned instances B and of placed
+standard cells C. Every banned instance is resized once, and repair may resize
+a tenth more, so at most 1.1 B cells are resized. Only replaced or repaired
+cells may move, so at most B cells move. Repair adds at most 1% of C. A
+replaced buffer or inverter has one input and one output net, so at most 2.2 B
+nets are routed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - B
+     - C
+     - Resized
+     - Moved
+     - Added
+     - Rerouted
+   * - ``erne_head``
+     - 5,044
+     - 26,197
+     - 5,548
+     - 5,044
+     - 262
+     - 11,097
+   * - ``erne_top``
+     - 10,030
+     - 31,987
+     - 11,033
+     - 10,030
+     - 320
+     - 22,066
+
+The counts B are those of the signed-off layouts (``make eco-head eco-top``,
+``reports/eco_banned_before.txt``), and C those of ``runs/placed_cells.rst``.

@@ -78,3 +78,36 @@ check-frozen-broken: $(HEAD_ECO)/test/moved_macro.def $(HEAD)/6_final.def
 eco-head: $(HEAD_ECO)/6_final.gds $(HEAD_ECO)/reports/check_frozen.txt $(KIT_RETIRED)
 eco-views-head: $(HEAD_ECO_VIEWS)
 eco-top: $(TOP_ECO)/6_final.gds $(TOP_ECO)/reports/check_frozen.txt $(KIT_RETIRED)
+
+# Own checks of the ECO's layouts, as for the frozen design: flat timing with the derived parasitics,
+# clock insertion and spread, scan shift through every chain and the static drop of both levels
+FLAT_ECO := $(BUILD)/flat_eco
+$(FLAT_ECO)/reports/flat_%_slack.rpt: $(HEAD_ECO)/6_final.v $(TOP_ECO)/6_final.v flow/flat_timing.tcl flow/clock_arrivals.tcl constraints/erne_top.sdc
+	$(call run_logged,KIT_VIEWS=$(KIT_ECO) SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	  HEAD_RESULTS=$(HEAD_ECO) TOP_RESULTS=$(TOP_ECO) REPORTS=$(FLAT_ECO)/reports SRAMS="$(HEAD_SRAMS) $(TOP_SRAMS)" \
+	  $(LAYOUT_RUN) flow/flat_timing.tcl,$(FLAT_ECO)/logs/flat_$*.log)
+
+.PHONY: eco-flat-timing eco-clock-reports eco-scan-shift eco-ir-sum eco-own-checks
+eco-flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_ECO)/reports/flat_$(run)_slack.rpt)
+	status=0; \
+	python3 scripts/check_slack.py --hold $^ || status=1; \
+	python3 scripts/check_clocks.py $(FLAT_CLOCK_BOUNDS) $(FLAT_ECO)/reports/flat_func_slow_clocks.rpt \
+	  $(FLAT_ECO)/reports/flat_func_fast_clocks.rpt || status=1; \
+	exit $$status
+eco-clock-reports: $(foreach level,$(HEAD_ECO) $(TOP_ECO),$(foreach corner,slow fast,$(level)/reports/6_final_clocks_$(corner).rpt))
+	python3 scripts/check_clocks.py $(LEVEL_CLOCK_BOUNDS) $^ \
+	  --macro-report $(HEAD_ECO)/reports/6_final_macro_clocks.rpt --macro-report $(TOP_ECO)/reports/6_final_macro_clocks.rpt
+eco-scan-shift: $(HEAD_ECO)/6_final.v $(TOP_ECO)/6_final.v
+	SIM_CPUS=$(CPUS) python3 scripts/scan_shift.py erne_head --netlist $(HEAD_ECO)/6_final.v --out $(BUILD)/scan_shift/erne_head_eco
+	SIM_CPUS=$(CPUS) python3 scripts/scan_shift.py erne_top --netlist $(TOP_ECO)/6_final.v --head $(HEAD_ECO)/6_final.v \
+	  --out $(BUILD)/scan_shift/erne_top_eco
+eco-ir-sum:
+	python3 scripts/ir_sum.py --partition $(BUILD)/signoff/erne_head_eco --top $(BUILD)/signoff/erne_top_eco
+eco-own-checks:
+	status=0; \
+	python3 scripts/check_slack.py --hold $(HEAD_ECO)/reports/6_final_slack.rpt $(HEAD_ECO)/reports/6_final_shift_slack.rpt \
+	  $(TOP_ECO)/reports/6_final_slack.rpt $(TOP_ECO)/reports/6_final_shift_slack.rpt || status=1; \
+	$(MAKE) -k eco-flat-timing eco-clock-reports eco-scan-shift eco-ir-sum eco-banned \
+	  $(HEAD_ECO)/reports/check_frozen.txt $(TOP_ECO)/reports/check_frozen.txt \
+	  equivalence-head-eco equivalence-top-eco EQ_STAGE=6_final || status=1; \
+	exit $$status

@@ -16,7 +16,6 @@ set replacement {
 lappend layout_dont_use {*}[dict keys $replacement]
 
 read_db $::env(ECO_START)
-read_built_timing
 set block [ord::get_db_block]
 set db [ord::get_db]
 file mkdir $results/reports
@@ -60,9 +59,6 @@ set_routing_layers -signal $min_layer-$max_layer
 foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-extract_parasitics -ext_model_file $rcx_rules -for_timing
-report_stage eco_start
-
 remove_fillers
 global_route -start_incremental
 
@@ -81,6 +77,14 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "eco: $swapped instances replaced"
+
+# The constraints are read once the banned cells are gone: the derived Liberty lacks them, and the
+# scan ports take their chain's clock from a trace through the chain's last cells, which fell back to
+# every clock while a banned inverter stood in the way (a func-mode miss of 7.6 ns from scan_in to a
+# flop clocked by another clock).
+read_built_timing
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+report_stage eco_swapped
 
 # Repair on the derived wire values: setup at the slow corner, hold at the fast one
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
