@@ -45,14 +45,15 @@ detailed_route -output_drc $results/reports/5_2_route_drc.rpt \
 # with the new cells routed in place. Where the level asks for it, slew and load are repaired there
 # too: the routed wires of the top's longest nets came out slower than their global-route estimates.
 # Setup is repaired there as well, since the normalizer's write into the peak list, over a long
-# wire of single-strength buffers, read 0.1 ns worse routed than at global route.
+# wire of single-strength buffers, read 0.1 ns worse routed than at global route, with the level's
+# own margin for what sign-off reads below the flow.
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 report_stage 5_2_route
 global_route -start_incremental
 if {$route_repair_design} {
   repair_design_test_pins
 }
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 protect_block_inputs
 detailed_placement

@@ -71,3 +71,5 @@ set route_setup_floor -0.1
 # The partition's routed wires keep to their slew limits, so slew and load are not repaired again
 # after detailed routing
 set route_repair_design 0
+# Setup margin of the repair on the routed wires
+set route_setup_margin 0.0

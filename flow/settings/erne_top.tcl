@@ -95,3 +95,6 @@ set route_setup_floor -0.1
 # (runs/signoff_top.rst), so slew and load are repaired again on the extracted wires after detailed
 # routing, with the test pins' case analysis lifted
 set route_repair_design 1
+# Setup margin of the repair on the routed wires. Sign-off read the merge unit's clock-gate enable
+# path 0.24 ns below the flow (-0.083 ns against +0.157 ns), so paths within 0.3 ns are repaired.
+set route_setup_margin 0.3
