@@ -2,19 +2,35 @@ name,figure,value
 erne_head,bench_frame_end_cycles,14066
 erne_head,bench_frame_work_cycles,16903
 erne_head,bench_line_cycles,1100
-erne_head,cell_area_um2,539254
+erne_head,cell_area_um2,538868
 erne_head,core_area_um2,819829
 erne_head,die_area_um2,1.4565e+06
 erne_head,excepted_endpoints,276
 erne_head,exceptions,13
-erne_head,hold_slack_ns,0.14458
+erne_head,hold_slack_ns,0.138723
 erne_head,max_delays_ns,31.8125
 erne_head,period_ns,7.8125
-erne_head,power_mw,42.2957
-erne_head,setup_slack_ns,0.339975
+erne_head,power_mw,42.3074
+erne_head,setup_slack_ns,0.305828
 erne_head,synth_cells,20861
 erne_head,timed_endpoints,28798
-erne_head,wire_length_um,1.06361e+06
+erne_head,wire_length_um,1.06402e+06
+erne_head_eco,bench_frame_end_cycles,14066
+erne_head_eco,bench_frame_work_cycles,16903
+erne_head_eco,bench_line_cycles,1100
+erne_head_eco,cell_area_um2,548090
+erne_head_eco,core_area_um2,819829
+erne_head_eco,die_area_um2,1.4565e+06
+erne_head_eco,excepted_endpoints,276
+erne_head_eco,exceptions,13
+erne_head_eco,hold_slack_ns,0.127505
+erne_head_eco,max_delays_ns,31.8125
+erne_head_eco,period_ns,7.8125
+erne_head_eco,power_mw,43.0085
+erne_head_eco,setup_slack_ns,0.165503
+erne_head_eco,synth_cells,20861
+erne_head_eco,timed_endpoints,28798
+erne_head_eco,wire_length_um,1.07639e+06
 erne_top,bench_frame_end_cycles,14066
 erne_top,bench_frame_work_cycles,16903
 erne_top,bench_line_cycles,1100

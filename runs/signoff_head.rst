@@ -101,3 +101,19 @@ signoff/erne_head.toml --record`` ran whole on it (seven cores, about 28 minutes
 Sign-off's setup figure (+0.340 ns) is the shift mode's at the slow corner;
 func mode has more. With ``--record`` the run rewrote the partition's row of
 runs/signoff.csv and so compared nothing; the next run compares against it.
+
+Layout of the clock-spread repair
+---------------------------------
+
+The partition was laid out again with the clock tree's spread repair (commit
+3b7e7e9; the layout is unchanged through commit 1ed8a7d, DEF sha256 3ceb5c6c).
+One size step on the west branch took the routed spread of ``clk_core`` at the
+slow corner from 0.251 ns to 0.116 ns. The whole sign-off run on it
+(``signoff run signoff/erne_head.toml --record``) ended::
+
+    SIGNOFF PASS erne_head: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    figures: ... setup_slack_ns=0.30583 hold_slack_ns=0.13872 timed_endpoints=28798 ...
+
+Setup went from +0.340 ns to +0.306 ns and hold from +0.145 ns to +0.139 ns.
+DRC took 1,671 s of the run.
+

@@ -14,49 +14,74 @@ them out on a 64-bit AXI4-Stream. The design is built on IHP SG13G2 at 128 MHz.
 The routed top, with the four partitions as abstracts around the spine and the
 lists at the band's ends, is in [doc/layout_erne_top.png](doc/layout_erne_top.png).
 
-**Status: both levels signed off.** On the layouts of commit 1497394
-(`make gds-head views-head gds-top`), the whole sign-off runs end SIGNOFF PASS
-at the partition `erne_head` (29 checks, `runs/signoff_head.rst`) and at the
-top `erne_top` (30 checks, `runs/signoff_top.rst`). The project's own checks
-pass on the same layouts except one: the partition's `clk_core` spreads over
-0.251 ns at the slow corner against the plan's 0.25 ns (listed in
-`tb/pending`; sign-off's clocks check and flat hold pass). Known misses of the
-testbench stand in `tb/pending` too.
+**Status.** The frozen design was laid out again at commit 1ed8a7d: the
+partition's clock tree now keeps `clk_core` within 0.116 ns, and the top takes
+the peak collector's fix for re-enabling a head (below). The partition
+`erne_head` passes its whole sign-off (SIGNOFF PASS, 29 checks,
+`runs/signoff_head.rst`). The top `erne_top`'s whole sign-off on the new layout
+is recorded in `runs/signoff_top.rst`. The project's own checks pass on these
+layouts except one: the top's `clk_core` spreads over 0.288 ns at the slow
+corner against the plan's 0.25 ns (listed in `tb/pending` with two attempts).
 
-**RTL frozen at commit dfbf3fb.** That commit made the last RTL change, which
-the top's first whole sign-off asked for: the merge unit reads each plane-list
-entry a slot ahead and passes it through a second register before its
-multipliers (`runs/signoff_top.rst`). No later run asked for another. A later
-RTL change needs a reason from a report, a review or a failing test.
+**Kit-update ECO.** The kit is derived by script (`scripts/derive_kit.py`,
+`runs/kit_update.rst`) and each level's ECO is a scripted stage on its
+signed-off database (`eco/`, `make eco-head eco-top`). The partition's ECO
+removes all 5,044 banned instances and passes its whole sign-off (SIGNOFF
+PASS, 30 checks, `runs/eco_head.rst`). The top's ECO and its sign-off are in
+`runs/eco_top.rst`.
+
+**Release 1.0 is not made.** It needs one `make signoff` run on a clean
+checkout that gives SIGNOFF PASS at all four levels with every own check
+passing; that run has not been made on the current commit (see What is open).
+
+**RTL frozen at commit a76b0de for the top, dfbf3fb for the partition.** The
+review of the design as built (`doc/design_review.rst`) found that enabling a
+head again while the others run could stall them past the ready bound; commit
+a76b0de changed only `rtl/erne_top_peak_collect.sv`, with the bench run
+`+test=head_reenable` failing before and passing after. The partition's RTL is
+unchanged since dfbf3fb, and the outline is unchanged.
 
 ## Targets and results
 
-Figures come from the layouts of commit 1497394 and the whole sign-off runs on
-them (partition: layout DEF sha256 60d6541a, unchanged since commit 794af3f;
-top: DEF sha256 67c49010). Flat timing, clock, scan and IR figures come from
-the project's own checks on the same layouts (`runs/own_checks.rst`). The
-testbench figures are sign-off's bench figures.
+Figures come from the layouts of commit 1ed8a7d (partition DEF sha256
+3ceb5c6c, top DEF sha256 4eed017b), the partition ECO of commit a8a245a (DEF
+sha256 f04c0d16) and the sign-off and own-check runs on them. Flat timing,
+clock, scan and equivalence figures come from the project's own checks
+(`runs/own_checks.rst`).
 
 | Target | Requirement | Measured | Status |
 |---|---|---|---|
-| Core clock, partition | 128 MHz at slow 1.08 V 125 C with 5% OCV | sign-off: setup +0.340 ns (shift mode; func more), hold +0.145 ns, all corners | met |
-| Core and pass-through clocks, top | 128 and 150 MHz | sign-off: setup +0.457 ns, hold +0.128 ns, both modes, all corners | met |
-| Flat timing across both levels | no negative slack | func: setup +0.342 ns, hold +0.102 ns; shift: setup +4.696 ns, hold +0.102 ns | met |
+| Core clock, partition | 128 MHz at slow 1.08 V 125 C with 5% OCV | sign-off: setup +0.306 ns, hold +0.139 ns, both modes, all corners | met |
+| Core and pass-through clocks, top | 128 and 150 MHz | see `runs/signoff_top.rst` (flow: setup +0.303 ns, hold +0.118 ns) | see record |
+| Flat timing across both levels | no negative slack | func: setup +0.303 ns, hold +0.118 ns; shift: setup +4.410 ns, hold +0.070 ns | met |
+| Partition ECO, derived kit | sign-off passes, no banned cell | SIGNOFF PASS: setup +0.166 ns, hold +0.128 ns; 0 banned of 57,649 instances | met |
+| ECO bounds, partition | resized 5,548, moved 5,044, added 262, rerouted 11,097 at most (specification, Kit update) | 5,051, 3,148, 9 and 7,887 | met |
 | Line throughput | 1,920 pixels with 140 split pairs in 1,100 cycles | 1,100 (`bench_max_line_cycles`) | met |
 | Frame end | at most 20,000 cycles | 15,592 (`bench_max_frame_end_cycles`) | met |
-| Top frame work | within 20,000 cycles (plan) | 16,903 at least (bench `frame_end`), 18,356 by a unit test with a full list | met |
-| Partition utilization | 62% | 62.3% placed (510,605 um2 on 819,829 um2) | met |
-| Top utilization | 62% at each partition; the top's region is set by the spine's wiring (specification, Floorplan) | 58.0% placed (538,735 um2 on 928,262 um2, layout of commit 1497394, `make check-top`); its area is what the 248 um spine, the 177.66 um band and the 15 um edge channels leave beside the partitions and the lists | met, routes clean |
-| Die utilization | near 57% (plan) | 58.1% (both levels' cells over the die less its 18 macros) | met |
+| Top frame work | within 20,000 cycles (plan) | 16,903 (bench `frame_end`), 18,356 by a unit test with a full list | met |
+| Partition utilization | 62% | 62.3% placed (510,605 um2 on 819,829 um2, layout of commit 1497394; the placement is unchanged since) | met |
+| Top utilization | 62% at each partition; the top's region is set by the spine's wiring (specification, Floorplan) | 58.0% placed at commit 1497394 (538,735 um2 on 928,262 um2); its area is what the 248 um spine, the 177.66 um band and the 15 um edge channels leave beside the partitions and the lists | met, routes clean |
 | Outline | within 7 mm2 | 3,070.08 x 2,279.34 um = 6.998 mm2 | met |
-| Partition outline | about 1,390 x 1,060 um | 1,391.04 x 1,047.06 um | met |
+| Partition outline | at most 1,457,000 um2 (locked at the freeze) | 1,391.04 x 1,047.06 um = 1,456,500 um2 | met |
 | Plain channels | at most 40 um | 5 um and 15 um (`check_floorplan.py`) | met |
-| Cells | about 137,000 and 18 SRAMs as placed | 136,775 placed with 18 SRAMs (4 x 26,197 + 31,987, final DEFs of commit 1497394, `runs/placed_cells.rst`); 102,036 after synthesis of the frozen RTL (`runs/synth_cells.rst`); `LANES` = 2 | met |
-| Scan chains | at most 600 flops, one domain each | partition 10 x 515 to 516 (core), 1 x 112 (ring); top 9 x 539 (core), 1 x 578 (pass-through), 1 x 96 (ring); all 55 chains shifted in simulation | met |
-| Clock trees | registers within 0.25 ns at a level and 0.35 ns flat, banks 0.3 to 0.5 ns early | top 0.216 ns, flat 0.296 ns (clk_core), 0.287 ns (clk_ring); banks 0.356 to 0.458 ns early, lists 0.484 and 0.340 ns; partition 0.251 ns | partition 1 ps over (listed) |
-| Static IR drop | 3% per rail, 2.0% partition and 1.0% top | sum at the partitions' pins: VDD 0.053%, VSS 0.042% (partition 0.029% and 0.025%, top 0.024% and 0.017%; top worst 0.120%), ideal supplies on the top-metal pins | met |
-| DRC, LVS, antennas | none | both levels: the kit's DRC deck and LVS pass in sign-off, router DRC 0, antennas 0; metal density not checked | met |
-| Mutants, coverage, gate-level simulation | sign-off's bars | both levels pass `mutants`, `coverage` and `gatesim` in their whole runs; two top mutants cannot be seen at any port (`tb/pending`) | met |
+| Cells | about 137,000 and 18 SRAMs as placed | 136,775 placed with 18 SRAMs at commit 1497394 (`runs/placed_cells.rst`); 102,036 after synthesis of the RTL of dfbf3fb (`runs/synth_cells.rst`) | met |
+| Scan chains | at most 600 flops, one domain each | partition 10 x 515 to 516 (core), 1 x 112 (ring); top 9 x 546 to 547 (core), 1 x 578 (pass-through), 1 x 96 (ring); all 55 chains shifted in simulation | met |
+| Clock trees | registers within 0.25 ns at a level and 0.35 ns flat, banks 0.3 to 0.5 ns early | partition 0.116 ns; top 0.288 ns; flat 0.289 ns (clk_core), 0.340 ns (clk_ring); banks 0.445 to 0.475 ns early, lists 0.478 and 0.397 ns | top 38 ps over (listed) |
+| Static IR drop | 3% per rail, 2.0% partition and 1.0% top | partition sign-off `ir` passes at both the frozen and the ECO layout; the sum over both levels is in `runs/own_checks.rst` | see record |
+| DRC, LVS, antennas | none | partition, frozen and ECO: the kit's DRC deck and LVS pass in sign-off, router DRC 0, antennas 0 | met |
+| Mutants, coverage, gate-level simulation | sign-off's bars | partition passes `mutants`, `coverage` and `gatesim` in its whole runs; one collector mutant survives the top's bench and is killed by the unit test (`tb/pending`) | met |
+
+## What is open
+
+* Release 1.0: `make signoff` on a clean checkout of the release commit, which
+  rebuilds all four levels and runs every whole sign-off and own check, has
+  not been run on the current commit.
+* The top's `clk_core` spread, 0.288 ns against 0.25 ns (`tb/pending`).
+* `make handoff` was run on the frozen levels of commit 1497394 only
+  (`doc/integration.rst`); it has not been run on the current layouts or on
+  the ECO.
+* CI was not run on the current commit, so its time against the 30 minutes
+  aimed at is not measured after the ECO steps were added.
 
 ## Layout of the repository
 
@@ -83,7 +108,9 @@ machine; only its SIGNOFF PASS counts as signed off.
 ```
 make gds-head views-head gds-top   # both levels from synthesis to GDS
 scripts/ci.sh                      # the test command: tests, sign-off groups, flow, checks
-make signoff                       # whole sign-off of both levels and the project's own checks
+make eco-head eco-views-head eco-top  # the kit-update ECO of both levels on the derived kit
+make signoff                       # whole sign-off of all four levels and the project's own checks
+make handoff                       # GDS, LEF, Liberty, netlist, SPEF and SDC of every database
 ```
 
 `scripts/ci.sh` runs the model tests, the unit testbenches, `signoff run
@@ -97,9 +124,13 @@ against its RTL. It runs in two lanes side by side, the layout flow on cores
 0 to 7 and the tests on cores 8 to 14, and ends with a line `N passed, N
 failed`. A run on a clean worktree of commit 1497394 with an empty HOME
 ended `22 passed, 0 failed` in 38 minutes, while a whole sign-off run shared
-the machine for part of it. `make signoff`
-rebuilds both levels, runs the whole sign-off at each, and then the project's
-own checks: routed slack, flat timing across both levels at both corners in
+the machine for part of it; since then CI also derives the kit, checks its bad
+inputs, runs the ECO of both levels and checks that no banned cell is left and
+that the floorplan check fails on a moved macro. `make signoff` rebuilds both
+levels and their ECOs, runs the whole sign-off of `erne_head`, `erne_head_eco`,
+`erne_top` and `erne_top_eco` (the partition's two side by side, then the
+top's two), the count-saturation bench run, and then the project's own checks
+on the frozen and the ECO layouts: routed slack, flat timing across both levels at both corners in
 both modes (`flow/flat_timing.tcl`), clock insertion and skew
 (`scripts/check_clocks.py`), the scan-shift simulation of every chain
 (`scripts/scan_shift.py`), the two levels' IR drop added per rail
