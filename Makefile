@@ -75,6 +75,16 @@ runs/synth_cells.rst: scripts/synth_cells.py $(HEAD)/units/erne_head.v $(HEAD)/s
 	  --level erne_top $(TOP)/units/erne_top.v $(TOP)/synth/erne_top.v > $@.new
 	mv $@.new $@
 
+# Placed instances of each level's final layout
+.PHONY: placed-cells
+runs/placed_cells.rst: scripts/placed_cells.py $(HEAD)/6_final.def $(TOP)/6_final.def
+	@mkdir -p $(@D)
+	python3 scripts/placed_cells.py --lef $(CELL_LEF) --lib $(CELL_LIB_SLOW) \
+	  $(foreach m,$(HEAD_SRAMS) $(TOP_SRAMS),--macro $(m)) --source "commit $$(git rev-parse --short HEAD)" \
+	  --level erne_head $(HEAD)/6_final.def --level erne_top $(TOP)/6_final.def > $@.new
+	mv $@.new $@
+placed-cells: runs/placed_cells.rst
+
 # Layout stages, one rule set a level
 layout_env = DESIGN=$(1) RESULTS=$(BUILD)/$(1) SDC_FILE=constraints/$(1).sdc BLOCK_VIEWS=$(HEAD)/abstract
 

@@ -64,7 +64,7 @@ clock, scan and equivalence figures come from the project's own checks
 | Outline | within 7 mm2 | 3,070.08 x 2,279.34 um = 6.998 mm2 | met |
 | Partition outline | at most 1,457,000 um2 (locked at the freeze) | 1,391.04 x 1,047.06 um = 1,456,500 um2 | met |
 | Plain channels | at most 40 um | 5 um and 15 um (`check_floorplan.py`) | met |
-| Cells | about 137,000 and 18 SRAMs as placed | 136,775 placed with 18 SRAMs at commit 1497394 (`runs/placed_cells.rst`); 102,036 after synthesis of the RTL of dfbf3fb (`runs/synth_cells.rst`) | met |
+| Cells | about 137,000 and 18 SRAMs as placed | 136,428 placed with 18 SRAMs (4 x 26,169 + 31,752, layouts of commit 1ed8a7d, `runs/placed_cells.rst`); 102,036 after synthesis of the RTL of dfbf3fb (`runs/synth_cells.rst`), the top's collector change adding 126 | met |
 | Scan chains | at most 600 flops, one domain each | partition 10 x 515 to 516 (core), 1 x 112 (ring); top 9 x 546 to 547 (core), 1 x 578 (pass-through), 1 x 96 (ring); all 55 chains shifted in simulation | met |
 | Clock trees | registers within 0.25 ns at a level and 0.35 ns flat, banks 0.3 to 0.5 ns early | partition 0.116 ns; top 0.288 ns; flat 0.289 ns (clk_core), 0.340 ns (clk_ring); banks 0.445 to 0.475 ns early, lists 0.478 and 0.397 ns | top 38 ps over (listed) |
 | Static IR drop | 3% per rail, 2.0% partition and 1.0% top | partition sign-off `ir` passes at both the frozen and the ECO layout; the sum over both levels is in `runs/own_checks.rst` | see record |
