@@ -242,3 +242,57 @@ threads; a CI run on a clean worktree rebuilt both DEFs bit for bit):
 The first layout's result, for comparison (commit eecb3c9): flow setup
 -0.163 ns and hold +0.108 ns at the top, sign-off setup -0.117 ns at 12
 endpoints and 24 slew misses (runs/signoff_top.rst).
+
+Runs 24 to 28: the collector change
+-----------------------------------
+
+The peak collector's fix for re-enabling a head (commit a76b0de) added 126
+cells to the top's netlist, and the layout was built again on the partition of
+the clock-spread repair (DEF sha256 3ceb5c6c).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - HPWL after placement
+     - Result
+   * - 24
+     - none (seed 1, density 0.75)
+     - 2.60 M um
+     - global route overflow at the band's west end (GRT-0116)
+   * - 25
+     - density 0.80
+     - 2.52 M um
+     - the same overflow
+   * - 26
+     - seed 2
+     - 2.33 M um
+     - routed, setup -0.115 ns (normalizer to peak list ``A_DIN``)
+   * - 27
+     - post-route setup repair, margin 0
+     - 2.33 M um
+     - setup +0.162 ns; sign-off -0.083 ns at one clock-gate enable
+   * - 28
+     - post-route setup margin 0.3 ns at the top
+     - 2.33 M um
+     - setup +0.303 ns, hold +0.118 ns, 0 router violations (DEF sha256 4eed017b)
+
+With seed 1 the placer put the normalizer at the spine's north end (its
+registers' mean at y = 1,729 um against 1,207 um before) and the merge unit
+south of the band, away from the peak list that both read, so the wires grew by
+12% and global routing overflowed where the band meets the west channel. A
+denser placement did not bring them back, and seed 2 did. Run 26 then missed
+setup on the normalizer's write into the peak list, a long wire of
+single-strength buffers that read 0.1 ns worse routed than at global route,
+so the routed wires now get a setup repair beside the hold repair. Sign-off
+read the merge unit's clock-gate enable path 0.24 ns below the flow, so the
+top repairs every path within 0.3 ns there.
+
+Two later runs tried to bring the top's ``clk_core`` spread, 0.288 ns routed
+at the slow corner, under the plan's 0.25 ns with the tree's spread repair. The
+latest registers are the peak list's read registers under the list, which the
+placement estimate puts only 0.127 ns apart from the earliest, so a limit of
+0.15 ns changed nothing. A limit of 0.08 ns resized three tree buffers and
+ended detailed routing with 439 violations, so run 28 stands and the spread is
+listed in ``tb/pending``.
