@@ -27,8 +27,10 @@ corner against the plan's 0.25 ns (listed in `tb/pending` with two attempts).
 `runs/kit_update.rst`) and each level's ECO is a scripted stage on its
 signed-off database (`eco/`, `make eco-head eco-top`). The partition's ECO
 removes all 5,044 banned instances and passes its whole sign-off (SIGNOFF
-PASS, 30 checks, `runs/eco_head.rst`). The top's ECO and its sign-off are in
-`runs/eco_top.rst`.
+PASS, 30 checks, `runs/eco_head.rst`). The top's ECO replaces all 10,024
+banned instances and meets timing before routing, but the routing of the
+changed nets has not closed in three attempts, all crowding the band's west end
+(`runs/eco_top.rst`). So the ECO is not signed off at the top.
 
 **Release 1.0 is not made.** It needs one `make signoff` run on a clean
 checkout that gives SIGNOFF PASS at all four levels with every own check
@@ -77,6 +79,8 @@ clock, scan and equivalence figures come from the project's own checks
   rebuilds all four levels and runs every whole sign-off and own check, has
   not been run on the current commit.
 * The top's `clk_core` spread, 0.288 ns against 0.25 ns (`tb/pending`).
+* The top's ECO: no routed database, so no `erne_top_eco` sign-off, ECO views
+  or own checks at the top (`tb/pending`, `runs/eco_top.rst`).
 * `make handoff` was run on the frozen levels of commit 1497394 only
   (`doc/integration.rst`); it has not been run on the current layouts or on
   the ECO.
