@@ -220,3 +220,58 @@ routed runs the routed one.
      - 0
      - 538,735 placed (58.0%)
      - route_top.rst (run 22), signoff_top.rst
+   * - partition clock-spread repair
+     - erne_head
+     - 3b7e7e9 (layout unchanged to 1ed8a7d)
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - 0 (+0.588; sign-off +0.306)
+     - 0
+     - +0.116 (sign-off +0.139)
+     - 0
+     - 0
+     - 538,870 routed
+     - signoff_head.rst, own_checks.rst
+   * - collector change, seed 1
+     - erne_top
+     - a76b0de
+     - global route (overflow)
+     - 
+     - 
+     - 
+     - overflow at the band's west end
+     - 
+     - 
+     - route_top.rst (run 24)
+   * - collector change, seed 2, post-route setup margin 0.3
+     - erne_top
+     - 1ed8a7d
+     - GDS, whole sign-off, flat timing
+     - 0 (+0.303)
+     - 0
+     - +0.118
+     - 0
+     - 0
+     - 
+     - route_top.rst (run 28), signoff_top.rst
+   * - kit-update ECO, partition
+     - erne_head_eco
+     - a8a245a
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - 0 (+0.431; sign-off +0.166)
+     - 0
+     - +0.126 (sign-off +0.128)
+     - 0
+     - 0
+     - 548,090 routed
+     - eco_head.rst
+   * - kit-update ECO, top, three attempts
+     - erne_top_eco
+     - 1ed8a7d
+     - routing (not closed)
+     - 
+     - 
+     - 
+     - 4,562 incremental; 298 full reroute
+     - 431 (attempt 2)
+     - 
+     - eco_top.rst
