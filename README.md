@@ -129,7 +129,7 @@ against its RTL. It runs in two lanes side by side, the layout flow on cores
 failed`. A run on a clean worktree of commit 1497394 with an empty HOME
 ended `22 passed, 0 failed` in 38 minutes, while a whole sign-off run shared
 the machine for part of it; since then CI also derives the kit, checks its bad
-inputs, runs the ECO of both levels and checks that no banned cell is left and
+inputs, runs the partition's ECO (the top's is left out while it does not route) and checks that no banned cell is left in it and
 that the floorplan check fails on a moved macro. `make signoff` rebuilds both
 levels and their ECOs, runs the whole sign-off of `erne_head`, `erne_head_eco`,
 `erne_top` and `erne_top_eco` (the partition's two side by side, then the
