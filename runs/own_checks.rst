@@ -373,3 +373,38 @@ The utilization figures of this layout (``make check-head check-top``):
 partition 510,605 um2 of cells on 819,829 um2 of rows (62.3%), top 538,735 um2
 on 928,262 um2 (58.0%), die 2,581,155 um2 of cells on 4,443,684 um2 of die less
 its 18 macros (58.1%).
+
+Figures on the layouts of commit 1ed8a7d
+----------------------------------------
+
+The partition was laid out again with the clock tree's spread repair (DEF
+sha256 3ceb5c6c) and the top with the collector change (DEF sha256 4eed017b).
+``make -k flat-timing clock-reports scan-shift-head scan-shift-top
+equivalence-head equivalence-top EQ_STAGE=6_final`` on seven threads in the
+working tree of commit 1ed8a7d gave::
+
+    PASS flat flat_func_slow: setup slack +0.303 ns
+    PASS flat flat_func_fast: hold slack +0.118 ns
+    PASS flat flat_shift_slow: setup slack +4.410 ns
+    PASS flat flat_shift_fast: hold slack +0.070 ns
+    PASS ...flat_func_slow_clocks.rpt: clk_core at slow, 25527 registers, skew 0.289 ns, at most 0.350
+    PASS ...flat_func_slow_clocks.rpt: clk_ring at slow, 544 registers, skew 0.340 ns, at most 0.350
+    PASS build/erne_head/reports/6_final_clocks_slow.rpt: clk_core at slow, 5153 registers, skew 0.116 ns, at most 0.250
+    FAIL build/erne_top/reports/6_final_clocks_slow.rpt: clk_core at slow, 4915 registers, skew 0.288 ns, at most 0.250
+    PASS ...6_final_macro_clocks.rpt: g_bank[0..3] clocked 0.445 to 0.475 ns ahead of their read-data flops
+    PASS ...6_final_macro_clocks.rpt: peak list 0.478 ns, plane list 0.397 ns ahead
+    SCAN-SHIFT PASS: 11 chains, 1096 cycles        (partition)
+    SCAN-SHIFT PASS: 55 chains, 1220 cycles        (top with four partitions)
+    Verdict: EQUIVALENT (exit 0)                   (partition and top, routed netlists)
+
+The partition's spread now passes. The top's fails by 38 ps: its latest
+registers are the peak list's read registers under the list, and the spread
+repair did not reach them (``runs/route_top.rst``, runs 24 to 28). The miss
+stands in ``tb/pending`` as ``erne_top_clocks_slow_skew``.
+
+On the partition's ECO layout (DEF sha256 f04c0d16, derived kit) the clock
+check (0.123 ns at the slow corner, banks 0.442 to 0.475 ns early), the scan
+shift of all 11 chains and equivalence with the RTL pass, and no banned cell is
+left (``scripts/count_banned.py``). Flat timing, the top's scan shift and the
+IR sum of the ECO need the top's ECO layout, which does not route yet
+(``runs/eco_top.rst``), so they were not run.
