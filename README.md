@@ -81,9 +81,11 @@ clock, scan and equivalence figures come from the project's own checks
 * The top's `clk_core` spread, 0.288 ns against 0.25 ns (`tb/pending`).
 * The top's ECO: no routed database, so no `erne_top_eco` sign-off, ECO views
   or own checks at the top (`tb/pending`, `runs/eco_top.rst`).
-* `make handoff` was run on the frozen levels of commit 1497394 only
-  (`doc/integration.rst`); it has not been run on the current layouts or on
-  the ECO.
+* Hand-off views: `make handoff-erne_head handoff-erne_top
+  handoff-erne_head_eco` built GDS, LEF, Liberty at three corners, netlist,
+  SPEF at three corners and both modes' SDC of those three databases on the
+  layouts of commit 1ed8a7d (1 minute 44 seconds). `make handoff`, which also
+  needs the top's ECO and writes the manifest, fails until that routes.
 * CI was not run on the current commit, so its time against the 30 minutes
   aimed at is not measured after the ECO steps were added.
 
