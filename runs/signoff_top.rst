@@ -153,3 +153,26 @@ equivalence passed; the target failed on the one listed miss::
 
     FAIL build/erne_head/reports/6_final_clocks_slow.rpt: clk_core at slow, 5153 registers, skew 0.251 ns, at most 0.250
     make: *** [Makefile:235: signoff] Error 1
+
+Layout of the collector change
+------------------------------
+
+The top was laid out again on the peak collector's fix (commit a76b0de) and the
+partition of the clock-spread repair, with placement seed 2 and the post-route
+setup repair (commit 1ed8a7d, DEF sha256 4eed017b; ``runs/route_top.rst``, runs
+24 to 28). A first whole run on run 27's layout read setup -0.083 ns at one
+endpoint, the merge unit's clock-gate enable
+(``u_core.u_rotate_merge.strength_b[12]`` to ``g_entry[18].u_gate.u_gate/GATE``),
+0.24 ns below the flow, which the 0.3 ns margin of the post-route repair then
+closed. It also stopped LVS on the partition's missing run, since it was
+started beside the partition's own. The whole run on the final layout, after
+the partition's, ended::
+
+    PASS  lvs          12 of 12 items passed, 1074 s
+    PASS  drc          3 of 3 items passed, 2042 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: ... setup_slack_ns=0.15368 hold_slack_ns=0.12203 timed_endpoints=41507 ...
+    SIGNOFF PASS erne_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+``make ir-sum`` on the two runs' folders: VDD 0.054% and VSS 0.042% of the
+supply over both levels, against 3%.
