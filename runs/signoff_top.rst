@@ -174,5 +174,5 @@ the partition's, ended::
     figures: ... setup_slack_ns=0.15368 hold_slack_ns=0.12203 timed_endpoints=41507 ...
     SIGNOFF PASS erne_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-``make ir-sum`` on the two runs' folders: VDD 0.054% and VSS 0.042% of the
+``make ir-sum`` on the two runs' folders: VDD 0.079% (0.949 mV) and VSS 0.042% (0.506 mV) of the
 supply over both levels, against 3%.

@@ -18,8 +18,8 @@ lists at the band's ends, is in [doc/layout_erne_top.png](doc/layout_erne_top.pn
 partition's clock tree now keeps `clk_core` within 0.116 ns, and the top takes
 the peak collector's fix for re-enabling a head (below). The partition
 `erne_head` passes its whole sign-off (SIGNOFF PASS, 29 checks,
-`runs/signoff_head.rst`). The top `erne_top`'s whole sign-off on the new layout
-is recorded in `runs/signoff_top.rst`. The project's own checks pass on these
+`runs/signoff_head.rst`), and so does the top `erne_top` (SIGNOFF PASS, 30
+checks, `runs/signoff_top.rst`). The project's own checks pass on these
 layouts except one: the top's `clk_core` spreads over 0.288 ns at the slow
 corner against the plan's 0.25 ns (listed in `tb/pending` with two attempts).
 
@@ -54,7 +54,7 @@ clock, scan and equivalence figures come from the project's own checks
 | Target | Requirement | Measured | Status |
 |---|---|---|---|
 | Core clock, partition | 128 MHz at slow 1.08 V 125 C with 5% OCV | sign-off: setup +0.306 ns, hold +0.139 ns, both modes, all corners | met |
-| Core and pass-through clocks, top | 128 and 150 MHz | see `runs/signoff_top.rst` (flow: setup +0.303 ns, hold +0.118 ns) | see record |
+| Core and pass-through clocks, top | 128 and 150 MHz | sign-off: setup +0.154 ns, hold +0.122 ns, both modes, all corners | met |
 | Flat timing across both levels | no negative slack | func: setup +0.303 ns, hold +0.118 ns; shift: setup +4.410 ns, hold +0.070 ns | met |
 | Partition ECO, derived kit | sign-off passes, no banned cell | SIGNOFF PASS: setup +0.166 ns, hold +0.128 ns; 0 banned of 57,649 instances | met |
 | ECO bounds, partition | resized 5,548, moved 5,044, added 262, rerouted 11,097 at most (specification, Kit update) | 5,051, 3,148, 9 and 7,887 | met |
@@ -69,9 +69,9 @@ clock, scan and equivalence figures come from the project's own checks
 | Cells | about 137,000 and 18 SRAMs as placed | 136,428 placed with 18 SRAMs (4 x 26,169 + 31,752, layouts of commit 1ed8a7d, `runs/placed_cells.rst`); 102,036 after synthesis of the RTL of dfbf3fb (`runs/synth_cells.rst`), the top's collector change adding 126 | met |
 | Scan chains | at most 600 flops, one domain each | partition 10 x 515 to 516 (core), 1 x 112 (ring); top 9 x 546 to 547 (core), 1 x 578 (pass-through), 1 x 96 (ring); all 55 chains shifted in simulation | met |
 | Clock trees | registers within 0.25 ns at a level and 0.35 ns flat, banks 0.3 to 0.5 ns early | partition 0.116 ns; top 0.288 ns; flat 0.289 ns (clk_core), 0.340 ns (clk_ring); banks 0.445 to 0.475 ns early, lists 0.478 and 0.397 ns | top 38 ps over (listed) |
-| Static IR drop | 3% per rail, 2.0% partition and 1.0% top | partition sign-off `ir` passes at both the frozen and the ECO layout; the sum over both levels is in `runs/own_checks.rst` | see record |
-| DRC, LVS, antennas | none | partition, frozen and ECO: the kit's DRC deck and LVS pass in sign-off, router DRC 0, antennas 0 | met |
-| Mutants, coverage, gate-level simulation | sign-off's bars | partition passes `mutants`, `coverage` and `gatesim` in its whole runs; one collector mutant survives the top's bench and is killed by the unit test (`tb/pending`) | met |
+| Static IR drop | 3% per rail, 2.0% partition and 1.0% top | sum at the partitions' pins: VDD 0.079%, VSS 0.042% (partition 0.056% and 0.025%, top 0.024% and 0.017%; top worst 0.112%), ideal supplies on the top-metal pins | met |
+| DRC, LVS, antennas | none | both frozen levels and the partition's ECO: the kit's DRC deck and LVS pass in sign-off, router DRC 0, antennas 0; metal density not checked | met |
+| Mutants, coverage, gate-level simulation | sign-off's bars | both levels pass `mutants`, `coverage` and `gatesim` in their whole runs; one collector mutant survives the top's bench and is killed by the unit test (`tb/pending`) | met |
 
 ## What is open
 
