@@ -86,8 +86,6 @@ clock, scan and equivalence figures come from the project's own checks
   SPEF at three corners and both modes' SDC of those three databases on the
   layouts of commit 1ed8a7d (1 minute 44 seconds). `make handoff`, which also
   needs the top's ECO and writes the manifest, fails until that routes.
-* CI was not run on the current commit, so its time against the 30 minutes
-  aimed at is not measured after the ECO steps were added.
 
 ## Layout of the repository
 
@@ -128,9 +126,9 @@ both modes against `tb/pending`, router DRC and antennas), `signoff run
 routed levels, and the equivalence check of each level's routed netlist
 against its RTL. It runs in two lanes side by side, the layout flow on cores
 0 to 7 and the tests on cores 8 to 14, and ends with a line `N passed, N
-failed`. A run on a clean worktree of commit 1497394 with an empty HOME
-ended `22 passed, 0 failed` in 38 minutes, while a whole sign-off run shared
-the machine for part of it; since then CI also derives the kit, checks its bad
+failed`. A run on a clean worktree of commit 21be6ad with an empty HOME
+ended `26 passed, 0 failed` in 31 minutes and rebuilt both DEFs bit for bit
+(3ceb5c6c and 4eed017b). Besides the checks above, CI derives the kit, checks its bad
 inputs, runs the partition's ECO (the top's is left out while it does not route) and checks that no banned cell is left in it and
 that the floorplan check fails on a moved macro. `make signoff` rebuilds both
 levels and their ECOs, runs the whole sign-off of `erne_head`, `erne_head_eco`,
