@@ -573,6 +573,25 @@ def case_head_reenable():
         check_order(frame, pairs, results)
         for head in (2, 0, 1, 3):
             case.collect(head, results[head])
+
+    # Frame 12 on heads 0 and 1 alone. Head 1 is disabled and enabled again
+    # before it, and its trailer comes first, so only head 0 is collecting
+    # when head 1's discard ends.
+    case.write(2, 0, em.REG_HEAD_ENABLE, 0x1)
+    case.write(2, 0, em.REG_HEAD_ENABLE, 0x3)
+    pairs = [scene_frame(1620 + head, pairs=200 if head == 1 else 300, plane_count=1 if head == 1 else 4)
+             for head in range(2)]
+    results = [case.frame(head, pairs[head], 12) for head in range(2)]
+    ends = [em.line_cycles(pairs[head]) + 27 * len(results[head][0]) for head in range(2)]
+    if ends[0] < ends[1] + 200:
+        raise ValueError("head_reenable: head 1 does not end frame 12 well ahead of head 0")
+    beats_before = len(case.beats)
+    for head in (1, 0):
+        case.collect(head, results[head])
+    new_beats = case.beats[beats_before:]
+    header = em.unpack_header(new_beats[0][0]) if new_beats else None
+    if sum(last for _, last in new_beats) != 1 or header["frame"] != 12 or header["heads"] != 0x3:
+        raise ValueError("head_reenable: frame 12 should give one plane frame of heads 0 and 1")
     return case
 
 

@@ -1594,7 +1594,18 @@ module erne_top_tb;
       release_all(1);
     end
     wait_all_fed(3 * frame_period);
-    wait_planes(case_frames());
+    wait_planes(3);
+
+    // Frame 12 on heads 0 and 1: head 1 is disabled and enabled again, and
+    // its trailer ends the discard while only head 0 is collecting. Head 0's
+    // trailer is out when its ready rises, so the plane frame is due within
+    // the frame work's 20,000 cycles.
+    apply_group(2);
+    for (int head = 0; head < 2; head++)
+      release_frames(head, 1);
+    wait_fed(1);
+    wait_fed(0);
+    wait_planes(case_frames(), 20000);
     report_ready_waits();
     check_all_planes();
     check_ready_bound();
