@@ -119,6 +119,54 @@ worst path through ``frame_start`` has 3.54 ns of slack (3.86 ns before). The
 top grows from 18,748 to 18,874 cells and keeps its 5,589 registers. The
 layouts of both levels were not built again.
 
+Head 1 beside head 0 alone
+--------------------------
+
+Survivor 28 holds ``discard[0]`` at 1 in the collector's ``collecting`` term,
+so head 0 no longer counts as a collecting head when another head's discard
+ends. In the earlier scenes every discard ended while a head other than head 0
+was collecting, so the bench could not see it. We added frame 12 to the
+``head_reenable`` case (commit f6cebe6, made again by
+``scripts/gen_cases.py head_reenable``). Once the planes of frame 11 are in,
+the host writes ``HEAD_ENABLE`` to ``0x1`` and then to ``0x3``, so head 1 is
+enabled again and discards up to its next trailer. Heads 0 and 1 then send
+frame 12 together, head 1 with 200 pairs and one plane and head 0 with 300
+pairs and four planes, so head 1's trailer comes first while only head 0 is
+collecting. That trailer must collect an empty region, and the model gives one
+plane frame of frame 12 with heads ``0011`` and head 0's four planes. The
+generator checks that header. Head 0's trailer is out when its ``h0_ready``
+rises, so the bench then waits at most the frame work's 20,000 cycles for that
+plane frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (commit f6cebe6)
+     - Result
+   * - ``scripts/run_bench.sh '+test=head_reenable'``
+     - PASS, 4 plane frames and 44 beats, longest ready wait 14,093 cycles
+       (head 0), 111,649 core cycles
+   * - the same run on a copy of the tree with the mutant in ``rtl/``
+     - FAIL, ``plane frame 3 did not arrive in 20000 cycles (core cycle
+       131650)``. Frames 0 to 2 match the model
+   * - all 12 bench runs
+     - PASS, 12 of 12, 52.7 s together on a loaded machine
+   * - ``python3 -m unittest discover -s tests/model``
+     - PASS, 68 tests
+
+The other cases made by the generator came out unchanged. ``signoff run
+signoff/erne_top.toml --only mutants -j 4`` on a worktree of f6cebe6 ended::
+
+    PASS  mutants      2 of 2 items passed, 715 s
+    all: 93.333 % (at least 85), 28 of 30 caught (3 others proved equivalent, 1 set aside)
+    control: 100 % (at least 70), 20 of 20 caught (2 others proved equivalent)
+
+Mutant 28 is now caught by ``test=head_reenable`` with the same first miss.
+The two survivors, 25 (an inverted ``B_CLK`` at a vote bank) and 26 (the
+merge unit's clock gate held open), change no port and stay in
+``tb/pending``. The design, bench and coverage groups were not run on this
+commit.
+
 Found on the way
 ----------------
 

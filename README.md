@@ -71,7 +71,7 @@ clock, scan and equivalence figures come from the project's own checks
 | Clock trees | registers within 0.25 ns at a level and 0.35 ns flat, banks 0.3 to 0.5 ns early | partition 0.116 ns; top 0.288 ns; flat 0.289 ns (clk_core), 0.340 ns (clk_ring); banks 0.445 to 0.475 ns early, lists 0.478 and 0.397 ns | top 38 ps over (listed) |
 | Static IR drop | 3% per rail, 2.0% partition and 1.0% top | sum at the partitions' pins: VDD 0.079%, VSS 0.042% (partition 0.056% and 0.025%, top 0.024% and 0.017%; top worst 0.112%), ideal supplies on the top-metal pins | met |
 | DRC, LVS, antennas | none | both frozen levels and the partition's ECO: the kit's DRC deck and LVS pass in sign-off, router DRC 0, antennas 0; metal density not checked | met |
-| Mutants, coverage, gate-level simulation | sign-off's bars | both levels pass `mutants`, `coverage` and `gatesim` in their whole runs; one collector mutant survives the top's bench and is killed by the unit test (`tb/pending`) | met |
+| Mutants, coverage, gate-level simulation | sign-off's bars | both levels pass `mutants`, `coverage` and `gatesim` in their whole runs; the top's mutant group catches 28 of 30 at commit f6cebe6, the two survivors changing no port (`runs/head_reenable.rst`, `tb/pending`) | met |
 
 ## What is open
 
