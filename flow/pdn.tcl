@@ -16,9 +16,11 @@ add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch $topmetal1_pitch \
   -offset [expr {$topmetal1_pitch / 4}]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The TopMetal2 straps are the level's supply pins, so they run to the die's edge, where the chip's
+# grid can join them in line
 if {[info exists topmetal2_pitch]} {
   add_pdn_stripe -grid core -layer TopMetal2 -width $topmetal2_width -pitch $topmetal2_pitch \
-    -offset [expr {$topmetal2_pitch / 4}]
+    -offset [expr {$topmetal2_pitch / 4}] -extend_to_boundary
   add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 }
 
