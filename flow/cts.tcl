@@ -186,8 +186,8 @@ dict for {inst pins} $macro_clocks {
 # Shift mode drives every clock from one source (doc/specification.rst, Modes), so paths between two
 # clocks are timed there with both trees' insertion delays. Each entry {clock reference most} in
 # clock_balance moves this level's registers of the clock towards the mean arrival of the
-# reference's registers, by at most MOST ns, with a chain of buffers ahead of the largest part of
-# the clock's tree that holds all of its registers and no partition pin. The top's ring registers
+# reference's registers, by at most MOST ns, with a chain of buffers ahead of each highest branch
+# of the clock's tree that reaches registers and no partition pin. The top's ring registers
 # were clocked 1.1 ns before its core registers, and the shift-mode hold cells on the ring-to-core
 # crossing broke that crossing's func-mode bound by 0.131 ns. Brought all the way, they stood 0.95
 # ns after the partitions' ring registers, against the 0.35 ns that the plan allows a clock over
@@ -230,68 +230,79 @@ proc sta_pins {iterms} {
   return $pins
 }
 
+# Branches of a clock's tree that reach registers and no partition pin, taken as high as they go
+proc register_branches {net} {
+  lassign [tree_sinks $net] registers blocks children
+  set direct [llength $registers]
+  set found {}
+  foreach child $children {
+    lassign $child inst sub_registers sub_blocks
+    incr direct -[llength $sub_registers]
+    if {[llength $sub_registers] == 0} {
+      continue
+    }
+    if {$sub_blocks == 0} {
+      lappend found $inst
+    } else {
+      lappend found {*}[register_branches [[$inst findITerm X] getNet]]
+    }
+  }
+  if {$direct > 0 && $blocks > 0} {
+    error "cts: $direct registers share the net [$net getName] with partition pins, so no chain can delay them alone"
+  }
+  return $found
+}
+
 foreach entry $clock_balance {
   lassign $entry clock reference most
   set root_net [[$block findBTerm $clock] getNet]
   lassign [tree_sinks $root_net] registers block_pins children
-  set reference_registers [lindex [tree_sinks [[$block findBTerm $reference] getNet]] 0]
-  # Down the tree while partition pins share the branch, always to the child that holds every register
-  set node ""
-  while {$block_pins > 0} {
-    set next ""
-    foreach child $children {
-      lassign $child inst sub_registers sub_blocks
-      if {[llength $sub_registers] == [llength $registers]} {
-        set next $child
-      }
-    }
-    if {$next eq ""} {
-      error "cts: the registers of $clock share no branch of its tree without partition pins"
-    }
-    lassign $next node registers block_pins
-    lassign [tree_sinks [[$node findITerm X] getNet]] registers block_pins children
-  }
-  if {$node eq ""} {
+  if {$block_pins == 0} {
     error "cts: $clock has no partition pin on its tree, so its root is to be delayed, which clock_balance does not do"
   }
-  set pins [sta_pins $registers]
+  set reference_registers [lindex [tree_sinks [[$block findBTerm $reference] getNet]] 0]
   set target [mean_arrival [sta_pins $reference_registers]]
   set buffer_master [$db findMaster [lindex $cts_buffers 0]]
-  lassign [$node getLocation] x y
   set count 0
-  estimate_parasitics -placement
-  set start [mean_arrival $pins]
-  while {[mean_arrival $pins] < $target - 0.05} {
-    if {$count == 30} {
-      error "cts: 30 buffers did not bring $clock to $reference's [format %.3f $target] ns"
-    }
-    set input [$node findITerm A]
-    set feed [$input getNet]
-    set chain [odb::dbInst_create $block $buffer_master ${clock}_clock_balance_$count]
-    set chain_net [odb::dbNet_create $block ${clock}_clock_balance_net_$count]
-    $chain_net setSigType CLOCK
-    [$chain findITerm A] connect $feed
-    [$chain findITerm X] connect $chain_net
-    $input disconnect
-    $input connect $chain_net
-    $chain setLocation $x $y
-    $chain setPlacementStatus PLACED
-    incr count
+  # A chain of buffers ahead of each such branch, until its registers reach the reference's mean
+  foreach node [register_branches $root_net] {
+    set pins [sta_pins [lindex [tree_sinks [[$node findITerm X] getNet]] 0]]
+    lassign [$node getLocation] x y
+    set first $count
     estimate_parasitics -placement
-    if {[mean_arrival $pins] - $start > $most} {
-      # One buffer too many: taken out again
+    set start [mean_arrival $pins]
+    while {[mean_arrival $pins] < $target - 0.05} {
+      if {$count - $first == 30} {
+        error "cts: 30 buffers did not bring $clock to $reference's [format %.3f $target] ns"
+      }
+      set input [$node findITerm A]
+      set feed [$input getNet]
+      set chain [odb::dbInst_create $block $buffer_master ${clock}_clock_balance_$count]
+      set chain_net [odb::dbNet_create $block ${clock}_clock_balance_net_$count]
+      $chain_net setSigType CLOCK
+      [$chain findITerm A] connect $feed
+      [$chain findITerm X] connect $chain_net
       $input disconnect
-      $input connect $feed
-      odb::dbInst_destroy $chain
-      odb::dbNet_destroy $chain_net
-      incr count -1
+      $input connect $chain_net
+      $chain setLocation $x $y
+      $chain setPlacementStatus PLACED
+      incr count
       estimate_parasitics -placement
-      break
+      if {[mean_arrival $pins] - $start > $most} {
+        # One buffer too many: taken out again
+        $input disconnect
+        $input connect $feed
+        odb::dbInst_destroy $chain
+        odb::dbNet_destroy $chain_net
+        incr count -1
+        estimate_parasitics -placement
+        break
+      }
+      set_dont_touch [sta::db_to_sta_inst $chain]
     }
-    set_dont_touch [sta::db_to_sta_inst $chain]
+    puts [format "cts: %s registers from %.3f to %.3f ns by %d buffers ahead of %s, %s registers at %.3f ns" \
+      $clock $start [mean_arrival $pins] [expr {$count - $first}] [$node getName] $reference $target]
   }
-  puts [format "cts: %s registers from %.3f to %.3f ns by %d buffers ahead of %s, %s registers at %.3f ns" \
-    $clock $start [mean_arrival $pins] $count [$node getName] $reference $target]
 }
 
 # Partitions' clock pins driven later, where block_clock_delay asks for it: {clock ns} pairs. The
