@@ -44,13 +44,22 @@ set spine_x1 $east_x
 set band_y0 [expr {$core_y0 + $head_height}]
 set band_y1 $north_y
 
-# Lists at the top of the band at its two ends, pins facing south. The band beside the spine is
-# left to the logic that both lists and all four partitions' peak ports share.
+# Lists at the top of the band, pins facing south, one each side of the spine: at the band's outer end
+# or a gap away from the spine
 set peak [lindex [insts_of $peak_list] 0]
 set plane [lindex [insts_of $plane_list] 0]
-set plane_width [expr {[[$plane getMaster] getWidth] / double($dbu)}]
-foreach list [list $peak $plane] x [list $west_x [expr {$core_x1 - $edge_channel - $plane_width}]] {
-  set height [expr {double([[$list getMaster] getHeight]) / $dbu}]
+set lists [lmap name $list_order {set $name}]
+foreach list $lists side {west east} place $list_ends {
+  set width [expr {[[$list getMaster] getWidth] / double($dbu)}]
+  set height [expr {[[$list getMaster] getHeight] / double($dbu)}]
+  if {$side eq "west"} {
+    set x [expr {$place eq "outer" ? $west_x : $spine_x0 - $list_spine_gap - $width}]
+  } else {
+    set x [expr {$place eq "outer" ? $core_x1 - $edge_channel - $width : $spine_x1 + $list_spine_gap}]
+  }
+  if {$place eq "spine"} {
+    set x [expr {round($x / $site_width) * $site_width}]
+  }
   place_macro -macro_name [$list getName] -location [list $x [expr {$band_y1 - $list_gap - $height}]] \
     -orientation R0 -exact
   $list setPlacementStatus FIRM
@@ -63,6 +72,24 @@ foreach list [list $peak $plane] {
   set box [$list getBBox]
   odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
     [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+}
+
+# The band west of the spine, with its edge channel, at a lower density, where the peak list's pins
+# and the frame-work units' wires meet. The rows of the list's read register stay out of it, since a
+# partial blockage over fixed cells fails the placement check.
+if {$west_band_density < 1.0} {
+  set list_box [[lindex $lists 0] getBBox]
+  set halo [expr {int($list_halo * $dbu)}]
+  set row_dbu [expr {int(round($row_height * $dbu))}]
+  set core_y0_dbu [expr {int(round($core_y0 * $dbu))}]
+  set pinned_y [expr {$core_y0_dbu + (([$list_box yMin] - $halo - $core_y0_dbu) / $row_dbu - $list_read_rows) * $row_dbu}]
+  foreach box [list \
+    [list [expr {int($core_x0 * $dbu)}] [expr {int($band_y0 * $dbu)}] [expr {[$list_box xMax] + $halo}] $pinned_y] \
+    [list [expr {[$list_box xMax] + $halo}] [expr {int($band_y0 * $dbu)}] \
+      [expr {int($spine_x0 * $dbu)}] [expr {int($band_y1 * $dbu)}]]] {
+    set partial [odb::dbBlockage_create $block {*}$box]
+    $partial setMaxDensity [expr {100.0 * $west_band_density}]
+  }
 }
 
 # Head streams and each partition's scan ports on the edge beside it

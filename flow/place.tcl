@@ -19,6 +19,13 @@ scan_stitch
 save_stage 4_1_stitch
 
 global_placement -incremental -timing_driven -routability_driven -density $place_density
+
+# Partial blockages steer global placement only, since the legalizer would empty them
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 save_stage 4_2_global
 
 # Port buffers give the block's pins one known driver or load each

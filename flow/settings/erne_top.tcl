@@ -13,6 +13,10 @@ set band_height 177.0
 set block_halo 2.0
 set list_halo 5.0
 set list_gap 5.0
+set list_order {peak plane}
+set list_ends {outer outer}
+set list_spine_gap 40.0
+set west_band_density 1.0
 set pass_stage_height 70.0
 # Read registers of the peak list and the plane list, each bit under its data pin in the rows under
 # the list
