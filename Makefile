@@ -176,6 +176,28 @@ $(FLAT)/reports/flat_%_slack.rpt: $(HEAD)/6_final.v $(TOP)/6_final.v flow/flat_t
 	$(call run_logged,SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) HEAD_RESULTS=$(HEAD) \
 	  TOP_RESULTS=$(TOP) REPORTS=$(FLAT)/reports SRAMS="$(HEAD_SRAMS) $(TOP_SRAMS)" $(LAYOUT_RUN) flow/flat_timing.tcl,$(FLAT)/logs/flat_$*.log)
 
+# Track usage at the band's west end, from global routing's guides and from the routed wires
+.PHONY: west-end-usage
+WEST_END_WINDOW := 0,986.4,1713.6,1296
+WEST_END_CUTS := --cut under_list_100:x=100,1050.84,1228.5 --cut under_list_400:x=400,1050.84,1228.5 \
+  --cut under_list_700:x=700,1050.84,1228.5 --cut east_of_list:x=900,1050.84,1228.5 \
+  --cut spine_edge:x=1400,1050.84,1228.5 --cut west_channel:y=1008,0,19.8
+west_end_args = --lef $(HEAD)/abstract/erne_head.lef $(foreach m,$(TOP_SRAMS),--lef $(KIT_REF)/sg13g2_sram/lef/$(m).lef) \
+  --window $(WEST_END_WINDOW) $(WEST_END_CUTS)
+$(TOP)/reports/route.guide: $(TOP)/4_cts.odb flow/route_guides.tcl
+	$(call run_logged,$(call layout_env,erne_top) $(LAYOUT_RUN) flow/route_guides.tcl,$(TOP)/logs/route_guides.log)
+runs/west_end_global.txt: scripts/route_usage.py $(TOP)/6_final.def $(TOP)/reports/route.guide
+	python3 scripts/route_usage.py --def $(TOP)/6_final.def --guides $(TOP)/reports/route.guide $(west_end_args) \
+	  --picture runs/west_end_global.png --source "global routing of the top's tree stage, commit $$(git rev-parse --short HEAD)" > $@.new
+	mv $@.new $@
+runs/west_end_routed.txt: scripts/route_usage.py $(TOP)/6_final.def
+	python3 scripts/route_usage.py --def $(TOP)/6_final.def $(west_end_args) \
+	  --picture runs/west_end_routed.png --source "the top's routed layout, commit $$(git rev-parse --short HEAD)" > $@.new
+	mv $@.new $@
+runs/west_end_layout.png: $(TOP)/6_final.def flow/picture.tcl
+	$(call run_logged,DESIGN=erne_top BLOCK_VIEWS=$(HEAD)/abstract DEF=$< AREA="0 986.4 1713.6 1296" RESOLUTION=1.0 PICTURE=$@ $(PICTURE_RUN) flow/picture.tcl,$(TOP)/logs/west_end_picture.log)
+west-end-usage: runs/west_end_global.txt runs/west_end_routed.txt runs/west_end_layout.png
+
 .PHONY: flat-timing clock-reports
 flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT)/reports/flat_$(run)_slack.rpt)
 	status=0; \

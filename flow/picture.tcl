@@ -17,4 +17,8 @@ read_def $::env(DEF)
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
-save_image -resolution $::env(RESOLUTION) $::env(PICTURE)
+if {[info exists ::env(AREA)]} {
+  save_image -area $::env(AREA) -resolution $::env(RESOLUTION) $::env(PICTURE)
+} else {
+  save_image -resolution $::env(RESOLUTION) $::env(PICTURE)
+}
