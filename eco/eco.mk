@@ -7,12 +7,12 @@ KIT_RETIRED := $(addprefix $(KIT_ECO)/retired/,retired_cells.lef retired_slow_1p
   retired_typ_1p20V_25C.lib retired_fast_1p32V_m40C.lib)
 HEAD_ECO := $(BUILD)/erne_head_eco
 TOP_ECO := $(BUILD)/erne_top_eco
-ECO_STAGE := eco/eco.tcl eco/eco_shift.tcl flow/final.tcl $(FLOW_STAGE)
+ECO_STAGE := eco/eco.tcl eco/eco_shift.tcl flow/final.tcl tools/layout_hooks.tcl $(FLOW_STAGE)
 HEAD_ECO_VIEWS := $(HEAD_ECO)/abstract/erne_head.lef $(HEAD_ECO)/abstract/erne_head_slow.lib \
   $(HEAD_ECO)/abstract/erne_head_typical.lib $(HEAD_ECO)/abstract/erne_head_fast.lib
 
 eco_env = DESIGN=$(1) RESULTS=$(BUILD)/$(1)_eco SDC_FILE=constraints/$(1).sdc BLOCK_VIEWS=$(HEAD_ECO)/abstract \
-  KIT_VIEWS=$(KIT_ECO)
+  KIT_VIEWS=$(KIT_ECO) LAYOUT_HOOKS=tools/layout_hooks.tcl
 
 # The installed views of the banned cells alone, for reading the signed-off layouts beside the
 # derived kit

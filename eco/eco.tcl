@@ -148,13 +148,31 @@ proc unroute_changed {} {
   puts "eco: [dict size $nets] nets on changed cells, $unrouted wires taken out"
 }
 
+# Detailed route of the changed nets. Markers that it leaves are mended on the routed layout by the
+# layout tool's own step, since the top's ECO ended its detailed route with 431 of them at the band's
+# west end.
+source $::env(LAYOUT_HOOKS)
+proc route_changed {report} {
+  detailed_route -output_drc $report \
+    -bottom_routing_layer $::min_layer -top_routing_layer $::max_layer -verbose 1
+  set file [open $report]
+  set markers [regexp -all -line {^violation type} [read $file]]
+  close $file
+  if {$markers > 0} {
+    set left [mend_routing]
+    puts "eco: $markers routing markers after detailed route, $left after mending"
+    if {$left > 0} {
+      error "eco: $left routing markers left"
+    }
+  }
+}
+
 legalize_changed
 unroute_changed
 global_route -end_incremental
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 legalize_changed
-detailed_route -output_drc $results/reports/eco_route_drc.rpt \
-  -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+route_changed $results/reports/eco_route_drc.rpt
 take_snapshot
 
 # Hold again on extracted wires, with the new cells routed in place
@@ -169,8 +187,7 @@ protect_block_inputs
 legalize_changed
 unroute_changed
 global_route -end_incremental
-detailed_route -output_drc $results/reports/5_route_drc.rpt \
-  -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+route_changed $results/reports/5_route_drc.rpt
 
 filler_placement $fill_cells
 global_connect
