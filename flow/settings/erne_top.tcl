@@ -16,7 +16,10 @@ set list_gap 5.0
 set list_order {peak plane}
 set list_ends {outer outer}
 set list_spine_gap 40.0
-set west_band_density 1.0
+# Global placement fills the band west of the spine to 0.8 of the placement density. At the full
+# density its rows came out 80% and 85% full after routing, and the kit update's ECO found no room
+# there (runs/west_end.rst)
+set west_band_density 0.8
 set pass_stage_height 70.0
 # Read registers of the peak list and the plane list, each bit under its data pin in the rows under
 # the list
