@@ -834,12 +834,12 @@ nets are routed again.
      - 262
      - 11,097
    * - ``erne_top``
-     - 10,030
-     - 31,987
-     - 11,033
-     - 10,030
-     - 320
-     - 22,066
+     - 10,055
+     - 31,923
+     - 11,060
+     - 10,055
+     - 319
+     - 22,121
 
 The counts B are those of the signed-off layouts (``make eco-head eco-top``,
 ``reports/eco_banned_before.txt``), and C those of ``runs/placed_cells.rst``.

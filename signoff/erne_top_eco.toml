@@ -178,20 +178,20 @@ reason = "scan flops are swapped in and stitched into chains on the floorplanned
 [power]
 mode = "func"
 
-# The ECO's own bounds (doc/specification.rst, Kit update), from the 10,030 banned instances and the
-# 31,987 standard cells placed at the top
+# The ECO's own bounds (doc/specification.rst, Kit update), from the 10,055 banned instances and the
+# 31,923 standard cells placed at the top
 [[goal]]
 figure = "cells_resized"
-max = 11033
+max = 11060
 
 [[goal]]
 figure = "cells_moved"
-max = 10030
+max = 10055
 
 [[goal]]
 figure = "cells_added"
-max = 320
+max = 319
 
 [[goal]]
 figure = "nets_rerouted"
-max = 22066
+max = 22121
