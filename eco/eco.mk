@@ -48,6 +48,12 @@ endef
 $(eval $(call eco_level,erne_head,,))
 $(eval $(call eco_level,erne_top,$(HEAD_ECO)/abstract/erne_head.lef $(HEAD_ECO_VIEWS),$(HEAD_ECO)/6_final.gds))
 
+# The top's ECO up to the global route of its changed nets, in a folder of its own, for CI
+.PHONY: eco-top-global
+eco-top-global: $(TOP)/6_final.def $(KIT_ECO_FILES) $(HEAD_ECO_VIEWS)
+	$(call run_logged,$(call eco_env,erne_top) RESULTS=$(BUILD)/erne_top_eco_global ECO_UNTIL=global_route \
+	  ECO_START=$(TOP)/6_final.odb $(LAYOUT_RUN) eco/eco.tcl,$(BUILD)/erne_top_eco_global/logs/5_eco.log)
+
 # The partition's views on the derived kit, one corner a session, for the top's ECO
 $(HEAD_ECO_VIEWS) &: $(HEAD_ECO)/6_final.def $(HEAD)/abstract/erne_head.sdc flow/abstract.tcl
 	$(call run_logged,$(call eco_env,erne_head) SDC_FILE=$(HEAD)/abstract/erne_head.sdc CORNERS=slow $(LAYOUT_RUN) flow/abstract.tcl,$(HEAD_ECO)/logs/7_abstract_slow.log)

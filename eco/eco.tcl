@@ -170,6 +170,14 @@ proc route_changed {report} {
 legalize_changed
 unroute_changed
 global_route -end_incremental
+
+# A run that stops at the global route (ECO_UNTIL=global_route) keeps the stage for its reports
+if {[info exists ::env(ECO_UNTIL)] && $::env(ECO_UNTIL) eq "global_route"} {
+  estimate_parasitics -global_routing
+  report_stage eco_global_route
+  save_stage eco_global_route
+  exit
+}
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 legalize_changed
 route_changed $results/reports/eco_route_drc.rpt

@@ -65,8 +65,8 @@ on_tests () {
 # supplies on their nets, every net routed, no unconstrained endpoint and no exception that
 # matches nothing; the groups run in two halves side by side, the routing check (about 9 minutes
 # on four cores) in one and the timing groups (about as long) in the other. Then the kit update:
-# the derived kit and its bad inputs, the partition's ECO, no banned cell left in it, and the
-# floorplan check failing on a moved macro.
+# the derived kit and its bad inputs, the partition's ECO, no banned cell left in it, the
+# floorplan check failing on a moved macro, and the top's ECO up to its global route.
 layout_groups_a=placement,macros,grid,routing
 layout_groups_b=antenna,constrained,exceptions
 layout_lane () {
@@ -79,11 +79,12 @@ layout_lane () {
   step layout_top_b taskset -c 4-7 bash -c "$(declare -f signoff_group); signoff_group $log_dir/lay_top_b signoff/erne_top.toml --only $layout_groups_b"
   wait
   step kit_eco make kit-eco kit-eco-broken
-  # The top's ECO is left out while its routing does not close (tb/pending, erne_top_eco_route): one
-  # attempt takes up to 47 minutes and fails
   step eco_head make eco-head eco-views-head CPUS=0-7 THREADS=8
   step eco_banned_head python3 scripts/count_banned.py build/erne_head_eco/6_final.def
   step eco_frozen_broken make check-frozen-broken
+  # The top's ECO runs up to the global route of its changed nets. Its detailed routes, final
+  # files and shift-mode step take 8 minutes more, which make signoff runs.
+  step eco_top_global make eco-top-global CPUS=0-7 THREADS=8
 }
 
 # Test lane: reference model, unit testbenches, sign-off's lock, design, bench, coverage and
