@@ -223,7 +223,8 @@ Review of the design as built
 
 The architecture was worked through once more on the design as built, at the
 RTL freeze. Three cases came out. The serious one changed the top's peak
-collector, which reopened the freeze for the top alone.
+collector, which reopened the freeze for the top alone. A fourth came from the
+top's kit-update ECO and changed the top's floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -269,3 +270,15 @@ collector, which reopened the freeze for the top alone.
        307 south-edge pins against 1,034 Metal2 and Metal4 tracks, and 11 + 11
        chains with 55 ports (Floorplan, Scan). No design change was needed.
      - ``make check-top``; ``make scan-shift-top`` (55 chains)
+   * - 4
+     - The kit-update ECO of the top overflowed at the band's west end in
+       every attempt. The band's rows west of the spine were 80% full east of
+       the peak list and 85% under it after routing, so a wider replacement
+       found no room there, and the list's read registers arrived 0.288 ns
+       after the earliest of the top's registers.
+     - serious
+     - A partial blockage holds global placement west of the spine to 0.8 of
+       the placement density (Floorplan). The rows come out 67% and 68% full,
+       the ECO routes, and ``clk_core`` spreads 0.193 ns.
+     - ``make west-end-usage`` and ``runs/west_end.rst``; ``make eco-top``
+       and the ``erne_top_eco`` sign-off run

@@ -94,9 +94,9 @@ The block has one supply, ``VDD`` and ``VSS``, at 1.08 to 1.32 V over the
 three corners of its timing models. Its supply pins are the top's horizontal
 TopMetal2 straps, 10 um wide at a pitch of 100.8 um for each net, with ``VDD``
 and ``VSS`` 50.4 um apart. There are 22 ``VDD`` and 23 ``VSS`` straps, and each
-runs the core's full width (x = 4.8 to 3,065.28 um). The chip's grid must join
-every strap. The straps end 4.8 um inside the west and east edges, and the
-abstract blocks TopMetal2 in that margin as well (see Known limits). Below
+runs the die's full width (x = 0 to 3,070.08 um), so the chip's grid can join
+it in line at the west or east edge as well as from above. The chip's grid
+must join every strap. Below
 TopMetal2 the top's own grid has vertical TopMetal1 straps, 4 um wide at
 50.4 um, down to the Metal1 rails.
 Each partition brings its grid up to TopMetal1 straps of its own, which are
@@ -363,40 +363,17 @@ The hand-off views have these limits:
 * The written SDCs name the slow cell library in ``set_driving_cell``, so a
   session must load it, and their port budgets refer to register clock pins
   inside the block, so they serve timing of the block's own netlist.
-* The abstract's TopMetal2 blockage covers the 4.8 um between each supply
-  strap's end and the die edge, so a chip grid that joins the straps in line
-  at the west and east edges overlaps it. The abstract would have to leave
-  TopMetal2 open there, or the straps reach the edge. We found this by reading
-  the LEF and have not tried it in a chip flow.
-* The ECO views have not been made yet, and no view has been read by a chip
-  flow.
+* No view has been read by a chip flow.
 
-These items of ``tb/pending`` are open on the frozen design:
+These items of ``tb/pending`` are open on both databases:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
-   * - ``test=head_reenable:ready_bound``
-     - Re-enabling head 2 after the others have collected a frame holds
-       ``h0_ready``, ``h1_ready`` and ``h3_ready`` low 62,606 to 62,766
-       cycles against the interface's 40,000 (bench on the RTL of commit
-       f51cbf1).
-   * - ``test=heads:tie_flag_after_smaller``
-     - A stuck tie flag in the peak window is not caught by any bench case.
-   * - ``test=heads:frames_eight_apart``
-     - Collected frame numbers exactly 8 apart are not run.
-   * - ``test=ring:holding_register_busy``
-     - Status 3 (busy) is never returned at the specified clocks, so the
-       bench accepts status 1 or 3 there.
-   * - ``test=backpressure:count_saturation``
-     - Saturation of a vote count is not run, for its simulation time.
    * - ``mutant=top:bank_write_clock_edge``, ``mutant=top:merge_clock_gate_open``
      - Two mutants change no port and cannot be caught.
-   * - ``erne_head_clocks_slow_skew``
-     - The partition's ``clk_core`` spreads over 0.251 ns at the slow corner
-       against the plan's 0.25 ns. Sign-off's clock check and flat hold pass.
 
 Metal density was not checked at either level (``README.md``), so the chip's
 density check is the first to see the block's layers.

@@ -415,6 +415,15 @@ share. The spine's vertical tracks are then the top's shortest resource, so
 the spine was widened to 248 um. The routed top has no global-route overflow
 and no router violation.
 
+The band west of the spine holds the peak list, its 330 pins and the frame
+work's wires to the spine. At the full placement density its rows came out
+80% full east of the list and 85% under it, and the kit-update ECO found no
+room there. A partial blockage over that part of the band, and the west
+channel beside it, lets global placement fill it to 0.8 of the density that it
+gives elsewhere (``west_band_density``). It is removed before legalization.
+The rows then come out 67% and 68% full, and the spine takes the cells at 64%
+(``runs/west_end.rst``).
+
 Spine tracks and pins
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -1,55 +1,105 @@
 Kit-update ECO of the top
 =========================
 
-The top's ECO (``make eco-top``) starts from the top's layout of commit 1ed8a7d
-(DEF sha256 4eed017b) with the partition ECO's views (``runs/eco_head.rst``).
-It holds 10,024 banned instances: 6,189 ``sg13g2_buf_1``, 3,292
-``sg13g2_inv_1`` and 543 ``sg13g2_dlygate4sd1_1``, and no tri-state buffer.
-The swap and the repair work as in the partition. After the constraints were
-moved behind the swap (commit a8a245a), repair found no setup miss left on the
-derived kit, and hold repair added 8 cells. The routing of the changed nets
-did not close in three attempts, so the top's ECO has no routed database and
-no sign-off run yet. It stays open, and no release is made.
+The top's ECO (``make eco-top``, ``eco/eco.tcl`` then ``eco/eco_shift.tcl``)
+starts from the top's signed-off layout and reads the partition ECO's views
+(``runs/eco_head.rst``) and the derived kit. Every banned cell is swapped in
+place, the constraints are read again, and repair, legalization of the changed
+cells and their neighbours, and routing of the changed nets follow. On the
+layout of commit 1ed8a7d it did not route in three attempts. After the band
+west of the spine was placed at a lower density (``runs/west_end.rst``), it
+routed at the first attempt.
+
+The figures below come from the top's layout of commit c79c3f7 (DEF sha256
+bb48738d), which commit 778f722 signs off, and its ECO built by the scripts of
+commit 78d3065.
+
+Banned instances
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Before
+     - After
+   * - ``sg13g2_buf_1``
+     - 6,133
+     - 0
+   * - ``sg13g2_inv_1``
+     - 3,390
+     - 0
+   * - ``sg13g2_dlygate4sd1_1``
+     - 532
+     - 0
+   * - tri-state buffers
+     - 0
+     - 0
+
+Attempts
+--------
 
 .. list-table::
    :header-rows: 1
 
    * - Attempt
-     - Legalization
-     - Routing
+     - Frozen top
+     - Legalization and routing
      - Result
    * - 1
-     - every unchanged cell locked
-     - wires of the 15,892 nets on changed cells taken out, incremental global
-       route
-     - 377 replaced cells went over 12 rows (up to 219 um) to a free place, and
-       the incremental route stopped with an overflow of 4,562 tracks near
-       (14.4, 1008.0) um (GRT-0232)
+     - commit 1ed8a7d
+     - every unchanged cell locked; wires of the 15,892 nets on changed
+       cells taken out, incremental global route
+     - 377 replaced cells went over 12 rows (up to 219 um) to a free place,
+       and the incremental route stopped with an overflow of 4,562 tracks near
+       (14.4, 1008.0) um
    * - 2
-     - neighbours that a replacement overlaps may shift
-     - wires of the 18,519 nets on changed cells taken out, incremental global
-       route, detailed route
+     - run 27 of ``runs/route_top.rst``
+     - neighbours that a replacement overlaps may shift; wires of 18,519 nets
+       taken out, incremental global route, detailed route
      - global route closed; detailed routing ran 47 minutes and ended with
        431 violations, and extraction then refused the layout (147 shorts)
    * - 3
-     - as attempt 2
-     - every signal wire taken out, full global route
+     - commit 1ed8a7d
+     - as attempt 2, with every signal wire taken out and a full global
+       route
      - global routing ended with 298 tracks of overflow on 180 gcell edges
-       (GRT-0116)
+   * - 4
+     - commit 1ed8a7d, built again at f7b28a8
+     - as attempt 2
+     - detailed routing still had 198 to 482 violations in its eighth
+       iteration after 24 minutes, and the run was stopped
+   * - 5
+     - commit c79c3f7 (band west of the spine at 0.8)
+     - as attempt 2; wires of 17,901 of 17,938 nets taken out
+     - global route closed, both detailed routes ended with no violation,
+       and the ECO stage took 358 s on 8 threads
 
-Attempt 2 ran on the top of run 27 (``runs/route_top.rst``, 10,030 banned
-instances), attempts 1 and 3 on that of commit 1ed8a7d.
+The same ECO on the layout of placement seed 3 (the second seed of
+``runs/west_end.rst``) also ended its first detailed route with no violation
+in 465 s before that run was stopped to free its cores.
 
-All three crowd the same place: the band's west end, where the peak list, the
-frame-work units that read it and the west edge channel meet. The frozen
-layout is already at its limit there (its own first global route overflows by
-11,644 tracks and closes only after rip-up), and each replacement is wider
-than the cell it replaces (``sg13g2_inv_2`` 1.92 um against 1.44 um,
-``sg13g2_buf_2`` 2.40 um against 1.92 um), so the cells there either move far
-or push their neighbours into the channel. What could close it without moving
-a macro or pin is more room at the band's west end in the frozen layout
-itself, for example a lower placement density there, which the ECO cannot
-change.
+Timing in the flow
+------------------
 
-Not run: the top's ECO views, its sign-off run and its own checks. The
-partition's ECO is signed off on its own (SIGNOFF PASS).
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup (ns)
+     - Hold (ns)
+   * - frozen top, installed kit
+     - +0.409
+     - +0.093
+   * - swapped, derived kit, extracted, before repair
+     - +0.145
+     - +0.024
+   * - detailed route, extracted
+     - +0.222
+     - +0.106
+   * - final, func mode
+     - +0.223
+     - +0.107
+
+Repair resized 33 cells and added 16 hold buffers in its two rounds, and the
+shift-mode step added 8 hold buffers.
