@@ -263,23 +263,38 @@ scan-shift-broken: $(HEAD)/6_final.v
 # Whole sign-off of every level from this checkout, the frozen design and the kit-update ECO, each into
 # its own folder, then the project's own checks on the same layouts. The partition's two runs go side
 # by side, then the top's two, which read them. Every step runs, and any failure fails the target.
-signoff_level = { signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1) > $(BUILD)/signoff/$(1).log 2>&1; \
-  echo "$$?" > $(BUILD)/signoff/$(1).status; tail -1 $(BUILD)/signoff/$(1).log; }
+# SIGNOFF_ARGS=--release gives each level's run the release bars
+SIGNOFF_ARGS ?=
+signoff_level = { signoff run signoff/$(1).toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(1) > $(BUILD)/signoff/$(1).log 2>&1 \
+  && echo 0 > $(BUILD)/signoff/$(1).status || echo 1 > $(BUILD)/signoff/$(1).status; tail -1 $(BUILD)/signoff/$(1).log; }
+# The own checks run beside each top's sign-off, and the two tops one at a time, since each top's
+# DRC took about 31 GB of the machine's 48 GB. The IR sums read both levels' sign-off runs, so they
+# come last.
+own_checks = { ( $(2) ) > $(BUILD)/signoff/$(1).log 2>&1 && echo 0 > $(BUILD)/signoff/$(1).status \
+  || echo 1 > $(BUILD)/signoff/$(1).status; }
+FROZEN_CHECKS = status=0; \
+  python3 scripts/check_slack.py --hold $(HEAD)/reports/6_final_slack.rpt $(HEAD)/reports/6_final_shift_slack.rpt \
+    $(TOP)/reports/6_final_slack.rpt $(TOP)/reports/6_final_shift_slack.rpt || status=1; \
+  $(MAKE) -k flat-timing clock-reports scan-shift-head scan-shift-top \
+    equivalence-head equivalence-top EQ_STAGE=6_final || status=1; \
+  BENCH_BUILD=$(BUILD)/bench/count_saturation scripts/run_bench.sh +test=count_saturation || status=1; \
+  exit $$status
+ECO_CHECKS = $(MAKE) -k eco-own-checks
 .PHONY: signoff
 signoff: gds-head views-head check-head gds-top check-top eco-head eco-views-head eco-top
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
 	$(call signoff_level,erne_head) & $(call signoff_level,erne_head_eco) & wait; \
-	$(call signoff_level,erne_top) & $(call signoff_level,erne_top_eco) & wait; \
+	$(call signoff_level,erne_top) & $(call own_checks,frozen,$(FROZEN_CHECKS)) & wait; \
+	$(call signoff_level,erne_top_eco) & $(call own_checks,eco,$(ECO_CHECKS)) & wait; \
 	for level in erne_head erne_head_eco erne_top erne_top_eco; do \
 	  [ "$$(cat $(BUILD)/signoff/$$level.status)" = 0 ] && grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$$level.log || status=1; \
 	done; \
-	python3 scripts/check_slack.py --hold $(HEAD)/reports/6_final_slack.rpt $(HEAD)/reports/6_final_shift_slack.rpt \
-	  $(TOP)/reports/6_final_slack.rpt $(TOP)/reports/6_final_shift_slack.rpt || status=1; \
-	$(MAKE) -k flat-timing clock-reports scan-shift-head scan-shift-top ir-sum \
-	  equivalence-head equivalence-top EQ_STAGE=6_final || status=1; \
-	$(MAKE) -k eco-own-checks || status=1; \
-	BENCH_BUILD=$(BUILD)/bench/count_saturation scripts/run_bench.sh +test=count_saturation || status=1; \
+	for checks in frozen eco; do \
+	  tail -3 $(BUILD)/signoff/$$checks.log; \
+	  [ "$$(cat $(BUILD)/signoff/$$checks.status)" = 0 ] || status=1; \
+	done; \
+	$(MAKE) -k ir-sum eco-ir-sum || status=1; \
 	exit $$status
 
 # Static drop of the partition and of the top added for each rail, from the folders that signoff writes
