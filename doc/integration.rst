@@ -95,8 +95,11 @@ three corners of its timing models. Its supply pins are the top's horizontal
 TopMetal2 straps, 10 um wide at a pitch of 100.8 um for each net, with ``VDD``
 and ``VSS`` 50.4 um apart. There are 22 ``VDD`` and 23 ``VSS`` straps, and each
 runs the die's full width (x = 0 to 3,070.08 um), so the chip's grid can join
-it in line at the west or east edge as well as from above. The chip's grid
-must join every strap. Below
+it in line at the west or east edge. The chip's grid must join every strap.
+The abstract gives each strap as one pin shape over the full width and two
+2 um shapes at its ends, and blocks TopMetal2 over the outline as it does every
+other layer (read from the LEF that ``make handoff`` wrote at commit 090c71d).
+Below
 TopMetal2 the top's own grid has vertical TopMetal1 straps, 4 um wide at
 50.4 um, down to the Metal1 rails.
 Each partition brings its grid up to TopMetal1 straps of its own, which are
