@@ -98,7 +98,8 @@ runs the die's full width (x = 0 to 3,070.08 um), so the chip's grid can join
 it in line at the west or east edge. The chip's grid must join every strap.
 The abstract gives each strap as one pin shape over the full width and two
 2 um shapes at its ends, and blocks TopMetal2 over the outline as it does every
-other layer (read from the LEF that ``make handoff`` wrote at commit 090c71d).
+other layer (read from the LEF that ``make handoff`` wrote for the layout of
+commit c79c3f7).
 Below
 TopMetal2 the top's own grid has vertical TopMetal1 straps, 4 um wide at
 50.4 um, down to the Metal1 rails.
