@@ -275,3 +275,47 @@ routed runs the routed one.
      - 431 (attempt 2)
      - 
      - eco_top.rst
+   * - lists moved, padding of drive-1 cells (four layouts)
+     - erne_top
+     - 81377eb
+     - global route
+     - -0.376 (lists at the spine)
+     - 
+     - 
+     - 12,925 to 40,569 first route
+     - 
+     - 
+     - west_end.rst
+   * - band west of the spine at 0.8 of the density
+     - erne_top
+     - c79c3f7
+     - GDS, own checks
+     - 0 (+0.409)
+     - 0
+     - +0.093
+     - 11,192 first route, 4 at the end
+     - 0
+     - 
+     - west_end.rst
+   * - the same, placement seed 3
+     - erne_top
+     - c79c3f7
+     - final
+     - 0 (+0.475)
+     - 0
+     - +0.118
+     - 8,336 first route, 4 at the end
+     - 0
+     - 
+     - west_end.rst
+   * - kit-update ECO, top, attempt 5
+     - erne_top_eco
+     - 78d3065
+     - GDS
+     - 0 (+0.223)
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - 626,467 (sign-off)
+     - eco_top.rst

@@ -408,3 +408,31 @@ shift of all 11 chains and equivalence with the RTL pass, and no banned cell is
 left (``scripts/count_banned.py``). Flat timing, the top's scan shift and the
 IR sum of the ECO need the top's ECO layout, which does not route yet
 (``runs/eco_top.rst``), so they were not run.
+
+On the new top
+--------------
+
+The top of commit c79c3f7 (DEF sha256 bb48738d, the band west of the spine at
+0.8 of the density, ``runs/west_end.rst``) with the unchanged partition (DEF
+sha256 3ceb5c6c). ``make flat-timing clock-reports scan-shift-top
+equivalence-top EQ_STAGE=6_final`` on four threads in the working tree of
+commit 78d3065 gave::
+
+    PASS flat flat_func_slow: setup slack +0.409 ns
+    PASS flat flat_func_fast: hold slack +0.072 ns
+    PASS flat flat_shift_slow: setup slack +3.932 ns
+    PASS flat flat_shift_fast: hold slack +0.072 ns
+    PASS ...flat_func_slow_clocks.rpt: clk_core at slow, 25527 registers, skew 0.282 ns, at most 0.350
+    PASS ...flat_func_slow_clocks.rpt: clk_ring at slow, 544 registers, skew 0.331 ns, at most 0.350
+    PASS build/erne_top/reports/6_final_clocks_slow.rpt: clk_core at slow, 4915 registers, skew 0.193 ns, at most 0.250
+    PASS build/erne_top/reports/6_final_clocks_slow.rpt: clk_ring at slow, 96 registers, skew 0.040 ns, at most 0.250
+    PASS ...6_final_macro_clocks.rpt: peak list 0.450 ns, plane list 0.351 ns ahead
+    SCAN-SHIFT PASS: 55 chains, 1220 cycles        (top with four partitions)
+    Verdict: EQUIVALENT (exit 0)                   (top, routed netlist)
+
+The top's ``clk_core`` now passes, and its row in ``tb/pending`` is gone. The
+ring registers sit on two branches of their tree in this placement, and each
+took a chain of two buffers (``flow/cts.tcl``). The partition's checks were not
+run again, since its layout is the same file. Flat timing, the scan shift and
+the IR sum on the top's ECO, and both IR sums, were not run in this work; they
+run in ``make signoff``.
