@@ -47,3 +47,19 @@ erne_top,setup_slack_ns,0.153678
 erne_top,synth_cells,18662
 erne_top,timed_endpoints,41507
 erne_top,wire_length_um,2.75533e+06
+erne_top_eco,bench_frame_end_cycles,14066
+erne_top_eco,bench_frame_work_cycles,16903
+erne_top_eco,bench_line_cycles,1100
+erne_top_eco,cell_area_um2,626467
+erne_top_eco,core_area_um2,6.95274e+06
+erne_top_eco,die_area_um2,6.99776e+06
+erne_top_eco,excepted_endpoints,1894
+erne_top_eco,exceptions,13
+erne_top_eco,hold_slack_ns,0.079269
+erne_top_eco,max_delays_ns,37.8125
+erne_top_eco,period_ns,7.8125
+erne_top_eco,power_mw,192.393
+erne_top_eco,setup_slack_ns,0.343777
+erne_top_eco,synth_cells,18662
+erne_top_eco,timed_endpoints,41506
+erne_top_eco,wire_length_um,2.76732e+06
