@@ -103,3 +103,19 @@ Timing in the flow
 
 Repair resized 33 cells and added 16 hold buffers in its two rounds, and the
 shift-mode step added 8 hold buffers.
+
+Sign-off and own checks
+-----------------------
+
+The first whole run of ``erne_top_eco`` passed 26 checks, among them frozen
+(4 of 4), slack (48 of 48, setup +0.344 ns, hold +0.079 ns) and the goals
+(resized 10,087, moved 6,966, added 51, rerouted 21,694, all within the
+bounds of the specification). It stopped at power, IR, DRC, LVS and levels,
+which read the partition ECO's run, not yet made then (``runs/signoff_top.rst``).
+So the top's ECO is not signed off. ``scripts/count_banned.py`` finds 0 banned
+of 67,423 instances, and the floorplan check against the start passes
+(``reports/check_frozen.txt``). ``make eco-own-checks`` on the same layouts
+passed the routed slack of both ECO levels in both modes (top: +0.223 ns and
++0.107 ns in func mode). Its flat timing, clock reports, scan shift and
+equivalence had not ended when this record was written, and the IR sum of the
+ECO was not run.

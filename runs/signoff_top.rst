@@ -1,6 +1,58 @@
 Whole sign-off of the routed top
 ================================
 
+Runs on the layout of commit c79c3f7
+------------------------------------
+
+The top was laid out again with the band west of the spine at 0.8 of the
+placement density (``runs/west_end.rst``), with the partition unchanged. Its
+DEF (sha256 bb48738d) was built in the working tree and built again bit for
+bit from the scripts of commit 855fce3. ``signoff run
+signoff/erne_top.toml --record`` and the same for ``erne_top_eco`` were started
+side by side before the partitions' runs of this work existed under
+``build/signoff``. Every check that does not read the partition's run passed
+at both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Passed
+     - Not passed
+   * - ``erne_top``
+     - lock, design, size, placement, structure, grid, antenna, bench, equiv,
+       crossings, macros, parasitics, electrical, corners, slack (48 of 48),
+       gatesim, coverage, power, routing, IR, mutants, exceptions, clocks,
+       constrained, sdc, rtl
+     - lvs: 12 of 13 items, the partition's item failing because no run of
+       the partition stood under ``build/signoff``; DRC started at 23:27 and had not ended at 02:20, with one latch-up deck and the tiled deck still running
+   * - ``erne_top_eco``
+     - lock, design, size, placement, structure, grid, antenna, bench, equiv,
+       frozen (4 of 4), crossings, macros, coverage, parasitics, electrical,
+       slack (48 of 48, setup +0.344 ns, hold +0.079 ns), gatesim, corners,
+       routing, mutants, rtl, exceptions, clocks, constrained, sdc, goals (7 of
+       7: resized 10,087, moved 6,966, added 51, rerouted 21,694)
+     - power, IR, DRC, LVS and levels stopped at once, because the partition
+       ECO's run did not exist yet (``macro.report: there is no file
+       build/signoff/erne_head_eco/report.json``)
+
+The partitions' whole runs then passed on their unchanged layouts
+(``erne_head``: SIGNOFF PASS, 29 checks; ``erne_head_eco``: SIGNOFF PASS, 30
+checks), with the same figures as their rows in ``runs/signoff.csv``.
+``signoff run signoff/erne_top_eco.toml --only power --record`` after them gave
+192.39 mW, which counts the four partitions. A second whole run of
+``erne_top_eco`` was started after the partitions' runs, but it was stopped
+40 minutes in, since its DRC would have met the top's in memory (the top's DRC
+alone held about 29 GB) and could not end within this work.
+
+The top's DRC ran much longer than on the layout of commit 1497394 (15
+minutes then). Its latch-up rules (``LU``, four of the six extra decks) each
+ran single-threaded for over two hours of processor time. The checked GDS
+holds 12 Metal1 polygons of 4,000 to 5,800 points and 23 Metal3 polygons of up
+to 2,225 points at the top level; we did not find out whether they or the load
+of the machine made the difference.
+
+
 Final run: layout of commit 1497394
 -----------------------------------
 
