@@ -34,19 +34,19 @@ erne_head_eco,wire_length_um,1.07639e+06
 erne_top,bench_frame_end_cycles,14066
 erne_top,bench_frame_work_cycles,16903
 erne_top,bench_line_cycles,1100
-erne_top,cell_area_um2,605534
+erne_top,cell_area_um2,608399
 erne_top,core_area_um2,6.95274e+06
 erne_top,die_area_um2,6.99776e+06
-erne_top,excepted_endpoints,1896
+erne_top,excepted_endpoints,1894
 erne_top,exceptions,13
-erne_top,hold_slack_ns,0.122034
+erne_top,hold_slack_ns,0.133313
 erne_top,max_delays_ns,37.8125
 erne_top,period_ns,7.8125
-erne_top,power_mw,188.122
-erne_top,setup_slack_ns,0.153678
+erne_top,power_mw,188.275
+erne_top,setup_slack_ns,0.385188
 erne_top,synth_cells,18662
-erne_top,timed_endpoints,41507
-erne_top,wire_length_um,2.75533e+06
+erne_top,timed_endpoints,41506
+erne_top,wire_length_um,2.74724e+06
 erne_top_eco,bench_frame_end_cycles,14066
 erne_top_eco,bench_frame_work_cycles,16903
 erne_top_eco,bench_line_cycles,1100
