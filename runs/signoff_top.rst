@@ -52,6 +52,34 @@ holds 12 Metal1 polygons of 4,000 to 5,800 points and 23 Metal3 polygons of up
 to 2,225 points at the top level; we did not find out whether they or the load
 of the machine made the difference.
 
+That run ended with the session, its DRC unfinished. From its logs: the
+tiled front-end deck (main rules, two threads) took 3,971 s and the back-end
+deck was still running after 84 minutes; of the six extra decks, which the
+run gave one thread each, ``LU.a`` ended clean in 5,728 s, ``LU.d`` in
+11,283 s and the slot rules (``Slt``) in 4,459 s, while three others had
+written nothing past reading the GDS. Over 10,000 cells a ``--release`` run
+leaves the extra decks out (``signoff help decks``), so the release run below
+checks the main rules only, and the extra rules stay unchecked on this
+layout.
+
+The top's figures were then written by ``signoff run signoff/erne_top.toml
+--only`` with every group but lock, frozen, macros, drc, parasitics,
+electrical, rebuilt, goals and faults, with ``--record``, after the
+partitions' whole runs (eight cores, 1,435 s). All 24 groups run passed,
+LVS now 12 of 12 with the partition's run in place::
+
+    PASS  slack        48 of 48 items passed, 749 s
+    PASS  power        5 of 5 items passed, 801 s
+            note: each erne_head counts with the 42.31 mW of its own run
+    PASS  ir           2 of 2 items passed, 996 s
+    PASS  lvs          12 of 12 items passed, 1056 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: ... cell_area_um2=6.084e+05 wire_length_um=2.7472e+06 power_mw=188.27
+    period_ns=7.8125 setup_slack_ns=0.38519 hold_slack_ns=0.13331 timed_endpoints=41506 ...
+    SIGNOFF PARTIAL erne_top (not signed off): 24 passed; not applicable: record; not run: lock, frozen, macros, drc, parasitics, electrical, rebuilt, goals, faults
+
+Those figures are the top's row of ``runs/signoff.csv`` from commit 9387a1f.
+
 
 Final run: layout of commit 1497394
 -----------------------------------
