@@ -108,7 +108,8 @@ eco-scan-shift: $(HEAD_ECO)/6_final.v $(TOP_ECO)/6_final.v
 	SIM_CPUS=$(CPUS) python3 scripts/scan_shift.py erne_top --netlist $(TOP_ECO)/6_final.v --head $(HEAD_ECO)/6_final.v \
 	  --out $(BUILD)/scan_shift/erne_top_eco
 eco-ir-sum:
-	python3 scripts/ir_sum.py --partition $(BUILD)/signoff/erne_head_eco --top $(BUILD)/signoff/erne_top_eco
+	python3 scripts/ir_sum.py --partition $(BUILD)/signoff/erne_head_eco --top $(BUILD)/signoff/erne_top_eco \
+	  --partition-run erne_head_eco --top-run erne_top_eco
 eco-own-checks:
 	status=0; \
 	python3 scripts/check_slack.py --hold $(HEAD_ECO)/reports/6_final_slack.rpt $(HEAD_ECO)/reports/6_final_shift_slack.rpt \

@@ -54,7 +54,7 @@ def read_ir_log(path):
     return values
 
 
-def read_level(folder, name, rails, failures):
+def read_level(folder, name, top_cell, rails, failures):
     """Worst drop of each rail from report.json, checked against the IR log of the same run."""
     report_path = os.path.join(folder, "report.json")
     try:
@@ -62,6 +62,7 @@ def read_level(folder, name, rails, failures):
     except json.JSONDecodeError as error:
         raise Missing(f"{report_path} is not JSON: {error}")
     failures.check(report.get("name") == name, f"{report_path} is the run of {report.get('name')}, wants {name}")
+    failures.check(report.get("top") == top_cell, f"{report_path} is a run of cell {report.get('top')}, wants {top_cell}")
     layout = [f"{path} sha256 {digest[:12]}" for path, digest in report.get("inputs", {}).items()
               if path.endswith(".def")]
     print(f"INFO {name}: read {folder} (sign-off {report.get('version')}, verdict {report.get('verdict')}, "
@@ -153,13 +154,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--partition", required=True, help="sign-off output folder of erne_head")
     parser.add_argument("--top", required=True, help="sign-off output folder of erne_top")
+    parser.add_argument("--partition-run", default="erne_head", help="the partition's sign-off configuration")
+    parser.add_argument("--top-run", default="erne_top", help="the top's sign-off configuration")
     parser.add_argument("--rails", nargs="+", default=list(RAILS))
     args = parser.parse_args()
     failures = Failures()
 
     try:
-        partition, partition_supply = read_level(args.partition, "erne_head", args.rails, failures)
-        top, top_supply = read_level(args.top, "erne_top", args.rails, failures)
+        partition, partition_supply = read_level(args.partition, args.partition_run, "erne_head", args.rails, failures)
+        top, top_supply = read_level(args.top, args.top_run, "erne_top", args.rails, failures)
         failures.check(partition_supply == top_supply,
                        f"one supply at both levels: {partition_supply} V and {top_supply} V")
         feeds, reason = feed_drops(args.top, args.rails, top_supply, PARTITION_INSTANCE)
