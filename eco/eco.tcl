@@ -86,6 +86,46 @@ read_built_timing
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 report_stage eco_swapped
 
+# Partitions' clock pins. The derived wire values bring each partition's clk_core pin about 0.045 ns
+# later and lengthen the partition's own tree by about 0.056 ns, which took the flat insertion to
+# 2.546 ns. The pins' delay chains (flow/cts.tcl) get stronger buffers until every pin is back at the
+# frozen top's latest arrival, 1.044 ns at the slow corner.
+set block_clock_arrival [dict create erne_top {clk_core 1.044}]
+if {[dict exists $block_clock_arrival $design]} {
+  foreach {clock target} [dict get $block_clock_arrival $design] {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ni $blocks} {
+        continue
+      }
+      set pin [sta::db_to_sta_pin [$inst findITerm $clock]]
+      set chain {}
+      for {set count 0} {[set buffer [$block findInst [$inst getName]_${clock}_delay_$count]] ne "NULL"} {incr count} {
+        lappend chain $buffer
+      }
+      if {$chain eq {}} {
+        error "eco: [$inst getName]/$clock has no delay chain"
+      }
+      set start [get_property $pin arrival_max_rise]
+      foreach master {sg13g2_buf_8 sg13g2_buf_16} {
+        if {[get_property $pin arrival_max_rise] <= $target} {
+          break
+        }
+        foreach buffer $chain {
+          $buffer setDoNotTouch 0
+          $buffer swapMaster [$db findMaster $master]
+          $buffer setDoNotTouch 1
+        }
+      }
+      set end [get_property $pin arrival_max_rise]
+      puts [format "eco: %s/%s from %.3f to %.3f ns by %d buffers of %s" [$inst getName] $clock $start $end \
+        [llength $chain] [[[lindex $chain 0] getMaster] getName]]
+      if {$end > $target} {
+        error "eco: [$inst getName]/$clock arrives at $end ns, later than $target ns"
+      }
+    }
+  }
+}
+
 # Repair on the derived wire values: setup at the slow corner, hold at the fast one
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
@@ -195,6 +235,20 @@ protect_block_inputs
 legalize_changed
 unroute_changed
 global_route -end_incremental
+
+# Slew again on the final wires, where the flow repairs design after routing. The hold round's route
+# can lengthen a net that the repair before it saw short: one a22oi_1 net at the top went from 208 to
+# 448 um and its slew to 1.48 ns, against 1 ns.
+if {$route_repair_design} {
+  route_changed $results/reports/eco_hold_route_drc.rpt
+  take_snapshot
+  extract_parasitics -ext_model_file $rcx_rules -for_timing
+  global_route -start_incremental
+  repair_design_test_pins
+  legalize_changed
+  unroute_changed
+  global_route -end_incremental
+}
 route_changed $results/reports/5_route_drc.rpt
 
 filler_placement $fill_cells
