@@ -319,3 +319,25 @@ routed runs the routed one.
      - 0
      - 626,467 (sign-off)
      - eco_top.rst
+   * - kit-update ECO, top, attempt 6
+     - erne_top_eco
+     - 5f0eeb1
+     - GDS
+     - 0 (+0.202)
+     - 0
+     - +0.118
+     - 0
+     - 0
+     - 626,489 (sign-off)
+     - eco_top.rst
+   * - release 1.0, make signoff --release, clean clone
+     - all four
+     - 5f0eeb1
+     - sign-off
+     - 0 (top +0.385, top ECO +0.326)
+     - 0
+     - +0.133, +0.117
+     - 0
+     - 0
+     - 
+     - release.rst

@@ -1,6 +1,15 @@
 Floorplan and IR drop checks
 ============================
 
+The release run of commit 5f0eeb1 ran every own check of both databases and
+all passed (``runs/release.rst``). Its first run, on commit 9387a1f, failed two
+of the ECO's: the flat ``clk_core`` insertion (2.546 ns against 2.5 ns), which
+the top ECO now mends (``runs/eco_top.rst``), and the IR sum's own input check,
+which wanted the frozen runs' names for the ECO's runs. ``scripts/ir_sum.py``
+now takes each run's name (``--partition-run``, ``--top-run``) and also checks
+the report's top cell. Given the top ECO's folder as the partition's, it fails
+with ``is a run of cell erne_top, wants erne_head``.
+
 The floorplan check (``scripts/check_floorplan.py``, run by ``make check-head``
 and ``make check-top``) now gives the utilization of each level and of the die,
 and measures every channel of the level it reads. ``scripts/ir_sum.py`` (``make

@@ -1,6 +1,14 @@
 Whole sign-off of the routed top
 ================================
 
+Release run
+-----------
+
+The release run of commit 5f0eeb1 rebuilt this layout bit for bit from a
+clean clone and signed it off with the release bars (``SIGNOFF PASS erne_top:
+31 passed``; setup +0.385 ns, hold +0.133 ns, DRC 3 of 3 on the main rules,
+LVS 12 of 12). The record and the other levels are in ``runs/release.rst``.
+
 Runs on the layout of commit c79c3f7
 ------------------------------------
 

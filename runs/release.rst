@@ -1,0 +1,153 @@
+Release 1.0: make signoff on a clean checkout
+=============================================
+
+A release run is ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of
+the release commit, with ``build/`` a link to an empty cache folder. It builds
+all four levels from RTL to GDS (the partition, the top, and both ECOs on the
+derived kit), runs the whole sign-off of each level with the release bars
+(``signoff run --release``), runs each database's own checks beside its top's
+run, and ends with the IR sums of both levels. Over 10,000 cells a release run
+leaves the kit's extra DRC rules out (``signoff help decks``), so only the main
+rules are checked at every level. The layout runs were pinned to cores 0 to 7
+with eight threads.
+
+Second run: commit 5f0eeb1
+--------------------------
+
+The clone of commit 5f0eeb1 started at 06:06 and ``make signoff`` ended with
+exit status 0 at 07:31, after 85 minutes: the builds took 24 minutes, the
+partitions' runs 18 (side by side), the top's 19 and the top ECO's 23, each
+top beside its database's own checks. All four layouts came out as in the
+working tree: DEF sha256 3ceb5c6c (partition), bb48738d (top), f04c0d16
+(partition ECO) and 12059392 (top ECO). Each run's report says ``release:
+true`` and ``not_run: []``::
+
+    SIGNOFF PASS erne_head: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS erne_head_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS erne_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS erne_top_eco: 32 passed; not applicable: rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup (ns)
+     - Hold (ns)
+     - Power (mW)
+     - DRC
+     - LVS
+     - Run time
+   * - ``erne_head``
+     - +0.306
+     - +0.139
+     - 42.31
+     - 3 of 3
+     - 10 of 10
+     - 18 min
+   * - ``erne_head_eco``
+     - +0.166
+     - +0.128
+     - 43.01
+     - 3 of 3
+     - 10 of 10
+     - 18 min
+   * - ``erne_top``
+     - +0.385
+     - +0.133
+     - 188.27
+     - 3 of 3
+     - 12 of 12
+     - 19 min
+   * - ``erne_top_eco``
+     - +0.326
+     - +0.117
+     - 192.41
+     - 3 of 3
+     - 12 of 12
+     - 23 min
+
+``record`` passed at every level (18 of 18), so each level's figures lie
+within 2% of ``runs/signoff.csv`` at that commit. The top ECO's goals passed
+(7 of 7): resized 10,092, moved 6,968, added 45 and rerouted 21,679, against
+11,060, 10,055, 319 and 22,121.
+
+Every own check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Frozen design
+     - ECO
+   * - routed slack, func mode (partition, top)
+     - +0.588/+0.116, +0.409/+0.093
+     - +0.431/+0.126, +0.202/+0.118
+   * - flat timing, func mode, setup at slow and hold at fast
+     - +0.409, +0.072
+     - +0.202, +0.116
+   * - flat timing, shift mode
+     - +3.932, +0.072
+     - +3.828, +0.116
+   * - flat ``clk_core`` at slow, spread and insertion
+     - 0.282, 2.171 to 2.454
+     - 0.201, 2.237 to 2.439
+   * - scan shift
+     - 11 chains (partition), 55 chains (top)
+     - 11 chains, 55 chains
+   * - equivalence, routed netlists against the RTL
+     - equivalent at both levels
+     - equivalent at both levels
+   * - other
+     - count-saturation bench passed
+     - 0 banned of 57,649 and 67,417 instances
+   * - IR sum, VDD and VSS
+     - 0.0791%, 0.0422%
+     - 0.0812%, 0.0446%
+
+Each figure is in ns unless given as a share of the 1.2 V supply (against 3%).
+The extra DRC rules were not run at any level (see above).
+
+``make handoff`` on the same clone, started once the partitions' runs had
+begun (cores 8 to 14), built every view of the four databases: GDS, LEF,
+netlist, Liberty and SPEF at the slow, typical and fast corners, and the SDC of
+both modes. Each timing view is written with one corner loaded. Its manifest
+(44 files with their sha256, commit 5f0eeb1, no uncommitted change) is
+committed as ``runs/handoff_manifest.txt``.
+
+First run: commit 9387a1f
+-------------------------
+
+The clone of commit 9387a1f started at 03:48 and ``make signoff`` ended at
+05:17, after 89 minutes. The layouts came out bit for bit as before: DEF sha256
+3ceb5c6c (partition), bb48738d (top), f04c0d16 (partition ECO) and 62501d33
+(top ECO). Every level passed its whole sign-off with the release bars::
+
+    SIGNOFF PASS erne_head: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS erne_head_eco: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  drc          3 of 3 items passed, 1176 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS erne_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS erne_top_eco: 32 passed; not applicable: rebuilt, faults
+
+The frozen design's own checks all passed (routed slack, flat timing, clocks,
+scan shift of all 55 chains, equivalence, the count-saturation bench, IR sum).
+Two own checks of the ECO failed, so the target failed:
+
+* Flat clocks of the ECO: ``clk_core at slow, 25527 registers, insertion
+  2.242 to 2.546 ns, at most 2.500``. The derived wire values made the
+  partitions' clock later. The top's ECO now brings the partitions' clock pins
+  back to the frozen top's arrival (``runs/eco_top.rst``).
+* The ECO's IR sum stopped on its own input check: ``build/signoff/
+  erne_top_eco/report.json is the run of erne_top_eco, wants erne_top``, and
+  the same for the partition ECO. The script had only been run on the frozen
+  runs, and wanted their names. It now takes each run's name and checks the
+  report's top cell too. Run again by hand on that run's folders it passed
+  (VDD 0.974 mV, 0.0812%; VSS 0.535 mV, 0.0446% of the supply), and given the
+  top ECO's run as the partition's it fails (``is a run of cell erne_top,
+  wants erne_head``).
+
+``make handoff`` on the same checkout, beside the partitions' runs, built every
+view of the four databases (GDS, LEF, netlist, Liberty and SPEF at the slow,
+typical and fast corners, and the SDC of both modes) and wrote the manifest of
+44 files with their sha256 for commit 9387a1f. That run's build folder was
+cleared for the second run, so only the lines quoted here remain of it.

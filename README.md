@@ -14,26 +14,28 @@ them out on a 64-bit AXI4-Stream. The design is built on IHP SG13G2 at 128 MHz.
 The routed top, with the four partitions as abstracts around the spine and the
 lists at the band's ends, is in [doc/layout_erne_top.png](doc/layout_erne_top.png).
 
-**Status.** The top was laid out again at commit c79c3f7. Its band west of the
-spine is now placed at 0.8 of the placement density, because the kit-update
-ECO found no room there (`runs/west_end.rst`), and its TopMetal2 supply straps
-now run to the die's edges. The partition is unchanged (DEF sha256 3ceb5c6c, as
-at commit 1ed8a7d). On the new top the flow meets setup and hold (+0.409 ns,
-+0.093 ns), and every own check passes: flat timing, clock trees (the top's
-`clk_core` now within 0.193 ns), the scan shift of all 55 chains and
-equivalence. The partition passes its whole sign-off again on its unchanged layout (SIGNOFF PASS, 29 checks). The new top is not signed off yet: its whole run passed every check that it finished except one LVS item that needs the partition's run, which did not exist when it started, and its DRC had not ended when this was written (`runs/signoff_top.rst`).
+**Release 1.0 is commit 5f0eeb1.** One `make signoff SIGNOFF_ARGS=--release`
+run on a fresh clone of that commit, with an empty build folder, rebuilt all
+four databases and gave SIGNOFF PASS at every level with the release bars:
+the partition `erne_head`, the top `erne_top`, and their kit-update ECOs
+`erne_head_eco` and `erne_top_eco`. Every own check passed
+(`runs/release.rst`). `make handoff` on the same clone built every hand-off
+view (`runs/handoff_manifest.txt`). Later commits change records and documents
+only.
+
+**Frozen design.** The partition's layout is that of commit 1ed8a7d (DEF
+sha256 3ceb5c6c). The top was laid out again at commit c79c3f7 (DEF sha256
+bb48738d) with its band west of the spine at 0.8 of the placement density,
+because the kit-update ECO found no room there (`runs/west_end.rst`), and with
+its TopMetal2 supply straps running to the die's edges. Both are signed off.
 
 **Kit-update ECO.** The kit is derived by script (`scripts/derive_kit.py`,
 `runs/kit_update.rst`) and each level's ECO is a scripted stage on its
 signed-off database (`eco/`, `make eco-head eco-top`). The partition's ECO
-removes all 5,044 banned instances and passes its whole sign-off (SIGNOFF
-PASS, 30 checks, `runs/eco_head.rst`). The top's ECO removes all 10,055 banned
-instances and now routes with no violation (`runs/eco_top.rst`). Its first whole run passed 26 checks, among them slack (setup +0.344 ns, hold +0.079 ns) and the ECO's bounds, and stopped at power, IR, DRC, LVS and levels because the partition ECO's run did not exist yet. So the ECO is not signed off at the top.
-
-**Release 1.0 is not made.** It needs one `make signoff` run on a clean
-checkout that gives SIGNOFF PASS at all four levels with every own check
-passing, and `signoff run --release` on each configuration; neither has been
-run on the current commit (see What is open).
+removes all 5,044 banned instances (DEF sha256 f04c0d16, `runs/eco_head.rst`).
+The top's ECO removes all 10,055, brings the partitions' clock pins back to
+the frozen top's arrival, and routes with no violation (DEF sha256 12059392,
+`runs/eco_top.rst`). Both are signed off.
 
 **RTL frozen at commit a76b0de for the top, dfbf3fb for the partition.** The
 review of the design as built (`doc/design_review.rst`) found that enabling a
@@ -44,22 +46,20 @@ unchanged since dfbf3fb, and the outline is unchanged.
 
 ## Targets and results
 
-Figures come from the partition's layout of commit 1ed8a7d (DEF sha256
-3ceb5c6c) and its ECO (DEF sha256 f04c0d16), both built again bit for bit at
-commit 78d3065, from the top's layout of commit c79c3f7 (DEF sha256 bb48738d)
-and its ECO (DEF sha256 62501d33), and from the sign-off and own-check runs on
-them named below. Flat timing, clock, scan and equivalence figures come from
-the project's own checks on the new top (`runs/own_checks.rst`).
+Figures come from the release run of commit 5f0eeb1 (`runs/release.rst`):
+the partition (DEF sha256 3ceb5c6c), the top (bb48738d), the partition ECO
+(f04c0d16) and the top ECO (12059392), each signed off with the release bars,
+and the project's own checks in the same run.
 
 | Target | Requirement | Measured | Status |
 |---|---|---|---|
-| Core clock, partition | 128 MHz at slow 1.08 V 125 C with 5% OCV | sign-off: setup +0.306 ns, hold +0.139 ns, both modes, all corners | met |
-| Core and pass-through clocks, top | 128 and 150 MHz | sign-off on the new layout: slack 48 of 48 items passed, both modes, all corners (flow: setup +0.409 ns, hold +0.093 ns) | met; whole run not passed yet |
-| Flat timing across both levels | no negative slack | func: setup +0.409 ns, hold +0.072 ns; shift: setup +3.932 ns, hold +0.072 ns | met |
+| Core clock, partition | 128 MHz at slow 1.08 V 125 C with 5% OCV | SIGNOFF PASS: setup +0.306 ns, hold +0.139 ns, both modes, all corners | met |
+| Core and pass-through clocks, top | 128 and 150 MHz | SIGNOFF PASS: setup +0.385 ns, hold +0.133 ns, both modes, all corners | met |
+| Flat timing across both levels | no negative slack | frozen: func setup +0.409 ns, hold +0.072 ns, shift +3.932 ns, +0.072 ns; ECO: func +0.202 ns, +0.116 ns, shift +3.828 ns, +0.116 ns | met |
 | Partition ECO, derived kit | sign-off passes, no banned cell | SIGNOFF PASS: setup +0.166 ns, hold +0.128 ns; 0 banned of 57,649 instances | met |
 | ECO bounds, partition | resized 5,548, moved 5,044, added 262, rerouted 11,097 at most (specification, Kit update) | 5,051, 3,148, 9 and 7,887 | met |
-| Top ECO, derived kit | sign-off passes, no banned cell | sign-off slack 48 of 48: setup +0.344 ns, hold +0.079 ns; 0 banned of 67,423 instances | timing met; whole run not passed yet |
-| ECO bounds, top | resized 11,060, moved 10,055, added 319, rerouted 22,121 at most | 10,087, 6,966, 51 and 21,694 (sign-off goals, 7 of 7) | met |
+| Top ECO, derived kit | sign-off passes, no banned cell | SIGNOFF PASS: setup +0.326 ns, hold +0.117 ns; 0 banned of 67,417 instances | met |
+| ECO bounds, top | resized 11,060, moved 10,055, added 319, rerouted 22,121 at most | 10,092, 6,968, 45 and 21,679 (sign-off goals, 7 of 7) | met |
 | Line throughput | 1,920 pixels with 140 split pairs in 1,100 cycles | 1,100 (`bench_max_line_cycles`) | met |
 | Frame end | at most 20,000 cycles | 15,592 (`bench_max_frame_end_cycles`) | met |
 | Top frame work | within 20,000 cycles (plan) | 16,903 (bench `frame_end`), 18,356 by a unit test with a full list | met |
@@ -70,34 +70,37 @@ the project's own checks on the new top (`runs/own_checks.rst`).
 | Plain channels | at most 40 um | 5 um and 15 um (`check_floorplan.py`) | met |
 | Cells | about 137,000 and 18 SRAMs as placed | 136,599 placed with 18 SRAMs (4 x 26,169 + 31,923, `runs/placed_cells.rst`); 102,036 after synthesis of the RTL of dfbf3fb (`runs/synth_cells.rst`), the top's collector change adding 126 | met |
 | Scan chains | at most 600 flops, one domain each | partition 10 x 515 to 516 (core), 1 x 112 (ring); top 9 x 546 to 547 (core), 1 x 578 (pass-through), 1 x 96 (ring); all 55 chains shifted in simulation | met |
-| Clock trees | registers within 0.25 ns at a level and 0.35 ns flat, banks 0.3 to 0.5 ns early | partition 0.116 ns; top 0.193 ns; flat 0.282 ns (clk_core), 0.331 ns (clk_ring); banks 0.445 to 0.475 ns early, lists 0.450 and 0.351 ns | met |
-| Static IR drop | 3% per rail, 2.0% partition and 1.0% top | partition and partition ECO pass in their whole runs; the new top passes sign-off's IR check; the sum over both levels (`make ir-sum`) was not run on the new top, and was VDD 0.079%, VSS 0.042% on the layouts of commit 1ed8a7d | not summed on the new top |
-| DRC, LVS, antennas | none | partition and partition ECO: the kit's DRC deck and LVS pass in sign-off; new top: router DRC 0, antennas 0, LVS 12 of 13 items (the partition's item needs its run), DRC not ended; top ECO: router DRC 0, DRC and LVS not run; metal density not checked | open at the top |
+| Clock trees | registers within 0.25 ns at a level and 0.35 ns flat, within 2.5 ns of the clock port, banks 0.3 to 0.5 ns early | partition 0.116 ns; top 0.193 ns; flat 0.282 ns (clk_core, 2.171 to 2.454 ns), 0.331 ns (clk_ring); ECO flat 0.201 ns (clk_core, 2.237 to 2.439 ns); banks 0.445 to 0.475 ns early, lists 0.450 and 0.351 ns | met |
+| Static IR drop | 3% per rail, 2.0% partition and 1.0% top | every level passes sign-off's IR check; over both levels (`make ir-sum`, `make eco-ir-sum`) VDD 0.0791%, VSS 0.0422% (frozen) and 0.0812%, 0.0446% (ECO) | met |
+| DRC, LVS, antennas | none | the kit's main DRC rules and LVS pass at all four levels, router DRC 0 and antennas 0; the kit's extra DRC rules, which a release run leaves out over 10,000 cells, and metal density were not checked (see What is open) | met for the main rules |
 | Mutants, coverage, gate-level simulation | sign-off's bars | both levels pass `mutants`, `coverage` and `gatesim`; the top's mutant group catches 28 of 30 at commit f6cebe6, the two survivors changing no port (`runs/head_reenable.rst`, `tb/pending`) | met |
+
+## Hand-off views
+
+`make handoff` writes the views of each database (`erne_head`, `erne_top`,
+`erne_head_eco`, `erne_top_eco`) under `build/handoff/`, with a manifest of
+their sha256 and the commit:
+
+| View | Files |
+|---|---|
+| layout | `NAME.gds`, `NAME.lef` (abstract) |
+| netlist | `NAME.v` |
+| timing | `NAME_slow.lib`, `NAME_typical.lib`, `NAME_fast.lib`, one corner loaded for each |
+| parasitics | `NAME_slow.spef`, `NAME_typical.spef`, `NAME_fast.spef` |
+| constraints | `NAME_func.sdc`, `NAME_shift.sdc` |
+
+The manifest of release 1.0 is `runs/handoff_manifest.txt`.
 
 ## What is open
 
-* Whole sign-off of the new top (`erne_top`) and of its ECO (`erne_top_eco`)
-  with the partitions' runs in place. Every check that they finished passed
-  except the items that need those runs (`runs/signoff_top.rst`). The top's
-  DRC ran for over two hours, much longer than on the earlier layout, and had
-  not ended when this was written. A run of both tops takes longer than one
-  working session here, since the two must run one after the other for
-  memory.
-* Release 1.0: `make signoff SIGNOFF_ARGS=--release` on a clean checkout,
-  which rebuilds all four levels and runs every whole sign-off and own check
-  with the release bars. `runs/signoff.csv` holds the figures of both
-  partitions and of the top's ECO for it to compare with; the new top's row
-  is written when its whole run ends, and still holds the figures of the
-  layout of commit 1ed8a7d.
-* The IR sums over both levels on the new top and its ECO, and the scan shift
-  and flat timing of the ECO with the top's ECO (`make ir-sum eco-ir-sum
-  eco-own-checks`), run in `make signoff` and were not all run here
-  (`runs/own_checks.rst`, `runs/eco_top.rst`).
-* Hand-off views: `make handoff` built GDS, LEF, Liberty at three corners,
-  netlist, SPEF at three corners and both modes' SDC of all four databases in
-  a copy of the working tree without Git, where only the manifest failed for
-  want of a commit. It has not been run on a checkout.
+* The kit's extra DRC rules (latch-up, slots and others) are not part of a
+  release run over 10,000 cells. On the new top they ran only in a whole run
+  that ended with the session: `LU.a`, `LU.d` and the slot rules ended clean
+  after 1.6, 3.1 and 1.2 hours, and three other extra decks had not ended
+  (`runs/signoff_top.rst`). They were not run on the top ECO. Metal density is
+  not checked at any level.
+* Two mutants of the top's RTL survive sign-off's mutant check. Both change no
+  port, and `tb/pending` gives the reason for each.
 
 ## Layout of the repository
 
@@ -160,7 +163,8 @@ modes (`flow/flat_timing.tcl`), clock insertion and skew
 count-saturation bench run and for the ECO the banned count and the floorplan
 check against the start. The two levels' IR drop added per rail
 (`scripts/ir_sum.py`) comes last. `make signoff SIGNOFF_ARGS=--release` gives
-every level's run the release bars. It runs outside CI.
+every level's run the release bars. It runs outside CI, and took 85 minutes
+from an empty build folder for release 1.0.
 
 The tools that run each step, and their versions, are listed in
 `tools/README.rst`.
