@@ -289,8 +289,9 @@ Only ``erne_top`` and ``erne_top_eco`` go to the chip. The partition's views
 serve flat timing and simulation, since the top's netlist instantiates
 ``erne_head`` four times. The frozen databases are read as they stand and are
 never rebuilt by ``make handoff``. The ECO's come from the targets
-``eco-head`` and ``eco-top``, which had not been run when these notes were
-written.
+``eco-head`` and ``eco-top``. The views of release 1.0 (commit 5f0eeb1) were
+built by ``make handoff`` on a clean clone, and ``runs/handoff_manifest.txt``
+lists them with their sha256.
 
 .. list-table::
    :header-rows: 1
