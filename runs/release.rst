@@ -67,7 +67,12 @@ true`` and ``not_run: []``::
      - 23 min
 
 ``record`` passed at every level (18 of 18), so each level's figures lie
-within 2% of ``runs/signoff.csv`` at that commit. The top ECO's goals passed
+within 2% of ``runs/signoff.csv`` at that commit (for a slack, 2% of the
+period). The top ECO's row there still holds the figures of attempt 5 (setup
++0.344 ns, hold +0.079 ns, 192.39 mW), since a run that records must be a run
+of its own and a whole run of the top outside a release also runs the extra
+DRC rules, which took hours. An ``--only`` run to record it counted no
+partition power (20.38 mW), so its figures were not committed. The top ECO's goals passed
 (7 of 7): resized 10,092, moved 6,968, added 45 and rerouted 21,679, against
 11,060, 10,055, 319 and 22,121.
 
