@@ -147,10 +147,9 @@ floorplan check fails on a moved macro, and runs the top's ECO up to the global
 route of its changed nets (`make eco-top-global`). The top ECO's two detailed
 routes, its final files and its shift-mode step take about 8 minutes more on
 eight threads, which would take CI from about 31 to about 40 minutes, so they
-run in `make signoff` and not in CI. A run on a clean worktree of commit
-855fce3 with an empty HOME ended `27 passed, 0 failed` in 39 minutes, beside
-a sign-off run of the top on the same machine, and rebuilt both DEFs bit for
-bit (3ceb5c6c and bb48738d).
+run in `make signoff` and not in CI. A run on a clean clone of commit
+3a8f9fc with an empty HOME ended `27 passed, 0 failed`, and rebuilt both DEFs
+bit for bit (3ceb5c6c and bb48738d).
 
 `make signoff` rebuilds both levels and their ECOs, runs the whole sign-off of
 `erne_head` and `erne_head_eco` side by side, then `erne_top` and then
