@@ -148,7 +148,7 @@ route of its changed nets (`make eco-top-global`). The top ECO's two detailed
 routes, its final files and its shift-mode step take about 8 minutes more on
 eight threads, which would take CI from about 31 to about 40 minutes, so they
 run in `make signoff` and not in CI. A run on a clean clone of commit
-3a8f9fc with an empty HOME ended `27 passed, 0 failed`, and rebuilt both DEFs
+3a8f9fc with an empty HOME ended `27 passed, 0 failed` in 31 minutes, and rebuilt both DEFs
 bit for bit (3ceb5c6c and bb48738d).
 
 `make signoff` rebuilds both levels and their ECOs, runs the whole sign-off of
