@@ -380,5 +380,12 @@ These items of ``tb/pending`` are open on both databases:
    * - ``mutant=top:bank_write_clock_edge``, ``mutant=top:merge_clock_gate_open``
      - Two mutants change no port and cannot be caught.
 
+The top's routing is tight at the spine's corner with the band. On the layout
+of commit c79c3f7 the first global route overflowed by 11,192 tracks, with
+4.4% of the gcells over 100%, and global routing ended 4 tracks short there
+(137% of capacity). Detailed routing closed them with no violation
+(``runs/west_end.rst``). A chip-level change to the block's routing, such as a
+metal ECO, starts from that margin.
+
 Metal density was not checked at either level (``README.md``), so the chip's
 density check is the first to see the block's layers.

@@ -412,8 +412,12 @@ from their logic, and the trial global route overflowed by about 100,000
 tracks. The lists therefore moved to the band's ends, so that the band beside
 the spine holds the logic that both lists and all four partitions' peak ports
 share. The spine's vertical tracks are then the top's shortest resource, so
-the spine was widened to 248 um. The routed top has no global-route overflow
-and no router violation.
+the spine was widened to 248 um. Global routing of the top does not close on
+its own. On the layout of commit c79c3f7 the first global route overflowed by
+11,192 tracks, with 4.4% of the gcells over 100%, and it ended 4 tracks short
+at the spine's corner with the band, at (1,641.6, 1,267.2) um and 137% of
+capacity. Detailed routing closed them with no router violation
+(``runs/west_end.rst``).
 
 The band west of the spine holds the peak list, its 330 pins and the frame
 work's wires to the spine. At the full placement density its rows came out

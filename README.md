@@ -64,7 +64,8 @@ and the project's own checks in the same run.
 | Frame end | at most 20,000 cycles | 15,592 (`bench_max_frame_end_cycles`) | met |
 | Top frame work | within 20,000 cycles (plan) | 16,903 (bench `frame_end`), 18,356 by a unit test with a full list | met |
 | Partition utilization | 62% | 62.3% placed (510,605 um2 on 819,829 um2, layout of commit 1497394; the placement is unchanged since) | met |
-| Top utilization | 62% at each partition; the top's region is set by the spine's wiring (specification, Floorplan) | its area is what the 248 um spine, the 177.66 um band and the 15 um edge channels leave beside the partitions and the lists; the band west of the spine 67% and 68% full, the spine 64% (`runs/west_end.rst`) | met, routes clean |
+| Top utilization | 62% at each partition; the top's region is set by the spine's wiring (specification, Floorplan) | its area is what the 248 um spine, the 177.66 um band and the 15 um edge channels leave beside the partitions and the lists; the band west of the spine 67% and 68% full, the spine 64% (`runs/west_end.rst`) | met |
+| Routing, top | no router violation | detailed routing ends with no violation; global routing alone does not close: on the layout of commit c79c3f7 its first pass overflowed by 11,192 tracks (4.4% of gcells over 100%) and it ended 4 tracks short at the spine's corner with the band (137%), which detailed routing closed (`runs/west_end.rst`); the top ECO's incremental global route closed (`runs/eco_top.rst`) | met by detailed routing |
 | Outline | within 7 mm2 | 3,070.08 x 2,279.34 um = 6.998 mm2 | met |
 | Partition outline | at most 1,457,000 um2 (locked at the freeze) | 1,391.04 x 1,047.06 um = 1,456,500 um2 | met |
 | Plain channels | at most 40 um | 5 um and 15 um (`check_floorplan.py`) | met |
