@@ -13,6 +13,13 @@ SIGNOFF_SDC_DIR = /opt/signoff
 # Layout: OpenROAD Tcl, one stage script a session
 LAYOUT_RUN = $(PIN) laypnr -threads $(THREADS) -exit
 
+# Hand-off parasitics come from OpenROAD's extractor, which sign-off uses. The layout tool's own
+# extractor gave the partition 5.3% more wire capacitance than sign-off's on the same layout.
+EXTRACT_RUN = $(PIN) openroad -threads $(THREADS) -exit -no_init
+
+# Hand-off views are read back in OpenSTA, as a chip team would read them
+TIMER_RUN = $(PIN) sta -threads $(THREADS) -no_init -no_splash -exit
+
 # Pictures come from OpenROAD itself, since the layout tool draws none
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(PIN) openroad -threads $(THREADS) -exit -no_init
 
