@@ -16,12 +16,23 @@ HANDOFF_KIT_ECO_FILES := $(addprefix $(HANDOFF_KIT_ECO)/,sg13g2_tech.lef sg13g2_
 HANDOFF_HEAD_ECO_VIEWS := $(HANDOFF_HEAD_ECO)/abstract/erne_head.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_HEAD_ECO)/abstract/erne_head_$(corner).lib)
 
+# Sign-off's wire factors at each corner, capacitance then resistance, on the nominal extraction. On
+# the installed kit sign-off scales capacitance alone, by 1.12 at slow and 0.88 at fast. On the
+# derived kit it reads the derived rules, which already carry 12% more capacitance, at every corner
+# and scales nothing (runs/handoff_views.rst).
+HANDOFF_RC_installed_slow := 1.12 1
+HANDOFF_RC_installed_typical := 1 1
+HANDOFF_RC_installed_fast := 0.88 1
+HANDOFF_RC_derived_slow := 1 1
+HANDOFF_RC_derived_typical := 1 1
+HANDOFF_RC_derived_fast := 1 1
+
 # Files of each database, named after its design
 handoff_files = $(foreach database,$(1),$(addprefix $(HANDOFF)/$(database)/$(patsubst %_eco,%,$(database)),\
   .gds .v .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)))
 
 # Arguments: database, design, results, block views, kit views (empty for the installed kit), inputs of
-# its sessions, the target that builds it
+# its sessions, the target that builds it, the kit's wire factors (installed or derived)
 define handoff_database
 $(1)_views := $(HANDOFF)/$(1)
 $(1)_inputs := $(6) flow/handoff.tcl $(FLOW_STAGE) flow/settings/$(2).tcl $(FLOW_COMMON)
@@ -34,21 +45,29 @@ $$($(1)_views)/$(2).v: $(3)/6_final.v | $(7)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
+# Nominal parasitics, extracted from the DEF by the same extractor and rules as sign-off's
+$(HANDOFF)/nominal/$(1).spef: $(3)/6_final.def flow/extract.tcl flow/settings/$(2).tcl flow/settings/kit.tcl \
+  tools/tools.mk $(filter-out $(3)/6_final.def,$(6)) | $(7)
+	$$(call run_logged,$$($(1)_env) SPEF_OUT=$$@ $$(EXTRACT_RUN) flow/extract.tcl,$(HANDOFF)/logs/$(1)_extract.log)
+
+# Each corner's parasitics, scaled from the nominal ones as sign-off scales them
+$$($(1)_views)/$(2)_%.spef: $(HANDOFF)/nominal/$(1).spef scripts/spef_corner.py
+	python3 scripts/spef_corner.py $$< $$@ --corner $$* \
+	  --cap $$(word 1,$$(HANDOFF_RC_$(8)_$$*)) --res $$(word 2,$$(HANDOFF_RC_$(8)_$$*))
+
 # Timing models are written from the SDC without its input drivers, as the partition's views for the top are
 $(HANDOFF)/logs/$(1)_model.sdc: constraints/$(2).sdc
 	@mkdir -p $$(@D)
 	grep -v '^ *set_driving_cell' $$< > $$@
 
-$$($(1)_views)/$(2)_slow.lib $$($(1)_views)/$(2)_slow.spef $$($(1)_views)/$(2).lef &: \
-  $$($(1)_inputs) $(HANDOFF)/logs/$(1)_model.sdc | $(7)
+$$($(1)_views)/$(2)_slow.lib $$($(1)_views)/$(2).lef &: \
+  $$($(1)_inputs) $(HANDOFF)/logs/$(1)_model.sdc $$($(1)_views)/$(2)_slow.spef | $(7)
 	$$(call run_logged,$$($(1)_env) HANDOFF_STEP=timing CORNERS=slow SDC_FILE=$(HANDOFF)/logs/$(1)_model.sdc \
 	  $$(LAYOUT_RUN) flow/handoff.tcl,$(HANDOFF)/logs/$(1)_slow.log)
-$$($(1)_views)/$(2)_typical.lib $$($(1)_views)/$(2)_typical.spef &: \
-  $$($(1)_inputs) $(HANDOFF)/logs/$(1)_model.sdc | $(7)
+$$($(1)_views)/$(2)_typical.lib: $$($(1)_inputs) $(HANDOFF)/logs/$(1)_model.sdc $$($(1)_views)/$(2)_typical.spef | $(7)
 	$$(call run_logged,$$($(1)_env) HANDOFF_STEP=timing CORNERS=typical SDC_FILE=$(HANDOFF)/logs/$(1)_model.sdc \
 	  $$(LAYOUT_RUN) flow/handoff.tcl,$(HANDOFF)/logs/$(1)_typical.log)
-$$($(1)_views)/$(2)_fast.lib $$($(1)_views)/$(2)_fast.spef &: \
-  $$($(1)_inputs) $(HANDOFF)/logs/$(1)_model.sdc | $(7)
+$$($(1)_views)/$(2)_fast.lib: $$($(1)_inputs) $(HANDOFF)/logs/$(1)_model.sdc $$($(1)_views)/$(2)_fast.spef | $(7)
 	$$(call run_logged,$$($(1)_env) HANDOFF_STEP=timing CORNERS=fast SDC_FILE=$(HANDOFF)/logs/$(1)_model.sdc \
 	  $$(LAYOUT_RUN) flow/handoff.tcl,$(HANDOFF)/logs/$(1)_fast.log)
 
@@ -63,13 +82,13 @@ handoff-$(1): $(call handoff_files,$(1))
 endef
 
 # The frozen levels, which make rebuilds from the frozen RTL and scripts
-$(eval $(call handoff_database,erne_head,erne_head,$(HEAD),$(HEAD)/abstract,,$(HEAD)/6_final.def,gds-head views-head))
-$(eval $(call handoff_database,erne_top,erne_top,$(TOP),$(HEAD)/abstract,,$(TOP)/6_final.def $(HEAD_VIEWS),gds-top))
+$(eval $(call handoff_database,erne_head,erne_head,$(HEAD),$(HEAD)/abstract,,$(HEAD)/6_final.def,gds-head views-head,installed))
+$(eval $(call handoff_database,erne_top,erne_top,$(TOP),$(HEAD)/abstract,,$(TOP)/6_final.def $(HEAD_VIEWS),gds-top,installed))
 
 $(eval $(call handoff_database,erne_head_eco,erne_head,$(HANDOFF_HEAD_ECO),$(HANDOFF_HEAD_ECO)/abstract,$(HANDOFF_KIT_ECO),\
-  $(HANDOFF_HEAD_ECO)/6_final.def $(HANDOFF_KIT_ECO_FILES),eco-head))
+  $(HANDOFF_HEAD_ECO)/6_final.def $(HANDOFF_KIT_ECO_FILES),eco-head,derived))
 $(eval $(call handoff_database,erne_top_eco,erne_top,$(HANDOFF_TOP_ECO),$(HANDOFF_HEAD_ECO)/abstract,$(HANDOFF_KIT_ECO),\
-  $(HANDOFF_TOP_ECO)/6_final.def $(HANDOFF_HEAD_ECO_VIEWS) $(HANDOFF_KIT_ECO_FILES),eco-top))
+  $(HANDOFF_TOP_ECO)/6_final.def $(HANDOFF_HEAD_ECO_VIEWS) $(HANDOFF_KIT_ECO_FILES),eco-top,derived))
 
 # The manifest is written again on every run, so that it names the checkout it was written from
 .PHONY: handoff

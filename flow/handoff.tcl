@@ -17,7 +17,7 @@ if {$::env(HANDOFF_STEP) eq "constraints"} {
   read_sdc $sdc_file
   write_sdc $views/${design}_$mode.sdc
 
-# Parasitics, timing model and abstract of one corner
+# Timing model and abstract of one corner
 } elseif {$::env(HANDOFF_STEP) eq "timing"} {
   if {[llength $corners] != 1} {
     error "handoff: load exactly one corner, not $corners"
@@ -28,13 +28,11 @@ if {$::env(HANDOFF_STEP) eq "constraints"} {
   set ::SIGNOFF_MODE func
   read_built_timing
 
-  # The abstract is written ahead of extraction, which drops the router's patches
   if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
   }
 
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $views/${design}_$corner.spef
+  # The corner's parasitics as sign-off times them: the nominal extraction scaled for the corner
   read_spef $views/${design}_$corner.spef
   write_timing_model -corner $corner -library_name ${design}_$corner $views/${design}_$corner.lib
 
