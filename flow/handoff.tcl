@@ -17,6 +17,19 @@ if {$::env(HANDOFF_STEP) eq "constraints"} {
   read_sdc $sdc_file
   write_sdc $views/${design}_$mode.sdc
 
+  # write_sdc names the first corner's library in set_driving_cell, which a session of another
+  # corner has not loaded, so the name is taken out and each corner drives with its own buffer
+  set file [open $views/${design}_$mode.sdc]
+  set text [read $file]
+  close $file
+  set drivers [regsub -all -line {^(set_driving_cell) -library \S+} $text {\1} text]
+  if {$drivers == 0} {
+    error "handoff: no set_driving_cell with a library in $views/${design}_$mode.sdc"
+  }
+  set file [open $views/${design}_$mode.sdc w]
+  puts -nonewline $file $text
+  close $file
+
 # Timing model and abstract of one corner
 } elseif {$::env(HANDOFF_STEP) eq "timing"} {
   if {[llength $corners] != 1} {
