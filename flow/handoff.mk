@@ -27,12 +27,17 @@ HANDOFF_RC_derived_slow := 1 1
 HANDOFF_RC_derived_typical := 1 1
 HANDOFF_RC_derived_fast := 1 1
 
+# Read-back reports, and the cell Liberty they take in place of the kit's, if any
+HANDOFF_READBACK ?= $(HANDOFF)/readback
+READBACK_CELL_LIBS ?=
+
 # Files of each database, named after its design
 handoff_files = $(foreach database,$(1),$(addprefix $(HANDOFF)/$(database)/$(patsubst %_eco,%,$(database)),\
   .gds .v .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)))
 
 # Arguments: database, design, results, block views, kit views (empty for the installed kit), inputs of
-# its sessions, the target that builds it, the kit's wire factors (installed or derived)
+# its sessions, the target that builds it, the kit's wire factors (installed or derived), and for the
+# read-back the partition's hand-off files and database
 define handoff_database
 $(1)_views := $(HANDOFF)/$(1)
 $(1)_inputs := $(6) flow/handoff.tcl $(FLOW_STAGE) flow/settings/$(2).tcl $(FLOW_COMMON)
@@ -79,16 +84,39 @@ $$($(1)_views)/$(2)_%.sdc: $$($(1)_inputs) constraints/$(2).sdc $$($(1)_views)/$
 
 .PHONY: handoff-$(1)
 handoff-$(1): $(call handoff_files,$(1))
+
+# Port paths between clk_ring and clk_core, found with the level's own SDC and with the shipped one
+$(HANDOFF)/checks/$(1)_source.sdc: constraints/$(2).sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(HANDOFF)/checks/$(1)_shipped.sdc: $$($(1)_views)/$(2)_func.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(HANDOFF)/checks/$(1)_crossings_%.txt: $(HANDOFF)/checks/$(1)_%.sdc flow/handoff_crossings.tcl $$($(1)_inputs) \
+  $$($(1)_views)/$(2)_slow.spef $$($(1)_views)/$(2)_fast.spef
+	$$(call run_logged,$$($(1)_env) CORNERS="slow fast" SDC_FILE=$$< CROSSING_REPORT=$$@ \
+	  $$(LAYOUT_RUN) flow/handoff_crossings.tcl,$(HANDOFF)/logs/$(1)_crossings_$$*.log)
+.PHONY: handoff-crossings-$(1)
+handoff-crossings-$(1): $(HANDOFF)/checks/$(1)_crossings_source.txt $(HANDOFF)/checks/$(1)_crossings_shipped.txt
+	python3 scripts/check_crossings.py compare $$^
+
+# The level timed from its hand-off views alone, at each corner and mode
+$(HANDOFF_READBACK)/$(1)_%.txt: flow/handoff_readback.tcl $(call handoff_files,$(1)) $(9)
+	$$(call run_logged,$(strip DESIGN=$(2) $(if $(5),KIT_VIEWS=$(5)) HANDOFF_VIEWS=$$($(1)_views) \
+	  BLOCK_HANDOFF_VIEWS=$(HANDOFF)/$(10) CORNER=$$(word 1,$$(subst _, ,$$*)) SIGNOFF_MODE=$$(word 2,$$(subst _, ,$$*)) \
+	  READBACK_CELL_LIBS=$$(READBACK_CELL_LIBS) READBACK_REPORT=$$@) $$(TIMER_RUN) flow/handoff_readback.tcl,$(HANDOFF)/logs/$(1)_readback_$$*.log)
 endef
 
 # The frozen levels, which make rebuilds from the frozen RTL and scripts
 $(eval $(call handoff_database,erne_head,erne_head,$(HEAD),$(HEAD)/abstract,,$(HEAD)/6_final.def,gds-head views-head,installed))
-$(eval $(call handoff_database,erne_top,erne_top,$(TOP),$(HEAD)/abstract,,$(TOP)/6_final.def $(HEAD_VIEWS),gds-top,installed))
+$(eval $(call handoff_database,erne_top,erne_top,$(TOP),$(HEAD)/abstract,,$(TOP)/6_final.def $(HEAD_VIEWS),gds-top,installed,\
+  $(call handoff_files,erne_head),erne_head))
 
 $(eval $(call handoff_database,erne_head_eco,erne_head,$(HANDOFF_HEAD_ECO),$(HANDOFF_HEAD_ECO)/abstract,$(HANDOFF_KIT_ECO),\
   $(HANDOFF_HEAD_ECO)/6_final.def $(HANDOFF_KIT_ECO_FILES),eco-head,derived))
 $(eval $(call handoff_database,erne_top_eco,erne_top,$(HANDOFF_TOP_ECO),$(HANDOFF_HEAD_ECO)/abstract,$(HANDOFF_KIT_ECO),\
-  $(HANDOFF_TOP_ECO)/6_final.def $(HANDOFF_HEAD_ECO_VIEWS) $(HANDOFF_KIT_ECO_FILES),eco-top,derived))
+  $(HANDOFF_TOP_ECO)/6_final.def $(HANDOFF_HEAD_ECO_VIEWS) $(HANDOFF_KIT_ECO_FILES),eco-top,derived,\
+  $(call handoff_files,erne_head_eco),erne_head_eco))
 
 # The manifest is written again on every run, so that it names the checkout it was written from
 .PHONY: handoff
@@ -99,3 +127,34 @@ $(HANDOFF)/manifest.txt: $(call handoff_files,$(HANDOFF_DATABASES)) FORCE
 	  git status --porcelain --untracked-files=no | sed 's/^/uncommitted change: /'; \
 	  cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(call handoff_files,$(HANDOFF_DATABASES))); } > $@.new
 	mv $@.new $@
+
+# Checks of the views as a chip team reads them, run by hand after make handoff. The crossing check
+# passes when the shipped SDC bounds every port path between clk_ring and clk_core as the level's own
+# SDC does. The read-back passes when each level's worst setup at slow and hold at fast, from its
+# views alone, is within 2% of the core period of its sign-off run in $(BUILD)/signoff.
+HANDOFF_READBACK_LIMIT := 0.156
+.PHONY: handoff-crossings handoff-crossings-broken handoff-readback
+handoff-crossings: $(foreach database,$(HANDOFF_DATABASES),$(HANDOFF)/checks/$(database)_crossings_source.txt \
+  $(HANDOFF)/checks/$(database)_crossings_shipped.txt)
+	status=0; for database in $(HANDOFF_DATABASES); do \
+	  python3 scripts/check_crossings.py compare $(HANDOFF)/checks/$${database}_crossings_{source,shipped}.txt || status=1; \
+	done; exit $$status
+handoff-readback: $(foreach database,$(HANDOFF_DATABASES),$(foreach corner,slow fast,$(foreach mode,$(HANDOFF_MODES),\
+  $(HANDOFF_READBACK)/$(database)_$(corner)_$(mode).txt)))
+	python3 scripts/handoff_readback.py --readback $(HANDOFF_READBACK) --signoff $(BUILD)/signoff \
+	  --limit $(HANDOFF_READBACK_LIMIT) $(HANDOFF_DATABASES) | tee $(HANDOFF_READBACK)/summary.txt
+
+# Bad inputs, each of which the crossing check must fail: the partition's shipped SDC without its
+# bound from clk_ring to clk_core, and the top's with a crossing port path added, the ring inputs
+# timed against clk_core
+$(HANDOFF)/checks/erne_head_unbound.sdc: $(HANDOFF)/erne_head/erne_head_func.sdc scripts/check_crossings.py
+	@mkdir -p $(@D)
+	python3 scripts/check_crossings.py unbind $< $@ --from clk_ring --to clk_core
+$(HANDOFF)/checks/erne_top_crossed.sdc: $(HANDOFF)/erne_top/erne_top_func.sdc
+	@mkdir -p $(@D)
+	{ cat $<; echo 'set_input_delay 1.0 -clock [get_clocks clk_core] -add_delay [get_ports {ring_in_valid}]'; } > $@
+handoff-crossings-broken: $(HANDOFF)/checks/erne_head_crossings_source.txt $(HANDOFF)/checks/erne_head_crossings_unbound.txt \
+  $(HANDOFF)/checks/erne_top_crossings_source.txt $(HANDOFF)/checks/erne_top_crossings_crossed.txt
+	! python3 scripts/check_crossings.py compare $(word 1,$^) $(word 2,$^)
+	! python3 scripts/check_crossings.py compare $(word 3,$^) $(word 4,$^)
+	@echo "handoff-crossings-broken: the check failed on both bad inputs, as it should"
