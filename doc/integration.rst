@@ -308,12 +308,15 @@ lists them with their sha256.
        the outline
    * - ``DESIGN_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing model of the functional mode at 1.08 V 125 C, 1.20 V 25 C and
-       1.32 V -40 C, written from the SDC without its input drivers
+       1.32 V -40 C, written from the SDC without its input drivers and from
+       the SPEF view of the same corner
    * - ``DESIGN_slow.spef``, ``_typical.spef``, ``_fast.spef``
-     - parasitics extracted with the database's rules, one corner a session
+     - one extraction with the database's rules, by the extractor that
+       sign-off uses, scaled to each corner as sign-off scales it
+       (``scripts/spef_corner.py``)
    * - ``DESIGN_func.sdc``, ``DESIGN_shift.sdc``
      - the level's SDC as read with ``SIGNOFF_MODE`` set, on the built clock
-       trees, written out flat
+       trees, written out flat, with each corner's own driving cell
 
 The hand-off of the two frozen databases took 6 min 56 s on one thread, of
 which the top's five sessions took 5 min 12 s. The run used the scripts of
@@ -347,28 +350,79 @@ The Liberty check failed, as it should, on a copy whose fast file held the
 slow view, and the SDC read-back failed on a copy with ``clk_core`` at 7 ns.
 These checks ran by hand and are not part of ``make handoff``.
 
+The views were then changed and read back as a chip team would read them
+(``runs/handoff_views.rst``, the hand-off run on the layouts of release 1.0
+with the scripts of branch ``handoff-views``). Sign-off scales the installed
+kit's nominal extraction by 1.12 in capacitance at slow and 0.88 at fast and
+leaves resistance as it is. On the derived kit it reads the derived rules
+unscaled at all three corners. The SPEF views now carry exactly that, and
+each equals sign-off's file of its corner on every net. The three models are
+written from them. The SDCs no longer name the slow library, which had
+stopped a fast-corner session from reading them.
+
+``make handoff-readback`` times each database from its own netlist, SPEF and
+SDC with the kit's Liberty and, at the top, the partition's hand-off models,
+and compares the worst setup at slow and hold at fast with sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Setup at slow, hand-off and sign-off (ns)
+     - Hold at fast, hand-off and sign-off (ns)
+   * - ``erne_head``
+     - +0.259, +0.306
+     - +0.118, +0.139
+   * - ``erne_top``
+     - +0.180, +0.385
+     - +0.111, +0.133
+   * - ``erne_head_eco``
+     - +0.165, +0.166
+     - +0.128, +0.128
+   * - ``erne_top_eco``
+     - +0.326, +0.326
+     - +0.117, +0.117
+
+The frozen levels differ because sign-off times them with the router
+platform's copy of the cell Liberty (revision 0.1.3), while the kit holds
+revision 0.1.4. With the platform's files the read-back gave sign-off's
+figures at both frozen levels. The ECO's sign-off already reads the derived
+kit, made from revision 0.1.4.
+
+The bounds and hold exceptions between ``clk_ring`` and ``clk_core`` reach
+ports of the partition only, through its scan ports, which its SDC times
+against both clocks: 22 port paths at each corner, and none at the top
+(``make handoff-crossings``). The timing models cannot carry these
+exceptions, and each scan port's arcs name only its own chain's clock. The
+shipped SDC carries them.
+
 Known limits
 ------------
 
 The hand-off views have these limits:
 
-* The kit's extraction rules hold one model, so the three SPEF files carry
-  the same nominal parasitics. The corner loaded in each session moves 47 to
-  67 values by at most 0.053%. Sign-off takes wire RC about 11% above and
-  below nominal at its slow and fast corners, which these files do not give.
+* Sign-off timed the frozen levels with revision 0.1.3 of the cell Liberty,
+  the router platform's, and the kit holds 0.1.4. With the kit's revision
+  the frozen top's setup slack at slow is +0.180 ns, not sign-off's
+  +0.385 ns, more than 2% of the core period (``runs/handoff_views.rst``).
+  The views time as sign-off does when they are read with the same Liberty.
+  The frozen levels' sign-off configurations must name the kit's Liberty, as
+  the ECO's do, and be signed off again. That has not been done.
 * The manifest names the checkout's commit when it is written, and says which
   tracked files differ from it. It cannot tell whether the checkout changed
   while the views were being written.
 * The timing models are of the functional mode only, and the layout tool
   leaves out path exceptions with ``-through`` or ``-to`` when it writes them.
-  In both levels' SDCs those are the bounds and hold exceptions between
-  ``clk_ring`` and ``clk_core``, so the models would time a port path that
-  crosses between these clocks as an ordinary one. We did not check whether
-  such a path exists.
-* The written SDCs name the slow cell library in ``set_driving_cell``, so a
-  session must load it, and their port budgets refer to register clock pins
-  inside the block, so they serve timing of the block's own netlist.
-* No view has been read by a chip flow.
+  The only port paths those exceptions cover are the partition's scan ports
+  timed against the other clock. The shipped SDC carries their bounds, and a
+  chip that drives a partition's scan port from the other clock must apply
+  them itself.
+* The written SDCs' port budgets refer to register clock pins inside the
+  block, so they serve timing of the block's own netlist.
+* The read-back ran in OpenSTA at slow and fast only. No view has been read
+  by a chip flow.
+* The views of release 1.0 in ``runs/handoff_manifest.txt`` were written
+  before these changes. The next release run's ``make handoff`` rebuilds them.
 
 These items of ``tb/pending`` are open on both databases:
 
