@@ -1,6 +1,8 @@
 include = "signoff/erne_top_eco.limits.toml"
 design = "designs/erne_top.json"
-patience = 3
+# The kit's extra DRC decks run flat on one thread each and take hours on the top's 7 mm2, where
+# the partitions' take minutes (runs/drc_decks.rst)
+patience = 5
 
 [files]
 synth = "build/erne_top/synth/erne_top.v"
