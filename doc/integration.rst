@@ -352,7 +352,7 @@ These checks ran by hand and are not part of ``make handoff``.
 
 The views were then changed and read back as a chip team would read them
 (``runs/handoff_views.rst``, the hand-off run on the layouts of release 1.0
-with the scripts of branch ``handoff-views``). Sign-off scales the installed
+with the scripts of commit a5fe601). Sign-off scales the installed
 kit's nominal extraction by 1.12 in capacitance at slow and 0.88 at fast and
 leaves resistance as it is. On the derived kit it reads the derived rules
 unscaled at all three corners. The SPEF views now carry exactly that, and

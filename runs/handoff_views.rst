@@ -6,7 +6,7 @@ compared them with sign-off. Every figure here comes from one run of
 ``make handoff``, ``make handoff-crossings``, ``make handoff-crossings-broken``
 and ``make handoff-readback`` on the layouts of release 1.0 (commit 5f0eeb1,
 DEF sha256 3ceb5c6c, bb48738d, f04c0d16 and 12059392), with the scripts of
-branch ``handoff-views``, against the sign-off runs of the release
+commit a5fe601, against the sign-off runs of the release
 (``build/signoff/LEVEL``). We call it the hand-off run below. ``make handoff``
 took 10 min 52 s on three cores.
 
