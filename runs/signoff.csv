@@ -7,11 +7,11 @@ erne_head,core_area_um2,819829
 erne_head,die_area_um2,1.4565e+06
 erne_head,excepted_endpoints,276
 erne_head,exceptions,13
-erne_head,hold_slack_ns,0.138723
+erne_head,hold_slack_ns,0.118016
 erne_head,max_delays_ns,31.8125
 erne_head,period_ns,7.8125
-erne_head,power_mw,42.3074
-erne_head,setup_slack_ns,0.305828
+erne_head,power_mw,42.6076
+erne_head,setup_slack_ns,0.258508
 erne_head,synth_cells,20861
 erne_head,timed_endpoints,28798
 erne_head,wire_length_um,1.06402e+06
@@ -50,16 +50,16 @@ erne_top,wire_length_um,2.74724e+06
 erne_top_eco,bench_frame_end_cycles,14066
 erne_top_eco,bench_frame_work_cycles,16903
 erne_top_eco,bench_line_cycles,1100
-erne_top_eco,cell_area_um2,626467
+erne_top_eco,cell_area_um2,626489
 erne_top_eco,core_area_um2,6.95274e+06
 erne_top_eco,die_area_um2,6.99776e+06
 erne_top_eco,excepted_endpoints,1894
 erne_top_eco,exceptions,13
-erne_top_eco,hold_slack_ns,0.079269
+erne_top_eco,hold_slack_ns,0.117441
 erne_top_eco,max_delays_ns,37.8125
 erne_top_eco,period_ns,7.8125
-erne_top_eco,power_mw,192.393
-erne_top_eco,setup_slack_ns,0.343777
+erne_top_eco,power_mw,192.411
+erne_top_eco,setup_slack_ns,0.326208
 erne_top_eco,synth_cells,18662
 erne_top_eco,timed_endpoints,41506
-erne_top_eco,wire_length_um,2.76732e+06
+erne_top_eco,wire_length_um,2.76865e+06
