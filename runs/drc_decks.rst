@@ -29,7 +29,7 @@ minutes::
             note: density was not checked
 
 The load average was 20 to 33 while both runs' benches and timing ran and 6
-to 8 while their decks ran, with at most 22 GB in use of 47 GB.
+to 8 while their decks ran, with at most 19 GB in use of 47 GB.
 
 .. list-table:: ``erne_head``, every deck
    :header-rows: 1
@@ -139,19 +139,33 @@ to 8 while their decks ran, with at most 22 GB in use of 47 GB.
      - 1.32
      - 0
 
+``erne_head`` ran whole once more from 16:00, with ``--record`` and the
+installed kit's cell Liberty, pinned to five cores beside the top ECO's run
+(``SIGNOFF PASS erne_head: 29 passed``, 40 minutes). Its decks came out clean
+again, at 138 to 1,597 s each.
+
 The slowest main rules were ``M1.i``, ``M1.e`` and ``M1.b`` (13 to 16 s each)
 and ``GFil.d``, ``AFil.c`` and ``Cnt.g1`` (17 to 23 s each).
 
 Why the top's decks ran for hours
 ---------------------------------
 
+The top's DRC treats a partition as a black box only when the partition's own
+run, with DRC and LVS passed on the same GDS file, stands under
+``build/signoff``. Otherwise it draws the partition's whole layout into the
+GDS that it checks. ``make signoff`` runs the partitions first for that
+reason.
+
 The first whole run of the new top (layout of commit c79c3f7, DEF sha256
-bb48738d, ``runs/signoff_top.rst``) started at 23:27 on 2026-12-23, side by
-side with the whole run of ``erne_top_eco``, while layouts were being built.
-Its tiled front-end deck took 3,971 s and the back-end deck had not ended
-after 84 minutes. Of the extra decks, ``LU.a`` ended in 5,728 s, ``LU.d`` in
-11,283 s and the slot deck in 4,459 s, and three others wrote nothing after
-reading the GDS.
+bb48738d, ``runs/signoff_top.rst``) was started by hand at 23:27 on
+2026-12-23, before the partitions' runs of that layout existed, and side by
+side with the whole run of ``erne_top_eco``. So its decks checked the four
+partitions' layouts with the top's, four times the partition's 56,000 cell
+instances (fill included) and its four vote-bank SRAMs more on the same 7 mm2, and the report's LVS item for the partition
+failed for the same missing run. Its tiled front-end deck took 3,971 s and
+the back-end deck had not ended after 84 minutes. Of the extra decks,
+``LU.a`` ended in 5,728 s, ``LU.d`` in 11,283 s and the slot deck in 4,459 s,
+and three others wrote nothing after reading the GDS.
 
 The machine's kernel log of that night shows why those three never ended. The
 kernel ran out of memory three times and each time killed a deck::
@@ -160,31 +174,45 @@ kernel ran out of memory three times and each time killed a deck::
     [Thu Dec 24 00:49:13 2026] Out of memory: Killed process 1287 (klayout.bin) total-vm:12410900kB, anon-rss:10574604kB
     [Thu Dec 24 01:47:15 2026] Out of memory: Killed process 10691 (klayout.bin) total-vm:11011972kB, anon-rss:10063516kB
 
-The machine has 47 GB and no swap. Two tops' decks, 10 to 14 GB each, with
-a layout build beside them, did not fit. The same layout's main decks ran in
-the release run of commit 5f0eeb1 with nothing else on the machine: 251 s for
-the front-end deck and 335 s for the back-end deck (1.6 GB at most), against
-3,971 s and over 5,000 s that night. The night's load therefore made the main
-decks about 15 times slower and killed three extra decks. The CPU load of that
-night was not logged, only the kills.
+The machine has 47 GB and no swap. Two tops' decks, each drawing in the
+partitions and holding 10 to 14 GB, with a layout build beside them, did not
+fit. The CPU load of that night was not logged, only the kills.
+
+We ran the same case again on a quiet machine. The layout of commit 1497394
+was built again (DEF sha256 67c49010 and 60d6541a, bit for bit) in a checkout
+of its own with no partition run, and ``signoff run signoff/erne_top.toml
+--only drc`` ran from 15:13 on 2026-12-24, pinned to seven cores, with only
+the partitions' own decks elsewhere on the machine for the first minutes.
+Its checked GDS holds the four ``erne_head`` instances. After 42 minutes its
+four extra decks (``LU.a``, ``LU.d``, ``LU.c`` and the 194 maximum rules)
+were all still running at 3.6, 8.6, 6.8 and 14.3 GB, 33 GB together, and we
+stopped the run. The same decks end in 5 to 24 minutes at under 2 GB on a
+partition, and in 5 to 20 minutes on the top ECO with the partitions as black
+boxes (below).
+
+The whole run of commit 1497394 in ``runs/signoff_top.rst`` ran after the
+partition's whole run on the same GDS had passed, so its partitions were
+black boxes. Its record gives the DRC as the last 15 minutes of a run of
+about 40.
 
 The checked GDS
 ~~~~~~~~~~~~~~~
 
 The earlier record gave 12 Metal1 polygons of 4,000 to 5,800 points at the
 top level as a possible cause. They are in the GDS that sign-off writes for
-its decks, not in the flow's ``6_final.gds``, whose top cell holds only paths,
-boxes and via cells. Sign-off flattens the two SRAMs of the top, which are the
-kit's black boxes, into the top cell, and merges their metal. The 12 polygons
-lie inside the peak list's ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (x = 21.25 to
-802.83 um, y = 1,104.72 to 1,147.32 um) and the plane list's
-``RM_IHPSG13_1P_64x64_c2_bm_bist`` (x = 2,267.25 to 3,048.83 um), as do the 29
-Metal3 polygons of over 100 points. They are the SRAMs' own pin-side metal.
-They carry no front-end layer, which the latch-up rules read.
+its decks (``drc/checked.gds``), not in the flow's ``6_final.gds``, whose top
+cell holds only paths, boxes and via cells. Sign-off draws the top's two
+SRAMs, the kit's black boxes, into the top cell and merges their metal. The 12
+polygons lie inside the peak list's ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+(x = 21.25 to 802.83 um, y = 1,104.72 to 1,147.32 um) and the plane list's
+``RM_IHPSG13_1P_64x64_c2_bm_bist`` (x = 2,267.25 to 3,048.83 um), as do the
+29 Metal3 polygons of over 100 points. They are the SRAMs' pin-side metal, on
+no layer that the latch-up rules read, and they are the same in every run.
 
-``scripts/gds_layers.py`` compares the checked GDS of the layout of commit
-1497394, which took 15 minutes of DRC in its whole run, with that of the new
-layout (the release run's). The top cell of each:
+``scripts/gds_layers.py`` compares the top cells of two checked GDS files:
+that of commit 1497394's layout from the run above, and that of the new
+layout from the release run of commit 5f0eeb1, where the partitions were
+black boxes.
 
 .. list-table::
    :header-rows: 1
@@ -235,32 +263,94 @@ layout (the release run's). The top cell of each:
      - 0
      - 0
 
-Instances in the top cell are 67,595 and 67,166, with the same cells: buffers,
-delay cells and fill differ by a few hundred of each kind. Neither file holds
-a device layer at the top level, so every front-end shape that the latch-up
-rules read comes from the standard cells, whose count is the same within 1%.
-The new floorplan and the TopMetal2 straps added metal only, in layers that
-the extra decks do not read. Nothing in the GDS as the flow writes it explains
-the run time, and nothing there was changed.
+The top cells are alike. Their standard-cell instances number 67,595 and
+67,166 of the same cells, and neither holds a device layer of its own. The
+new floorplan and the TopMetal2 straps added metal only, in layers that the
+extra decks do not read. What differs is below the top cell: the file of
+commit 1497394 holds 255 cells, among them ``erne_head`` placed four times
+with its SRAMs' bit cells, and the release run's holds 62, none of them a
+partition. The top ECO's whole run below wrote 58 cells and no partition.
 
-The extra decks on a quiet machine
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+We also cut the new layout's checked GDS and the top ECO's into three windows
+(the band west of the spine, the band east of it, and the spine from edge to
+edge) and ran the ``LU.a`` deck on each alone. Each window took 46 to 231 s on
+either layout.
 
-We built the layout of commit 1497394 again (DEF sha256 67c49010 and
-60d6541a, bit for bit) and ran ``signoff run signoff/erne_top.toml --only
-drc`` on it from 15:13, pinned to seven cores, with only the two partitions'
-decks beside it for the first six minutes. After 42 minutes the four extra
-decks that had started (``LU.a``, ``LU.d``, ``LU.c`` and the 194 maximum
-rules) were all still running, on one core each, at 3.6, 8.6, 6.8 and 14.3 GB
-(33 GB together); the load average was 4 to 5. We stopped the run there to
-free the machine for the tops' own runs. The same decks end on a partition in
-5 to 24 minutes at under 2 GB.
+Nothing in the GDS as the flow writes it explains the run time, and nothing
+in the flow was changed. What we changed is the order of the runs: each top
+now runs alone, after its partition's whole run on the same GDS has passed.
 
-So on the sign-off command installed here the extra decks take far longer
-than 15 minutes on the top, whichever of the two layouts it is. The whole run
-of commit 1497394 was made on an earlier machine, and its record gives DRC
-"3 of 3 items" in the last 15 minutes without naming the decks that ran, so
-we cannot say whether it ran the extra decks at all. The decks' time follows
-the die rather than the cells: the top has about as many cells as a partition
-on 4.8 times the area, and the latch-up rules size the ties by 20 um and more
-over all of it, flat, on one thread.
+The tops, each alone
+--------------------
+
+Each top ran whole, without ``--release``, alone on the machine but for the
+partition's second run noted above and short probes named below, after the partitions' whole runs had
+passed, and with ``patience = 5`` in its configuration.
+
+``erne_top_eco`` (DEF sha256 12059392) ran with ``--record`` from 15:59 to
+16:37 on 2026-12-24 and gave ``SIGNOFF PASS erne_top_eco: 31 passed``, with
+its new row in ``runs/signoff.csv`` (setup +0.326 ns, hold +0.117 ns,
+192.41 mW)::
+
+    PASS  drc          3 of 3 items passed, 2238 s
+            note: black boxes, not checked inside: erne_head (passed in build/signoff/erne_head_eco/report.json)
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+.. list-table:: ``erne_top_eco``, every deck
+   :header-rows: 1
+
+   * - Deck
+     - Rules
+     - Seconds
+     - Peak GB
+     - Markers
+   * - front (tiled)
+     - front-end tables
+     - 327
+     - 1.64
+     - 0
+   * - back (tiled)
+     - 542 rules
+     - 382
+     - 1.36
+     - 0
+   * - wells
+     - ``nwell``, ``nbulay``
+     - 261
+     - 0.91
+     - 0
+   * - extra0
+     - 194 maximum rules
+     - 1,207
+     - 1.96
+     - 0
+   * - extra1
+     - ``LU.a``
+     - 294
+     - 0.80
+     - 0
+   * - extra2
+     - ``LU.d``
+     - 614
+     - 0.98
+     - 0
+   * - extra3
+     - ``LU.d1``
+     - 594
+     - 1.11
+     - 0
+   * - extra4
+     - ``LU.c``, ``LU.c1``
+     - 561
+     - 1.41
+     - 0
+   * - extra5
+     - 93 rules, slots among them
+     - 464
+     - 1.51
+     - 0
+
+Its load average stayed under 22 and at most 20 GB of the 47 GB were in
+use. The window runs of ``LU.a`` above ran in its last four minutes, on six
+cores of their own, beside its last three decks (extra0, front and back).
