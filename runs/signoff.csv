@@ -39,11 +39,11 @@ erne_top,core_area_um2,6.95274e+06
 erne_top,die_area_um2,6.99776e+06
 erne_top,excepted_endpoints,1894
 erne_top,exceptions,13
-erne_top,hold_slack_ns,0.133313
+erne_top,hold_slack_ns,0.111176
 erne_top,max_delays_ns,37.8125
 erne_top,period_ns,7.8125
-erne_top,power_mw,188.275
-erne_top,setup_slack_ns,0.385188
+erne_top,power_mw,189.594
+erne_top,setup_slack_ns,0.180017
 erne_top,synth_cells,18662
 erne_top,timed_endpoints,41506
 erne_top,wire_length_um,2.74724e+06
