@@ -354,3 +354,109 @@ its new row in ``runs/signoff.csv`` (setup +0.326 ns, hold +0.117 ns,
 Its load average stayed under 22 and at most 20 GB of the 47 GB were in
 use. The window runs of ``LU.a`` above ran in its last four minutes, on six
 cores of their own, beside its last three decks (extra0, front and back).
+
+``erne_top`` (DEF sha256 bb48738d) ran with ``--record`` from 16:40 to 17:17,
+after the partition's second run, on the installed kit's cell Liberty, and
+gave ``SIGNOFF PASS erne_top: 30 passed`` (setup +0.180 ns, hold +0.111 ns,
+189.59 mW), with a load average under 15 and at most 11 GB in use::
+
+    PASS  drc          3 of 3 items passed, 2223 s
+            note: black boxes, not checked inside: erne_head (passed in /var/cache/erne-build/signoff/erne_head/report.json)
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+.. list-table:: ``erne_top``, every deck
+   :header-rows: 1
+
+   * - Deck
+     - Rules
+     - Seconds
+     - Peak GB
+     - Markers
+   * - front (tiled)
+     - front-end tables
+     - 292
+     - 1.57
+     - 0
+   * - back (tiled)
+     - 542 rules
+     - 335
+     - 1.40
+     - 0
+   * - wells
+     - ``nwell``, ``nbulay``
+     - 292
+     - 0.89
+     - 0
+   * - extra0
+     - 194 maximum rules
+     - 1,322
+     - 1.89
+     - 0
+   * - extra1
+     - ``LU.a``
+     - 307
+     - 0.80
+     - 0
+   * - extra2
+     - ``LU.d``
+     - 728
+     - 0.89
+     - 0
+   * - extra3
+     - ``LU.d1``
+     - 748
+     - 1.10
+     - 0
+   * - extra4
+     - ``LU.c``, ``LU.c1``
+     - 659
+     - 1.22
+     - 0
+   * - extra5
+     - 93 rules, slots among them
+     - 527
+     - 1.46
+     - 0
+
+Summary
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - GDS (DEF sha256)
+     - Whole run
+     - DRC
+     - Longest deck
+     - Markers
+   * - ``erne_head``
+     - 3ceb5c6c
+     - 14:41 and 16:00, SIGNOFF PASS
+     - 2,037 s and 2,163 s
+     - 194 maximum rules, 1,178 s and 1,597 s
+     - 0
+   * - ``erne_head_eco``
+     - f04c0d16
+     - 14:41, SIGNOFF PASS
+     - 2,117 s
+     - 194 maximum rules, 1,447 s
+     - 0
+   * - ``erne_top``
+     - bb48738d
+     - 16:40, SIGNOFF PASS
+     - 2,223 s
+     - 194 maximum rules, 1,322 s
+     - 0
+   * - ``erne_top_eco``
+     - 12059392
+     - 15:59, SIGNOFF PASS
+     - 2,238 s
+     - 194 maximum rules, 1,207 s
+     - 0
+
+Every deck of the kit's main and extra rules ended clean at all four levels.
+The SRAMs are the kit's black boxes everywhere, and at the tops the
+partitions are black boxes that their own runs check. Metal density was not
+checked at any level.
