@@ -282,3 +282,78 @@ top's kit-update ECO and changed the top's floorplan.
        the ECO routes, and ``clk_core`` spreads 0.193 ns.
      - ``make west-end-usage`` and ``runs/west_end.rst``; ``make eco-top``
        and the ``erne_top_eco`` sign-off run
+
+Review of release 1.0
+---------------------
+
+Release 1.0 (commit 5f0eeb1) was read again as a chip integrator would take
+it. Five cases came out, none in the RTL or the layouts. The table gives each
+with the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The kit's extra DRC rules (latch-up, slots and the other maximum
+       rules) were not checked on the released tops. A release run over
+       10,000 cells leaves them out, the new top's only whole run lost three
+       of its six extra decks, and the top ECO's never ran. The record blamed
+       large Metal1 polygons that the flow's GDS does not hold.
+     - serious
+     - The cause was found in the decks' logs, the kernel log and the checked
+       GDS (``runs/drc_decks.rst``). That run started before the
+       partitions' runs existed, so sign-off drew the four partitions into
+       the top's checked GDS, and beside the top ECO's run the kernel killed
+       three decks for want of memory.
+       The large polygons are the SRAMs' metal, which sign-off merges into its
+       own copy of the GDS. Each level was run whole, each top alone after
+       its partition's run. Every deck ended clean at all four levels.
+     - whole sign-off runs of all four levels (``runs/drc_decks.rst``)
+   * - 2
+     - The specification said that the routed top has no global-route
+       overflow, while its first global route overflows by 11,192 tracks and
+       ends 4 tracks short at the spine's corner with the band.
+     - minor
+     - The specification, the README and the integration notes state the
+       global route as run.
+     - ``runs/west_end.rst``
+   * - 3
+     - The top ECO's row in ``runs/signoff.csv`` held the figures of ECO
+       attempt 5, not of the released layout.
+     - minor
+     - The row is written again by a whole run of the released layout.
+     - the whole ``erne_top_eco`` run with ``--record``
+   * - 4
+     - The timing models leave out exceptions with ``-through`` or ``-to``,
+       which are the bounds between ``clk_ring`` and ``clk_core``. The
+       partition has 22 port paths between the two clocks at each corner, all
+       on scan ports.
+     - minor
+     - Liberty cannot bound a path between two clocks, so the shipped SDC
+       carries the bounds and hold exceptions. A check times the port paths
+       with the shipped SDC and with the level's own, and requires the same
+       paths and slack.
+     - ``make handoff-crossings``, seen to fail on two bad SDCs
+       (``runs/handoff_views.rst``)
+   * - 5
+     - The three SPEF views held one nominal extraction, by another
+       extractor than sign-off's, while sign-off times capacitance 12% above
+       and below nominal at slow and fast. Read back with the kit's Liberty,
+       the top's setup slack came out 0.205 ns below sign-off's, over 2% of
+       the period, because sign-off of the frozen levels timed the router
+       platform's older cell Liberty (revision 0.1.3) and not the installed
+       kit's (0.1.4), which the layout and the chip use.
+     - minor
+     - The views are extracted as sign-off extracts and scaled as it scales,
+       and each model is written from its corner's view. Sign-off of the
+       frozen levels names the installed kit's Liberty, and both levels were
+       signed off again: setup +0.259 ns and +0.180 ns, hold +0.118 ns and
+       +0.111 ns at the partition and the top.
+     - ``make handoff-readback`` (``runs/handoff_views.rst``); the whole runs
+       of ``erne_head`` and ``erne_top`` with ``--record``

@@ -1,6 +1,27 @@
 Whole sign-off of the routed top
 ================================
 
+Whole run on the installed kit's Liberty
+----------------------------------------
+
+From commit e72e81b the top's sign-off times the installed kit's cell Liberty
+(revision 0.1.4), which the layout flow and the chip read, in place of the
+router platform's copy (0.1.3). The whole run of the same layout with
+``--record`` (16:40 to 17:17 on 2026-12-24, alone on the machine, after the
+partition's run on the same Liberty) ended::
+
+    PASS  slack        48 of 48 items passed
+    PASS  drc          3 of 3 items passed, 2223 s
+    PASS  lvs          12 of 12 items passed, 1187 s
+    figures: ... cell_area_um2=6.084e+05 wire_length_um=2.7472e+06 power_mw=189.59
+    period_ns=7.8125 setup_slack_ns=0.18002 hold_slack_ns=0.11118 ...
+    SIGNOFF PASS erne_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Setup fell from +0.385 to +0.180 ns and hold from +0.133 to +0.111 ns, the
+same figures as the hand-off views read back with the kit's Liberty
+(``runs/handoff_views.rst``). Its DRC ran the kit's extra decks too, all
+clean (``runs/drc_decks.rst``).
+
 Release run
 -----------
 
@@ -54,11 +75,13 @@ checks), with the same figures as their rows in ``runs/signoff.csv``.
 alone held about 29 GB) and could not end within this work.
 
 The top's DRC ran much longer than on the layout of commit 1497394 (15
-minutes then). Its latch-up rules (``LU``, four of the six extra decks) each
-ran single-threaded for over two hours of processor time. The checked GDS
-holds 12 Metal1 polygons of 4,000 to 5,800 points and 23 Metal3 polygons of up
-to 2,225 points at the top level; we did not find out whether they or the load
-of the machine made the difference.
+minutes then). This run was started before the partitions' runs existed, so
+sign-off drew the four partitions' layouts into the GDS that the top's decks
+checked, and beside the top ECO's run the machine ran out of memory. The 12
+Metal1 polygons of 4,000 to 5,800 points that this record once gave as a
+possible cause are the two SRAMs' metal in sign-off's checked GDS, not shapes
+of the flow's GDS, and they are the same in every run
+(``runs/drc_decks.rst``).
 
 That run ended with the session, its DRC unfinished. From its logs: the
 tiled front-end deck (main rules, two threads) took 3,971 s and the back-end
