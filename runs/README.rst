@@ -341,3 +341,58 @@ routed runs the routed one.
      - 0
      - 
      - release.rst
+   * - whole deck, partitions side by side
+     - erne_head, erne_head_eco
+     - 47e0ba6
+     - sign-off, extra DRC rules in
+     - 0 (+0.306, +0.166)
+     - 0
+     - +0.139, +0.128
+     - 
+     - 0
+     - 538,868 and 548,090 (sign-off)
+     - drc_decks.rst
+   * - top of commit 1497394 built again, DRC alone with no partition run, stopped
+     - erne_top
+     - 1497394
+     - DRC, 4 extra decks unended after 42 min
+     - 
+     - 
+     - 
+     - 
+     - not ended
+     - 
+     - drc_decks.rst
+   * - top ECO, whole deck, record
+     - erne_top_eco
+     - f07335f
+     - sign-off, extra DRC rules in
+     - 0 (+0.326)
+     - 0
+     - +0.117
+     - 
+     - 0
+     - 626,489 (sign-off)
+     - drc_decks.rst
+   * - partition on the kit's Liberty, whole deck, record
+     - erne_head
+     - f07335f
+     - sign-off, extra DRC rules in
+     - 0 (+0.259)
+     - 0
+     - +0.118
+     - 
+     - 0
+     - 538,868 (sign-off)
+     - drc_decks.rst
+   * - top on the kit's Liberty, whole deck, record
+     - erne_top
+     - f07335f
+     - sign-off, extra DRC rules in
+     - 0 (+0.180)
+     - 0
+     - +0.111
+     - 
+     - 0
+     - 608,399 (sign-off)
+     - signoff_top.rst, drc_decks.rst
