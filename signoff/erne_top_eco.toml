@@ -1,7 +1,8 @@
 include = "signoff/erne_top_eco.limits.toml"
 design = "designs/erne_top.json"
-# The kit's extra DRC decks run flat on one thread each and take hours on the top's 7 mm2, where
-# the partitions' take minutes (runs/drc_decks.rst)
+# The kit's extra DRC decks run flat on one thread each. They take about 25 minutes here, and hours
+# if the partitions' runs are missing, since the partitions' layouts are then checked too
+# (runs/drc_decks.rst)
 patience = 5
 
 [files]
