@@ -383,11 +383,14 @@ and compares the worst setup at slow and hold at fast with sign-off's.
      - +0.326, +0.326
      - +0.117, +0.117
 
-The frozen levels differ because sign-off times them with the router
+The frozen levels differed because sign-off timed them with the router
 platform's copy of the cell Liberty (revision 0.1.3), while the kit holds
-revision 0.1.4. With the platform's files the read-back gave sign-off's
-figures at both frozen levels. The ECO's sign-off already reads the derived
-kit, made from revision 0.1.4.
+revision 0.1.4, which the layout flow reads. With the platform's files the
+read-back gave sign-off's figures at both frozen levels. Sign-off of the
+frozen levels now names the kit's Liberty (commit e72e81b), and both were
+signed off again at setup +0.259 ns and +0.180 ns and hold +0.118 ns and
++0.111 ns, the read-back's figures. The ECO's sign-off already read the
+derived kit, made from revision 0.1.4.
 
 The bounds and hold exceptions between ``clk_ring`` and ``clk_core`` reach
 ports of the partition only, through its scan ports, which its SDC times
@@ -401,13 +404,6 @@ Known limits
 
 The hand-off views have these limits:
 
-* Sign-off timed the frozen levels with revision 0.1.3 of the cell Liberty,
-  the router platform's, and the kit holds 0.1.4. With the kit's revision
-  the frozen top's setup slack at slow is +0.180 ns, not sign-off's
-  +0.385 ns, more than 2% of the core period (``runs/handoff_views.rst``).
-  The views time as sign-off does when they are read with the same Liberty.
-  The frozen levels' sign-off configurations must name the kit's Liberty, as
-  the ECO's do, and be signed off again. That has not been done.
 * The manifest names the checkout's commit when it is written, and says which
   tracked files differ from it. It cannot tell whether the checkout changed
   while the views were being written.
@@ -440,6 +436,12 @@ of commit c79c3f7 the first global route overflowed by 11,192 tracks, with
 (137% of capacity). Detailed routing closed them with no violation
 (``runs/west_end.rst``). A chip-level change to the block's routing, such as a
 metal ECO, starts from that margin.
+
+Every level passed the kit's whole DRC deck, main and extra rules, in whole
+sign-off runs on the released GDS files (``runs/drc_decks.rst``). The SRAMs
+are the kit's black boxes there, and the top's runs take the partitions as
+black boxes that the partitions' own runs check. A release run checks the
+main rules only.
 
 Metal density was not checked at either level (``README.md``), so the chip's
 density check is the first to see the block's layers.

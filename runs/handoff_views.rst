@@ -227,15 +227,20 @@ sign-off names the derived kit's Liberty, which is derived from revision
 0.1.4, so it already times what the views are read with.
 
 The top's difference of -0.205 ns is over the 0.156 ns bar, so the read-back
-check fails, and it stays failing. Its cause is not in the hand-off views,
-which time as sign-off does once the same Liberty is read. It lies in the
-sign-off configurations of the two frozen levels, which name no cell Liberty
-and so get the platform's revision. The fix is to name the kit's Liberty for
-each corner in ``signoff/erne_head.toml`` and ``signoff/erne_top.toml``, as
-the ECO's configurations do, and sign the frozen levels off again. That needs
-a sign-off run and was not done here. With the kit's revision the frozen
-top's setup slack is +0.180 ns and the partition's +0.259 ns, both still
-positive.
+check failed in this run. Its cause was not in the hand-off views, which time
+as sign-off does once the same Liberty is read, but in the sign-off
+configurations of the two frozen levels, which named no cell Liberty and so
+got the platform's revision.
+
+Fix and second read-back
+------------------------
+
+From commit e72e81b ``signoff/erne_head.toml`` and ``signoff/erne_top.toml``
+name the installed kit's Liberty for each corner, as the ECO's configurations
+name the derived kit's. Both levels were signed off again with ``--record``
+(``runs/drc_decks.rst``): the partition at setup +0.259 ns and hold
++0.118 ns, the top at +0.180 ns and +0.111 ns, equal to this read-back.
+The layouts are unchanged.
 
 Bad inputs
 ----------
