@@ -362,7 +362,10 @@ stopped a fast-corner session from reading them.
 
 ``make handoff-readback`` times each database from its own netlist, SPEF and
 SDC with the kit's Liberty and, at the top, the partition's hand-off models,
-and compares the worst setup at slow and hold at fast with sign-off's.
+and compares the worst setup at slow and hold at fast with sign-off's. The
+table gives the release run of commit 1d44eba (``runs/release.rst``), with
+release 1.0's sign-off figures, timed on the router platform's Liberty, in
+parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -371,11 +374,11 @@ and compares the worst setup at slow and hold at fast with sign-off's.
      - Setup at slow, hand-off and sign-off (ns)
      - Hold at fast, hand-off and sign-off (ns)
    * - ``erne_head``
-     - +0.259, +0.306
-     - +0.118, +0.139
+     - +0.259, +0.259 (+0.306)
+     - +0.118, +0.118 (+0.139)
    * - ``erne_top``
-     - +0.180, +0.385
-     - +0.111, +0.133
+     - +0.180, +0.180 (+0.385)
+     - +0.111, +0.111 (+0.133)
    * - ``erne_head_eco``
      - +0.165, +0.166
      - +0.128, +0.128
@@ -417,8 +420,8 @@ The hand-off views have these limits:
   block, so they serve timing of the block's own netlist.
 * The read-back ran in OpenSTA at slow and fast only. No view has been read
   by a chip flow.
-* The views of release 1.0 in ``runs/handoff_manifest.txt`` were written
-  before these changes. The next release run's ``make handoff`` rebuilds them.
+* The views of release 1.0.1 in ``runs/handoff_manifest.txt`` were written
+  by its release run, and read back there against that run's sign-off.
 
 These items of ``tb/pending`` are open on both databases:
 

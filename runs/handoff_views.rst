@@ -242,6 +242,27 @@ name the derived kit's. Both levels were signed off again with ``--record``
 +0.118 ns, the top at +0.180 ns and +0.111 ns, equal to this read-back.
 The layouts are unchanged.
 
+The release run of commit 1d44eba then ran ``make handoff``, ``make
+handoff-crossings``, ``make handoff-crossings-broken`` and ``make
+handoff-readback`` on its clean clone, against its own sign-off runs. All
+passed. From ``build/handoff/readback/summary.txt``::
+
+    database        corner mode   check   hand-off  sign-off difference
+    erne_head       worst  both   setup      0.259     0.259     +0.000
+    erne_head       worst  both   hold       0.118     0.118     -0.000
+    erne_top        slow   shift  setup     20.574    20.624     -0.050
+    erne_top        worst  both   setup      0.180     0.180     -0.000
+    erne_top        worst  both   hold       0.111     0.111     -0.000
+    erne_head_eco   worst  both   setup      0.165     0.166     -0.001
+    erne_head_eco   worst  both   hold       0.128     0.128     +0.000
+    erne_top_eco    slow   shift  setup     20.600    20.569     +0.031
+    erne_top_eco    worst  both   setup      0.326     0.326     -0.000
+    erne_top_eco    worst  both   hold       0.117     0.117     -0.000
+    handoff readback: PASS, limit 0.156 ns
+
+The tops' shift-mode setup, with over 20 ns of slack, is the only figure that
+differs by more than a picosecond. We did not trace it.
+
 Bad inputs
 ----------
 
@@ -260,5 +281,5 @@ What was not checked
   Liberty. Its slack is +20.6 ns of a 50 ns period, and the partition's
   models are of the functional mode only, so we did not trace it.
 * No chip flow read the views, and the typical corner was not read back.
-* The release's own hand-off folder was not rebuilt, so its views are still
-  those of release 1.0 until the next release run.
+* The release run of commit 1d44eba rebuilt the views with these scripts
+  (``runs/handoff_manifest.txt``).

@@ -1,5 +1,5 @@
-Release 1.0: make signoff on a clean checkout
-=============================================
+Release 1.0.1: make signoff on a clean checkout
+===============================================
 
 A release run is ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of
 the release commit, with ``build/`` a link to an empty cache folder. It builds
@@ -11,8 +11,88 @@ leaves the kit's extra DRC rules out (``signoff help decks``), so only the main
 rules are checked at every level. The layout runs were pinned to cores 0 to 7
 with eight threads.
 
-Second run: commit 5f0eeb1
---------------------------
+Release 1.0.1: commit 1d44eba
+-----------------------------
+
+The clone of commit 1d44eba started at 17:20 on 2026-12-24 with an empty
+build folder, and ``make signoff SIGNOFF_ARGS=--release`` ended with exit
+status 0 at 18:51, after 90 minutes: the builds took 25 minutes, the
+partitions' runs 18 (side by side), the top's 20 and the top ECO's 27, each
+top beside its database's own checks. All four layouts came out as in release
+1.0: DEF sha256 3ceb5c6c, bb48738d, f04c0d16 and 12059392. Each report says
+``release: true`` and ``not_run: []``, and the record check passed at every
+level (18 of 18 figures)::
+
+    SIGNOFF PASS erne_head_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS erne_head: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS erne_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS erne_top_eco: 32 passed; not applicable: rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup (ns)
+     - Hold (ns)
+     - Power (mW)
+     - DRC
+     - LVS
+   * - ``erne_head``
+     - +0.259
+     - +0.118
+     - 42.61
+     - 3 of 3
+     - 10 of 10
+   * - ``erne_head_eco``
+     - +0.166
+     - +0.128
+     - 43.01
+     - 3 of 3
+     - 10 of 10
+   * - ``erne_top``
+     - +0.180
+     - +0.111
+     - 189.59
+     - 3 of 3
+     - 12 of 12
+   * - ``erne_top_eco``
+     - +0.326
+     - +0.117
+     - 192.41
+     - 3 of 3
+     - 12 of 12
+
+The frozen levels' setup and hold are lower than in release 1.0 because their
+sign-off now times the installed kit's cell Liberty (``runs/handoff_views.rst``).
+The ECO levels are unchanged. The release run checks the kit's main DRC rules
+only. The whole deck, extra rules in, ran on the same four GDS files in whole
+runs without ``--release`` (``runs/drc_decks.rst``), every deck clean.
+
+Every own check passed in the same run, as in release 1.0: routed slack,
+flat timing (frozen func setup +0.409 ns, hold +0.072 ns), clock reports,
+scan shift, equivalence, the count-saturation bench, the banned-cell count,
+the floorplan check and both IR sums (VDD 0.0801% and 0.0812%, VSS 0.0426%
+and 0.0446%, frozen and ECO; the frozen sums moved from 0.0791% and 0.0422%
+with the partition's power on the kit's Liberty).
+
+``make handoff`` on the same clone then built all 44 views of the four
+databases (``runs/handoff_manifest.txt``, commit 1d44eba, no uncommitted
+change), and ``make handoff-crossings handoff-crossings-broken
+handoff-readback`` passed. The shipped SDCs bound the same port paths as the
+levels' own (44 at each partition over both corners, none at the tops), the
+crossing check failed on both bad SDCs as it should, and every database read
+back from its views within 0.001 ns of its sign-off run in the worst setup
+and hold (``runs/handoff_views.rst``). The whole hand-off and its checks took
+26 minutes, 18:51 to 19:17.
+
+The project's own routed and flat timing reads the same kit Liberty as
+sign-off now does, yet gives the top +0.409 ns where sign-off gives
++0.180 ns. The two differ in extractor (the layout tool's own, against
+sign-off's) and may differ in the worst path. We have not traced it, so the
+own timing checks are not a stand-in for sign-off's figure.
+
+Release 1.0, second run: commit 5f0eeb1
+---------------------------------------
 
 The clone of commit 5f0eeb1 started at 06:06 and ``make signoff`` ended with
 exit status 0 at 07:31, after 85 minutes: the builds took 24 minutes, the
@@ -119,8 +199,8 @@ both modes. Each timing view is written with one corner loaded. Its manifest
 (44 files with their sha256, commit 5f0eeb1, no uncommitted change) is
 committed as ``runs/handoff_manifest.txt``.
 
-First run: commit 9387a1f
--------------------------
+Release 1.0, first run: commit 9387a1f
+--------------------------------------
 
 The clone of commit 9387a1f started at 03:48 and ``make signoff`` ended at
 05:17, after 89 minutes. The layouts came out bit for bit as before: DEF sha256

@@ -14,14 +14,34 @@ them out on a 64-bit AXI4-Stream. The design is built on IHP SG13G2 at 128 MHz.
 The routed top, with the four partitions as abstracts around the spine and the
 lists at the band's ends, is in [doc/layout_erne_top.png](doc/layout_erne_top.png).
 
-**Release 1.0 is commit 5f0eeb1.** One `make signoff SIGNOFF_ARGS=--release`
+**Release 1.0.1 is commit 1d44eba.** One `make signoff SIGNOFF_ARGS=--release`
 run on a fresh clone of that commit, with an empty build folder, rebuilt all
-four databases and gave SIGNOFF PASS at every level with the release bars:
-the partition `erne_head`, the top `erne_top`, and their kit-update ECOs
-`erne_head_eco` and `erne_top_eco`. Every own check passed
-(`runs/release.rst`). `make handoff` on the same clone built every hand-off
-view (`runs/handoff_manifest.txt`). Later commits change records and documents
-only.
+four databases bit for bit and gave SIGNOFF PASS at every level with the
+release bars: the partition `erne_head`, the top `erne_top`, and their
+kit-update ECOs `erne_head_eco` and `erne_top_eco`. Every own check passed,
+and `make handoff` on the same clone built every hand-off view
+(`runs/release.rst`, `runs/handoff_manifest.txt`). Later commits change
+records and documents only.
+
+Since release 1.0 (commit 5f0eeb1) the layouts and the RTL are unchanged.
+What changed:
+
+* Every level is clean on the kit's whole DRC deck, the extra rules
+  (latch-up, slots and the other maximum rules) included, in whole sign-off
+  runs without `--release` on the released GDS files (`runs/drc_decks.rst`).
+  The top's decks had run for hours only because a run was started before
+  the partitions' runs existed, which draws the partitions into the top's
+  checked GDS.
+* Sign-off of the frozen levels times the installed kit's cell Liberty
+  (revision 0.1.4), which the layout flow and the chip read, in place of the
+  router platform's older copy. The partition and the top were signed off
+  again on it, with setup +0.259 ns and +0.180 ns (from +0.306 ns and
+  +0.385 ns).
+* The hand-off SPEF views carry what sign-off times at each corner, the
+  timing models are written from them, and two checks read the views back
+  (`runs/handoff_views.rst`).
+* The top ECO's row in `runs/signoff.csv` comes from a whole run of the
+  released layout.
 
 **Frozen design.** The partition's layout is that of commit 1ed8a7d (DEF
 sha256 3ceb5c6c). The top was laid out again at commit c79c3f7 (DEF sha256
@@ -46,15 +66,15 @@ unchanged since dfbf3fb, and the outline is unchanged.
 
 ## Targets and results
 
-Figures come from the release run of commit 5f0eeb1 (`runs/release.rst`):
+Figures come from the release run of commit 1d44eba (`runs/release.rst`):
 the partition (DEF sha256 3ceb5c6c), the top (bb48738d), the partition ECO
 (f04c0d16) and the top ECO (12059392), each signed off with the release bars,
 and the project's own checks in the same run.
 
 | Target | Requirement | Measured | Status |
 |---|---|---|---|
-| Core clock, partition | 128 MHz at slow 1.08 V 125 C with 5% OCV | SIGNOFF PASS: setup +0.306 ns, hold +0.139 ns, both modes, all corners | met |
-| Core and pass-through clocks, top | 128 and 150 MHz | SIGNOFF PASS: setup +0.385 ns, hold +0.133 ns, both modes, all corners | met |
+| Core clock, partition | 128 MHz at slow 1.08 V 125 C with 5% OCV | SIGNOFF PASS: setup +0.259 ns, hold +0.118 ns, both modes, all corners | met |
+| Core and pass-through clocks, top | 128 and 150 MHz | SIGNOFF PASS: setup +0.180 ns, hold +0.111 ns, both modes, all corners | met |
 | Flat timing across both levels | no negative slack | frozen: func setup +0.409 ns, hold +0.072 ns, shift +3.932 ns, +0.072 ns; ECO: func +0.202 ns, +0.116 ns, shift +3.828 ns, +0.116 ns | met |
 | Partition ECO, derived kit | sign-off passes, no banned cell | SIGNOFF PASS: setup +0.166 ns, hold +0.128 ns; 0 banned of 57,649 instances | met |
 | ECO bounds, partition | resized 5,548, moved 5,044, added 262, rerouted 11,097 at most (specification, Kit update) | 5,051, 3,148, 9 and 7,887 | met |
@@ -72,8 +92,8 @@ and the project's own checks in the same run.
 | Cells | about 137,000 and 18 SRAMs as placed | 136,599 placed with 18 SRAMs (4 x 26,169 + 31,923, `runs/placed_cells.rst`); 102,036 after synthesis of the RTL of dfbf3fb (`runs/synth_cells.rst`), the top's collector change adding 126 | met |
 | Scan chains | at most 600 flops, one domain each | partition 10 x 515 to 516 (core), 1 x 112 (ring); top 9 x 546 to 547 (core), 1 x 578 (pass-through), 1 x 96 (ring); all 55 chains shifted in simulation | met |
 | Clock trees | registers within 0.25 ns at a level and 0.35 ns flat, within 2.5 ns of the clock port, banks 0.3 to 0.5 ns early | partition 0.116 ns; top 0.193 ns; flat 0.282 ns (clk_core, 2.171 to 2.454 ns), 0.331 ns (clk_ring); ECO flat 0.201 ns (clk_core, 2.237 to 2.439 ns); banks 0.445 to 0.475 ns early, lists 0.450 and 0.351 ns | met |
-| Static IR drop | 3% per rail, 2.0% partition and 1.0% top | every level passes sign-off's IR check; over both levels (`make ir-sum`, `make eco-ir-sum`) VDD 0.0791%, VSS 0.0422% (frozen) and 0.0812%, 0.0446% (ECO) | met |
-| DRC, LVS, antennas | none | the kit's main DRC rules and LVS pass at all four levels, router DRC 0 and antennas 0; the kit's extra DRC rules, which a release run leaves out over 10,000 cells, and metal density were not checked (see What is open) | met for the main rules |
+| Static IR drop | 3% per rail, 2.0% partition and 1.0% top | every level passes sign-off's IR check; over both levels (`make ir-sum`, `make eco-ir-sum`) VDD 0.0801%, VSS 0.0426% (frozen) and 0.0812%, 0.0446% (ECO) | met |
+| DRC, LVS, antennas | none | the kit's whole DRC deck, main and extra rules, clean at all four levels in whole runs (`runs/drc_decks.rst`); the release run's main rules and LVS pass at all four levels; router DRC 0 and antennas 0; metal density not checked (see What is open) | met, density open |
 | Mutants, coverage, gate-level simulation | sign-off's bars | both levels pass `mutants`, `coverage` and `gatesim`; the top's mutant group catches 28 of 30 at commit f6cebe6, the two survivors changing no port (`runs/head_reenable.rst`, `tb/pending`) | met |
 
 ## Hand-off views
@@ -87,21 +107,30 @@ their sha256 and the commit:
 | layout | `NAME.gds`, `NAME.lef` (abstract) |
 | netlist | `NAME.v` |
 | timing | `NAME_slow.lib`, `NAME_typical.lib`, `NAME_fast.lib`, one corner loaded for each |
-| parasitics | `NAME_slow.spef`, `NAME_typical.spef`, `NAME_fast.spef` |
-| constraints | `NAME_func.sdc`, `NAME_shift.sdc` |
+| parasitics | `NAME_slow.spef`, `NAME_typical.spef`, `NAME_fast.spef`, each as sign-off times that corner |
+| constraints | `NAME_func.sdc`, `NAME_shift.sdc`, carrying the bounds between `clk_ring` and `clk_core` that the models cannot |
 
-The manifest of release 1.0 is `runs/handoff_manifest.txt`.
+`make handoff-crossings` checks that the shipped SDCs bound every port path
+between `clk_ring` and `clk_core` as the levels' own SDCs do, and
+`make handoff-readback` times each database from its views alone against its
+sign-off run. The manifest of release 1.0.1 is `runs/handoff_manifest.txt`.
 
 ## What is open
 
-* The kit's extra DRC rules (latch-up, slots and others) are not part of a
-  release run over 10,000 cells. On the new top they ran only in a whole run
-  that ended with the session: `LU.a`, `LU.d` and the slot rules ended clean
-  after 1.6, 3.1 and 1.2 hours, and three other extra decks had not ended
-  (`runs/signoff_top.rst`). They were not run on the top ECO. Metal density is
-  not checked at any level.
+* Metal density is not checked at any level. The chip's density check is the
+  first to see the block's layers.
 * Two mutants of the top's RTL survive sign-off's mutant check. Both change no
   port, and `tb/pending` gives the reason for each.
+* The hand-off views were read back at slow and fast in OpenSTA only, and by
+  no chip flow. The top's shift-mode setup reads 0.050 ns below sign-off's,
+  with +20.6 ns of slack, and was not traced (`runs/handoff_views.rst`).
+* The project's own routed and flat timing gives the top +0.409 ns of setup
+  on the same kit Liberty where sign-off gives +0.180 ns. The cause was not
+  traced (`runs/release.rst`), so the own timing checks do not stand in for
+  sign-off's figure.
+* A release run over 10,000 cells leaves the kit's extra DRC rules out, so
+  they are checked by the whole runs in `runs/drc_decks.rst`, not by the
+  release run.
 
 ## Layout of the repository
 
@@ -154,8 +183,9 @@ bit for bit (3ceb5c6c and bb48738d).
 
 `make signoff` rebuilds both levels and their ECOs, runs the whole sign-off of
 `erne_head` and `erne_head_eco` side by side, then `erne_top` and then
-`erne_top_eco`, one at a time because each top's DRC took about 31 GB of the
-machine's 48 GB. Beside each top's run it runs the project's own checks of that
+`erne_top_eco`, one at a time. A top's run needs its partition's run in
+place, or its DRC checks the partitions' layouts too and takes hours and over
+30 GB (`runs/drc_decks.rst`). Beside each top's run it runs the project's own checks of that
 database: routed slack, flat timing across both levels at both corners in both
 modes (`flow/flat_timing.tcl`), clock insertion and skew
 (`scripts/check_clocks.py`), the scan-shift simulation of every chain
@@ -163,8 +193,11 @@ modes (`flow/flat_timing.tcl`), clock insertion and skew
 count-saturation bench run and for the ECO the banned count and the floorplan
 check against the start. The two levels' IR drop added per rail
 (`scripts/ir_sum.py`) comes last. `make signoff SIGNOFF_ARGS=--release` gives
-every level's run the release bars. It runs outside CI, and took 85 minutes
-from an empty build folder for release 1.0.
+every level's run the release bars, which leave the kit's extra DRC rules
+out; a run without `SIGNOFF_ARGS` checks them too. It runs outside CI, and
+took 90 minutes from an empty build folder for release 1.0.1. After it,
+`make handoff` writes the hand-off views, and `make handoff-crossings
+handoff-crossings-broken handoff-readback` checks them (26 minutes together).
 
 The tools that run each step, and their versions, are listed in
 `tools/README.rst`.
