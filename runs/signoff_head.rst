@@ -8,6 +8,11 @@ minutes, most of it in DRC). An earlier attempt on the layout of commit
 ``constant_tie_1`` both as a net and as a cell; the flow now names the new tie
 nets ``constant_net_N`` and the banks' clock buffer nets ``*_clock_net``.
 
+The partition's latest whole runs, with the kit's extra DRC rules and, from
+commit e72e81b, the installed kit's cell Liberty (setup +0.259 ns, hold
++0.118 ns, 42.61 mW), are in ``runs/drc_decks.rst``, and its release run in
+``runs/release.rst``. The runs below are the earlier ones.
+
 26 checks passed, among them::
 
     PASS  slack        42 of 42 items passed

@@ -25,6 +25,11 @@ clean (``runs/drc_decks.rst``).
 Release run
 -----------
 
+The release run of commit 1d44eba (release 1.0.1) signed this layout off on
+the installed kit's Liberty with the release bars (``SIGNOFF PASS erne_top:
+31 passed``; setup +0.180 ns, hold +0.111 ns). The paragraph below is release
+1.0's.
+
 The release run of commit 5f0eeb1 rebuilt this layout bit for bit from a
 clean clone and signed it off with the release bars (``SIGNOFF PASS erne_top:
 31 passed``; setup +0.385 ns, hold +0.133 ns, DRC 3 of 3 on the main rules,
