@@ -18,6 +18,7 @@
     "rtl/erne_peak_moment.sv", "rtl/erne_peak_centroid.sv",
     "rtl/erne_peak_engine.sv",
     "rtl/erne_ring_node.sv",
+    "rtl/erne_revision.sv",
     "rtl/erne_head_settings.sv",
     "rtl/erne_head.sv"
   ],

@@ -1,4 +1,4 @@
-// Partition register file: ID, STATUS, COMMIT and the shadowed THRESHOLD
+// Partition register file: ID, STATUS, COMMIT, the shadowed THRESHOLD and REVISION
 module erne_head_settings (
   input  logic        clk,
   input  logic        rst_n,
@@ -22,6 +22,7 @@ module erne_head_settings (
   logic        core_reset_seen;
   logic [31:0] threshold_shadow;
   logic        apply;
+  logic [7:0]  revision;
 
   assign apply = commit_pending && frame_boundary;
 
@@ -54,12 +55,19 @@ module erne_head_settings (
     end
   end
 
+  erne_revision #(
+    .REVISION(REVISION)
+  ) u_revision (
+    .revision(revision)
+  );
+
   // Read data
   always_comb begin
     case (reg_address)
       REG_ID: reg_rdata = HEAD_ID;
       REG_STATUS: reg_rdata = {16'd0, peaks_dropped, 6'd0, commit_pending, core_reset_seen};
       REG_THRESHOLD: reg_rdata = threshold_shadow;
+      REG_PARTITION_REVISION: reg_rdata = {24'd0, revision};
       default: reg_rdata = 32'd0;
     endcase
   end

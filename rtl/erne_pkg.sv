@@ -1,5 +1,14 @@
 // Erne-PDE shared sizes and register map
+
+// Metal revision of the build, 0 for the base layers
+`ifndef ERNE_REVISION
+`define ERNE_REVISION 0
+`endif
+
 package erne_pkg;
+
+  // Revision 1 and above carry the fixes of the metal-only changes
+  localparam int REVISION = `ERNE_REVISION;
 
   // Accumulator geometry
   localparam int FACES = 3;
@@ -46,6 +55,7 @@ package erne_pkg;
 
   // Partition registers
   localparam logic [7:0] REG_THRESHOLD = 8'h03;
+  localparam logic [7:0] REG_PARTITION_REVISION = 8'h04;
   localparam logic [31:0] HEAD_ID = 32'h45524E48;
   localparam logic [31:0] THRESHOLD_DEFAULT = 32'h0000_2000;
 
@@ -53,6 +63,7 @@ package erne_pkg;
   localparam logic [7:0] REG_HEAD_ENABLE = 8'h03;
   localparam logic [7:0] REG_MERGE_COS = 8'h04;
   localparam logic [7:0] REG_MERGE_DISTANCE = 8'h05;
+  localparam logic [7:0] REG_TOP_REVISION = 8'h06;
   localparam logic [7:0] REG_POSE_BASE = 8'h40;
   localparam logic [31:0] TOP_ID = 32'h45524E54;
   localparam logic [15:0] MERGE_COS_DEFAULT = 16'd32643;

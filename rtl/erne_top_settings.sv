@@ -66,6 +66,7 @@ module erne_top_settings
   logic        write_head_enable;
   logic        apply_commit;
   logic        active_clk;
+  logic [7:0]  revision;
 
   // Address decode
   assign write_status = reg_write && reg_address == REG_STATUS;
@@ -163,6 +164,12 @@ module erne_top_settings
     end
   end
 
+  erne_revision #(
+    .REVISION(REVISION)
+  ) u_revision (
+    .revision(revision)
+  );
+
   // Read data, shadow values for shadowed registers. Pose words are signed.
   always_comb begin
     reg_rdata = 32'd0;
@@ -170,6 +177,7 @@ module erne_top_settings
       REG_ID: reg_rdata = TOP_ID;
       REG_STATUS: reg_rdata = {frames_sent, 14'd0, commit_pending, core_reset_seen};
       REG_HEAD_ENABLE: reg_rdata = {28'd0, head_enable};
+      REG_TOP_REVISION: reg_rdata = {24'd0, revision};
       default: reg_rdata = 32'd0;
     endcase
     for (int index = 0; index < SHADOWED; index++) begin

@@ -15,6 +15,8 @@ mkdir -p "$build"
   echo "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
   echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   echo tb/cells/sg13g2_slgcp_1.v
+  echo tb/cells/sg13g2_tiehi.v
+  echo tb/cells/sg13g2_tielo.v
   python3 -c "import json; print('\n'.join(json.load(open('designs/erne_top.json'))['files']))"
   echo tb/four_state_tb.sv
 } > "$build/files.f"

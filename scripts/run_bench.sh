@@ -26,6 +26,8 @@ models=(
   "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   tb/cells/sg13g2_slgcp_1.v
+  tb/cells/sg13g2_tiehi.v
+  tb/cells/sg13g2_tielo.v
 )
 
 verilator --binary --timing -j 4 -O3 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \

@@ -21,6 +21,7 @@ python3 "$here/make_cases.py" --seed "$seed" ${BROKEN:+--broken "$BROKEN"} \
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_top_unit --Mdir "$out/obj" -I"$rtl" \
   "$rtl/erne_pkg.sv" $models \
+  "$root/tb/cells/sg13g2_tiehi.v" "$root/tb/cells/sg13g2_tielo.v" "$rtl/erne_revision.sv" \
   "$rtl/erne_top_settings.sv" "$rtl/erne_top_peak_collect.sv" "$rtl/erne_top_normalizer.sv" \
   "$rtl/erne_top_rotate_merge.sv" "$rtl/erne_top_plane_stream.sv" "$rtl/erne_top_core.sv" \
   "$rtl/erne_top_pass_through.sv" "$here/tb_top_unit.sv" > "$out/build.log" 2>&1 \
