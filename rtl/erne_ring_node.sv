@@ -58,6 +58,7 @@ module erne_ring_node (
   logic        read_launch;
   logic        fetch_active;
   logic        request;
+  logic        request_dropped;
   logic        acknowledge_ring;
   logic        commit_pending_ring;
   logic        busy;
@@ -173,6 +174,16 @@ module erne_ring_node (
     end
   end
 
+  // A core reset abandons a write's request, so the write never lands after
+  // it. From revision 1 a read request is kept instead and answered once the
+  // core is back: dropped, it left the read data of the request before it to
+  // the next fetch, with status done.
+  if (REVISION >= 1) begin : g_keep_read
+    assign request_dropped = !core_ready_ring && !hold_read;
+  end else begin : g_drop_read
+    assign request_dropped = !core_ready_ring;
+  end
+
   // Packet state and request
   always_ff @(posedge clk_ring or negedge rst_ring_n) begin
     if (!rst_ring_n) begin
@@ -195,9 +206,8 @@ module erne_ring_node (
         fetch_active <= 1'b0;
       end
 
-      // A core reset abandons the request, so the write never lands after it.
       // Requests rise a ring cycle after the holding register is written.
-      if (!core_ready_ring || acknowledge_ring) begin
+      if (request_dropped || acknowledge_ring) begin
         request <= 1'b0;
       end else if (read_launch) begin
         request <= 1'b1;
