@@ -357,3 +357,49 @@ with the run that covers it.
        +0.111 ns at the partition and the top.
      - ``make handoff-readback`` (``runs/handoff_views.rst``); the whole runs
        of ``erne_head`` and ``erne_top`` with ``--record``
+
+Review of release 1.0.1
+-----------------------
+
+Release 1.0.1 (commit 1d44eba) was read again as the base of a metal-only
+revision. The RTL of both levels was held against *Erne-PDE interface* and
+this specification in ordinary operation, at limits and errors, and across
+resets and mode changes: the ring protocol and its status codes, commit and
+shadow registers, head enable, resets while work is in progress, saturation,
+backpressure, frame boundaries, the pass-through and the counters at their
+limits. A suspected case was taken as a fault only once the simulator had
+shown it. Revision 1 (``ERNE_REVISION`` 1 or more) carries the fix of each
+fault whose fix fits the spare cells of a metal-only change, and revision 0
+keeps the released logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-5
+     - A read request that a node has taken with status 1 is dropped when the
+       core enters reset before the node has copied the answer. The next
+       fetch then returns, with status 1, the read data of the request before
+       it, so a read of ``STATUS`` across a core reset can show ``ID`` or
+       ``STATUS`` from before the reset with ``core_reset`` clear. A probe of
+       the ring node alone in the simulator (outside the repository) gave the
+       earlier read's data for a 250 ns core reset starting 180 to 320 ns
+       after the read's first byte. Revision 1 answered those reads with the
+       register's value before or after the reset.
+     - minor
+     - From revision 1 the node keeps a read's ``request`` through a core
+       reset, and the core answers it after the reset. A fetch returns status
+       2 while the core is in reset and 3 until the answer is in. A write's
+       request is still dropped. The change is one gate: the request's clear
+       takes the not-ready term only while the holding register carries a
+       write (*Erne-PDE interface*, Configuration ring).
+     - a bench run that reads ``STATUS`` and ``ID`` of a node across a core
+       reset at each phase of the transfer, failing on revision 0 and passing
+       on revision 1 (not yet in ``tb/erne_top_tb.sv``); the equivalence of
+       each level's revision-0 netlist, changed by one tie cell and one
+       ``sg13g2_nor2b_1``, with the revision-1 RTL

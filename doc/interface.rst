@@ -549,6 +549,16 @@ A write whose handshake has not finished when the core enters reset is either
 applied before the reset or lost; in both cases ``STATUS.core_reset`` is then
 set and the settings hold their defaults.
 
+A read request whose handshake has not finished when the core enters reset is
+answered either before the reset or after it, with the register's value at
+that time. Until the answer is in, a fetch returns status 2 while the core is
+in reset and status 3 after it.
+
+The base part (revision 0) has a known fault here. It drops such a read
+request, and the next fetch returns the read data of the request before it
+with status 1. A read of ``STATUS`` cut by a core reset can therefore show the
+value of another register, or ``core_reset`` clear.
+
 Registers
 ---------
 
@@ -586,6 +596,11 @@ Partition (nodes 1 to 4):
      - shadowed
      - 0x00002000
      - peak threshold in counts (256 counts a vote)
+   * - 0x04
+     - ``REVISION``
+     - read
+     - metal revision
+     - bits 7:0 metal revision (0 on the base part), 31:8 read 0
 
 Top (node 0):
 
@@ -627,6 +642,11 @@ Top (node 0):
      - shadowed
      - 100
      - bits 15:0, offset difference in mm
+   * - 0x06
+     - ``REVISION``
+     - read
+     - metal revision
+     - bits 7:0 metal revision (0 on the base part), 31:8 read 0
    * - 0x40 + 16 N + i
      - ``POSE_N_i``
      - shadowed
@@ -634,6 +654,13 @@ Top (node 0):
      - head N: i = 0 to 8 the rotation row-major (Q1.15, diagonal reset to
        32767, others 0), i = 9 to 11 the translation x, y, z (signed mm,
        reset 0); bits 15:0, sign-extended on read
+
+**Revision.** ``REVISION`` tells the metal revision of the part at each
+level. The base part reads 0 and the first metal revision reads 1. Every bit
+comes from a tie cell of its own, so a metal-only change sets the value by
+moving the read logic's input from a bit's tie cell to one of the other value.
+The register is not shadowed, and writes to it are ignored as at an unknown
+address.
 
 **Commit.** A write to ``COMMIT`` sets commit pending. At the next frame
 boundary every shadow register is copied into its active register and commit

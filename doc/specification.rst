@@ -221,6 +221,15 @@ The settings follow *Erne-PDE interface* (Registers and Commit). Writes to shado
 registers are refused while a commit is pending, so a rotation can never be
 applied half changed.
 
+The ``REVISION`` register reads eight tie cells, one a bit (``sg13g2_tielo``
+for 0, ``sg13g2_tiehi`` for 1), in the wrapper ``erne_revision`` inside each
+level's settings. The Verilog define ``ERNE_REVISION`` gives their values (0
+when it is not defined), and the same define selects the logic of a metal
+revision. Synthesis keeps each cell as instantiated, with its output on one
+input of the read multiplexer, and the layout must keep the cells and their
+nets, so that a metal-only change can move a bit's reader to a spare tie cell
+of the other value.
+
 The top
 -------
 
@@ -638,10 +647,13 @@ resets). The minimum lengths given there are derived here.
    the banks are cleared after the release. The pulse must be long enough for
    the ring side to notice it. The core's reset state reaches the ring node
    through a two-flop synchronizer, which takes up to three ring periods from an
-   arbitrary phase (150 ns), and the node drops a pending ``request`` at the
-   next ring edge (200 ns). If the core left reset earlier, its request
+   arbitrary phase (150 ns), and the node drops a pending write's ``request``
+   at the next ring edge (200 ns). If the core left reset earlier, its request
    synchronizer could still see the old ``request`` and apply a write after the
-   reset. The fifth period is margin.
+   reset. The fifth period is margin. From revision 1 a read's ``request``
+   stays up through the reset, and the core answers it once it has left reset,
+   since a read changes nothing. Revision 0 drops it like a write's and leaves
+   the earlier read data for the next fetch.
 
 ``rst_ring_n``, 250 ns
    The ring's flops clear at once and ``request`` falls with them. The core must
