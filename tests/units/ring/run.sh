@@ -34,7 +34,7 @@ survivors=0
 for mutant in no_commit_refusal keep_request_in_core_reset fetch_byte_order no_busy_refusal busy_without_handshake; do
   case $mutant in
     no_commit_refusal) edit='s/(commit_pending_ring \&\& ring_address_shadowed)/1'"'"'b0/' ;;
-    keep_request_in_core_reset) edit='s/if (!core_ready_ring || acknowledge_ring) begin/if (acknowledge_ring) begin/' ;;
+    keep_request_in_core_reset) edit='s/if (request_dropped || acknowledge_ring) begin/if (acknowledge_ring) begin/' ;;
     fetch_byte_order) edit='s/3'"'"'d2: fetch_byte = read_data\[31:24\]/3'"'"'d2: fetch_byte = read_data[7:0]/' ;;
     no_busy_refusal) edit='s/RING_OP_WRITE: status = (busy ||/RING_OP_WRITE: status = (1'"'"'b0 ||/' ;;
     busy_without_handshake) edit='s/assign busy = write_active || read_launch || request || acknowledge_ring;/assign busy = write_active || read_launch;/' ;;
