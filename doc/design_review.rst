@@ -385,12 +385,13 @@ keeps the released logic.
      - A read request that a node has taken with status 1 is dropped when the
        core enters reset before the node has copied the answer. The next
        fetch then returns, with status 1, the read data of the request before
-       it, so a read of ``STATUS`` across a core reset can show ``ID`` or
-       ``STATUS`` from before the reset with ``core_reset`` clear. A probe of
-       the ring node alone in the simulator (outside the repository) gave the
-       earlier read's data for a 250 ns core reset starting 180 to 320 ns
-       after the read's first byte. Revision 1 answered those reads with the
-       register's value before or after the reset.
+       it in bytes 2 to 5 at ``ring_out_data``, so a read of ``STATUS``
+       across a core reset can show ``ID``, or ``STATUS`` from before the
+       reset with ``core_reset`` clear. A probe of the ring node alone in
+       the simulator (outside the repository) gave the earlier read's data
+       for a 250 ns core reset starting 180 to 320 ns after the read's first
+       byte. Revision 1 answered those reads with the register's value
+       before or after the reset.
      - minor
      - From revision 1 the node keeps a read's ``request`` through a core
        reset, and the core answers it after the reset. A fetch returns status
@@ -400,6 +401,7 @@ keeps the released logic.
        write (*Erne-PDE interface*, Configuration ring).
      - a bench run that reads ``STATUS`` and ``ID`` of a node across a core
        reset at each phase of the transfer, failing on revision 0 and passing
-       on revision 1 (not yet in ``tb/erne_top_tb.sv``); the equivalence of
-       each level's revision-0 netlist, changed by one tie cell and one
-       ``sg13g2_nor2b_1``, with the revision-1 RTL
+       on revision 1 (not yet in ``tb/erne_top_tb.sv``); each level's
+       synthesized revision-0 netlist, with bit 0 of ``REVISION`` moved to a
+       tie-high cell and one ``sg13g2_nor2b_1`` added, proved equivalent to
+       the revision-1 RTL, and unchanged proved different
