@@ -46,4 +46,9 @@ module erne_sram_2p_512x32 (
     .B_BIST_BM(32'd0)
   );
 
+  // Both ports on the core clock's edge. The bank forwards the data of a port-A read that meets a write, so
+  // a port-B clock of the wrong phase shows at no port of the design.
+  assert property (@(edge clk) u_macro.B_CLK == u_macro.A_CLK)
+    else $error("port-B clock out of phase with port A");
+
 endmodule

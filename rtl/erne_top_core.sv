@@ -120,6 +120,10 @@ module erne_top_core
     .gated_clk (merge_clk)
   );
 
+  // Merge clock stopped outside frame work
+  assert property (@(posedge clk) disable iff (!rst_n) !(frame_start || frame_active) |-> !u_merge_gate.enable)
+    else $error("merge clock gate open outside frame work");
+
   erne_top_normalizer u_normalizer (
     .clk           (normalizer_clk),
     .rst_n         (rst_n),
