@@ -16,8 +16,18 @@ module erne_top_tb;
   localparam real RING_RESET_NS = 250.0;
   localparam real PT_RESET_NS = 30.0;
 
+  // Metal revision that REVISION must read
+`ifdef ERNE_REVISION
+  localparam int METAL_REVISION = `ERNE_REVISION;
+`else
+  localparam int METAL_REVISION = 0;
+`endif
+  localparam logic [7:0] TOP_REVISION_ADDRESS = 8'h06;
+  localparam logic [7:0] PARTITION_REVISION_ADDRESS = 8'h04;
+
   // Run options
   string test_name;
+  string also_name = "";
   string case_dir;
   int seed = 1;
   real core_period = 7.8125;
@@ -1261,6 +1271,26 @@ module erne_top_tb;
       reg_write(0, shadow_address(index), {16'h0, shadow_default(index)});
   endtask
 
+  // Metal revision
+
+  function automatic logic [7:0] revision_address(input int node);
+    return node == 0 ? TOP_REVISION_ADDRESS : PARTITION_REVISION_ADDRESS;
+  endfunction
+
+  task automatic check_revision();
+    logic [31:0] expected;
+    expected = {24'h0, 8'(METAL_REVISION)};
+    for (int node = 0; node < 5; node++)
+      reg_expect(node, revision_address(node), 32'hFFFF_FFFF, expected, "revision");
+
+    // Read-only: a write and the data bytes of a read request change nothing
+    for (int node = 0; node < 5; node++)
+      reg_write(node, revision_address(node), ~expected);
+    for (int node = 0; node < 5; node++)
+      reg_expect(node, revision_address(node), 32'hFFFF_FFFF, expected, "revision kept through a write",
+                 ~expected);
+  endtask
+
   // Ring registers, commit and refusals
 
   task automatic run_ring();
@@ -1294,15 +1324,17 @@ module erne_top_tb;
     check_shadow_registers();
 
     // Unknown addresses
-    reg_expect(0, 8'h06, 32'hFFFF_FFFF, 32'h0, "unknown address");
+    reg_expect(0, 8'h07, 32'hFFFF_FFFF, 32'h0, "unknown address");
     reg_expect(0, 8'h4C, 32'hFFFF_FFFF, 32'h0, "unknown address");
     reg_expect(0, 8'h80, 32'hFFFF_FFFF, 32'h0, "unknown address");
-    reg_expect(2, 8'h04, 32'hFFFF_FFFF, 32'h0, "unknown address");
+    reg_expect(2, 8'h05, 32'hFFFF_FFFF, 32'h0, "unknown address");
     reg_expect(3, 8'h40, 32'hFFFF_FFFF, 32'h0, "unknown address");
-    reg_write(0, 8'h06, 32'h1234_5678);
+    reg_write(0, 8'h07, 32'h1234_5678);
     reg_write(4, 8'h07, 32'h1234_5678);
-    reg_expect(0, 8'h06, 32'hFFFF_FFFF, 32'h0, "write to an unknown address ignored");
+    reg_expect(0, 8'h07, 32'hFFFF_FFFF, 32'h0, "write to an unknown address ignored");
     reg_expect(4, 8'h07, 32'hFFFF_FFFF, 32'h0, "write to an unknown address ignored");
+
+    check_revision();
 
     // Status bit 0 is cleared by writing 1
     reg_write(2, REG_STATUS, 32'h0);
@@ -1693,8 +1725,25 @@ module erne_top_tb;
     fail($sformatf("watchdog: the run did not finish in %0d core cycles", watchdog_cycles));
   end
 
+  // A second test after the main one, named by +also
+  function automatic bit also_known(input string name);
+    return name inside {"revision"};
+  endfunction
+
+  task automatic run_also();
+    case (also_name)
+      "revision": begin
+        watchdog_cycles = cycle + 40000;
+        check_revision();
+      end
+      default: fail($sformatf("unknown second test %s", also_name));
+    endcase
+  endtask
+
   initial begin
     #1;
+    if ($value$plusargs("also=%s", also_name) && !also_known(also_name))
+      fail($sformatf("unknown second test %s", also_name));
     load_case();
     case (test_name)
       "workload": run_workload();
@@ -1710,6 +1759,8 @@ module erne_top_tb;
       "pass_through": run_pass_through();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    if (also_name != "")
+      run_also();
     finish_pass();
   end
 
