@@ -12,7 +12,8 @@ simulate () {
   bank_file=$1
   log=$2
   plusargs=${3:-}
-  iverilog -g2012 -DFUNCTIONAL -o "$out/sim.vvp" \
+  # Icarus cannot run the wrapper's concurrent assertion and passes over it
+  iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -o "$out/sim.vvp" \
     "$bank_file" "$root/rtl/erne_clock_gate.sv" "$root/rtl/erne_sram_2p_512x32.sv" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
