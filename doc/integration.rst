@@ -431,7 +431,9 @@ These items of ``tb/pending`` are open on both databases:
    * - Item
      - State
    * - ``mutant=top:bank_write_clock_edge``, ``mutant=top:merge_clock_gate_open``
-     - Two mutants change no port and cannot be caught.
+     - Two mutants change no port. An assertion in the RTL fails on each in
+       the bench's runs on the RTL, but sign-off's mutant runs leave
+       assertions out, so they survive there (``runs/mutants_top.rst``).
 
 The top's routing is tight at the spine's corner with the band. On the layout
 of commit c79c3f7 the first global route overflowed by 11,192 tracks, with
