@@ -141,7 +141,9 @@ What was not run
   passes over it (``-gsupported-assertions``), so that test checks the bank
   as before and not the assertion. It passes, and its five mutants are
   caught.
-* The top unit test (``tests/units/top``) was not run with the assertion.
+* The top unit test (``tests/units/top/run.sh``, Verilator) runs the merge
+  gate's assertion and passes with it (43 plane frames). Neither unit test
+  was run on a hand copy with a mutant.
 * ``erne_sram_2p_512x32.sv`` belongs to the partition, so the partition's RTL
   changed (by the assertion alone). Sign-off's levels check of the top wants
   the partition's run on the same RTL, so both levels' sign-off runs must be
