@@ -129,8 +129,8 @@ reset (250 ns) has passed its synchronizer.
 This run is part of continuous integration, so it is the check of the project
 that catches both mutants.
 
-What was not run
-----------------
+Other checks and what was not run
+---------------------------------
 
 * Synthesis read and linked the top's whole RTL with the assertions, with no
   message, but no netlist was made and the equivalence check was not run.

@@ -26,9 +26,9 @@ design's list are unchanged.
 Runs
 ----
 
-The bench of commit 8fa69b5 was built in Verilator as
-``scripts/run_bench.sh`` builds it, and in the simulator where the table says
-so. The REVISION RTL is commit d70aa81, applied to a copy of this branch.
+The bench of commit 8fa69b5 was built in Verilator from the files and
+options of ``scripts/run_bench.sh``, with the C++ compiled at ``-O1``, and in
+the simulator where the table says so. The REVISION RTL is commit d70aa81, applied to a copy of this branch.
 
 .. list-table::
    :header-rows: 1
