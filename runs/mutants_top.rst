@@ -78,6 +78,20 @@ copy of the RTL with its mutant made by hand, built and run like the bench:
        reset synchronizer reads high: ``Assertion failed in
        erne_top_tb.dut.u_core: merge clock gate open outside frame work``
 
+Sign-off's bench group evaluates both assertions. On commit 4001081 it
+passed with design 14 of 14, bench 17 of 17 (the runs 63 s together on two
+cores) and coverage 99.341% of lines and 98.08% of branches
+(``signoff run signoff/erne_top.toml --only design,bench,coverage``). On
+exports of commit a9d78f4 with each hand edit, ``--only bench`` failed all
+twelve runs, each on the assertion:
+
+.. code-block:: text
+
+   FAIL  bench        0 of 12 items passed, 80 s
+           fail run/test=workload: %Error: erne_sram_2p_512x32.sv:52: Assertion failed in erne_top_tb.dut.g_head[0].u_head.g_bank[0].u_bank.u_sram: port-B clock out of phase with port A
+   FAIL  bench        0 of 12 items passed, 80 s
+           fail run/test=workload: %Error: erne_top_core.sv:125: Assertion failed in erne_top_tb.dut.u_core: merge clock gate open outside frame work
+
 Sign-off's mutant group
 -----------------------
 
@@ -117,7 +131,7 @@ Sign-off cannot catch either mutant with these assertions. It reads the RTL
 with assertions left out (``read_slang --ignore-assertions``), flattens it,
 puts the mutants into that netlist (``mutated.v``, which holds no assertion)
 and runs the bench on the netlist. The RTL's assertions therefore run only
-where a bench runs on the RTL itself: sign-off's bench group,
+where a bench runs on the RTL itself: sign-off's bench and coverage groups,
 ``scripts/run_bench.sh`` and the four-state run. Both rows of ``tb/pending``
 stay, with this reason.
 

@@ -68,6 +68,10 @@ the simulator where the table says so. The REVISION RTL is commit d70aa81, appli
      - BENCH FAIL: ``revision kept through a write: node 1 register 0x04
        reads 0x000000ff, expected 0x00000000``
 
+Sign-off's design, bench and coverage groups pass with this bench on the
+base RTL (commit 4001081, the same bench as 8fa69b5), its ring run reading 0
+at every node.
+
 On the base RTL the check passes with ``ERNE_REVISION`` undefined, since an
 unknown address also reads 0 and ignores writes. Only a revision other than
 0 tells whether the register is there.
