@@ -131,7 +131,7 @@ Sign-off cannot catch either mutant with these assertions. It reads the RTL
 with assertions left out (``read_slang --ignore-assertions``), flattens it,
 puts the mutants into that netlist (``mutated.v``, which holds no assertion)
 and runs the bench on the netlist. The RTL's assertions therefore run only
-where a bench runs on the RTL itself: sign-off's bench and coverage groups,
+where a bench runs on the RTL itself: sign-off's bench group,
 ``scripts/run_bench.sh`` and the four-state run. Both rows of ``tb/pending``
 stay, with this reason.
 
