@@ -140,8 +140,13 @@ the RTL with the assertions. On the two hand copies it fails, since the
 simulator exits 1 on a failed assertion: the bank's from 3.9 ns in all 16
 banks, the merge gate's from 261.7 ns, the first core cycle after the core
 reset (250 ns) has passed its synchronizer.
-This run is part of continuous integration, so it is the check of the project
-that catches both mutants.
+``scripts/clock_assertions.sh`` repeats this. It makes the two copies under
+``build/clock_assertions``, runs the four-state run in each, and passes only
+if each fails with its assertion's message. It passes on this branch (2
+passed, 5 s) and fails on the RTL of commit 41a23a7, which has no assertion
+(0 passed, 2 failed, each four-state run exiting 0), so without the assertions
+the four-state run does not see either mutant. Continuous integration runs it
+after the four-state run.
 
 Other checks and what was not run
 ---------------------------------
