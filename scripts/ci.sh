@@ -88,8 +88,9 @@ layout_lane () {
 }
 
 # Test lane: reference model, unit testbenches, sign-off's lock, design, bench, coverage and
-# mutant groups at each level, the four-state run and its clock assertions on two mutants; then the partition's routed checks once its
-# layout is done, and both levels' equivalence of their last netlist with the RTL once the top's is
+# mutant groups at each level, the four-state run and its clock assertions on two mutants; then
+# the partition's routed checks once its layout is done, and both levels' equivalence of their
+# last netlist with the RTL once the top's is
 test_lane () {
   step model on_tests python3 -m pytest -q tests/model
   for unit in front bank ring peak top; do
