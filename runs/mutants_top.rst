@@ -54,7 +54,7 @@ child compared at each clock edge, passed on a correct circuit and failed on
 an inverted pin in both Verilator and the simulator.
 
 The bench's twelve runs pass with the assertions (``scripts/run_bench.sh``,
-12 passed, 57.7 s on two cores). Each assertion was then seen to fail on a
+12 passed, 57.7 s on two cores), and so do they in the simulator. Each assertion was then seen to fail on a
 copy of the RTL with its mutant made by hand, built and run like the bench:
 
 .. list-table::

@@ -39,8 +39,8 @@ the simulator where the table says so. The REVISION RTL is commit d70aa81, appli
      - Result
    * - base
      - not defined
-     - the twelve runs
-     - 12 of 12 pass
+     - the twelve runs, in Verilator and in the simulator
+     - 12 of 12 pass in each (33 s together in the simulator)
    * - base
      - not defined
      - ``+test=pass_through +seed=3`` with ``+also=revision``
