@@ -55,7 +55,8 @@ an inverted pin in both Verilator and the simulator.
 
 The bench's twelve runs pass with the assertions (``scripts/run_bench.sh``,
 12 passed, 57.7 s on two cores), and so do they in the simulator. Each assertion was then seen to fail on a
-copy of the RTL with its mutant made by hand, built and run like the bench:
+copy of the RTL with its mutant made by hand, built in Verilator from the
+bench's files (C++ at ``-O1``):
 
 .. list-table::
    :header-rows: 1
@@ -140,6 +141,7 @@ the RTL with the assertions. On the two hand copies it fails, since the
 simulator exits 1 on a failed assertion: the bank's from 3.9 ns in all 16
 banks, the merge gate's from 261.7 ns, the first core cycle after the core
 reset (250 ns) has passed its synchronizer.
+
 ``scripts/clock_assertions.sh`` repeats this. It makes the two copies under
 ``build/clock_assertions``, runs the four-state run in each, and passes only
 if each fails with its assertion's message. It passes on this branch (2
