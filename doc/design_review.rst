@@ -381,6 +381,57 @@ keeps the released logic.
      - Severity
      - Fix
      - Covered by
+   * - RV-1
+     - The layout flow's own timing, which every repair works against and
+       which alone times paths between the levels (flat timing), read 0.23 to
+       0.33 ns more setup slack than sign-off at three of the four levels
+       (partition +0.588 against +0.259 ns, top +0.409 against +0.180,
+       partition ECO +0.431 against +0.166), and the top ECO 0.12 ns less.
+       The routed and flat timing read one nominal extraction of the layout
+       tool for both corners, where sign-off times slow with maximum and fast
+       with minimum RC.
+     - serious
+     - The difference was traced path by path to its causes. The flow now
+       times what sign-off times from placement through the flat check: the
+       same cell Liberty, sign-off's extractor scaled per corner as sign-off
+       scales it, and the SDC read after the parasitics. No constraint was
+       made kinder.
+     - ``runs/timing_trace.rst``; ``make signoff-slack`` on every level and
+       mode, within 2% of the period of sign-off's figures
+   * - RV-2
+     - The base layers held no spare cells, so any change after masks needed
+       every layer, and the top's global route ended 4 tracks short at the
+       spine's corner with the band, where a later metal change would route.
+     - serious
+     - Spare groups on a lattice over each level's band and the top's spine,
+       found by query from the floorplan, every register within 150 um of a
+       group, and routing room kept around them. A metal-only ECO on the
+       kit-updated databases sets ``REVISION`` and fixes RV-5 from spares.
+     - ``runs/spares.rst``, ``runs/metal_eco.rst``; sign-off's ``frozen``
+       check with ``base_layers`` on ``erne_head_metal_eco`` and
+       ``erne_top_metal_eco``
+   * - RV-3
+     - The ring's ``ID`` registers are constants with no revision, so
+       software cannot tell a part changed in metal from the base part.
+     - minor
+     - A read-only ``REVISION`` register at each level (partition 0x04, top
+       0x06) whose bits come from tie cells kept through synthesis and
+       layout. The base reads 0 and the metal-only ECO sets 1.
+     - the bench's ``ring`` run on revision 0 and 1, and sign-off's gate-level
+       simulation of the ECO'd netlists (``runs/revision_bench.rst``)
+   * - RV-4
+     - The two surviving top mutants (``mutant=top:bank_write_clock_edge``,
+       ``mutant=top:merge_clock_gate_open``) change clocks that no port
+       shows, and no assertion on the macro's clock phase or the gate's
+       enable had been tried.
+     - minor
+     - An RTL assertion beside each clock: a bank's port-B clock in phase
+       with port A, and the merge unit's gate closed outside frame work. Each
+       fails on its mutant made by hand. Sign-off's mutant runs read the RTL
+       without assertions, so both rows stay in ``tb/pending`` with that
+       reason.
+     - ``scripts/clock_assertions.sh``; sign-off's mutant check on the top
+       (``runs/mutants_top.rst``)
    * - RV-5
      - A read request that a node has taken with status 1 is dropped when the
        core enters reset before the node has copied the answer. The next
