@@ -314,3 +314,4 @@ include tools/equivalence.mk
 include eco/kit.mk
 include eco/eco.mk
 include flow/handoff.mk
+include flow/spares.mk

@@ -39,6 +39,10 @@ while {[llength $queue] > 0} {
       continue
     }
     set inst [$iterm getInst]
+    # Spare cells are held and keep their group's tie cells
+    if {[$inst isDoNotTouch]} {
+      continue
+    }
     set master_name [[$inst getMaster] getName]
     if {[string match sg13g2_buf_* $master_name]} {
       lappend chain_cells $inst

@@ -16,6 +16,7 @@ remove_buffers
 # A first placement gives the flops places to order the chains by
 global_placement -density $place_density -random_seed $place_seed
 scan_stitch
+source flow/spares.tcl
 save_stage 4_1_stitch
 
 global_placement -incremental -timing_driven -routability_driven -density $place_density

@@ -34,6 +34,11 @@ set setup_margin 0.0
 set max_wire_length 0
 set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
+
+# Spare sites over the band, each with a flop of both clocks: the ring's reset synchronizer ends up
+# at the band's far west corner, away from the ring node
+set spare_area_clocks {band {clk_core clk_ring}}
+
 # Scan: chains follow bands of this height, and none may end on a synchronizer's first flop
 set scan_band_height 15.0
 set scan_sync_first_stage {*.meta$*}

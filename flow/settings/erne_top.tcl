@@ -62,6 +62,11 @@ set max_wire_length 600
 # top's shortest resource. Global routing counts them in full and the detailed router closes the rest.
 set layer_adjustment {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
 
+
+# Spare sites over the band and the spine. The ring and the pass-through run in the spine, so its
+# sites carry their flops, and band sites carry them only near those registers.
+set spare_area_clocks {band {clk_core} spine {clk_core clk_ring clk_pt}}
+
 # Scan: chains follow bands of this height, and none may end on a synchronizer's first flop
 set scan_band_height 15.0
 set scan_sync_first_stage {*.meta$*}

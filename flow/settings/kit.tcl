@@ -37,6 +37,17 @@ set scan_max_chain 600
 set clock_gate_cell sg13g2_slgcp_1
 set tie_cells {sg13g2_tiehi sg13g2_tielo}
 
+# Spare cells: a gate group and a register group on each site, none of them a cell that the kit
+# update bans. Every register finds each spare kind, and a spare flop of its own clock, within the
+# reach (specification, Spare cells). A site takes a clock's spare flop where that clock's registers
+# lie within the reach and the margin at the first placement.
+set spare_gates {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_inv_2 sg13g2_inv_2 sg13g2_buf_2}
+set spare_logic {sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_xnor2_1}
+set spare_flop sg13g2_dfrbpq_1
+set spare_reach 150.0
+set spare_clock_margin 100.0
+set spare_tie_loads 7
+
 # Routing and extraction
 set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
