@@ -61,6 +61,16 @@ foreach blockage [$spare_block getBlockages] {
   }
 }
 
+# No site at the corners where the spine meets the band, which are the top's busiest gcells
+foreach x [list $spine_x0 $spine_x1] {
+  foreach y [list $band_y0 $band_y1] {
+    if {$spare_corner_keep_out > 0 && [llength $spare_areas] > 1} {
+      lappend blocked_boxes [lmap value [list [expr {$x - $spare_corner_keep_out}] [expr {$y - $spare_corner_keep_out}] \
+        [expr {$x + $spare_corner_keep_out}] [expr {$y + $spare_corner_keep_out}]] {expr {int(round($value * $spare_dbu))}}]
+    }
+  }
+}
+
 # Rows by their lower edge
 set rows_at [dict create]
 foreach row [$spare_block getRows] {
@@ -172,10 +182,10 @@ proc spare_legal_site {x y} {
   set best_cost 1e30
   set core_y0 [[[ord::get_db_block] getCoreArea] yMin]
   set row0 [expr {$core_y0 + int(round(($y * $::spare_dbu - $core_y0) / $::row_dbu - 1.0)) * $::row_dbu}]
-  for {set step 0} {$step < 40} {incr step} {
+  for {set step 0} {$step < 120} {incr step} {
     set shift [expr {($step % 2 ? 1 : -1) * (($step + 1) / 2)}]
     set row_y [expr {$row0 + $shift * $::row_dbu}]
-    for {set slide 0} {$slide < 61} {incr slide} {
+    for {set slide 0} {$slide < 121} {incr slide} {
       set dx [expr {($slide % 2 ? 1 : -1) * (($slide + 1) / 2) * 5 * $::spare_dbu}]
       set left [expr {int(round($x * $::spare_dbu)) - $width / 2 + $dx}]
       set first [lindex [spare_row_holds $row_y $left [expr {$left + $width}]] 0]
@@ -404,6 +414,17 @@ foreach site $sites {
   incr group 2
 }
 global_connect
+
+# A partial blockage around each site keeps global placement from packing the displaced cells against
+# it. On the partition the only gcells over capacity after global routing stood beside spare sites in
+# the peak engine. flow/place.tcl takes these blockages out before legalization.
+set halo [expr {int(round($spare_halo * $spare_dbu))}]
+foreach site $sites {
+  lassign $site left row_y
+  set blockage [odb::dbBlockage_create $spare_block [expr {$left - $halo}] [expr {$row_y - $halo}] \
+    [expr {$left + $widest + $halo}] [expr {$row_y + 2 * $row_dbu + $halo}]]
+  $blockage setMaxDensity [expr {100.0 * $spare_halo_density}]
+}
 
 # Gates and tie cells are held against repair once their supplies are joined. Flops stay free, since
 # the tree builder stops at a held flop.

@@ -38,6 +38,7 @@ set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # Spare sites over the band, each with a flop of both clocks: the ring's reset synchronizer ends up
 # at the band's far west corner, away from the ring node
 set spare_area_clocks {band {clk_core clk_ring}}
+set spare_corner_keep_out 0.0
 
 # Scan: chains follow bands of this height, and none may end on a synchronizer's first flop
 set scan_band_height 15.0

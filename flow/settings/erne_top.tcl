@@ -66,6 +66,9 @@ set layer_adjustment {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
 # Spare sites over the band and the spine. The ring and the pass-through run in the spine, so its
 # sites carry their flops, and band sites carry them only near those registers.
 set spare_area_clocks {band {clk_core} spine {clk_core clk_ring clk_pt}}
+# No spare site within this distance of a corner where the spine meets the band. Global routing ended
+# 1 track short at the spine's east corner with the band (141%), where a site stood (runs/spares.rst).
+set spare_corner_keep_out 60.0
 
 # Scan: chains follow bands of this height, and none may end on a synchronizer's first flop
 set scan_band_height 15.0

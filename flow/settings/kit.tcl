@@ -47,6 +47,8 @@ set spare_flop sg13g2_dfrbpq_1
 set spare_reach 150.0
 set spare_clock_margin 100.0
 set spare_tie_loads 7
+set spare_halo 15.0
+set spare_halo_density 0.5
 
 # Routing and extraction
 set antenna_diode sg13g2_antennanp
