@@ -30,7 +30,7 @@ $(HEAD)/test/spares_moved.def: $(HEAD)/4_place.def flow/spares.mk
 	! cmp -s $< $@
 $(HEAD)/test/spares_output.def: $(HEAD)/4_place.def flow/spares.mk
 	@mkdir -p $(@D)
-	awk '/^ *- spare_g000_low .*L_LO/ && !done { sub(/spare_g000_low/, "& ( spare_g000_nand2_0 Y )"); done = 1 } { print }' $< > $@
+	awk '/^ *- spare_g000_tie_low .*L_LO/ && !done { sub(/spare_g000_tie_low/, "& ( spare_g000_nand2_0 Y )"); done = 1 } { print }' $< > $@
 	! cmp -s $< $@
 
 .PHONY: check-spares-head check-spares-top check-spares-broken

@@ -336,8 +336,9 @@ proc spare_group {group masters clocks left row_y} {
   set block [ord::get_db_block]
   set orientation [[lindex [dict get $::rows_at $row_y] 0] getOrient]
   set prefix [format "spare_g%03d" $group]
-  set high_net [odb::dbNet_create $block ${prefix}_high]
-  set low_net [odb::dbNet_create $block ${prefix}_low]
+  # Tie nets need names apart from the tie cells', since Verilog readers keep one namespace for both
+  set high_net [odb::dbNet_create $block ${prefix}_tie_high]
+  set low_net [odb::dbNet_create $block ${prefix}_tie_low]
   set loads [dict create high 0 low 0]
   set x $left
   set made {}
@@ -419,7 +420,7 @@ global_connect
 # it. On the partition the only gcells over capacity after global routing stood beside spare sites in
 # the peak engine. flow/place.tcl takes these blockages out before legalization.
 set halo [expr {int(round($spare_halo * $spare_dbu))}]
-foreach site $sites {
+foreach site [expr {$spare_halo > 0 ? $sites : {}}] {
   lassign $site left row_y
   set blockage [odb::dbBlockage_create $spare_block [expr {$left - $halo}] [expr {$row_y - $halo}] \
     [expr {$left + $widest + $halo}] [expr {$row_y + 2 * $row_dbu + $halo}]]

@@ -136,6 +136,11 @@ def main():
     if not groups:
         failures.append("no spare cells")
 
+    # A net that shares an instance's name breaks Verilog readers, which keep one namespace for both
+    for net in nets:
+        if net.startswith("spare_") and net in components:
+            failures.append(f"{net}: a net with an instance's name")
+
     spare_kinds = defaultdict(list)
     spare_flops = defaultdict(list)
     tie_loads = {}
