@@ -69,6 +69,9 @@ set spare_area_clocks {band {clk_core} spine {clk_core clk_ring clk_pt}}
 # No spare site within this distance of a corner where the spine meets the band. Global routing ended
 # 1 track short at the spine's east corner with the band (141%), where a site stood (runs/spares.rst).
 set spare_corner_keep_out 60.0
+# No partial blockage around the top's sites: with them the first placement pushed the band's west end
+# into the west channel, and global routing failed there at 424% (runs/spares.rst)
+set spare_halo 0.0
 
 # Scan: chains follow bands of this height, and none may end on a synchronizer's first flop
 set scan_band_height 15.0
