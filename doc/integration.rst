@@ -402,6 +402,51 @@ against both clocks: 22 port paths at each corner, and none at the top
 exceptions, and each scan port's arcs name only its own chain's clock. The
 shipped SDC carries them.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for changes in the metal layers alone. Each
+site holds a gate group (``nand2_1``, ``nor2_1``, ``a21oi_1``, ``o21ai_1``,
+two ``inv_2`` and a ``buf_2``) and a register group (``mux2_1``, ``xor2_1``,
+``xnor2_1`` and a ``dfrbpq_1`` for each clock nearby), and each group has one
+``sg13g2_tiehi`` and one ``sg13g2_tielo``. Sites stand on a lattice over the
+partition's band and over the top's band and spine, so that every register
+finds each kind within 150 um (*Erne-PDE specification*, Spare cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sites
+     - Groups
+     - Cells
+     - Area (um2)
+   * - ``erne_head``
+     - 39
+     - 78
+     - 624
+     - 8,987
+   * - ``erne_top``
+     - 81
+     - 162
+     - 1,319
+     - 19,792
+
+The figures are those of ``make check-spares-head check-spares-top`` on the
+final DEFs of the base built in ``runs/spares.rst``.
+
+A metal change finds its cells by name: ``spare_gNNN_KIND_N``, with
+``spare_gNNN_high`` and ``spare_gNNN_low`` as the group's tie cells. To take
+a gate into use, its input pins are moved from the tie nets to the change's
+nets and its open output is joined to the load, and the nets so changed are
+routed again. A spare flop is already on its clock's tree; its data and reset
+pins move from the tie cells in the same way. Each tie cell drives at most 7
+pins, so it can take one more load within the fanout limit of 8. That is how a
+bit of the RTL's read-only revision field is changed: its read input moves to
+a tie cell of the other value in the nearest group. The gates and tie cells
+are held against repair, and an ECO that takes one into use must lift that
+hold first.
+
 Known limits
 ------------
 
@@ -437,8 +482,10 @@ The top's routing is tight at the spine's corner with the band. On the layout
 of commit c79c3f7 the first global route overflowed by 11,192 tracks, with
 4.4% of the gcells over 100%, and global routing ended 4 tracks short there
 (137% of capacity). Detailed routing closed them with no violation
-(``runs/west_end.rst``). A chip-level change to the block's routing, such as a
-metal ECO, starts from that margin.
+(``runs/west_end.rst``). The base with spare cells ends global routing 1
+track short at the spine's west corner with the band (139%), and detailed
+routing closes it (``runs/spares.rst``). A chip-level change to the block's
+routing, such as a metal ECO, starts from that margin.
 
 Every level passed the kit's whole DRC deck, main and extra rules, in whole
 sign-off runs on the released GDS files (``runs/drc_decks.rst``). The SRAMs

@@ -688,13 +688,15 @@ partition).
 Scan
 ----
 
-Every flop is a mux-D scan flop (``sg13g2_sdfrbpq_1`` or a larger twin), swapped in after the
+Every functional flop is a mux-D scan flop (``sg13g2_sdfrbpq_1`` or a larger twin), swapped in after the
 floorplan and stitched by location by the project's own database scripts.
 Scan ports are declared in the RTL, with the outputs tied low until the chains
 are stitched. A chain holds at most 600 flops of one clock domain, so no lockup
 latch is needed, and the flops of a domain are shared evenly among its chains.
 No chain ends on a synchronizer's first stage. In scan mode the reset synchronizers pass
-the pin's reset, and every clock gate is opened by ``scan_en``.
+the pin's reset, and every clock gate is opened by ``scan_en``. Spare flops
+(see Spare cells) are plain ``sg13g2_dfrbpq_1`` cells held in reset and stay
+off the chains.
 
 .. list-table::
    :header-rows: 1
@@ -806,6 +808,122 @@ After synthesis the top's own logic is 9% over its cell budget but 38% over
 its area budget (398,123 um2 against 17,000 x 17 = 289,000 um2), because
 registers take about 70% of its area.
 
+Spare cells
+-----------
+
+Both base levels carry spare cells, so that a later change can be made in the
+metal layers alone. They are placed on sites, and each site holds two groups
+one above the other, each with its own ``sg13g2_tiehi`` and ``sg13g2_tielo``.
+None of them is a cell that the kit update bans.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Tied pins
+   * - gate group
+     - ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``o21ai_1``, two ``inv_2``,
+       ``buf_2``, ``tiehi``, ``tielo``
+     - 13
+   * - register group
+     - ``mux2_1``, ``xor2_1``, ``xnor2_1``, one ``dfrbpq_1`` for each clock
+       of the site, ``tiehi``, ``tielo``
+     - 7 and 2 a flop
+
+The gates cover what a fix in this logic is made of. NAND, NOR, AOI and OAI
+gates and inverters rebuild a missed term of a compare or a state decode, a
+buffer mends a long net, a multiplexer adds a select to a settings or window
+register, and XOR and XNOR mend a count, a parity or a sign. A spare flop
+delays a signal by a cycle or adds a status bit. The partition's sites carry a
+``clk_core`` and a ``clk_ring`` flop, because the ring's reset synchronizer
+ends up at the band's far west corner, away from the ring node. At the top the
+spine's sites carry a flop of all three clocks, since the ring and the
+pass-through run in the spine, and a band site carries a ``clk_ring`` or
+``clk_pt`` flop only where such registers lie within the reach below, with
+100 um for the moves after the first placement.
+
+Every gate input and the flops' data and reset pins are tied to their group's
+tie cells, and every output is left open. A flop's reset is tied low, so it
+holds 0 until a change takes it into use, and its clock pin is on its clock's
+net, so that the tree builder clocks it. The fanout limit of 8 holds on tie
+nets too, so a tie cell ties at most 7 pins and keeps one load free for a
+revision bit (see *Erne-PDE integration notes*, Spare cells). Gates and tie
+cells are held with ``dont_touch``, which keeps repair away from them. Flops
+are not held, because the tree builder stops at a held flop. Instances are
+named ``spare_gNNN_KIND_N``, tie cells ``spare_gNNN_high`` and
+``spare_gNNN_low``, and their nets ``spare_gNNN_tie_high`` and
+``spare_gNNN_tie_low``, since a Verilog reader keeps one namespace for cells
+and nets.
+
+Reach
+~~~~~
+
+A change through one spare gate runs a wire from the source to the group and
+from the group to the register it feeds. We allow such a stage a tenth of the
+core period, 0.78 ns, at the slow corner (1.08 V, 125 C), with an input slew of
+0.2 ns. The wire values are the router platform's for signal wires, which the
+flow's estimates use: 2.07 ohm/um and 0.173 fF/um. The slowest spare output is
+the ``o21ai_1`` rising, and the source is taken as a ``nand2_1`` that drives
+the new wire besides its local load. Each drives a wire of the reach D and one
+pin of 5 fF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - D (um)
+     - Wire (fF)
+     - Source's added delay (ns)
+     - Spare ``o21ai_1`` with its wire (ns)
+     - Stage (ns)
+     - Spare's output slew (ns)
+   * - 140
+     - 24.2
+     - 0.242
+     - 0.484
+     - 0.726
+     - 0.484
+   * - 150
+     - 26.0
+     - 0.255
+     - 0.503
+     - 0.757
+     - 0.509
+   * - 160
+     - 27.7
+     - 0.268
+     - 0.522
+     - 0.789
+     - 0.534
+   * - 200
+     - 34.6
+     - 0.318
+     - 0.598
+     - 0.916
+     - 0.634
+
+The delays are the kit's slow Liberty tables with the wire's Elmore delay
+added. The reach is therefore 150 um, measured centre to centre in Manhattan
+distance, and the output slew there stays within the flow's 0.8 ns. Every
+register of a level must find each spare gate kind and a spare flop of its own
+clock within it.
+
+Sites stand on a checkerboard lattice, whose diamonds cover the plane, over
+the partition's band and over the top's band and spine, found from the macros
+that bound them. The lattice's radius is the reach less half the widest group
+and one row: 125.1 um in the partition and 118.6 um at the top, where a
+register group holds three flops. Sample points every 10 um along every other
+row show where the lattice leaves a gap, which gets a site of its own, and a
+site whose points all have another is dropped. Each site is legalized and
+fixed, and at the top kept 60 um from the corners where the spine meets the
+band. In the partition a partial blockage of 15 um at 50% around each site
+steers the first placement's cells away from it, and is removed before
+legalization with the others. The top has none, since under the peak list
+they pushed the band's west end into the west channel. ``make
+check-spares-head`` and ``make check-spares-top`` check the placed and final
+DEFs, and ``make check-spares-broken`` sees the check fail on two bad copies.
+The sizes and results are in ``runs/spares.rst``.
+
 Kit update
 ----------
 
@@ -840,19 +958,23 @@ nets are routed again.
      - Added
      - Rerouted
    * - ``erne_head``
-     - 5,044
-     - 26,197
-     - 5,548
-     - 5,044
-     - 262
-     - 11,097
+     - 5,059
+     - 26,793
+     - 5,565
+     - 5,059
+     - 268
+     - 11,130
    * - ``erne_top``
-     - 10,055
-     - 31,923
-     - 11,060
-     - 10,055
-     - 319
-     - 22,121
+     - 10,049
+     - 33,538
+     - 11,054
+     - 10,049
+     - 335
+     - 22,108
 
-The counts B are those of the signed-off layouts (``make eco-head eco-top``,
-``reports/eco_banned_before.txt``), and C those of ``runs/placed_cells.rst``.
+The counts B are those of the base levels with spare cells (``make eco-head
+eco-top``, ``reports/eco_banned_before.txt``), and C their placed standard
+cells, spares included, counted by ``scripts/placed_cells.py`` on the same
+final DEFs (``runs/spares.rst``). The spares are none of the banned cells, but
+the layouts around them changed, which moved B from 5,044 and 10,055.
+

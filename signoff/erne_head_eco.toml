@@ -159,20 +159,20 @@ reason = "scan flops are swapped in and stitched into chains on the floorplanned
 [power]
 mode = "func"
 
-# The ECO's own bounds (doc/specification.rst, Kit update), from the 5,044 banned instances and the
-# 26,197 standard cells placed in the partition
+# The ECO's own bounds (doc/specification.rst, Kit update), from the 5,059 banned instances and the
+# 26,793 standard cells placed in the partition, spare cells included
 [[goal]]
 figure = "cells_resized"
-max = 5548
+max = 5565
 
 [[goal]]
 figure = "cells_moved"
-max = 5044
+max = 5059
 
 [[goal]]
 figure = "cells_added"
-max = 262
+max = 268
 
 [[goal]]
 figure = "nets_rerouted"
-max = 11097
+max = 11130

@@ -181,20 +181,20 @@ reason = "scan flops are swapped in and stitched into chains on the floorplanned
 [power]
 mode = "func"
 
-# The ECO's own bounds (doc/specification.rst, Kit update), from the 10,055 banned instances and the
-# 31,923 standard cells placed at the top
+# The ECO's own bounds (doc/specification.rst, Kit update), from the 10,049 banned instances and the
+# 33,538 standard cells placed at the top, spare cells included
 [[goal]]
 figure = "cells_resized"
-max = 11060
+max = 11054
 
 [[goal]]
 figure = "cells_moved"
-max = 10055
+max = 10049
 
 [[goal]]
 figure = "cells_added"
-max = 319
+max = 335
 
 [[goal]]
 figure = "nets_rerouted"
-max = 22121
+max = 22108
