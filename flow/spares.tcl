@@ -417,8 +417,8 @@ foreach site $sites {
 global_connect
 
 # A partial blockage around each site keeps global placement from packing the displaced cells against
-# it. On the partition the only gcells over capacity after global routing stood beside spare sites in
-# the peak engine. flow/place.tcl takes these blockages out before legalization.
+# it. Without it the partition's global route ended over capacity in the peak engine, near spare
+# sites. flow/place.tcl takes these blockages out before legalization.
 set halo [expr {int(round($spare_halo * $spare_dbu))}]
 foreach site [expr {$spare_halo > 0 ? $sites : {}}] {
   lassign $site left row_y
