@@ -105,12 +105,12 @@ a tie cell, no banned cell, and no net named like an instance.
 
 ``make check-spares-broken`` feeds the check two bad copies of the
 partition's placed DEF. With the eight sites of the lattice's middle line
-moved to the die's corner it fails on 8,903 register and kind pairs, and with
-one spare output joined to a tie net it names that output. The first base
+moved to the die's corner it fails on 8,565 register and kind pairs, and with
+one spare output joined to a tie net it names that output. The first partition
 built here also failed sign-off's power, IR and parasitics groups, because
 each tie net had its tie cell's name and the Verilog reader refused the
 netlist. The nets are now ``spare_gNNN_tie_high`` and ``_tie_low``, and the
-check fails on the old top DEF with 162 such nets.
+check fails on the 324 such nets of the old top DEF (try 2 before the rename).
 
 Global routing
 --------------
