@@ -247,9 +247,10 @@ both new base levels, the partition first, each into its own folder
 build/so_head``, and the top's with ``build/so_top``, with the partition's run
 in place under ``build/signoff/erne_head``). The partition passed all 15 checks
 that ran, with setup +0.593 ns, hold +0.107 ns and 43.69 mW, and SIGNOFF
-PARTIAL for the groups left out. The top's run passed placement, grid,
-antenna, routing, power, macros, parasitics, slack, corners and IR; its
-remaining timing checks had not ended when this record was written.
+PARTIAL for the groups left out. The top's run passed all 15 as well, with
+setup +0.187 ns and hold +0.108 ns (SIGNOFF PARTIAL). The release's whole
+runs read +0.259 ns and +0.118 ns for the partition and +0.180 ns and
++0.111 ns for the top.
 
 What is open
 ------------
