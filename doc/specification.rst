@@ -919,7 +919,9 @@ fixed, and at the top kept 60 um from the corners where the spine meets the
 band. In the partition a partial blockage of 15 um at 50% around each site
 steers the first placement's cells away from it, and is removed before
 legalization with the others. The top has none, since under the peak list
-they pushed the band's west end into the west channel. ``make
+they pushed the band's west end into the west channel. The spares are added after the floorplan has sized the partition's band, so
+the outline stays 1,391.04 x 1,047.06 um and the placed utilization rises
+from 62.3% to 63.4%. ``make
 check-spares-head`` and ``make check-spares-top`` check the placed and final
 DEFs, and ``make check-spares-broken`` sees the check fail on two bad copies.
 The sizes and results are in ``runs/spares.rst``.
