@@ -62,6 +62,17 @@ set max_wire_length 600
 # top's shortest resource. Global routing counts them in full and the detailed router closes the rest.
 set layer_adjustment {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
 
+
+# Spare sites over the band and the spine. The ring and the pass-through run in the spine, so its
+# sites carry their flops, and band sites carry them only near those registers.
+set spare_area_clocks {band {clk_core} spine {clk_core clk_ring clk_pt}}
+# No spare site within this distance of a corner where the spine meets the band. Global routing ended
+# 1 track short at the spine's east corner with the band (141%), where a site stood (runs/spares.rst).
+set spare_corner_keep_out 60.0
+# No partial blockage around the top's sites: with them the first placement pushed the band's west end
+# into the west channel, and global routing failed there at 424% (runs/spares.rst)
+set spare_halo 0.0
+
 # Scan: chains follow bands of this height, and none may end on a synchronizer's first flop
 set scan_band_height 15.0
 set scan_sync_first_stage {*.meta$*}
