@@ -10,6 +10,24 @@ foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Revision tie cells are held, each with its own net, because a metal-only change sets the
+# revision by moving one bit's reader to a tie cell of the other value
+set revision_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match *u_revision.* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+    incr revision_cells
+  }
+}
+if {$revision_cells != 8} {
+  error "place: expected 8 revision tie cells, found $revision_cells"
+}
+
 # Synthesis buffers go, since repair rebuilds the trees from real places
 remove_buffers
 
