@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 build=${BENCH_BUILD:-build/bench}
-design=designs/erne_top.json
+design=${BENCH_DESIGN:-designs/erne_top.json}
 sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"
 
@@ -15,6 +15,7 @@ mapfile -t bench < <(read_json "d['bench']['files']")
 mapfile -t runs < <(read_json "d['bench']['plusargs']")
 top=$(read_json "[d['bench']['top']]")
 period=$(read_json "[str(d['clocks'][0]['period_ns'])]")
+mapfile -t defines < <(read_json "['-D%s=%s' % item for item in {**(d.get('defines') or {}), **(d['bench'].get('defines') or {})}.items()]")
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
@@ -31,7 +32,7 @@ models=(
 )
 
 verilator --binary --timing -j 4 -O3 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-  --timescale 1ns/1ps --top-module "$top" -Mdir "$build/obj" \
+  --timescale 1ns/1ps --top-module "$top" -Mdir "$build/obj" "${defines[@]}" \
   "${models[@]}" "${rtl[@]}" "${bench[@]}" > "$build/verilator.log" 2>&1 || {
   tail -40 "$build/verilator.log"
   echo "bench build failed"

@@ -1725,25 +1725,119 @@ module erne_top_tb;
     fail($sformatf("watchdog: the run did not finish in %0d core cycles", watchdog_cycles));
   end
 
-  // A second test after the main one, named by +also
+  // Read request cut by a core reset
+
+  // A read of STATUS meets a core reset at each phase of its transfer. The
+  // node's read data first hold ID, so a dropped request shows as ID.
+  task automatic check_read_reset();
+    int nodes [2] = '{0, 4};
+    int steps = 24;
+    real step_ns = 25.0;
+    int answered_before = 0;
+    int answered_after = 0;
+    int skipped = 0;
+    int status;
+    int tries;
+    int node;
+    bit returned;
+    logic [31:0] earlier;
+    logic [31:0] value;
+    logic [31:0] id;
+    real start_ns;
+    void'($value$plusargs("read_reset_steps=%d", steps));
+    for (int index = 0; index < $size(nodes); index++) begin
+      node = nodes[index];
+      id = node == 0 ? TOP_ID : HEAD_ID;
+      for (int step = 0; step < steps; step++) begin
+        // Setup: STATUS with core_reset clear, then ID in the read data
+        reg_write(node, REG_STATUS, 32'h1);
+        reg_read(node, REG_STATUS, earlier);
+        if (earlier[0])
+          fail($sformatf("node %0d STATUS reads 0x%08h after its bit 0 was cleared", node, earlier));
+        reg_expect(node, REG_ID, 32'hFFFF_FFFF, id, "read data hold ID");
+
+        // Read request of STATUS with the core reset starting later at each step
+        start_ns = 2.0 * ring_period * node + step_ns * step;
+        fork
+          ring_transfer(node, RING_OP_READ, REG_STATUS, 32'h0, status, value, returned);
+          begin
+            @(posedge clk_ring);
+            #(start_ns);
+            pulse_resets(1'b1, 1'b0, 1'b0);
+          end
+        join
+        if (status != int'(RING_STATUS_DONE)) begin
+          skipped++;
+          continue;
+        end
+
+        // Fetch until the answer is in
+        tries = 0;
+        do begin
+          ring_transfer(node, RING_OP_FETCH, REG_STATUS, 32'h0, status, value, returned);
+          tries++;
+        end while (status inside {int'(RING_STATUS_IN_RESET), int'(RING_STATUS_BUSY)} && tries < 20);
+        if (status != int'(RING_STATUS_DONE))
+          fail($sformatf("node %0d read of STATUS with a core reset %0.1f ns into the transfer: fetch returned status %0d after %0d tries",
+                         node, start_ns, status, tries));
+        if (value == earlier)
+          answered_before++;
+        else if (value == 32'h1)
+          answered_after++;
+        else
+          fail($sformatf("node %0d read of STATUS with a core reset %0.1f ns into the transfer returned 0x%08h%s, not 0x%08h before the reset or 0x00000001 after it",
+                         node, start_ns, value, value == id ? " (ID)" : "", earlier));
+        $display("note read_reset node %0d at %0.1f ns: 0x%08h", node, start_ns, value);
+      end
+    end
+
+    // Answers from both sides of the reset show that the steps span the handshake
+    if (answered_before == 0 || answered_after == 0)
+      fail($sformatf("reads cut by a core reset were answered %0d times before it and %0d after it, so the steps miss the handshake",
+                     answered_before, answered_after));
+    pass_check($sformatf("%0d reads of STATUS met a core reset: %0d answered before it, %0d after it, %0d refused in reset",
+                         steps * $size(nodes), answered_before, answered_after, skipped));
+  endtask
+
+  // Further tests after the main one, named by +also as a comma-separated list
+  string also_names [$];
+
   function automatic bit also_known(input string name);
-    return name inside {"revision"};
+    return name inside {"revision", "read_reset"};
+  endfunction
+
+  function automatic void split_also(input string list);
+    int first = 0;
+    for (int index = 0; index <= list.len(); index++)
+      if (index == list.len() || list[index] == ",") begin
+        also_names.push_back(list.substr(first, index - 1));
+        first = index + 1;
+      end
   endfunction
 
   task automatic run_also();
-    case (also_name)
-      "revision": begin
-        watchdog_cycles = cycle + 40000;
-        check_revision();
-      end
-      default: fail($sformatf("unknown second test %s", also_name));
-    endcase
+    foreach (also_names[index])
+      case (also_names[index])
+        "revision": begin
+          watchdog_cycles = cycle + 40000;
+          check_revision();
+        end
+        "read_reset": begin
+          watchdog_cycles = cycle + 200000;
+          check_read_reset();
+        end
+        default: fail($sformatf("unknown second test %s", also_names[index]));
+      endcase
   endtask
 
   initial begin
     #1;
-    if ($value$plusargs("also=%s", also_name) && !also_known(also_name))
-      fail($sformatf("unknown second test %s", also_name));
+    if ($value$plusargs("also=%s", also_name)) begin
+      split_also(also_name);
+      foreach (also_names[index])
+        if (!also_known(also_names[index]))
+          fail($sformatf("unknown second test %s", also_names[index]));
+    end
     load_case();
     case (test_name)
       "workload": run_workload();
