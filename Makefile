@@ -260,6 +260,17 @@ scan-shift-broken: $(HEAD)/6_final.v
 	SIM_CPUS=$(CPUS) python3 scripts/scan_shift.py erne_head --break scd --chain 3
 	SIM_CPUS=$(CPUS) python3 scripts/scan_shift.py erne_head --break sce --chain 3
 
+# The read_reset bench test on the base part, whose ring node drops a read request cut by a core reset.
+# The test must fail there, and on ID read back in place of STATUS.
+READ_RESET_BASE := $(BUILD)/bench/read_reset_base
+.PHONY: bench-read-reset-base
+bench-read-reset-base:
+	@mkdir -p $(READ_RESET_BASE)
+	BENCH_BUILD=$(READ_RESET_BASE) scripts/run_bench.sh '+test=pass_through +seed=3 +also=read_reset' \
+	  > $(READ_RESET_BASE).log 2>&1 || true
+	cat $(READ_RESET_BASE).log
+	grep -q 'BENCH FAIL .*(ID)' $(READ_RESET_BASE).log
+
 # Whole sign-off of every level from this checkout, the frozen design and the kit-update ECO, each into
 # its own folder, then the project's own checks on the same layouts. The partition's two runs go side
 # by side, then the top's two, which read them. Every step runs, and any failure fails the target.
