@@ -399,9 +399,12 @@ keeps the released logic.
        request is still dropped. The change is one gate: the request's clear
        takes the not-ready term only while the holding register carries a
        write (*Erne-PDE interface*, Configuration ring).
-     - a bench run that reads ``STATUS`` and ``ID`` of a node across a core
-       reset at each phase of the transfer, failing on revision 0 and passing
-       on revision 1 (not yet in ``tb/erne_top_tb.sv``); each level's
+     - the bench test ``read_reset`` (``+also=read_reset`` after the
+       pass-through run of each revision-1 design), which reads ``STATUS``
+       of nodes 0 and 4 across a core reset at each phase of the transfer
+       with ``ID`` in the read data beforehand; it fails on revision 0 and
+       passes on revision 1, and ``make bench-read-reset-base`` expects the
+       failure (``runs/revision_bench.rst``); each level's
        synthesized revision-0 netlist, with bit 0 of ``REVISION`` moved to a
        tie-high cell and one ``sg13g2_nor2b_1`` added, proved equivalent to
        the revision-1 RTL, and unchanged proved different

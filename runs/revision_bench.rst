@@ -79,3 +79,72 @@ unknown address also reads 0 and ignores writes. Only a revision other than
 Sign-off was not run on the revision-1 design (``designs/erne_top_rev1.json``
 of the REVISION RTL). Its twelve runs, with the define given to the RTL and
 the bench, are those that passed above.
+
+Read request cut by a core reset
+--------------------------------
+
+The interface's configuration ring section says that a read request whose
+handshake has not finished when the core enters reset is answered before the
+reset or after it, and that the base part drops it instead (RV-5 of the
+design review). The bench test ``read_reset`` checks that behaviour. It runs
+as a second test after a main one, by ``+also=read_reset``, and ``+also`` now
+takes a comma-separated list of names.
+
+For each of node 0 (the top) and node 4 (partition 3) the test takes 24
+steps. Each step clears ``STATUS`` bit 0, reads ``STATUS`` and keeps its
+value, and reads ``ID``, so that the node's read data hold ``ID``. It then
+sends a read request for ``STATUS`` and holds ``rst_core_n`` low for 250 ns,
+starting ``100 * node + 25 * step`` ns after the ring clock edge that sends
+the request's first byte. A step whose read request comes back with a status
+other than 1 is skipped. Otherwise the test fetches until the status is
+neither 2 nor 3, at most 20 times, and expects status 1 with either the kept
+``STATUS`` value or ``0x00000001``, the value after the reset. Any other value
+fails the run, and ``ID`` is named in the message. The run also fails when no
+step was answered before the reset or none after it, since the steps would
+then miss the handshake.
+
+Both revision-1 designs now run ``+test=pass_through +seed=3
++also=read_reset``. The base designs keep their twelve runs as they were,
+because revision 0 has the fault. ``make bench-read-reset-base`` builds the
+base bench, runs the same plusargs and passes only when the run fails with
+``ID`` in the message. The CI test lane runs it as ``read_reset_base``.
+``scripts/run_bench.sh`` now reads the design description named by
+``BENCH_DESIGN`` (default ``designs/erne_top.json``) and passes its defines
+to the bench build.
+
+The runs below used the bench of this section's first commit. Verilator
+builds came from ``scripts/run_bench.sh`` (``-O3``), and simulator runs from
+a file list of the same sources with ``-DFUNCTIONAL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ERNE_REVISION``
+     - Tool
+     - Result of ``+test=pass_through +seed=3 +also=read_reset``
+   * - not defined
+     - Verilator and the simulator
+     - BENCH FAIL: ``node 0 read of STATUS with a core reset 150.0 ns into
+       the transfer returned 0x45524e54 (ID)``, at core cycle 8,347 in both
+   * - not defined, nodes 4 and 2 in a scratch copy of the bench
+     - the simulator
+     - BENCH FAIL: ``node 4 read of STATUS with a core reset 550.0 ns into
+       the transfer returned 0x45524e48 (ID)``
+   * - 1
+     - Verilator (2.98 s) and the simulator
+     - BENCH PASS: ``48 reads of STATUS met a core reset: 28 answered before
+       it, 8 after it, 12 refused in reset``, 42,787 and 42,788 core cycles
+
+At revision 1 both tools gave the same value at every step. The node
+answered after the reset for starts 150 to 225 ns after the request reached
+it (two ring cycles a node), and before the reset from 250 ns on. Starts
+before 150 ns found the core in reset when the request arrived and were
+refused with status 2. On the base part the first step inside that window
+already returned ``ID``.
+
+The test adds about 2.6 s of Verilator time to the pass-through run, since
+only 8 of its 48 steps land in the handshake and the rest check the two
+sides of it. The twelve runs' 40 s budget is therefore tighter on the
+revision-1 designs. The 25 ns step samples the handshake at four starts a
+node, and the phase of the core clock at each start is whatever the run
+gives, not swept on its own.
