@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Build the top-level testbench and run each of its runs
+# Build the top-level testbench and run each of its runs, from designs/erne_top.json or BENCH_DESIGN
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
