@@ -112,7 +112,7 @@ base bench, runs the same plusargs and passes only when the run fails with
 ``BENCH_DESIGN`` (default ``designs/erne_top.json``) and passes its defines
 to the bench build.
 
-The runs below used the bench of this section's first commit. Verilator
+The runs below used the bench of commit aead080. Verilator
 builds came from ``scripts/run_bench.sh`` (``-O3``), and simulator runs from
 a file list of the same sources with ``-DFUNCTIONAL``.
 
@@ -135,6 +135,17 @@ a file list of the same sources with ``-DFUNCTIONAL``.
      - BENCH PASS: ``48 reads of STATUS met a core reset: 28 answered before
        it, 8 after it, 12 refused in reset``, 42,787 and 42,788 core cycles
 
+   * - 1, ``+read_reset_steps=4`` (starts 0 to 75 ns only)
+     - the simulator
+     - BENCH FAIL: ``reads cut by a core reset were answered 0 times before
+       it and 0 after it, so the steps miss the handshake``
+   * - 1, ``+also=revision,read_reset``
+     - the simulator
+     - BENCH PASS, with both tests' checks
+   * - 1, ``+also=read_reset,bogus``
+     - the simulator
+     - BENCH FAIL: ``unknown second test bogus``
+
 At revision 1 both tools gave the same value at every step. The node
 answered after the reset for starts 150 to 225 ns after the request reached
 it (two ring cycles a node), and before the reset from 250 ns on. Starts
@@ -142,9 +153,25 @@ before 150 ns found the core in reset when the request arrived and were
 refused with status 2. On the base part the first step inside that window
 already returned ``ID``.
 
+Sign-off's design and bench groups passed on the top's revision-1 design,
+from a scratch copy of ``signoff/erne_top.toml`` whose design is
+``designs/erne_top_rev1.json``, with ``+also=read_reset`` in its pass-through
+run (``48 reads of STATUS met a core reset: 28 answered before it, 8 after
+it, 12 refused in reset``). Sign-off noted that the runs took 52 s in all, on
+two cores. The same groups on the base design took 57 s, with a bench build
+running beside them, so neither figure can be held against the 40 s budget.
+Sign-off was not run on ``designs/erne_head_rev1.json``, whose run list
+gained the same plusargs.
+
 The test adds about 2.6 s of Verilator time to the pass-through run, since
 only 8 of its 48 steps land in the handshake and the rest check the two
 sides of it. The twelve runs' 40 s budget is therefore tighter on the
 revision-1 designs. The 25 ns step samples the handshake at four starts a
 node, and the phase of the core clock at each start is whatever the run
 gives, not swept on its own.
+
+Two of the test's checks were not seen to fail: the bound of 20 fetches
+while the status is 2 or 3, and the setup's check that ``STATUS`` bit 0
+reads 0 after it was cleared. The steps that the test counts as refused in reset are all those whose
+request came back with a status other than 1, and their status was not
+printed.
