@@ -112,9 +112,9 @@ base bench, runs the same plusargs and passes only when the run fails with
 ``BENCH_DESIGN`` (default ``designs/erne_top.json``) and passes its defines
 to the bench build.
 
-The runs below used the bench of commit aead080. Verilator
-builds came from ``scripts/run_bench.sh`` (``-O3``), and simulator runs from
-a file list of the same sources with ``-DFUNCTIONAL``.
+The runs below used the bench of commit aead080. Verilator builds came from
+``scripts/run_bench.sh`` (``-O3``), and simulator runs from a file list of
+the same sources with ``-DFUNCTIONAL``.
 
 .. list-table::
    :header-rows: 1
@@ -170,8 +170,8 @@ revision-1 designs. The 25 ns step samples the handshake at four starts a
 node, and the phase of the core clock at each start is whatever the run
 gives, not swept on its own.
 
-Two of the test's checks were not seen to fail: the bound of 20 fetches
-while the status is 2 or 3, and the setup's check that ``STATUS`` bit 0
-reads 0 after it was cleared. The steps that the test counts as refused in reset are all those whose
-request came back with a status other than 1, and their status was not
-printed.
+Two of the test's checks were not seen to fail: the bound of 20 fetches while
+the status is 2 or 3, and the setup's check that ``STATUS`` bit 0 reads 0
+after it was cleared. The steps that the test counts as refused in reset are
+all those whose request came back with a status other than 1, and their
+status was not printed.
