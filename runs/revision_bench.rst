@@ -153,6 +153,11 @@ before 150 ns found the core in reset when the request arrived and were
 refused with status 2. On the base part the first step inside that window
 already returned ``ID``.
 
+``make bench-read-reset-base`` passed on the base design of commit 662f46e,
+its run failing with ``returned 0x45524e54 (ID)`` at core cycle 8,347. With
+``BENCH_DESIGN=designs/erne_top_rev1.json`` the same target failed, since the
+run passed there.
+
 Sign-off's design and bench groups passed on the top's revision-1 design,
 from a scratch copy of ``signoff/erne_top.toml`` whose design is
 ``designs/erne_top_rev1.json``, with ``+also=read_reset`` in its pass-through
