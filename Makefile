@@ -86,7 +86,8 @@ runs/placed_cells.rst: scripts/placed_cells.py $(HEAD)/6_final.def $(TOP)/6_fina
 placed-cells: runs/placed_cells.rst
 
 # Layout stages, one rule set a level
-layout_env = DESIGN=$(1) RESULTS=$(BUILD)/$(1) SDC_FILE=constraints/$(1).sdc BLOCK_VIEWS=$(HEAD)/abstract
+layout_env = DESIGN=$(1) RESULTS=$(BUILD)/$(1) SDC_FILE=constraints/$(1).sdc BLOCK_VIEWS=$(HEAD)/abstract \
+  EXTRACT_RUN="$(EXTRACT_RUN)"
 
 define layout_level
 $(BUILD)/$(1)/stamps/floorplan: FORCE $(BUILD)/$(1)/synth/$(1).v $(2)
@@ -140,7 +141,7 @@ endef
 
 HEAD_VIEWS := $(HEAD)/abstract/erne_head.lef $(HEAD)/abstract/erne_head_slow.lib \
   $(HEAD)/abstract/erne_head_typical.lib $(HEAD)/abstract/erne_head_fast.lib
-FLOW_STAGE := flow/stage.tcl
+FLOW_STAGE := flow/stage.tcl flow/extract.tcl scripts/spef_corner.py
 GDS_LEFS := $(TECH_LEF) $(CELL_LEF) $(foreach m,$(HEAD_SRAMS) $(TOP_SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(m).lef)
 GDS_LAYOUTS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(foreach m,$(HEAD_SRAMS) $(TOP_SRAMS),$(KIT_REF)/sg13g2_sram/gds/$(m).gds)

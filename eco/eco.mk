@@ -12,7 +12,7 @@ HEAD_ECO_VIEWS := $(HEAD_ECO)/abstract/erne_head.lef $(HEAD_ECO)/abstract/erne_h
   $(HEAD_ECO)/abstract/erne_head_typical.lib $(HEAD_ECO)/abstract/erne_head_fast.lib
 
 eco_env = DESIGN=$(1) RESULTS=$(BUILD)/$(1)_eco SDC_FILE=constraints/$(1).sdc BLOCK_VIEWS=$(HEAD_ECO)/abstract \
-  KIT_VIEWS=$(KIT_ECO) LAYOUT_HOOKS=tools/layout_hooks.tcl
+  KIT_VIEWS=$(KIT_ECO) LAYOUT_HOOKS=tools/layout_hooks.tcl EXTRACT_RUN="$(EXTRACT_RUN)"
 
 # The installed views of the banned cells alone, for reading the signed-off layouts beside the
 # derived kit

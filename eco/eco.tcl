@@ -83,7 +83,7 @@ puts "eco: $swapped instances replaced"
 # every clock while a banned inverter stood in the way (a func-mode miss of 7.6 ns from scan_in to a
 # flop clocked by another clock).
 read_built_timing
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+read_extracted eco_swapped
 report_stage eco_swapped
 
 # Partitions' clock pins. The derived wire values bring each partition's clk_core pin about 0.045 ns
@@ -224,7 +224,7 @@ route_changed $results/reports/eco_route_drc.rpt
 take_snapshot
 
 # Hold again on extracted wires, with the new cells routed in place
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+read_extracted eco_route
 report_stage eco_route
 global_route -start_incremental
 if {$route_repair_design} {
@@ -242,7 +242,7 @@ global_route -end_incremental
 if {$route_repair_design} {
   route_changed $results/reports/eco_hold_route_drc.rpt
   take_snapshot
-  extract_parasitics -ext_model_file $rcx_rules -for_timing
+  read_extracted eco_hold_route
   global_route -start_incremental
   repair_design_test_pins
   legalize_changed

@@ -10,7 +10,7 @@ set_routing_layers -signal $min_layer-$max_layer
 foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+read_extracted eco_shift_before
 report_stage eco_shift_before
 
 # The reset pins' shift-mode paths to the ring's output ports keep only a few tenths of a

@@ -12,7 +12,7 @@ file mkdir $views
 
 read_db $results/6_final.odb
 read_built_timing
-read_spef $results/6_final_func.spef
+read_corner_parasitics 6_final
 write_timing_model -corner $corner -library_name ${design}_$corner $views/${design}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef

@@ -10,6 +10,6 @@ if {[llength $corners] != 1} {
 set corner [lindex $corners 0]
 read_db $results/6_final.odb
 read_built_timing
-read_spef $results/6_final_func.spef
+read_corner_parasitics 6_final
 set sinks [report_clock_arrivals $results/reports/6_final_clocks_$corner.rpt $corner]
 puts "clock report: $sinks clock pins at the $corner corner"

@@ -1,4 +1,5 @@
-# Nominal parasitics of a routed level from its DEF, extracted as sign-off extracts them
+# Nominal parasitics of a routed level from its DEF, extracted as sign-off extracts them, by default
+# from the final DEF
 
 set design $::env(DESIGN)
 source flow/settings/kit.tcl
@@ -12,7 +13,11 @@ foreach sram $srams {
 foreach block $blocks {
   read_lef $::env(BLOCK_VIEWS)/$block.lef
 }
-read_def $::env(RESULTS)/6_final.def
+set def $::env(RESULTS)/6_final.def
+if {[info exists ::env(DEF)]} {
+  set def $::env(DEF)
+}
+read_def $def
 
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $::env(SPEF_OUT)

@@ -5,8 +5,8 @@ source flow/stage.tcl
 read_db $results/5_route.odb
 read_built_timing
 
-# The database and DEF are written ahead of extraction, which drops the router's patches. A session
-# in shift mode only reports.
+# The func session writes the database, the netlist and every corner's parasitics, which the shift
+# session, the partition's views, the clock reports and flat timing read. A shift session only reports.
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
@@ -14,11 +14,9 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 if {$mode eq "func"} {
   save_stage 6_final
   write_verilog $results/6_final.v
+  extract_corners 6_final {slow typical fast}
 }
-
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $results/6_final_$mode.spef
-read_spef $results/6_final_$mode.spef
+read_corner_parasitics 6_final
 if {$mode eq "func"} {
   report_stage 6_final
 } else {

@@ -24,10 +24,10 @@ link_design erne_top
 
 set ::clock_tree_built 1
 read_sdc constraints/erne_top.sdc
-read_spef $top_results/6_final_$mode.spef
+read_spef $top_results/parasitics/6_final_$corner.spef
 set copies 0
 foreach head [get_cells -filter "ref_name == erne_head" *] {
-  read_spef -path [get_full_name $head] $head_results/6_final_$mode.spef
+  read_spef -path [get_full_name $head] $head_results/parasitics/6_final_$corner.spef
   incr copies
 }
 if {$copies != 4} {

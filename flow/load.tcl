@@ -60,10 +60,37 @@ proc kit_cut_resistance {} {
   return $found
 }
 
+# Each corner's wire values are the platform's scaled as sign-off scales that corner's extraction
 proc read_wire_rc {} {
-  source $::rc_script
-  dict for {layer ohms} [kit_cut_resistance] {
-    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+  set file [open $::rc_script]
+  set lines [split [read $file] "\n"]
+  close $file
+  foreach corner $::corners {
+    lassign $::wire_scale($corner) cap_scale res_scale
+    foreach line $lines {
+      set words [regexp -all -inline {\S+} $line]
+      if {[llength $words] == 0 || [string index [lindex $words 0] 0] eq "#"} {
+        continue
+      }
+      set command [lindex $words 0]
+      set options [lrange $words 1 end]
+      if {$command ni {set_layer_rc set_wire_rc}} {
+        error "load: $::rc_script: $command is not a wire value"
+      }
+      if {"-via" in $options} {
+        continue
+      }
+      foreach {option scale} [list -capacitance $cap_scale -resistance $res_scale] {
+        set at [lsearch -exact $options $option]
+        if {$at >= 0} {
+          lset options $at+1 [expr {[lindex $options $at+1] * $scale}]
+        }
+      }
+      $command {*}$options -corner $corner
+    }
+    dict for {layer ohms} [kit_cut_resistance] {
+      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0 * $res_scale}] -corner $corner
+    }
   }
 }
 

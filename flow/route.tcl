@@ -47,7 +47,7 @@ detailed_route -output_drc $results/reports/5_2_route_drc.rpt \
 # Setup is repaired there as well, since the normalizer's write into the peak list, over a long
 # wire of single-strength buffers, read 0.1 ns worse routed than at global route, with the level's
 # own margin for what sign-off reads below the flow.
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+read_extracted 5_2_route
 report_stage 5_2_route
 global_route -start_incremental
 if {$route_repair_design} {

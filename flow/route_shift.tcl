@@ -12,7 +12,7 @@ set_routing_layers -signal $min_layer-$max_layer
 foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+read_extracted 5_3_shift_before
 report_stage 5_3_shift_before
 
 remove_fillers

@@ -32,6 +32,35 @@ proc read_built_timing {} {
   }
 }
 
+# Parasitics as sign-off reads them. The DEF is extracted by OpenROAD with the kit's rules, as sign-off
+# extracts it, each corner's copy is scaled as sign-off scales it, and every loaded corner reads its
+# own copy. The layout tool's own extraction read the partition 5.3% above sign-off's nominal wire
+# capacitance and timed both corners on it (runs/timing_trace.rst).
+proc extract_corners {name corners} {
+  set folder $::results/parasitics
+  file mkdir $folder
+  write_def $folder/$name.def
+  exec env DEF=$folder/$name.def SPEF_OUT=$folder/${name}_nominal.spef {*}$::env(EXTRACT_RUN) flow/extract.tcl \
+    >& $folder/${name}_extract.log
+  foreach corner $corners {
+    lassign $::wire_scale($corner) cap_scale res_scale
+    exec python3 scripts/spef_corner.py $folder/${name}_nominal.spef $folder/${name}_$corner.spef \
+      --corner $corner --cap $cap_scale --res $res_scale
+  }
+  file delete $folder/$name.def
+}
+
+proc read_corner_parasitics {name} {
+  foreach corner $::corners {
+    read_spef -corner $corner $::results/parasitics/${name}_$corner.spef
+  }
+}
+
+proc read_extracted {name} {
+  extract_corners $name $::corners
+  read_corner_parasitics $name
+}
+
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {

@@ -42,6 +42,15 @@ set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
+# Wire capacitance and resistance of each corner against the nominal rules, as sign-off scales them.
+# Its parasitics of the installed kit carry C_UNIT 1.12 PF at slow and 0.88 PF at fast
+# (build/signoff/erne_top/parasitics of release 1.0.1).
+array set wire_scale {
+  slow {1.12 1.0}
+  typical {1.0 1.0}
+  fast {0.88 1.0}
+}
+
 # The kit update: views derived from these by scripts/derive_kit.py, read in their place
 if {[info exists ::env(KIT_VIEWS)]} {
   set tech_lef $::env(KIT_VIEWS)/sg13g2_tech.lef
@@ -51,4 +60,11 @@ if {[info exists ::env(KIT_VIEWS)]} {
   set cell_lib(typical) $::env(KIT_VIEWS)/sg13g2_stdcell_typ_1p20V_25C.lib
   set rc_script $::env(KIT_VIEWS)/setRC.tcl
   set rcx_rules $::env(KIT_VIEWS)/rcx_patterns.rules
+  # Sign-off reads the derived rules, which carry the update's 12% more capacitance, unscaled at
+  # every corner (build/signoff/erne_top_eco/parasitics of release 1.0.1, C_UNIT 1 PF)
+  array set wire_scale {
+    slow {1.0 1.0}
+    typical {1.0 1.0}
+    fast {1.0 1.0}
+  }
 }
