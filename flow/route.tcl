@@ -25,6 +25,20 @@ protect_block_inputs
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+
+# Legalizing the round's hold cells moves cells of setup paths too. On sign-off's corner wire values
+# the top's setup went from +0.380 ns after repair to -0.200 ns after legalization and the route, so
+# a layout that misses setup here gets a second round.
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
+  report_stage 5_1_grt_second
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  protect_block_inputs
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
 report_stage 5_1_grt
 save_stage 5_1_grt
 

@@ -50,9 +50,17 @@ proc extract_corners {name corners} {
   file delete $folder/$name.def
 }
 
+# Port budgets count from the clocks' mean arrival as the SDC finds it when read. Sign-off reads the
+# SDC on the loaded wires and the parasitics again after it, and so does the flow: read before the
+# wires, the partition's shift-mode budgets came out 0.08 ns tighter than sign-off's.
 proc read_corner_parasitics {name} {
-  foreach corner $::corners {
-    read_spef -corner $corner $::results/parasitics/${name}_$corner.spef
+  foreach pass {wires budgets} {
+    foreach corner $::corners {
+      read_spef -corner $corner $::results/parasitics/${name}_$corner.spef
+    }
+    if {$pass eq "wires"} {
+      read_built_timing
+    }
   }
 }
 
