@@ -4,6 +4,8 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .SUFFIXES:
+comma := ,
+space := $(subst ,, )
 
 include tools/tools.mk
 
@@ -198,6 +200,61 @@ runs/west_end_routed.txt: scripts/route_usage.py $(TOP)/6_final.def
 runs/west_end_layout.png: $(TOP)/6_final.def flow/picture.tcl
 	$(call run_logged,DESIGN=erne_top BLOCK_VIEWS=$(HEAD)/abstract DEF=$< AREA="0 986.4 1713.6 1296" RESOLUTION=1.0 PICTURE=$@ $(PICTURE_RUN) flow/picture.tcl,$(TOP)/logs/west_end_picture.log)
 west-end-usage: runs/west_end_global.txt runs/west_end_routed.txt runs/west_end_layout.png
+
+# The routed stage's worst setup and hold of each mode against its sign-off run's, within 2% of the
+# period. SIGNOFF_SLACK_RUN is the folder that holds each level's run, named after the level. The
+# broken run shifts one sign-off figure of the partition by 0.2 ns and passes only if the check fails
+# on it.
+SIGNOFF_SLACK_SHARE := 0.02
+SIGNOFF_SLACK_RUN ?= $(BUILD)/signoff
+SIGNOFF_SLACK_LEVELS := $(addprefix signoff-slack-,erne_head erne_top erne_head_eco erne_top_eco)
+.PHONY: signoff-slack signoff-slack-broken $(SIGNOFF_SLACK_LEVELS)
+$(SIGNOFF_SLACK_LEVELS): signoff-slack-%: scripts/check_signoff_slack.py
+	python3 scripts/check_signoff_slack.py --report $(SIGNOFF_SLACK_RUN)/$*/report.json --share $(SIGNOFF_SLACK_SHARE) \
+	  --mode func $(BUILD)/$*/reports/6_final_slack.rpt --mode shift $(BUILD)/$*/reports/6_final_shift_slack.rpt
+signoff-slack:
+	status=0; for level in $(SIGNOFF_SLACK_LEVELS); do $(MAKE) --no-print-directory $$level || status=1; done; exit $$status
+signoff-slack-broken: scripts/check_signoff_slack.py
+	@mkdir -p $(BUILD)/test
+	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); r["figures"]["setup_slack_func_slow_1p08V_125C_ns"] -= 0.2; \
+	  json.dump(r, open(sys.argv[2], "w"))' $(SIGNOFF_SLACK_RUN)/erne_head/report.json $(BUILD)/test/shifted_report.json
+	! python3 scripts/check_signoff_slack.py --report $(BUILD)/test/shifted_report.json --share $(SIGNOFF_SLACK_SHARE) \
+	  --mode func $(HEAD)/reports/6_final_slack.rpt > $(BUILD)/test/shifted_report.txt
+	cat $(BUILD)/test/shifted_report.txt
+	grep -q '^FAIL func setup' $(BUILD)/test/shifted_report.txt
+
+# Sign-off's worst setup and hold paths of a level, and the flow's own worst, timed again five ways:
+# with the flow's constraints read before the wires, on the layout tool's nominal extraction (flow),
+# on sign-off's nominal extraction (nominal) and on sign-off's corner files (corners); with them read
+# on the loaded corner files (loaded, the flow's way now); and the SDC alone so (signoff).
+# TRACE_FROM is the build folder that holds the layouts and their sign-off runs.
+TRACE := $(BUILD)/trace
+TRACE_FROM ?= $(BUILD)
+TRACE_VARIANTS := flow nominal corners loaded signoff
+trace_spef = $(if $(filter flow,$(2)),TRACE_SPEF=$(TRACE_FROM)/$(1)/6_final_$$mode.spef,$(if $(filter nominal,$(2)),\
+  TRACE_SPEF=$(TRACE_FROM)/signoff/$(1)/parasitics/typ_1p20V_25C.spef,\
+  TRACE_SPEF_slow=$(TRACE_FROM)/signoff/$(1)/parasitics/slow_1p08V_125C.spef \
+  TRACE_SPEF_fast=$(TRACE_FROM)/signoff/$(1)/parasitics/fast_1p32V_m40C.spef))
+trace_env = DESIGN=$(patsubst %_eco,%,$(1)) RESULTS=$(TRACE_FROM)/$(1) SDC_FILE=constraints/$(patsubst %_eco,%,$(1)).sdc \
+  BLOCK_VIEWS=$(TRACE_FROM)/erne_head$(findstring _eco,$(1))/abstract $(if $(findstring _eco,$(1)),KIT_VIEWS=$(TRACE_FROM)/kit_eco) \
+  TRACE_CONSTRAINTS=$(if $(filter signoff loaded,$(2)),$(2),flow) $(call trace_spef,$(1),$(2))
+TRACE_LEVELS := $(addprefix timing-trace-,erne_head erne_top erne_head_eco erne_top_eco)
+.PHONY: $(TRACE_LEVELS)
+$(TRACE_LEVELS): timing-trace-%: scripts/path_trace.py flow/trace_paths.tcl
+	@mkdir -p $(TRACE)/$*
+	for mode in func shift; do \
+	  own=$(TRACE_FROM)/$*/reports/6_final$$([ $$mode = func ] || echo _shift); \
+	  timing=$(TRACE_FROM)/signoff/$*/timing/$$mode; \
+	  { python3 scripts/path_trace.py pick $$timing/slow_1p08V_125C/setup.rpt --type max; \
+	    python3 scripts/path_trace.py pick $${own}_max_slow.rpt --type max; \
+	    python3 scripts/path_trace.py pick $$timing/fast_1p32V_m40C/hold.rpt --type min; \
+	    python3 scripts/path_trace.py pick $${own}_min_fast.rpt --type min; } > $(TRACE)/$*/$$mode.paths; \
+	  $(foreach variant,$(TRACE_VARIANTS),$(call trace_env,$*,$(variant)) SIGNOFF_MODE=$$mode \
+	    TRACE_PATHS=$(TRACE)/$*/$$mode.paths TRACE_OUT=$(TRACE)/$*/$${mode}_$(variant).rpt \
+	    $(LAYOUT_RUN) flow/trace_paths.tcl > $(TRACE)/$*/$${mode}_$(variant).log 2>&1;) \
+	  python3 scripts/path_trace.py compare --stages --names $(subst $(space),$(comma),$(TRACE_VARIANTS)) \
+	    $(foreach variant,$(TRACE_VARIANTS),$(TRACE)/$*/$${mode}_$(variant).rpt) > $(TRACE)/$*/$$mode.txt; \
+	done
 
 .PHONY: flat-timing clock-reports
 flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT)/reports/flat_$(run)_slack.rpt)
