@@ -202,22 +202,22 @@ runs/west_end_layout.png: $(TOP)/6_final.def flow/picture.tcl
 west-end-usage: runs/west_end_global.txt runs/west_end_routed.txt runs/west_end_layout.png
 
 # The routed stage's worst setup and hold of each mode against its sign-off run's, within 2% of the
-# period. SIGNOFF_SLACK_RUN is the folder that holds each level's run, named after the level. The
+# period. SIGNOFF_SLACK_PREFIX and the level name make the folder of the level's sign-off run. The
 # broken run shifts one sign-off figure of the partition by 0.2 ns and passes only if the check fails
 # on it.
 SIGNOFF_SLACK_SHARE := 0.02
-SIGNOFF_SLACK_RUN ?= $(BUILD)/signoff
+SIGNOFF_SLACK_PREFIX ?= $(BUILD)/signoff/
 SIGNOFF_SLACK_LEVELS := $(addprefix signoff-slack-,erne_head erne_top erne_head_eco erne_top_eco)
 .PHONY: signoff-slack signoff-slack-broken $(SIGNOFF_SLACK_LEVELS)
 $(SIGNOFF_SLACK_LEVELS): signoff-slack-%: scripts/check_signoff_slack.py
-	python3 scripts/check_signoff_slack.py --report $(SIGNOFF_SLACK_RUN)/$*/report.json --share $(SIGNOFF_SLACK_SHARE) \
+	python3 scripts/check_signoff_slack.py --report $(SIGNOFF_SLACK_PREFIX)$*/report.json --share $(SIGNOFF_SLACK_SHARE) \
 	  --mode func $(BUILD)/$*/reports/6_final_slack.rpt --mode shift $(BUILD)/$*/reports/6_final_shift_slack.rpt
 signoff-slack:
 	status=0; for level in $(SIGNOFF_SLACK_LEVELS); do $(MAKE) --no-print-directory $$level || status=1; done; exit $$status
 signoff-slack-broken: scripts/check_signoff_slack.py
 	@mkdir -p $(BUILD)/test
 	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); r["figures"]["setup_slack_func_slow_1p08V_125C_ns"] -= 0.2; \
-	  json.dump(r, open(sys.argv[2], "w"))' $(SIGNOFF_SLACK_RUN)/erne_head/report.json $(BUILD)/test/shifted_report.json
+	  json.dump(r, open(sys.argv[2], "w"))' $(SIGNOFF_SLACK_PREFIX)erne_head/report.json $(BUILD)/test/shifted_report.json
 	! python3 scripts/check_signoff_slack.py --report $(BUILD)/test/shifted_report.json --share $(SIGNOFF_SLACK_SHARE) \
 	  --mode func $(HEAD)/reports/6_final_slack.rpt > $(BUILD)/test/shifted_report.txt
 	cat $(BUILD)/test/shifted_report.txt
