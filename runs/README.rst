@@ -396,3 +396,58 @@ routed runs the routed one.
      - 0
      - 608,399 (sign-off)
      - signoff_top.rst, drc_decks.rst
+   * - timing trace of release 1.0.1, five ways
+     - all four
+     - aaa7951
+     - routed, timed again on sign-off's files
+     - top func +0.176 on sign-off's files (flow +0.409)
+     - 
+     - +0.111 (SDC alone)
+     - 
+     - 
+     - 
+     - timing_trace.rst
+   * - rebuilt on sign-off's parasitics, sign-off timing only
+     - erne_head
+     - 7d33250
+     - sign-off, timing group
+     - 0 (+0.569 flow, +0.570 sign-off)
+     - 0
+     - +0.116 (+0.130 sign-off)
+     - 
+     - 0 (router)
+     - 1,144,195 (design area, SRAMs in)
+     - timing_trace.rst
+   * - rebuilt on sign-off's parasitics, sign-off timing only
+     - erne_top
+     - 7d33250
+     - sign-off, timing group; electrical failed (slew)
+     - 0 (+0.374 flow, +0.374 sign-off)
+     - 0
+     - +0.121 (+0.121 sign-off)
+     - 
+     - 0 (router)
+     - 6,596,701 (design area, macros in)
+     - timing_trace.rst
+   * - rebuilt on sign-off's parasitics, sign-off timing only
+     - erne_head_eco
+     - 7d33250
+     - sign-off, timing group
+     - 0 (+0.500 flow, +0.567 sign-off, shift)
+     - 0
+     - +0.113 (+0.144 sign-off)
+     - 
+     - 0 (router)
+     - 1,153,224 (design area, SRAMs in)
+     - timing_trace.rst
+   * - rebuilt on sign-off's parasitics, sign-off timing only
+     - erne_top_eco
+     - 7d33250
+     - sign-off, timing group; slack failed (func setup)
+     - -0.142 flow, -0.140 sign-off
+     - -0.142 (flow)
+     - +0.119 (+0.112 sign-off)
+     - 
+     - 0 (router)
+     - 6,616,103 (design area, macros in)
+     - timing_trace.rst

@@ -21,7 +21,9 @@ release bars: the partition `erne_head`, the top `erne_top`, and their
 kit-update ECOs `erne_head_eco` and `erne_top_eco`. Every own check passed,
 and `make handoff` on the same clone built every hand-off view
 (`runs/release.rst`, `runs/handoff_manifest.txt`). Later commits change
-records and documents only.
+records and documents, and the layout flow's timing, which now reads
+sign-off's parasitics (`runs/timing_trace.rst`). The released layouts were
+built before that change.
 
 Since release 1.0 (commit 5f0eeb1) the layouts and the RTL are unchanged.
 What changed:
@@ -124,10 +126,19 @@ sign-off run. The manifest of release 1.0.1 is `runs/handoff_manifest.txt`.
 * The hand-off views were read back at slow and fast in OpenSTA only, and by
   no chip flow. The top's shift-mode setup reads 0.050 ns below sign-off's,
   with +20.6 ns of slack, and was not traced (`runs/handoff_views.rst`).
-* The project's own routed and flat timing gives the top +0.409 ns of setup
-  on the same kit Liberty where sign-off gives +0.180 ns. The cause was not
-  traced (`runs/release.rst`), so the own timing checks do not stand in for
-  sign-off's figure.
+* The flow's routed and flat timing read the layout tool's own nominal
+  extraction for both corners until the timing change, which gave the
+  released top +0.409 ns of func setup against sign-off's +0.180 ns. Timed
+  at sign-off's conditions, the released hierarchy's flat func setup is
+  +0.176 ns and its `clk_core` insertion reaches 2.537 ns, over the 2.5 ns
+  bound, so the flat figures in the table above hold for the old conditions
+  only (`runs/timing_trace.rst`). The flow now times on sign-off's
+  parasitics. On layouts rebuilt with it, its routed worst slacks lie within
+  2% of the period of sign-off's at every level, and shift-mode port paths
+  still read up to 0.14 ns below sign-off's. Those layouts are not released:
+  the top misses sign-off's slew limit on five pins, the top ECO misses setup
+  by 0.140 ns, and the flat clock spread at slow exceeds its bounds, which
+  the next rebuild has to mend.
 * A release run over 10,000 cells leaves the kit's extra DRC rules out, so
   they are checked by the whole runs in `runs/drc_decks.rst`, not by the
   release run.
