@@ -13,8 +13,9 @@ SIGNOFF_SDC_DIR = /opt/signoff
 # Layout: OpenROAD Tcl, one stage script a session
 LAYOUT_RUN = $(PIN) laypnr -threads $(THREADS) -exit
 
-# Hand-off parasitics come from OpenROAD's extractor, which sign-off uses. The layout tool's own
-# extractor gave the partition 5.3% more wire capacitance than sign-off's on the same layout.
+# Parasitics of the layout stages and the hand-off come from OpenROAD's extractor, which sign-off
+# uses. The layout tool's own extractor gave the partition 5.3% more wire capacitance than
+# sign-off's on the same layout.
 EXTRACT_RUN = $(PIN) openroad -threads $(THREADS) -exit -no_init
 
 # Hand-off views are read back in OpenSTA, as a chip team would read them
