@@ -55,8 +55,9 @@ set block_clock_delay {}
 # less than that on the first tree
 set clock_spread_limit {clk_core 0.15}
 
-# Timing repair after the tree. Slew and load keep a fifth in hand, because sign-off's slow corner
-# takes wire RC about 11% above the nominal rules that the flow extracts with.
+# Timing repair after the tree. Slew and load keep a fifth in hand. That was set while the flow
+# timed nominal wires at the slow corner, and is kept on sign-off's corner wires, where the rebuilt
+# top still missed the slew limit on five pins (runs/timing_trace.rst).
 set hold_margin 0.05
 set macro_hold_margin 0.1
 set slew_margin 20

@@ -55,7 +55,8 @@ set place_density 0.75
 set place_seed 2
 set buffer_ports 1
 # Sign-off read 0.3 ns less setup slack than the flow on nets of 1.6 to 2.5 mm between the spine and
-# the band's ends, so the top buffers every wire longer than 600 um
+# the band's ends, so the top buffers every wire longer than 600 um. The difference was the slow
+# corner's wire scaling, which the flow now reads too; the limit is kept until a rebuild tries it.
 set setup_margin 0.0
 set max_wire_length 600
 # The partitions close Metal1 to TopMetal1 over 80% of the die, so the spine's vertical tracks are the
@@ -84,8 +85,9 @@ set block_clock_delay {clk_core 0.2}
 # Register spread: the tree builder's own, 0.216 ns routed against the plan's 0.25 ns
 set clock_spread_limit {}
 
-# Timing repair after the tree. Slew and load keep a fifth in hand, because sign-off's slow corner
-# takes wire RC about 11% above the nominal rules that the flow extracts with.
+# Timing repair after the tree. Slew and load keep a fifth in hand. That was set while the flow
+# timed nominal wires at the slow corner, and is kept on sign-off's corner wires, where the rebuilt
+# top still missed the slew limit on five pins (runs/timing_trace.rst).
 set hold_margin 0.05
 set macro_hold_margin 0.1
 set slew_margin 20
@@ -104,4 +106,5 @@ set route_setup_floor -0.1
 set route_repair_design 1
 # Setup margin of the repair on the routed wires. Sign-off read the merge unit's clock-gate enable
 # path 0.24 ns below the flow (-0.083 ns against +0.157 ns), so paths within 0.3 ns are repaired.
+# The flow now times sign-off's wires itself, and the margin is kept until a rebuild tries less.
 set route_setup_margin 0.3
