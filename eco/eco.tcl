@@ -223,13 +223,15 @@ legalize_changed
 route_changed $results/reports/eco_route_drc.rpt
 take_snapshot
 
-# Hold again on extracted wires, with the new cells routed in place
+# Setup and hold again on extracted wires, with the new cells routed in place. On sign-off's corner
+# wires the top's normalizer write into the peak list read -0.142 ns after a round of hold alone.
 read_extracted eco_route
 report_stage eco_route
 global_route -start_incremental
 if {$route_repair_design} {
   repair_design_test_pins
 }
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 protect_block_inputs
 legalize_changed

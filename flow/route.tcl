@@ -75,6 +75,21 @@ global_route -end_incremental
 detailed_route -output_drc $results/reports/5_route_drc.rpt \
   -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
 
+# Slew and load once more on the final wires. The round above adds hold and setup cells after its
+# slew repair, and on sign-off's slow-corner wires five of the top's pins then read up to 1.084 ns
+# against the 1 ns limit.
+if {$route_repair_design} {
+  read_extracted 5_3_route
+  report_stage 5_3_route
+  global_route -start_incremental
+  repair_design_test_pins
+  protect_block_inputs
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $results/reports/5_route_drc.rpt \
+    -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+}
+
 # Fill cells only, because decap cells break the Metal1 spacing rule M1.b
 filler_placement $fill_cells
 global_connect
