@@ -92,6 +92,19 @@ if {$west_band_density < 1.0} {
   }
 }
 
+# Edge channels beside the partitions at a low density. They carry the head streams' port logic,
+# and with the spare groups in the band, timing-driven placement on sign-off's corner wire values
+# spilled the band's frame-work logic down the west channel, whose 72 vertical tracks then could not
+# carry the 101 nets back to the band (global routing failed there).
+foreach x [list $core_x0 [expr {$core_x1 - $edge_channel}]] {
+  foreach span [list [list $core_y0 $band_y0] [list $band_y1 $core_y1]] {
+    lassign $span y0 y1
+    set partial [odb::dbBlockage_create $block [expr {int($x * $dbu)}] [expr {int($y0 * $dbu)}] \
+      [expr {int(($x + $edge_channel) * $dbu)}] [expr {int($y1 * $dbu)}]]
+    $partial setMaxDensity [expr {100.0 * $edge_channel_density}]
+  }
+}
+
 # Head streams and each partition's scan ports on the edge beside it
 foreach head $heads place $head_places index {0 1 2 3} {
   lassign $place x y orientation

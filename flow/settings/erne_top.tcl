@@ -20,6 +20,8 @@ set list_spine_gap 40.0
 # density its rows came out 80% and 85% full after routing, and the kit update's ECO found no room
 # there (runs/west_end.rst)
 set west_band_density 0.8
+# The edge channels beside the partitions hold about 160 cells each, 15% of their rows
+set edge_channel_density 0.3
 set pass_stage_height 70.0
 # Read registers of the peak list and the plane list, each bit under its data pin in the rows under
 # the list
