@@ -111,7 +111,10 @@ set shift_hold_margin 0.15
 
 # Routing
 set antenna_margin 10
-set route_setup_floor -0.1
+# On the corner wire values the global-route estimate reads the top 0.25 to 0.8 ns below its extracted
+# route (runs/timing_trace.rst), and the round after detailed routing repairs setup, so the floor
+# only stops a layout that is far off
+set route_setup_floor -0.5
 # Sign-off read slews over the limit on the routed top's scan_mode nets, which func mode holds
 # constant, and on long nets that the routed wires made slower than their estimates
 # (runs/signoff_top.rst), so slew and load are repaired again on the extracted wires after detailed
