@@ -313,4 +313,5 @@ clean-top:
 include tools/equivalence.mk
 include eco/kit.mk
 include eco/eco.mk
+include eco/metal.mk
 include flow/handoff.mk
