@@ -290,6 +290,8 @@ proc set_revision {value} {
         }
       }
     }
+    # A cell whose output is already open was set by an earlier patch: each patch starts from the
+    # kit ECO's layout and holds every change since
     if {$loads eq {}} {
       error "metal_eco: revision bit $bit is read by no pin"
     }
@@ -304,7 +306,19 @@ proc set_revision {value} {
       }
     }
   }
-  note_change "revision from $before to $value"
+
+  # Every reader read back from the tie cell that now drives it
+  set after 0
+  dict for {bit loads} $readers {
+    foreach load $loads {
+      set read [tie_value [[find_pin $load] getNet]]
+      if {$read ne [expr {($value >> $bit) & 1}]} {
+        error "metal_eco: $load reads '$read' for revision bit $bit"
+      }
+    }
+    set after [expr {$after | ($read << $bit)}]
+  }
+  note_change "revision from $before to $after"
 }
 
 # The patch runs inside an incremental global route
