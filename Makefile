@@ -260,9 +260,10 @@ scan-shift-broken: $(HEAD)/6_final.v
 	SIM_CPUS=$(CPUS) python3 scripts/scan_shift.py erne_head --break scd --chain 3
 	SIM_CPUS=$(CPUS) python3 scripts/scan_shift.py erne_head --break sce --chain 3
 
-# Whole sign-off of every level from this checkout, the frozen design and the kit-update ECO, each into
-# its own folder, then the project's own checks on the same layouts. The partition's two runs go side
-# by side, then the top's two, which read them. Every step runs, and any failure fails the target.
+# Whole sign-off of every level from this checkout, the frozen design, the kit-update ECO and the
+# metal-only ECO, each into its own folder, then the project's own checks on the same layouts. The
+# partition's first two runs go side by side, then the top's two, which read them, then the metal
+# ECO's partition and its top. Every step runs, and any failure fails the target.
 # SIGNOFF_ARGS=--release gives each level's run the release bars
 SIGNOFF_ARGS ?=
 signoff_level = { signoff run signoff/$(1).toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(1) > $(BUILD)/signoff/$(1).log 2>&1 \
@@ -280,21 +281,26 @@ FROZEN_CHECKS = status=0; \
   BENCH_BUILD=$(BUILD)/bench/count_saturation scripts/run_bench.sh +test=count_saturation || status=1; \
   exit $$status
 ECO_CHECKS = $(MAKE) -k eco-own-checks
+METAL_ECO_CHECKS = $(MAKE) -k metal-eco-own-checks
+SIGNOFF_LEVELS := erne_head erne_head_eco erne_top erne_top_eco erne_head_metal_eco erne_top_metal_eco
 .PHONY: signoff
-signoff: gds-head views-head check-head gds-top check-top eco-head eco-views-head eco-top
+signoff: gds-head views-head check-head gds-top check-top eco-head eco-views-head eco-top \
+  metal-eco-head metal-eco-views-head metal-eco-top
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
 	$(call signoff_level,erne_head) & $(call signoff_level,erne_head_eco) & wait; \
 	$(call signoff_level,erne_top) & $(call own_checks,frozen,$(FROZEN_CHECKS)) & wait; \
 	$(call signoff_level,erne_top_eco) & $(call own_checks,eco,$(ECO_CHECKS)) & wait; \
-	for level in erne_head erne_head_eco erne_top erne_top_eco; do \
+	$(call signoff_level,erne_head_metal_eco); \
+	$(call signoff_level,erne_top_metal_eco) & $(call own_checks,metal_eco,$(METAL_ECO_CHECKS)) & wait; \
+	for level in $(SIGNOFF_LEVELS); do \
 	  [ "$$(cat $(BUILD)/signoff/$$level.status)" = 0 ] && grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$$level.log || status=1; \
 	done; \
-	for checks in frozen eco; do \
+	for checks in frozen eco metal_eco; do \
 	  tail -3 $(BUILD)/signoff/$$checks.log; \
 	  [ "$$(cat $(BUILD)/signoff/$$checks.status)" = 0 ] || status=1; \
 	done; \
-	$(MAKE) -k ir-sum eco-ir-sum || status=1; \
+	$(MAKE) -k ir-sum eco-ir-sum metal-eco-ir-sum || status=1; \
 	exit $$status
 
 # Static drop of the partition and of the top added for each rail, from the folders that signoff writes

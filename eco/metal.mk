@@ -7,7 +7,7 @@ METAL_ECO_STAGE := eco/metal_eco.tcl flow/final.tcl tools/layout_hooks.tcl $(FLO
 HEAD_METAL_ECO_VIEWS := $(HEAD_METAL_ECO)/abstract/erne_head.lef $(HEAD_METAL_ECO)/abstract/erne_head_slow.lib \
   $(HEAD_METAL_ECO)/abstract/erne_head_typical.lib $(HEAD_METAL_ECO)/abstract/erne_head_fast.lib
 
-metal_eco_env = DESIGN=$(1) RESULTS=$(2) SDC_FILE=constraints/$(1).sdc BLOCK_VIEWS=$(HEAD_METAL_ECO)/abstract \
+metal_eco_env = DESIGN=$(1) RESULTS=$(2) SDC_FILE=constraints/$(1).sdc BLOCK_VIEWS=$(or $(3),$(HEAD_METAL_ECO)/abstract) \
   KIT_VIEWS=$(KIT_ECO) LAYOUT_HOOKS=tools/layout_hooks.tcl
 
 # Revision 1 of each level's RTL, synthesized with the defines of its design description, for
@@ -37,17 +37,17 @@ $(TOP_REV1)/synth/erne_top.v: $(TOP_REV1)/stamps/synth
 
 # One level: the patch on the kit ECO's final database, the final files in both modes, the GDS, and
 # the checks against the start. Arguments: level, results folder, patch, the partition views it reads,
-# the partition layout it merges.
+# the partition layout it merges, and the folder of those views if not the partition's metal ECO.
 define metal_eco_level
 $(2)/stamps/eco: FORCE $(BUILD)/$(1)_eco/6_final.def $(KIT_ECO_FILES) $(4)
 	$$(call stamp,$(BUILD)/$(1)_eco/6_final.def $(KIT_ECO_FILES) $(METAL_ECO_STAGE) $(3) constraints/$(1).sdc \
 	  flow/settings/$(1).tcl $(FLOW_COMMON) $(4),)
 $(2)/5_route.odb: $(2)/stamps/eco
-	$$(call run_logged,$(call metal_eco_env,$(1),$(2)) METAL_ECO_START=$(BUILD)/$(1)_eco/6_final.odb METAL_ECO_PATCH=$(3) \
+	$$(call run_logged,$(call metal_eco_env,$(1),$(2),$(6)) METAL_ECO_START=$(BUILD)/$(1)_eco/6_final.odb METAL_ECO_PATCH=$(3) \
 	  $$(LAYOUT_RUN) eco/metal_eco.tcl,$(2)/logs/5_metal_eco.log)
 $(2)/6_final.def $(2)/6_final.v &: $(2)/5_route.odb
-	$$(call run_logged,$(call metal_eco_env,$(1),$(2)) $$(LAYOUT_RUN) flow/final.tcl,$(2)/logs/6_final.log)
-	$$(call run_logged,$(call metal_eco_env,$(1),$(2)) SIGNOFF_MODE=shift $$(LAYOUT_RUN) flow/final.tcl,$(2)/logs/6_final_shift.log)
+	$$(call run_logged,$(call metal_eco_env,$(1),$(2),$(6)) $$(LAYOUT_RUN) flow/final.tcl,$(2)/logs/6_final.log)
+	$$(call run_logged,$(call metal_eco_env,$(1),$(2),$(6)) SIGNOFF_MODE=shift $$(LAYOUT_RUN) flow/final.tcl,$(2)/logs/6_final_shift.log)
 $(2)/6_final.gds: $(2)/6_final.def scripts/def2gds.py $(5)
 	$$(call run_logged,$$(GDS_RUN) -rd def=$$< -rd out=$$@ \
 	  -rd lefs="$(KIT_ECO)/sg13g2_tech.lef $(KIT_ECO)/sg13g2_stdcell.lef $$(filter-out $$(TECH_LEF) $$(CELL_LEF),$$(GDS_LEFS)) $$(filter %.lef,$(4))" \
@@ -66,9 +66,13 @@ $(eval $(call metal_eco_level,erne_head,$(HEAD_METAL_ECO),eco/metal_erne_head.tc
 $(eval $(call metal_eco_level,erne_top,$(TOP_METAL_ECO),eco/metal_erne_top.tcl,$(HEAD_METAL_ECO)/abstract/erne_head.lef \
   $(HEAD_METAL_ECO_VIEWS),$(HEAD_METAL_ECO)/6_final.gds))
 
-# The engine on the partition with a trial patch, for layouts without spares or a revision field
+# The engine on both levels with a trial patch, for layouts without spares or a revision field. The
+# top's trial reads the partition's kit ECO views.
 HEAD_METAL_TRIAL := $(BUILD)/erne_head_metal_trial
+TOP_METAL_TRIAL := $(BUILD)/erne_top_metal_trial
 $(eval $(call metal_eco_level,erne_head,$(HEAD_METAL_TRIAL),eco/metal_trial.tcl,,))
+$(eval $(call metal_eco_level,erne_top,$(TOP_METAL_TRIAL),eco/metal_trial.tcl,$(HEAD_ECO)/abstract/erne_head.lef \
+  $(HEAD_ECO_VIEWS),$(HEAD_ECO)/6_final.gds,$(HEAD_ECO)/abstract))
 
 # The partition's views, one corner a session, for the top. Its abstract must be the kit ECO's.
 $(HEAD_METAL_ECO_VIEWS) &: $(HEAD_METAL_ECO)/6_final.def $(HEAD)/abstract/erne_head.sdc flow/abstract.tcl $(HEAD_ECO_VIEWS)
@@ -80,11 +84,16 @@ $(HEAD_METAL_ECO_VIEWS) &: $(HEAD_METAL_ECO)/6_final.def $(HEAD)/abstract/erne_h
 	  $(LAYOUT_RUN) flow/abstract.tcl,$(HEAD_METAL_ECO)/logs/7_abstract_fast.log)
 	diff $(HEAD_ECO)/abstract/erne_head.lef $(HEAD_METAL_ECO)/abstract/erne_head.lef
 
-# The top's metal ECO up to the global route of its changed nets, in a folder of its own, for CI
-.PHONY: metal-eco-top-global
-metal-eco-top-global: $(TOP_ECO)/6_final.def $(KIT_ECO_FILES) $(HEAD_METAL_ECO_VIEWS)
-	$(call run_logged,$(call metal_eco_env,erne_top,$(BUILD)/erne_top_metal_eco_global) ECO_UNTIL=global_route \
-	  METAL_ECO_START=$(TOP_ECO)/6_final.odb METAL_ECO_PATCH=eco/metal_erne_top.tcl \
+# Each level's metal ECO up to the global route of its changed nets, in a folder of its own, for CI.
+# The top reads the partition's kit ECO views, which the metal ECO's must equal.
+.PHONY: metal-eco-head-global metal-eco-top-global
+metal-eco-head-global: $(HEAD_ECO)/6_final.def $(KIT_ECO_FILES)
+	$(call run_logged,$(call metal_eco_env,erne_head,$(BUILD)/erne_head_metal_eco_global) ECO_UNTIL=global_route \
+	  METAL_ECO_START=$(HEAD_ECO)/6_final.odb METAL_ECO_PATCH=eco/metal_erne_head.tcl \
+	  $(LAYOUT_RUN) eco/metal_eco.tcl,$(BUILD)/erne_head_metal_eco_global/logs/5_metal_eco.log)
+metal-eco-top-global: $(TOP_ECO)/6_final.def $(KIT_ECO_FILES) $(HEAD_ECO_VIEWS)
+	$(call run_logged,$(call metal_eco_env,erne_top,$(BUILD)/erne_top_metal_eco_global,$(HEAD_ECO)/abstract) \
+	  ECO_UNTIL=global_route METAL_ECO_START=$(TOP_ECO)/6_final.odb METAL_ECO_PATCH=eco/metal_erne_top.tcl \
 	  $(LAYOUT_RUN) eco/metal_eco.tcl,$(BUILD)/erne_top_metal_eco_global/logs/5_metal_eco.log)
 
 # Fail-once checks: one standard cell of the partition's kit ECO moved by a site in a copy of its DEF,
@@ -115,7 +124,44 @@ metal-eco-head: $(HEAD_METAL_ECO)/6_final.gds $(HEAD_METAL_ECO)/reports/check_in
 metal-eco-views-head: $(HEAD_METAL_ECO_VIEWS)
 metal-eco-top: $(TOP_METAL_ECO)/6_final.gds $(TOP_METAL_ECO)/reports/check_instances.txt \
   $(TOP_METAL_ECO)/reports/gds_compare.txt $(TOP_REV1)/synth/erne_top.v
-metal-eco-trial: $(HEAD_METAL_TRIAL)/6_final.gds $(HEAD_METAL_TRIAL)/reports/check_instances.txt \
-  $(HEAD_METAL_TRIAL)/reports/gds_compare.txt
+metal-eco-trial: $(foreach level,$(HEAD_METAL_TRIAL) $(TOP_METAL_TRIAL),$(level)/6_final.gds \
+  $(level)/reports/check_instances.txt $(level)/reports/gds_compare.txt)
 synth-head-rev1: $(HEAD_REV1)/synth/erne_head.v
 synth-top-rev1: $(TOP_REV1)/synth/erne_top.v
+
+# Own checks of the metal ECO's layouts: routed slack in both modes, every instance and the layers
+# below Metal1 as at the start, scan shift through every chain, and the static drop of both levels
+.PHONY: metal-eco-scan-shift metal-eco-ir-sum metal-eco-own-checks
+metal-eco-scan-shift: $(HEAD_METAL_ECO)/6_final.v $(TOP_METAL_ECO)/6_final.v
+	SIM_CPUS=$(CPUS) python3 scripts/scan_shift.py erne_head --netlist $(HEAD_METAL_ECO)/6_final.v \
+	  --out $(BUILD)/scan_shift/erne_head_metal_eco
+	SIM_CPUS=$(CPUS) python3 scripts/scan_shift.py erne_top --netlist $(TOP_METAL_ECO)/6_final.v \
+	  --head $(HEAD_METAL_ECO)/6_final.v --out $(BUILD)/scan_shift/erne_top_metal_eco
+metal-eco-ir-sum:
+	python3 scripts/ir_sum.py --partition $(BUILD)/signoff/erne_head_metal_eco --top $(BUILD)/signoff/erne_top_metal_eco \
+	  --partition-run erne_head_metal_eco --top-run erne_top_metal_eco
+metal-eco-own-checks:
+	status=0; \
+	python3 scripts/check_slack.py --hold $(HEAD_METAL_ECO)/reports/6_final_slack.rpt \
+	  $(HEAD_METAL_ECO)/reports/6_final_shift_slack.rpt $(TOP_METAL_ECO)/reports/6_final_slack.rpt \
+	  $(TOP_METAL_ECO)/reports/6_final_shift_slack.rpt || status=1; \
+	$(MAKE) -k $(foreach level,$(HEAD_METAL_ECO) $(TOP_METAL_ECO),$(level)/reports/check_instances.txt \
+	  $(level)/reports/gds_compare.txt) metal-eco-scan-shift || status=1; \
+	exit $$status
+
+# The engine's steps on the partition's kit ECO layout, with spares and a revision field made in the
+# test's own session (eco/metal_engine_test.tcl). The broken run skips taking the set-up as the
+# start, and must stop on the renamed instances.
+METAL_ENGINE_TEST := $(BUILD)/metal_eco_engine_test
+.PHONY: metal-eco-engine-test
+metal-eco-engine-test: $(HEAD_ECO)/6_final.def $(KIT_ECO_FILES)
+	$(call run_logged,$(call metal_eco_env,erne_head,$(METAL_ENGINE_TEST)) METAL_ECO_START=$(HEAD_ECO)/6_final.odb \
+	  METAL_ECO_PATCH=eco/metal_engine_test.tcl $(LAYOUT_RUN) eco/metal_eco.tcl,$(METAL_ENGINE_TEST)/logs/engine_test.log)
+	grep -q '^metal_eco: revision from 0 to 165$$' $(METAL_ENGINE_TEST)/logs/engine_test.log
+	grep -q '^metal_eco: spare_g000_sdfrbpq_0/D on spare_g000_nand2_0_Y$$' $(METAL_ENGINE_TEST)/logs/engine_test.log
+	grep -q '^metal_engine_test: metal_eco: no free sg13g2_nand2_1 spare left$$' $(METAL_ENGINE_TEST)/logs/engine_test.log
+	! $(call metal_eco_env,erne_head,$(METAL_ENGINE_TEST)/broken) METAL_ECO_START=$(HEAD_ECO)/6_final.odb \
+	  METAL_ECO_PATCH=eco/metal_engine_test.tcl METAL_ECO_TEST_BROKEN=1 $(LAYOUT_RUN) eco/metal_eco.tcl \
+	  > $(METAL_ENGINE_TEST)/logs/engine_test_broken.log 2>&1
+	grep 'metal_eco: an instance changed$$' $(METAL_ENGINE_TEST)/logs/engine_test_broken.log
+	@echo "metal-eco-engine-test: the steps gave what they should, and the engine stopped on changed instances"

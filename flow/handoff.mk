@@ -1,7 +1,7 @@
-# Hand-off views of the frozen design and of the kit-update ECO, included by the Makefile
+# Hand-off views of the frozen design, the kit-update ECO and the metal-only ECO, included by the Makefile
 
 HANDOFF := $(BUILD)/handoff
-HANDOFF_DATABASES := erne_head erne_top erne_head_eco erne_top_eco
+HANDOFF_DATABASES := erne_head erne_top erne_head_eco erne_top_eco erne_head_metal_eco erne_top_metal_eco
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 
@@ -15,6 +15,12 @@ HANDOFF_KIT_ECO_FILES := $(addprefix $(HANDOFF_KIT_ECO)/,sg13g2_tech.lef sg13g2_
   setRC.tcl rcx_patterns.rules)
 HANDOFF_HEAD_ECO_VIEWS := $(HANDOFF_HEAD_ECO)/abstract/erne_head.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_HEAD_ECO)/abstract/erne_head_$(corner).lib)
+
+# The metal-only ECO's databases, which metal-eco-head and metal-eco-top build on the same kit
+HANDOFF_HEAD_METAL_ECO := $(BUILD)/erne_head_metal_eco
+HANDOFF_TOP_METAL_ECO := $(BUILD)/erne_top_metal_eco
+HANDOFF_HEAD_METAL_ECO_VIEWS := $(HANDOFF_HEAD_METAL_ECO)/abstract/erne_head.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_HEAD_METAL_ECO)/abstract/erne_head_$(corner).lib)
 
 # Sign-off's wire factors at each corner, capacitance then resistance, on the nominal extraction. On
 # the installed kit sign-off scales capacitance alone, by 1.12 at slow and 0.88 at fast. On the
@@ -32,7 +38,8 @@ HANDOFF_READBACK ?= $(HANDOFF)/readback
 READBACK_CELL_LIBS ?=
 
 # Files of each database, named after its design
-handoff_files = $(foreach database,$(1),$(addprefix $(HANDOFF)/$(database)/$(patsubst %_eco,%,$(database)),\
+handoff_design = $(firstword $(subst _metal, ,$(patsubst %_eco,%,$(1))))
+handoff_files = $(foreach database,$(1),$(addprefix $(HANDOFF)/$(database)/$(call handoff_design,$(database)),\
   .gds .v .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)))
 
 # Arguments: database, design, results, block views, kit views (empty for the installed kit), inputs of
@@ -117,6 +124,12 @@ $(eval $(call handoff_database,erne_head_eco,erne_head,$(HANDOFF_HEAD_ECO),$(HAN
 $(eval $(call handoff_database,erne_top_eco,erne_top,$(HANDOFF_TOP_ECO),$(HANDOFF_HEAD_ECO)/abstract,$(HANDOFF_KIT_ECO),\
   $(HANDOFF_TOP_ECO)/6_final.def $(HANDOFF_HEAD_ECO_VIEWS) $(HANDOFF_KIT_ECO_FILES),eco-top,derived,\
   $(call handoff_files,erne_head_eco),erne_head_eco))
+
+$(eval $(call handoff_database,erne_head_metal_eco,erne_head,$(HANDOFF_HEAD_METAL_ECO),$(HANDOFF_HEAD_METAL_ECO)/abstract,\
+  $(HANDOFF_KIT_ECO),$(HANDOFF_HEAD_METAL_ECO)/6_final.def $(HANDOFF_KIT_ECO_FILES),metal-eco-head,derived))
+$(eval $(call handoff_database,erne_top_metal_eco,erne_top,$(HANDOFF_TOP_METAL_ECO),$(HANDOFF_HEAD_METAL_ECO)/abstract,\
+  $(HANDOFF_KIT_ECO),$(HANDOFF_TOP_METAL_ECO)/6_final.def $(HANDOFF_HEAD_METAL_ECO_VIEWS) $(HANDOFF_KIT_ECO_FILES),metal-eco-top,derived,\
+  $(call handoff_files,erne_head_metal_eco),erne_head_metal_eco))
 
 # The manifest is written again on every run, so that it names the checkout it was written from
 .PHONY: handoff

@@ -66,7 +66,9 @@ on_tests () {
 # matches nothing; the groups run in two halves side by side, the routing check (about 9 minutes
 # on four cores) in one and the timing groups (about as long) in the other. Then the kit update:
 # the derived kit and its bad inputs, the partition's ECO, no banned cell left in it, the
-# floorplan check failing on a moved macro, and the top's ECO up to its global route.
+# floorplan check failing on a moved macro, and the top's ECO up to its global route. Last the
+# metal-only ECO: its instance check and GDS comparison failing on a moved cell, and both levels'
+# patches up to their global route.
 layout_groups_a=placement,macros,grid,routing
 layout_groups_b=antenna,constrained,exceptions
 layout_lane () {
@@ -85,6 +87,9 @@ layout_lane () {
   # The top's ECO runs up to the global route of its changed nets. Its detailed routes, final
   # files and shift-mode step take 8 minutes more, which make signoff runs.
   step eco_top_global make eco-top-global CPUS=0-7 THREADS=8
+  step metal_eco_checks_broken make metal-eco-checks-broken CPUS=0-7 THREADS=8
+  step metal_eco_head_global make metal-eco-head-global CPUS=0-7 THREADS=8
+  step metal_eco_top_global make metal-eco-top-global CPUS=0-7 THREADS=8
 }
 
 # Test lane: reference model, unit testbenches, sign-off's lock, design, bench, coverage and

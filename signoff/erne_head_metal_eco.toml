@@ -1,0 +1,155 @@
+include = "signoff/erne_head_metal_eco.limits.toml"
+design = "designs/erne_head_rev1.json"
+patience = 2
+
+[files]
+synth = "build/erne_head_rev1/synth/erne_head.v"
+def = "build/erne_head_metal_eco/6_final.def"
+gds = "build/erne_head_metal_eco/6_final.gds"
+
+# The derived kit's LEF views, which the kit ECO's layout and the metal ECO were built on
+[platform]
+lef = ["build/kit_eco/sg13g2_tech.lef", "build/kit_eco/sg13g2_stdcell.lef"]
+
+# The derived kit at every corner: Liberty without the banned cells, extraction rules with 12% more
+# capacitance on Metal1 to TopMetal1
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "build/kit_eco/sg13g2_stdcell_slow_1p08V_125C.lib"
+rcx = "build/kit_eco/rcx_patterns.rules"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "build/kit_eco/sg13g2_stdcell_typ_1p20V_25C.lib"
+rcx = "build/kit_eco/rcx_patterns.rules"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "build/kit_eco/sg13g2_stdcell_fast_1p32V_m40C.lib"
+rcx = "build/kit_eco/rcx_patterns.rules"
+
+# The kit ECO's layout, of which only the metal and via layers may change
+[frozen]
+start = "build/erne_head_eco/6_final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+reason = "a metal-only change: spare cells and tie cells are reconnected and their nets routed again, and every cell, fill included, keeps its master and place"
+
+# Modes: one SDC, which reads SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["constraints/erne_head.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/erne_head.sdc"]
+
+# Vote banks
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# The top's lists, which the top-level testbench around the partition needs
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[timing]
+max_fanout = 8
+max_slew_ns = 1.0
+
+# Every port: the top's sg13g2_buf_4 drives each input, and each output sees the input of the top's
+# buffer beside the pin and up to 50 um of wire (10 fF).
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Head stream: the top's 3.5 ns outside the die, plus 0.4 ns for the top's port buffer and the channel
+# wire from the die's west edge to the partition's
+[[timing.port]]
+name = "hd_*"
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+
+# Peaks to the top: the core period split evenly, 3.5 ns on the top's side
+[[timing.port]]
+name = "pk_*"
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+# Ring: half the ring period outside, as at the top
+[[timing.port]]
+name = "ring_*"
+input_ns = [0.0, 25.0]
+output_ns = [0.0, 25.0]
+
+# Scan in func mode: the chains carry nothing, and the ports take the peak stream's budget
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+# Scan in shift mode: the tester's 20 ns at the top's pins plus 1 ns for the channel buffers to the
+# partition. The tester moves the reset pins in step with the shift clock.
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en", "rst_core_n", "rst_ring_n"]
+modes = ["shift"]
+input_ns = [0.0, 21.0]
+output_ns = [0.0, 21.0]
+
+# Resets: asserted at once, released through each domain's two-flop synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through its own domain's two-flop synchronizer"
+
+# In shift mode scan_mode routes the reset pins past the synchronizers, and the tester drives them in
+# step with the shift clock
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "the tester drives the reset pins in step with the 50 ns shift clock, and scan_mode routes them past the synchronizers"
+
+# Ring node handshake: request and acknowledge levels, and the commit-pending level, each into a
+# two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.acknowledge", "u_settings.commit_pending"]
+reason = "four-phase request and acknowledge levels of the ring node, and the commit-pending level, each held until the other side has answered"
+
+# Holding register into the core: sampled only in the strobe cycle that the synchronized request opens
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.hold_address", "u_ring_node.hold_data", "u_ring_node.hold_read"]
+reason = "the ring node's holding register, written before request rises and not again until acknowledge falls; the core samples it only in the strobe cycle after the synchronized request"
+
+# Read data back to the ring: copied only once the synchronized acknowledge is seen
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.read_capture"]
+reason = "loaded by the core before acknowledge rises and only on a new request; the ring side copies it in the cycle that it sees the synchronized acknowledge"
+
+# Partition index: tied at the top
+[[crossing]]
+scheme = "static"
+from = ["head_index"]
+reason = "the top ties each partition's index to a constant"
+
+# Scan ports are in the RTL with their outputs tied low, and the layout swaps and stitches the flops
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains on the floorplanned database"
+
+# The refined offset stays below 4,200 mm, so the top three bits of the record's 16-bit offset field
+# are always 0
+[power]
+mode = "func"

@@ -1,0 +1,177 @@
+include = "signoff/erne_top_metal_eco.limits.toml"
+design = "designs/erne_top_rev1.json"
+# The kit's extra DRC decks run flat on one thread each. They take about 25 minutes here, and hours
+# if the partitions' runs are missing, since the partitions' layouts are then checked too
+# (runs/drc_decks.rst)
+patience = 5
+
+[files]
+synth = "build/erne_top_rev1/synth/erne_top.v"
+def = "build/erne_top_metal_eco/6_final.def"
+gds = "build/erne_top_metal_eco/6_final.gds"
+
+# The derived kit's LEF views, which the kit ECO's layout and the metal ECO were built on
+[platform]
+lef = ["build/kit_eco/sg13g2_tech.lef", "build/kit_eco/sg13g2_stdcell.lef"]
+
+# The derived kit at every corner: Liberty without the banned cells, extraction rules with 12% more
+# capacitance on Metal1 to TopMetal1
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "build/kit_eco/sg13g2_stdcell_slow_1p08V_125C.lib"
+rcx = "build/kit_eco/rcx_patterns.rules"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "build/kit_eco/sg13g2_stdcell_typ_1p20V_25C.lib"
+rcx = "build/kit_eco/rcx_patterns.rules"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "build/kit_eco/sg13g2_stdcell_fast_1p32V_m40C.lib"
+rcx = "build/kit_eco/rcx_patterns.rules"
+
+# The kit ECO's layout, of which only the metal and via layers may change
+[frozen]
+start = "build/erne_top_eco/6_final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+reason = "a metal-only change: spare cells and tie cells are reconnected and their nets routed again, and every cell, fill included, keeps its master and place"
+
+# Modes: one SDC, which reads SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["constraints/erne_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/erne_top.sdc"]
+
+# Vote banks inside every partition, then the peak and plane lists
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# The hardened partition, placed four times
+[[macro]]
+name = "erne_head"
+lef = "build/erne_head_metal_eco/abstract/erne_head.lef"
+gds = "build/erne_head_metal_eco/6_final.gds"
+report = "build/signoff/erne_head_metal_eco/report.json"
+lib = { slow = "build/erne_head_metal_eco/abstract/erne_head_slow.lib", typical = "build/erne_head_metal_eco/abstract/erne_head_typical.lib", fast = "build/erne_head_metal_eco/abstract/erne_head_fast.lib" }
+
+[timing]
+max_fanout = 8
+max_slew_ns = 1.0
+
+# Every port: an sg13g2_buf_4 drives each input, and each output sees the chip's receiving buffer and
+# about 100 um of its wire (20 fF).
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Shift mode keeps the functional budgets of the locked limits on the functional ports
+[[timing.port]]
+name = ["h0_*", "h1_*", "h2_*", "h3_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "pl_*"
+modes = ["shift"]
+input_ns = [0.0, 3.1]
+output_ns = [0.0, 3.1]
+
+[[timing.port]]
+name = "pt_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 25.0]
+output_ns = [0.0, 25.0]
+
+# Scan in func mode: the chains carry nothing, and the ports take the pass-through bus's budget, the
+# smallest of the level
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# Scan in shift mode: the tester's budget, 20 ns of the 50 ns shift period on each side
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+# The tester moves the reset pins 15 ns after its shift clock, so that with scan_mode the core reset
+# reaches each partition's ring status bits and the ring's output budget in one shift period
+[[timing.port]]
+name = ["rst_core_n", "rst_pt_n", "rst_ring_n"]
+modes = ["shift"]
+input_ns = [0.0, 15.0]
+
+# Reset pins into the partitions, which release them through their own synchronizers
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ring_n"]
+to = ["g_head[*].u_head.rst_core_n", "g_head[*].u_head.rst_ring_n"]
+modes = ["func"]
+reason = "each partition releases the reset through its own two-flop synchronizers, which the partition's own sign-off checks"
+
+# Resets: asserted at once, released through each domain's two-flop synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_pt_n", "rst_ring_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through its own domain's two-flop synchronizer at this level and in each partition"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_pt_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "the tester drives the reset pins in step with the 50 ns shift clock, and scan_mode routes them past the synchronizers"
+
+# Top ring node handshake: request and acknowledge levels, and the commit-pending level, each into a
+# two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.acknowledge", "u_core.u_settings.commit_pending"]
+reason = "four-phase request and acknowledge levels of the ring node, and the commit-pending level, each held until the other side has answered"
+
+# Holding register into the core: sampled only in the strobe cycle that the synchronized request opens
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.hold_address", "u_ring_node.hold_data", "u_ring_node.hold_read"]
+reason = "the ring node's holding register, written before request rises and not again until acknowledge falls; the core samples it only in the strobe cycle after the synchronized request"
+
+# Read data back to the ring: copied only once the synchronized acknowledge is seen
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.read_capture"]
+reason = "loaded by the core before acknowledge rises and only on a new request; the ring side copies it in the cycle that it sees the synchronized acknowledge"
+
+# The top's own chains are tied low in the RTL and stitched on the floorplanned database; the
+# partitions' chains pass through to their own ports
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains on the floorplanned database"
+
+[power]
+mode = "func"
