@@ -26,14 +26,14 @@ if {[info exists ::env(SYNTH_KEEP_HIERARCHY)] && $::env(SYNTH_KEEP_HIERARCHY)} {
 foreach box $::env(SYNTH_BLACKBOXES) {
   read_rtl -blackbox $box
 }
-# Defines of the design description, NAME=VALUE each
-set defines {}
+# Verilog defines, such as ERNE_REVISION=1 for the metal revision
+set rtl_defines {}
 if {[info exists ::env(SYNTH_DEFINES)]} {
   foreach define $::env(SYNTH_DEFINES) {
-    lappend defines -define $define
+    lappend rtl_defines -define $define
   }
 }
-read_rtl -top $design {*}$defines {*}$::env(RTL_FILES)
+read_rtl -top $design {*}$rtl_defines {*}$::env(RTL_FILES)
 link_design $design
 
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FILE)
