@@ -284,8 +284,17 @@ commit in ``build/handoff/manifest.txt`` (``flow/handoff.mk``,
      - top after the kit update, ``build/erne_top_eco``, with the partition's
        views from ``build/erne_head_eco/abstract``
      - derived, ``build/kit_eco``, SRAMs as installed
+   * - ``erne_head_metal_eco``
+     - partition after a metal-only ECO on ``erne_head_eco``,
+       ``build/erne_head_metal_eco``
+     - derived, as ``erne_head_eco``
+   * - ``erne_top_metal_eco``
+     - top after a metal-only ECO on ``erne_top_eco``,
+       ``build/erne_top_metal_eco``, with the partition's views from
+       ``build/erne_head_metal_eco/abstract``
+     - derived, as ``erne_top_eco``
 
-Only ``erne_top`` and ``erne_top_eco`` go to the chip. The partition's views
+Only ``erne_top``, ``erne_top_eco`` or ``erne_top_metal_eco`` goes to the chip. The partition's views
 serve flat timing and simulation, since the top's netlist instantiates
 ``erne_head`` four times. The frozen databases are read as they stand and are
 never rebuilt by ``make handoff``. The ECO's come from the targets
@@ -401,6 +410,38 @@ against both clocks: 22 port paths at each corner, and none at the top
 (``make handoff-crossings``). The timing models cannot carry these
 exceptions, and each scan port's arcs name only its own chain's clock. The
 shipped SDC carries them.
+
+Metal-only ECO
+--------------
+
+A change after the base layers are made goes into the metal and via layers
+of the kit-updated layouts alone. Each level's change is written as steps in
+``eco/metal_erne_head.tcl`` and ``eco/metal_erne_top.tcl``, read by
+``eco/metal_eco.tcl`` on ``build/erne_head_eco`` and ``build/erne_top_eco``
+(``runs/metal_eco.rst`` lists the steps). A patch always starts from the kit
+ECO's layout and holds every change since, with ``set_revision N`` for the
+revision that it makes. The procedure is as follows:
+
+#. The revision's RTL is described in ``designs/erne_head_rev1.json`` and
+   ``designs/erne_top_rev1.json``, the base descriptions with the define
+   ``ERNE_REVISION``. ``make synth-head-rev1 synth-top-rev1`` synthesizes it
+   into ``build/erne_head_rev1`` and ``build/erne_top_rev1`` for sign-off's
+   equivalence check.
+#. Each gate of the change is taken from the nearest free spare of its kind
+   (``take_spare``), its inputs are joined to existing nets, and the loads
+   that it drives are moved to its output. A constant input is moved to the
+   nearest tie cell of the other value.
+#. ``make metal-eco-head metal-eco-views-head metal-eco-top`` runs the
+   patches, writes the final files, the GDS and the partition's views, and
+   fails if an instance changed, if a layer outside Metal1 to TopMetal2 and
+   their vias changed, or if the partition's LEF differs from the kit ECO's.
+#. ``make signoff`` signs off ``erne_head_metal_eco`` and then
+   ``erne_top_metal_eco`` after the other four levels. Their ``frozen``
+   check keeps the base layers, fill included, the pins, their order and
+   the outline of the kit ECO's DEF.
+#. ``make handoff`` writes the views of both databases. The top's GDS
+   differs from ``erne_top_eco``'s in metal and via layers only, so the
+   chip's masks up to Cont stay as they were.
 
 Known limits
 ------------

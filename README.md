@@ -57,6 +57,15 @@ The top's ECO removes all 10,055, brings the partitions' clock pins back to
 the frozen top's arrival, and routes with no violation (DEF sha256 12059392,
 `runs/eco_top.rst`). Both are signed off.
 
+**Metal-only ECO.** A change after the base layers goes into the metal and
+via layers of the kit ECO's layouts alone, at the levels `erne_head_metal_eco`
+and `erne_top_metal_eco` (`eco/metal_eco.tcl` with one patch a level,
+`doc/integration.rst`). The patches set `REVISION` to 1, which needs the
+`REVISION` field in the base layers, and the functional fix of revision 1 will
+need spares there. The layouts of release 1.0.1 have neither, so neither level
+has been built or signed off yet. The stage and its checks were run on the
+release layouts with a trial patch (`runs/metal_eco.rst`).
+
 **RTL frozen at commit a76b0de for the top, dfbf3fb for the partition.** The
 review of the design as built (`doc/design_review.rst`) found that enabling a
 head again while the others run could stall them past the ready bound; commit
@@ -99,8 +108,8 @@ and the project's own checks in the same run.
 ## Hand-off views
 
 `make handoff` writes the views of each database (`erne_head`, `erne_top`,
-`erne_head_eco`, `erne_top_eco`) under `build/handoff/`, with a manifest of
-their sha256 and the commit:
+`erne_head_eco`, `erne_top_eco`, `erne_head_metal_eco`, `erne_top_metal_eco`)
+under `build/handoff/`, with a manifest of their sha256 and the commit:
 
 | View | Files |
 |---|---|
@@ -158,7 +167,8 @@ machine; only its SIGNOFF PASS counts as signed off.
 make gds-head views-head gds-top   # both levels from synthesis to GDS
 scripts/ci.sh                      # the test command: tests, sign-off groups, flow, checks
 make eco-head eco-views-head eco-top  # the kit-update ECO of both levels on the derived kit
-make signoff                       # whole sign-off of all four levels and the project's own checks
+make metal-eco-head metal-eco-views-head metal-eco-top  # the metal-only ECO on the kit ECO's layouts
+make signoff                       # whole sign-off of all six levels and the project's own checks
 make handoff                       # GDS, LEF, Liberty, netlist, SPEF and SDC of every database
 ```
 
@@ -174,7 +184,10 @@ against its RTL. It runs in two lanes side by side, the layout flow on cores
 failed`. Besides those checks, CI derives the kit, checks its bad inputs, runs
 the partition's ECO and checks that no banned cell is left in it and that the
 floorplan check fails on a moved macro, and runs the top's ECO up to the global
-route of its changed nets (`make eco-top-global`). The top ECO's two detailed
+route of its changed nets (`make eco-top-global`). For the metal-only ECO it
+checks that the instance check and the GDS comparison fail on a moved cell
+(`make metal-eco-checks-broken`) and runs both levels' patches up to their
+global route (`make metal-eco-head-global metal-eco-top-global`). The top ECO's two detailed
 routes, its final files and its shift-mode step take about 8 minutes more on
 eight threads, which would take CI from about 31 to about 40 minutes, so they
 run in `make signoff` and not in CI. A run on a clean clone of commit
@@ -182,8 +195,8 @@ run in `make signoff` and not in CI. A run on a clean clone of commit
 bit for bit (3ceb5c6c and bb48738d).
 
 `make signoff` rebuilds both levels and their ECOs, runs the whole sign-off of
-`erne_head` and `erne_head_eco` side by side, then `erne_top` and then
-`erne_top_eco`, one at a time. A top's run needs its partition's run in
+`erne_head` and `erne_head_eco` side by side, then `erne_top`, `erne_top_eco`,
+`erne_head_metal_eco` and `erne_top_metal_eco`, one at a time. A top's run needs its partition's run in
 place, or its DRC checks the partitions' layouts too and takes hours and over
 30 GB (`runs/drc_decks.rst`). Beside each top's run it runs the project's own checks of that
 database: routed slack, flat timing across both levels at both corners in both
@@ -191,7 +204,9 @@ modes (`flow/flat_timing.tcl`), clock insertion and skew
 (`scripts/check_clocks.py`), the scan-shift simulation of every chain
 (`scripts/scan_shift.py`), equivalence, and for the frozen design the
 count-saturation bench run and for the ECO the banned count and the floorplan
-check against the start. The two levels' IR drop added per rail
+check against the start. The metal-only ECO's own checks are routed slack,
+scan shift, and the instance check and GDS comparison against the kit ECO's
+layouts (`runs/metal_eco.rst`). The two levels' IR drop added per rail
 (`scripts/ir_sum.py`) comes last. `make signoff SIGNOFF_ARGS=--release` gives
 every level's run the release bars, which leave the kit's extra DRC rules
 out; a run without `SIGNOFF_ARGS` checks them too. It runs outside CI, and
