@@ -117,6 +117,30 @@ proc tie_value {net} {
   return ""
 }
 
+# Spares and the revision field's tie cells are held against repair, and the database refuses to
+# rewire a held cell or net. Each pin is therefore moved with the holds lifted for the moment, and
+# they are set again as they were.
+proc set_pin_net {iterm net} {
+  set inst [$iterm getInst]
+  set nets [lsearch -all -inline -not [list [$iterm getNet] $net] NULL]
+  set held [list $inst [$inst isDoNotTouch]]
+  foreach held_net $nets {
+    lappend held $held_net [$held_net isDoNotTouch]
+  }
+  foreach {object flag} $held {
+    $object setDoNotTouch 0
+  }
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  if {$net ne "NULL"} {
+    $iterm connect $net
+  }
+  foreach {object flag} $held {
+    $object setDoNotTouch $flag
+  }
+}
+
 # The net on an output pin, made if the pin is open. The name follows the instance, with the pin
 # after it, so that Verilog writers keep it apart from the cell's own name.
 proc output_net {inst pin} {
@@ -131,7 +155,7 @@ proc output_net {inst pin} {
       error "metal_eco: net $name exists"
     }
     set net [odb::dbNet_create [ord::get_db_block] $name]
-    $iterm connect $net
+    set_pin_net $iterm $net
   }
   touch_net $net
   return $net
@@ -152,6 +176,10 @@ proc drop_if_unread {net} {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  foreach iterm [$net getITerms] {
+    set_pin_net $iterm NULL
+  }
+  $net setDoNotTouch 0
   odb::dbNet_destroy $net
 }
 
@@ -162,8 +190,7 @@ proc reconnect {iterm net} {
   }
   touch_net $old
   touch_net $net
-  $iterm disconnect
-  $iterm connect $net
+  set_pin_net $iterm $net
   drop_if_unread $old
 }
 

@@ -1,6 +1,7 @@
 # Test patch of the engine's steps on a kit ECO layout that has no spares or revision field yet. It
 # first makes them in this session alone: eight tie-low cells are renamed into a revision field, and
-# a NAND2 and a scan flop become spares, their inputs on a tie-low net and their outputs open. The
+# a NAND2 and a scan flop become spares, their inputs on a tie-low net and their outputs open, held
+# against repair as the flow holds them (the flop stays free, as spare flops do). The
 # resulting database is for this test only, since those renames and rewires are no metal ECO.
 
 proc by_name {a b} {
@@ -17,6 +18,7 @@ foreach inst [$block getInsts] {
 set tie_lows [lsort -command by_name $tie_lows]
 for {set bit 0} {$bit < 8} {incr bit} {
   [lindex $tie_lows $bit] rename "u_settings.u_revision.g_bit\\\[$bit\\\].g_tie.u_cell"
+  [lindex $tie_lows $bit] setDoNotTouch 1
 }
 
 # Spares
@@ -43,6 +45,7 @@ set nand_net [[$nand findITerm Y] getNet]
 set flop_net [[$flop findITerm Q] getNet]
 [$flop findITerm Q] disconnect
 $nand rename spare_g000_nand2_0
+$nand setDoNotTouch 1
 $flop rename spare_g000_sdfrbpq_0
 
 # The set-up is the test's start. With METAL_ECO_TEST_BROKEN=1 it is not, and the engine must stop
