@@ -7,9 +7,11 @@ synth = "build/erne_head_rev1/synth/erne_head.v"
 def = "build/erne_head_metal_eco/6_final.def"
 gds = "build/erne_head_metal_eco/6_final.gds"
 
-# The derived kit's LEF views, which the kit ECO's layout and the metal ECO were built on
+# The derived kit's LEF views, which the kit ECO's layout and the metal ECO were built on. The
+# revision-1 netlist is synthesized on the installed kit and holds banned cells, which the derived
+# views lack, so the installed kit's views of those six alone are read beside them.
 [platform]
-lef = ["build/kit_eco/sg13g2_tech.lef", "build/kit_eco/sg13g2_stdcell.lef"]
+lef = ["build/kit_eco/sg13g2_tech.lef", "build/kit_eco/sg13g2_stdcell.lef", "build/kit_eco/retired/retired_cells.lef"]
 
 # The derived kit at every corner: Liberty without the banned cells, extraction rules with 12% more
 # capacitance on Metal1 to TopMetal1
@@ -17,18 +19,21 @@ lef = ["build/kit_eco/sg13g2_tech.lef", "build/kit_eco/sg13g2_stdcell.lef"]
 name = "slow_1p08V_125C"
 role = "slow"
 lib = "build/kit_eco/sg13g2_stdcell_slow_1p08V_125C.lib"
+extra_lib = "build/kit_eco/retired/retired_slow_1p08V_125C.lib"
 rcx = "build/kit_eco/rcx_patterns.rules"
 
 [[corner]]
 name = "typ_1p20V_25C"
 role = "typical"
 lib = "build/kit_eco/sg13g2_stdcell_typ_1p20V_25C.lib"
+extra_lib = "build/kit_eco/retired/retired_typ_1p20V_25C.lib"
 rcx = "build/kit_eco/rcx_patterns.rules"
 
 [[corner]]
 name = "fast_1p32V_m40C"
 role = "fast"
 lib = "build/kit_eco/sg13g2_stdcell_fast_1p32V_m40C.lib"
+extra_lib = "build/kit_eco/retired/retired_fast_1p32V_m40C.lib"
 rcx = "build/kit_eco/rcx_patterns.rules"
 
 # The kit ECO's layout, of which only the metal and via layers may change
