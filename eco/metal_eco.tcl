@@ -12,6 +12,10 @@ file mkdir $results/reports
 set spare_pattern spare_*
 set revision_pattern *u_revision.*
 
+# A tie cell takes a new load only below the kit's fanout limit, which a spare group's shared tie
+# cells can already be near
+set tie_fanout_limit 8
+
 # Master, place, orientation and status of every instance, which the stage must leave as they are
 proc instance_state {} {
   set state [dict create]
@@ -263,8 +267,11 @@ proc tie_input {load value} {
   set from [place_of $load]
   set best ""
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne $master || [string match $::revision_pattern [$inst getName]]
-        || [[output_pin $inst] getNet] eq [$iterm getNet]} {
+    if {[[$inst getMaster] getName] ne $master || [string match $::revision_pattern [$inst getName]]} {
+      continue
+    }
+    set net [[output_pin $inst] getNet]
+    if {$net eq [$iterm getNet] || ($net ne "NULL" && [$net getITermCount] > $::tie_fanout_limit)} {
       continue
     }
     if {$best eq "" || [distance $from $inst] < $best_distance} {
