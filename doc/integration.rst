@@ -420,7 +420,9 @@ of the kit-updated layouts alone. Each level's change is written as steps in
 ``eco/metal_eco.tcl`` on ``build/erne_head_eco`` and ``build/erne_top_eco``
 (``runs/metal_eco.rst`` lists the steps). A patch always starts from the kit
 ECO's layout and holds every change since, with ``set_revision N`` for the
-revision that it makes. The procedure is as follows:
+revision that it makes. The eight tie cells of each ``REVISION`` field must be
+held against repair in the base flow, as the spares are, or the partition's
+placement repair keeps only one of them. The procedure is as follows:
 
 #. The revision's RTL is described in ``designs/erne_head_rev1.json`` and
    ``designs/erne_top_rev1.json``, the base descriptions with the define

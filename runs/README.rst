@@ -396,3 +396,36 @@ routed runs the routed one.
      - 0
      - 608,399 (sign-off)
      - signoff_top.rst, drc_decks.rst
+   * - metal ECO, trial patch
+     - erne_head, kit ECO layout
+     - 41155a3
+     - GDS, sign-off ``frozen`` group
+     - 0 (+0.431)
+     - 0
+     - +0.126
+     - not reported
+     - 0
+     - as the kit ECO
+     - metal_eco.rst
+   * - metal ECO, trial patch
+     - erne_top, kit ECO layout
+     - 41155a3
+     - GDS, sign-off ``frozen`` group
+     - 0 (+0.202)
+     - 0
+     - +0.118
+     - not reported
+     - 0
+     - as the kit ECO
+     - metal_eco.rst
+   * - metal ECO, revision 1, scratch merge with the revision RTL and spares
+     - erne_head_metal_eco
+     - a55e43c with 41155a3's engine, e678247, fb6c779
+     - GDS, abstract; sign-off stopped at ``frozen``
+     - 0 (+0.401)
+     - 0
+     - +0.122
+     - not reported
+     - 0
+     - as its kit ECO
+     - metal_eco.rst

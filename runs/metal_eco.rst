@@ -31,15 +31,18 @@ A patch is a list of steps:
      - load pins moved to the net of an output, which is made if the output
        is open
    * - ``tie_input LOAD VALUE``
-     - a load pin moved to the nearest tie cell of that value, the revision
-       cells left out
+     - a load pin moved to the nearest tie cell of that value that drives
+       fewer than 8 pins, the revision cells left out
    * - ``set_revision VALUE``
      - each ``REVISION`` bit that differs has its readers moved to the
        nearest tie cell of the other value, and every reader is read back
 
 A net left with its driver alone is removed, so a tie cell or spare whose last
-load has moved keeps its place with its output open. ``set_revision`` finds
-the readers of each bit on its own tie cell's net. It therefore works on the
+load has moved keeps its place with its output open. Spares and the revision
+cells are held against repair in the base flow, and the database refuses to
+rewire a held cell, so the engine lifts the hold of a cell or net while it
+moves a pin and sets it again afterwards. ``set_revision`` finds the readers
+of each bit on its own tie cell's net. It therefore works on the
 kit ECO's layout only, and every patch starts from there and holds all the
 changes since. The patches set ``REVISION`` to 1 at both levels. The
 functional fix of revision 1 is not in them yet.
@@ -51,14 +54,17 @@ The layouts of release 1.0.1 have neither spares nor a ``REVISION`` field, so
 both levels' patches stop at once (``metal_eco: 0 revision cells, not 8``).
 The engine was run on them with two other patches instead. The kit ECO
 layouts were those of the release (partition DEF sha256 f04c0d16, top
-12059392), which ``make`` found up to date in this checkout. The runs used
-three threads on cores 8 to 10.
+12059392), copied from the release's build folder. ``make`` found them up to
+date in this checkout once their stamps carried the checksum of the current
+``tools/tools.mk``, whose one change since (commit 645652f) adds the hand-off
+tools only. The runs used three threads on cores 8 to 10.
 
 ``eco/metal_trial.tcl`` (``make metal-eco-trial``) ties the data input of the
 first scan flop with a data input tied low (by name) to the nearest tie-high
 cell, as a revision bit is set. It then moves the second such flop's data
 input to a tie-high cell and back to its own tie-low cell, whose net is made
-anew. At the top the two flops shared one tie-low cell.
+anew. At the top the two flops shared one tie-low cell. The figures are those
+of the scripts of commit 41155a3.
 
 .. list-table::
    :header-rows: 1
@@ -71,34 +77,39 @@ anew. At the top the two flops shared one tie-low cell.
        ``bits[14]``
      - ``u_ring_node.node_q[0]``, ``node_q[1]``
    * - tie-high cell taken, distance
-     - ``constant_tie_159``, 19.7 um
-     - ``constant_tie_62``, 32.0 um
+     - ``constant_tie_152``, 31.1 um
+     - ``constant_tie_59``, 44.0 um
    * - nets touched, wires taken out
-     - 4, 3
+     - 3, 2
      - 2, 1
    * - ECO stage, wall time
-     - 3 s
-     - 6 s
-   * - router markers, antenna violations
+     - 5 s
+     - 8 s
+   * - router markers at the end, antenna violations
      - 0, 0
-     - 0, 0
+     - 0 (1 in the first iteration), 0
    * - instances against the start (``check_instances.txt``)
      - 57,649, none changed
      - 67,417, none changed
    * - shapes changed (``gds_compare.txt``)
-     - 88: Metal1 2, Via1 2, Metal2 36, Via2 17, Metal3 31
-     - 143: Metal1 4, Via1 4, Metal2 65, Via2 24, Metal3 41, Via3 2,
+     - 32: Metal1 2, Via1 2, Metal2 14, Via2 5, Metal3 9
+     - 58: Metal1 4, Via1 4, Metal2 21, Via2 8, Metal3 16, Via3 2,
        Metal4 3
    * - layers below Metal1 and others changed
      - none
      - none
    * - sign-off's ``frozen`` group, on a scratch copy of the configuration
        naming the trial's files and the base design
-     - PASS in 65 s; cells added, removed, resized, moved 0; nets rerouted 5
-     - PASS in 91 s; cells 0; nets rerouted 3
+     - PASS in 71 s; cells added, removed, resized, moved 0; nets rerouted 4
+     - PASS in 105 s; cells 0; nets rerouted 3
    * - flow slack, func setup and hold
      - +0.431 ns, +0.126 ns, as the kit ECO's
-     -
+     - +0.202 ns, +0.118 ns, as the kit ECO's
+
+The nearest tie-high cells of the first version of the engine were 19.7 um
+and 32.0 um away. Those cells already drove 8 pins each, since the base
+flow's repair lets one tie cell serve its neighbours' loads, so the engine now
+passes over a tie cell at the fanout limit.
 
 The trial changes what two constant registers hold, so its netlists are not
 the design's and were not checked for equivalence or signed off whole.
@@ -106,15 +117,64 @@ the design's and were not checked for equivalence or signed off whole.
 ``eco/metal_engine_test.tcl`` (``make metal-eco-engine-test``) renames eight
 tie-low cells of the partition into a revision field and turns a NAND2 and a
 scan flop into spares, in its own session, and then runs every step:
-``set_revision 0xA5`` moved the readers of bits 0, 2, 5 and 7 (10 pins, since the
-renamed cells had been shared ties) and read back 165. The NAND2 spare was
+``set_revision 0xA5`` moved the readers of bits 0, 2, 5 and 7 (10 pins, since
+the renamed cells had been shared ties) and read back 165. The NAND2 spare was
 taken 2.4 um from the instance it was asked to be near, its inputs joined two
 nets, a load moved to its output, and the spare flop, 1,113.8 um away, took
-that output. A second
-NAND2 spare was then refused. 13 nets were touched, and the detailed route
-ended with no marker and no antenna violation. The same patch without taking
-its set-up as the start stopped the engine with ``metal_eco: an instance
-changed``.
+that output. A second NAND2 spare was then refused. 12 nets were touched, and
+the detailed route ended with no marker and no antenna violation. The same
+patch without taking its set-up as the start stopped the engine with
+``metal_eco: an instance changed``.
+
+The partition's patch on the revision RTL
+-----------------------------------------
+
+The levels' own patches were run on a scratch clone of commit a55e43c with the
+engine of commit 41155a3, the ``REVISION`` RTL of commit e678247 and the spare
+cells of commit fb6c779 merged in, on cores 8 to 10. The base flow of that
+merge does not hold the revision cells, and the partition's placement repair
+then removed seven of the eight and gave their readers to the eighth (bit 3).
+``set_revision`` would stop on such a layout, since it finds one revision cell
+and not eight. For this run the scratch clone's floorplan step held every
+``*u_revision.*`` instance against repair. The partition, its kit ECO and its
+metal ECO then ran through, with 624 spare cells and 156 spare tie cells in
+the layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``erne_head_metal_eco`` (scratch)
+   * - change
+     - ``_15961_/A2``, the reader of bit 0, from ``_00543_`` to the tie-high
+       ``constant_tie_4288``, 36.6 um away; revision read back as 1
+   * - nets touched, wires taken out
+     - 1, 1 (the old net removed with its cell's output left open)
+   * - router markers, antenna violations
+     - 0, 0
+   * - instances against the start
+     - 56,890, none changed
+   * - shapes changed
+     - 44: Metal1 3, Via1 3, Metal2 20, Via2 7, Metal3 11
+   * - flow slack, func setup and hold
+     - +0.401 ns, +0.122 ns, as its kit ECO's
+   * - abstract against the kit ECO's
+     - equal (``diff``)
+
+Its first run stopped when the database refused to disconnect the held
+revision cell, which the engine now handles as described above. Its second,
+before the fanout guard, took a tie-high cell 32.3 um away that already drove
+8 pins. A whole sign-off run of the second run's layout passed ``design`` and
+failed ``size`` on banned cells of the revision-1 netlist, since the
+configuration did not yet read the installed kit's views of the banned cells
+beside the derived kit (it does now). ``rtl``, ``structure``, ``equiv``,
+``crossings``, ``gatesim`` and ``frozen`` could not run: the netlist gives
+each spare group's tie-high cell and its net the same name
+(``spare_g000_high``), which sign-off's netlist reader refuses. The run was
+stopped after ``frozen``. The top of the same merge, built without spares, did
+not pass its global route (344 tracks of overflow, the tightest gcell at
+(28.8, 1008.0) um, the band's west end), so the top's patch was not run on the
+revision RTL.
 
 The checks fail on a bad input
 ------------------------------
@@ -141,16 +201,19 @@ files cell by cell, so the partition took 23 s.
 What is open
 ------------
 
-* The layouts have no spares yet, so the patches hold no functional fix, and
-  ``take_spare`` and ``connect_input`` were run only on the engine test's
-  made-up spares.
-* Neither metal ECO level has been signed off, since its layout needs the
-  ``REVISION`` field in the base layers. Sign-off's ``frozen`` group ran on
-  the trial layouts only.
+* The base flow must hold the revision cells against repair from the
+  floorplan on, as it holds the spares. Without that the partition keeps one
+  of the eight.
+* The spare groups' tie cells and their nets share names, which stops
+  sign-off's netlist checks at every level that holds spares.
+* The patches hold no functional fix yet, and ``take_spare`` and
+  ``connect_input`` were run only on the engine test's made-up spares.
+* Neither metal ECO level has been built from this repository alone or
+  signed off. Sign-off's ``frozen`` group ran on the trial layouts only.
 * The levels' own checks in ``make signoff`` are routed slack, the instance
   check, the GDS comparison and scan shift. Equivalence with the revision-1
   RTL is left to sign-off's ``equiv`` and ``rtl`` groups, and flat timing
   across both levels and the clock reports were not set up for the metal ECO.
-* The detailed router warns that 2 nets of the partition (25 at the top)
-  keep their non-default rule only as a taper near pins. The kit ECO's log
-  has the same warning for the partition, so it was not traced further.
+* The detailed router warns that 2 nets of the partition (25 at the top) keep
+  their non-default rule only as a taper near pins. The kit ECO's log has the
+  same warning for the partition, so it was not traced further.
