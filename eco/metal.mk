@@ -150,8 +150,8 @@ metal-eco-own-checks:
 	exit $$status
 
 # The engine's steps on the partition's kit ECO layout, with spares and a revision field made in the
-# test's own session (eco/metal_engine_test.tcl). The broken run skips taking the set-up as the
-# start, and must stop on the renamed instances.
+# test's own session (eco/metal_engine_test.tcl), for a layout that has neither yet. The broken run
+# skips taking the set-up as the start, and must stop on the renamed instances.
 METAL_ENGINE_TEST := $(BUILD)/metal_eco_engine_test
 .PHONY: metal-eco-engine-test
 metal-eco-engine-test: $(HEAD_ECO)/6_final.def $(KIT_ECO_FILES)

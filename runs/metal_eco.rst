@@ -129,7 +129,7 @@ patch without taking its set-up as the start stopped the engine with
 The partition's patch on the revision RTL
 -----------------------------------------
 
-The levels' own patches were run on a scratch clone of commit a55e43c with the
+The partition's own patch was run on a scratch clone of commit a55e43c with the
 engine of commit 41155a3, the ``REVISION`` RTL of commit e678247 and the spare
 cells of commit fb6c779 merged in, on cores 8 to 10. The base flow of that
 merge does not hold the revision cells, and the partition's placement repair
