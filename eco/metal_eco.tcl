@@ -5,15 +5,14 @@ source flow/stage.tcl
 
 read_db $::env(METAL_ECO_START)
 set block [ord::get_db_block]
-set db [ord::get_db]
 file mkdir $results/reports
 
 # Spares are found by name and master, revision cells by name, at this level
 set spare_pattern spare_*
 set revision_pattern *u_revision.*
 
-# A tie cell takes a new load only below the kit's fanout limit, which a spare group's shared tie
-# cells can already be near
+# A tie cell takes a new load only below the kit's fanout limit of 8 pins, which many of the base
+# flow's tie cells already reach, since its repair lets one tie cell serve its neighbours' loads
 set tie_fanout_limit 8
 
 # Master, place, orientation and status of every instance, which the stage must leave as they are
