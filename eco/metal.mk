@@ -109,13 +109,23 @@ $(METAL_BROKEN)/moved_cell.gds: $(METAL_BROKEN)/moved_cell.def scripts/def2gds.p
 	$(call run_logged,$(GDS_RUN) -rd def=$< -rd out=$@ \
 	  -rd lefs="$(KIT_ECO)/sg13g2_tech.lef $(KIT_ECO)/sg13g2_stdcell.lef $(filter-out $(TECH_LEF) $(CELL_LEF),$(GDS_LEFS))" \
 	  -rd layouts="$(GDS_LAYOUTS)" -r scripts/def2gds.py,$(METAL_BROKEN)/logs/moved_cell_gds.log)
+# The comparison must also stop on a layer that the kit does not name, here a box on 255/0 in a copy
+# of the same GDS
+$(METAL_BROKEN)/unknown_layer.gds: $(HEAD_ECO)/6_final.gds
+	@mkdir -p $(@D)
+	$(KLAYOUT_PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  layout.top_cell().shapes(layout.layer(255, 0)).insert(db.Box(0, 0, 1000, 1000)); layout.write(sys.argv[2])' $< $@
 .PHONY: metal-eco-checks-broken
-metal-eco-checks-broken: $(METAL_BROKEN)/moved_cell.def $(METAL_BROKEN)/moved_cell.gds $(HEAD_ECO)/6_final.gds
+metal-eco-checks-broken: $(METAL_BROKEN)/moved_cell.def $(METAL_BROKEN)/moved_cell.gds $(METAL_BROKEN)/unknown_layer.gds \
+  $(HEAD_ECO)/6_final.gds
 	! python3 scripts/check_instances.py $(HEAD_ECO)/6_final.def $(METAL_BROKEN)/moved_cell.def > $(METAL_BROKEN)/check_instances.txt
 	grep '^changed .* sg13g2_nand2_1 ' $(METAL_BROKEN)/check_instances.txt
 	! $(KLAYOUT_PYTHON) scripts/gds_compare.py $(HEAD_ECO)/6_final.gds $(METAL_BROKEN)/moved_cell.gds > $(METAL_BROKEN)/gds_compare.txt
 	grep '^FAIL Activ.drawing ' $(METAL_BROKEN)/gds_compare.txt
-	@echo "metal-eco-checks-broken: both checks failed on the moved cell, as they should"
+	! $(KLAYOUT_PYTHON) scripts/gds_compare.py $(HEAD_ECO)/6_final.gds $(METAL_BROKEN)/unknown_layer.gds \
+	  > $(METAL_BROKEN)/unknown_layer.txt 2>&1
+	grep 'layer 255/0 is not one of the kit' $(METAL_BROKEN)/unknown_layer.txt
+	@echo "metal-eco-checks-broken: both checks failed on the moved cell, and the comparison on an unknown layer"
 
 # Short names
 .PHONY: metal-eco-head metal-eco-views-head metal-eco-top metal-eco-trial synth-head-rev1 synth-top-rev1

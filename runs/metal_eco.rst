@@ -195,6 +195,11 @@ Both checks fail on it:
    FAIL NWell.drawing 31/0: 2 shapes changed below or beside the metal stack
    FAIL prBoundary.boundary 189/4: 2 shapes changed below or beside the metal stack
 
+The comparison also stops on a copy of the partition's GDS with one box on
+layer 255/0, which the kit does not name::
+
+   gds_compare: build/metal_eco_broken/unknown_layer.gds: layer 255/0 is not one of the kit's layers
+
 The comparison counts shapes flat from the top cell down. It reads both GDS
 files cell by cell, so the partition took 23 s.
 

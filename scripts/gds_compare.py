@@ -44,7 +44,7 @@ def shape_key(shape):
 
 
 def instance_key(layout, instance):
-    key = f"{layout.cell(instance.cell_index).name} {instance.trans}"
+    key = f"{layout.cell(instance.cell_index).name} {instance.dcplx_trans}"
     if instance.is_regular_array():
         key += f" array {instance.a} {instance.b} {instance.na} {instance.nb}"
     return key
@@ -54,7 +54,6 @@ class Side:
     """One GDS: per cell its own shapes by layer, its instances, and its flat shape counts."""
 
     def __init__(self, path, names):
-        self.path = path
         self.layout = db.Layout()
         self.layout.read(path)
         tops = self.layout.top_cells()
