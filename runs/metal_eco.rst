@@ -209,8 +209,13 @@ What is open
 * The base flow must hold the revision cells against repair from the
   floorplan on, as it holds the spares. Without that the partition keeps one
   of the eight.
-* The spare groups' tie cells and their nets share names, which stops
-  sign-off's netlist checks at every level that holds spares.
+* The spare groups' tie cells and their nets shared names in commit fb6c779,
+  which stopped sign-off's netlist checks. Commit 49e971d of the spare cells
+  names the nets apart. No sign-off run has read a metal ECO layout with
+  that change.
+* The engine's read-back of the revision field and its own instance guard
+  stop a run that goes wrong. The instance guard was seen to stop the engine
+  test's broken run, and the read-back was never seen to fail.
 * The patches hold no functional fix yet, and ``take_spare`` and
   ``connect_input`` were run only on the engine test's made-up spares.
 * Neither metal ECO level has been built from this repository alone or

@@ -138,8 +138,7 @@ sign-off run. The manifest of release 1.0.1 is `runs/handoff_manifest.txt`.
   traced (`runs/release.rst`), so the own timing checks do not stand in for
   sign-off's figure.
 * The metal-only ECO levels are not built or signed off. Their patches need
-  the `REVISION` field held in the base layers, and the spare tie cells and
-  their nets must not share names, which stops sign-off's netlist checks
+  the `REVISION` field's tie cells held against repair in the base flow
   (`runs/metal_eco.rst`).
 * A release run over 10,000 cells leaves the kit's extra DRC rules out, so
   they are checked by the whole runs in `runs/drc_decks.rst`, not by the
