@@ -160,8 +160,9 @@ metal-eco-own-checks:
 	exit $$status
 
 # The engine's steps on the partition's kit ECO layout, with spares and a revision field made in the
-# test's own session (eco/metal_engine_test.tcl), for a layout that has neither yet. The broken run
-# skips taking the set-up as the start, and must stop on the renamed instances.
+# test's own session (eco/metal_engine_test.tcl), for a layout that has neither yet. One broken run
+# skips taking the set-up as the start, and must stop on the renamed instances; the other ties the
+# revision readers to the wrong value, and must stop at the read-back.
 METAL_ENGINE_TEST := $(BUILD)/metal_eco_engine_test
 .PHONY: metal-eco-engine-test
 metal-eco-engine-test: $(HEAD_ECO)/6_final.def $(KIT_ECO_FILES)
@@ -171,7 +172,11 @@ metal-eco-engine-test: $(HEAD_ECO)/6_final.def $(KIT_ECO_FILES)
 	grep -q '^metal_eco: spare_g000_sdfrbpq_0/D on spare_g000_nand2_0_Y$$' $(METAL_ENGINE_TEST)/logs/engine_test.log
 	grep -q '^metal_engine_test: metal_eco: no free sg13g2_nand2_1 spare left$$' $(METAL_ENGINE_TEST)/logs/engine_test.log
 	! $(call metal_eco_env,erne_head,$(METAL_ENGINE_TEST)/broken) METAL_ECO_START=$(HEAD_ECO)/6_final.odb \
-	  METAL_ECO_PATCH=eco/metal_engine_test.tcl METAL_ECO_TEST_BROKEN=1 $(LAYOUT_RUN) eco/metal_eco.tcl \
-	  > $(METAL_ENGINE_TEST)/logs/engine_test_broken.log 2>&1
-	grep 'metal_eco: an instance changed$$' $(METAL_ENGINE_TEST)/logs/engine_test_broken.log
-	@echo "metal-eco-engine-test: the steps gave what they should, and the engine stopped on changed instances"
+	  METAL_ECO_PATCH=eco/metal_engine_test.tcl METAL_ECO_TEST_BROKEN=instances $(LAYOUT_RUN) eco/metal_eco.tcl \
+	  > $(METAL_ENGINE_TEST)/logs/engine_test_instances.log 2>&1
+	grep 'metal_eco: an instance changed$$' $(METAL_ENGINE_TEST)/logs/engine_test_instances.log
+	! $(call metal_eco_env,erne_head,$(METAL_ENGINE_TEST)/broken) METAL_ECO_START=$(HEAD_ECO)/6_final.odb \
+	  METAL_ECO_PATCH=eco/metal_engine_test.tcl METAL_ECO_TEST_BROKEN=revision $(LAYOUT_RUN) eco/metal_eco.tcl \
+	  > $(METAL_ENGINE_TEST)/logs/engine_test_revision.log 2>&1
+	grep "metal_eco: .* reads '0' for revision bit 0$$" $(METAL_ENGINE_TEST)/logs/engine_test_revision.log
+	@echo "metal-eco-engine-test: the steps gave what they should, and the engine stopped on changed instances and on a wrong revision"

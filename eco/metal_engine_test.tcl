@@ -48,10 +48,18 @@ $nand rename spare_g000_nand2_0
 $nand setDoNotTouch 1
 $flop rename spare_g000_sdfrbpq_0
 
-# The set-up is the test's start. With METAL_ECO_TEST_BROKEN=1 it is not, and the engine must stop
-# on the renamed instances.
-if {![info exists ::env(METAL_ECO_TEST_BROKEN)] || !$::env(METAL_ECO_TEST_BROKEN)} {
+# The set-up is the test's start. Two broken runs follow: METAL_ECO_TEST_BROKEN=instances keeps the
+# engine's own start, so that it must stop on the renamed instances, and =revision ties each
+# revision reader to the wrong value, so that the read-back must stop the run.
+set broken [expr {[info exists ::env(METAL_ECO_TEST_BROKEN)] ? $::env(METAL_ECO_TEST_BROKEN) : ""}]
+if {$broken ne "instances"} {
   set start_state [instance_state]
+}
+if {$broken eq "revision"} {
+  rename tie_input tie_input_as_written
+  proc tie_input {load value} {
+    tie_input_as_written $load [expr {1 - $value}]
+  }
 }
 set touched [dict create]
 

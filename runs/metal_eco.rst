@@ -122,9 +122,11 @@ the renamed cells had been shared ties) and read back 165. The NAND2 spare was
 taken 2.4 um from the instance it was asked to be near, its inputs joined two
 nets, a load moved to its output, and the spare flop, 1,113.8 um away, took
 that output. A second NAND2 spare was then refused. 12 nets were touched, and
-the detailed route ended with no marker and no antenna violation. The same
-patch without taking its set-up as the start stopped the engine with
-``metal_eco: an instance changed``.
+the detailed route ended with no marker and no antenna violation. Two broken
+runs of the same patch stopped as they should. Without its set-up taken as the
+start, the engine stopped with ``metal_eco: an instance changed``. With every
+revision reader tied to the wrong value, the read-back stopped it with
+``...bits[13]$_DFF_P_/D reads '0' for revision bit 0``.
 
 The partition's patch on the revision RTL
 -----------------------------------------
@@ -213,9 +215,6 @@ What is open
   which stopped sign-off's netlist checks. Commit 49e971d of the spare cells
   names the nets apart. No sign-off run has read a metal ECO layout with
   that change.
-* The engine's read-back of the revision field and its own instance guard
-  stop a run that goes wrong. The instance guard was seen to stop the engine
-  test's broken run, and the read-back was never seen to fail.
 * The patches hold no functional fix yet, and ``take_spare`` and
   ``connect_input`` were run only on the engine test's made-up spares.
 * Neither metal ECO level has been built from this repository alone or
