@@ -420,11 +420,12 @@ routed runs the routed one.
      - metal_eco.rst
    * - metal ECO, revision 1, scratch merge with the revision RTL and spares
      - erne_head_metal_eco
-     - a55e43c with 41155a3's engine, e678247, fb6c779
-     - GDS, abstract; sign-off stopped at ``frozen``
-     - 0 (+0.401)
+     - d75f6a6 with d04b0b9's engine, e678247, 49e971d
+     - GDS, abstract; sign-off's logic groups (equiv and rtl fail on the fix
+       not yet patched)
+     - 0 (+0.646)
      - 0
-     - +0.122
+     - +0.113
      - not reported
      - 0
      - as its kit ECO

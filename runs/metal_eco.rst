@@ -131,16 +131,17 @@ revision reader tied to the wrong value, the read-back stopped it with
 The partition's patch on the revision RTL
 -----------------------------------------
 
-The partition's own patch was run on a scratch clone of commit a55e43c with the
-engine of commit 41155a3, the ``REVISION`` RTL of commit e678247 and the spare
-cells of commit fb6c779 merged in, on cores 8 to 10. The base flow of that
-merge does not hold the revision cells, and the partition's placement repair
-then removed seven of the eight and gave their readers to the eighth (bit 3).
-``set_revision`` would stop on such a layout, since it finds one revision cell
-and not eight. For this run the scratch clone's floorplan step held every
-``*u_revision.*`` instance against repair. The partition, its kit ECO and its
-metal ECO then ran through, with 624 spare cells and 156 spare tie cells in
-the layout:
+The partition's own patch was run on a scratch clone of commit d75f6a6 (the
+engine as in commit d04b0b9) with the ``REVISION`` RTL and the ring node's
+fix of commit e678247 and the spare cells of commit 49e971d merged in, on
+cores 8 to 10. The merge was clean. The base flow of that merge does not hold
+the revision cells, and in a first build the partition's placement repair
+removed seven of the eight and gave their readers to the eighth (bit 3).
+``set_revision`` would stop on such a layout, since it finds one revision
+cell and not eight. For the runs below the scratch clone's floorplan step
+held every ``*u_revision.*`` instance against repair. The partition, its kit
+ECO and its metal ECO then ran through, with 624 spare cells and 156 spare
+tie cells in the layout.
 
 .. list-table::
    :header-rows: 1
@@ -149,34 +150,47 @@ the layout:
      - ``erne_head_metal_eco`` (scratch)
    * - change
      - ``_15961_/A2``, the reader of bit 0, from ``_00543_`` to the tie-high
-       ``constant_tie_4288``, 36.6 um away; revision read back as 1
+       ``constant_tie_4099``, 56.0 um away; revision read back as 1
    * - nets touched, wires taken out
      - 1, 1 (the old net removed with its cell's output left open)
    * - router markers, antenna violations
      - 0, 0
    * - instances against the start
-     - 56,890, none changed
+     - 57,573, none changed
    * - shapes changed
-     - 44: Metal1 3, Via1 3, Metal2 20, Via2 7, Metal3 11
+     - 40: Metal1 1, Via1 1, Metal2 14, Via2 5, Metal3 12, Via3 2, Metal4 5
    * - flow slack, func setup and hold
-     - +0.401 ns, +0.122 ns, as its kit ECO's
+     - +0.646 ns, +0.113 ns, as its kit ECO's
    * - abstract against the kit ECO's
      - equal (``diff``)
+   * - sign-off, ``--only design,size,frozen,equiv,rtl,structure,crossings``
+     - design, size, structure, crossings PASS; frozen PASS (base layers,
+       pins, pin order and outline 0 changes; figures cells removed 1, nets
+       rerouted 2); equiv and rtl FAIL on one register,
+       ``u_ring_node.request``
 
-Its first run stopped when the database refused to disconnect the held
-revision cell, which the engine now handles as described above. Its second,
-before the fanout guard, took a tie-high cell 32.3 um away that already drove
-8 pins. A whole sign-off run of the second run's layout passed ``design`` and
+The equivalence checks find every register but one as revision 1 has it, the
+``REVISION`` bits included. The one is the ring node's request, whose fix is
+not in the patch yet, so they fail as they should. The frozen check counts one
+cell as removed while its base-layer comparison finds no change; we take it to
+be the revision cell whose output is now open, but did not trace it.
+
+Earlier runs of the same kind found two faults that are now mended. The first
+stopped when the database refused to disconnect the held revision cell,
+which the engine now handles as described above. The second, before the
+fanout guard, took a tie-high cell 32.3 um away that already drove 8 pins. A
+whole sign-off run of that layout, with the spare cells of commit fb6c779,
 failed ``size`` on banned cells of the revision-1 netlist, since the
-configuration did not yet read the installed kit's views of the banned cells
-beside the derived kit (it does now). ``rtl``, ``structure``, ``equiv``,
-``crossings``, ``gatesim`` and ``frozen`` could not run: the netlist gives
-each spare group's tie-high cell and its net the same name
-(``spare_g000_high``), which sign-off's netlist reader refuses. The run was
-stopped after ``frozen``. The top of the same merge, built without spares, did
-not pass its global route (344 tracks of overflow, the tightest gcell at
-(28.8, 1008.0) um, the band's west end), so the top's patch was not run on the
-revision RTL.
+configuration did not yet read the installed kit's views of the banned cells,
+and could not run ``rtl``, ``structure``, ``equiv``, ``crossings``,
+``gatesim`` and ``frozen``, because each spare group's tie-high cell and its
+net shared one name, which sign-off's netlist reader refused. Both are
+mended, here and in the spare cells' commit 49e971d.
+
+The top of the same merge did not pass its global route: 3,060 tracks of
+overflow, the tightest gcell at (3024.0, 1008.0) um at the band's east end
+(344 tracks at the west end in a build without the top's spares). The top's
+patch was therefore not run on the revision RTL.
 
 The checks fail on a bad input
 ------------------------------
@@ -211,14 +225,12 @@ What is open
 * The base flow must hold the revision cells against repair from the
   floorplan on, as it holds the spares. Without that the partition keeps one
   of the eight.
-* The spare groups' tie cells and their nets shared names in commit fb6c779,
-  which stopped sign-off's netlist checks. Commit 49e971d of the spare cells
-  names the nets apart. No sign-off run has read a metal ECO layout with
-  that change.
 * The patches hold no functional fix yet, and ``take_spare`` and
   ``connect_input`` were run only on the engine test's made-up spares.
 * Neither metal ECO level has been built from this repository alone or
-  signed off. Sign-off's ``frozen`` group ran on the trial layouts only.
+  signed off. Sign-off's logic groups ran on the scratch partition only, and
+  its ``frozen`` group also on the trial layouts. The top's patch has not run
+  on a layout with a ``REVISION`` field.
 * The levels' own checks in ``make signoff`` are routed slack, the instance
   check, the GDS comparison and scan shift. Equivalence with the revision-1
   RTL is left to sign-off's ``equiv`` and ``rtl`` groups, and flat timing
