@@ -64,7 +64,10 @@ and `erne_top_metal_eco` (`eco/metal_eco.tcl` with one patch a level,
 `REVISION` field in the base layers, and the functional fix of revision 1 will
 need spares there. The layouts of release 1.0.1 have neither, so neither level
 has been built or signed off yet. The stage and its checks were run on the
-release layouts with a trial patch (`runs/metal_eco.rst`).
+release layouts with a trial patch, and the partition's patch on a scratch
+merge with the revision RTL and the spares, where sign-off's equivalence
+checks found every register but the ring node's request, whose fix is not yet
+patched, as revision 1 has it (`runs/metal_eco.rst`).
 
 **RTL frozen at commit a76b0de for the top, dfbf3fb for the partition.** The
 review of the design as built (`doc/design_review.rst`) found that enabling a
@@ -190,17 +193,17 @@ floorplan check fails on a moved macro, and runs the top's ECO up to the global
 route of its changed nets (`make eco-top-global`). For the metal-only ECO it
 checks that the instance check and the GDS comparison fail on a moved cell
 (`make metal-eco-checks-broken`) and runs both levels' patches up to their
-global route (`make metal-eco-head-global metal-eco-top-global`). The top ECO's two detailed
-routes, its final files and its shift-mode step take about 8 minutes more on
-eight threads, which would take CI from about 31 to about 40 minutes, so they
-run in `make signoff` and not in CI. A run on a clean clone of commit
+global route (`make metal-eco-head-global metal-eco-top-global`). The top
+ECO's two detailed routes, its final files and its shift-mode step take about
+8 minutes more on eight threads, which would take CI from about 31 to about 40
+minutes, so they run in `make signoff` and not in CI. A run on a clean clone of commit
 3a8f9fc with an empty HOME ended `27 passed, 0 failed` in 31 minutes, and rebuilt both DEFs
 bit for bit (3ceb5c6c and bb48738d).
 
 `make signoff` rebuilds both levels and their ECOs, runs the whole sign-off of
 `erne_head` and `erne_head_eco` side by side, then `erne_top`, `erne_top_eco`,
-`erne_head_metal_eco` and `erne_top_metal_eco`, one at a time. A top's run needs its partition's run in
-place, or its DRC checks the partitions' layouts too and takes hours and over
+`erne_head_metal_eco` and `erne_top_metal_eco`, one at a time. A top's run
+needs its partition's run in place, or its DRC checks the partitions' layouts too and takes hours and over
 30 GB (`runs/drc_decks.rst`). Beside each top's run it runs the project's own checks of that
 database: routed slack, flat timing across both levels at both corners in both
 modes (`flow/flat_timing.tcl`), clock insertion and skew
