@@ -175,6 +175,30 @@ not in the patch yet, so they fail as they should. The frozen check counts one
 cell as removed while its base-layer comparison finds no change; we take it to
 be the revision cell whose output is now open, but did not trace it.
 
+We then tried the ring node's fix on the same scratch layout, with these
+steps added to its copy of the partition's patch. The names are those of that
+layout (the request flop's clear gate ``_30696_`` and its clear term
+``net5815``), so the steps are not in the committed patch:
+
+::
+
+   set keep [take_spare sg13g2_mux2_1 _30696_]
+   connect_input $keep A0 net5815
+   connect_input $keep S u_ring_node.hold_read
+   if {[tie_value [[find_pin $keep/A1] getNet]] ne "0"} {
+     tie_input $keep/A1 0
+   }
+   move_loads {_30696_/A} $keep X
+
+The spare ``spare_g025_mux2_0``, 45.1 um from the gate, passes the clear term
+only while no read is held. Five nets were touched, the route ended with no
+marker and no antenna violation, no instance changed, and 205 metal and via
+shapes changed (Metal1 10, Via1 10, Metal2 69, Via2 27, Metal3 72, Via3 6,
+Metal4 11). Sign-off's ``design``, ``size``, ``structure``, ``equiv``,
+``crossings``, ``frozen`` and ``rtl`` groups all passed against revision 1
+(nets rerouted 6). The flow's func slack stayed at +0.646 ns and +0.113 ns,
+and its shift-mode hold went from +0.113 ns to +0.061 ns.
+
 Earlier runs of the same kind found two faults that are now mended. The first
 stopped when the database refused to disconnect the held revision cell,
 which the engine now handles as described above. The second, before the
@@ -225,8 +249,9 @@ What is open
 * The base flow must hold the revision cells against repair from the
   floorplan on, as it holds the spares. Without that the partition keeps one
   of the eight.
-* The patches hold no functional fix yet, and ``take_spare`` and
-  ``connect_input`` were run only on the engine test's made-up spares.
+* The patches hold no functional fix yet. The ring node's fix passed
+  sign-off's equivalence checks only as a scratch patch with that layout's
+  gate and net names.
 * Neither metal ECO level has been built from this repository alone or
   signed off. Sign-off's logic groups ran on the scratch partition only, and
   its ``frozen`` group also on the trial layouts. The top's patch has not run

@@ -65,9 +65,9 @@ and `erne_top_metal_eco` (`eco/metal_eco.tcl` with one patch a level,
 need spares there. The layouts of release 1.0.1 have neither, so neither level
 has been built or signed off yet. The stage and its checks were run on the
 release layouts with a trial patch, and the partition's patch on a scratch
-merge with the revision RTL and the spares, where sign-off's equivalence
-checks found every register but the ring node's request, whose fix is not yet
-patched, as revision 1 has it (`runs/metal_eco.rst`).
+merge with the revision RTL and the spares. There the ring node's fix, made
+from one spare multiplexer in a scratch copy of the patch, passed sign-off's
+equivalence checks against revision 1 (`runs/metal_eco.rst`).
 
 **RTL frozen at commit a76b0de for the top, dfbf3fb for the partition.** The
 review of the design as built (`doc/design_review.rst`) found that enabling a
