@@ -421,8 +421,8 @@ routed runs the routed one.
    * - metal ECO, revision 1, scratch merge with the revision RTL and spares
      - erne_head_metal_eco
      - d75f6a6 with d04b0b9's engine, e678247, 49e971d
-     - GDS, abstract; sign-off's logic groups (equiv and rtl fail on the fix
-       not yet patched)
+     - GDS, abstract; sign-off's logic groups, which pass with the ring
+       node's fix as a scratch patch
      - 0 (+0.646)
      - 0
      - +0.113
