@@ -197,7 +197,14 @@ shapes changed (Metal1 10, Via1 10, Metal2 69, Via2 27, Metal3 72, Via3 6,
 Metal4 11). Sign-off's ``design``, ``size``, ``structure``, ``equiv``,
 ``crossings``, ``frozen`` and ``rtl`` groups all passed against revision 1
 (nets rerouted 6). The flow's func slack stayed at +0.646 ns and +0.113 ns,
-and its shift-mode hold went from +0.113 ns to +0.061 ns.
+and its shift-mode hold went from +0.113 ns to +0.061 ns. A second sign-off
+run of the same layout with the layout groups passed ``placement``,
+``antenna``, ``grid``, ``macros``, ``lvs``, ``parasitics``, ``electrical``,
+``slack``, ``corners``, ``routing``, ``power``, ``exceptions``, ``clocks``,
+``constrained``, ``sdc``, ``ir`` and ``drc`` (42 minutes on three cores, the
+SRAMs as the kit's black boxes, density not checked), with setup +0.639 ns and
+hold +0.058 ns. The bench, coverage, mutant and gate-level groups were not run
+on it, and no whole run has signed it off.
 
 Earlier runs of the same kind found two faults that are now mended. The first
 stopped when the database refused to disconnect the held revision cell,
