@@ -451,3 +451,37 @@ routed runs the routed one.
      - 0 (router)
      - 6,616,103 (design area, macros in)
      - timing_trace.rst
+   * - metal ECO, trial patch
+     - erne_head, kit ECO layout
+     - 41155a3
+     - GDS, sign-off ``frozen`` group
+     - 0 (+0.431)
+     - 0
+     - +0.126
+     - not reported
+     - 0
+     - as the kit ECO
+     - metal_eco.rst
+   * - metal ECO, trial patch
+     - erne_top, kit ECO layout
+     - 41155a3
+     - GDS, sign-off ``frozen`` group
+     - 0 (+0.202)
+     - 0
+     - +0.118
+     - not reported
+     - 0
+     - as the kit ECO
+     - metal_eco.rst
+   * - metal ECO, revision 1, scratch merge with the revision RTL and spares
+     - erne_head_metal_eco
+     - d75f6a6 with d04b0b9's engine, e678247, 49e971d
+     - GDS, abstract; sign-off's logic groups, which pass with the ring
+       node's fix as a scratch patch
+     - 0 (+0.646)
+     - 0
+     - +0.113
+     - not reported
+     - 0
+     - as its kit ECO
+     - metal_eco.rst
