@@ -286,6 +286,66 @@ proc tie_input {load value} {
     [expr {$best_distance / double([[ord::get_db_block] getDefUnits])}]]
 }
 
+# The gate that drives a register's data pin. The register is named by its output net.
+proc data_gate {register} {
+  set found {}
+  foreach iterm [[find_net $register] getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm D] ne "NULL"} {
+      lappend found [$iterm getInst]
+    }
+  }
+  if {[llength $found] != 1} {
+    error "metal_eco: [llength $found] registers drive $register"
+  }
+  set data [[lindex $found 0] findITerm D]
+  foreach iterm [[$data getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  error "metal_eco: nothing drives the data pin of $register"
+}
+
+# Whether a net's fan-in reaches an instance of a name pattern within a depth of gates. The
+# search stops at registers.
+proc reaches {net pattern depth} {
+  if {$net eq "NULL" || $depth == 0} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    if {[string match $pattern [$driver getName]]} {
+      return 1
+    }
+    if {[$driver findITerm CLK] ne "NULL"} {
+      return 0
+    }
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [reaches [$input getNet] $pattern [expr {$depth - 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# The one input pin of a gate whose fan-in reaches an instance of a name pattern
+proc input_reaching {gate pattern} {
+  set found {}
+  foreach iterm [[find_inst $gate] getITerms] {
+    if {[$iterm isInputSignal] && [reaches [$iterm getNet] $pattern 6]} {
+      lappend found [pin_name $iterm]
+    }
+  }
+  if {[llength $found] != 1} {
+    error "metal_eco: [llength $found] inputs of $gate reach $pattern, not one"
+  }
+  return [lindex $found 0]
+}
+
 # The revision cells' bits, by the index in their names
 proc revision_cells {} {
   set cells [dict create]
