@@ -73,7 +73,9 @@ layout_groups_a=placement,macros,grid,routing
 layout_groups_b=antenna,constrained,exceptions
 layout_lane () {
   step flow_head make gds-head views-head check-head CPUS=0-7 THREADS=8
+  step spares_head make check-spares-head check-spares-broken
   step flow_top make gds-top check-top CPUS=0-7 THREADS=8
+  step spares_top make check-spares-top
   step early_top taskset -c 0-7 signoff run signoff/erne_top.toml --early build/erne_top/4_place.def
   step routed_top python3 scripts/check_slack.py --hold build/erne_top/reports/6_final_slack.rpt build/erne_top/reports/6_final_shift_slack.rpt
   step router_drc_top scripts/check_empty.sh build/erne_top/reports/5_route_drc.rpt build/erne_top/reports/5_route_antennas.rpt
