@@ -92,9 +92,11 @@ set macro_clock_reach 600.0
 # clock source, and the registers behind the ring's input ports keep that much hold in hand
 set clock_balance {{clk_ring clk_core 0.3}}
 set clock_balance_ports {ring_in_* scan_in*}
-# The partitions' clk_core pins are driven 0.2 ns later, so that their registers meet the top's
-# (flat timing put them 0.23 ns ahead)
-set block_clock_delay {clk_core 0.2}
+# The partitions' clk_core pins are driven 0.1 ns later, so that their registers meet the top's. On
+# nominal wires flat timing put them 0.23 ns ahead, and 0.2 ns was used. On the slow corner's wires
+# the partitions' own trees are longer, and with 0.2 ns their registers came out at 2.396 to 2.583 ns
+# against the top's 2.208 to 2.381 ns, over the 2.5 ns insertion and 0.35 ns spread bounds.
+set block_clock_delay {clk_core 0.1}
 # Register spread: the tree builder's own, 0.216 ns routed against the plan's 0.25 ns
 set clock_spread_limit {}
 
