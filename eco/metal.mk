@@ -8,7 +8,7 @@ HEAD_METAL_ECO_VIEWS := $(HEAD_METAL_ECO)/abstract/erne_head.lef $(HEAD_METAL_EC
   $(HEAD_METAL_ECO)/abstract/erne_head_typical.lib $(HEAD_METAL_ECO)/abstract/erne_head_fast.lib
 
 metal_eco_env = DESIGN=$(1) RESULTS=$(2) SDC_FILE=constraints/$(1).sdc BLOCK_VIEWS=$(or $(3),$(HEAD_METAL_ECO)/abstract) \
-  KIT_VIEWS=$(KIT_ECO) LAYOUT_HOOKS=tools/layout_hooks.tcl
+  KIT_VIEWS=$(KIT_ECO) LAYOUT_HOOKS=tools/layout_hooks.tcl EXTRACT_RUN="$(EXTRACT_RUN)"
 
 # Revision 1 of each level's RTL, synthesized with the defines of its design description, for
 # sign-off's equivalence with the metal ECO's netlist
