@@ -207,7 +207,8 @@ west-end-usage: runs/west_end_global.txt runs/west_end_routed.txt runs/west_end_
 # on it.
 SIGNOFF_SLACK_SHARE := 0.02
 SIGNOFF_SLACK_PREFIX ?= $(BUILD)/signoff/
-SIGNOFF_SLACK_LEVELS := $(addprefix signoff-slack-,erne_head erne_top erne_head_eco erne_top_eco)
+SIGNOFF_SLACK_LEVELS := $(addprefix signoff-slack-,erne_head erne_top erne_head_eco erne_top_eco erne_head_metal_eco \
+  erne_top_metal_eco)
 .PHONY: signoff-slack signoff-slack-broken $(SIGNOFF_SLACK_LEVELS)
 $(SIGNOFF_SLACK_LEVELS): signoff-slack-%: scripts/check_signoff_slack.py
 	python3 scripts/check_signoff_slack.py --report $(SIGNOFF_SLACK_PREFIX)$*/report.json --share $(SIGNOFF_SLACK_SHARE) \
@@ -331,8 +332,9 @@ bench-read-reset-base:
 
 # Whole sign-off of every level from this checkout, the frozen design, the kit-update ECO and the
 # metal-only ECO, each into its own folder, then the project's own checks on the same layouts. The
-# partition's first two runs go side by side, then the top's two, which read them, then the metal
-# ECO's partition and its top. Every step runs, and any failure fails the target.
+# partition's three runs go side by side, then the tops one at a time, each after the partition run
+# that it reads. The flow's routed slack is held against each run's last. Every step runs, and any
+# failure fails the target.
 # SIGNOFF_ARGS=--release gives each level's run the release bars
 SIGNOFF_ARGS ?=
 signoff_level = { signoff run signoff/$(1).toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(1) > $(BUILD)/signoff/$(1).log 2>&1 \
@@ -357,10 +359,9 @@ signoff: gds-head views-head check-head gds-top check-top eco-head eco-views-hea
   metal-eco-head metal-eco-views-head metal-eco-top
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
-	$(call signoff_level,erne_head) & $(call signoff_level,erne_head_eco) & wait; \
+	$(call signoff_level,erne_head) & $(call signoff_level,erne_head_eco) & $(call signoff_level,erne_head_metal_eco) & wait; \
 	$(call signoff_level,erne_top) & $(call own_checks,frozen,$(FROZEN_CHECKS)) & wait; \
 	$(call signoff_level,erne_top_eco) & $(call own_checks,eco,$(ECO_CHECKS)) & wait; \
-	$(call signoff_level,erne_head_metal_eco); \
 	$(call signoff_level,erne_top_metal_eco) & $(call own_checks,metal_eco,$(METAL_ECO_CHECKS)) & wait; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  [ "$$(cat $(BUILD)/signoff/$$level.status)" = 0 ] && grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$$level.log || status=1; \
@@ -369,7 +370,7 @@ signoff: gds-head views-head check-head gds-top check-top eco-head eco-views-hea
 	  tail -3 $(BUILD)/signoff/$$checks.log; \
 	  [ "$$(cat $(BUILD)/signoff/$$checks.status)" = 0 ] || status=1; \
 	done; \
-	$(MAKE) -k ir-sum eco-ir-sum metal-eco-ir-sum || status=1; \
+	$(MAKE) -k ir-sum eco-ir-sum metal-eco-ir-sum signoff-slack || status=1; \
 	exit $$status
 
 # Static drop of the partition and of the top added for each rail, from the folders that signoff writes
