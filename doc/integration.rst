@@ -438,11 +438,11 @@ finds each kind within 150 um (*Erne-PDE specification*, Spare cells).
    * - ``erne_top``
      - 81
      - 162
-     - 1,319
-     - 19,792
+     - 1,317
+     - 19,694
 
 The figures are those of ``make check-spares-head check-spares-top`` on the
-final DEFs of the base built in ``runs/spares.rst``.
+final DEFs of the integrated base (``runs/spares.rst``, commit 81b98e4).
 
 A metal change finds its cells by name: ``spare_gNNN_KIND_N``, with
 ``spare_gNNN_high`` and ``spare_gNNN_low`` as the group's tie cells. To take

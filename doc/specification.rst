@@ -972,23 +972,24 @@ nets are routed again.
      - Added
      - Rerouted
    * - ``erne_head``
-     - 5,059
-     - 26,793
-     - 5,565
-     - 5,059
-     - 268
-     - 11,130
+     - 4,795
+     - 26,647
+     - 5,275
+     - 4,795
+     - 267
+     - 10,549
    * - ``erne_top``
-     - 10,049
-     - 33,538
-     - 11,054
-     - 10,049
-     - 335
-     - 22,108
+     - 10,729
+     - 34,988
+     - 11,802
+     - 10,729
+     - 350
+     - 23,604
 
 The counts B are those of the base levels with spare cells (``make eco-head
 eco-top``, ``reports/eco_banned_before.txt``), and C their placed standard
 cells, spares included, counted by ``scripts/placed_cells.py`` on the same
 final DEFs (``runs/spares.rst``). The spares are none of the banned cells, but
-the layouts around them changed, which moved B from 5,044 and 10,055.
+the layouts around them changed, and so did the flow's timing on sign-off's
+corner parasitics (commit 81b98e4), which moved B from 5,044 and 10,055.
 

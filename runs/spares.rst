@@ -252,27 +252,64 @@ setup +0.187 ns and hold +0.108 ns (SIGNOFF PARTIAL). The release's whole
 runs read +0.259 ns and +0.118 ns for the partition and +0.180 ns and
 +0.111 ns for the top.
 
+Integrated base
+---------------
+
+The released base was built again with the revision field, the held
+revision tie cells and the flow's timing on sign-off's corner parasitics
+(``runs/timing_trace.rst``), at commit 81b98e4. Timing-driven placement on the
+corner wire values moved more of the band's logic into the edge channels
+beside the partitions (192 cells in the west channel south of the band and
+230 in the east, against 166 and 162 on the release layout), and global
+routing failed in the west channel, whose 72 vertical tracks could not carry
+the 101 nets back to the band. The channels beside the partitions are now
+held at 0.3 of the placement density during global placement, and the top's
+routing floor at global route is -0.5 ns (``flow/settings/erne_top.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sites, groups, cells
+     - Spare area (um2)
+     - Utilization without, with spares
+     - First overflow
+     - End of global routing
+   * - ``erne_head``
+     - 39, 78, 624
+     - 8,987
+     - 62.2%, 63.3%
+     - 576
+     - 2 tracks over the adjusted capacity on 2 edges, none short
+   * - ``erne_top``
+     - 81, 162, 1,317
+     - 19,694
+     - 58.8%, 61.0%
+     - 13,918
+     - 200 tracks short on 200 edges, tightest at (1641.6, 979.2) um, the
+       spine's corner with the band (141%, 3.7% of the die over 100%)
+
+``check-spares-head`` and ``check-spares-top`` pass on the placed and the
+final DEFs (0 faults, reach 150 um). Detailed routing ends with no violation
+and no antenna violation at both levels. The flow's final slack on this base
+is +0.629 ns and +0.108 ns at the partition and +0.301 ns and +0.100 ns at
+the top (func, setup at slow and hold at fast, on the corner parasitics).
+The top's end of global routing is worse than on the release layout (200
+short against 4), so the goal of no overflow at global route stays open at
+the top, after the three tries above and this build.
+
 What is open
 ------------
 
-* The top's global routing ends 1 track short at the spine's west corner
-  with the band, so the goal of no overflow is met only in the partition.
-* The kit-update ECO levels were not run through sign-off, so their frozen
-  figures against the new bounds, their DRC and their LVS are unchecked here.
-* On the new base levels only sign-off's layout and timing groups ran. Of
-  the rest, only the partition's equivalence was run, by the project's own
-  check (``make equivalence-head EQ_STAGE=6_final``, EQUIVALENT with the
-  spare flops in the netlist). The top's equivalence, the benches, gate-level
-  simulation, DRC and LVS were not run.
+* The top's global routing ends 200 tracks short at the spine's corner with
+  the band on the integrated base, and 1 short on try 2 above, so the goal of
+  no overflow at global route is missed at the top. The partition ends 2
+  tracks over the adjusted capacity with none short. Detailed routing closes
+  both with no violation.
 * ``check_spares.py`` reads the DEF, which carries no ``dont_touch`` flag, so
   the hold on gates and tie cells is set by ``flow/spares.tcl`` and not
   checked on the layout.
 * Spare flops are not scan flops, so a test program cannot reach them until
   a change takes them into use.
-* The revision field's RTL is not in this base. How a metal change sets its
-  bits is described in *Erne-PDE integration notes*, Spare cells, and was not
-  tried on a layout.
-* The base was built with try 3's corner blockage in the floorplan script at
-  a density of 1.0, which creates nothing. That code is not committed.
-* ``README.md`` and ``runs/placed_cells.rst`` still describe the release
-  layouts.
+* The sign-off runs of the integrated base and of the levels built on it are
+  in ``runs/release.rst``.

@@ -159,20 +159,20 @@ reason = "scan flops are swapped in and stitched into chains on the floorplanned
 [power]
 mode = "func"
 
-# The ECO's own bounds (doc/specification.rst, Kit update), from the 5,059 banned instances and the
-# 26,793 standard cells placed in the partition, spare cells included
+# The ECO's own bounds (doc/specification.rst, Kit update), from the 4,795 banned instances and the
+# 26,647 standard cells placed in the partition, spare cells included
 [[goal]]
 figure = "cells_resized"
-max = 5565
+max = 5275
 
 [[goal]]
 figure = "cells_moved"
-max = 5059
+max = 4795
 
 [[goal]]
 figure = "cells_added"
-max = 268
+max = 267
 
 [[goal]]
 figure = "nets_rerouted"
-max = 11130
+max = 10549

@@ -181,20 +181,20 @@ reason = "scan flops are swapped in and stitched into chains on the floorplanned
 [power]
 mode = "func"
 
-# The ECO's own bounds (doc/specification.rst, Kit update), from the 10,049 banned instances and the
-# 33,538 standard cells placed at the top, spare cells included
+# The ECO's own bounds (doc/specification.rst, Kit update), from the 10,729 banned instances and the
+# 34,988 standard cells placed at the top, spare cells included
 [[goal]]
 figure = "cells_resized"
-max = 11054
+max = 11802
 
 [[goal]]
 figure = "cells_moved"
-max = 10049
+max = 10729
 
 [[goal]]
 figure = "cells_added"
-max = 335
+max = 350
 
 [[goal]]
 figure = "nets_rerouted"
-max = 22108
+max = 23604
