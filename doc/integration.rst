@@ -411,6 +411,34 @@ against both clocks: 22 port paths at each corner, and none at the top
 exceptions, and each scan port's arcs name only its own chain's clock. The
 shipped SDC carries them.
 
+Revision field
+--------------
+
+Software tells the parts apart by the ring register ``REVISION``, at address
+0x04 of each partition's node and 0x06 of the top's node (*Erne-PDE
+interface*, Registers). Bits 7:0 give the metal revision and bits 31:8 read
+0. Each bit comes from a tie cell of its own, which synthesis keeps and the
+layout holds, so a change in metal alone sets the value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Databases
+     - Change
+   * - 0
+     - ``erne_head``, ``erne_top`` and their kit-update ECOs
+     - the base part, with the known fault RV-5 (*Erne-PDE design review*)
+   * - 1
+     - ``erne_head_metal_eco``, ``erne_top_metal_eco``
+     - a read request cut by a core reset is answered after the reset
+
+Both revisions build from one checkout. The define ``ERNE_REVISION`` selects
+the field's value and the fix, and ``designs/erne_head_rev1.json`` and
+``designs/erne_top_rev1.json`` describe revision 1. A chip that reads its
+heads' and its top's ``REVISION`` should see the same value at all five
+nodes.
+
 Spare cells
 -----------
 
