@@ -270,3 +270,59 @@ What is open
 * The detailed router warns that 2 nets of the partition (25 at the top) keep
   their non-default rule only as a taper near pins. The kit ECO's log has the
   same warning for the partition, so it was not traced further.
+
+Revision 1 on the integrated base
+---------------------------------
+
+The levels were built on the kit-updated layouts of the integrated base
+(commit 81b98e4 and later, ``runs/spares.rst``), where the revision tie cells
+are held from placement on. Each patch sets ``REVISION`` to 1 and makes the
+ring node's fix (design review RV-5) by query: the data gate of register
+``u_ring_node.request``, its one input whose fan-in reaches
+``u_core_ready.released``, and the nearest free spare ``sg13g2_mux2_1``, whose
+``A0`` takes that input's net, ``S`` takes ``u_ring_node.hold_read`` and
+``A1`` stays on its group's tie-low. The steps as logged::
+
+    erne_head:
+    metal_eco: _15961_/A2 tied to 1 by constant_tie_4340, 83.1 um away
+    metal_eco: revision from 0 to 1
+    metal_eco: spare spare_g025_mux2_0 (sg13g2_mux2_1) taken, 52.3 um from _30696_
+    metal_eco: _30696_/A from net5893 to spare_g025_mux2_0_X
+    metal_eco: 5 nets touched, 4 wires taken out
+
+    erne_top:
+    metal_eco: _15328_/A2 tied to 1 by spare_g025_high, 85.1 um away
+    metal_eco: revision from 0 to 1
+    metal_eco: spare spare_g017_mux2_0 (sg13g2_mux2_1) taken, 28.0 um from _26656_
+    metal_eco: _26656_/B from net7151 to spare_g017_mux2_0_X
+    metal_eco: 5 nets touched, 4 wires taken out
+
+At both levels the found gate and pin are the ones that the equivalence proof
+of the fix had named on the synthesized netlist. Detailed routing ended with
+no violation and no antenna violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances (start = final)
+     - Changed metal and via shapes
+     - Layers below Metal1
+     - Flow setup, hold (ns)
+   * - ``erne_head_metal_eco``
+     - 57,339
+     - 149 (Metal1 2, Via1 2, Metal2 56, Via2 25, Metal3 54, Via3 4, Metal4 6)
+     - unchanged
+     - +0.628, +0.107
+   * - ``erne_top_metal_eco``
+     - 68,443
+     - 1,004 (Metal1 18, Via1 18, Metal2 342, Via2 150, Metal3 350, Via3 25,
+       Metal4 66, Via4 13, Metal5 22)
+     - unchanged
+     - -0.289, +0.113
+
+``check_instances.py`` passed at both levels, and ``gds_compare.py`` found
+only metal and via layers changed. The partition's abstract LEF equals the
+kit ECO's, antenna lines aside. The top's setup miss is the kit-update ECO's
+(its start layout reads the same -0.289 ns on the merge unit's multiplier),
+not the patch's. The sign-off runs are in ``runs/release.rst``.

@@ -14,69 +14,60 @@ them out on a 64-bit AXI4-Stream. The design is built on IHP SG13G2 at 128 MHz.
 The routed top, with the four partitions as abstracts around the spine and the
 lists at the band's ends, is in [doc/layout_erne_top.png](doc/layout_erne_top.png).
 
-**Release 1.0.1 is commit 1d44eba.** One `make signoff SIGNOFF_ARGS=--release`
-run on a fresh clone of that commit, with an empty build folder, rebuilt all
-four databases bit for bit and gave SIGNOFF PASS at every level with the
-release bars: the partition `erne_head`, the top `erne_top`, and their
-kit-update ECOs `erne_head_eco` and `erne_top_eco`. Every own check passed,
-and `make handoff` on the same clone built every hand-off view
-(`runs/release.rst`, `runs/handoff_manifest.txt`). Later commits change
-records and documents, and the layout flow's timing, which now reads
-sign-off's parasitics (`runs/timing_trace.rst`). The released layouts were
-built before that change.
+**Release 1.1 is in progress and not yet released.** Release 1.0.1 (commit
+1d44eba) stands and still builds from its own commit: SIGNOFF PASS at all
+four of its levels with the release bars (`runs/release.rst`). Release 1.1
+adds spare cells to the base layers, a read-only `REVISION` register, a
+metal-only ECO built on the spares, and a layout flow that times what
+sign-off times. Its layouts are built and signed off level by level in the
+working tree (`runs/release.rst`, Release 1.1), and the two kit-updated tops
+miss sign-off's setup, so no clean-checkout release run has been made.
 
-Since release 1.0 (commit 5f0eeb1) the layouts and the RTL are unchanged.
-What changed:
+What changed since 1.0.1, and why:
 
-* Every level is clean on the kit's whole DRC deck, the extra rules
-  (latch-up, slots and the other maximum rules) included, in whole sign-off
-  runs without `--release` on the released GDS files (`runs/drc_decks.rst`).
-  The top's decks had run for hours only because a run was started before
-  the partitions' runs existed, which draws the partitions into the top's
-  checked GDS.
-* Sign-off of the frozen levels times the installed kit's cell Liberty
-  (revision 0.1.4), which the layout flow and the chip read, in place of the
-  router platform's older copy. The partition and the top were signed off
-  again on it, with setup +0.259 ns and +0.180 ns (from +0.306 ns and
-  +0.385 ns).
-* The hand-off SPEF views carry what sign-off times at each corner, the
-  timing models are written from them, and two checks read the views back
-  (`runs/handoff_views.rst`).
-* The top ECO's row in `runs/signoff.csv` comes from a whole run of the
-  released layout.
+* **The flow's timing is sign-off's.** The flow's routed and flat timing read
+  one nominal extraction of the layout tool for both corners, which gave the
+  released top 0.23 ns more setup than sign-off. Every stage from placement
+  to the flat check now reads sign-off's extractor, scaled per corner as
+  sign-off scales it, and the SDC after the parasitics. On the new layouts
+  the flow's routed worst setup and hold lie within 2% of the period of
+  sign-off's (`make signoff-slack`, `runs/timing_trace.rst`).
+* **Spare cells.** Both base levels carry spare groups on a lattice over the
+  partition's band and the top's band and spine: 624 cells (8,987 um2) in
+  the partition and 1,317 (19,694 um2) at the top, every register within
+  150 um of a group (`runs/spares.rst`, *Erne-PDE integration notes*, Spare
+  cells).
+* **Revision field.** `REVISION` (partition 0x04, top 0x06) reads the metal
+  revision from tie cells kept through synthesis and layout. The base reads
+  0 (`doc/interface.rst`).
+* **A functional fault and its metal-only fix.** The review of release 1.0.1
+  found that a ring read request cut by a core reset is dropped, and the next
+  fetch returns the previous read's data with status done (RV-5 in
+  `doc/design_review.rst`). Revision 1 keeps the request through the reset.
+  The bench run `+also=read_reset` fails on revision 0 and passes on
+  revision 1 (`runs/revision_bench.rst`). The base part keeps the fault.
+* **Metal-only ECO.** `eco/metal_eco.tcl` applies each level's patch
+  (`eco/metal_erne_head.tcl`, `eco/metal_erne_top.tcl`) to the routed
+  kit-updated databases by query: `REVISION` set to 1 and the ring node's
+  fix made from the nearest free spare multiplexer, with no instance added,
+  removed, moved or resized. The levels are `erne_head_metal_eco` and
+  `erne_top_metal_eco`, signed off against the revision-1 RTL with base
+  layers frozen (`runs/metal_eco.rst`).
+* **Clock assertions.** The two surviving top mutants now each meet an RTL
+  assertion, which the four-state check sees fail on each mutant
+  (`runs/mutants_top.rst`). Sign-off's mutant runs read the RTL without
+  assertions, so both still survive there (`tb/pending`).
 
-**Frozen design.** The partition's layout is that of commit 1ed8a7d (DEF
-sha256 3ceb5c6c). The top was laid out again at commit c79c3f7 (DEF sha256
-bb48738d) with its band west of the spine at 0.8 of the placement density,
-because the kit-update ECO found no room there (`runs/west_end.rst`), and with
-its TopMetal2 supply straps running to the die's edges. Both are signed off.
+**Frozen design.** The RTL freeze was reopened for the `REVISION` field, the
+ring node's revision-1 fix (revision 0 synthesizes to the same netlist as
+before) and the clock assertions. The outlines are unchanged. The base
+layouts were built again with spares at commit 81b98e4 (partition DEF sha256
+fae35bfd, top 8e7d249a).
 
 **Kit-update ECO.** The kit is derived by script (`scripts/derive_kit.py`,
 `runs/kit_update.rst`) and each level's ECO is a scripted stage on its
-signed-off database (`eco/`, `make eco-head eco-top`). The partition's ECO
-removes all 5,044 banned instances (DEF sha256 f04c0d16, `runs/eco_head.rst`).
-The top's ECO removes all 10,055, brings the partitions' clock pins back to
-the frozen top's arrival, and routes with no violation (DEF sha256 12059392,
-`runs/eco_top.rst`). Both are signed off.
-
-**Metal-only ECO.** A change after the base layers goes into the metal and
-via layers of the kit ECO's layouts alone, at the levels `erne_head_metal_eco`
-and `erne_top_metal_eco` (`eco/metal_eco.tcl` with one patch a level,
-`doc/integration.rst`). The patches set `REVISION` to 1, which needs the
-`REVISION` field in the base layers, and the functional fix of revision 1 will
-need spares there. The layouts of release 1.0.1 have neither, so neither level
-has been built or signed off yet. The stage and its checks were run on the
-release layouts with a trial patch, and the partition's patch on a scratch
-merge with the revision RTL and the spares. There the ring node's fix, made
-from one spare multiplexer in a scratch copy of the patch, passed sign-off's
-equivalence checks against revision 1 (`runs/metal_eco.rst`).
-
-**RTL frozen at commit a76b0de for the top, dfbf3fb for the partition.** The
-review of the design as built (`doc/design_review.rst`) found that enabling a
-head again while the others run could stall them past the ready bound; commit
-a76b0de changed only `rtl/erne_top_peak_collect.sv`, with the bench run
-`+test=head_reenable` failing before and passing after. The partition's RTL is
-unchanged since dfbf3fb, and the outline is unchanged.
+base database (`eco/`, `make eco-head eco-top`). On the new base the
+partition's ECO removes all 4,795 banned instances and the top's all 10,729.
 
 ## Targets and results
 
