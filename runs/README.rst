@@ -485,3 +485,69 @@ routed runs the routed one.
      - 0
      - as its kit ECO
      - metal_eco.rst
+   * - integrated base (spares, revision field, corner timing)
+     - erne_head
+     - 81b98e4
+     - routed; sign-off record groups
+     - 0 (+0.629 flow, +0.629 sign-off)
+     - 0
+     - +0.108 (+0.111 sign-off)
+     - 2 over, none short
+     - 0 (router)
+     - 550,052
+     - spares.rst
+   * - integrated base (spares, revision field, corner timing)
+     - erne_top
+     - 81b98e4
+     - routed; sign-off record groups
+     - 0 (+0.301 flow, +0.302 sign-off)
+     - 0
+     - +0.100 (+0.108 sign-off)
+     - 200 short
+     - 0 (router)
+     - 643,854
+     - spares.rst
+   * - kit-update ECO on the integrated base
+     - erne_head_eco
+     - 81b98e4
+     - routed; sign-off record groups
+     - 0 (+0.628 flow, +0.628 sign-off)
+     - 0
+     - +0.107 (+0.127 sign-off)
+     - not recorded
+     - 0 (router)
+     - 558,799
+     - release.rst
+   * - kit-update ECO on the integrated base
+     - erne_top_eco
+     - 81b98e4
+     - routed; setup missed
+     - -0.289 (flow)
+     - -0.615
+     - +0.113
+     - not recorded
+     - 0 (router)
+     - 626,489
+     - release.rst
+   * - metal-only ECO, revision 1
+     - erne_head_metal_eco
+     - 81b98e4
+     - routed; sign-off record groups
+     - 0 (+0.628 flow, +0.628 sign-off)
+     - 0
+     - +0.107 (+0.127 sign-off)
+     - not recorded
+     - 0 (router)
+     - 558,799
+     - metal_eco.rst
+   * - metal-only ECO, revision 1
+     - erne_top_metal_eco
+     - 81b98e4
+     - routed; setup missed (as its start)
+     - -0.289 (flow)
+     - -0.615
+     - +0.113
+     - not recorded
+     - 0 (router)
+     - as its kit ECO
+     - metal_eco.rst
