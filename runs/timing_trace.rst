@@ -525,3 +525,56 @@ What failed or is unchecked
   (``flow/handoff.mk``), with the same values as ``flow/settings/kit.tcl``.
 * The trace compared whole paths on the released layouts only. On the
   rebuilt ones we compared the worst slacks of each level and mode.
+
+On the integrated base
+----------------------
+
+The base and its ECOs were built again with spare cells and the revision
+field on this flow (commit 81b98e4), and sign-off ran on each layout with the
+groups that give the recorded figures (``--only design,bench,size,placement,
+routing,power,slack,constrained,exceptions --record``). ``make signoff-slack``
+read the flow's final reports against those runs (bound 0.156 ns, 2% of the
+core period):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Func setup, flow / sign-off
+     - Func hold
+     - Shift setup
+     - Shift hold
+   * - ``erne_head``
+     - +0.629 / +0.629
+     - +0.108 / +0.112
+     - +0.748 / +0.832
+     - +0.108 / +0.111
+   * - ``erne_head_eco``
+     - +0.628 / +0.628
+     - +0.107 / +0.127
+     - +0.747 / +0.840
+     - +0.107 / +0.127
+   * - ``erne_head_metal_eco``
+     - +0.628 / +0.628
+     - +0.107 / +0.127
+     - +0.747 / +0.840
+     - +0.107 / +0.127
+   * - ``erne_top``
+     - +0.301 / +0.302
+     - +0.100 / +0.108
+     - +20.961 / +21.118 (FAIL, 0.157 ns)
+     - +0.102 / +0.108
+
+Every figure lies within the bound except the top's shift-mode setup, where
+the flow reads 0.157 ns below sign-off, 1 ps over. It is the shift-mode port
+budget difference traced above: the flow is the stricter of the two, with 21 ns
+of slack on a 50 ns shift period. The check stays as written and fails there.
+
+Flat timing of the frozen hierarchy on this base, at the corner parasitics
+(``make flat-timing``): func setup +0.301 ns at slow, hold +0.031 ns at fast.
+The flat clock check passes ``clk_core`` (2.181 to 2.443 ns at slow, 0.262 ns
+of spread) after the partitions' clock-pin delay went from 0.2 to 0.1 ns, and
+fails ``clk_ring``, whose registers spread 0.365 ns at slow against 0.35 ns:
+the partitions' ring registers arrive at 1.594 to 1.653 ns and the top's at
+1.889 to 1.959 ns, which the top's ring balance (``clock_balance``, 0.3 ns)
+puts late for shift mode.
