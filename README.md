@@ -71,35 +71,32 @@ partition's ECO removes all 4,795 banned instances and the top's all 10,729.
 
 ## Targets and results
 
-Figures come from the release run of commit 1d44eba (`runs/release.rst`):
-the partition (DEF sha256 3ceb5c6c), the top (bb48738d), the partition ECO
-(f04c0d16) and the top ECO (12059392), each signed off with the release bars,
-and the project's own checks in the same run.
+Figures come from the working tree's layouts of commit 81b98e4 (partition
+DEF sha256 fae35bfd, top 8e7d249a) and the levels built on them, with
+sign-off's runs and the project's own checks made there
+(`runs/release.rst`, Release 1.1). No clean-checkout release run has been
+made of them. Release 1.0.1's figures are in `runs/release.rst`.
 
 | Target | Requirement | Measured | Status |
 |---|---|---|---|
-| Core clock, partition | 128 MHz at slow 1.08 V 125 C with 5% OCV | SIGNOFF PASS: setup +0.259 ns, hold +0.118 ns, both modes, all corners | met |
-| Core and pass-through clocks, top | 128 and 150 MHz | SIGNOFF PASS: setup +0.180 ns, hold +0.111 ns, both modes, all corners | met |
-| Flat timing across both levels | no negative slack | frozen: func setup +0.409 ns, hold +0.072 ns, shift +3.932 ns, +0.072 ns; ECO: func +0.202 ns, +0.116 ns, shift +3.828 ns, +0.116 ns | met |
-| Partition ECO, derived kit | sign-off passes, no banned cell | SIGNOFF PASS: setup +0.166 ns, hold +0.128 ns; 0 banned of 57,649 instances | met |
-| ECO bounds, partition | resized 5,548, moved 5,044, added 262, rerouted 11,097 at most (specification, Kit update) | 5,051, 3,148, 9 and 7,887 | met |
-| Top ECO, derived kit | sign-off passes, no banned cell | SIGNOFF PASS: setup +0.326 ns, hold +0.117 ns; 0 banned of 67,417 instances | met |
-| ECO bounds, top | resized 11,060, moved 10,055, added 319, rerouted 22,121 at most | 10,092, 6,968, 45 and 21,679 (sign-off goals, 7 of 7) | met |
+| Core clock, partition | 128 MHz at slow 1.08 V 125 C with 5% OCV | setup +0.629 ns, hold +0.111 ns, both modes, all corners (sign-off) | met |
+| Core and pass-through clocks, top | 128 and 150 MHz | setup +0.302 ns, hold +0.108 ns (sign-off) | met |
+| Flat timing across both levels | no negative slack | frozen: func setup +0.301 ns, hold +0.031 ns, shift +4.580 ns, +0.031 ns; kit-updated: func setup -0.289 ns, hold +0.033 ns | frozen met, kit-updated missed |
+| Flow timing against sign-off | routed worst setup and hold within 2% of the period (0.156 ns) of sign-off's, every level and mode | within 0.093 ns at the partition and its ECOs and in the top's func mode; the top's shift-mode setup reads 0.157 ns below sign-off (`make signoff-slack`, `runs/timing_trace.rst`) | met but for the top's shift setup, 1 ps over on the strict side |
+| Partition ECO, derived kit | sign-off passes, no banned cell | setup +0.628 ns, hold +0.127 ns; 0 banned of 57,339 instances | met |
+| Top ECO, derived kit | sign-off passes, no banned cell | setup -0.289 ns on the merge unit's multiplier; 0 banned of 68,443 instances | missed |
+| Metal-only ECO, partition | sign-off with base layers frozen, bench test at gate level, GDS below Metal1 unchanged | setup +0.628 ns, hold +0.127 ns; frozen check passes; 149 metal and via shapes changed, nothing below Metal1 | met (see `runs/release.rst`) |
+| Metal-only ECO, top | as the partition's | 1,004 metal and via shapes changed, nothing below Metal1, no instance changed; setup -0.289 ns, the kit-update ECO's miss | missed (setup) |
 | Line throughput | 1,920 pixels with 140 split pairs in 1,100 cycles | 1,100 (`bench_max_line_cycles`) | met |
 | Frame end | at most 20,000 cycles | 15,592 (`bench_max_frame_end_cycles`) | met |
-| Top frame work | within 20,000 cycles (plan) | 16,903 (bench `frame_end`), 18,356 by a unit test with a full list | met |
-| Partition utilization | 62% | 62.3% placed (510,605 um2 on 819,829 um2, layout of commit 1497394; the placement is unchanged since) | met |
-| Top utilization | 62% at each partition; the top's region is set by the spine's wiring (specification, Floorplan) | its area is what the 248 um spine, the 177.66 um band and the 15 um edge channels leave beside the partitions and the lists; the band west of the spine 67% and 68% full, the spine 64% (`runs/west_end.rst`) | met |
-| Routing, top | no router violation | detailed routing ends with no violation; global routing alone does not close: on the layout of commit c79c3f7 its first pass overflowed by 11,192 tracks (4.4% of gcells over 100%) and it ended 4 tracks short at the spine's corner with the band (137%), which detailed routing closed (`runs/west_end.rst`); the top ECO's incremental global route closed (`runs/eco_top.rst`) | met by detailed routing |
+| Top frame work | within 20,000 cycles (plan) | 16,903 (bench `frame_end`) | met |
+| Partition utilization | 62% | 63.3% placed with spares, 62.2% without (519,047 um2 on 819,829 um2) | met |
+| Spare cells | a group within reach of every register, none banned | 624 cells (8,987 um2) in the partition, 1,317 (19,694 um2) at the top, every register within 150 um (`make check-spares-head check-spares-top`) | met |
+| Routing | no router violation; global route ends with no overflow (release 1.1) | detailed routing ends with no violation at every level; global routing ends 2 tracks over the adjusted capacity (none short) in the partition and 200 short at the top's spine corner with the band (`runs/spares.rst`) | detailed met, global missed at the top |
 | Outline | within 7 mm2 | 3,070.08 x 2,279.34 um = 6.998 mm2 | met |
 | Partition outline | at most 1,457,000 um2 (locked at the freeze) | 1,391.04 x 1,047.06 um = 1,456,500 um2 | met |
-| Plain channels | at most 40 um | 5 um and 15 um (`check_floorplan.py`) | met |
-| Cells | about 137,000 and 18 SRAMs as placed | 136,599 placed with 18 SRAMs (4 x 26,169 + 31,923, `runs/placed_cells.rst`); 102,036 after synthesis of the RTL of dfbf3fb (`runs/synth_cells.rst`), the top's collector change adding 126 | met |
-| Scan chains | at most 600 flops, one domain each | partition 10 x 515 to 516 (core), 1 x 112 (ring); top 9 x 546 to 547 (core), 1 x 578 (pass-through), 1 x 96 (ring); all 55 chains shifted in simulation | met |
-| Clock trees | registers within 0.25 ns at a level and 0.35 ns flat, within 2.5 ns of the clock port, banks 0.3 to 0.5 ns early | partition 0.116 ns; top 0.193 ns; flat 0.282 ns (clk_core, 2.171 to 2.454 ns), 0.331 ns (clk_ring); ECO flat 0.201 ns (clk_core, 2.237 to 2.439 ns); banks 0.445 to 0.475 ns early, lists 0.450 and 0.351 ns | met |
-| Static IR drop | 3% per rail, 2.0% partition and 1.0% top | every level passes sign-off's IR check; over both levels (`make ir-sum`, `make eco-ir-sum`) VDD 0.0801%, VSS 0.0426% (frozen) and 0.0812%, 0.0446% (ECO) | met |
-| DRC, LVS, antennas | none | the kit's whole DRC deck, main and extra rules, clean at all four levels in whole runs (`runs/drc_decks.rst`); the release run's main rules and LVS pass at all four levels; router DRC 0 and antennas 0; metal density not checked (see What is open) | met, density open |
-| Mutants, coverage, gate-level simulation | sign-off's bars | both levels pass `mutants`, `coverage` and `gatesim`; the top's mutant group catches 28 of 30 at commit f6cebe6, the two survivors changing no port (`runs/head_reenable.rst`, `tb/pending`) | met |
+| Cells | about 137,000 and 18 SRAMs as placed | 141,576 placed with 18 SRAMs (4 x 26,647 + 34,988, spares included, `runs/placed_cells.rst`) | met |
+| Clock trees | registers within 0.25 ns at a level and 0.35 ns flat, within 2.5 ns of the clock port, banks 0.3 to 0.5 ns early | partition 0.053 ns; top 0.202 ns; flat `clk_core` 0.262 ns (2.181 to 2.443 ns), `clk_ring` 0.365 ns; three of the partition's four banks 0.505 to 0.521 ns early | missed: flat `clk_ring` and the banks |
 
 ## Hand-off views
 
@@ -122,32 +119,32 @@ sign-off run. The manifest of release 1.0.1 is `runs/handoff_manifest.txt`.
 
 ## What is open
 
-* Metal density is not checked at any level. The chip's density check is the
-  first to see the block's layers.
-* Two mutants of the top's RTL survive sign-off's mutant check. Both change no
-  port, and `tb/pending` gives the reason for each.
-* The hand-off views were read back at slow and fast in OpenSTA only, and by
-  no chip flow. The top's shift-mode setup reads 0.050 ns below sign-off's,
-  with +20.6 ns of slack, and was not traced (`runs/handoff_views.rst`).
-* The flow's routed and flat timing read the layout tool's own nominal
-  extraction for both corners until the timing change, which gave the
-  released top +0.409 ns of func setup against sign-off's +0.180 ns. Timed
-  at sign-off's conditions, the released hierarchy's flat func setup is
-  +0.176 ns and its `clk_core` insertion reaches 2.537 ns, over the 2.5 ns
-  bound, so the flat figures in the table above hold for the old conditions
-  only (`runs/timing_trace.rst`). The flow now times on sign-off's
-  parasitics. On layouts rebuilt with it, its routed worst slacks lie within
-  2% of the period of sign-off's at every level, and shift-mode port paths
-  still read up to 0.14 ns below sign-off's. Those layouts are not released:
-  the top misses sign-off's slew limit on five pins, the top ECO misses setup
-  by 0.140 ns, and the flat clock spread at slow exceeds its bounds, which
-  the next rebuild has to mend.
-* The metal-only ECO levels are not built or signed off. Their patches need
-  the `REVISION` field's tie cells held against repair in the base flow
-  (`runs/metal_eco.rst`).
-* A release run over 10,000 cells leaves the kit's extra DRC rules out, so
-  they are checked by the whole runs in `runs/drc_decks.rst`, not by the
-  release run.
+* **Release 1.1 is not made.** The top's kit-update ECO misses setup by
+  0.289 ns on the merge unit's multiplier after rerouting 20,654 nets on the
+  crowded base, and the top's metal-only ECO, which starts from it, misses
+  the same. A trial of sizing on the routed layout reached -0.067 ns and then
+  stopped, so the fix has to come from the base layout or the ECO's placement
+  (`runs/release.rst`). No clean-checkout release run was made.
+* The top's global routing ends 200 tracks short at the spine's corner with
+  the band, so a metal change there relies on detailed routing, which closed
+  every layout with no violation (`runs/spares.rst`).
+* The flat `clk_ring` spread at slow is 0.365 ns against 0.35 ns, from the
+  top's ring balance for shift mode, and three of the partition's four banks
+  are clocked 0.505 to 0.521 ns ahead of their read-data flops against 0.5 ns.
+  Both came with the corner parasitics and need a new base layout.
+* The top's shift-mode setup in the flow reads 0.157 ns below sign-off's, 1 ps
+  over the 2% bar, on the strict side (`runs/timing_trace.rst`).
+* The kit's extra DRC rules were not run on the new layouts: the whole runs
+  were stopped after an hour on a busy machine, and the level runs used the
+  release bars, which leave them out (`runs/release.rst`).
+* Metal density is not checked at any level.
+* Two mutants of the top's RTL survive sign-off's mutant check, which reads
+  the RTL without the assertions that catch them (`tb/pending`,
+  `runs/mutants_top.rst`).
+* The hand-off views of the new databases were not built or read back.
+  The manifest of release 1.0.1 is `runs/handoff_manifest.txt`.
+* The bench's twelve runs take 49 to 63 s together on this machine, over
+  sign-off's 40 s guideline, which sign-off gives as a note.
 
 ## Layout of the repository
 
