@@ -11,6 +11,113 @@ leaves the kit's extra DRC rules out (``signoff help decks``), so only the main
 rules are checked at every level. The layout runs were pinned to cores 0 to 7
 with eight threads.
 
+Release 1.1: the working tree, not released
+-------------------------------------------
+
+Release 1.1 adds spare cells, the ``REVISION`` field, the ring node's
+revision-1 fix as a metal-only ECO, and a flow that times at sign-off's
+conditions. Its six levels were built in the working tree from the layouts
+of commit 81b98e4 (partition DEF sha256 fae35bfd, top 8e7d249a). Later
+commits changed documents, the sign-off record, the ECO bounds in the
+configurations, the ``make signoff`` order and the metal-ECO patches' fix
+steps, which were in place when the metal-ECO layouts were built. Each level
+was first run with the groups that give the recorded figures and
+``--record``, and then whole with ``--release``, the partitions side by side
+and each top after its partition's run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict (``--release``)
+     - Setup (ns)
+     - Hold (ns)
+     - Power (mW)
+     - DRC, LVS
+   * - ``erne_head``
+     - SIGNOFF PASS, 30 passed
+     - +0.629
+     - +0.111
+     - 43.84
+     - 3 of 3, 10 of 10
+   * - ``erne_head_eco``
+     - SIGNOFF PASS, 31 passed
+     - +0.628
+     - +0.127
+     - 44.25
+     - 3 of 3, 10 of 10
+   * - ``erne_head_metal_eco``
+     - SIGNOFF PASS, 31 passed
+     - +0.628
+     - +0.127
+     - 44.25
+     - 3 of 3, 10 of 10
+TOPROWS
+
+The partitions' runs took 28 minutes side by side on a machine shared with
+the project's own checks. Each report says ``release: true`` and
+``not_run: []``, and the record check passed. The partition's kit-update ECO
+resized 4,796, moved 3,175, added 2 and rerouted 7,369 against its bounds of
+5,275, 4,795, 267 and 10,549. The partition's metal-only ECO passed the
+``frozen`` check with ``base_layers``, ``pins``, ``pin_order`` and
+``outline`` (0 changes each), with 0 cells resized, moved or added and 6 nets
+rerouted. Sign-off counts one cell removed there: the revision tie cell of
+bit 0, whose output the patch left open, which the netlist no longer shows as
+a driver. Its gate-level simulation ran the revision-1 bench list, with
+``+also=read_reset``, on the synthesized and the final netlist (24 of 24).
+
+The kit's extra DRC rules were not run on these layouts. Whole runs without
+``--release`` were started for the three partition levels and stopped after
+an hour, with the latch-up deck still running on a machine shared with other
+runs.
+
+Own checks on the same layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - routed slack (``check_slack.py``)
+     - passes at the partition levels and the top; fails at the top's kit and
+       metal ECOs (setup -0.289 ns)
+   * - flat timing, frozen
+     - func setup +0.301 ns, hold +0.031 ns; shift +4.580 ns, +0.031 ns
+   * - flat timing, kit-updated
+     - func setup -0.289 ns, hold +0.033 ns (fails)
+   * - clocks, levels
+     - pass but for three of the partition's banks, 0.505 to 0.521 ns ahead
+       of their read-data flops against 0.5 ns (0.504 to 0.526 ns in the ECO)
+   * - clocks, flat
+     - ``clk_core`` 0.262 ns and 2.181 to 2.443 ns pass; ``clk_ring`` 0.365
+       ns fails against 0.35 ns (kit-updated: 0.348 ns, passes)
+   * - scan shift
+     - 11 and 55 chains shift at every level (frozen, kit ECO, metal ECO)
+   * - equivalence
+     - EQUIVALENT at the partition and the top, frozen and kit ECO
+   * - banned cells
+     - 0 of 57,339 and 0 of 68,443
+   * - metal ECO instance check and GDS comparison
+     - pass at both levels (``runs/metal_eco.rst``)
+   * - flow against sign-off (``make signoff-slack``)
+     - passes but for the top's shift-mode setup, 0.157 ns against 0.156 ns
+       (``runs/timing_trace.rst``)
+
+Why the top's kit-update ECO misses
+...................................
+
+The ECO replaced 10,729 banned instances and took the wires of 20,654 nets
+out for routing again. Before routing its setup read +0.403 ns; after the
+incremental route it read -0.541 ns, and the repair round after routing
+brought it to -0.289 ns on the merge unit's multiplier
+(``u_core.u_rotate_merge.operand_b[1]`` to ``product[25]``). A trial session
+on the routed database sized 29 cells and reached -0.067 ns, and the layout
+tool then found that further steps cost more area than they gained. The
+integrated base's own global route already ended 200 tracks short, so the
+rerouted nets detour. The fix needs a base layout with routing room at the
+band or a multiplier with more slack, and was not made here. With two levels
+failing, no clean-checkout release run was made.
+
 Release 1.0.1: commit 1d44eba
 -----------------------------
 
