@@ -200,9 +200,10 @@ minutes, so they run in `make signoff` and not in CI. A run on a clean clone of 
 3a8f9fc with an empty HOME ended `27 passed, 0 failed` in 31 minutes, and rebuilt both DEFs
 bit for bit (3ceb5c6c and bb48738d).
 
-`make signoff` rebuilds both levels and their ECOs, runs the whole sign-off of
-`erne_head` and `erne_head_eco` side by side, then `erne_top`, `erne_top_eco`,
-`erne_head_metal_eco` and `erne_top_metal_eco`, one at a time. A top's run
+`make signoff` rebuilds both levels, their kit-update ECOs and their
+metal-only ECOs, runs the whole sign-off of `erne_head`, `erne_head_eco` and
+`erne_head_metal_eco` side by side, then `erne_top`, `erne_top_eco` and
+`erne_top_metal_eco`, one at a time. A top's run
 needs its partition's run in place, or its DRC checks the partitions' layouts too and takes hours and over
 30 GB (`runs/drc_decks.rst`). Beside each top's run it runs the project's own checks of that
 database: routed slack, flat timing across both levels at both corners in both
@@ -213,7 +214,8 @@ count-saturation bench run and for the ECO the banned count and the floorplan
 check against the start. The metal-only ECO's own checks are routed slack,
 scan shift, and the instance check and GDS comparison against the kit ECO's
 layouts (`runs/metal_eco.rst`). The two levels' IR drop added per rail
-(`scripts/ir_sum.py`) comes last. `make signoff SIGNOFF_ARGS=--release` gives
+(`scripts/ir_sum.py`) and `make signoff-slack`, the flow's routed slack of
+every level against its sign-off run, come last. `make signoff SIGNOFF_ARGS=--release` gives
 every level's run the release bars, which leave the kit's extra DRC rules
 out; a run without `SIGNOFF_ARGS` checks them too. It runs outside CI, and
 took 90 minutes from an empty build folder for release 1.0.1. After it,
