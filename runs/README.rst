@@ -522,12 +522,12 @@ routed runs the routed one.
      - erne_top_eco
      - 81b98e4
      - routed; setup missed
-     - -0.289 (flow)
+     - -0.289 (flow), -0.289 (sign-off)
      - -0.615
      - +0.113
      - not recorded
      - 0 (router)
-     - 626,489
+     - not recorded
      - release.rst
    * - metal-only ECO, revision 1
      - erne_head_metal_eco

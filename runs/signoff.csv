@@ -58,7 +58,7 @@ erne_top,exceptions,13
 erne_top,hold_slack_ns,0.108438
 erne_top,max_delays_ns,37.8125
 erne_top,period_ns,7.8125
-erne_top,power_mw,21.4677
+erne_top,power_mw,196.811
 erne_top,setup_slack_ns,0.301667
 erne_top,synth_cells,18610
 erne_top,timed_endpoints,41507
