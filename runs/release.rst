@@ -53,35 +53,35 @@ and each top after its partition's run.
      - 44.25
      - 3 of 3, 10 of 10
    * - ``erne_top``
-     - not finished (stopped at 16 of 32 checks passed, none failed)
+     - not finished (19 checks passed, none failed, when stopped)
      - +0.302
      - +0.108
-     - see below
+     - 196.81
      - not reached
    * - ``erne_top_eco``
      - only the recorded groups: ``slack`` fails
      - -0.289
-     - +0.117
-     - see below
+     - +0.115
+     - 199.61
      - not run
    * - ``erne_top_metal_eco``
-     - not finished: ``slack`` fails (16 of 32 checks passed)
+     - not finished: ``slack`` fails (19 checks passed when stopped)
      - -0.289
-     - +0.117
-     - see below
+     - +0.115
+     - as the kit ECO
      - not reached
 
 The tops' runs with ``--release`` started at 02:13 and were stopped
-unfinished when this work was handed in. By then, ``erne_top`` had passed 16
-checks, with none failed. ``erne_top_metal_eco`` had passed 16 and failed
+unfinished when this work was handed in. By then, ``erne_top`` had passed 19
+checks, with none failed, among them ``slack``, ``levels`` being still to
+come. ``erne_top_metal_eco`` had passed 19, ``frozen`` among them, and failed
 ``slack``, the same -0.289 ns as its start. The tops' figures for the record
 come from runs of the recorded groups (``--only design,bench,size,placement,
 routing,power,slack,constrained,exceptions --record``). In those runs sign-off
 read -0.28881 ns on ``u_core.u_rotate_merge.operand_b[1]`` to ``product[25]``
-at the top ECO (6 of 12,079 endpoints miss). The top's setup and hold are
-from its first run of that kind, whose power figure (21.47 mW) left out the
-partitions, since their runs had not yet written their reports. The later
-runs' power is in ``runs/signoff.csv`` where they finished.
+at the top ECO (6 of 12,079 endpoints miss). A first run of that kind on the
+top gave 21.47 mW, because the partitions' runs had not yet written their
+reports. It was run again after them (196.81 mW).
 
 The partitions' runs took 28 minutes side by side on a machine shared with
 the project's own checks. Each report says ``release: true`` and

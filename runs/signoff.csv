@@ -66,16 +66,32 @@ erne_top,wire_length_um,3.07162e+06
 erne_top_eco,bench_frame_end_cycles,14066
 erne_top_eco,bench_frame_work_cycles,16903
 erne_top_eco,bench_line_cycles,1100
-erne_top_eco,cell_area_um2,626489
+erne_top_eco,cell_area_um2,663199
 erne_top_eco,core_area_um2,6.95274e+06
 erne_top_eco,die_area_um2,6.99776e+06
-erne_top_eco,excepted_endpoints,1894
+erne_top_eco,excepted_endpoints,1896
 erne_top_eco,exceptions,13
-erne_top_eco,hold_slack_ns,0.117441
+erne_top_eco,hold_slack_ns,0.114522
 erne_top_eco,max_delays_ns,37.8125
 erne_top_eco,period_ns,7.8125
-erne_top_eco,power_mw,192.411
-erne_top_eco,setup_slack_ns,0.326208
-erne_top_eco,synth_cells,18662
-erne_top_eco,timed_endpoints,41506
-erne_top_eco,wire_length_um,2.76865e+06
+erne_top_eco,power_mw,199.605
+erne_top_eco,setup_slack_ns,-0.288808
+erne_top_eco,synth_cells,18610
+erne_top_eco,timed_endpoints,41507
+erne_top_eco,wire_length_um,3.12085e+06
+erne_top_metal_eco,bench_frame_end_cycles,14066
+erne_top_metal_eco,bench_frame_work_cycles,16903
+erne_top_metal_eco,bench_line_cycles,1100
+erne_top_metal_eco,cell_area_um2,663199
+erne_top_metal_eco,core_area_um2,6.95274e+06
+erne_top_metal_eco,die_area_um2,6.99776e+06
+erne_top_metal_eco,excepted_endpoints,1896
+erne_top_metal_eco,exceptions,13
+erne_top_metal_eco,hold_slack_ns,0.114513
+erne_top_metal_eco,max_delays_ns,37.8125
+erne_top_metal_eco,period_ns,7.8125
+erne_top_metal_eco,power_mw,199.605
+erne_top_metal_eco,setup_slack_ns,-0.288759
+erne_top_metal_eco,synth_cells,18600
+erne_top_metal_eco,timed_endpoints,41507
+erne_top_metal_eco,wire_length_um,3.121e+06
