@@ -65,7 +65,7 @@ and each top after its partition's run.
      - 199.61
      - not run
    * - ``erne_top_metal_eco``
-     - not finished: ``slack`` fails (19 checks passed when stopped)
+     - not finished: ``slack`` fails (20 checks passed when stopped)
      - -0.289
      - +0.115
      - as the kit ECO
@@ -73,9 +73,13 @@ and each top after its partition's run.
 
 The tops' runs with ``--release`` started at 02:13 and were stopped
 unfinished when this work was handed in. By then, ``erne_top`` had passed 19
-checks, with none failed, among them ``slack``, ``levels`` being still to
-come. ``erne_top_metal_eco`` had passed 19, ``frozen`` among them, and failed
-``slack``, the same -0.289 ns as its start. The tops' figures for the record
+checks with none failed (lock, design, size, placement, structure, grid,
+antenna, equiv, bench, coverage, parasitics, electrical, corners, slack,
+crossings, macros, gatesim, routing, power), while mutants, rtl, ir, drc, lvs,
+levels and the rest had not reported. ``erne_top_metal_eco`` had passed 20,
+among them ``frozen`` (base layers, pins, pin order and outline), ``equiv``
+against the revision-1 netlist and ``gatesim`` with the ``read_reset`` run,
+and failed ``slack``, the same -0.289 ns as its start. The tops' figures for the record
 come from runs of the recorded groups (``--only design,bench,size,placement,
 routing,power,slack,constrained,exceptions --record``). In those runs sign-off
 read -0.28881 ns on ``u_core.u_rotate_merge.operand_b[1]`` to ``product[25]``
