@@ -80,14 +80,14 @@ made of them. Release 1.0.1's figures are in `runs/release.rst`.
 | Target | Requirement | Measured | Status |
 |---|---|---|---|
 | Core clock, partition | 128 MHz at slow 1.08 V 125 C with 5% OCV | SIGNOFF PASS with the release bars: setup +0.629 ns, hold +0.111 ns, both modes, all corners | met |
-| Core and pass-through clocks, top | 128 and 150 MHz | setup +0.302 ns, hold +0.108 ns (sign-off) | met |
+| Core and pass-through clocks, top | 128 and 150 MHz | setup +0.302 ns, hold +0.108 ns, sign-off's slack check passed; its whole run did not finish (`runs/release.rst`) | met in timing, sign-off not finished |
 | Flat timing across both levels | no negative slack | frozen: func setup +0.301 ns, hold +0.031 ns, shift +4.580 ns, +0.031 ns; kit-updated: func setup -0.289 ns, hold +0.033 ns | frozen met, kit-updated missed |
 | Flow timing against sign-off | routed worst setup and hold within 2% of the period (0.156 ns) of sign-off's, every level and mode | within 0.093 ns at the partition and its ECOs and in the top's func mode; the top's shift-mode setup reads 0.157 ns below sign-off (`make signoff-slack`, `runs/timing_trace.rst`) | met but for the top's shift setup, 1 ps over on the strict side |
 | Partition ECO, derived kit | sign-off passes, no banned cell | SIGNOFF PASS with the release bars: setup +0.628 ns, hold +0.127 ns; 0 banned of 57,339 instances | met |
 | ECO bounds, partition | resized 5,275, moved 4,795, added 267, rerouted 10,549 at most (specification, Kit update) | 4,796, 3,175, 2 and 7,369 | met |
-| Top ECO, derived kit | sign-off passes, no banned cell | setup -0.289 ns on the merge unit's multiplier; 0 banned of 68,443 instances | missed |
+| Top ECO, derived kit | sign-off passes, no banned cell | sign-off's slack check fails: setup -0.289 ns on the merge unit's multiplier; 0 banned of 68,443 instances | missed |
 | Metal-only ECO, partition | sign-off with base layers frozen, bench test at gate level, GDS below Metal1 unchanged | SIGNOFF PASS with the release bars: setup +0.628 ns, hold +0.127 ns; frozen check (base layers, pins, pin order, outline) passes; the revision-1 bench with `read_reset` passes at gate level; 149 metal and via shapes changed, nothing below Metal1 | met |
-| Metal-only ECO, top | as the partition's | 1,004 metal and via shapes changed, nothing below Metal1, no instance changed; setup -0.289 ns, the kit-update ECO's miss | missed (setup) |
+| Metal-only ECO, top | as the partition's | 1,004 metal and via shapes changed, nothing below Metal1, no instance changed; sign-off's frozen check (base layers, pins, pin order, outline), equivalence with revision 1 and gate-level simulation pass; setup -0.289 ns, the kit-update ECO's miss | missed (setup) |
 | Line throughput | 1,920 pixels with 140 split pairs in 1,100 cycles | 1,100 (`bench_max_line_cycles`) | met |
 | Frame end | at most 20,000 cycles | 15,592 (`bench_max_frame_end_cycles`) | met |
 | Top frame work | within 20,000 cycles (plan) | 16,903 (bench `frame_end`) | met |
