@@ -564,6 +564,11 @@ core period):
      - +0.100 / +0.108
      - +20.961 / +21.118 (FAIL, 0.157 ns)
      - +0.102 / +0.108
+   * - ``erne_top_eco``
+     - -0.289 / -0.289
+     - +0.113 / +0.115
+     - +21.028 / +21.163
+     - +0.113 / +0.115
 
 Every figure lies within the bound except the top's shift-mode setup, where
 the flow reads 0.157 ns below sign-off, 1 ps over. It is the shift-mode port
