@@ -98,11 +98,13 @@ module erne_head
     .rst_n(ring_rst_n)
   );
 
-  erne_reset_sync u_core_ready (
+  // Core reset state into the ring domain, both edges synchronized, so that
+  // the ring node decides a packet's status on one copy at a ring edge
+  erne_bit_sync u_core_ready (
     .clk(clk_ring),
-    .rst_pin_n(rst_core_n),
-    .scan_mode(scan_mode),
-    .rst_n(core_ready_ring)
+    .rst_n(ring_rst_n),
+    .d(core_rst_n),
+    .q(core_ready_ring)
   );
 
   // Front end

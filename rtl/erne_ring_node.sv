@@ -43,7 +43,8 @@ module erne_ring_node (
   //   commit_pending: core to ring through erne_bit_sync. It rises only
   //     through a COMMIT write from this node, and the node stays busy for
   //     longer than the synchronizer takes, so no shadow write can slip past.
-  //   core_ready_ring: synchronized to clk_ring by the level's erne_reset_sync.
+  //   core_ready_ring: the core's reset state through the level's two-flop
+  //     synchronizer, so it changes only at ring edges.
 
   logic       stage1_valid;
   logic [7:0] stage1_data;
@@ -175,14 +176,9 @@ module erne_ring_node (
   end
 
   // A core reset abandons a write's request, so the write never lands after
-  // it. From revision 1 a read request is kept instead and answered once the
-  // core is back: dropped, it left the read data of the request before it to
-  // the next fetch, with status done.
-  if (REVISION >= 1) begin : g_keep_read
-    assign request_dropped = !core_ready_ring && !hold_read;
-  end else begin : g_drop_read
-    assign request_dropped = !core_ready_ring;
-  end
+  // it. A read request is kept and answered once the core is back, with the
+  // register's value at that time.
+  assign request_dropped = !core_ready_ring && !hold_read;
 
   // Packet state and request
   always_ff @(posedge clk_ring or negedge rst_ring_n) begin

@@ -79,12 +79,13 @@ module erne_top
     .rst_n     (rst_ring_sync_n)
   );
 
-  // Core out of reset, as the ring node sees it
-  erne_reset_sync u_core_ready (
-    .clk       (clk_ring),
-    .rst_pin_n (rst_core_n),
-    .scan_mode (scan_mode),
-    .rst_n     (core_ready_ring)
+  // Core reset state into the ring domain, both edges synchronized, so that
+  // the ring node decides a packet's status on one copy at a ring edge
+  erne_bit_sync u_core_ready (
+    .clk   (clk_ring),
+    .rst_n (rst_ring_sync_n),
+    .d     (rst_core_sync_n),
+    .q     (core_ready_ring)
   );
 
   // Partition buses

@@ -95,12 +95,13 @@ modes = ["shift"]
 input_ns = [0.0, 21.0]
 output_ns = [0.0, 21.0]
 
-# Resets: asserted at once, released through each domain's two-flop synchronizer
+# Resets: asserted at once, released through each domain's two-flop synchronizer. The ring domain
+# sees the core's reset state only through a synchronizer of its own (below).
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each released through its own domain's two-flop synchronizer"
+reason = "asynchronous reset pins, each asserted at once and released through its own domain's two-flop synchronizer; each pin clears only its own domain's flops"
 
 # In shift mode scan_mode routes the reset pins past the synchronizers, and the tester drives them in
 # step with the shift clock
@@ -109,6 +110,14 @@ scheme = "other"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["shift"]
 reason = "the tester drives the reset pins in step with the 50 ns shift clock, and scan_mode routes them past the synchronizers"
+
+# Core reset state to the ring node: the core's synchronized reset into a two-flop synchronizer on
+# clk_ring, so that both its edges reach the node's status at ring edges
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.released"]
+modes = ["func"]
+reason = "the core domain's synchronized reset, a level that changes only at core reset and release; the ring node reads it only through the synchronizer"
 
 # Ring node handshake: request and acknowledge levels, and the commit-pending level, each into a
 # two-flop synchronizer

@@ -123,20 +123,29 @@ scheme = "other"
 from = ["rst_core_n", "rst_ring_n"]
 to = ["g_head[*].u_head.rst_core_n", "g_head[*].u_head.rst_ring_n"]
 modes = ["func"]
-reason = "each partition releases the reset through its own two-flop synchronizers, which the partition's own sign-off checks"
+reason = "each partition asserts the reset at once, releases it through its own two-flop synchronizers and passes the core's reset state to its ring domain through another, which the partition's own sign-off checks"
 
-# Resets: asserted at once, released through each domain's two-flop synchronizer
+# Resets: asserted at once, released through each domain's two-flop synchronizer. The ring domain
+# sees the core's reset state only through a synchronizer of its own (below).
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_pt_n", "rst_ring_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each released through its own domain's two-flop synchronizer at this level and in each partition"
+reason = "asynchronous reset pins, each asserted at once and released through its own domain's two-flop synchronizer at this level and in each partition; each pin clears only its own domain's flops"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n", "rst_pt_n", "rst_ring_n"]
 modes = ["shift"]
 reason = "the tester drives the reset pins in step with the 50 ns shift clock, and scan_mode routes them past the synchronizers"
+
+# Core reset state to the ring node: the core's synchronized reset into a two-flop synchronizer on
+# clk_ring, so that both its edges reach the node's status at ring edges
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.released"]
+modes = ["func"]
+reason = "the core domain's synchronized reset, a level that changes only at core reset and release; the ring node reads it only through the synchronizer"
 
 # Top ring node handshake: request and acknowledge levels, and the commit-pending level, each into a
 # two-flop synchronizer
