@@ -308,6 +308,18 @@ picture-top: $(TOP)/4_place.png
 layout-pictures: doc/layout_erne_head.png doc/layout_erne_top.png
 synth-cells: runs/synth_cells.rst
 
+# The floorplan check on the placed partition with its grid's Metal5 straps over the logic taken out
+# passes only if the check fails on them
+GRID_BROKEN := $(HEAD)/test/no_band_straps
+.PHONY: check-grid-broken
+check-grid-broken: $(HEAD)/reports/check_floorplan.txt
+	@mkdir -p $(dir $(GRID_BROKEN))
+	grep -v 'Metal5 1000 + SHAPE STRIPE' $(HEAD)/4_place.def > $(GRID_BROKEN).def
+	! cmp -s $(HEAD)/4_place.def $(GRID_BROKEN).def
+	! python3 scripts/check_floorplan.py --level erne_head --def $(GRID_BROKEN).def --settings flow/settings \
+	  --views $(HEAD)/abstract > $(GRID_BROKEN).txt
+	grep '^FAIL .*Metal5 straps' $(GRID_BROKEN).txt
+
 # Scan-shift simulation of each level's routed netlist. The broken runs tie one flop's scan input, then
 # its scan enable, low in a copy of the partition's netlist, and pass only when chain 3 is named as failing.
 .PHONY: scan-shift-head scan-shift-top scan-shift-broken

@@ -495,8 +495,13 @@ Power and layers
 ~~~~~~~~~~~~~~~~
 
 Partitions route signals on Metal1 to Metal5 and carry their grid on Metal5
-(horizontal straps that also cross the banks' Metal4 supply pins) and TopMetal1
-(vertical straps, which are the partition's supply pins). The top routes
+and TopMetal1. The TopMetal1 straps (4 um at a 50.4 um pitch) are vertical and
+are the partition's supply pins. The Metal5 straps are horizontal. Over the
+logic they are 1 um wide, one of each net every 52.92 um (14 rows), each in the
+gap between two rails, because a strap that comes near a rail blocks that
+rail's stacked vias to TopMetal1. They cost the logic about 5% of its Metal5
+tracks. Over the banks they are 2 um wide at a 12.6 um pitch, so that every
+piece of a bank's split Metal4 supply pins meets a strap of its net. The top routes
 signals up to TopMetal1 and adds horizontal TopMetal2 straps, the chip's power,
 which feed the partitions through TopVia2.
 

@@ -122,8 +122,16 @@ def read_def(path):
                 for layer in re.findall(r"(?:ROUTED|NEW) (\w+)", " ".join(words)):
                     design.setdefault("signal_layers", set()).add(layer)
             elif section == "SPECIALNETS":
-                for layer in re.findall(r"(?:ROUTED|NEW|\+ LAYER) (\w+)", " ".join(words)):
+                text_line = " ".join(words)
+                for layer in re.findall(r"(?:ROUTED|NEW|\+ LAYER) (\w+)", text_line):
                     design["special_layers"].add(layer)
+                for width, x0, y0, x1, y1 in re.findall(
+                        r"(?:ROUTED|NEW) Metal5 (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)",
+                        text_line):
+                    x1 = x0 if x1 == "*" else x1
+                    y1 = y0 if y1 == "*" else y1
+                    design.setdefault("metal5_straps", []).append(
+                        (words[1], int(width), int(x0), int(y0), int(x1), int(y1)))
             elif section == "BLOCKAGES" and words[1] == "PLACEMENT":
                 text_line = " ".join(words)
                 partial = "PARTIAL" in words
@@ -167,6 +175,7 @@ def check_partition(design, settings, sizes, failures):
                        f"bank {name} on the {'north' if north else 'south'} row is {orientation}, wants {expected}")
     band_y0 = min(place[1] for _, place in banks) + int(sizes[settings["srams"][0]][1] * dbu)
     band_y1 = top_y
+    check_band_straps(design, settings, band_y0, band_y1, failures)
     share = float(settings["east_pin_share"])
     east_y1 = band_y0 + share * (band_y1 - band_y0)
     for name, (layer, position, special) in design["pins"].items():
@@ -185,6 +194,32 @@ def check_partition(design, settings, sizes, failures):
                                f"y={position[1] / dbu:.1f}")
         else:
             failures.check(False, f"pin {name} has no side in the settings")
+
+
+def check_band_straps(design, settings, band_y0, band_y1, failures):
+    # Metal5 grid over the logic: each net's horizontal straps cross the band from the first to the
+    # last TopMetal1 strap, no further apart than the pitch, also from the band's ends
+    dbu = design["dbu"]
+    if "metal5_pitch" not in settings:
+        failures.check(False, "the partition's settings give no metal5_pitch for the grid's Metal5 straps")
+        return
+    pitch = int(round(float(settings["metal5_pitch"]) * dbu))
+    width = int(round(float(settings["metal5_width"]) * dbu))
+    core_x0 = min(row[0] for row in design["rows"])
+    core_x1 = max(row[0] + row[2] * row[4] for row in design["rows"])
+    reach = int(round(float(settings["topmetal1_pitch"]) * dbu))
+    for net in ("VDD", "VSS"):
+        positions = sorted(y0 for name, strap_width, x0, y0, x1, y1 in design.get("metal5_straps", [])
+                           if name == net and y0 == y1 and band_y0 <= y0 <= band_y1
+                           and strap_width >= width and x0 <= core_x0 + reach and x1 >= core_x1 - reach)
+        failures.check(bool(positions), f"{net} has Metal5 straps across the band")
+        if not positions:
+            continue
+        gaps = [positions[0] - band_y0] + [b - a for a, b in zip(positions, positions[1:])] + \
+               [band_y1 - positions[-1]]
+        failures.check(max(gaps) <= pitch,
+                       f"{net} Metal5 straps over the band at most {pitch / dbu:.2f} um apart, "
+                       f"widest gap {max(gaps) / dbu:.2f} um ({len(positions)} straps)")
 
 
 def check_top(design, settings, sizes, failures):

@@ -74,6 +74,7 @@ layout_groups_b=antenna,constrained,exceptions
 layout_lane () {
   step flow_head make gds-head views-head check-head CPUS=0-7 THREADS=8
   step spares_head make check-spares-head check-spares-broken
+  step grid_broken make check-grid-broken
   step flow_top make gds-top check-top CPUS=0-7 THREADS=8
   step spares_top make check-spares-top
   step early_top taskset -c 0-7 signoff run signoff/erne_top.toml --early build/erne_top/4_place.def

@@ -21,6 +21,8 @@ set sram_strap_width 2.0
 set sram_strap_pitch 12.6
 set topmetal1_width 4.0
 set topmetal1_pitch 50.4
+set metal5_width 1.0
+set metal5_pitch 52.92
 set grid_pin_layers {TopMetal1}
 
 # Placement
