@@ -541,9 +541,9 @@ handshake. A fetch returns that register's value in bytes 2 to 5, with status
 3 while a read request is still in progress. A write or read request is
 refused with status 3 when it reaches its node before the handshake of the
 node's previous request has finished. At the specified clocks that is the case
-for a packet sent to the same node with at most four idle ring cycles after the
-previous one, and a slower core clock widens the window. The host repeats a
-refused request.
+for a write or read request sent to the same node with at most four idle ring
+cycles after a write, and for none after a read request. A slower core clock
+widens the window. The host repeats a refused request.
 
 A write whose handshake has not finished when the core enters reset is either
 applied before the reset or lost; in both cases ``STATUS.core_reset`` is then
