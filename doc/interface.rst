@@ -388,14 +388,16 @@ The top
 region N (entries ``64 * N`` to ``64 * N + 63``) of the peak list. On the
 trailer the region is marked collected with the trailer's frame number, and
 ``pk_ready`` of N stays low until the frame work has read the region. With
-``pl_tready`` held high, ``hN_ready`` therefore rises again at most 40,000 core
-cycles after a frame's last pair: the partition's own frame end (at most
-20,000) and, when the peaks wait behind a region still being read, the top's
-frame work (at most 20,000). While ``pl_tready`` is held low the wait grows by
-that stall. A head whose region was collected by the trailer that ended its
-discard, after the other heads' frame work had started, waits instead for the
-other heads' trailers of the next frame. With the heads in phase this stays
-within the same 40,000 cycles.
+``pl_tready`` held high and the enabled heads' last pairs of a frame coming
+together, ``hN_ready`` therefore rises again at most 40,000 core cycles after a
+frame's last pair: the partition's own frame end (at most 20,000) and, when the
+peaks wait behind a region still being read, the top's frame work (at most
+20,000). A head whose last pair comes earlier waits in addition until the last
+of the others. While ``pl_tready`` is held low the wait grows by that stall.
+A head whose region was collected by the trailer that ended its discard, after
+the other heads' frame work had started, waits instead for the other heads'
+trailers of the next frame. With the heads in phase this stays within the same
+40,000 cycles.
 
 **Head enable.** ``HEAD_ENABLE`` takes effect at once. Clearing a head's bit
 clears its collected flag and its region, and while it is clear the top
