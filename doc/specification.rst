@@ -239,9 +239,10 @@ one-entry buffer each, which takes a record every second cycle. A trailer marks 
 number, and the frame work starts once every enabled head is collected with one
 frame number, as *Erne-PDE interface* (The top) says. A head that is still
 discarding its records after being enabled again does not hold the start back.
-The trailer that ends its discard collects an empty region, with which the head
-joins the frame the other heads are collecting. The normalizer then reads each
-peak, builds its face vector and scales it to a Q1.15 unit normal (a square
+The trailer that ends its discard collects an empty region with that trailer's
+frame number, which is compared like any other, so when the head is a frame
+ahead of the others their older regions are discarded. The normalizer then
+reads each peak, builds its face vector and scales it to a Q1.15 unit normal (a square
 root, one bit a cycle, then three divisions side by side), about 42 cycles a
 peak. One unit of three multipliers rotates the normal into the robot's frame
 and then compares it with one plane-list entry a cycle. Each entry is read from
