@@ -528,9 +528,12 @@ lists. The top's tree allows for the insertion delay that the partition's
 timing view gives, so that the ``pk_*`` registers on both sides see the clock
 within the skew of a flop-to-flop path. The tree builder balances each
 partition's pin against the view's latest register, which left the partitions'
-registers about 0.23 ns ahead of the top's, so a buffer ahead of each
-partition's ``clk_core`` pin moves them 0.2 ns later. ``clk_pt`` runs along the spine to the
-pass-through stages and is never gated.
+registers about 0.23 ns ahead of the top's on nominal wires, so buffers ahead
+of each partition's ``clk_core`` pin move them 0.1 ns later. The delay is
+smaller than that lead because the partitions' own trees come out longer on
+the slow corner's wires, where 0.2 ns took their registers past the 2.5 ns
+insertion bound. ``clk_pt`` runs along the spine to the pass-through stages and
+is never gated.
 
 The tree builder's own partition tree reached the head stream's skid buffer, at
 the west edge, over long wires from ``sg13g2_buf_4`` cells, and those registers
