@@ -500,11 +500,11 @@ Configuration ring
 The ring is byte-wide. A packet is six consecutive bytes with ``valid`` high;
 packets are separated by at least one idle cycle, and a byte after an idle
 cycle starts a packet. Each node passes every byte to its output two
-``clk_ring`` cycles later, changing only the packets addressed to it (it
-decides byte 0's status once it holds byte 1, the address). The host
-sends into the top's ``ring_in_*``, the packet visits the top's node (node 0),
-then partitions 0 to 3 (nodes 1 to 4), and comes back on the top's
-``ring_out_*``.
+``clk_ring`` cycles later. It changes only the status of its own packets and
+bytes 2 to 5 of a fetch that it takes, and it decides byte 0's status once it
+holds byte 1, the address. The host sends into the top's ``ring_in_*``, the
+packet visits the top's node (node 0), then partitions 0 to 3 (nodes 1 to 4),
+and comes back on the top's ``ring_out_*``.
 
 .. list-table::
    :header-rows: 1
@@ -517,7 +517,8 @@ then partitions 0 to 3 (nodes 1 to 4), and comes back on the top's
      - node (0 top, 1 to 4 partition 0 to 3)
    * - 0
      - 4:3
-     - operation: 0 write, 1 read request, 2 fetch, 3 none
+     - operation: 0 write, 1 read request, 2 fetch, 3 none (changes
+       nothing and returns status 1, or 2 while the node's core is in reset)
    * - 0
      - 2:1
      - status, sent as 0 and set by the node: 1 done, 2 core in reset,
