@@ -593,12 +593,12 @@ Partition (nodes 1 to 4):
      - ``COMMIT``
      - write
      - 0
-     - any write requests a commit
+     - any write requests a commit, reads 0
    * - 0x03
      - ``THRESHOLD``
      - shadowed
      - 0x00002000
-     - peak threshold in counts (256 counts a vote)
+     - bits 31:0, peak threshold in counts (256 counts a vote)
    * - 0x04
      - ``REVISION``
      - read
@@ -629,12 +629,12 @@ Top (node 0):
      - ``COMMIT``
      - write
      - 0
-     - any write requests a commit
+     - any write requests a commit, reads 0
    * - 0x03
      - ``HEAD_ENABLE``
      - read, write (immediate)
      - 0xF
-     - bits 3:0, one a head
+     - bits 3:0, one a head, 31:4 read 0 and ignore writes
    * - 0x04
      - ``MERGE_COS``
      - shadowed
