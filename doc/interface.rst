@@ -21,6 +21,8 @@ Clocks and resets
      - both
      - 128 MHz (7.8125 ns)
      - Partitions, top datapath, plane stream. The heads launch on it.
+       It may run from 64 to 128 MHz, and the block and its reset widths
+       hold over that range.
    * - ``clk_pt``
      - top
      - 150 MHz (6.6667 ns)
