@@ -56,8 +56,9 @@ What a reset of one domain alone does:
        planes in flight are lost. A plane frame being streamed is cut off
        without ``pl_tlast``; the receiver recognizes the next frame by its
        header marker. After the release a partition clears its four banks
-       (480 cycles) before ``hd_ready`` first rises, and then drops every
-       pair up to and including the next one with ``hd_last``.
+       (480 cycles), and ``hd_ready`` first rises within 490 core cycles of
+       the release. The partition then drops every pair up to and including
+       the next one with ``hd_last``.
    * - ``rst_ring_n``
      - The ring nodes' byte pipelines and request flops return to idle. A
        packet in flight is lost. The core settings keep their values. A write
