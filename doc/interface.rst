@@ -63,6 +63,10 @@ What a reset of one domain alone does:
      - The ring nodes' byte pipelines and request flops return to idle. A
        packet in flight is lost. The core settings keep their values. A write
        whose packet is cut by the ring reset is applied whole or not at all.
+       A write whose handshake has not finished when the ring enters reset,
+       even one already answered done, is applied or lost, so the host reads
+       back after a ring reset. The host starts no ring packet in the first
+       three ``clk_ring`` cycles after ``rst_ring_n`` rises.
    * - ``rst_pt_n``
      - The three pass-through stages return to zero.
 
