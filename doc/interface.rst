@@ -97,6 +97,7 @@ Partition ports (``erne_head``)
      - 1
      - core
      - Handshake. A pair transfers in a cycle with both high.
+       ``hd_valid`` may fall and ``hd_data`` may change before a transfer.
    * - ``hd_last``
      - in
      - 1
