@@ -565,11 +565,6 @@ answered either before the reset or after it, with the register's value at
 that time. Until the answer is in, a fetch returns status 2 while the core is
 in reset and status 3 after it.
 
-The base part (revision 0) has a known fault here. It drops such a read
-request, and the next fetch returns the read data of the request before it
-with status 1. A read of ``STATUS`` cut by a core reset can therefore show the
-value of another register, or ``core_reset`` clear.
-
 Registers
 ---------
 

@@ -224,9 +224,9 @@ applied half changed.
 The ``REVISION`` register reads eight tie cells, one a bit (``sg13g2_tielo``
 for 0, ``sg13g2_tiehi`` for 1), in the wrapper ``erne_revision`` inside each
 level's settings. The Verilog define ``ERNE_REVISION`` gives their values (0
-when it is not defined), and the same define selects the logic of a metal
-revision. Synthesis keeps each cell as instantiated, with its output on one
-input of the read multiplexer, and the layout must keep the cells and their
+when it is not defined), and a metal revision changes only this value.
+Synthesis keeps each cell as instantiated, with its output on one input of the
+read multiplexer, and the layout must keep the cells and their
 nets, so that a metal-only change can move a bit's reader to a spare tie cell
 of the other value.
 
@@ -654,10 +654,9 @@ resets). The minimum lengths given there are derived here.
    arbitrary phase (150 ns), and the node drops a pending write's ``request``
    at the next ring edge (200 ns). If the core left reset earlier, its request
    synchronizer could still see the old ``request`` and apply a write after the
-   reset. The fifth period is margin. From revision 1 a read's ``request``
-   stays up through the reset, and the core answers it once it has left reset,
-   since a read changes nothing. Revision 0 drops it like a write's and leaves
-   the earlier read data for the next fetch.
+   reset. The fifth period is margin. A read's ``request`` stays up through
+   the reset, and the core answers it once it has left reset, since a read
+   changes nothing.
 
 ``rst_ring_n``, 250 ns
    The ring's flops clear at once and ``request`` falls with them. The core must
