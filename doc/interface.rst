@@ -74,7 +74,8 @@ No port accepts a transfer while the logic behind it is in reset: every ready
 output is a register that resets to 0 (``hN_ready``, ``pk_ready`` and the
 internal ready of the ring holding register), and ``pl_tvalid`` resets to 0.
 A ring packet addressed to a node whose core is in reset returns with status
-``IN_RESET``.
+``IN_RESET``, from about three ``clk_ring`` cycles after ``rst_core_n`` falls
+(see Configuration ring).
 
 Partition ports (``erne_head``)
 -------------------------------
@@ -556,6 +557,13 @@ for a write or read request sent to the same node with at most four idle ring
 cycles after a write, and for none after a read request. A slower core clock
 widens the window. The host repeats a refused request.
 
+The node decides status 2 on a copy of the core's reset state that follows
+both edges of ``rst_core_n`` by up to about three ``clk_ring`` cycles. A packet
+whose header reaches the node within that time after ``rst_core_n`` falls can
+still be answered 1. A write taken then is lost with the reset, which clears
+every setting anyway, and a read request taken then is answered after the
+reset.
+
 A write whose handshake has not finished when the core enters reset is either
 applied before the reset or lost; in both cases ``STATUS.core_reset`` is then
 set and the settings hold their defaults.
@@ -697,7 +705,8 @@ Requests that meet
    * - Commit during a frame
      - Takes effect at the next frame boundary.
    * - Write while the core is in reset
-     - Refused with status 2.
+     - Refused with status 2. One taken in the reset's first ring cycles is
+       lost.
    * - Shadow write while a commit is pending
      - Refused with status 3.
    * - A peak arriving while its head's region is being merged

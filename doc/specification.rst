@@ -214,8 +214,12 @@ The holding register is written at least one ring cycle before ``request``
 rises and not again until ``acknowledge`` has fallen, so its bits are stable
 whenever the core can sample them. The read data go the other way in
 ``read_capture``, which the core loads before raising ``acknowledge`` and the ring
-side copies once it sees the synchronized ``acknowledge``. The node also sees the
-core's reset state and ``commit_pending`` through two-flop synchronizers.
+side copies once it sees the synchronized ``acknowledge``. The node also sees
+``commit_pending`` through a two-flop synchronizer, and the core's reset state
+as the core domain's synchronized reset through another on ``clk_ring``
+(``u_core_ready``), which the ring's reset clears. Both edges of that state
+therefore arrive at ring edges, so the status that the node sends and the
+flops that take its packets never see it change within a ring cycle.
 
 The settings follow *Erne-PDE interface* (Registers and Commit). Writes to shadowed
 registers are refused while a commit is pending, so a rotation can never be
@@ -649,14 +653,17 @@ resets). The minimum lengths given there are derived here.
 ``rst_core_n``, 250 ns (five ring periods)
    The core's flops clear at once, because the assertion is asynchronous, and
    the banks are cleared after the release. The pulse must be long enough for
-   the ring side to notice it. The core's reset state reaches the ring node
-   through a two-flop synchronizer, which takes up to three ring periods from an
-   arbitrary phase (150 ns), and the node drops a pending write's ``request``
-   at the next ring edge (200 ns). If the core left reset earlier, its request
-   synchronizer could still see the old ``request`` and apply a write after the
-   reset. The fifth period is margin. A read's ``request`` stays up through
-   the reset, and the core answers it once it has left reset, since a read
-   changes nothing.
+   the ring side to notice it. The core domain's synchronized reset, which
+   falls with the pin, reaches the ring node through a two-flop synchronizer
+   on ``clk_ring``. That takes up to three ring periods from an arbitrary
+   phase (150 ns), and the node drops a pending write's ``request`` at the
+   next ring edge (200 ns). If the core left reset earlier, its request
+   synchronizer could still see the old ``request`` and apply a write after
+   the reset. The fifth period is margin. Until the node sees the reset it
+   still takes packets, and a write taken then never reaches the core. A
+   read's ``request`` stays up through the reset, and the core answers it once
+   it has left reset, since a read changes nothing. The release reaches the
+   node two core edges plus up to three ring periods after the pin rises.
 
 ``rst_ring_n``, 250 ns
    The ring's flops clear at once and ``request`` falls with them. The core must
