@@ -232,13 +232,13 @@ pairs (bank, word, weight), one pair for each bank.
 5. Face coordinates in 1/256 of a cell, with the two components ``p`` and
    ``q`` given by the face:
 
-   ============  ========  ==================  ======================
-   face          ``p``     position ``pu``     position ``pv``
-   ============  ========  ==================  ======================
+   ============  ========  =============================  =============================
+   face          ``p``     position ``pu``                position ``pv``
+   ============  ========  =============================  =============================
    0 (z major)   ``x``     ``floor(1024 * (p + a) / a)``  ``floor(1024 * (y + a) / a)``
    1 (x major)   ``y``     ``floor(1024 * (p + a) / a)``  ``floor(1024 * az / a)``
    2 (y major)   ``x``     ``floor(1024 * (p + a) / a)``  ``floor(1024 * az / a)``
-   ============  ========  ==================  ======================
+   ============  ========  =============================  =============================
 
    ``pu`` lies in 0 to 2048 (eight cells). For face 0, ``pv`` lies in 0 to
    2048 as well. For faces 1 and 2, ``pv`` lies in 0 to 1024 (four rows) and
