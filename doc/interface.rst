@@ -21,6 +21,8 @@ Clocks and resets
      - both
      - 128 MHz (7.8125 ns)
      - Partitions, top datapath, plane stream. The heads launch on it.
+       It may run from 64 to 128 MHz, and the block and its reset widths
+       hold over that range.
    * - ``clk_pt``
      - top
      - 150 MHz (6.6667 ns)
@@ -54,12 +56,17 @@ What a reset of one domain alone does:
        planes in flight are lost. A plane frame being streamed is cut off
        without ``pl_tlast``; the receiver recognizes the next frame by its
        header marker. After the release a partition clears its four banks
-       (480 cycles) before ``hd_ready`` first rises, and then drops every
-       pair up to and including the next one with ``hd_last``.
+       (480 cycles), and ``hd_ready`` first rises within 490 core cycles of
+       the release. The partition then drops every pair up to and including
+       the next one with ``hd_last``.
    * - ``rst_ring_n``
      - The ring nodes' byte pipelines and request flops return to idle. A
        packet in flight is lost. The core settings keep their values. A write
        whose packet is cut by the ring reset is applied whole or not at all.
+       A write whose handshake has not finished when the ring enters reset,
+       even one already answered done, is applied or lost, so the host reads
+       back after a ring reset. The host starts no ring packet in the first
+       three ``clk_ring`` cycles after ``rst_ring_n`` rises.
    * - ``rst_pt_n``
      - The three pass-through stages return to zero.
 
@@ -67,7 +74,8 @@ No port accepts a transfer while the logic behind it is in reset: every ready
 output is a register that resets to 0 (``hN_ready``, ``pk_ready`` and the
 internal ready of the ring holding register), and ``pl_tvalid`` resets to 0.
 A ring packet addressed to a node whose core is in reset returns with status
-``IN_RESET``.
+``IN_RESET``, from about three ``clk_ring`` cycles after ``rst_core_n`` falls
+(see Configuration ring).
 
 Partition ports (``erne_head``)
 -------------------------------
@@ -90,6 +98,7 @@ Partition ports (``erne_head``)
      - 1
      - core
      - Handshake. A pair transfers in a cycle with both high.
+       ``hd_valid`` may fall and ``hd_data`` may change before a transfer.
    * - ``hd_last``
      - in
      - 1
@@ -223,13 +232,13 @@ pairs (bank, word, weight), one pair for each bank.
 5. Face coordinates in 1/256 of a cell, with the two components ``p`` and
    ``q`` given by the face:
 
-   ============  ========  ==================  ======================
-   face          ``p``     position ``pu``     position ``pv``
-   ============  ========  ==================  ======================
+   ============  ========  =============================  =============================
+   face          ``p``     position ``pu``                position ``pv``
+   ============  ========  =============================  =============================
    0 (z major)   ``x``     ``floor(1024 * (p + a) / a)``  ``floor(1024 * (y + a) / a)``
    1 (x major)   ``y``     ``floor(1024 * (p + a) / a)``  ``floor(1024 * az / a)``
    2 (y major)   ``x``     ``floor(1024 * (p + a) / a)``  ``floor(1024 * az / a)``
-   ============  ========  ==================  ======================
+   ============  ========  =============================  =============================
 
    ``pu`` lies in 0 to 2048 (eight cells). For face 0, ``pv`` lies in 0 to
    2048 as well. For faces 1 and 2, ``pv`` lies in 0 to 1024 (four rows) and
@@ -388,14 +397,16 @@ The top
 region N (entries ``64 * N`` to ``64 * N + 63``) of the peak list. On the
 trailer the region is marked collected with the trailer's frame number, and
 ``pk_ready`` of N stays low until the frame work has read the region. With
-``pl_tready`` held high, ``hN_ready`` therefore rises again at most 40,000 core
-cycles after a frame's last pair: the partition's own frame end (at most
-20,000) and, when the peaks wait behind a region still being read, the top's
-frame work (at most 20,000). While ``pl_tready`` is held low the wait grows by
-that stall. A head whose region was collected by the trailer that ended its
-discard, after the other heads' frame work had started, waits instead for the
-other heads' trailers of the next frame. With the heads in phase this stays
-within the same 40,000 cycles.
+``pl_tready`` held high and the enabled heads' last pairs of a frame coming
+together, ``hN_ready`` therefore rises again at most 40,000 core cycles after a
+frame's last pair: the partition's own frame end (at most 20,000) and, when the
+peaks wait behind a region still being read, the top's frame work (at most
+20,000). A head whose last pair comes earlier waits in addition until the last
+of the others. While ``pl_tready`` is held low the wait grows by that stall.
+A head whose region was collected by the trailer that ended its discard, after
+the other heads' frame work had started, waits instead for the other heads'
+trailers of the next frame. With the heads in phase this stays within the same
+40,000 cycles.
 
 **Head enable.** ``HEAD_ENABLE`` takes effect at once. Clearing a head's bit
 clears its collected flag and its region, and while it is clear the top
@@ -498,11 +509,11 @@ Configuration ring
 The ring is byte-wide. A packet is six consecutive bytes with ``valid`` high;
 packets are separated by at least one idle cycle, and a byte after an idle
 cycle starts a packet. Each node passes every byte to its output two
-``clk_ring`` cycles later, changing only the packets addressed to it (it
-decides byte 0's status once it holds byte 1, the address). The host
-sends into the top's ``ring_in_*``, the packet visits the top's node (node 0),
-then partitions 0 to 3 (nodes 1 to 4), and comes back on the top's
-``ring_out_*``.
+``clk_ring`` cycles later. It changes only the status of its own packets and
+bytes 2 to 5 of a fetch that it takes, and it decides byte 0's status once it
+holds byte 1, the address. The host sends into the top's ``ring_in_*``, the
+packet visits the top's node (node 0), then partitions 0 to 3 (nodes 1 to 4),
+and comes back on the top's ``ring_out_*``.
 
 .. list-table::
    :header-rows: 1
@@ -515,7 +526,8 @@ then partitions 0 to 3 (nodes 1 to 4), and comes back on the top's
      - node (0 top, 1 to 4 partition 0 to 3)
    * - 0
      - 4:3
-     - operation: 0 write, 1 read request, 2 fetch, 3 none
+     - operation: 0 write, 1 read request, 2 fetch, 3 none (changes
+       nothing and returns status 1, or 2 while the node's core is in reset)
    * - 0
      - 2:1
      - status, sent as 0 and set by the node: 1 done, 2 core in reset,
@@ -541,9 +553,16 @@ handshake. A fetch returns that register's value in bytes 2 to 5, with status
 3 while a read request is still in progress. A write or read request is
 refused with status 3 when it reaches its node before the handshake of the
 node's previous request has finished. At the specified clocks that is the case
-for a packet sent to the same node with at most four idle ring cycles after the
-previous one, and a slower core clock widens the window. The host repeats a
-refused request.
+for a write or read request sent to the same node with at most four idle ring
+cycles after a write, and for none after a read request. A slower core clock
+widens the window. The host repeats a refused request.
+
+The node decides status 2 on a copy of the core's reset state that follows
+both edges of ``rst_core_n`` by up to about three ``clk_ring`` cycles. A packet
+whose header reaches the node within that time after ``rst_core_n`` falls can
+still be answered 1. A write taken then is lost with the reset, which clears
+every setting anyway, and a read request taken then is answered after the
+reset.
 
 A write whose handshake has not finished when the core enters reset is either
 applied before the reset or lost; in both cases ``STATUS.core_reset`` is then
@@ -553,11 +572,6 @@ A read request whose handshake has not finished when the core enters reset is
 answered either before the reset or after it, with the register's value at
 that time. Until the answer is in, a fetch returns status 2 while the core is
 in reset and status 3 after it.
-
-The base part (revision 0) has a known fault here. It drops such a read
-request, and the next fetch returns the read data of the request before it
-with status 1. A read of ``STATUS`` cut by a core reset can therefore show the
-value of another register, or ``core_reset`` clear.
 
 Registers
 ---------
@@ -590,12 +604,12 @@ Partition (nodes 1 to 4):
      - ``COMMIT``
      - write
      - 0
-     - any write requests a commit
+     - any write requests a commit, reads 0
    * - 0x03
      - ``THRESHOLD``
      - shadowed
      - 0x00002000
-     - peak threshold in counts (256 counts a vote)
+     - bits 31:0, peak threshold in counts (256 counts a vote)
    * - 0x04
      - ``REVISION``
      - read
@@ -626,12 +640,12 @@ Top (node 0):
      - ``COMMIT``
      - write
      - 0
-     - any write requests a commit
+     - any write requests a commit, reads 0
    * - 0x03
      - ``HEAD_ENABLE``
      - read, write (immediate)
      - 0xF
-     - bits 3:0, one a head
+     - bits 3:0, one a head, 31:4 read 0 and ignore writes
    * - 0x04
      - ``MERGE_COS``
      - shadowed
@@ -691,7 +705,8 @@ Requests that meet
    * - Commit during a frame
      - Takes effect at the next frame boundary.
    * - Write while the core is in reset
-     - Refused with status 2.
+     - Refused with status 2. One taken in the reset's first ring cycles is
+       lost.
    * - Shadow write while a commit is pending
      - Refused with status 3.
    * - A peak arriving while its head's region is being merged

@@ -214,8 +214,12 @@ The holding register is written at least one ring cycle before ``request``
 rises and not again until ``acknowledge`` has fallen, so its bits are stable
 whenever the core can sample them. The read data go the other way in
 ``read_capture``, which the core loads before raising ``acknowledge`` and the ring
-side copies once it sees the synchronized ``acknowledge``. The node also sees the
-core's reset state and ``commit_pending`` through two-flop synchronizers.
+side copies once it sees the synchronized ``acknowledge``. The node also sees
+``commit_pending`` through a two-flop synchronizer, and the core's reset state
+as the core domain's synchronized reset through another on ``clk_ring``
+(``u_core_ready``), which the ring's reset clears. Both edges of that state
+therefore arrive at ring edges, so the status that the node sends and the
+flops that take its packets never see it change within a ring cycle.
 
 The settings follow *Erne-PDE interface* (Registers and Commit). Writes to shadowed
 registers are refused while a commit is pending, so a rotation can never be
@@ -224,9 +228,9 @@ applied half changed.
 The ``REVISION`` register reads eight tie cells, one a bit (``sg13g2_tielo``
 for 0, ``sg13g2_tiehi`` for 1), in the wrapper ``erne_revision`` inside each
 level's settings. The Verilog define ``ERNE_REVISION`` gives their values (0
-when it is not defined), and the same define selects the logic of a metal
-revision. Synthesis keeps each cell as instantiated, with its output on one
-input of the read multiplexer, and the layout must keep the cells and their
+when it is not defined), and a metal revision changes only this value.
+Synthesis keeps each cell as instantiated, with its output on one input of the
+read multiplexer, and the layout must keep the cells and their
 nets, so that a metal-only change can move a bit's reader to a spare tie cell
 of the other value.
 
@@ -239,9 +243,10 @@ one-entry buffer each, which takes a record every second cycle. A trailer marks 
 number, and the frame work starts once every enabled head is collected with one
 frame number, as *Erne-PDE interface* (The top) says. A head that is still
 discarding its records after being enabled again does not hold the start back.
-The trailer that ends its discard collects an empty region, with which the head
-joins the frame the other heads are collecting. The normalizer then reads each
-peak, builds its face vector and scales it to a Q1.15 unit normal (a square
+The trailer that ends its discard collects an empty region with that trailer's
+frame number, which is compared like any other, so when the head is a frame
+ahead of the others their older regions are discarded. The normalizer then
+reads each peak, builds its face vector and scales it to a Q1.15 unit normal (a square
 root, one bit a cycle, then three divisions side by side), about 42 cycles a
 peak. One unit of three multipliers rotates the normal into the robot's frame
 and then compares it with one plane-list entry a cycle. Each entry is read from
@@ -532,9 +537,12 @@ lists. The top's tree allows for the insertion delay that the partition's
 timing view gives, so that the ``pk_*`` registers on both sides see the clock
 within the skew of a flop-to-flop path. The tree builder balances each
 partition's pin against the view's latest register, which left the partitions'
-registers about 0.23 ns ahead of the top's, so a buffer ahead of each
-partition's ``clk_core`` pin moves them 0.2 ns later. ``clk_pt`` runs along the spine to the
-pass-through stages and is never gated.
+registers about 0.23 ns ahead of the top's on nominal wires, so buffers ahead
+of each partition's ``clk_core`` pin move them 0.1 ns later. The delay is
+smaller than that lead because the partitions' own trees come out longer on
+the slow corner's wires, where 0.2 ns took their registers past the 2.5 ns
+insertion bound. ``clk_pt`` runs along the spine to the pass-through stages and
+is never gated.
 
 The tree builder's own partition tree reached the head stream's skid buffer, at
 the west edge, over long wires from ``sg13g2_buf_4`` cells, and those registers
@@ -650,15 +658,17 @@ resets). The minimum lengths given there are derived here.
 ``rst_core_n``, 250 ns (five ring periods)
    The core's flops clear at once, because the assertion is asynchronous, and
    the banks are cleared after the release. The pulse must be long enough for
-   the ring side to notice it. The core's reset state reaches the ring node
-   through a two-flop synchronizer, which takes up to three ring periods from an
-   arbitrary phase (150 ns), and the node drops a pending write's ``request``
-   at the next ring edge (200 ns). If the core left reset earlier, its request
-   synchronizer could still see the old ``request`` and apply a write after the
-   reset. The fifth period is margin. From revision 1 a read's ``request``
-   stays up through the reset, and the core answers it once it has left reset,
-   since a read changes nothing. Revision 0 drops it like a write's and leaves
-   the earlier read data for the next fetch.
+   the ring side to notice it. The core domain's synchronized reset, which
+   falls with the pin, reaches the ring node through a two-flop synchronizer
+   on ``clk_ring``. That takes up to three ring periods from an arbitrary
+   phase (150 ns), and the node drops a pending write's ``request`` at the
+   next ring edge (200 ns). If the core left reset earlier, its request
+   synchronizer could still see the old ``request`` and apply a write after
+   the reset. The fifth period is margin. Until the node sees the reset it
+   still takes packets, and a write taken then never reaches the core. A
+   read's ``request`` stays up through the reset, and the core answers it once
+   it has left reset, since a read changes nothing. The release reaches the
+   node two core edges plus up to three ring periods after the pin rises.
 
 ``rst_ring_n``, 250 ns
    The ring's flops clear at once and ``request`` falls with them. The core must
