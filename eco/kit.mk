@@ -13,7 +13,8 @@ KIT_UPDATE_SETRC := $(KIT_UPDATE_PLATFORM)/setRC.tcl
 KIT_UPDATE_RULES := $(KIT_UPDATE_PLATFORM)/rcx_patterns.rules
 KIT_UPDATE_INPUTS := $(KIT_UPDATE_TECH_LEF) $(KIT_UPDATE_CELL_LEF) $(KIT_UPDATE_LIBS) $(KIT_UPDATE_SETRC) $(KIT_UPDATE_RULES)
 
-KIT_UPDATE_NAMES := sg13g2_tech.lef sg13g2_stdcell.lef $(notdir $(KIT_UPDATE_LIBS)) setRC.tcl rcx_patterns.rules derive.txt
+KIT_UPDATE_NAMES := sg13g2_tech.lef sg13g2_stdcell.lef $(notdir $(KIT_UPDATE_LIBS)) setRC.tcl rcx_patterns.rules \
+  rcx_patterns_slow.rules rcx_patterns_typical.rules rcx_patterns_fast.rules derive.txt
 KIT_UPDATE_FILES := $(addprefix $(KIT_UPDATE)/,$(KIT_UPDATE_NAMES))
 
 kit_update_args = --tech-lef $(KIT_UPDATE_TECH_LEF) --cell-lef $(KIT_UPDATE_CELL_LEF) $(addprefix --lib ,$(KIT_UPDATE_LIBS)) \
@@ -79,6 +80,11 @@ kit_update_change_wire_load := sed '0,/^    area : /s/area : .*;/area : 1;/'
 kit_update_change_a21o_1_area := sed '/^  cell (sg13g2_a21o_1)/,/^  }/s/^    area : .*;/    area : 1;/'
 kit_update_change_first_size := sed '0,/^  SIZE /s/SIZE .*;/SIZE 1 BY 3.78 ;/'
 kit_update_drop_metal7_diagunder := sed '/^Metal 7 DIAGUNDER$$/,+1d'
+kit_update_fast_without_update := awk '/^Metal 1 OVER 0$$/{ on = 1; print; next } on && /^END DIST/{ on = 0 } \
+  on && NF == 4 && $$3 > 0 && !done { $$3 = 0.00013332 * 0.88; done = 1 } 1'
+kit_update_slow_last_digit := sed '0,/^1.8 0 5.374953472e-05 /s//1.8 0 5.374953473e-05 /'
+kit_update_slow_topmetal2_unscaled := awk '/^Metal 7 OVER 0$$/{ on = 1; print; next } on && /^END DIST/{ on = 0 } \
+  on && NF == 4 && $$2 > 0 && !done { $$2 = $$2 / 1.12; done = 1 } 1'
 
 kit-eco-broken: $(KIT_UPDATE_FILES)
 	@rm -rf $(KIT_UPDATE_BROKEN) && mkdir -p $(KIT_UPDATE_BROKEN)
@@ -146,6 +152,20 @@ kit-eco-broken: $(KIT_UPDATE_FILES)
 	$(call kit_update_expect_check_failure,output-with-resistance-raised,rcx_patterns.rules,$(kit_update_raise_resistance),distance or resistance changed)
 	$(call kit_update_expect_check_failure,output-rules-without-metal7-diagunder,rcx_patterns.rules,$(kit_update_drop_metal7_diagunder),lines or tables differ)
 	$(call kit_update_expect_check_failure,output-rules-diagmodel-off,rcx_patterns.rules,sed 's/^DIAGMODEL ON/DIAGMODEL OFF/',line 3 differs from the installed file)
+
+	$(call kit_update_expect_check_failure,output-slow-rules-as-nominal,rcx_patterns_slow.rules,cat $(KIT_UPDATE)/rcx_patterns.rules,rcx_patterns_slow.rules: Metal 1 OVER 0 line 77: 0.0001493184 not scaled by 1.2544 from 0.00013332)
+	$(call kit_update_expect_check_failure,output-fast-rules-as-slow,rcx_patterns_fast.rules,cat $(KIT_UPDATE)/rcx_patterns_slow.rules,rcx_patterns_fast.rules: Metal 1 OVER 0 line 77: 0.000167236608 not scaled by 0.9856 from 0.00013332)
+	$(call kit_update_expect_check_failure,output-fast-rules-without-update,rcx_patterns_fast.rules,$(kit_update_fast_without_update),rcx_patterns_fast.rules: Metal 1 OVER 0 line 77: 0.000117322 not scaled by 0.9856)
+	$(call kit_update_expect_check_failure,output-slow-rules-topmetal2-unscaled,rcx_patterns_slow.rules,$(kit_update_slow_topmetal2_unscaled),rcx_patterns_slow.rules: Metal 7 OVER 0 line 2152: 8.1604e-05 not scaled by 1.12 from 8.1604e-05)
+	$(call kit_update_expect_check_failure,output-typical-rules-resistance-raised,rcx_patterns_typical.rules,$(kit_update_raise_resistance),rcx_patterns_typical.rules: Metal 1 OVER 0 line 77: distance or resistance changed)
+	$(call kit_update_expect_check_failure,output-slow-rules-last-digit,rcx_patterns_slow.rules,$(kit_update_slow_last_digit),rcx_patterns_slow.rules: Metal 1 OVER 0 line 87: 5.374953473e-05 not scaled by 1.2544)
+	@rm -rf $(KIT_UPDATE_BROKEN)/output-without-slow-rules && mkdir -p $(KIT_UPDATE_BROKEN)/output-without-slow-rules
+	@cp $(filter-out %/rcx_patterns_slow.rules,$(KIT_UPDATE_FILES)) $(KIT_UPDATE_BROKEN)/output-without-slow-rules/
+	@if python3 scripts/derive_kit.py $(kit_update_args) --check $(KIT_UPDATE_BROKEN)/output-without-slow-rules \
+	  > $(KIT_UPDATE_BROKEN)/output-without-slow-rules.log 2>&1; then echo "kit-eco-broken: output-without-slow-rules: passed"; exit 1; fi
+	@grep -qF 'rcx_patterns_slow.rules: cannot read' $(KIT_UPDATE_BROKEN)/output-without-slow-rules.log \
+	  || { cat $(KIT_UPDATE_BROKEN)/output-without-slow-rules.log; exit 1; }
+	@echo "kit-eco-broken: output-without-slow-rules: stopped as expected, $$(tail -1 $(KIT_UPDATE_BROKEN)/output-without-slow-rules.log)"
 
 	@test ! -e $(KIT_UPDATE_BROKEN)/out/derive.txt || { echo "kit-eco-broken: a broken run wrote a derived kit"; exit 1; }
 	@echo "kit-eco-broken: $$(ls $(KIT_UPDATE_BROKEN)/*.log | grep -vc derived.log) bad inputs and outputs, each stopped the script"

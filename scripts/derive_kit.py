@@ -13,6 +13,11 @@ BANNED = ("sg13g2_buf_1", "sg13g2_inv_1", "sg13g2_ebufn_2", "sg13g2_ebufn_4",
 SCALED = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1")
 FACTOR = Decimal("1.12")
 
+# Sign-off's capacitance factors on one nominal extraction of the installed kit. Each corner's rules
+# carry the update's factor times these, so that sign-off, which takes a corner's rules as given,
+# times the updated kit's own corner wires. Resistance is not scaled at any corner.
+CORNER_FACTORS = (("slow", Decimal("1.12")), ("typical", Decimal("1")), ("fast", Decimal("0.88")))
+
 # The flow's wire values have no TopMetal1 line today; one is scaled if it appears
 SETRC_REQUIRED = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 WIRE_RC_KINDS = ("-signal", "-clock")
@@ -21,6 +26,7 @@ TECH_LEF = "sg13g2_tech.lef"
 CELL_LEF = "sg13g2_stdcell.lef"
 SETRC = "setRC.tcl"
 RULES = "rcx_patterns.rules"
+CORNER_RULES = {corner: f"rcx_patterns_{corner}.rules" for corner, _ in CORNER_FACTORS}
 MANIFEST = "derive.txt"
 
 
@@ -50,12 +56,12 @@ def md5(path):
 NUMBER = re.compile(r"[+-]?(\d+\.?\d*|\.\d+)(([eE])([+-]?)(\d+))?")
 
 
-def scale(token, path):
+def scale(token, path, factor=FACTOR):
     """The token times the factor, exact, written in the token's own style."""
     match = NUMBER.fullmatch(token)
     if not match:
         fail(path, f"not a number: {token}")
-    value = Decimal(token) * FACTOR
+    value = Decimal(token) * factor
     if value == 0:
         return token
     if not match.group(2):
@@ -73,12 +79,8 @@ def number(token, path):
         fail(path, f"not a number: {token}")
 
 
-def is_scaled(before, after, path):
-    old = number(before, path)
-    new = number(after, path)
-    if old == 0:
-        return new == 0
-    return abs(float(new) / float(old) / float(FACTOR) - 1) < 1e-9
+def is_scaled(before, after, path, factor=FACTOR):
+    return number(after, path) == number(before, path) * factor
 
 
 # Technology LEF
@@ -468,20 +470,26 @@ def scaled_metals(routing):
     return {rules_index(routing, layer) for layer in SCALED}
 
 
-def derive_rules(path, routing, tech_path):
+def rules_factors(routing, corner_factor=Decimal("1")):
+    """Capacitance factor of each metal's tables: the corner's, and the update's on top on Metal1 to TopMetal1."""
+    metals = scaled_metals(routing)
+    return {metal: corner_factor * (FACTOR if metal in metals else 1) for metal in range(1, len(routing) + 1)}
+
+
+def derive_rules(path, routing, tech_path, factors):
     lines, layer_count, tables = read_rules(read(path), path)
     check_rules_layers(layer_count, tables, routing, path, tech_path)
-    metals = scaled_metals(routing)
     counts = {}
     for metal, name, _, rows in tables:
-        if metal not in metals or not capacitance_table((metal, name)):
+        factor = factors[metal]
+        if factor == 1 or not capacitance_table((metal, name)):
             continue
         for index, fields in rows:
             pieces = re.split(r"(\s+)", lines[index])
             positions = [position for position, piece in enumerate(pieces) if piece and not piece.isspace()]
             for column in (1, 2):
                 position = positions[column]
-                after = scale(pieces[position], path)
+                after = scale(pieces[position], path, factor)
                 if after != pieces[position]:
                     counts[metal] = counts.get(metal, 0) + 1
                 pieces[position] = after
@@ -489,7 +497,7 @@ def derive_rules(path, routing, tech_path):
     return "".join(lines), counts
 
 
-def verify_rules(source, output, routing):
+def verify_rules(source, output, factors):
     before, _, tables = read_rules(read(source), source)
     after, _, new_tables = read_rules(read(output), output)
 
@@ -498,10 +506,10 @@ def verify_rules(source, output, routing):
 
     if len(before) != len(after) or layout(tables) != layout(new_tables):
         fail(output, "lines or tables differ from the installed file")
-    metals = scaled_metals(routing)
     row_lines = set()
     for (metal, name, _, rows), (_, _, _, new_rows) in zip(tables, new_tables):
-        scaled = metal in metals and capacitance_table((metal, name))
+        factor = factors[metal]
+        scaled = factor != 1 and capacitance_table((metal, name))
         for (index, fields), (_, other) in zip(rows, new_rows):
             row_lines.add(index)
             if not scaled:
@@ -511,8 +519,8 @@ def verify_rules(source, output, routing):
             if fields[0] != other[0] or fields[3] != other[3]:
                 fail(output, f"Metal {metal} {name} line {index + 1}: distance or resistance changed")
             for column in (1, 2):
-                if not is_scaled(fields[column], other[column], output):
-                    fail(output, f"Metal {metal} {name} line {index + 1}: {other[column]} not scaled by {FACTOR}"
+                if not is_scaled(fields[column], other[column], output, factor):
+                    fail(output, f"Metal {metal} {name} line {index + 1}: {other[column]} not scaled by {factor}"
                                  f" from {fields[column]}")
     for index, (old_line, new_line) in enumerate(zip(before, after)):
         if index not in row_lines and old_line != new_line:
@@ -532,7 +540,8 @@ def representative(path, routing):
 # Whole run
 
 def outputs(liberties):
-    return [TECH_LEF, CELL_LEF] + [os.path.basename(path) for path in liberties] + [SETRC, RULES]
+    return ([TECH_LEF, CELL_LEF] + [os.path.basename(path) for path in liberties] + [SETRC, RULES]
+            + [CORNER_RULES[corner] for corner, _ in CORNER_FACTORS])
 
 
 def verify(args, folder):
@@ -542,7 +551,9 @@ def verify(args, folder):
     for path in args.lib:
         verify_liberty(path, os.path.join(folder, os.path.basename(path)))
     verify_setrc(args.setrc, os.path.join(folder, SETRC))
-    verify_rules(args.rules, os.path.join(folder, RULES), routing)
+    verify_rules(args.rules, os.path.join(folder, RULES), rules_factors(routing))
+    for corner, factor in CORNER_FACTORS:
+        verify_rules(args.rules, os.path.join(folder, CORNER_RULES[corner]), rules_factors(routing, factor))
 
 
 def derive(args):
@@ -551,8 +562,10 @@ def derive(args):
     cell_text, cell_counts = derive_cell_lef(args.cell_lef)
     liberties = [(path, *derive_liberty(path)) for path in args.lib]
     setrc_text, setrc_changes = derive_setrc(args.setrc)
-    rules_text, rules_counts = derive_rules(args.rules, routing, args.tech_lef)
-    texts = [tech_text, cell_text] + [text for _, text, _ in liberties] + [setrc_text, rules_text]
+    rules_text, rules_counts = derive_rules(args.rules, routing, args.tech_lef, rules_factors(routing))
+    corner_texts = [derive_rules(args.rules, routing, args.tech_lef, rules_factors(routing, factor))[0]
+                    for _, factor in CORNER_FACTORS]
+    texts = [tech_text, cell_text] + [text for _, text, _ in liberties] + [setrc_text, rules_text] + corner_texts
     removed = [(CELL_LEF, cell_counts)] + [(os.path.basename(path), counts) for path, _, counts in liberties]
     return texts, routing, tech_changes, setrc_changes, rules_counts, removed
 
@@ -583,7 +596,8 @@ def write(args, derived):
     record = [
         "Written by scripts/derive_kit.py from the installed kit. Do not edit.",
         "",
-        f"Wire capacitance factor {FACTOR} on {' '.join(SCALED)}. Vias, TopMetal2 and resistance as installed.",
+        f"Wire capacitance factor {FACTOR} on {' '.join(SCALED)}. Vias, TopMetal2 and resistance as installed,"
+        " but for the corner rules below.",
         f"Cells removed: {' '.join(BANNED)}.",
         "",
         "Inputs",
@@ -601,6 +615,16 @@ def write(args, derived):
         record.append(f"  Metal {metal} {layer:<10} {rules_counts.get(metal, 0):>5} values"
                       f"   {installed.get(layer, '-'):>12} -> {scaled.get(layer, '-')}")
     record += ["  RESOVER tables (resistance) are kept as installed on every layer.", ""]
+    record.append("Corner rules for sign-off: the installed rules with sign-off's corner factor on every layer's"
+                  f" capacitance and {FACTOR} more on {' '.join(SCALED)}, then the last row of OVER 0")
+    for corner, factor in CORNER_FACTORS:
+        factors = rules_factors(routing, factor)
+        corner_values = representative(os.path.join(args.out, CORNER_RULES[corner]), routing)
+        record.append(f"  {CORNER_RULES[corner]} (corner factor {factor})")
+        for metal, (layer, _) in enumerate(routing, start=1):
+            record.append(f"    Metal {metal} {layer:<10} x {factors[metal]:<8}"
+                          f" {installed.get(layer, '-'):>12} -> {corner_values.get(layer, '-')}")
+    record.append("")
     record.append("Cells removed (groups, lines)")
     for name, counts in removed:
         record.append(f"  {name}")
