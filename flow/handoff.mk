@@ -23,15 +23,15 @@ HANDOFF_HEAD_METAL_ECO_VIEWS := $(HANDOFF_HEAD_METAL_ECO)/abstract/erne_head.lef
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_HEAD_METAL_ECO)/abstract/erne_head_$(corner).lib)
 
 # Sign-off's wire factors at each corner, capacitance then resistance, on the nominal extraction. On
-# the installed kit sign-off scales capacitance alone, by 1.12 at slow and 0.88 at fast. On the
-# derived kit it reads the derived rules, which already carry 12% more capacitance, at every corner
-# and scales nothing (runs/handoff_views.rst).
+# the installed kit sign-off scales capacitance alone, by 1.12 at slow and 0.88 at fast
+# (runs/handoff_views.rst). The derived kit's nominal rules carry the update's 12% more capacitance
+# and take the same factors, as the derived corner rules that sign-off reads for the ECO levels do.
 HANDOFF_RC_installed_slow := 1.12 1
 HANDOFF_RC_installed_typical := 1 1
 HANDOFF_RC_installed_fast := 0.88 1
-HANDOFF_RC_derived_slow := 1 1
+HANDOFF_RC_derived_slow := 1.12 1
 HANDOFF_RC_derived_typical := 1 1
-HANDOFF_RC_derived_fast := 1 1
+HANDOFF_RC_derived_fast := 0.88 1
 
 # Read-back reports, and the cell Liberty they take in place of the kit's, if any
 HANDOFF_READBACK ?= $(HANDOFF)/readback
@@ -63,7 +63,7 @@ $(HANDOFF)/nominal/$(1).spef: $(3)/6_final.def flow/extract.tcl flow/settings/$(
 	$$(call run_logged,$$($(1)_env) SPEF_OUT=$$@ $$(EXTRACT_RUN) flow/extract.tcl,$(HANDOFF)/logs/$(1)_extract.log)
 
 # Each corner's parasitics, scaled from the nominal ones as sign-off scales them
-$$($(1)_views)/$(2)_%.spef: $(HANDOFF)/nominal/$(1).spef scripts/spef_corner.py
+$$($(1)_views)/$(2)_%.spef: $(HANDOFF)/nominal/$(1).spef scripts/spef_corner.py $(if $(filter derived,$(8)),flow/handoff.mk)
 	python3 scripts/spef_corner.py $$< $$@ --corner $$* \
 	  --cap $$(word 1,$$(HANDOFF_RC_$(8)_$$*)) --res $$(word 2,$$(HANDOFF_RC_$(8)_$$*))
 

@@ -73,11 +73,12 @@ if {[info exists ::env(KIT_VIEWS)]} {
   set cell_lib(typical) $::env(KIT_VIEWS)/sg13g2_stdcell_typ_1p20V_25C.lib
   set rc_script $::env(KIT_VIEWS)/setRC.tcl
   set rcx_rules $::env(KIT_VIEWS)/rcx_patterns.rules
-  # Sign-off reads the derived rules, which carry the update's 12% more capacitance, unscaled at
-  # every corner (build/signoff/erne_top_eco/parasitics of release 1.0.1, C_UNIT 1 PF)
+  # The update's rules are the nominal ones with 12% more capacitance, and its corners are scaled
+  # from them as the installed kit's are. Sign-off reads each corner's own derived rules
+  # (rcx_patterns_slow.rules and so on), which carry these factors already, and scales nothing.
   array set wire_scale {
-    slow {1.0 1.0}
+    slow {1.12 1.0}
     typical {1.0 1.0}
-    fast {1.0 1.0}
+    fast {0.88 1.0}
   }
 }
