@@ -16,28 +16,29 @@ gds = "build/erne_top_eco/6_final.gds"
 [platform]
 lef = ["build/kit_eco/sg13g2_tech.lef", "build/kit_eco/sg13g2_stdcell.lef", "build/kit_eco/retired/retired_cells.lef"]
 
-# The derived kit at every corner: Liberty without the banned cells, extraction rules with 12% more
-# capacitance on Metal1 to TopMetal1
+# The derived kit at every corner: Liberty without the banned cells, and each corner's own extraction
+# rules, the installed rules with sign-off's corner factor (1.12 slow, 0.88 fast) on capacitance
+# and 12% more on Metal1 to TopMetal1, which sign-off reads as given
 [[corner]]
 name = "slow_1p08V_125C"
 role = "slow"
 lib = "build/kit_eco/sg13g2_stdcell_slow_1p08V_125C.lib"
 extra_lib = "build/kit_eco/retired/retired_slow_1p08V_125C.lib"
-rcx = "build/kit_eco/rcx_patterns.rules"
+rcx = "build/kit_eco/rcx_patterns_slow.rules"
 
 [[corner]]
 name = "typ_1p20V_25C"
 role = "typical"
 lib = "build/kit_eco/sg13g2_stdcell_typ_1p20V_25C.lib"
 extra_lib = "build/kit_eco/retired/retired_typ_1p20V_25C.lib"
-rcx = "build/kit_eco/rcx_patterns.rules"
+rcx = "build/kit_eco/rcx_patterns_typical.rules"
 
 [[corner]]
 name = "fast_1p32V_m40C"
 role = "fast"
 lib = "build/kit_eco/sg13g2_stdcell_fast_1p32V_m40C.lib"
 extra_lib = "build/kit_eco/retired/retired_fast_1p32V_m40C.lib"
-rcx = "build/kit_eco/rcx_patterns.rules"
+rcx = "build/kit_eco/rcx_patterns_fast.rules"
 
 # The signed-off layout
 [frozen]
