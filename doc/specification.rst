@@ -947,6 +947,11 @@ capacitance by 12% on Metal1 to TopMetal1. The ECO replaces every banned cell in
 place by an allowed one and moves no macro, pin or partition, so the frozen design leaves room
 beside drive-1 cells and setup slack for the higher capacitance.
 
+The ECO is timed and signed off with the updated kit's own corner wires. Its
+capacitance on Metal1 to TopMetal1 is 1.2544 times nominal at the slow corner,
+1.12 at typical and 0.9856 at fast, which is the 12% increase on top of
+sign-off's corner factors of 1.12 and 0.88. Wire resistance is not scaled.
+
 The ECO runs on each level's signed-off database, the partition first. Each
 banned cell takes the next drive (``sg13g2_buf_2``, ``sg13g2_inv_2``) or, for the
 delay cell, the next longer delay (``sg13g2_dlygate4sd2_1``), so hold paths keep
