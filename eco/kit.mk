@@ -169,3 +169,35 @@ kit-eco-broken: $(KIT_UPDATE_FILES)
 
 	@test ! -e $(KIT_UPDATE_BROKEN)/out/derive.txt || { echo "kit-eco-broken: a broken run wrote a derived kit"; exit 1; }
 	@echo "kit-eco-broken: $$(ls $(KIT_UPDATE_BROKEN)/*.log | grep -vc derived.log) bad inputs and outputs, each stopped the script"
+
+# Sign-off extracts each ECO corner with that corner's own rules, while the flow extracts once with
+# the nominal ones and scales a copy per corner. Both ways must agree net by net on a small DEF with
+# three wires on every routing layer. The slow rules against the fast copy must not. The wires do not
+# reach the cells' pins, so the extractor warns once for every net (RCX-0114), which is expected.
+KIT_UPDATE_RCX := $(or $(BUILD),build)/kit_eco_rcx
+KIT_UPDATE_RCX_WITHIN := 1e-4
+kit_update_extract = DEF=$(KIT_UPDATE_RCX)/rcx_test.def TECH_LEF=$(KIT_UPDATE)/sg13g2_tech.lef \
+  CELL_LEF=$(KIT_UPDATE)/sg13g2_stdcell.lef RULES=$(KIT_UPDATE)/$(1).rules SPEF_OUT=$(KIT_UPDATE_RCX)/$(1).spef \
+  $(EXTRACT_RUN) flow/rcx_test.tcl > $(KIT_UPDATE_RCX)/$(1).log 2>&1 || { tail $(KIT_UPDATE_RCX)/$(1).log; exit 1; }
+
+# One corner: $(1) corner, $(2) the flow's capacitance factor for it
+define kit_update_rcx_corner
+	$(call kit_update_extract,rcx_patterns_$(1))
+	python3 scripts/spef_corner.py $(KIT_UPDATE_RCX)/rcx_patterns.spef $(KIT_UPDATE_RCX)/flow_$(1).spef --corner $(1) --cap $(2) --res 1
+	python3 scripts/spef_compare.py $(KIT_UPDATE_RCX)/rcx_patterns_$(1).spef $(KIT_UPDATE_RCX)/flow_$(1).spef \
+	  --within $(KIT_UPDATE_RCX_WITHIN) > $(KIT_UPDATE_RCX)/$(1).txt || { cat $(KIT_UPDATE_RCX)/$(1).txt; exit 1; }
+	@echo "kit-eco-rcx: $(1): $$(tail -1 $(KIT_UPDATE_RCX)/$(1).txt)"
+endef
+
+.PHONY: kit-eco-rcx
+kit-eco-rcx: $(KIT_UPDATE_FILES) scripts/rcx_test_def.py flow/rcx_test.tcl scripts/spef_corner.py scripts/spef_compare.py
+	@rm -rf $(KIT_UPDATE_RCX) && mkdir -p $(KIT_UPDATE_RCX)
+	python3 scripts/rcx_test_def.py --tech-lef $(KIT_UPDATE)/sg13g2_tech.lef --out $(KIT_UPDATE_RCX)/rcx_test.def
+	$(call kit_update_extract,rcx_patterns)
+	$(call kit_update_rcx_corner,slow,1.12)
+	$(call kit_update_rcx_corner,typical,1)
+	$(call kit_update_rcx_corner,fast,0.88)
+	! python3 scripts/spef_compare.py $(KIT_UPDATE_RCX)/rcx_patterns_slow.spef $(KIT_UPDATE_RCX)/flow_fast.spef \
+	  --within $(KIT_UPDATE_RCX_WITHIN) > $(KIT_UPDATE_RCX)/slow_against_fast.txt 2>&1
+	grep -q 'differs by 0.214' $(KIT_UPDATE_RCX)/slow_against_fast.txt
+	@echo "kit-eco-rcx: slow rules against the fast copy: $$(tail -1 $(KIT_UPDATE_RCX)/slow_against_fast.txt)"

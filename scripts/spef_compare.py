@@ -36,6 +36,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reference")
     parser.add_argument("other")
+    parser.add_argument("--within", type=float, help="fail unless every net's total capacitance and resistance"
+                        " agree to this share, with the same nets on both sides")
     args = parser.parse_args()
     try:
         reference = read(args.reference)
@@ -69,6 +71,26 @@ def main():
         total = sum(values.values())
         print(f"most common resistor values, {label}: "
               + ", ".join(f"{ohms:g} ohm x {count}" for ohms, count in common) + f" of {total}")
+
+    if args.within is not None:
+        within(reference, other, shared, args.within)
+
+
+def within(reference, other, shared, limit):
+    if len(shared) != len(reference) or len(shared) != len(other):
+        sys.exit("spef_compare: the files hold different nets")
+    worst = (0.0, None, None)
+    for name in shared:
+        for label, before, after in (("total capacitance", reference[name]["total"], other[name]["total"]),
+                                     ("resistance", sum(reference[name]["res"]), sum(other[name]["res"]))):
+            if before == after:
+                continue
+            share = abs(after / before - 1) if before else float("inf")
+            if share > worst[0]:
+                worst = (share, name, label)
+    if worst[0] > limit:
+        sys.exit(f"spef_compare: {worst[1]} {worst[2]} differs by {worst[0]:.3g}, more than {limit:g}")
+    print(f"spef_compare: every net within {limit:g}, largest difference {worst[0]:.3g}")
 
 
 if __name__ == "__main__":
