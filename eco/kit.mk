@@ -13,7 +13,8 @@ KIT_UPDATE_SETRC := $(KIT_UPDATE_PLATFORM)/setRC.tcl
 KIT_UPDATE_RULES := $(KIT_UPDATE_PLATFORM)/rcx_patterns.rules
 KIT_UPDATE_INPUTS := $(KIT_UPDATE_TECH_LEF) $(KIT_UPDATE_CELL_LEF) $(KIT_UPDATE_LIBS) $(KIT_UPDATE_SETRC) $(KIT_UPDATE_RULES)
 
-KIT_UPDATE_NAMES := sg13g2_tech.lef sg13g2_stdcell.lef $(notdir $(KIT_UPDATE_LIBS)) setRC.tcl rcx_patterns.rules derive.txt
+KIT_UPDATE_NAMES := sg13g2_tech.lef sg13g2_stdcell.lef $(notdir $(KIT_UPDATE_LIBS)) setRC.tcl rcx_patterns.rules \
+  rcx_patterns_slow.rules rcx_patterns_typical.rules rcx_patterns_fast.rules derive.txt
 KIT_UPDATE_FILES := $(addprefix $(KIT_UPDATE)/,$(KIT_UPDATE_NAMES))
 
 kit_update_args = --tech-lef $(KIT_UPDATE_TECH_LEF) --cell-lef $(KIT_UPDATE_CELL_LEF) $(addprefix --lib ,$(KIT_UPDATE_LIBS)) \
@@ -79,6 +80,11 @@ kit_update_change_wire_load := sed '0,/^    area : /s/area : .*;/area : 1;/'
 kit_update_change_a21o_1_area := sed '/^  cell (sg13g2_a21o_1)/,/^  }/s/^    area : .*;/    area : 1;/'
 kit_update_change_first_size := sed '0,/^  SIZE /s/SIZE .*;/SIZE 1 BY 3.78 ;/'
 kit_update_drop_metal7_diagunder := sed '/^Metal 7 DIAGUNDER$$/,+1d'
+kit_update_fast_without_update := awk '/^Metal 1 OVER 0$$/{ on = 1; print; next } on && /^END DIST/{ on = 0 } \
+  on && NF == 4 && $$3 > 0 && !done { $$3 = 0.00013332 * 0.88; done = 1 } 1'
+kit_update_slow_last_digit := sed '0,/^1.8 0 5.374953472e-05 /s//1.8 0 5.374953473e-05 /'
+kit_update_slow_topmetal2_unscaled := awk '/^Metal 7 OVER 0$$/{ on = 1; print; next } on && /^END DIST/{ on = 0 } \
+  on && NF == 4 && $$2 > 0 && !done { $$2 = $$2 / 1.12; done = 1 } 1'
 
 kit-eco-broken: $(KIT_UPDATE_FILES)
 	@rm -rf $(KIT_UPDATE_BROKEN) && mkdir -p $(KIT_UPDATE_BROKEN)
@@ -147,5 +153,51 @@ kit-eco-broken: $(KIT_UPDATE_FILES)
 	$(call kit_update_expect_check_failure,output-rules-without-metal7-diagunder,rcx_patterns.rules,$(kit_update_drop_metal7_diagunder),lines or tables differ)
 	$(call kit_update_expect_check_failure,output-rules-diagmodel-off,rcx_patterns.rules,sed 's/^DIAGMODEL ON/DIAGMODEL OFF/',line 3 differs from the installed file)
 
+	$(call kit_update_expect_check_failure,output-slow-rules-as-nominal,rcx_patterns_slow.rules,cat $(KIT_UPDATE)/rcx_patterns.rules,rcx_patterns_slow.rules: Metal 1 OVER 0 line 77: 0.0001493184 not scaled by 1.2544 from 0.00013332)
+	$(call kit_update_expect_check_failure,output-fast-rules-as-slow,rcx_patterns_fast.rules,cat $(KIT_UPDATE)/rcx_patterns_slow.rules,rcx_patterns_fast.rules: Metal 1 OVER 0 line 77: 0.000167236608 not scaled by 0.9856 from 0.00013332)
+	$(call kit_update_expect_check_failure,output-fast-rules-without-update,rcx_patterns_fast.rules,$(kit_update_fast_without_update),rcx_patterns_fast.rules: Metal 1 OVER 0 line 77: 0.000117322 not scaled by 0.9856)
+	$(call kit_update_expect_check_failure,output-slow-rules-topmetal2-unscaled,rcx_patterns_slow.rules,$(kit_update_slow_topmetal2_unscaled),rcx_patterns_slow.rules: Metal 7 OVER 0 line 2152: 8.1604e-05 not scaled by 1.12 from 8.1604e-05)
+	$(call kit_update_expect_check_failure,output-typical-rules-resistance-raised,rcx_patterns_typical.rules,$(kit_update_raise_resistance),rcx_patterns_typical.rules: Metal 1 OVER 0 line 77: distance or resistance changed)
+	$(call kit_update_expect_check_failure,output-slow-rules-last-digit,rcx_patterns_slow.rules,$(kit_update_slow_last_digit),rcx_patterns_slow.rules: Metal 1 OVER 0 line 87: 5.374953473e-05 not scaled by 1.2544)
+	@rm -rf $(KIT_UPDATE_BROKEN)/output-without-slow-rules && mkdir -p $(KIT_UPDATE_BROKEN)/output-without-slow-rules
+	@cp $(filter-out %/rcx_patterns_slow.rules,$(KIT_UPDATE_FILES)) $(KIT_UPDATE_BROKEN)/output-without-slow-rules/
+	@if python3 scripts/derive_kit.py $(kit_update_args) --check $(KIT_UPDATE_BROKEN)/output-without-slow-rules \
+	  > $(KIT_UPDATE_BROKEN)/output-without-slow-rules.log 2>&1; then echo "kit-eco-broken: output-without-slow-rules: passed"; exit 1; fi
+	@grep -qF 'rcx_patterns_slow.rules: cannot read' $(KIT_UPDATE_BROKEN)/output-without-slow-rules.log \
+	  || { cat $(KIT_UPDATE_BROKEN)/output-without-slow-rules.log; exit 1; }
+	@echo "kit-eco-broken: output-without-slow-rules: stopped as expected, $$(tail -1 $(KIT_UPDATE_BROKEN)/output-without-slow-rules.log)"
+
 	@test ! -e $(KIT_UPDATE_BROKEN)/out/derive.txt || { echo "kit-eco-broken: a broken run wrote a derived kit"; exit 1; }
 	@echo "kit-eco-broken: $$(ls $(KIT_UPDATE_BROKEN)/*.log | grep -vc derived.log) bad inputs and outputs, each stopped the script"
+
+# Sign-off extracts each ECO corner with that corner's own rules, while the flow extracts once with
+# the nominal ones and scales a copy per corner. Both ways must agree net by net on a small DEF with
+# three wires on every routing layer. The slow rules against the fast copy must not. The wires do not
+# reach the cells' pins, so the extractor warns once for every net (RCX-0114), which is expected.
+KIT_UPDATE_RCX := $(or $(BUILD),build)/kit_eco_rcx
+KIT_UPDATE_RCX_WITHIN := 1e-4
+kit_update_extract = DEF=$(KIT_UPDATE_RCX)/rcx_test.def TECH_LEF=$(KIT_UPDATE)/sg13g2_tech.lef \
+  CELL_LEF=$(KIT_UPDATE)/sg13g2_stdcell.lef RULES=$(KIT_UPDATE)/$(1).rules SPEF_OUT=$(KIT_UPDATE_RCX)/$(1).spef \
+  $(EXTRACT_RUN) flow/rcx_test.tcl > $(KIT_UPDATE_RCX)/$(1).log 2>&1 || { tail $(KIT_UPDATE_RCX)/$(1).log; exit 1; }
+
+# One corner: $(1) corner, $(2) the flow's capacitance factor for it
+define kit_update_rcx_corner
+	$(call kit_update_extract,rcx_patterns_$(1))
+	python3 scripts/spef_corner.py $(KIT_UPDATE_RCX)/rcx_patterns.spef $(KIT_UPDATE_RCX)/flow_$(1).spef --corner $(1) --cap $(2) --res 1
+	python3 scripts/spef_compare.py $(KIT_UPDATE_RCX)/rcx_patterns_$(1).spef $(KIT_UPDATE_RCX)/flow_$(1).spef \
+	  --within $(KIT_UPDATE_RCX_WITHIN) > $(KIT_UPDATE_RCX)/$(1).txt || { cat $(KIT_UPDATE_RCX)/$(1).txt; exit 1; }
+	@echo "kit-eco-rcx: $(1): $$(tail -1 $(KIT_UPDATE_RCX)/$(1).txt)"
+endef
+
+.PHONY: kit-eco-rcx
+kit-eco-rcx: $(KIT_UPDATE_FILES) scripts/rcx_test_def.py flow/rcx_test.tcl scripts/spef_corner.py scripts/spef_compare.py
+	@rm -rf $(KIT_UPDATE_RCX) && mkdir -p $(KIT_UPDATE_RCX)
+	python3 scripts/rcx_test_def.py --tech-lef $(KIT_UPDATE)/sg13g2_tech.lef --out $(KIT_UPDATE_RCX)/rcx_test.def
+	$(call kit_update_extract,rcx_patterns)
+	$(call kit_update_rcx_corner,slow,1.12)
+	$(call kit_update_rcx_corner,typical,1)
+	$(call kit_update_rcx_corner,fast,0.88)
+	! python3 scripts/spef_compare.py $(KIT_UPDATE_RCX)/rcx_patterns_slow.spef $(KIT_UPDATE_RCX)/flow_fast.spef \
+	  --within $(KIT_UPDATE_RCX_WITHIN) > $(KIT_UPDATE_RCX)/slow_against_fast.txt 2>&1
+	grep -q 'differs by 0.214' $(KIT_UPDATE_RCX)/slow_against_fast.txt
+	@echo "kit-eco-rcx: slow rules against the fast copy: $$(tail -1 $(KIT_UPDATE_RCX)/slow_against_fast.txt)"
