@@ -114,7 +114,7 @@ eco-own-checks:
 	status=0; \
 	python3 scripts/check_slack.py --hold $(HEAD_ECO)/reports/6_final_slack.rpt $(HEAD_ECO)/reports/6_final_shift_slack.rpt \
 	  $(TOP_ECO)/reports/6_final_slack.rpt $(TOP_ECO)/reports/6_final_shift_slack.rpt || status=1; \
-	$(MAKE) -k eco-flat-timing eco-clock-reports eco-scan-shift eco-banned \
+	$(MAKE) -k eco-flat-timing eco-clock-reports eco-scan-shift eco-banned kit-corners \
 	  $(HEAD_ECO)/reports/check_frozen.txt $(TOP_ECO)/reports/check_frozen.txt \
 	  equivalence-head-eco equivalence-top-eco EQ_STAGE=6_final || status=1; \
 	exit $$status

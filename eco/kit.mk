@@ -201,3 +201,30 @@ kit-eco-rcx: $(KIT_UPDATE_FILES) scripts/rcx_test_def.py flow/rcx_test.tcl scrip
 	  --within $(KIT_UPDATE_RCX_WITHIN) > $(KIT_UPDATE_RCX)/slow_against_fast.txt 2>&1
 	grep -q 'differs by 0.214' $(KIT_UPDATE_RCX)/slow_against_fast.txt
 	@echo "kit-eco-rcx: slow rules against the fast copy: $$(tail -1 $(KIT_UPDATE_RCX)/slow_against_fast.txt)"
+
+# Each ECO level's corners hold the updated kit's own wires: sign-off's rules for slow, typical and
+# fast at 1.2544, 1.12 and 0.9856 times the installed capacitance, and the flow's scaling of the
+# updated nominal rules equal to the installed kit's. The broken run reads copies with every corner
+# on the updated nominal rules and the flow's updated kit unscaled, and passes only if both fail.
+KIT_CORNER_CONFIGS := signoff/erne_head_eco.toml signoff/erne_top_eco.toml \
+  signoff/erne_head_metal_eco.toml signoff/erne_top_metal_eco.toml
+KIT_CORNER_BROKEN := $(KIT_UPDATE_BROKEN)/corners
+kit_corner_args = --installed-rules $(KIT_UPDATE_RULES)
+
+.PHONY: kit-corners kit-corners-broken
+kit-corners: $(KIT_UPDATE_FILES) scripts/check_kit_corners.py
+	python3 scripts/check_kit_corners.py $(kit_corner_args) --kit-settings flow/settings/kit.tcl $(KIT_CORNER_CONFIGS)
+
+kit-corners-broken: $(KIT_UPDATE_FILES) scripts/check_kit_corners.py
+	@rm -rf $(KIT_CORNER_BROKEN) && mkdir -p $(KIT_CORNER_BROKEN)
+	for config in $(KIT_CORNER_CONFIGS); do \
+	  sed 's/rcx_patterns_[a-z]*\.rules/rcx_patterns.rules/' $$config > $(KIT_CORNER_BROKEN)/$$(basename $$config); \
+	done
+	awk '/^if \{\[info exists ::env\(KIT_VIEWS\)\]\}/{ kit = 1 } kit && /(slow|fast) \{/{ sub(/\{[0-9.]+ /, "{1.0 ") } 1' \
+	  flow/settings/kit.tcl > $(KIT_CORNER_BROKEN)/kit.tcl
+	! python3 scripts/check_kit_corners.py $(kit_corner_args) --kit-settings $(KIT_CORNER_BROKEN)/kit.tcl \
+	  $(addprefix $(KIT_CORNER_BROKEN)/,$(notdir $(KIT_CORNER_CONFIGS))) > $(KIT_CORNER_BROKEN)/check.txt
+	grep -q '^FAIL .*erne_top_eco.toml: slow rules at 1.120000 times' $(KIT_CORNER_BROKEN)/check.txt
+	grep -q '^FAIL .*erne_head_metal_eco.toml: fast rules at 1.120000 times' $(KIT_CORNER_BROKEN)/check.txt
+	grep -q '^FAIL .*kit.tcl: slow wires scaled 1.12 on the installed kit and 1.0 on the updated' $(KIT_CORNER_BROKEN)/check.txt
+	@echo "kit-corners-broken: $$(tail -1 $(KIT_CORNER_BROKEN)/check.txt)"

@@ -83,7 +83,7 @@ layout_lane () {
   step layout_top_a taskset -c 0-3 bash -c "$(declare -f signoff_group); signoff_group $log_dir/lay_top_a signoff/erne_top.toml --only $layout_groups_a" &
   step layout_top_b taskset -c 4-7 bash -c "$(declare -f signoff_group); signoff_group $log_dir/lay_top_b signoff/erne_top.toml --only $layout_groups_b"
   wait
-  step kit_eco make kit-eco kit-eco-broken
+  step kit_eco make kit-eco kit-eco-broken kit-corners kit-corners-broken
   step eco_head make eco-head eco-views-head CPUS=0-7 THREADS=8
   step eco_banned_head python3 scripts/count_banned.py build/erne_head_eco/6_final.def
   step eco_frozen_broken make check-frozen-broken
