@@ -59,14 +59,16 @@ on_tests () {
   taskset -c $tests_cpus "$@"
 }
 
-# Layout lane: each level through detailed routing and GDS, the partition's views between them.
+# Layout lane: each level through detailed routing and GDS, the partition's views between them,
+# and the floorplan check failing on the partition without its Metal5 straps over the logic.
 # The routed levels must show no router violation and no negative slack that tb/pending does not
 # list. Then sign-off's layout and constraint groups on the top: legal placement and macros,
 # supplies on their nets, every net routed, no unconstrained endpoint and no exception that
 # matches nothing; the groups run in two halves side by side, the routing check (about 9 minutes
 # on four cores) in one and the timing groups (about as long) in the other. Then the kit update:
-# the derived kit and its bad inputs, the partition's ECO, no banned cell left in it, the
-# floorplan check failing on a moved macro, and the top's ECO up to its global route. Last the
+# the derived kit and its bad inputs, the ECO levels' corner wires and their bad copies, the
+# partition's ECO, no banned cell left in it, the floorplan check failing on a moved macro, and
+# the top's ECO up to its global route. Last the
 # metal-only ECO: its instance check and GDS comparison failing on a moved cell, and both levels'
 # patches up to their global route.
 layout_groups_a=placement,macros,grid,routing
