@@ -992,24 +992,22 @@ nets are routed again.
      - Added
      - Rerouted
    * - ``erne_head``
-     - 4,795
-     - 26,647
-     - 5,275
-     - 4,795
+     - 4,735
+     - 26,668
+     - 5,209
+     - 4,735
      - 267
-     - 10,549
+     - 10,417
    * - ``erne_top``
-     - 10,729
-     - 34,988
-     - 11,802
-     - 10,729
-     - 350
-     - 23,604
+     - 9,823
+     - 34,543
+     - 10,806
+     - 9,823
+     - 346
+     - 21,611
 
-The counts B are those of the base levels with spare cells (``make eco-head
-eco-top``, ``reports/eco_banned_before.txt``), and C their placed standard
-cells, spares included, counted by ``scripts/placed_cells.py`` on the same
-final DEFs (``runs/spares.rst``). The spares are none of the banned cells, but
-the layouts around them changed, and so did the flow's timing on sign-off's
-corner parasitics (commit 81b98e4), which moved B from 5,044 and 10,055.
+The counts B are those of the base levels (``make eco-head eco-top``,
+``reports/eco_banned_before.txt``), and C their placed standard cells, spares
+included, counted by ``scripts/placed_cells.py`` on the same final DEFs
+(``runs/placed_cells.rst``).
 

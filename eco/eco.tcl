@@ -86,11 +86,12 @@ read_built_timing
 read_extracted eco_swapped
 report_stage eco_swapped
 
-# Partitions' clock pins. The derived wire values bring each partition's clk_core pin about 0.045 ns
-# later and lengthen the partition's own tree by about 0.056 ns, which took the flat insertion to
-# 2.546 ns. The pins' delay chains (flow/cts.tcl) get stronger buffers until every pin is back at the
-# frozen top's latest arrival, 1.044 ns at the slow corner.
-set block_clock_arrival [dict create erne_top {clk_core 1.044}]
+# Partitions' clock pins. The updated kit's slow wires bring each partition's clk_core pin about
+# 0.05 ns later and lengthen the partition's own tree, which takes the flat insertion past 2.5 ns.
+# The pins' delay chains (flow/cts.tcl) get stronger buffers until every pin is back at the frozen
+# top's latest arrival, 1.145 ns at the slow corner (partition pins 1.098 to 1.145 ns on the
+# frozen top's final parasitics, layouts of commit a4e70a0).
+set block_clock_arrival [dict create erne_top {clk_core 1.145}]
 if {[dict exists $block_clock_arrival $design]} {
   foreach {clock target} [dict get $block_clock_arrival $design] {
     foreach inst [$block getInsts] {

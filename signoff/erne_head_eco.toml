@@ -169,15 +169,15 @@ reason = "scan flops are swapped in and stitched into chains on the floorplanned
 [power]
 mode = "func"
 
-# The ECO's own bounds (doc/specification.rst, Kit update), from the 4,795 banned instances and the
-# 26,647 standard cells placed in the partition, spare cells included
+# The ECO's own bounds (doc/specification.rst, Kit update), from the 4,735 banned instances and the
+# 26,668 standard cells placed in the partition, spare cells included
 [[goal]]
 figure = "cells_resized"
-max = 5275
+max = 5209
 
 [[goal]]
 figure = "cells_moved"
-max = 4795
+max = 4735
 
 [[goal]]
 figure = "cells_added"
@@ -185,4 +185,4 @@ max = 267
 
 [[goal]]
 figure = "nets_rerouted"
-max = 10549
+max = 10417

@@ -191,20 +191,20 @@ reason = "scan flops are swapped in and stitched into chains on the floorplanned
 [power]
 mode = "func"
 
-# The ECO's own bounds (doc/specification.rst, Kit update), from the 10,729 banned instances and the
-# 34,988 standard cells placed at the top, spare cells included
+# The ECO's own bounds (doc/specification.rst, Kit update), from the 9,823 banned instances and the
+# 34,543 standard cells placed at the top, spare cells included
 [[goal]]
 figure = "cells_resized"
-max = 11802
+max = 10806
 
 [[goal]]
 figure = "cells_moved"
-max = 10729
+max = 9823
 
 [[goal]]
 figure = "cells_added"
-max = 350
+max = 346
 
 [[goal]]
 figure = "nets_rerouted"
-max = 23604
+max = 21611
