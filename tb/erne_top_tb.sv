@@ -52,9 +52,11 @@ module erne_top_tb;
 
   initial begin
     #(RESET_FALL_NS);
-    rst_core_n = 1'b0;
-    rst_pt_n = 1'b0;
-    rst_ring_n = 1'b0;
+    fork
+      drive_reset(0, 1'b0);
+      drive_reset(1, 1'b0);
+      drive_reset(2, 1'b0);
+    join
     judging = 1'b1;
   end
 
@@ -286,6 +288,53 @@ module erne_top_tb;
     #(core_period * 0.3);
   endtask
 
+  // Last edge of each clock
+  localparam real EDGE_CLEARANCE_NS = 0.25;
+  realtime core_edge_ns = 0.0;
+  realtime ring_edge_ns = 0.0;
+  realtime pt_edge_ns = 0.0;
+  realtime reset_fall_ns [3];
+
+  always @(posedge clk_core or negedge clk_core)
+    core_edge_ns = $realtime;
+  always @(posedge clk_ring or negedge clk_ring)
+    ring_edge_ns = $realtime;
+  always @(posedge clk_pt or negedge clk_pt)
+    pt_edge_ns = $realtime;
+
+  // A reset edge in the time step of a clock edge of its own domain races
+  // the bench's checks at that edge, which can sample a register before its
+  // asynchronous reset has acted. Every reset edge is therefore held at least
+  // 0.25 ns from both edges of its own clock.
+  function automatic bit near_clock_edge(input realtime last_edge, input real period);
+    real since = $realtime - last_edge;
+    return since < EDGE_CLEARANCE_NS || since > period / 2.0 - EDGE_CLEARANCE_NS;
+  endfunction
+
+  // Domain 0 core, 1 ring, 2 pass-through
+  task automatic drive_reset(input int domain, input logic level);
+    bit near;
+    for (int tries = 0; tries < 8; tries++) begin
+      case (domain)
+        0: near = near_clock_edge(core_edge_ns, core_period);
+        1: near = near_clock_edge(ring_edge_ns, ring_period);
+        default: near = near_clock_edge(pt_edge_ns, pt_period);
+      endcase
+      if (!near)
+        break;
+      #(EDGE_CLEARANCE_NS / 2.0);
+    end
+    if (near)
+      fail($sformatf("reset of domain %0d could not be placed clear of its clock's edges", domain));
+    if (!level)
+      reset_fall_ns[domain] = $realtime;
+    case (domain)
+      0: rst_core_n = level;
+      1: rst_ring_n = level;
+      default: rst_pt_n = level;
+    endcase
+  endtask
+
   task automatic pulse_resets(input bit core, input bit ring, input bit pt,
                               input real core_ns = CORE_RESET_NS, input real ring_ns = RING_RESET_NS,
                               input real pt_ns = PT_RESET_NS);
@@ -293,19 +342,19 @@ module erne_top_tb;
     #0.4;
     fork
       if (core) begin
-        rst_core_n = 1'b0;
+        drive_reset(0, 1'b0);
         #(core_ns);
-        rst_core_n = 1'b1;
+        drive_reset(0, 1'b1);
       end
       if (ring) begin
-        rst_ring_n = 1'b0;
+        drive_reset(1, 1'b0);
         #(ring_ns);
-        rst_ring_n = 1'b1;
+        drive_reset(1, 1'b1);
       end
       if (pt) begin
-        rst_pt_n = 1'b0;
+        drive_reset(2, 1'b0);
         #(pt_ns);
-        rst_pt_n = 1'b1;
+        drive_reset(2, 1'b1);
       end
     join
   endtask
@@ -885,11 +934,21 @@ module erne_top_tb;
 
   task automatic power_on();
     // Every reset is released at its minimum length
-    #(RESET_FALL_NS + PT_RESET_NS - $realtime);
-    rst_pt_n = 1'b1;
-    #(CORE_RESET_NS - PT_RESET_NS);
-    rst_core_n = 1'b1;
-    rst_ring_n = 1'b1;
+    wait (judging);
+    fork
+      begin
+        #(reset_fall_ns[2] + PT_RESET_NS - $realtime);
+        drive_reset(2, 1'b1);
+      end
+      begin
+        #(reset_fall_ns[0] + CORE_RESET_NS - $realtime);
+        drive_reset(0, 1'b1);
+      end
+      begin
+        #(reset_fall_ns[1] + RING_RESET_NS - $realtime);
+        drive_reset(1, 1'b1);
+      end
+    join
     @(posedge clk_ring);
     @(posedge clk_ring);
     @(posedge clk_ring);
