@@ -79,7 +79,7 @@
       "tests/cases"
     ],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=frame_end", "+test=resets", "+test=reset_sweep", "+test=ring", "+test=heads", "+test=head_reenable", "+test=backpressure", "+test=scenes", "+test=pass_through +seed=3 +also=read_reset", "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2", "+test=backpressure +seed=5 +verilator+rand+reset+2 +verilator+seed+5"]
+    "plusargs": ["+test=workload", "+test=frame_end", "+test=resets", "+test=reset_sweep", "+test=ring", "+test=heads", "+test=head_reenable", "+test=backpressure", "+test=scenes", "+test=pass_through +seed=3 +also=read_reset,core_reset_ring", "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2", "+test=backpressure +seed=5 +verilator+rand+reset+2 +verilator+seed+5"]
   },
   "spec": "doc/specification.rst",
   "model": "model/erne_model.py",

@@ -757,6 +757,10 @@ module erne_top_tb;
   bit ring_lock = 1'b0;
   int busy_seen = 0;
 
+  // Edge at which byte 0 of the last whole packet was taken from ring_out
+  realtime burst_start_ns;
+  realtime response_ns;
+
   always @(posedge clk_ring) begin
     if (!judging) begin
       // not judged before the resets fall
@@ -767,19 +771,48 @@ module erne_top_tb;
         ring_fragments++;
       ring_burst.delete();
     end else if (ring_out_valid) begin
+      if (ring_burst.size() == 0)
+        burst_start_ns = $realtime;
       ring_burst.push_back(ring_out_data);
       if (ring_burst.size() > RING_PACKET_BYTES && !long_burst_expected)
         fail("ring packet longer than six bytes");
     end else if (ring_burst.size() > 0) begin
-      if (ring_burst.size() == RING_PACKET_BYTES)
+      if (ring_burst.size() == RING_PACKET_BYTES) begin
         ring_received.push_back({ring_burst[0], ring_burst[1], ring_burst[2], ring_burst[3], ring_burst[4],
                                  ring_burst[5]});
+        response_ns = burst_start_ns;
+      end
       else if (long_burst_expected)
         long_burst = ring_burst;
       else
         ring_fragments++;
       ring_burst.delete();
     end
+  end
+
+  // Ring output timing
+  // The ring outputs belong to clk_ring, so they may change only shortly
+  // after its rising edge or when rst_ring_n is asserted. The 10 ns window
+  // is well inside the constraints' 25 ns output budget and wide enough for
+  // the cell delays of a netlist run.
+  localparam real RING_OUTPUT_WINDOW_NS = 10.0;
+  realtime ring_rise_ns = 0.0;
+  realtime ring_reset_ns = 0.0;
+  logic [8:0] ring_out_seen;
+
+  always @(posedge clk_ring)
+    ring_rise_ns = $realtime;
+
+  always @(negedge rst_ring_n)
+    ring_reset_ns = $realtime;
+
+  always @(ring_out_valid or ring_out_data) begin
+    if (judging && $realtime - ring_rise_ns > RING_OUTPUT_WINDOW_NS &&
+        $realtime - ring_reset_ns > RING_OUTPUT_WINDOW_NS)
+      fail($sformatf("ring outputs changed from valid %b data 0x%02h to valid %b data 0x%02h %0.3f ns after a clk_ring rising edge, outside the %0.1f ns window",
+                     ring_out_seen[8], ring_out_seen[7:0], ring_out_valid, ring_out_data,
+                     $realtime - ring_rise_ns, RING_OUTPUT_WINDOW_NS));
+    ring_out_seen = {ring_out_valid, ring_out_data};
   end
 
   function automatic logic [47:0] ring_packet(input int node, input logic [1:0] operation,
@@ -1858,11 +1891,168 @@ module erne_top_tb;
                          steps * $size(nodes), answered_before, answered_after, skipped));
   endtask
 
+  // Core reset around the last node's header decision
+
+  // Packets to node 4 meet a core reset at phases around the ring cycle in
+  // which the node decides their status. Node 4 is the last on the ring, so
+  // its status bits go straight to ring_out_data, where the output timing
+  // monitor sees any change between ring edges.
+  localparam int LAST_NODE = 4;
+  localparam real CORE_RESET_RING_NS = 1500.0;
+  localparam logic [31:0] FETCH_FILLER = 32'hC3C3_3C3C;
+
+  typedef enum int {VIEW_READY, VIEW_IN_RESET, VIEW_EITHER} node_view_t;
+
+  // The node's status is decided on its synchronized copy of the core reset,
+  // two ring edges behind the pin (plus a ring cycle for a synchronizer that
+  // resolves late), and a released core reset passes the core's synchronizer
+  // first. A status decided no later than the pin's fall must still be done.
+  function automatic node_view_t node_view(input realtime decided_ns, input realtime fall_ns,
+                                           input realtime rise_ns);
+    if (decided_ns <= fall_ns)
+      return VIEW_READY;
+    if (decided_ns > fall_ns + 3.0 * ring_period && decided_ns < rise_ns)
+      return VIEW_IN_RESET;
+    if (decided_ns > rise_ns + 3.0 * ring_period + 3.0 * core_period)
+      return VIEW_READY;
+    return VIEW_EITHER;
+  endfunction
+
+  task automatic check_core_reset_ring();
+    real offsets [11] = '{-160.0, -110.0, -75.0, -50.0, -25.0, 0.0, 12.5, 25.0, 37.5, 49.0, 75.0};
+    string operation_names [3] = '{"write", "read request", "fetch"};
+    logic [1:0] operations [3] = '{RING_OP_WRITE, RING_OP_READ, RING_OP_FETCH};
+    int refused = 0;
+    int taken = 0;
+    int answered_before = 0;
+    int answered_after = 0;
+    int status;
+    int tries;
+    bit returned;
+    bit answered;
+    logic [31:0] pattern;
+    logic [31:0] value;
+    realtime send_edge;
+    realtime decided;
+    realtime fall;
+    realtime rise;
+    real phase;
+    string what;
+    string marker;
+    node_view_t view;
+
+    for (int index = 0; index < $size(operations); index++)
+      foreach (offsets[step]) begin
+        pattern = 32'h5A00_0000 | 32'(16 * index + step);
+        what = $sformatf("core_reset_ring %s to node %0d, core reset %0.1f ns into its decision cycle",
+                         operation_names[index], LAST_NODE, offsets[step]);
+
+        // Setup: THRESHOLD holds the pattern, the read data hold the pattern
+        // for a fetch and ID otherwise
+        reg_write(LAST_NODE, REG_THRESHOLD, pattern);
+        if (operations[index] == RING_OP_FETCH)
+          reg_expect(LAST_NODE, REG_THRESHOLD, 32'hFFFF_FFFF, pattern, "read data hold the pattern");
+        else
+          reg_expect(LAST_NODE, REG_ID, 32'hFFFF_FFFF, HEAD_ID, "read data hold ID");
+
+        // The packet leaves at the next ring edge and node 4 decides its
+        // status ten ring cycles later
+        @(posedge clk_ring);
+        send_edge = $realtime + ring_period;
+        fork
+          begin
+            #(send_edge + 10.0 * ring_period + offsets[step] - $realtime);
+            pulse_resets(1'b1, 1'b0, 1'b0, CORE_RESET_RING_NS);
+          end
+        join_none
+        ring_transfer(LAST_NODE, operations[index], REG_THRESHOLD,
+                      operations[index] == RING_OP_FETCH ? FETCH_FILLER : pattern ^ 32'hFFFF_0000,
+                      status, value, returned);
+        decided = response_ns;
+        if (decided != send_edge + 11.0 * ring_period)
+          fail($sformatf("%s: status taken at %0t, not eleven ring cycles after the send at %0t", what,
+                         decided, send_edge));
+        while (reset_fall_ns[0] < send_edge)
+          @(posedge clk_ring);
+        fall = reset_fall_ns[0];
+        rise = fall + CORE_RESET_RING_NS;
+        phase = fall - (decided - ring_period);
+        view = node_view(decided, fall, rise);
+        if (view == VIEW_IN_RESET ? status != int'(RING_STATUS_IN_RESET) :
+            view == VIEW_READY ? status != int'(RING_STATUS_DONE) :
+            !(status inside {int'(RING_STATUS_DONE), int'(RING_STATUS_IN_RESET)}))
+          fail($sformatf("%s (pin fell at %0.3f ns): returned status %0d", what, phase, status));
+        if (status == int'(RING_STATUS_IN_RESET))
+          refused++;
+        else
+          taken++;
+
+        // A fetch answered done carries the read data, a refused one its own bytes
+        if (operations[index] == RING_OP_FETCH) begin
+          if (status == int'(RING_STATUS_DONE) && value == FETCH_FILLER)
+            fail($sformatf("%s: fetch answered done returned its own filler bytes, not the read data 0x%08h", what,
+                           pattern));
+          if (status == int'(RING_STATUS_DONE) && value != pattern)
+            fail($sformatf("%s: fetch answered done returned 0x%08h, not the read data 0x%08h", what, value,
+                           pattern));
+          if (status == int'(RING_STATUS_IN_RESET) && value != FETCH_FILLER)
+            fail($sformatf("%s: fetch refused in reset returned data 0x%08h, not its own bytes", what, value));
+        end
+
+        // A taken read request is answered with the value before or after the reset
+        if (operations[index] == RING_OP_READ && status == int'(RING_STATUS_DONE)) begin
+          tries = 0;
+          answered = 1'b0;
+          while (!answered && tries < 20) begin
+            ring_transfer(LAST_NODE, RING_OP_FETCH, REG_THRESHOLD, FETCH_FILLER, status, value, returned);
+            tries++;
+            view = node_view(response_ns, fall, rise);
+            if (view == VIEW_IN_RESET && status != int'(RING_STATUS_IN_RESET))
+              fail($sformatf("%s: fetch decided in core reset returned status %0d", what, status));
+            if (view == VIEW_READY && status == int'(RING_STATUS_IN_RESET))
+              fail($sformatf("%s: fetch decided out of core reset returned status 2", what));
+            answered = status == int'(RING_STATUS_DONE);
+          end
+          if (!answered)
+            fail($sformatf("%s: read request not answered after %0d fetches", what, tries));
+          if (value == pattern)
+            answered_before++;
+          else if (value == THRESHOLD_DEFAULT)
+            answered_after++;
+          else begin
+            marker = "";
+            if (value == HEAD_ID)
+              marker = " (ID)";
+            else if (value == FETCH_FILLER)
+              marker = " (filler bytes)";
+            fail($sformatf("%s: read request answered 0x%08h%s, not 0x%08h before the reset or 0x%08h after it",
+                           what, value, marker, pattern, THRESHOLD_DEFAULT));
+          end
+        end
+        $display("note %s: pin fell at %0.3f ns, status %0d, data 0x%08h", what, phase, status, value);
+
+        // A write cut by the reset never lands after it
+        wait (rst_core_n);
+        repeat (4) @(posedge clk_ring);
+        if (operations[index] == RING_OP_WRITE) begin
+          reg_expect(LAST_NODE, REG_THRESHOLD, 32'hFFFF_FFFF, THRESHOLD_DEFAULT, $sformatf("%s: THRESHOLD default", what));
+          reg_expect(LAST_NODE, REG_STATUS, 32'h1, 32'h1, $sformatf("%s: core reset seen", what));
+        end
+      end
+
+    // Both answers show that the phases span the decision
+    if (refused == 0 || taken == 0)
+      fail($sformatf("core_reset_ring: %0d packets refused in reset and %0d taken, so the phases miss the decision",
+                     refused, taken));
+    pass_check($sformatf("%0d packets to node %0d met a core reset around its decision: %0d refused in reset, %0d taken, read requests answered %0d before it and %0d after it",
+                         refused + taken, LAST_NODE, refused, taken, answered_before, answered_after));
+  endtask
+
   // Further tests after the main one, named by +also as a comma-separated list
   string also_names [$];
 
   function automatic bit also_known(input string name);
-    return name inside {"revision", "read_reset"};
+    return name inside {"revision", "read_reset", "core_reset_ring"};
   endfunction
 
   function automatic void split_also(input string list);
@@ -1884,6 +2074,10 @@ module erne_top_tb;
         "read_reset": begin
           watchdog_cycles = cycle + 200000;
           check_read_reset();
+        end
+        "core_reset_ring": begin
+          watchdog_cycles = cycle + 150000;
+          check_core_reset_ring();
         end
         default: fail($sformatf("unknown second test %s", also_names[index]));
       endcase
