@@ -319,16 +319,36 @@ scan-shift-broken: $(HEAD)/6_final.v
 	SIM_CPUS=$(CPUS) python3 scripts/scan_shift.py erne_head --break scd --chain 3
 	SIM_CPUS=$(CPUS) python3 scripts/scan_shift.py erne_head --break sce --chain 3
 
-# The read_reset bench test on the base part, whose ring node drops a read request cut by a core reset.
-# The test must fail there, and on ID read back in place of STATUS.
-READ_RESET_BASE := $(BUILD)/bench/read_reset_base
-.PHONY: bench-read-reset-base
-bench-read-reset-base:
-	@mkdir -p $(READ_RESET_BASE)
-	BENCH_BUILD=$(READ_RESET_BASE) scripts/run_bench.sh '+test=pass_through +seed=3 +also=read_reset' \
-	  > $(READ_RESET_BASE).log 2>&1 || true
-	cat $(READ_RESET_BASE).log
-	grep -q 'BENCH FAIL .*(ID)' $(READ_RESET_BASE).log
+# Bench checks on known-bad RTL. Each target copies rtl/ under build/, applies one patch from
+# tests/cases/broken, runs one bench run on the copy and passes only when the run fails with the
+# check's own message.
+BROKEN_BENCH := $(BUILD)/bench/broken
+define broken_bench
+	rm -rf $(BROKEN_BENCH)/$(1)
+	mkdir -p $(BROKEN_BENCH)/$(1)
+	cp -r rtl $(BROKEN_BENCH)/$(1)/rtl
+	patch -s -p1 -d $(BROKEN_BENCH)/$(1) < tests/cases/broken/$(1).patch
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  moved = lambda files: [sys.argv[2] + "/" + f if f.startswith("rtl/") else f for f in files]; \
+	  d["files"] = moved(d["files"]); d["bench"]["files"] = moved(d["bench"]["files"]); \
+	  json.dump(d, open(sys.argv[3], "w"), indent=2)' \
+	  designs/erne_top.json $(BROKEN_BENCH)/$(1) $(BROKEN_BENCH)/$(1)/erne_top.json
+	BENCH_BUILD=$(BROKEN_BENCH)/$(1) BENCH_DESIGN=$(BROKEN_BENCH)/$(1)/erne_top.json \
+	  scripts/run_bench.sh '$(2)' > $(BROKEN_BENCH)/$(1).log 2>&1 || true
+	cat $(BROKEN_BENCH)/$(1).log
+	grep -q '^FAIL ' $(BROKEN_BENCH)/$(1).log
+	sed -n '/$(4)/,$$p' $(BROKEN_BENCH)/$(1).log | grep -q '$(3)'
+endef
+
+# The failure must come after the line that matches the fourth argument, so that it is the named
+# test's: a ring node that drops a read request cut by a core reset fails read_reset with ID read
+# back, and a core-ready flag cleared by the pin fails the ring output timing monitor once
+# core_reset_ring has started.
+.PHONY: bench-read-reset-broken bench-core-ready-broken
+bench-read-reset-broken:
+	$(call broken_bench,ring_node_drop_read,+test=pass_through +seed=3 +also=read_reset,BENCH FAIL .* read of STATUS with a core reset .*(ID),^)
+bench-core-ready-broken:
+	$(call broken_bench,core_ready_unsynchronized,+test=pass_through +seed=3 +also=core_reset_ring,BENCH FAIL .*ring outputs changed .* after a clk_ring rising edge,note core_reset_ring)
 
 # Whole sign-off of every level from this checkout, the frozen design, the kit-update ECO and the
 # metal-only ECO, each into its own folder, then the project's own checks on the same layouts. The

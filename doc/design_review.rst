@@ -454,8 +454,10 @@ keeps the released logic.
        pass-through run of each revision-1 design), which reads ``STATUS``
        of nodes 0 and 4 across a core reset at each phase of the transfer
        with ``ID`` in the read data beforehand; it fails on revision 0 and
-       passes on revision 1, and ``make bench-read-reset-base`` expects the
-       failure (``runs/revision_bench.rst``); each level's
+       passes on revision 1 (``runs/revision_bench.rst``). Both revisions
+       now keep the request, and ``make bench-read-reset-broken`` expects the
+       failure on a copy of the RTL patched back to the drop
+       (``runs/ring_reset_bench.rst``); each level's
        synthesized revision-0 netlist, with bit 0 of ``REVISION`` moved to a
        tie-high cell and one ``sg13g2_nor2b_1`` added, proved equivalent to
        the revision-1 RTL, and unchanged proved different

@@ -96,7 +96,7 @@ layout_lane () {
 
 # Test lane: reference model, unit testbenches, sign-off's lock, design, bench, coverage and
 # mutant groups at each level, the four-state run and its clock assertions on two mutants, the
-# read_reset bench test failing on the base part; then
+# read_reset test and the ring output timing monitor each failing on its patched ring RTL; then
 # the partition's routed checks once its layout is done, and both levels' equivalence of their
 # last netlist with the RTL once the top's is
 test_lane () {
@@ -108,7 +108,8 @@ test_lane () {
   step signoff_top on_tests bash -c "$(declare -f signoff_group); signoff_group $log_dir/so_top signoff/erne_top.toml --only lock,design,bench,coverage,mutants"
   step four_state on_tests scripts/four_state.sh
   step clock_assertions on_tests scripts/clock_assertions.sh
-  step read_reset_base on_tests make bench-read-reset-base
+  step read_reset_broken on_tests make bench-read-reset-broken
+  step core_ready_broken on_tests make bench-core-ready-broken
   after flow_head
   step early_head on_tests signoff run signoff/erne_head.toml --early build/erne_head/4_place.def
   step routed_head python3 scripts/check_slack.py --hold build/erne_head/reports/6_final_slack.rpt build/erne_head/reports/6_final_shift_slack.rpt
