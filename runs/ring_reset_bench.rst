@@ -129,6 +129,18 @@ the machine's load decides whether the guideline is met. The figures
 ``frame_end_cycles`` (15,592) and ``frame_work_cycles`` (16,903) did not
 change.
 
+Sign-off's bench group on the top, run at commit 78e646c on the same four
+cores, passed:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 106 s
+   figures: bench_line_cycles=1100 bench_frame_end_cycles=14066 bench_frame_work_cycles=16903
+   SIGNOFF PARTIAL erne_top (not signed off): 1 passed; not run: lock, design, ...
+
+Only the bench group was run. The partition's and the revision-1 designs'
+bench groups were not.
+
 Not covered
 -----------
 
