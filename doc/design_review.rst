@@ -368,9 +368,10 @@ resets and mode changes: the ring protocol and its status codes, commit and
 shadow registers, head enable, resets while work is in progress, saturation,
 backpressure, frame boundaries, the pass-through and the counters at their
 limits. A suspected case was taken as a fault only once the simulator had
-shown it. Revision 1 (``ERNE_REVISION`` 1 or more) carries the fix of each
-fault whose fix fits the spare cells of a metal-only change, and revision 0
-keeps the released logic.
+shown it. Each fault is fixed in the RTL, the flow or the configurations of
+the base levels, and revision 1 differs from revision 0 only in
+``REVISION``. The later rows come from reading the layouts and the sign-off
+configurations of release 1.1 against the requirement in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -406,7 +407,7 @@ keeps the released logic.
      - Spare groups on a lattice over each level's band and the top's spine,
        found by query from the floorplan, every register within 150 um of a
        group, and routing room kept around them. A metal-only ECO on the
-       kit-updated databases sets ``REVISION`` and fixes RV-5 from spares.
+       kit-updated databases sets ``REVISION`` from spares.
      - ``runs/spares.rst``, ``runs/metal_eco.rst``; sign-off's ``frozen``
        check with ``base_layers`` on ``erne_head_metal_eco`` and
        ``erne_top_metal_eco``
@@ -438,26 +439,62 @@ keeps the released logic.
        fetch then returns, with status 1, the read data of the request before
        it in bytes 2 to 5 at ``ring_out_data``, so a read of ``STATUS``
        across a core reset can show ``ID``, or ``STATUS`` from before the
-       reset with ``core_reset`` clear. A probe of the ring node alone in
-       the simulator (outside the repository) gave the earlier read's data
-       for a 250 ns core reset starting 180 to 320 ns after the read's first
-       byte. Revision 1 answered those reads with the register's value
-       before or after the reset.
+       reset with ``core_reset`` clear.
      - minor
-     - From revision 1 the node keeps a read's ``request`` through a core
-       reset, and the core answers it after the reset. A fetch returns status
-       2 while the core is in reset and 3 until the answer is in. A write's
-       request is still dropped. The change is one gate: the request's clear
-       takes the not-ready term only while the holding register carries a
-       write (*Erne-PDE interface*, Configuration ring).
+     - The node keeps a read's ``request`` through a core reset, and the core
+       answers it after the reset. A fetch returns status 2 while the core is
+       in reset and 3 until the answer is in. A write's request is still
+       dropped. Both revisions carry the fix, so the base databases answer
+       the read (*Erne-PDE interface*, Configuration ring).
      - the bench test ``read_reset`` (``+also=read_reset`` after the
-       pass-through run of each revision-1 design), which reads ``STATUS``
-       of nodes 0 and 4 across a core reset at each phase of the transfer
-       with ``ID`` in the read data beforehand; it fails on revision 0 and
-       passes on revision 1 (``runs/revision_bench.rst``). Both revisions
-       now keep the request, and ``make bench-read-reset-broken`` expects the
-       failure on a copy of the RTL patched back to the drop
-       (``runs/ring_reset_bench.rst``); each level's
-       synthesized revision-0 netlist, with bit 0 of ``REVISION`` moved to a
-       tie-high cell and one ``sg13g2_nor2b_1`` added, proved equivalent to
-       the revision-1 RTL, and unchanged proved different
+       pass-through run of every design), which reads ``STATUS`` of nodes 0
+       and 4 across a core reset at each phase of the transfer with ``ID`` in
+       the read data beforehand; ``make bench-read-reset-broken`` sees it fail
+       on a copy of the RTL patched back to the drop
+       (``runs/ring_reset_bench.rst``)
+   * - RV-6
+     - The ring node's view of the core reset came from a reset synchronizer
+       on ``clk_ring`` cleared by the ``rst_core_n`` pin, so its fall reached
+       the node's status logic at any moment of the ring cycle. With a
+       packet's header decided at node 4 in the ring cycle in which the pin
+       falls, late in that cycle, the fall reaches the node's acceptance
+       flops before the ring edge and the host's capture of
+       ``ring_out_data[2:1]`` after it. The node does not take a fetch while
+       the host reads status 1 and its own filler bytes as the register's
+       value, and the status bits can be caught between 01 and 10.
+     - serious
+     - The core domain's synchronized reset reaches the node through a
+       two-flop synchronizer on ``clk_ring`` at both levels, so the status
+       and the acceptance flops change only at ring edges. The crossing
+       entries of every level name the synchronizer.
+     - a bench monitor in every run, which fails when the top's ring outputs
+       change outside 10 ns after a ``clk_ring`` edge, and the bench test
+       ``core_reset_ring``; ``make bench-core-ready-broken`` sees the
+       monitor fail on a copy of the RTL with the old synchronizer
+       (``runs/ring_reset_bench.rst``); sign-off's crossing check at every
+       level. The top's own node feeds partition 0's input flops, which no
+       port shows, so only the crossing check covers that half.
+   * - RV-7
+     - The kit-update ECO levels gave every corner the one derived rules
+       file (nominal capacitance times 1.12), so sign-off and the flow timed
+       the updated kit's slow corner with the installed kit's slow wires
+       (1.12 where the update has 1.12 x 1.12 = 1.2544) and its fast corner
+       with 1.12 where the update has 0.9856, which flatters hold.
+     - serious
+     - Each ECO level's corner reads its own derived rules (1.2544, 1.12 and
+       0.9856 times nominal capacitance on Metal1 to TopMetal1), and the flow
+       scales the derived nominal rules as it scales the installed kit's.
+       The ECO levels are repaired and signed off on them.
+     - ``make kit-corners`` (with ``kit-corners-broken`` on the old
+       configurations) and ``make kit-eco-rcx``, in CI; ``runs/kit_update.rst``
+   * - RV-8
+     - The partition's grid had Metal5 straps over the banks only, where the
+       requirement puts the partition's grid on Metal5 and TopMetal1 and the
+       specification describes Metal5 straps across the partition.
+     - minor
+     - 1 um Metal5 straps, one of each net every 52.92 um, across the logic
+       between the rails, joined to TopMetal1 (specification, Power and
+       layers).
+     - the floorplan check (``make check-head``), which fails unless each
+       net's straps cross the band at most one pitch apart, and
+       ``make check-grid-broken``, in CI
