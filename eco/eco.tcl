@@ -127,8 +127,11 @@ if {[dict exists $block_clock_arrival $design]} {
   }
 }
 
-# Repair on the derived wire values: setup at the slow corner, hold at the fast one
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
+# Repair on the derived wire values: setup at the slow corner, hold at the fast one. Slew and
+# capacitance only: with the base's wire length limit, repair split 75 long nets of unchanged cells
+# at the top and sized their drivers down (an inv_16 to an inv_4 on a multiplier operand), which
+# cost 1.2 ns on that path after routing.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length 0
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_design_test_pins
