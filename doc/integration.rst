@@ -428,13 +428,13 @@ layout holds, so a change in metal alone sets the value.
      - Change
    * - 0
      - ``erne_head``, ``erne_top`` and their kit-update ECOs
-     - the base part, with the known fault RV-5 (*Erne-PDE design review*)
+     - the base part
    * - 1
      - ``erne_head_metal_eco``, ``erne_top_metal_eco``
-     - a read request cut by a core reset is answered after the reset
+     - ``REVISION`` reads 1, and the logic is that of revision 0
 
 Both revisions build from one checkout. The define ``ERNE_REVISION`` selects
-the field's value and the fix, and ``designs/erne_head_rev1.json`` and
+the field's value, and ``designs/erne_head_rev1.json`` and
 ``designs/erne_top_rev1.json`` describe revision 1. A chip that reads its
 heads' and its top's ``REVISION`` should see the same value at all five
 nodes.
@@ -466,11 +466,12 @@ finds each kind within 150 um (*Erne-PDE specification*, Spare cells).
    * - ``erne_top``
      - 81
      - 162
-     - 1,317
-     - 19,694
+     - 1,324
+     - 20,036
 
 The figures are those of ``make check-spares-head check-spares-top`` on the
-final DEFs of the integrated base (``runs/spares.rst``, commit 81b98e4).
+final DEFs of the base layouts (``runs/base_rebuild.rst``). The top's count
+of spare flops follows the placement of each clock's registers.
 
 A metal change finds its cells by name: ``spare_gNNN_KIND_N``, with
 ``spare_gNNN_high`` and ``spare_gNNN_low`` as the group's tie cells. To take
@@ -491,7 +492,11 @@ A change after the base layers are made goes into the metal and via layers
 of the kit-updated layouts alone. Each level's change is written as steps in
 ``eco/metal_erne_head.tcl`` and ``eco/metal_erne_top.tcl``, read by
 ``eco/metal_eco.tcl`` on ``build/erne_head_eco`` and ``build/erne_top_eco``
-(``runs/metal_eco.rst`` lists the steps). A patch always starts from the kit
+(``runs/metal_eco.rst`` lists the steps). Revision 1 sets ``REVISION`` alone.
+``eco/metal_rv5_erne_head.tcl`` and ``eco/metal_rv5_erne_top.tcl`` hold the
+steps of an earlier fix of RV-5 (*Erne-PDE design review*) from a spare
+multiplexer, which ran at commit 8596d27 on the layouts of commit 81b98e4.
+The RTL now carries that fix, so no target reads them. A patch always starts from the kit
 ECO's layout and holds every change since, with ``set_revision N`` for the
 revision that it makes. The eight tie cells of each ``REVISION`` field must be
 held against repair in the base flow, as the spares are, or the partition's
