@@ -91,7 +91,10 @@ def read_level(folder, name, top_cell, rails, failures):
                 raise Missing(f"{log_path} has no '{key}' line")
         failures.check(log["Net"][0] == rail, f"{log_path} is the report of net {log['Net'][0]}, wants {rail}")
         log_drop = log["Worstcase IR drop"][0]
-        failures.check(abs(float(log_drop) * 1000 - millivolts) <= half_unit(log_drop) * 1000 + 1e-9,
+        # Both are rounded, the report's text to its own last digit: 1.865 mV reads 1.87 there and
+        # 1.86e-03 V in the log
+        both_rounded = half_unit(log_drop) * 1000 + half_unit(match.group(3))
+        failures.check(abs(float(log_drop) * 1000 - millivolts) <= both_rounded + 1e-9,
                        f"{name} {rail}: report.json's {millivolts} mV agrees with the log's {log_drop} V")
         drops[rail] = {"percent": percent, "millivolts": millivolts, "place": place,
                        "supply": float(log["Supply voltage"][0])}
