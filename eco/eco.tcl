@@ -257,6 +257,30 @@ if {$route_repair_design} {
 }
 route_changed $results/reports/5_route_drc.rpt
 
+# Slew on the routed wires, round after round until none is over the limit. The last route can
+# lengthen a net that the repair before it saw short: at the top a 512 um inv_2 net read 1.107 ns on
+# the updated kit's slow wires, against 1 ns, after the round above.
+if {$route_repair_design} {
+  for {set round 1} {1} {incr round} {
+    read_extracted eco_final_$round
+    set violations [sta::max_slew_violation_count]
+    puts "eco: $violations slew violations on the routed wires, round $round"
+    if {$violations == 0} {
+      break
+    }
+    if {$round > 3} {
+      error "eco: $violations slew violations left after $round rounds"
+    }
+    take_snapshot
+    global_route -start_incremental
+    repair_design_test_pins
+    legalize_changed
+    unroute_changed
+    global_route -end_incremental
+    route_changed $results/reports/5_route_drc.rpt
+  }
+}
+
 filler_placement $fill_cells
 global_connect
 check_placement
