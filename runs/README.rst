@@ -551,3 +551,102 @@ routed runs the routed one.
      - 0 (router)
      - as its kit ECO
      - metal_eco.rst
+   * - rebuilt base, ring node and Metal5 grid
+     - erne_head
+     - a4e70a0
+     - routed; SIGNOFF PASS (release bars)
+     - 0 (+0.576 flow, +0.576 sign-off)
+     - 0
+     - +0.118 (+0.118 sign-off)
+     - 2 markers, none short
+     - 0 (router), 0 (sign-off, extra rules too)
+     - 549,215
+     - base_rebuild.rst
+   * - rebuilt base
+     - erne_top
+     - a4e70a0
+     - routed; SIGNOFF PASS (release bars)
+     - 0 (+0.347 flow, +0.349 sign-off)
+     - 0
+     - +0.111 (+0.127 sign-off)
+     - 198 over the adjusted capacity, none short
+     - 0 (router), 0 (sign-off, extra rules too)
+     - 651,146
+     - base_rebuild.rst
+   * - kit-update ECO, own corner wires
+     - erne_head_eco
+     - 2221223
+     - routed; SIGNOFF PASS (release bars)
+     - 0 (+0.571 flow, +0.571 sign-off)
+     - 0
+     - +0.102 (+0.123 sign-off)
+     - not recorded
+     - 0 (router), 0 (sign-off, extra rules too)
+     - 557,890
+     - base_rebuild.rst
+   * - kit-update ECO, old clock pin target
+     - erne_top_eco
+     - 007a61c
+     - stopped at the partitions' clock pins (1.076 ns against 1.044 ns)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - base_rebuild.rst
+   * - kit-update ECO, repair with the wire length limit
+     - erne_top_eco
+     - 5c4ee0a
+     - detailed route, stopped
+     - -0.255 (flow)
+     - -1.715
+     - +0.114
+     - 1,441 over the adjusted capacity, none short
+     - 0 (router)
+     - not recorded
+     - base_rebuild.rst
+   * - kit-update ECO, slew and capacitance repair
+     - erne_top_eco
+     - 498d026
+     - routed; sign-off's electrical check fails (one pin at 1.107 ns slew)
+     - 0 (+0.341 flow, +0.343 sign-off)
+     - 0
+     - +0.133 (+0.133 sign-off)
+     - not recorded
+     - 0 (router)
+     - 668,115
+     - base_rebuild.rst
+   * - kit-update ECO, slew rounds on the routed wires
+     - erne_top_eco
+     - 8e51999
+     - routed; @TOP_ECO_STAGE@
+     - 0 (+0.341 flow, @TOP_ECO_SETUP@ sign-off)
+     - 0
+     - +0.133 (@TOP_ECO_HOLD@ sign-off)
+     - not recorded
+     - 0 (router)
+     - @TOP_ECO_AREA@
+     - base_rebuild.rst
+   * - metal-only ECO, revision 1 alone
+     - erne_head_metal_eco
+     - 346d948
+     - routed; SIGNOFF PASS (release bars)
+     - 0 (+0.571 flow, +0.571 sign-off)
+     - 0
+     - +0.102 (+0.123 sign-off)
+     - not recorded
+     - 0 (router), 0 (sign-off, extra rules too)
+     - 557,890
+     - base_rebuild.rst
+   * - metal-only ECO, revision 1 alone
+     - erne_top_metal_eco
+     - 8e51999
+     - routed; @TOP_METAL_STAGE@
+     - 0 (+0.341 flow, @TOP_METAL_SETUP@ sign-off)
+     - 0
+     - +0.133 (@TOP_METAL_HOLD@ sign-off)
+     - not recorded
+     - 0 (router)
+     - @TOP_METAL_AREA@
+     - base_rebuild.rst

@@ -109,7 +109,23 @@ The top's ECO took three runs.
    the ECO's repair now takes slew and capacitance alone (commit 498d026).
 3. It routed at +0.341 ns setup and +0.133 ns hold in func mode, and
    +20.035 ns and +0.124 ns in shift mode, with no router violation. It
-   rerouted 18,799 of its 19,013 changed nets in the first round.
+   rerouted 18,799 of its 19,013 changed nets in the first round. Sign-off
+   then failed its electrical check on one pin:
+
+   .. code-block:: text
+
+      fail slew/func/slow_1p08V_125C: 1 pins over; worst load_slew10734/A 1.107 ns (at most 1)
+
+   The net is unchanged from the base, an ``sg13g2_inv_2`` driving 512 um
+   (0.29 pF) at the updated kit's slow wires. The repair round before the
+   ECO's last route had seen it within the margin, and the flow's own final
+   report showed it.
+4. The ECO now extracts its routed wires and, while a slew is over the limit,
+   repairs, legalizes and routes the changed nets again (commit 8e51999). One
+   round found the pin and the next found none. The top's ECO routes at
+   +0.341 ns setup and +0.133 ns hold in func mode, and +20.041 ns and
+   +0.133 ns in shift mode, with no router violation and no slew over the
+   limit.
 
 The metal-only ECO now sets ``REVISION`` to 1 alone. In the partition it moves
 one read-multiplexer input to a spare tie-high cell 41.6 um away, 29 metal and

@@ -11,8 +11,167 @@ leaves the kit's extra DRC rules out (``signoff help decks``), so only the main
 rules are checked at every level. The layout runs were pinned to cores 0 to 7
 with eight threads.
 
-Release 1.1: the working tree, not released
--------------------------------------------
+Release 1.1 on the rebuilt base: the working tree, not released
+----------------------------------------------------------------
+
+The base levels were laid out again for the ring node's two fixes and the
+partition's Metal5 grid, and the ECO levels were built on them with the
+updated kit's own corner wires (``runs/base_rebuild.rst``). The layouts were
+built in the working tree from the files of commit 8e51999, with eight
+threads; later commits change documents and records only. Each level was
+first run with the groups that give the recorded figures and ``--record``,
+and then whole with ``--release``, the partitions first and each top after
+its partition's run. The tops ran side by side on four to seven cores each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict (``--release``)
+     - Setup (ns)
+     - Hold (ns)
+     - Power (mW)
+     - DRC, LVS
+   * - ``erne_head``
+     - SIGNOFF PASS, 30 passed
+     - +0.576
+     - +0.118
+     - 43.62
+     - 3 of 3, 10 of 10
+   * - ``erne_head_eco``
+     - SIGNOFF PASS, 31 passed
+     - +0.571
+     - +0.123
+     - 44.05
+     - 3 of 3, 10 of 10
+   * - ``erne_head_metal_eco``
+     - SIGNOFF PASS, 31 passed
+     - +0.571
+     - +0.123
+     - 44.05
+     - 3 of 3, 10 of 10
+   * - ``erne_top``
+     - SIGNOFF PASS, 31 passed
+     - +0.349
+     - +0.127
+     - 196.80
+     - 3 of 3, 12 of 12
+   * - ``erne_top_eco``
+     - @TOP_ECO_VERDICT@
+     - @TOP_ECO_SETUP@
+     - @TOP_ECO_HOLD@
+     - @TOP_ECO_POWER@
+     - @TOP_ECO_DECKS@
+   * - ``erne_top_metal_eco``
+     - @TOP_METAL_VERDICT@
+     - @TOP_METAL_SETUP@
+     - @TOP_METAL_HOLD@
+     - @TOP_METAL_POWER@
+     - @TOP_METAL_DECKS@
+
+Setup is the worst of both modes at slow and hold the worst at fast. Each
+report says ``release: true`` and ``not_run: []``, and the record check
+passed. The partition's kit-update ECO resized 4,739, moved 2,797, added 6
+and rerouted 7,525 against its bounds of 5,209, 4,735, 267 and 10,417. The
+partition's metal-only ECO passed the ``frozen`` check with ``base_layers``,
+``pins``, ``pin_order`` and ``outline`` (0 changes each), with no cell
+resized, moved or added and 2 nets rerouted. Sign-off counts one cell removed
+there, the revision tie cell of bit 0, whose output the patch leaves open.
+Its gate-level simulation ran the revision-1 bench list, with
+``+also=read_reset,core_reset_ring``, on the synthesized and the final
+netlist. @TOP_ECO_NOTES@
+
+The partition ECO's GDS was written again, with a new date, when a change of
+``eco/eco.tcl`` reran its ECO stage, which gave the same DEF (8eff5c48). Its
+first run with the release bars then no longer matched its files, and the top
+ECO's record run read the partition's power as 0 (23.49 mW for the whole), so
+the partition ECO was signed off again on the new GDS before the top ECO's
+runs, with the same figures.
+
+A first run of the top's kit-update ECO with the release bars failed
+``electrical`` on one pin (``load_slew10734/A``, 1.107 ns against 1 ns) and
+was stopped. The ECO's slew rounds on the routed wires followed
+(``runs/base_rebuild.rst``), and the figures above come from the layout that
+they made.
+
+Over 10,000 cells a ``--release`` run leaves the kit's extra DRC rules out,
+so DRC and LVS were also run without the release bars (``--only decks``),
+which runs the main and the extra rules (862 rules):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - DRC (main and extra rules)
+     - LVS
+     - Time
+   * - ``erne_head``
+     - pass, 0 markers
+     - 10 of 10
+     - 852 s and 363 s
+   * - ``erne_head_eco``
+     - pass, 0 markers, on the same DEF before its GDS was written again
+       with a new date
+     - 10 of 10
+     - 2,469 s and 361 s
+   * - ``erne_head_metal_eco``
+     - pass, 0 markers
+     - 10 of 10
+     - 2,441 s and 550 s
+   * - ``erne_top``
+     - pass, 0 markers, partitions as black boxes
+     - 12 of 12
+     - 1,168 s and 1,012 s
+   * - ``erne_top_eco``
+     - not run
+     - not run (main rules in its ``--release`` run)
+     - none
+   * - ``erne_top_metal_eco``
+     - pass, 0 markers, partitions as black boxes
+     - 12 of 12
+     - 1,456 s and 1,108 s
+
+Metal density was not checked (``[decks] density`` is not set, and the
+layouts carry no metal fill).
+
+Own checks on the same layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - routed slack (``check_slack.py``)
+     - passes at every level in both modes
+   * - flat timing, frozen
+     - func setup +0.347 ns, hold +0.118 ns; shift +13.268 ns, +0.034 ns
+   * - flat timing, kit-updated
+     - @FLAT_ECO@
+   * - clocks, levels
+     - the partition passes (0.115 ns, 1.460 to 1.574 ns) but for banks 0
+       and 2, 0.558 and 0.533 ns ahead of their read-data flops against
+       0.5 ns (0.574 and 0.538 ns in the ECO); the top's ``clk_core`` fails,
+       0.372 ns and 2.252 to 2.624 ns against 0.25 ns and 2.5 ns (@TOP_ECO_CLOCKS@ in the ECO)
+   * - clocks, flat
+     - ``clk_core`` 0.372 ns and up to 2.624 ns fail against 0.35 and
+       2.5 ns; ``clk_ring`` 0.343 ns passes (@FLAT_ECO_RING@ in the ECO)
+   * - scan shift
+     - 11 and 55 chains shift at every level (frozen, kit ECO, metal ECO)
+   * - equivalence
+     - EQUIVALENT at the partition and the top, frozen and kit ECO
+   * - banned cells
+     - 0 of 57,633 and 0 of @TOP_ECO_INSTANCES@
+   * - metal ECO instance check and GDS comparison
+     - pass at both levels; 29 and 456 metal and via shapes changed, nothing
+       below Metal1
+   * - IR drop, levels added
+     - frozen VDD 0.652 mV, VSS 0.613 mV (0.054% and 0.051% of the
+       supply) @IR_ECO@
+   * - flow against sign-off (``make signoff-slack``)
+     - @SIGNOFF_SLACK@
+
+Release 1.1, first layouts: the working tree of commit 81b98e4
+---------------------------------------------------------------
 
 Release 1.1 adds spare cells, the ``REVISION`` field, the ring node's
 revision-1 fix as a metal-only ECO, and a flow that times at sign-off's

@@ -66,32 +66,32 @@ erne_top,wire_length_um,2.97251e+06
 erne_top_eco,bench_frame_end_cycles,14066
 erne_top_eco,bench_frame_work_cycles,16903
 erne_top_eco,bench_line_cycles,1100
-erne_top_eco,cell_area_um2,668115
+erne_top_eco,cell_area_um2,668144
 erne_top_eco,core_area_um2,6.95274e+06
 erne_top_eco,die_area_um2,6.99776e+06
 erne_top_eco,excepted_endpoints,1894
 erne_top_eco,exceptions,13
-erne_top_eco,hold_slack_ns,0.133026
+erne_top_eco,hold_slack_ns,0.133025
 erne_top_eco,max_delays_ns,37.8125
 erne_top_eco,period_ns,7.8125
-erne_top_eco,power_mw,199.69
-erne_top_eco,setup_slack_ns,0.342708
+erne_top_eco,power_mw,199.688
+erne_top_eco,setup_slack_ns,0.342696
 erne_top_eco,synth_cells,18575
 erne_top_eco,timed_endpoints,41509
-erne_top_eco,wire_length_um,2.99635e+06
+erne_top_eco,wire_length_um,2.99611e+06
 erne_top_metal_eco,bench_frame_end_cycles,14066
 erne_top_metal_eco,bench_frame_work_cycles,16903
 erne_top_metal_eco,bench_line_cycles,1100
-erne_top_metal_eco,cell_area_um2,668115
+erne_top_metal_eco,cell_area_um2,668144
 erne_top_metal_eco,core_area_um2,6.95274e+06
 erne_top_metal_eco,die_area_um2,6.99776e+06
 erne_top_metal_eco,excepted_endpoints,1894
 erne_top_metal_eco,exceptions,13
-erne_top_metal_eco,hold_slack_ns,0.133026
+erne_top_metal_eco,hold_slack_ns,0.133025
 erne_top_metal_eco,max_delays_ns,37.8125
 erne_top_metal_eco,period_ns,7.8125
-erne_top_metal_eco,power_mw,199.69
-erne_top_metal_eco,setup_slack_ns,0.342708
+erne_top_metal_eco,power_mw,199.689
+erne_top_metal_eco,setup_slack_ns,0.342696
 erne_top_metal_eco,synth_cells,18564
 erne_top_metal_eco,timed_endpoints,41509
-erne_top_metal_eco,wire_length_um,2.99642e+06
+erne_top_metal_eco,wire_length_um,2.99618e+06
