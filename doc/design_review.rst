@@ -484,7 +484,8 @@ configurations of release 1.1 against the requirement in the same way.
      - Each ECO level's corner reads its own derived rules (1.2544, 1.12 and
        0.9856 times nominal capacitance on Metal1 to TopMetal1), and the flow
        scales the derived nominal rules as it scales the installed kit's.
-       The ECO levels are repaired and signed off on them.
+       The ECO levels are repaired and signed off on them; the top's kit
+       ECO misses only its own rerouted-net bound (``tb/pending``).
      - ``make kit-corners`` (with ``kit-corners-broken`` on the old
        configurations) and ``make kit-eco-rcx``, in CI; ``runs/kit_update.rst``
    * - RV-8

@@ -620,13 +620,13 @@ routed runs the routed one.
    * - kit-update ECO, slew rounds on the routed wires
      - erne_top_eco
      - 8e51999
-     - routed; @TOP_ECO_STAGE@
-     - 0 (+0.341 flow, @TOP_ECO_SETUP@ sign-off)
+     - routed; sign-off fails only its rerouted-net bound (24,024 against 21,611)
+     - 0 (+0.341 flow, +0.343 sign-off)
      - 0
-     - +0.133 (@TOP_ECO_HOLD@ sign-off)
+     - +0.133 (+0.133 sign-off)
      - not recorded
      - 0 (router)
-     - @TOP_ECO_AREA@
+     - 668,144
      - base_rebuild.rst
    * - metal-only ECO, revision 1 alone
      - erne_head_metal_eco
@@ -642,11 +642,11 @@ routed runs the routed one.
    * - metal-only ECO, revision 1 alone
      - erne_top_metal_eco
      - 8e51999
-     - routed; @TOP_METAL_STAGE@
-     - 0 (+0.341 flow, @TOP_METAL_SETUP@ sign-off)
+     - routed; SIGNOFF PASS (release bars)
+     - 0 (+0.341 flow, +0.343 sign-off)
      - 0
-     - +0.133 (@TOP_METAL_HOLD@ sign-off)
+     - +0.133 (+0.133 sign-off)
      - not recorded
      - 0 (router)
-     - @TOP_METAL_AREA@
+     - 668,144
      - base_rebuild.rst

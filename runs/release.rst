@@ -57,17 +57,17 @@ its partition's run. The tops ran side by side on four to seven cores each.
      - 196.80
      - 3 of 3, 12 of 12
    * - ``erne_top_eco``
-     - @TOP_ECO_VERDICT@
-     - @TOP_ECO_SETUP@
-     - @TOP_ECO_HOLD@
-     - @TOP_ECO_POWER@
-     - @TOP_ECO_DECKS@
+     - SIGNOFF FAIL, 31 passed; ``goals`` fails on ``nets_rerouted`` (24,024 against 21,611)
+     - +0.343
+     - +0.133
+     - 199.69
+     - 3 of 3, 12 of 12
    * - ``erne_top_metal_eco``
-     - @TOP_METAL_VERDICT@
-     - @TOP_METAL_SETUP@
-     - @TOP_METAL_HOLD@
-     - @TOP_METAL_POWER@
-     - @TOP_METAL_DECKS@
+     - SIGNOFF PASS, 32 passed
+     - +0.343
+     - +0.133
+     - 199.69
+     - 3 of 3, 12 of 12
 
 Setup is the worst of both modes at slow and hold the worst at fast. Each
 report says ``release: true`` and ``not_run: []``, and the record check
@@ -79,7 +79,7 @@ resized, moved or added and 2 nets rerouted. Sign-off counts one cell removed
 there, the revision tie cell of bit 0, whose output the patch leaves open.
 Its gate-level simulation ran the revision-1 bench list, with
 ``+also=read_reset,core_reset_ring``, on the synthesized and the final
-netlist. @TOP_ECO_NOTES@
+netlist. The top's kit-update ECO resized 9,905, moved 7,716, added 50 and rerouted 24,024 against its bounds of 10,806, 9,823, 346 and 21,611, so its ``goals`` check fails on the rerouted nets and the row stands in ``tb/pending``. The top's metal-only ECO passed ``frozen`` with 0 changes on each kept item, no cell resized, moved or added and 14 nets rerouted, with one cell counted removed as at the partition.
 
 The partition ECO's GDS was written again, with a new date, when a change of
 ``eco/eco.tcl`` reran its ECO stage, which gave the same DEF (8eff5c48). Its
@@ -146,29 +146,29 @@ Own checks on the same layouts:
    * - flat timing, frozen
      - func setup +0.347 ns, hold +0.118 ns; shift +13.268 ns, +0.034 ns
    * - flat timing, kit-updated
-     - @FLAT_ECO@
+     - func setup +0.341 ns, hold +0.123 ns; shift +14.415 ns, +0.049 ns
    * - clocks, levels
      - the partition passes (0.115 ns, 1.460 to 1.574 ns) but for banks 0
        and 2, 0.558 and 0.533 ns ahead of their read-data flops against
        0.5 ns (0.574 and 0.538 ns in the ECO); the top's ``clk_core`` fails,
-       0.372 ns and 2.252 to 2.624 ns against 0.25 ns and 2.5 ns (@TOP_ECO_CLOCKS@ in the ECO)
+       0.372 ns and 2.252 to 2.624 ns against 0.25 ns and 2.5 ns (0.372 ns and 2.318 to 2.690 ns in the ECO)
    * - clocks, flat
      - ``clk_core`` 0.372 ns and up to 2.624 ns fail against 0.35 and
-       2.5 ns; ``clk_ring`` 0.343 ns passes (@FLAT_ECO_RING@ in the ECO)
+       2.5 ns; ``clk_ring`` 0.343 ns passes (0.355 ns, which fails in the ECO)
    * - scan shift
      - 11 and 55 chains shift at every level (frozen, kit ECO, metal ECO)
    * - equivalence
      - EQUIVALENT at the partition and the top, frozen and kit ECO
    * - banned cells
-     - 0 of 57,633 and 0 of @TOP_ECO_INSTANCES@
+     - 0 of 57,633 and 0 of 66,523
    * - metal ECO instance check and GDS comparison
      - pass at both levels; 29 and 456 metal and via shapes changed, nothing
        below Metal1
    * - IR drop, levels added
      - frozen VDD 0.652 mV, VSS 0.613 mV (0.054% and 0.051% of the
-       supply) @IR_ECO@
+       supply) ; kit and metal ECO VDD 0.668 mV, VSS 0.616 mV (0.056% and 0.051%)
    * - flow against sign-off (``make signoff-slack``)
-     - @SIGNOFF_SLACK@
+     - passes at every level and mode, the largest difference 0.094 ns (the top ECO's shift-mode setup) against 0.156 ns
 
 Release 1.1, first layouts: the working tree of commit 81b98e4
 ---------------------------------------------------------------

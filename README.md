@@ -20,8 +20,9 @@ four of its levels with the release bars (`runs/release.rst`). Release 1.1
 adds spare cells to the base layers, a read-only `REVISION` register, a
 metal-only ECO built on the spares, and a layout flow that times what
 sign-off times. Its six levels are built and signed off level by level in
-the working tree (`runs/release.rst`, Release 1.1); no clean-checkout release
-run has been made of them.
+the working tree (`runs/release.rst`, Release 1.1). Five are SIGNOFF PASS
+with the release bars; the top's kit-update ECO fails only its own bound on
+rerouted nets. No clean-checkout release run has been made of them.
 
 What changed since 1.0.1, and why:
 
@@ -84,12 +85,13 @@ made on them (`runs/release.rst`, Release 1.1). Release 1.0.1's figures are in
 | Core clock, partition | 128 MHz at slow 1.08 V 125 C with 5% OCV | SIGNOFF PASS with the release bars: setup +0.576 ns, hold +0.118 ns, both modes, all corners; 43.62 mW | met |
 | Core and pass-through clocks, top | 128 and 150 MHz | SIGNOFF PASS with the release bars: setup +0.349 ns, hold +0.127 ns, both modes, all corners; 196.80 mW | met |
 | Flat timing across both levels | no negative slack | frozen: func setup +0.347 ns, hold +0.118 ns, shift +13.268 ns, +0.034 ns; kit-updated: func +0.341 ns, +0.123 ns, shift +14.437 ns, +0.049 ns | met |
+| Flow timing against sign-off | routed worst setup and hold within 2% of the period (0.156 ns) of sign-off's, every level and mode | within 0.094 ns everywhere (`make signoff-slack`) | met |
 | Partition ECO, updated kit's corner wires | sign-off passes, no banned cell | SIGNOFF PASS with the release bars: setup +0.571 ns, hold +0.123 ns; 44.05 mW; 0 banned of 57,633 instances | met |
 | ECO bounds, partition | resized 5,209, moved 4,735, added 267, rerouted 10,417 at most (specification, Kit update) | 4,739, 2,797, 6 and 7,525 | met |
-| Top ECO, updated kit's corner wires | sign-off passes, no banned cell | @TOP_ECO@; 0 banned of 66,525 instances | @TOP_ECO_STATUS@ |
-| ECO bounds, top | resized 10,806, moved 9,823, added 346, rerouted 21,611 at most | @TOP_ECO_BOUNDS@ | @TOP_ECO_BOUNDS_STATUS@ |
+| Top ECO, updated kit's corner wires | sign-off passes, no banned cell | SIGNOFF FAIL with the release bars on one item of the ECO's own bounds (below), every other check passed (31 of 32): setup +0.343 ns, hold +0.133 ns; 199.69 mW; 0 banned of 66,523 instances | missed on the rerouted-net bound alone |
+| ECO bounds, top | resized 10,806, moved 9,823, added 346, rerouted 21,611 at most | 9,905, 7,716, 50 and 24,024 | missed: 24,024 nets rerouted against 21,611 (`tb/pending`) |
 | Metal-only ECO, partition | sign-off with base layers frozen, bench at gate level, GDS below Metal1 unchanged | SIGNOFF PASS with the release bars: setup +0.571 ns, hold +0.123 ns; frozen check (base layers, pins, pin order, outline) passes; the revision-1 bench with `read_reset` and `core_reset_ring` passes at gate level; 29 metal and via shapes changed, nothing below Metal1, no instance changed | met |
-| Metal-only ECO, top | as the partition's | @TOP_METAL@; 456 metal and via shapes changed, nothing below Metal1, no instance changed | @TOP_METAL_STATUS@ |
+| Metal-only ECO, top | as the partition's | SIGNOFF PASS with the release bars, 32 passed: setup +0.343 ns, hold +0.133 ns; frozen check (base layers, pins, pin order, outline) passes; equivalence with revision 1 and gate-level simulation pass; 456 metal and via shapes changed, nothing below Metal1, no instance changed | met |
 | Line throughput | 1,920 pixels with 140 split pairs in 1,100 cycles | 1,100 (`bench_line_cycles`) | met |
 | Frame end | at most 20,000 cycles | 15,592 (`bench_max_frame_end_cycles`) | met |
 | Top frame work | within 20,000 cycles (plan) | 16,903 (`bench_frame_work_cycles`) | met |
@@ -97,7 +99,7 @@ made on them (`runs/release.rst`, Release 1.1). Release 1.0.1's figures are in
 | Spare cells | a group within reach of every register, none banned | 624 cells (8,987 um2) in the partition, 1,324 (20,036 um2) at the top, every register within 150 um (`make check-spares-head check-spares-top`) | met |
 | Partition grid | Metal5 and TopMetal1 | 1 um Metal5 straps every 52.92 um across the logic, 2 um every 12.6 um over the banks, 4 um TopMetal1 every 50.4 um (`make check-head`) | met |
 | Routing | no router violation; global route ends with no overflow (release 1.1) | detailed routing ends with no violation at every level; global routing ends with 2 congestion markers and none short in the partition, and 148 edges 198 tracks over the adjusted capacity, all with free tracks, at the top (`runs/base_rebuild.rst`) | detailed met, global over the adjusted capacity at the top |
-| DRC with the kit's extra rules | no marker | @DECKS@ | @DECKS_STATUS@ |
+| DRC with the kit's extra rules | no marker | 0 markers on erne_head, erne_top, both partition ECO levels and erne_top_metal_eco; not run on erne_top_eco, whose release run checked the main rules (0 markers) | met where run |
 | Outline | within 7 mm2 | 3,070.08 x 2,279.34 um = 6.998 mm2 | met |
 | Partition outline | at most 1,457,000 um2 (locked at the freeze) | 1,391.04 x 1,047.06 um = 1,456,500 um2 | met |
 | Cells | about 137,000 and 18 SRAMs as placed | 141,215 placed with 18 SRAMs (4 x 26,668 + 34,543, spares included, `runs/placed_cells.rst`) | met |
@@ -127,6 +129,11 @@ sign-off run. The manifest of release 1.0.1 is `runs/handoff_manifest.txt`.
 * **Release 1.1 is not made.** Its levels are signed off one by one in the
   working tree (`runs/release.rst`), and no clean-checkout release run has
   been made.
+* The top's kit-update ECO reroutes 24,024 nets against the specification's
+  bound of 21,611 (2.2 times its 9,823 banned instances), because legalization
+  at the top shifts overlapped neighbours and each repair round after routing
+  reroutes the nets it changes. Sign-off's `goals` check fails on it and every
+  other check of that run passed; the row stands in `tb/pending`.
 * The top's `clk_core` registers spread 0.372 ns at slow and the latest
   arrive 2.624 ns after the port (2.690 ns in the ECO), against 0.25 ns and
   2.5 ns. The kit-update ECO's flat `clk_ring` spread is 0.355 ns against
